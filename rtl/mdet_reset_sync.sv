@@ -1,0 +1,27 @@
+// Reset synchronizer
+
+module mdet_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  // assert asynchronously, release after two edges
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // bypass in scan so the tester controls every reset
+  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+
+endmodule
