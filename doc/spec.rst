@@ -1,0 +1,341 @@
+MDET specification
+==================
+
+MDET is the four-stream MIMO detector and channel tracker of an 802.11ah (Wi-Fi HaLow) access-point receiver. It takes the frequency-domain tones of S1G long-preamble packets with one to four spatial streams on four antennas, in channels up to 8 MHz (242 occupied tones per 40 us symbol). It estimates each tone's 4x4 channel from the D-LTFs, builds a minimum mean-square error (MMSE) filter for each tone, and equalizes every data tone into four streams with per-stream gains for the demapper. During the packet, decision-directed tracking updates the channel, and a rotating share of the filters is rebuilt in every symbol, so that the filters follow Doppler over long packets.
+
+The top module is ``mdet``, in IHP SG13G2, clocked at 120 MHz and hardened flat. The ports, markers, register ring and crossing protocol are given in :doc:`interface`, the clock domains and resets in :doc:`clocking`. The bit-accurate reference model is ``model/mdet_model.py``, and where this page and the model differ, the model rules.
+
+There are two revisions. The base revision is signed off as the level ``mdet``. The final revision adds traveling-pilot tracking and is signed off as the level ``mdet_final`` in the base's outline and pin positions.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input stage
+     - ``mdet_tone_in``
+     - input register, tone count within the symbol, ``tin_ready``
+   * - Tone buffer
+     - ``mdet_tone_buffer``
+     - first-in first-out buffer of 512 tones in four 512x32 SRAMs, with a bypass when it is empty
+   * - Channel estimator
+     - ``mdet_chest``
+     - D-LTF cover signs and count, first and last D-LTF, tone count N_ST
+   * - Sequencer
+     - ``mdet_sequencer``
+     - packet state, settings of the running packet, slot schedule, refresh rotation, control of the lanes in lockstep
+   * - Lane (four)
+     - ``mdet_lane``
+     - one complex multiply-accumulate unit, H and W memories, slicer, tracking update, W column
+   * - Filter unit
+     - ``mdet_filter``, ``mdet_recip``
+     - Gram sum, noise loading, LDL factorization with one shared reciprocal, G^-1, gains, column and decision exchange
+   * - Output stage
+     - ``mdet_output``
+     - output scale, absent streams, four-word output buffer, ``tout_`` ports
+   * - Register ring
+     - ``mdet_ring``
+     - 12-byte ring on ``ring_clk``, settings and status handshakes with the core
+
+Every lane is the same module, and the four lanes run in lockstep under the sequencer. Lane *i* holds row *i* of the channel matrix H of every tone and row *i* of the filter matrix W of every tone, so lane *k* also computes stream *k*.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Contents
+   * - Tone buffer
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 4
+     - SRAM *a* holds antenna *a*'s 24 data bits and a share of the 22 marker bits of each waiting tone
+   * - H memory
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - lane *i*'s row of H: address {tone, half}, half 0 holds entries 0 and 1, half 1 entries 2 and 3
+   * - W memory
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - lane *k*'s row of W, laid out as H, with stream *k*'s 8-bit gain in the spare bits of half 0
+
+Channel and filter entries are stored with ``ENTRY_BITS`` (B) bits for I and for Q. B is set in ``mdet_pkg`` and may be 10 to 14. During the D-LTFs the H entries hold running sums of B+2 bits per component, so a word holds 4(B+2) bits, which fits 64 bits up to B = 14. The macros' ``A_DLY`` pins are tied to 1 and their BIST inputs are held inactive.
+
+Operation
+---------
+
+Packet start
+^^^^^^^^^^^^
+
+The first tone of a packet carries the packet-start fields on ``tin_`` (N_STS, constellation, traveling-pilot flag). When that tone leaves the tone buffer, the sequencer latches these fields and the settings that the core holds (noise variance, step sizes, refresh share, output scales) for the whole packet. The first N_LTF symbols are D-LTFs (N_LTF = 1, 2, 4 and 4 for N_STS = 1 to 4), and the estimator counts the tones of the first one to learn N_ST.
+
+D-LTFs
+^^^^^^
+
+For D-LTF *n* and tone *t*, lane *i* adds P[k][n] s_t y_i to its entry H[i][k] for every stream k < N_STS by a read-modify-write of its H memory. P is the 4x4 cover matrix of the standard (rows are streams), and s_t is the tone's training value from ``tin_ltf_sign``, which the estimator removes here so that a tone whose training value is -1 is not equalized inverted. The first D-LTF writes instead of adding and writes zero into the columns k >= N_STS. The last D-LTF divides by N_LTF with rounding and saturates to B bits, so there is no separate scaling pass. A D-LTF tone takes an 8-cycle slot.
+
+Filter build
+^^^^^^^^^^^^
+
+After the last D-LTF tone, the filters of all tones are built in tone order. Each lane forms the ten products conj(H[i][j]) H[i][m] of its own row (j <= m), one per cycle. The filter unit sums them over the lanes into the Gram matrix, adds the noise variance to the diagonal, normalizes, and factors G = L D L^H with one shared reciprocal for the four pivots. A pivot below the floor is clamped to it, so a near-singular channel gives a finite filter, and every gain of that tone is set to zero. The filter unit forms G^-1 and the four stream gains. Lane *i* computes column *i* of W = G^-1 H^H from its own H row in 16 cycles, and the filter unit transposes the columns so that lane *k* receives and writes row *k*.
+
+The filter unit accepts a tone every 36 cycles, so the 242 filters of an 8 MHz packet are ready 8,712 cycles plus the pipeline's latency after the last D-LTF tone, against the 9,600 cycles of two symbol times. Data tones that arrive meanwhile wait in the tone buffer, and equalization of the packet starts once every filter is ready.
+
+Data symbols and the slot
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lanes work in 16-cycle slots, one slot per data tone. A slot holds four cycles of each kind of work:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot cycles
+     - Work
+   * - 0 to 3
+     - equalize tone t+1: lane *k* forms x_k = W[k] y
+   * - 4 to 7
+     - predict tone t: lane *i* forms yhat_i = H[i] xhat and the error y_i - yhat_i
+   * - 8 to 11
+     - update tone t-1: lane *i* adds mu e_i conj(xhat_k) to H[i][k] for k < N_STS
+   * - 12 to 15
+     - refresh work: Gram products or W column of a tone being rebuilt
+
+Each lane slices its own stream to the packet's constellation, and the four decisions are exchanged through the filter unit. Decisions of absent streams are zero, and their columns of H are never updated. Every memory access has a fixed cycle of the slot, so accesses never meet on a single-port memory. A slot starts as soon as a tone is waiting, the previous slot has ended and the output stage has room. When no tone is waiting, the last tones are finished in slots that only predict and update.
+
+At 16 cycles a tone, the lanes serve 300 tones in a symbol time against the 242 that arrive, so the tones that waited during the filter build are drained in about eight symbols, with refresh running all the time.
+
+Refresh
+^^^^^^^
+
+In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt, where M is 8 or 16 from the ring. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. A rebuilt tone gets 4M >= 32 refresh cycles against the 26 it needs (10 Gram and 16 W column). The last data symbol of a packet is refreshed like the others, and its filters are not used.
+
+Output
+^^^^^^
+
+The output stage scales each present stream by its ``OUT_GAIN`` setting, rounds and saturates it to 12-bit I and Q, and sends the four streams with the four 8-bit gains as one 128-bit word. Absent streams are sent as zero with a zero gain.
+
+Numbers
+-------
+
+All arithmetic is on two's complement integers. rnd(v, s) adds 2^(s-1) and shifts right arithmetically by s (a negative s shifts left), and sat(v, w) clamps v to w signed bits. Complex products are exact. The table gives each step with its format. B is ``ENTRY_BITS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+     - Result
+   * - input scaling
+     - yq = rnd(y, 12 - B) per component
+     - B bits
+   * - D-LTF sum
+     - acc = sat(acc + P[k][n] s_t yq, B + 2), first D-LTF without acc
+     - B+2 bits
+   * - D-LTF end
+     - H = sat(rnd(acc, log2 N_LTF), B)
+     - B bits
+   * - Gram
+     - G[j][m] = sum over lanes of conj(H[i][j]) H[i][m], then G[j][j] += 16 NOISE
+     - exact
+   * - normalization
+     - e = bitlength(max_j G[j][j]) - 17, Gn = sat(rnd(G, e), 18)
+     - 18 bits
+   * - absent streams
+     - Gn[k][k] = 2^16 for k >= N_STS
+     -
+   * - pivots
+     - D_j = Gn[j][j] - rnd(sum_k<j Re(F[j][k] conj(L[j][k])), 12), clamped to [128, 2^18 - 1]
+     - 18 bits
+   * - reciprocal
+     - 1/D ~ m 2^-(n+15), n = bitlength(D), m from a cubic in Horner form
+     - 17 bits
+   * - factor
+     - F[i][j] = sat(G[i][j] - rnd(sum_k<j F[i][k] conj(L[j][k]), 12), 20), L[i][j] = sat(rnd(F[i][j] m_j, n_j + 3), 18)
+     - L in Q5.12
+   * - inverse factor
+     - U = L^-1: U[i][j] = sat(-L[i][j] - rnd(sum_j<k<i L[i][k] U[k][j], 12), 18)
+     - Q5.12
+   * - common exponent
+     - n_min = min n_k, r_k = rnd(m_k, n_k - n_min), V[k][b] = sat(rnd(U[k][b] r_k, 16), 18)
+     - 18 bits
+   * - G^-1
+     - Gw[a][b] = rnd(sum_k>=b conj(U[k][a]) V[k][b], 12), g = max(0, bitlength(max_a Gw[a][a]) - 16), Gq = sat(rnd(Gw, g), 18)
+     - 18 bits
+   * - W column
+     - W[k][i] = sat(rnd(sum_j Gq[k][j] conj(H[i][j]), w), B), w = max(0, 17 + n_min + e - g - 2B + 6 - W_SCALE)
+     - B bits
+   * - gain
+     - gain_k = clamp(256 - rnd(16 NOISE Gq[k][k], n_min + 3 + e - g), 0, 255), or 0 if a pivot was clamped
+     - 8 bits
+   * - equalize
+     - x_k = sat(rnd(sum_i W[k][i] y_i, B - 9 + W_SCALE), 12)
+     - Q3.9
+   * - decision
+     - nearest point of the constellation with amplitude 512, 362, 162 or 79 (BPSK, QPSK, 16-QAM, 64-QAM), levels +-1, +-3, +-5, +-7 times it
+     - Q3.9
+   * - error
+     - e_i = sat(rnd((y_i << (B - 3)) - sum_k H[i][k] xhat_k, 5), B + 6)
+     - 4 fractional bits
+   * - update
+     - H[i][k] = sat(H[i][k] + rnd(e_i conj(xhat_k), 13 + MU), B)
+     - B bits
+   * - output
+     - sat(rnd(x_k OUT_GAIN_k, 6), 12)
+     - Q3.9
+
+W_SCALE is 4, so a W entry holds 2^(B+4) times the filter in streams per input LSB. The pivot floor of 128 is 2^-10 of the normalized Gram diagonal, a condition number of about 1,000. MU values outside 2 to 12 act as 12.
+
+The reciprocal normalizes its input to m' in [1, 2), takes the segment from the two bits below the leading one and a 15-bit position t within the segment, and evaluates c3, then c2 + rnd(acc t, 15), c1 + rnd(acc t, 15) and c0 + rnd(acc t, 15). The coefficients are a cubic minimax fit of 1/m' on each quarter of [1, 2), found by the Remez exchange in ``model/gen_recip.py`` and rounded to 16 fractional bits. This follows the Horner-form polynomial approximation of the reference thesis (Benbouchama, "Contribution à l'implémentation des réseaux de neurones artificiels sur hardware reconfigurable FPGA", section II.2.2 d). Its error is at most 2.4 LSB of the 16-bit result over every input.
+
+.. list-table:: Reciprocal coefficients (16 fractional bits)
+   :header-rows: 1
+
+   * - Segment
+     - c0
+     - c1
+     - c2
+     - c3
+   * - 0
+     - 65535
+     - -16346
+     - 3890
+     - -651
+   * - 1
+     - 52428
+     - -10472
+     - 2024
+     - -290
+   * - 2
+     - 43690
+     - -7276
+     - 1182
+     - -148
+   * - 3
+     - 37449
+     - -5347
+     - 749
+     - -83
+
+Word sizes
+^^^^^^^^^^
+
+The formats above come from a fixed-point study in the model, following the method of the same thesis (section II.3): each stage's range was bounded from the signal levels (input at 512 LSB rms per antenna, unit-energy constellations, the Gram normalized to an 18-bit mantissa) and the remaining quantization was measured against a double-precision receiver on the same received tones. ``model/study.py`` repeats the measurement. Its output, error vector magnitude in dB over six data symbols of 242 tones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Double precision
+     - B = 10
+     - B = 11
+     - B = 12
+     - B = 13
+     - B = 14
+   * - 4 streams, 64-QAM, 30 dB, 60 Hz
+     - -11.55
+     - -11.45
+     - -11.53
+     - -11.55
+     - -11.55
+     - -11.53
+   * - 4 streams, 16-QAM, 20 dB, 60 Hz
+     - -7.64
+     - -7.61
+     - -7.65
+     - -7.67
+     - -7.67
+     - -7.66
+   * - 2 streams, 64-QAM, 30 dB, 200 Hz
+     - -18.16
+     - -17.92
+     - -18.15
+     - -18.21
+     - -18.23
+     - -18.24
+   * - 1 stream, 64-QAM, 35 dB, 200 Hz
+     - -25.19
+     - -24.43
+     - -25.03
+     - -25.21
+     - -25.31
+     - -25.33
+
+The double-precision receiver has no tracking, which is why the model can come out slightly better. At B = 12 the fixed-point receiver is within 0.2 dB of double precision in every condition, and B = 10 loses up to 0.8 dB on one stream. The four-stream figures are set by the random channels, whose worst tones are badly conditioned, and not by word size. W_SCALE was set from the same study: one step larger saturates W on weak tones and costs 2 dB with four streams.
+
+Budgets
+-------
+
+Throughput
+^^^^^^^^^^
+
+A data tone costs 16 cycles, so a symbol of 242 tones takes 3,872 of its 4,800 cycles, against the limit of 19 cycles a tone. The filter build takes 36 cycles a tone. After the build about 440 tones are waiting, and the buffer holds 512.
+
+Latency
+^^^^^^^
+
+Latency is counted from the edge at which ``tin_valid`` and ``tin_ready`` are both high to the edge after which ``tout_valid`` shows that tone, with the filters ready, the buffer empty and the lanes idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - input register takes the tone and its tone index
+   * - 1
+     - W memories latch the word-0 address taken straight from the input register through the buffer's bypass, lanes register y
+   * - 2
+     - word 0 in its operand registers at the multiplier
+   * - 3
+     - word 1 in a second pair of operand registers, first product stage of entry 0
+   * - 4 to 7
+     - second product stage with accumulation, entries 0 to 3
+   * - 8
+     - round and saturate into the lane's output register
+   * - 9
+     - output stage input register
+   * - 10
+     - output scale applied
+   * - 11
+     - output register drives ``tout_*``
+
+That is 11 of the 13 allowed cycles. A tone that arrives while a slot is running waits for the slot to end, up to 15 cycles more, because the lanes do not interrupt a slot.
+
+SRAM read
+^^^^^^^^^
+
+The macro's clock-to-output at the slow corner is 6.42 to 6.66 ns, 6.9 ns with the 5% derate. Of the 8.333 ns period, 0.25 ns goes to uncertainty and about 0.15 ns to setup, which leaves about 0.9 ns for the wire from a DOUT pin to its register. The operand registers therefore sit at the W memory's DOUT pins with no logic between, and the H memory's read registers sit at its own pins. The macros' address and data inputs need up to 1.05 ns of hold at the slow corner, so every SRAM clock pin is clocked about 0.7 to 0.8 ns before its registers, which also adds the same margin to the read path.
+
+Floorplan and clocking
+----------------------
+
+The die is a 3:1 rectangle with its long axis east-west, between the transmit baseband to the north and the host interface to the south. Data flows west to east. Utilization is the standard-cell area over the core area less the macros' area, measured on the netlist that enters the floorplan with scan flip-flops in place, and the outline is drawn at 48%. The twelve macros stand in three rows with two logic channels between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Orientation
+     - Macros, west to east
+   * - North, at the north edge
+     - R0, pins south
+     - TB0, H0, H1, H2
+   * - Middle
+     - MX, pins north
+     - TB1, W0, W1, W2, each under its H
+   * - South, at the south edge
+     - MX, pins north
+     - TB2, TB3, H3, W3
+
+The upper channel holds the input stage and lanes 0 to 2, each between its H and W memory. The lower channel holds lane 3, the filter unit, the sequencer, the estimator and the ring, with the output stage in the south-east corner beside the ``tout_`` pins. The ``tin_``, ``ring_`` and ``scan_`` pins, ``clk`` and ``rst_n`` are on the west edge, the ``tout_`` pins on the east edge. Signals route on Metal1 to Metal5. The supply grid has Metal1 follow-pins, Metal5 straps over the SRAM rows that cross the macros' Metal4 supply pins, and TopMetal1 straps that are the block's supply pins. TopMetal2 is left to the chip.
+
+``clk`` is carried to the middle of the core and drives a tree with equal east and west arms, so the ``tin_`` registers at the west edge and the ``tout_`` registers at the east edge are clocked within about 250 ps of each other. A tree fed from the west edge would put them 1.5 ns or more apart. ``ring_clk`` has its own small tree at the west end. Clock gates (``mdet_clock_gate``) stop each lane, the filter unit and the estimator when they are idle.
+
+Scan has eight chains. Chains 0 to 6 hold the ``clk`` flip-flops and chain 7 the ``ring_clk`` flip-flops, so no chain crosses domains. In ``scan_mode`` the reset synchronizers are bypassed and the clock gates are held open by ``scan_en``.
