@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. A second reading of the plan and the requirements added the cases R1 to R6, and the plan's later changes (the 16-cycle slot and the training sign) were reviewed again in the same way, which gave the cases S1 onwards. Every accepted finding was fixed in the specification, and no requirement was eased.
+
+The last column names the test or run that covers each finding. A finding whose run does not exist yet or does not pass is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 6 30 24 12
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - Utilization counted with the macros takes 48% to only 49.2% with the final drop's 8% of logic, against the required 52%.
+     - high
+     - Utilization is standard-cell area over core area less macro area, on the netlist that enters the floorplan. The core is drawn from it, and the macros stand in three rows.
+     - ``scripts/check_floorplan.py`` in CI, on the placed base
+     - open
+   * - 2
+     - After the build about 450 tones wait. At 19-cycle slots the lanes gain only 10.6 tones a symbol, so a 10-symbol packet's last tone leaves about 7,000 cycles after it arrived.
+     - high
+     - Slots of 16 cycles with refresh in every data symbol (see R2), so the lanes gain 58 tones a symbol and the buffer drains in about eight symbols.
+     - bench run ``short``: last tone's latency printed
+     - open
+   * - 3
+     - Four D-LTFs of +2,000 on one stream sum to 8,000, saturate a 12-bit entry at 2,047 and leave 512 after scaling. A separate scaling pass would cost 968 H-port cycles.
+     - high
+     - Two guard bits per component during the D-LTFs, and the 1/N_LTF scaling with rounding in the last D-LTF's write.
+     - bench run ``fullscale`` against the model
+     - open
+   * - 4
+     - Per-packet controls through the ring apply only at the next packet start, so a 2-stream packet after a 4-stream one is despread with all four rows of P.
+     - high
+     - Packet-start fields on ``tin_``, valid with the packet's first tone.
+     - bench run ``streams`` (N_STS 4, 1, 2, 3 in a row)
+     - open
+   * - 5
+     - A toggle from the ring to the core breaks under a reset of one domain: after a core reset alone the core runs on defaults or older settings depending on the parity of earlier writes.
+     - high
+     - Four-phase request and acknowledge, each domain's reset state seen by the other, a reload request when the core's reset ends, updates deferred while the core is in reset.
+     - bench runs ``core_reset``, ``ring_reset``, ``both_resets``
+     - open
+   * - 6
+     - A clock trunk fed from the west edge puts the ``tout_`` registers 1.5 to 2.4 ns after the ``tin_`` registers, against 500 ps for port registers.
+     - high
+     - The clock is carried to the middle of the core and drives a tree with equal east and west arms.
+     - sign-off clocks check and the project's skew script, after the clock tree
+     - open
+   * - 7
+     - A rebuilt filter written in place serves the same symbol or the next depending on where the share lies, so the model and the RTL would disagree.
+     - medium
+     - Symbol s rebuilds tones with r mod M = s mod M, each after its own update, so a new filter first serves symbol s+1.
+     - bench runs ``workload`` and ``refresh16`` against the model
+     - open
+   * - 8
+     - In a 1- or 2-stream packet the absent columns keep the previous packet's channel, and phantom decisions corrupt the update.
+     - medium
+     - The first D-LTF writes, absent columns are written zero, absent decisions are zero and never update.
+     - bench run ``streams``
+     - open
+   * - 9
+     - Status sent back by a toggle loses events 25 ns apart and can capture mixed bits.
+     - medium
+     - The same request and acknowledge as the settings, with counts collected in the core between transfers.
+     - bench run ``ring``
+     - open
+   * - 10
+     - A 2x2 block of buffer macros (873 um wide) in lane 0's column (820 um) cut lane 0 in two on Metal1 to Metal4.
+     - medium
+     - Superseded by the three-row floorplan of finding 1, in which each lane's H and W memories face one channel.
+     - global-route congestion map at the first floorplan
+     - open
+   * - 11
+     - SRAM address and data inputs need 0.85 to 1.05 ns of hold at the slow corner, so a macro clocked 0.3 ns early leaves about 690 inputs short by 0.4 ns.
+     - low
+     - SRAM clock pins tapped about 0.7 to 0.8 ns ahead of their registers.
+     - sign-off hold at the slow and fast corners
+     - open
+   * - 12
+     - The operand registers took word 1 before the multiplier had used the second entry of word 0.
+     - low
+     - A second pair of operand registers for word 1. The latency table gives 11 of 13 cycles.
+     - bench run ``latency``
+     - open
+   * - R1
+     - The D-LTF's per-tone training value is never removed. A tone with training value -1 stores H = -h, equalizes every point inverted, and tracking cannot see it because (-h)(-x) matches y.
+     - high
+     - ``tin_ltf_sign`` carries the training value, and the estimator multiplies y by it before accumulation. The model draws training values of both signs.
+     - every bench case (half the tones have training value -1)
+     - open
+   * - R2
+     - Filters are not refreshed until the buffer empties. A demapper that takes one tone every 19 cycles delays refresh by about 43 symbols, and at exactly 242 tones a symbol forever.
+     - high
+     - Refresh in every data symbol. The slot is always 16 cycles with 4 refresh cycles, and M is 8 or 16, so a rebuilt tone has at least 32 cycles against 26.
+     - bench runs ``workload`` and ``backpressure`` against the model
+     - open
+   * - R3
+     - A packet that starts in the 20 or so cycles after a core reset, before the reload arrives, runs entirely on reset values.
+     - high
+     - ``tin_ready`` stays low after a core reset until the reload has been committed, or starts at once with reset values if the ring is in reset.
+     - bench run ``core_reset``
+     - open
+   * - R4
+     - A ring reset just before the core captures the settings clears the ring's bytes inside the capture window and leaves a torn configuration in the running core.
+     - high
+     - The core captures into a staging register and commits three cycles later only if the ring's reset level, as the core sees it, stayed inactive. Status does the same in the other direction.
+     - bench run ``ring_reset``; the torn capture itself is not visible in RTL simulation
+     - open
+   * - R5
+     - A tone accepted 10 cycles into a slot waits for the slot to end and leaves 20 cycles after its input although the buffer is empty.
+     - medium
+     - No fix yet. The latency limit is met for a tone that finds the lanes idle. Preempting a slot for equalization needs a second accumulator set and a change of the memory schedule in every lane.
+     - bench run ``latency`` measures idle-lane latency only
+     - open
+   * - R6
+     - A deferred update copies the shift register when the core leaves reset, so bytes shifted in after the update pulse are applied.
+     - medium
+     - The ring copies its bytes into a pending register at the update pulse and defers only the transfer.
+     - bench run ``ring`` (update during core reset, then more shifting)
+     - open
