@@ -1,0 +1,197 @@
+Clocks, resets and the register ring
+=====================================
+
+MDET runs on two clocks that have no phase relation. The core, from the tone input to the equalized output, runs on ``clk``. The register ring, through which you write the settings and read the status, runs on ``ring_clk``. The ring unit (``u_ring``) is the only block with logic in both domains, and it passes everything between them through two-stage synchronizers and a four-phase request and acknowledge. This page describes how the two domains start, how settings and status cross, and what happens when one domain is reset while the other keeps running.
+
+Clock domains
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk``
+     - 8.333 ns (120 MHz) in ``func``, 40 ns in ``shift``
+     - every unit of the core, and the core side of the ring unit: staging and settings registers, event counters
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - the 12-byte shift chain, the pending settings, the status totals
+
+The handshake does not depend on the ratio of the two clocks, so it works in ``shift`` mode as well as in ``func``.
+
+Resets
+------
+
+Each domain has its own active-low reset. It is asserted asynchronously and released through ``mdet_reset_sync``, a two-stage synchronizer on the domain's own clock, so the logic leaves reset two edges after the port rises. In scan mode (``scan_mode`` high) both synchronizers are bypassed and the tester drives the resets directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Minimum low time
+   * - ``rst_n``
+     - the core, including its copy of the settings, which returns to the reset values of the ring map, and its uncounted status events
+     - 160 ns (four ``ring_clk`` periods)
+   * - ``ring_rst_n``
+     - the shift chain, the pending settings and the status totals
+     - 160 ns (four ``ring_clk`` periods)
+
+A reset of one domain leaves the other domain running. Each domain sees the other's reset as a level through its own ``mdet_sync``. The minimum low time makes sure that the other side sees the level before the reset ends. The ring needs at most three ``ring_clk`` edges to notice a core reset and abandon an open transfer, and the core needs at most three ``clk`` edges to notice a ring reset.
+
+A core reset alone:
+
+* drops every tone in the core, and ``tin_ready`` stays low after the reset until the core has taken its settings again;
+* makes the ring abandon an open settings transfer. The bytes stay pending and are sent again after the core's reset;
+* loses the status events that the core had counted but not yet sent.
+
+A ring reset alone:
+
+* returns the shift chain and the pending settings to the reset values and clears the ``PACKETS`` and ``CLAMPS`` totals;
+* leaves the core with the settings it holds. A transfer that the ring reset interrupts is discarded by the core;
+* makes the core drop the status batch it is sending and the events it has counted, because the totals restart from zero.
+
+After ``ring_reset_n`` has risen, the ring ignores ``ring_shift`` and ``ring_update`` for three ``ring_clk`` cycles. Counted from the rise of the ``ring_rst_n`` port, the first shift or update that takes effect is the one at the sixth rising edge of ``ring_clk``. The ring's view of the core's reset level and of the core's reload request is cleared by the ring reset and takes up to three edges to show the true state. An update in those cycles would load a wrong ``STATUS`` byte, and the pause keeps every access out of the cycles in which the ring's state is still settling.
+
+Register ring
+-------------
+
+The ring map, the shift and the update are defined in the interface page. At an update, bytes 0 to 8 of the chain are copied into the pending settings at once, and bytes 9 to 11 are loaded with the status. Shifting after the update changes the chain only, never the pending settings, so you can start shifting the next image immediately. A later update replaces pending settings that have not been sent yet, and the latest update wins.
+
+.. list-table:: Status bytes, as loaded at an update
+   :header-rows: 1
+
+   * - Byte
+     - Bit
+     - Value
+   * - 9 (``STATUS``)
+     - 0
+     - 1 while the ring sees the core in reset
+   * - 9 (``STATUS``)
+     - 1
+     - 1 while settings are pending, a reload is asked for, or a settings transfer is open
+   * - 10 (``PACKETS``)
+     - 7:0
+     - packets completed since the ring's reset, modulo 256
+   * - 11 (``CLAMPS``)
+     - 7:0
+     - tones with a clamped pivot since the ring's reset, saturating at 255
+
+The status is taken from the state just before the update's own edge, so bit 1 tells you whether the settings of your previous update had been taken by then. To check that settings have arrived, do a second update with the same bytes some time later and read bit 1 back. An update at rest takes about 7 ``ring_clk`` cycles to close its transfer.
+
+Settings transfer
+-----------------
+
+The ring starts a transfer when settings are pending or the core asks for a reload, the ring sees the core out of reset, and no transfer is open. A transfer is open from the request until the ring sees the acknowledge fall again. The steps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Domain
+     - Cycle
+     - Action
+   * - 1
+     - ``ring_clk``
+     - edge U
+     - ``ring_update``: bytes 0 to 8 go to the pending settings
+   * - 2
+     - ``ring_clk``
+     - U+1
+     - the pending settings are copied into the transfer register and the request rises
+   * - 3
+     - ``clk``
+     - 2 to 3 edges later
+     - the core sees the request, captures the transfer register into its staging register and raises the acknowledge
+   * - 4
+     - ``clk``
+     - capture + 3
+     - the core commits the staging register into its settings if the ring stayed out of reset
+   * - 5
+     - ``ring_clk``
+     - 2 to 3 edges after the acknowledge
+     - the ring sees the acknowledge and drops the request
+   * - 6
+     - ``clk``
+     - 2 to 3 edges later
+     - the core sees the request low and drops the acknowledge
+   * - 7
+     - ``ring_clk``
+     - 2 to 3 edges later
+     - the ring sees the acknowledge low, and the transfer is closed
+
+From the update to the commit takes about one ``ring_clk`` period and six ``clk`` periods (about 82 ns in ``func``). The ring holds the transfer register unchanged from step 2 until step 5, so the core samples it only while it is stable. The settings reach the lanes at the next packet, when its first tone leaves the tone buffer.
+
+Staging and commit
+~~~~~~~~~~~~~~~~~~
+
+The core never writes the captured bytes straight into its settings. A ring reset is asynchronous and can arrive while the request, already high in the core's synchronizer, causes a capture. The captured bytes can then be a mix of old and reset values. The core therefore commits the staging register only if its synchronized view of the ring's reset level stayed inactive for the three ``clk`` cycles after the capture, and otherwise discards it and keeps its settings. Three cycles cover the two synchronizer stages plus one cycle for a first stage that resolves late, so a reset that began before the capture edge is always seen in time. A capture in the three cycles before a ring reset is discarded as well, which costs nothing, because the ring loses those bytes anyway.
+
+The status batches use the same rule in the other direction. The ring commits a batch into its totals only if it saw the core out of reset for the three ``ring_clk`` cycles after the capture.
+
+Reload after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After its reset the core holds the reset values, and the ring may hold newer settings. The core therefore asks the ring for a reload as soon as it leaves reset and keeps ``accept_enable`` low, and with it ``tin_ready``, until the reload has been committed. The reload sends the bytes of the last update, or the reset values if there was none since the ring's reset. If the core sees the ring in reset, it starts at once with its reset values, which is what the ring would send. A packet can therefore never start on reset values while the ring holds other settings.
+
+A single toggle per write, without reset levels and reload, would lose settings under a reset of one domain alone. A core reset would leave the core on the reset values or on an older configuration, depending on how many writes had happened before, and updates during the core's reset would be lost. With the four-phase handshake, the reload and the pending register, neither can happen. An update made while the core is in reset stays pending and is sent with the reload.
+
+Status transfer
+---------------
+
+The core counts ``packet_done`` and ``clamp_event`` pulses in two event counters. When either is non-zero, the ring is out of reset and no status transfer is open, the core copies the counts into a batch register, restarts the counters with the events of that cycle, and raises its status request. The ring captures the batch, acknowledges, and adds it to its totals after the three-cycle check. The handshake runs exactly as for the settings, with the roles of the two domains swapped.
+
+Events that occur while a transfer is open are counted and sent with the next one, so none is lost even at one event per ``clk`` cycle. A toggle per event would lose events that come closer together than the ring can sample (25 ns apart is already too close), and a count sent without a handshake could be captured with mixed bits. ``PACKETS`` adds the batch modulo 256. ``CLAMPS`` saturates at 255, both in the core's counter and in the ring's total.
+
+Crossings
+---------
+
+Every signal that crosses between the domains is one of those below. A single-bit level goes straight from its source flip-flop to the first stage of an ``mdet_sync``, with no logic between. Multi-bit data is held by its source from the request until the acknowledge and is captured under an enable that follows from the synchronized request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source register
+     - From
+     - Received by
+     - Kind
+   * - ``ring_in_reset``
+     - ``ring_clk``
+     - ``u_ring_level_sync``
+     - level, the ring's reset
+   * - ``settings_request``
+     - ``ring_clk``
+     - ``u_settings_request_sync``
+     - level, request
+   * - ``transfer_settings``
+     - ``ring_clk``
+     - ``staged_settings``
+     - data, enabled by the synchronized ``settings_request``
+   * - ``status_ack``
+     - ``ring_clk``
+     - ``u_status_ack_sync``
+     - level, acknowledge
+   * - ``core_running``
+     - ``clk``
+     - ``u_core_running_sync``
+     - level, the core's reset
+   * - ``reload_request``
+     - ``clk``
+     - ``u_reload_sync``
+     - level, request
+   * - ``settings_ack``
+     - ``clk``
+     - ``u_settings_ack_sync``
+     - level, acknowledge
+   * - ``status_request``
+     - ``clk``
+     - ``u_status_request_sync``
+     - level, request
+   * - ``packet_batch``, ``clamp_batch``
+     - ``clk``
+     - ``staged_packets``, ``staged_clamps``
+     - data, enabled by the synchronized ``status_request``
+
+The ring's reset level is sent as "ring in reset" and the core's as "core running". Each synchronizer is cleared by the reset of its own domain, and the two polarities make the cleared value the safe one on each side. A core that leaves reset reads "ring running" until its synchronizer has settled, so it waits for the reload rather than taking its reset values too early. A ring that leaves reset reads "core in reset", so it starts no transfer before it sees the core.
