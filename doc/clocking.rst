@@ -127,7 +127,7 @@ From the update to the commit takes about one ``ring_clk`` period and six ``clk`
 Staging and commit
 ~~~~~~~~~~~~~~~~~~
 
-The core never writes the captured bytes straight into its settings. A ring reset is asynchronous and can arrive while the request, already high in the core's synchronizer, causes a capture. The captured bytes can then be a mix of old and reset values. The core therefore commits the staging register only if its synchronized view of the ring's reset level stayed inactive for the three ``clk`` cycles after the capture, and otherwise discards it and keeps its settings. Three cycles cover the two synchronizer stages plus one cycle for a first stage that resolves late, so a reset that began before the capture edge is always seen in time. A capture in the three cycles before a ring reset is discarded as well, which costs nothing, because the ring loses those bytes anyway.
+The core never writes the captured bytes straight into its settings. A ring reset is asynchronous and can arrive while the request, already high in the core's synchronizer, causes a capture. Bytes captured across the start of the reset cannot be trusted, and the ring itself has lost them. The core therefore commits the staging register only if its synchronized view of the ring's reset level stayed inactive for the three ``clk`` cycles after the capture, and otherwise discards it and keeps its settings. Three cycles cover the two synchronizer stages plus one cycle for a first stage that resolves late, so a reset that began before the capture edge is always seen in time. A capture in the three cycles before a ring reset is discarded as well, which costs nothing, because the ring loses those bytes anyway.
 
 The status batches use the same rule in the other direction. The ring commits a batch into its totals only if it saw the core out of reset for the three ``ring_clk`` cycles after the capture.
 
