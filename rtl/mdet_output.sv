@@ -6,14 +6,14 @@ module mdet_output (
 
   // equalized result from the lanes
   input  logic             result_valid,
-  input  logic [23:0]      result_stream [4],
-  input  logic [7:0]       result_gain [4],
+  input  logic [3:0][23:0] result_stream,
+  input  logic [3:0][7:0]  result_gain,
   input  logic [7:0]       result_tone,
   input  logic             result_pilot,
   input  logic             result_sym_last,
   input  logic             result_pkt_last,
   input  logic [1:0]       result_nsts,
-  input  logic [7:0]       result_out_gain [4],
+  input  logic [3:0][7:0]  result_out_gain,
 
   // equalized output port
   output logic             tout_valid,
