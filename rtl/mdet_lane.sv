@@ -1,0 +1,655 @@
+// MDET lane
+
+module mdet_lane #(
+  parameter int LANE = 0
+) (
+  input  logic                         clk,
+  input  logic                         core_rst_n,
+
+  // tone samples, antenna a at 24a+23:24a
+  input  logic [95:0]                  tone_data,
+
+  // slot control
+  input  logic                         y_load,
+  input  logic                         advance,
+
+  // H memory access
+  input  logic                         h_enable,
+  input  logic                         h_write,
+  input  logic [8:0]                   h_address,
+  input  logic [1:0]                   h_read_target,
+  input  logic                         h_write_track,
+
+  // W memory access
+  input  logic                         w_enable,
+  input  logic                         w_write,
+  input  logic [8:0]                   w_address,
+
+  // multiplier issue
+  input  logic                         issue_valid,
+  input  logic [2:0]                   issue_op,
+  input  logic [3:0]                   issue_index,
+  input  logic                         issue_bank,
+  input  logic                         issue_first,
+  input  logic                         issue_last,
+
+  // packet and tone settings
+  input  logic [1:0]                   nsts,
+  input  logic [1:0]                   modulation,
+  input  logic [4:0]                   track_shift,
+  input  logic [5:0]                   column_shift,
+  input  logic [3:0]                   ltf_negate,
+  input  logic                         ltf_first,
+  input  logic                         ltf_last,
+  input  logic [1:0]                   ltf_shift,
+
+  // filter unit
+  input  logic signed [17:0]           inverse_entry_re,
+  input  logic signed [17:0]           inverse_entry_im,
+  input  logic [7:0]                   inverse_gain,
+  input  logic signed [mdet_pkg::ENTRY_BITS-1:0] row_re [4],
+  input  logic signed [mdet_pkg::ENTRY_BITS-1:0] row_im [4],
+  input  logic signed [11:0]           decision_all_re [4],
+  input  logic signed [11:0]           decision_all_im [4],
+
+  // Gram products
+  output logic                         gram_valid,
+  output logic [3:0]                   gram_index,
+  output logic signed [2*mdet_pkg::ENTRY_BITS:0] gram_re,
+  output logic signed [2*mdet_pkg::ENTRY_BITS:0] gram_im,
+
+  // W column entry
+  output logic                         column_valid,
+  output logic [1:0]                   column_stream,
+  output logic signed [mdet_pkg::ENTRY_BITS-1:0] column_re,
+  output logic signed [mdet_pkg::ENTRY_BITS-1:0] column_im,
+
+  // sliced decision of this lane's stream
+  output logic signed [11:0]           decision_re,
+  output logic signed [11:0]           decision_im,
+
+  // equalized stream
+  output logic [23:0]                  result_stream,
+  output logic [7:0]                   result_gain
+);
+
+  import mdet_pkg::*;
+
+  localparam int B = ENTRY_BITS;
+  localparam int FIELD = ENTRY_BITS + GUARD_BITS;
+  localparam int WIDE = (B + 6 > 18) ? B + 6 : 18;
+  localparam int NARROW = (B > SAMPLE_BITS) ? B : SAMPLE_BITS;
+  localparam int PRODUCT = WIDE + NARROW;
+  localparam int ACC = PRODUCT + 3;
+  localparam int ERROR = B + 6;
+
+  // operations
+  localparam logic [2:0] OP_EQUALIZE = 3'd0;
+  localparam logic [2:0] OP_PREDICT = 3'd1;
+  localparam logic [2:0] OP_TRACK = 3'd2;
+  localparam logic [2:0] OP_GRAM = 3'd3;
+  localparam logic [2:0] OP_COLUMN = 3'd4;
+
+  // H read targets
+  localparam logic [1:0] TARGET_LTF = 2'd0;
+  localparam logic [1:0] TARGET_ROW = 2'd1;
+  localparam logic [1:0] TARGET_WORK = 2'd2;
+
+  typedef logic signed [B-1:0] entry_t;
+
+  function automatic logic signed [B-1:0] sat_entry(input logic signed [63:0] value);
+    if (value > 64'sd0 + ((64'sd1 <<< (B - 1)) - 1)) begin
+      return {1'b0, {(B - 1){1'b1}}};
+    end else if (value < -(64'sd1 <<< (B - 1))) begin
+      return {1'b1, {(B - 1){1'b0}}};
+    end
+    return value[B-1:0];
+  endfunction
+
+  function automatic logic signed [FIELD-1:0] sat_field(input logic signed [63:0] value);
+    if (value > ((64'sd1 <<< (FIELD - 1)) - 1)) begin
+      return {1'b0, {(FIELD - 1){1'b1}}};
+    end else if (value < -(64'sd1 <<< (FIELD - 1))) begin
+      return {1'b1, {(FIELD - 1){1'b0}}};
+    end
+    return value[FIELD-1:0];
+  endfunction
+
+  function automatic logic signed [11:0] sat_stream(input logic signed [63:0] value);
+    if (value > 64'sd2047) begin
+      return 12'sh7ff;
+    end else if (value < -64'sd2048) begin
+      return 12'sh800;
+    end
+    return value[11:0];
+  endfunction
+
+  function automatic logic signed [ERROR-1:0] sat_error(input logic signed [63:0] value);
+    if (value > ((64'sd1 <<< (ERROR - 1)) - 1)) begin
+      return {1'b0, {(ERROR - 1){1'b1}}};
+    end else if (value < -(64'sd1 <<< (ERROR - 1))) begin
+      return {1'b1, {(ERROR - 1){1'b0}}};
+    end
+    return value[ERROR-1:0];
+  endfunction
+
+  // H word: entry e at bits 2e*FIELD, I then Q, each FIELD bits
+  function automatic logic signed [FIELD-1:0] h_field(input logic [63:0] word, input int index);
+    return word[index*FIELD +: FIELD];
+  endfunction
+
+  // W word: entry e at bits 2e*B, I then Q, each B bits, gain at 63:56 of half 0
+  function automatic logic signed [B-1:0] w_field(input logic [63:0] word, input int index);
+    return word[index*B +: B];
+  endfunction
+
+  // slicer axis: thresholds at even multiples of the amplitude
+  function automatic logic signed [11:0] slice_axis(input logic signed [11:0] value, input logic [1:0] mode);
+    logic signed [11:0] level;
+    case (mode)
+      2'd0: level = 12'sd512;
+      2'd1: level = 12'sd362;
+      2'd2: level = (value >= 12'sd324 || value < -12'sd324) ? 12'sd486 : 12'sd162;
+      default: begin
+        if (value >= 12'sd474 || value < -12'sd474) begin
+          level = 12'sd553;
+        end else if (value >= 12'sd316 || value < -12'sd316) begin
+          level = 12'sd395;
+        end else if (value >= 12'sd158 || value < -12'sd158) begin
+          level = 12'sd237;
+        end else begin
+          level = 12'sd79;
+        end
+      end
+    endcase
+    return (value < 0) ? -level : level;
+  endfunction
+
+  // samples
+  logic signed [11:0] y_re [4];
+  logic signed [11:0] y_im [4];
+  logic signed [11:0] own_re;
+  logic signed [11:0] own_im;
+
+  always_ff @(posedge clk) begin
+    if (y_load) begin
+      for (int a = 0; a < 4; a++) begin
+        y_re[a] <= tone_data[24*a +: 12];
+        y_im[a] <= tone_data[24*a+12 +: 12];
+      end
+    end
+    if (advance) begin
+      own_re <= y_re[LANE];
+      own_im <= y_im[LANE];
+    end
+  end
+
+  // decisions and errors of the tones in prediction and update
+  logic signed [11:0] predict_re [4];
+  logic signed [11:0] predict_im [4];
+  logic signed [11:0] track_re [4];
+  logic signed [11:0] track_im [4];
+  logic signed [ERROR-1:0] error_re;
+  logic signed [ERROR-1:0] error_im;
+  logic signed [ERROR-1:0] track_error_re;
+  logic signed [ERROR-1:0] track_error_im;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int k = 0; k < 4; k++) begin
+        predict_re[k] <= decision_all_re[k];
+        predict_im[k] <= decision_all_im[k];
+        track_re[k] <= predict_re[k];
+        track_im[k] <= predict_im[k];
+      end
+      track_error_re <= error_re;
+      track_error_im <= error_im;
+    end
+  end
+
+  // W memory, operand registers at the read pins
+  logic [63:0] w_write_data;
+  logic [63:0] w_read_data;
+  logic        w_read_last;
+  logic        w_half_last;
+  logic [63:0] w_word0;
+  logic [63:0] w_word1;
+
+  always_comb begin
+    w_write_data = '0;
+    if (!w_address[0]) begin
+      w_write_data[0 +: B] = row_re[0];
+      w_write_data[B +: B] = row_im[0];
+      w_write_data[2*B +: B] = row_re[1];
+      w_write_data[3*B +: B] = row_im[1];
+      w_write_data[63:56] = inverse_gain;
+    end else begin
+      w_write_data[0 +: B] = row_re[2];
+      w_write_data[B +: B] = row_im[2];
+      w_write_data[2*B +: B] = row_re[3];
+      w_write_data[3*B +: B] = row_im[3];
+    end
+  end
+
+  mdet_sram_512x64 u_w_mem (
+    .clk        (clk),
+    .enable     (w_enable),
+    .write      (w_write),
+    .address    (w_address),
+    .write_data (w_write_data),
+    .read_data  (w_read_data)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      w_read_last <= 1'b0;
+    end else begin
+      w_read_last <= w_enable & ~w_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_half_last <= w_address[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_read_last && !w_half_last) begin
+      w_word0 <= w_read_data;
+    end
+    if (w_read_last && w_half_last) begin
+      w_word1 <= w_read_data;
+    end
+  end
+
+  assign result_gain = w_word0[63:56];
+
+  // H memory, read register at the read pins
+  logic [63:0] h_write_data;
+  logic [63:0] h_read_data;
+  logic [63:0] h_read_word;
+  logic        h_read_last;
+  logic        h_read_ready;
+  logic [1:0]  h_target_last;
+  logic [1:0]  h_target_ready;
+  logic        h_half_last;
+  logic        h_half_ready;
+  logic [63:0] ltf_word;
+  logic [63:0] track_word;
+
+  assign h_write_data = h_write_track ? track_word : ltf_word;
+
+  mdet_sram_512x64 u_h_mem (
+    .clk        (clk),
+    .enable     (h_enable),
+    .write      (h_write),
+    .address    (h_address),
+    .write_data (h_write_data),
+    .read_data  (h_read_data)
+  );
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      h_read_last <= 1'b0;
+      h_read_ready <= 1'b0;
+    end else begin
+      h_read_last <= h_enable & ~h_write;
+      h_read_ready <= h_read_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h_target_last <= h_read_target;
+    h_half_last <= h_address[0];
+    h_target_ready <= h_target_last;
+    h_half_ready <= h_half_last;
+    if (h_read_last) begin
+      h_read_word <= h_read_data;
+    end
+  end
+
+  // row of the tone in prediction or update, and the build work row
+  entry_t row_h_re [4];
+  entry_t row_h_im [4];
+  entry_t work_re [4];
+  entry_t work_im [4];
+
+  always_ff @(posedge clk) begin
+    if (h_read_ready && h_target_ready == TARGET_ROW) begin
+      for (int e = 0; e < 2; e++) begin
+        row_h_re[2*h_half_ready+e] <= h_field(h_read_word, 2*e)[B-1:0];
+        row_h_im[2*h_half_ready+e] <= h_field(h_read_word, 2*e+1)[B-1:0];
+      end
+    end
+    if (h_read_ready && h_target_ready == TARGET_WORK) begin
+      for (int e = 0; e < 2; e++) begin
+        work_re[2*h_half_ready+e] <= h_field(h_read_word, 2*e)[B-1:0];
+        work_im[2*h_half_ready+e] <= h_field(h_read_word, 2*e+1)[B-1:0];
+      end
+    end
+  end
+
+  // D-LTF accumulation of one H word
+  logic signed [FIELD-1:0] scaled_re;
+  logic signed [FIELD-1:0] scaled_im;
+  logic [63:0]             ltf_next;
+
+  if (B < SAMPLE_BITS) begin : g_scale_down
+    localparam int DROP = SAMPLE_BITS - B;
+    assign scaled_re = FIELD'((13'(y_re[LANE]) + 13'(1 << (DROP - 1))) >>> DROP);
+    assign scaled_im = FIELD'((13'(y_im[LANE]) + 13'(1 << (DROP - 1))) >>> DROP);
+  end else begin : g_scale_up
+    assign scaled_re = FIELD'(y_re[LANE]) <<< (B - SAMPLE_BITS);
+    assign scaled_im = FIELD'(y_im[LANE]) <<< (B - SAMPLE_BITS);
+  end
+
+  always_comb begin
+    logic signed [FIELD+1:0] term;
+    logic signed [FIELD+1:0] total;
+    logic signed [FIELD-1:0] running;
+    logic signed [FIELD+1:0] rounded;
+    logic signed [FIELD-1:0] value;
+    int stream;
+    ltf_next = '0;
+    for (int c = 0; c < 4; c++) begin
+      stream = 2 * int'(h_half_ready) + c / 2;
+      term = (c % 2 == 0) ? (FIELD+2)'(scaled_re) : (FIELD+2)'(scaled_im);
+      if (ltf_negate[stream]) begin
+        term = -term;
+      end
+      total = term;
+      if (!ltf_first) begin
+        total = total + (FIELD+2)'(h_field(h_read_word, c));
+      end
+      running = sat_field(64'(total));
+      value = running;
+      if (ltf_last) begin
+        rounded = (FIELD+2)'(running);
+        if (ltf_shift != 2'd0) begin
+          rounded = (rounded + (FIELD+2)'(1 << (ltf_shift - 1))) >>> ltf_shift;
+        end
+        value = FIELD'(sat_entry(64'(rounded)));
+      end
+      if (stream > int'(nsts)) begin
+        value = '0;
+      end
+      ltf_next[c*FIELD +: FIELD] = value;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (h_read_ready && h_target_ready == TARGET_LTF) begin
+      ltf_word <= ltf_next;
+    end
+  end
+
+  // operand selection
+  logic signed [WIDE-1:0]   operand_a_re;
+  logic signed [WIDE-1:0]   operand_a_im;
+  logic signed [NARROW-1:0] operand_b_re;
+  logic signed [NARROW-1:0] operand_b_im;
+  logic [1:0]               gram_row;
+  logic [1:0]               gram_column;
+
+  // map a Gram index to (j, m), j <= m
+  always_comb begin
+    case (issue_index)
+      4'd0: begin gram_row = 2'd0; gram_column = 2'd0; end
+      4'd1: begin gram_row = 2'd0; gram_column = 2'd1; end
+      4'd2: begin gram_row = 2'd0; gram_column = 2'd2; end
+      4'd3: begin gram_row = 2'd0; gram_column = 2'd3; end
+      4'd4: begin gram_row = 2'd1; gram_column = 2'd1; end
+      4'd5: begin gram_row = 2'd1; gram_column = 2'd2; end
+      4'd6: begin gram_row = 2'd1; gram_column = 2'd3; end
+      4'd7: begin gram_row = 2'd2; gram_column = 2'd2; end
+      4'd8: begin gram_row = 2'd2; gram_column = 2'd3; end
+      default: begin gram_row = 2'd3; gram_column = 2'd3; end
+    endcase
+  end
+
+  always_comb begin
+    entry_t bank_re [4];
+    entry_t bank_im [4];
+    int slot;
+    slot = int'(issue_index[1:0]);
+    for (int e = 0; e < 4; e++) begin
+      bank_re[e] = issue_bank ? row_h_re[e] : work_re[e];
+      bank_im[e] = issue_bank ? row_h_im[e] : work_im[e];
+    end
+    operand_a_re = '0;
+    operand_a_im = '0;
+    operand_b_re = '0;
+    operand_b_im = '0;
+    case (issue_op)
+      OP_EQUALIZE: begin
+        operand_a_re = WIDE'(w_field(issue_index[1] ? w_word1 : w_word0, 2 * int'(issue_index[0])));
+        operand_a_im = WIDE'(w_field(issue_index[1] ? w_word1 : w_word0, 2 * int'(issue_index[0]) + 1));
+        operand_b_re = NARROW'(y_re[slot]);
+        operand_b_im = NARROW'(y_im[slot]);
+      end
+      OP_PREDICT: begin
+        operand_a_re = WIDE'(row_h_re[slot]);
+        operand_a_im = WIDE'(row_h_im[slot]);
+        operand_b_re = NARROW'(predict_re[slot]);
+        operand_b_im = NARROW'(predict_im[slot]);
+      end
+      OP_TRACK: begin
+        operand_a_re = WIDE'(track_error_re);
+        operand_a_im = WIDE'(track_error_im);
+        operand_b_re = NARROW'(track_re[slot]);
+        operand_b_im = NARROW'(track_im[slot]);
+      end
+      OP_GRAM: begin
+        operand_a_re = WIDE'(bank_re[gram_column]);
+        operand_a_im = WIDE'(bank_im[gram_column]);
+        operand_b_re = NARROW'(bank_re[gram_row]);
+        operand_b_im = NARROW'(bank_im[gram_row]);
+      end
+      default: begin
+        operand_a_re = WIDE'(inverse_entry_re);
+        operand_a_im = WIDE'(inverse_entry_im);
+        operand_b_re = NARROW'(bank_re[slot]);
+        operand_b_im = NARROW'(bank_im[slot]);
+      end
+    endcase
+  end
+
+  // first product stage: four real products
+  logic signed [PRODUCT-1:0] product_rr;
+  logic signed [PRODUCT-1:0] product_ii;
+  logic signed [PRODUCT-1:0] product_ri;
+  logic signed [PRODUCT-1:0] product_ir;
+  logic                      p1_valid;
+  logic [2:0]                p1_op;
+  logic [3:0]                p1_index;
+  logic                      p1_first;
+  logic                      p1_last;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      p1_valid <= 1'b0;
+    end else begin
+      p1_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      product_rr <= operand_a_re * operand_b_re;
+      product_ii <= operand_a_im * operand_b_im;
+      product_ri <= operand_a_re * operand_b_im;
+      product_ir <= operand_a_im * operand_b_re;
+      p1_op <= issue_op;
+      p1_index <= issue_index;
+      p1_first <= issue_first;
+      p1_last <= issue_last;
+    end
+  end
+
+  // second product stage: complex sum and accumulation
+  logic signed [ACC-1:0] acc_re;
+  logic signed [ACC-1:0] acc_im;
+  logic                  p2_valid;
+  logic [2:0]            p2_op;
+  logic [3:0]            p2_index;
+  logic                  p2_last;
+  logic                  p1_conjugate;
+
+  assign p1_conjugate = (p1_op == OP_TRACK) || (p1_op == OP_GRAM) || (p1_op == OP_COLUMN);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      p2_valid <= 1'b0;
+    end else begin
+      p2_valid <= p1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [ACC-1:0] sum_re;
+    logic signed [ACC-1:0] sum_im;
+    if (p1_valid) begin
+      if (p1_conjugate) begin
+        sum_re = ACC'(product_rr) + ACC'(product_ii);
+        sum_im = ACC'(product_ir) - ACC'(product_ri);
+      end else begin
+        sum_re = ACC'(product_rr) - ACC'(product_ii);
+        sum_im = ACC'(product_ri) + ACC'(product_ir);
+      end
+      if (!p1_first) begin
+        sum_re = sum_re + acc_re;
+        sum_im = sum_im + acc_im;
+      end
+      acc_re <= sum_re;
+      acc_im <= sum_im;
+      p2_op <= p1_op;
+      p2_index <= p1_index;
+      p2_last <= p1_last;
+    end
+  end
+
+  // Gram products leave from the second stage
+  assign gram_valid = p2_valid && p2_op == OP_GRAM;
+  assign gram_index = p2_index;
+  assign gram_re = acc_re[2*B:0];
+  assign gram_im = acc_im[2*B:0];
+
+  // equalized stream and prediction error
+  logic signed [11:0] stream_re;
+  logic signed [11:0] stream_im;
+
+  always_ff @(posedge clk) begin
+    if (p2_valid && p2_last && p2_op == OP_EQUALIZE) begin
+      stream_re <= sat_stream(64'((acc_re + ACC'(1 << (B - 6))) >>> (B - 5)));
+      stream_im <= sat_stream(64'((acc_im + ACC'(1 << (B - 6))) >>> (B - 5)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [ACC:0] full_re;
+    logic signed [ACC:0] full_im;
+    if (p2_valid && p2_last && p2_op == OP_PREDICT) begin
+      full_re = ((ACC+1)'(own_re) <<< (B - 3)) - (ACC+1)'(acc_re);
+      full_im = ((ACC+1)'(own_im) <<< (B - 3)) - (ACC+1)'(acc_im);
+      error_re <= sat_error(64'((full_re + (ACC+1)'(16)) >>> 5));
+      error_im <= sat_error(64'((full_im + (ACC+1)'(16)) >>> 5));
+    end
+  end
+
+  assign result_stream = {stream_im, stream_re};
+
+  // slicer
+  always_comb begin
+    decision_re = slice_axis(stream_re, modulation);
+    decision_im = (modulation == 2'd0) ? 12'sd0 : slice_axis(stream_im, modulation);
+    if (LANE > int'(nsts)) begin
+      decision_re = '0;
+      decision_im = '0;
+    end
+  end
+
+  // variable rounding, first stage: shift 2v right by the amount
+  // rnd(v, s) = ((2v >>> s) + 1) >>> 1 covers s = 0 as well
+  localparam int SHIFT_LIMIT = ACC + 1;
+
+  logic signed [ACC:0] shifted_re;
+  logic signed [ACC:0] shifted_im;
+  logic                r1_valid;
+  logic [2:0]          r1_op;
+  logic [3:0]          r1_index;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      r1_valid <= 1'b0;
+    end else begin
+      r1_valid <= p2_valid && ((p2_op == OP_TRACK) || (p2_op == OP_COLUMN && p2_last));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    int amount;
+    amount = (p2_op == OP_TRACK) ? int'(track_shift) : int'(column_shift);
+    if (amount > SHIFT_LIMIT) begin
+      amount = SHIFT_LIMIT;
+    end
+    if (p2_valid) begin
+      shifted_re <= ((ACC+1)'(acc_re) <<< 1) >>> amount;
+      shifted_im <= ((ACC+1)'(acc_im) <<< 1) >>> amount;
+      r1_op <= p2_op;
+      r1_index <= p2_index;
+    end
+  end
+
+  // variable rounding, second stage: tracking update or W column entry
+  entry_t r2_re;
+  entry_t r2_im;
+  entry_t r2_previous_re;
+  entry_t r2_previous_im;
+  logic   r2_valid;
+  logic   r2_column;
+  logic [1:0] r2_stream;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      r2_valid <= 1'b0;
+    end else begin
+      r2_valid <= r1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic signed [ACC:0] rounded_re;
+    logic signed [ACC:0] rounded_im;
+    int slot;
+    slot = int'(r1_index[1:0]);
+    rounded_re = (shifted_re + (ACC+1)'(1)) >>> 1;
+    rounded_im = (shifted_im + (ACC+1)'(1)) >>> 1;
+    if (r1_valid) begin
+      if (r1_op == OP_TRACK) begin
+        r2_previous_re <= r2_re;
+        r2_previous_im <= r2_im;
+        r2_re <= sat_entry(64'(rounded_re) + 64'(row_h_re[slot]));
+        r2_im <= sat_entry(64'(rounded_im) + 64'(row_h_im[slot]));
+      end else begin
+        r2_re <= sat_entry(64'(rounded_re));
+        r2_im <= sat_entry(64'(rounded_im));
+      end
+      r2_column <= (r1_op == OP_COLUMN);
+      r2_stream <= r1_index[3:2];
+    end
+  end
+
+  assign column_valid = r2_valid && r2_column;
+  assign column_stream = r2_stream;
+  assign column_re = r2_re;
+  assign column_im = r2_im;
+
+  // updated H word, entries k-1 and k
+  always_comb begin
+    track_word = '0;
+    track_word[0 +: FIELD] = FIELD'(r2_previous_re);
+    track_word[FIELD +: FIELD] = FIELD'(r2_previous_im);
+    track_word[2*FIELD +: FIELD] = FIELD'(r2_re);
+    track_word[3*FIELD +: FIELD] = FIELD'(r2_im);
+  end
+
+endmodule

@@ -1,0 +1,670 @@
+// MDET sequencer
+
+module mdet_sequencer (
+  input  logic         clk,
+  input  logic         core_rst_n,
+
+  // tone buffer
+  input  logic         tone_valid,
+  output logic         tone_ready,
+  input  logic [117:0] tone_record,
+
+  // settings
+  input  logic [15:0]  noise,
+  input  logic [3:0]   mu,
+  input  logic         refresh_share,
+  input  logic [7:0]   out_gain [4],
+
+  // channel estimator
+  output logic         ltf_take,
+  input  logic         ltf_pending,
+  input  logic         ltf_final,
+  input  logic [8:0]   tone_count,
+
+  // lane control
+  output logic         lane_enable,
+  output logic         y_load,
+  output logic         advance,
+  output logic         h_enable,
+  output logic         h_write,
+  output logic [8:0]   h_address,
+  output logic [1:0]   h_read_target,
+  output logic         h_write_track,
+  output logic         w_enable,
+  output logic         w_write,
+  output logic [8:0]   w_address,
+  output logic         issue_valid,
+  output logic [2:0]   issue_op,
+  output logic [3:0]   issue_index,
+  output logic         issue_bank,
+  output logic         issue_first,
+  output logic         issue_last,
+  output logic [1:0]   nsts,
+  output logic [1:0]   modulation,
+  output logic [4:0]   track_shift,
+
+  // filter unit
+  output logic [15:0]  filter_noise,
+  input  logic         gram_ready,
+  output logic [7:0]   gram_tone,
+  output logic [3:0]   inverse_select,
+  input  logic         inverse_valid,
+  input  logic [7:0]   inverse_tone,
+  output logic         inverse_release,
+  input  logic         row_valid,
+
+  // output stage
+  output logic         result_valid,
+  output logic [7:0]   result_tone,
+  output logic         result_pilot,
+  output logic         result_sym_last,
+  output logic         result_pkt_last,
+  output logic [1:0]   result_nsts,
+  output logic [7:0]   result_out_gain [4],
+  input  logic         credit_return
+);
+
+  // operations, as in the lanes
+  localparam logic [2:0] OP_EQUALIZE = 3'd0;
+  localparam logic [2:0] OP_PREDICT = 3'd1;
+  localparam logic [2:0] OP_TRACK = 3'd2;
+  localparam logic [2:0] OP_GRAM = 3'd3;
+  localparam logic [2:0] OP_COLUMN = 3'd4;
+
+  localparam logic [1:0] TARGET_LTF = 2'd0;
+  localparam logic [1:0] TARGET_ROW = 2'd1;
+  localparam logic [1:0] TARGET_WORK = 2'd2;
+
+  typedef enum logic [1:0] {
+    MODE_DATA,
+    MODE_LTF,
+    MODE_BUILD
+  } mode_t;
+
+  typedef enum logic [2:0] {
+    W_IDLE,
+    W_COLUMN,
+    W_WAIT_ROW,
+    W_READY,
+    W_SECOND,
+    W_SETTLE
+  } w_state_t;
+
+  // head of the buffer
+  logic [7:0] head_tone;
+  logic       head_first;
+  logic       head_pilot;
+  logic       head_sym_last;
+  logic       head_pkt_last;
+
+  assign head_tone = tone_record[103:96];
+  assign head_first = tone_record[104];
+  assign head_pilot = tone_record[111];
+  assign head_sym_last = tone_record[116];
+  assign head_pkt_last = tone_record[117];
+
+  mode_t      mode;
+  w_state_t   w_state;
+
+  // packet settings
+  logic [1:0] packet_nsts;
+  logic [1:0] packet_mod;
+  logic [15:0] packet_noise;
+  logic [4:0] packet_track_shift;
+  logic       packet_share;
+  logic [7:0] packet_out_gain [4];
+  logic [3:0] data_symbol;
+
+  // data slot
+  logic       slot_busy;
+  logic [3:0] slot_cycle;
+  logic       do_equalize;
+  logic       do_predict;
+  logic       do_update;
+  logic [7:0] equalize_tone;
+  logic       equalize_pilot;
+  logic       equalize_sym_last;
+  logic       equalize_pkt_last;
+  logic [7:0] predict_tone;
+  logic [7:0] update_tone;
+  logic       update_refresh;
+  logic       update_parity;
+
+  // tones between equalization and update
+  logic       stage_e_valid;
+  logic [7:0] stage_e_tone;
+  logic       stage_e_refresh;
+  logic       stage_e_parity;
+  logic       stage_p_valid;
+  logic [7:0] stage_p_tone;
+  logic       stage_p_refresh;
+  logic       stage_p_parity;
+
+  // second H write of an update, after the slot
+  logic [1:0] tail;
+  logic [7:0] tail_tone;
+
+  // D-LTF slot
+  logic       ltf_busy;
+  logic [2:0] ltf_cycle;
+  logic [7:0] ltf_tone;
+
+  // output credits
+  logic [2:0] credits;
+
+  // refresh queue: tones from update to filter release
+  logic [8:0] queue [8];
+  logic [3:0] queue_push;
+  logic [3:0] queue_gram;
+  logic [3:0] queue_done;
+  logic [3:0] queue_count;
+  logic       queue_empty;
+  logic [8:0] queue_head;
+
+  assign queue_count = queue_push - queue_done;
+  assign queue_empty = (queue_push == queue_done);
+  assign queue_head = queue[queue_done[2:0]];
+
+  // filter build and refresh units
+  logic [1:0] build_phase;
+  logic [8:0] build_next;
+  logic [8:0] build_rows;
+  logic       gram_active;
+  logic [1:0] gram_part;
+  logic [1:0] column_stream;
+  logic       bank_next;
+
+  logic       load_valid;
+  logic       load_column;
+  logic [7:0] load_tone;
+  logic [1:0] load_sub;
+  logic       load_bank;
+  logic [1:0] load_phase;
+
+  logic       unit_valid;
+  logic       unit_column;
+  logic [1:0] unit_sub;
+  logic       unit_bank;
+  logic [1:0] unit_count;
+
+  logic [2:0] hold;
+
+  // slot start conditions
+  logic       refresh_mask_hit;
+  logic       refresh_block;
+  logic       can_equalize;
+  logic       pipeline_open;
+  logic       advance_go;
+  logic       refresh_go;
+  logic       slot_go;
+  logic       take_data;
+  logic       quiet;
+  logic       ltf_go;
+
+  // refresh share: tone r in data symbol s when r mod M = s mod M
+  assign refresh_mask_hit = packet_share ? (head_tone[3:0] == data_symbol[3:0]) : (head_tone[2:0] == data_symbol[2:0]);
+
+  // The refresh of a tone in the previous symbol must be written before the
+  // tone is equalized again. The oldest open refresh decides, because
+  // refreshes complete in tone order.
+  assign refresh_block = ~queue_empty & (queue_head[8] != data_symbol[0]) & (queue_head[7:0] <= head_tone);
+
+  assign can_equalize = tone_valid & ~head_first & (mode == MODE_DATA) & (credits != 3'd0) & ~refresh_block;
+  assign pipeline_open = (queue_count < 4'd7);
+  assign advance_go = (mode == MODE_DATA) & ~slot_busy & pipeline_open & (can_equalize | stage_e_valid | stage_p_valid);
+  assign refresh_go = (mode == MODE_DATA) & ~slot_busy & ~advance_go & ~queue_empty;
+  assign slot_go = advance_go | refresh_go;
+  assign take_data = advance_go & can_equalize;
+
+  assign quiet = ~slot_busy & ~ltf_busy & ~stage_e_valid & ~stage_p_valid & (tail == 2'd0) & queue_empty & (mode != MODE_BUILD);
+  assign ltf_go = tone_valid & ~ltf_busy & ((head_first & quiet) | ((mode == MODE_LTF) & ltf_pending & ~head_first));
+
+  assign tone_ready = take_data | ltf_go;
+  assign ltf_take = ltf_go;
+  assign y_load = take_data | ltf_go;
+  assign advance = advance_go;
+
+  // packet settings, taken with the packet's first tone
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      packet_nsts <= 2'd0;
+      packet_mod <= 2'd0;
+      packet_noise <= 16'd0;
+      packet_track_shift <= 5'd0;
+      packet_share <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        packet_out_gain[k] <= 8'd0;
+      end
+    end else if (ltf_go && head_first) begin
+      packet_nsts <= tone_record[106:105];
+      packet_mod <= tone_record[108:107];
+      packet_noise <= noise;
+      packet_track_shift <= ((mu >= 4'd2) && (mu <= 4'd12)) ? 5'd13 + 5'(mu) : 5'd25;
+      packet_share <= refresh_share;
+      for (int k = 0; k < 4; k++) begin
+        packet_out_gain[k] <= out_gain[k];
+      end
+    end
+  end
+
+  assign nsts = packet_nsts;
+  assign modulation = packet_mod;
+  assign track_shift = packet_track_shift;
+  assign filter_noise = packet_noise;
+  assign result_nsts = packet_nsts;
+  assign result_out_gain = packet_out_gain;
+
+  // mode
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mode <= MODE_DATA;
+    end else if (ltf_go && head_first) begin
+      mode <= MODE_LTF;
+    end else if (ltf_busy && ltf_cycle == 3'd7 && ltf_final) begin
+      mode <= MODE_BUILD;
+    end else if (mode == MODE_BUILD && inverse_release && build_rows + 9'd1 == tone_count) begin
+      mode <= MODE_DATA;
+    end
+  end
+
+  // D-LTF slot, eight cycles
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ltf_busy <= 1'b0;
+      ltf_cycle <= 3'd0;
+    end else if (ltf_go) begin
+      ltf_busy <= 1'b1;
+      ltf_cycle <= 3'd1;
+    end else if (ltf_busy) begin
+      ltf_cycle <= ltf_cycle + 3'd1;
+      if (ltf_cycle == 3'd7) begin
+        ltf_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ltf_go) begin
+      ltf_tone <= head_tone;
+    end
+  end
+
+  // data slot, sixteen cycles
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_busy <= 1'b0;
+      slot_cycle <= 4'd0;
+      do_equalize <= 1'b0;
+      do_predict <= 1'b0;
+      do_update <= 1'b0;
+    end else if (slot_go) begin
+      slot_busy <= 1'b1;
+      slot_cycle <= 4'd1;
+      do_equalize <= take_data;
+      do_predict <= advance_go & stage_e_valid;
+      do_update <= advance_go & stage_p_valid;
+    end else if (slot_busy) begin
+      slot_cycle <= slot_cycle + 4'd1;
+      if (slot_cycle == 4'd15) begin
+        slot_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_data) begin
+      equalize_tone <= head_tone;
+      equalize_pilot <= head_pilot;
+      equalize_sym_last <= head_sym_last;
+      equalize_pkt_last <= head_pkt_last;
+    end
+    if (advance_go) begin
+      predict_tone <= stage_e_tone;
+      update_tone <= stage_p_tone;
+      update_refresh <= stage_p_refresh;
+      update_parity <= stage_p_parity;
+    end
+  end
+
+  // pipeline stages and the data symbol count
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stage_e_valid <= 1'b0;
+      stage_p_valid <= 1'b0;
+      data_symbol <= 4'd0;
+    end else begin
+      if (advance_go) begin
+        stage_e_valid <= take_data;
+        stage_p_valid <= stage_e_valid;
+      end
+      if (ltf_go && head_first) begin
+        data_symbol <= 4'd0;
+      end else if (take_data && head_sym_last) begin
+        data_symbol <= data_symbol + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance_go) begin
+      stage_e_tone <= head_tone;
+      stage_e_refresh <= refresh_mask_hit;
+      stage_e_parity <= data_symbol[0];
+      stage_p_tone <= stage_e_tone;
+      stage_p_refresh <= stage_e_refresh;
+      stage_p_parity <= stage_e_parity;
+    end
+  end
+
+  // update tail
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      tail <= 2'd0;
+    end else begin
+      tail <= {tail[0], slot_busy & (slot_cycle == 4'd15) & do_update};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_busy && slot_cycle == 4'd15) begin
+      tail_tone <= update_tone;
+    end
+  end
+
+  // output credits
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      credits <= 3'd4;
+    end else begin
+      credits <= credits - 3'(take_data) + 3'(credit_return);
+    end
+  end
+
+  assign result_valid = slot_busy & (slot_cycle == 4'd8) & do_equalize;
+  assign result_tone = equalize_tone;
+  assign result_pilot = equalize_pilot;
+  assign result_sym_last = equalize_sym_last;
+  assign result_pkt_last = equalize_pkt_last;
+
+  // unit choice: a W column of the held inverse first, then Gram products
+  logic       unit_decide;
+  logic       column_go;
+  logic       gram_start;
+  logic       gram_go;
+  logic       launch;
+  logic [7:0] gram_start_tone;
+
+  assign unit_decide = (mode == MODE_BUILD) ? (build_phase == 2'd3) : (slot_busy & (slot_cycle == 4'd9));
+  assign column_go = (w_state == W_COLUMN) | ((w_state == W_IDLE) & inverse_valid);
+  assign gram_start_tone = (mode == MODE_BUILD) ? build_next[7:0] : queue[queue_gram[2:0]][7:0];
+  assign gram_start = ~gram_active & gram_ready & ((mode == MODE_BUILD) ? (build_next < tone_count) : (queue_gram != queue_push));
+  assign gram_go = gram_active | gram_start;
+  assign launch = unit_decide & (column_go | gram_go);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      build_phase <= 2'd0;
+    end else if (mode == MODE_BUILD) begin
+      build_phase <= build_phase + 2'd1;
+    end else begin
+      build_phase <= 2'd0;
+    end
+  end
+
+  // launch: H reads in the first two cycles, issues four cycles later
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      load_valid <= 1'b0;
+      load_phase <= 2'd0;
+      unit_valid <= 1'b0;
+      unit_count <= 2'd0;
+      gram_active <= 1'b0;
+      gram_part <= 2'd0;
+      column_stream <= 2'd0;
+      bank_next <= 1'b0;
+      build_next <= 9'd0;
+    end else begin
+      if (launch) begin
+        load_valid <= 1'b1;
+        load_phase <= 2'd0;
+        bank_next <= (mode == MODE_BUILD) & ~bank_next;
+        if (column_go) begin
+          column_stream <= column_stream + 2'd1;
+        end else begin
+          gram_active <= (gram_part != 2'd2);
+          gram_part <= (gram_part == 2'd2) ? 2'd0 : gram_part + 2'd1;
+          if (gram_start && mode == MODE_BUILD) begin
+            build_next <= build_next + 9'd1;
+          end
+        end
+      end else if (load_valid) begin
+        load_phase <= load_phase + 2'd1;
+        if (load_phase == 2'd3) begin
+          load_valid <= 1'b0;
+        end
+      end
+      if (ltf_go && head_first) begin
+        build_next <= 9'd0;
+        bank_next <= 1'b0;
+      end
+
+      if (load_valid && load_phase == 2'd3) begin
+        unit_valid <= 1'b1;
+        unit_count <= 2'd0;
+      end else if (unit_valid) begin
+        unit_count <= unit_count + 2'd1;
+        if (unit_count == 2'd3) begin
+          unit_valid <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      load_column <= column_go;
+      load_tone <= column_go ? inverse_tone : (gram_active ? gram_tone : gram_start_tone);
+      load_sub <= column_go ? column_stream : gram_part;
+      load_bank <= (mode == MODE_BUILD) & bank_next;
+      if (!column_go && gram_start) begin
+        gram_tone <= gram_start_tone;
+      end
+    end
+    if (load_valid && load_phase == 2'd3) begin
+      unit_column <= load_column;
+      unit_sub <= load_sub;
+      unit_bank <= load_bank;
+    end
+  end
+
+  // W row write and release
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      w_state <= W_IDLE;
+    end else begin
+      case (w_state)
+        W_IDLE: begin
+          if (launch && column_go) begin
+            w_state <= W_COLUMN;
+          end
+        end
+        W_COLUMN: begin
+          if (launch && column_stream == 2'd3) begin
+            w_state <= W_WAIT_ROW;
+          end
+        end
+        W_WAIT_ROW: begin
+          if (row_valid) begin
+            w_state <= W_READY;
+          end
+        end
+        W_READY: begin
+          if (mode == MODE_BUILD || (slot_busy && slot_cycle == 4'd8)) begin
+            w_state <= W_SECOND;
+          end
+        end
+        W_SECOND: begin
+          w_state <= W_SETTLE;
+        end
+        default: begin
+          w_state <= W_IDLE;
+        end
+      endcase
+    end
+  end
+
+  logic w_row_write;
+
+  assign w_row_write = ((w_state == W_READY) & ((mode == MODE_BUILD) | (slot_busy & (slot_cycle == 4'd8)))) | (w_state == W_SECOND);
+  assign inverse_release = (w_state == W_SECOND);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      build_rows <= 9'd0;
+    end else if (ltf_go && head_first) begin
+      build_rows <= 9'd0;
+    end else if (mode == MODE_BUILD && inverse_release) begin
+      build_rows <= build_rows + 9'd1;
+    end
+  end
+
+  // refresh queue
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      queue_push <= 4'd0;
+      queue_gram <= 4'd0;
+      queue_done <= 4'd0;
+    end else begin
+      if (slot_busy && slot_cycle == 4'd15 && do_update && update_refresh) begin
+        queue_push <= queue_push + 4'd1;
+      end
+      if (launch && !column_go && gram_start && mode == MODE_DATA) begin
+        queue_gram <= queue_gram + 4'd1;
+      end
+      if (inverse_release && mode == MODE_DATA) begin
+        queue_done <= queue_done + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_busy && slot_cycle == 4'd15 && do_update && update_refresh) begin
+      queue[queue_push[2:0]] <= {update_parity, update_tone};
+    end
+  end
+
+  // W memory port
+  always_comb begin
+    w_enable = 1'b0;
+    w_write = 1'b0;
+    w_address = {head_tone, 1'b0};
+    if (take_data) begin
+      w_enable = 1'b1;
+    end else if (slot_busy && slot_cycle == 4'd1 && do_equalize) begin
+      w_enable = 1'b1;
+      w_address = {equalize_tone, 1'b1};
+    end else if (w_row_write) begin
+      w_enable = 1'b1;
+      w_write = 1'b1;
+      w_address = {inverse_tone, w_state == W_SECOND};
+    end
+  end
+
+  // H memory port
+  always_comb begin
+    h_enable = 1'b0;
+    h_write = 1'b0;
+    h_address = {ltf_tone, 1'b0};
+    h_read_target = TARGET_LTF;
+    h_write_track = 1'b0;
+    if (ltf_busy && (ltf_cycle == 3'd1 || ltf_cycle == 3'd2)) begin
+      h_enable = 1'b1;
+      h_address = {ltf_tone, ltf_cycle == 3'd2};
+    end else if (ltf_busy && (ltf_cycle == 3'd4 || ltf_cycle == 3'd5)) begin
+      h_enable = 1'b1;
+      h_write = 1'b1;
+      h_address = {ltf_tone, ltf_cycle == 3'd5};
+    end else if (slot_busy && do_predict && (slot_cycle == 4'd2 || slot_cycle == 4'd3)) begin
+      h_enable = 1'b1;
+      h_address = {predict_tone, slot_cycle == 4'd3};
+      h_read_target = TARGET_ROW;
+    end else if (slot_busy && do_update && (slot_cycle == 4'd7 || slot_cycle == 4'd8)) begin
+      h_enable = 1'b1;
+      h_address = {update_tone, slot_cycle == 4'd8};
+      h_read_target = TARGET_ROW;
+    end else if (slot_busy && do_update && slot_cycle == 4'd15) begin
+      h_enable = 1'b1;
+      h_write = 1'b1;
+      h_address = {update_tone, 1'b0};
+      h_write_track = 1'b1;
+    end else if (tail[1]) begin
+      h_enable = 1'b1;
+      h_write = 1'b1;
+      h_address = {tail_tone, 1'b1};
+      h_write_track = 1'b1;
+    end else if (load_valid && (load_phase == 2'd0 || load_phase == 2'd1)) begin
+      h_enable = 1'b1;
+      h_address = {load_tone, load_phase == 2'd1};
+      h_read_target = load_bank ? TARGET_ROW : TARGET_WORK;
+    end
+  end
+
+  // multiplier issue
+  always_comb begin
+    issue_valid = 1'b0;
+    issue_op = OP_EQUALIZE;
+    issue_index = {2'd0, slot_cycle[1:0] - 2'd2};
+    issue_bank = unit_bank;
+    issue_first = 1'b1;
+    issue_last = 1'b1;
+    if (slot_busy && do_equalize && slot_cycle >= 4'd2 && slot_cycle <= 4'd5) begin
+      issue_valid = 1'b1;
+      issue_first = (slot_cycle == 4'd2);
+      issue_last = (slot_cycle == 4'd5);
+    end else if (slot_busy && do_predict && slot_cycle >= 4'd6 && slot_cycle <= 4'd9) begin
+      issue_valid = 1'b1;
+      issue_op = OP_PREDICT;
+      issue_first = (slot_cycle == 4'd6);
+      issue_last = (slot_cycle == 4'd9);
+    end else if (slot_busy && do_update && slot_cycle >= 4'd10 && slot_cycle <= 4'd13) begin
+      issue_valid = 1'b1;
+      issue_op = OP_TRACK;
+    end else if (unit_valid && unit_column) begin
+      issue_valid = 1'b1;
+      issue_op = OP_COLUMN;
+      issue_index = {unit_sub, unit_count};
+      issue_first = (unit_count == 2'd0);
+      issue_last = (unit_count == 2'd3);
+    end else if (unit_valid && ({unit_sub, unit_count} <= 4'd9)) begin
+      issue_valid = 1'b1;
+      issue_op = OP_GRAM;
+      issue_index = {unit_sub, unit_count};
+    end
+  end
+
+  // Gq entry for the next W column issue
+  always_comb begin
+    inverse_select = {load_sub, 2'd0};
+    if (unit_valid && unit_column && unit_count != 2'd3) begin
+      inverse_select = {unit_sub, unit_count + 2'd1};
+    end
+  end
+
+  // lane clock, with a hold for the lane pipeline
+  logic lane_busy;
+
+  assign lane_busy = slot_busy | ltf_busy | (mode == MODE_BUILD) | load_valid | unit_valid | (tail != 2'd0) | (w_state != W_IDLE);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hold <= 3'd0;
+    end else if (lane_busy) begin
+      hold <= 3'd7;
+    end else if (hold != 3'd0) begin
+      hold <= hold - 3'd1;
+    end
+  end
+
+  assign lane_enable = slot_go | ltf_go | lane_busy | (hold != 3'd0);
+
+endmodule
