@@ -94,7 +94,7 @@ module mdet_tone_buffer (
   end
 
   always_ff @(posedge clk) begin
-    if (head_free) begin
+    if (head_from_read || head_from_input) begin
       if (read_valid) begin
         head_record <= read_record;
       end else begin
