@@ -75,19 +75,21 @@ module mdet_tone_in (
     end
   end
 
-  // load the record every cycle, in_valid marks a taken tone
+  // hold the record between tones to keep the tone bus to the lanes quiet
   always_ff @(posedge clk) begin
-    in_record <= {tin_pkt_last,
-                  tin_sym_last,
-                  tin_pilot_value,
-                  tin_pilot,
-                  tin_ltf_sign,
-                  tin_tpilot,
-                  tin_mod,
-                  tin_nsts,
-                  tin_first,
-                  tone_index,
-                  tin_data};
+    if (transfer) begin
+      in_record <= {tin_pkt_last,
+                    tin_sym_last,
+                    tin_pilot_value,
+                    tin_pilot,
+                    tin_ltf_sign,
+                    tin_tpilot,
+                    tin_mod,
+                    tin_nsts,
+                    tin_first,
+                    tone_index,
+                    tin_data};
+    end
   end
 
 endmodule
