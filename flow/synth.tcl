@@ -1,0 +1,64 @@
+# MDET synthesis
+
+yosys -import
+source flow/settings.tcl
+set rtl_files $::env(RTL_FILES)
+
+# Read kit cells and macros as black boxes
+read_liberty -lib $slow_cell_lib
+foreach master $sram_masters {
+  read_liberty -lib [sram_view $master lib $slow_corner]
+}
+
+# Read the RTL
+read_slang --top $top {*}$rtl_files
+hierarchy -check -top $top
+
+# Elaborate and flatten
+synth -flatten -top $top -run :fine
+synth -top $top -run fine:
+chformal -remove
+opt_clean -purge
+
+# Keep register names for equivalence
+splitnets
+yosys rename -wire t:*DFF*
+opt -purge
+
+# Map flip-flops
+set dont_use_args {}
+foreach cell $dont_use_cells {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $slow_cell_lib {*}$dont_use_args
+opt
+setundef -zero
+
+# Map logic for delay
+set constraints [open $build_dir/abc.constr w]
+puts $constraints "set_driving_cell $abc_driver"
+puts $constraints "set_load $abc_load_ff"
+close $constraints
+abc -liberty $slow_cell_lib {*}$dont_use_args -constr $build_dir/abc.constr -D $clock_period_ps \
+  -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+splitnets
+opt_clean -purge
+
+# Remove the buffers that ABC left
+set buffer_map [open $build_dir/unbuffer.v w]
+foreach size {1 2 4 8 16} {
+  puts $buffer_map "module sg13g2_buf_$size (input A, output X); assign X = A; endmodule"
+}
+close $buffer_map
+techmap -map $build_dir/unbuffer.v
+opt_clean -purge
+
+# Tie constants and buffer feedthroughs
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+opt_clean -purge
+
+# Check and report
+tee -o $report_dir/synth_check.txt check -mapped
+tee -o $report_dir/synth_stat.txt stat -liberty $slow_cell_lib
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
