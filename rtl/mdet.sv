@@ -284,8 +284,8 @@ module mdet (
   logic [1:0]            column_stream [4];
   logic signed [B-1:0]   column_re [4];
   logic signed [B-1:0]   column_im [4];
-  logic [23:0]           result_stream [4];
-  logic [7:0]            result_gain [4];
+  logic [3:0][23:0]      result_stream;
+  logic [3:0][7:0]       result_gain;
 
   for (genvar i = 0; i < 4; i++) begin : g_lane_gate
     mdet_clock_gate u_gate (
@@ -496,7 +496,6 @@ module mdet (
   mdet_filter u_filter (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
-    .scan_en          (scan_en),
     .gram_valid       (gram_valid[0]),
     .gram_index       (gram_index[0]),
     .gram_re          (gram_re),
@@ -540,7 +539,7 @@ module mdet (
     .result_sym_last (result_sym_last),
     .result_pkt_last (result_pkt_last),
     .result_nsts     (result_nsts),
-    .result_out_gain (result_out_gain),
+    .result_out_gain ({result_out_gain[3], result_out_gain[2], result_out_gain[1], result_out_gain[0]}),
     .tout_valid      (tout_valid),
     .tout_ready      (tout_ready),
     .tout_data       (tout_data),
