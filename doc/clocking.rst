@@ -157,7 +157,7 @@ Every signal that crosses between the domains is one of those below. A single-bi
      - From
      - Received by
      - Kind
-   * - ``ring_in_reset``
+   * - ``ring_running``
      - ``ring_clk``
      - ``u_ring_level_sync``
      - level, the ring's reset
@@ -194,4 +194,4 @@ Every signal that crosses between the domains is one of those below. A single-bi
      - ``staged_packets``, ``staged_clamps``
      - data, enabled by the synchronized ``status_request``
 
-The ring's reset level is sent as "ring in reset" and the core's as "core running". Each synchronizer is cleared by the reset of its own domain, and the two polarities make the cleared value the safe one on each side. A core that leaves reset reads "ring running" until its synchronizer has settled, so it waits for the reload rather than taking its reset values too early. A ring that leaves reset reads "core in reset", so it starts no transfer before it sees the core.
+Both reset levels are sent as "running" from a flip-flop that the domain's reset clears, and each synchronizer is cleared by the reset of its own domain, so a synchronizer reads "in reset" until it has settled. A ring that leaves reset therefore starts no transfer before it sees the core. A core that leaves reset raises its reload request in its second cycle, when its synchronizer shows the ring's true level, and only from then on takes its reset values if the ring is in reset.

@@ -43,7 +43,7 @@ module mdet_ring (
   logic [CHAIN_BITS-1:0]   chain;
   logic [1:0]              startup;
   logic                    ring_ready;
-  logic                    ring_in_reset;
+  logic                    ring_running;
   logic [SETTING_BITS-1:0] pending_settings;
   logic                    settings_pending;
   logic [SETTING_BITS-1:0] transfer_settings;
@@ -81,7 +81,7 @@ module mdet_ring (
   logic [7:0]              clamp_count;
   logic [7:0]              packet_batch;
   logic [7:0]              clamp_batch;
-  logic                    ring_in_reset_seen;
+  logic                    ring_running_seen;
   logic                    settings_request_seen;
   logic                    status_ack_seen;
 
@@ -116,14 +116,12 @@ module mdet_ring (
     .q     (status_request_seen)
   );
 
-  // Hold the ring's own reset level in a set flop, so that the core's
-  // synchronizer, which clears to zero, reads "ring running" after a core reset
-  // and the core waits for the reload instead of taking its reset values.
+  // flag ring out of reset
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
-      ring_in_reset <= 1'b1;
+      ring_running <= 1'b0;
     end else begin
-      ring_in_reset <= 1'b0;
+      ring_running <= 1'b1;
     end
   end
 
@@ -256,8 +254,8 @@ module mdet_ring (
   mdet_sync u_ring_level_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
-    .d     (ring_in_reset),
-    .q     (ring_in_reset_seen)
+    .d     (ring_running),
+    .q     (ring_running_seen)
   );
 
   mdet_sync u_settings_request_sync (
@@ -283,12 +281,14 @@ module mdet_ring (
     end
   end
 
-  // ask for a reload until settings are taken
+  // Ask for a reload from the second cycle after reset until the settings are
+  // taken. By then the ring level synchronizer, which clears to "ring in
+  // reset", shows the ring's true state.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       reload_request <= 1'b0;
     end else begin
-      reload_request <= ~accept_enable;
+      reload_request <= core_running & ~accept_enable;
     end
   end
 
@@ -320,14 +320,14 @@ module mdet_ring (
       settings_check <= 2'd0;
     end else if (settings_capture) begin
       settings_check <= 2'd1;
-    end else if (ring_in_reset_seen) begin
+    end else if (!ring_running_seen) begin
       settings_check <= 2'd0;
     end else if (settings_check != 2'd0) begin
       settings_check <= settings_check + 2'd1;
     end
   end
 
-  assign settings_commit = (settings_check == 2'd3) & ~ring_in_reset_seen;
+  assign settings_commit = (settings_check == 2'd3) & ring_running_seen;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -342,7 +342,7 @@ module mdet_ring (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       accept_enable <= 1'b0;
-    end else if (settings_commit | ring_in_reset_seen) begin
+    end else if (settings_commit | (reload_request & ~ring_running_seen)) begin
       accept_enable <= 1'b1;
     end
   end
@@ -364,7 +364,7 @@ module mdet_ring (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status_request <= 1'b0;
-    end else if (ring_in_reset_seen) begin
+    end else if (!ring_running_seen) begin
       status_request <= 1'b0;
     end else if (status_start) begin
       status_request <= 1'b1;
@@ -378,7 +378,7 @@ module mdet_ring (
     if (!core_rst_n) begin
       packet_count <= 8'd0;
       clamp_count <= 8'd0;
-    end else if (ring_in_reset_seen) begin
+    end else if (!ring_running_seen) begin
       packet_count <= 8'd0;
       clamp_count <= 8'd0;
     end else if (status_start) begin
