@@ -219,8 +219,8 @@ module mdet_ring (
   end
 
   // Commit the batch only if the core stayed out of reset for three cycles
-  // after the capture, because a core reset in the capture window clears the
-  // batch while it is being sampled.
+  // after the capture. The synchronized request lags a core reset by up to
+  // three cycles, so a capture in that window is never counted.
   always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       status_check <= 2'd0;
@@ -313,8 +313,8 @@ module mdet_ring (
   end
 
   // Commit the staging register only if the ring stayed out of reset for three
-  // cycles after the capture, because a ring reset in the capture window can
-  // leave it with torn bytes.
+  // cycles after the capture. The synchronized request lags a ring reset by up
+  // to three cycles, and bytes captured in that window are not trusted.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       settings_check <= 2'd0;
