@@ -36,7 +36,7 @@ Each reset clears only its own domain. The other domain goes on running and sees
      - Minimum low time
      - Reason
    * - ``rst_n``
-     - 160 ns (four ``ring_clk`` periods, 20 ``clk`` periods)
+     - 167 ns (20 ``clk`` periods, more than four ``ring_clk`` periods)
      - the ring must see the core's reset level through its two-stage synchronizer and abandon an open transfer before the core leaves reset
    * - ``ring_rst_n``
      - 160 ns (four ``ring_clk`` periods)
@@ -92,7 +92,9 @@ Tone input
 
 A transfer takes place at each rising edge of ``clk`` at which ``tin_valid`` and ``tin_ready`` are both high. The marker and field ports are sampled with ``tin_data`` and are ignored where the table says they do not apply. ``tin_ready`` does not depend on ``tin_valid``. You may raise ``tin_valid`` at any time and may drop it between tones; once raised it must stay high, with data and markers unchanged, until the transfer.
 
-A packet is a run of symbols that starts with a tone marked ``tin_first`` and ends with a tone marked ``tin_pkt_last``. Its first N_LTF symbols are D-LTFs, with N_LTF = 1, 2, 4 and 4 for N_STS = 1, 2, 3 and 4. The remaining symbols are data symbols, of which there must be at least one. Every symbol of a packet must hold the same number of tones N_ST, which MDET counts in the first D-LTF. N_ST is 56, 114 or 242 for the 2, 4 and 8 MHz channels and must lie between 8 and 256. Tone *t* of a symbol is the *t*-th tone sent in it, counting from 0, and you must send the tones of every symbol in the same order. Within a packet, a tone with ``tin_first`` high, or a symbol of another length, breaks the packet, and the outputs of that packet and the next are then undefined.
+You may send tones on consecutive cycles. The tone buffer's memories take one access a cycle, so while tones arrive on every cycle the lanes get only the tones already read ahead, and the budgets of the specification assume that the tones of a symbol are spread over the symbol time (242 tones in 4,800 cycles). D-LTF tones sent faster than one every 8 cycles delay the filter build by the difference.
+
+A packet is a run of symbols that starts with a tone marked ``tin_first`` and ends with a tone marked ``tin_pkt_last``. Its first N_LTF symbols are D-LTFs, with N_LTF = 1, 2, 4 and 4 for N_STS = 1, 2, 3 and 4. The remaining symbols are data symbols, of which there must be at least one. Every symbol of a packet must hold the same number of tones N_ST, which MDET counts in the first D-LTF. N_ST is 56, 114 or 242 for the 2, 4 and 8 MHz channels and must lie between 24 and 256, because a rebuilt filter must be written before its tone comes round again. Tone *t* of a symbol is the *t*-th tone sent in it, counting from 0, and you must send the tones of every symbol in the same order. Within a packet, a tone with ``tin_first`` high, or a symbol of another length, breaks the packet, and the outputs of that packet and the next are then undefined.
 
 ``tin_ready`` is low:
 
@@ -132,7 +134,7 @@ Equalized output
 
 MDET sends one word for every data tone, in the order the tones came in, and none for D-LTF tones. Once ``tout_valid`` is high it stays high, with every ``tout_`` output unchanged, until the demapper takes the word. ``tout_valid`` does not depend on ``tout_ready``. Stream *k* of a packet with N_STS at most *k* is sent as zero with a zero gain.
 
-The stream values are two's complement with 9 fractional bits, so a 64-QAM point of unit average energy at 7/sqrt(42) is 0x0B8 after an ideal channel. The gain is an unsigned fraction in 1/256 steps. It is the reliability of the stream on that tone, 1 - sigma^2 (G^-1)_kk, where G is the tone's regularized Gram matrix, and it is zero on a tone whose factorization had to clamp a pivot.
+The stream values are two's complement with 9 fractional bits, so a 64-QAM point of unit average energy at 7/sqrt(42) is 0x229 (553) after an ideal channel with ``NOISE`` at zero. The gain is an unsigned fraction in 1/256 steps. It is the reliability of the stream on that tone, 1 - sigma^2 (G^-1)_kk, where G is the tone's regularized Gram matrix, and it is zero on a tone whose factorization had to clamp a pivot.
 
 ``tout_ready`` may stay low for any time. The buffer then fills, and ``tin_ready`` falls once it holds 512 tones. No tone is lost or reordered.
 

@@ -107,14 +107,14 @@ The lanes work in 16-cycle slots, one slot per data tone. A slot holds four cycl
    * - 12 to 15
      - refresh work: Gram products or W column of a tone being rebuilt
 
-Each lane slices its own stream to the packet's constellation, and the four decisions are exchanged through the filter unit. Decisions of absent streams are zero, and their columns of H are never updated. Every memory access has a fixed cycle of the slot, so accesses never meet on a single-port memory. A slot starts as soon as a tone is waiting, the previous slot has ended and the output stage has room. When no tone is waiting, the last tones are finished in slots that only predict and update.
+Each lane slices its own stream to the packet's constellation, and a tone marked ``tin_pilot`` to BPSK, because pilots are BPSK whatever the data constellation. The four decisions are exchanged through the filter unit. Decisions of absent streams are zero, and their columns of H are never updated. Every memory access has a fixed cycle of the slot, so accesses never meet on a single-port memory. A slot starts as soon as a tone is waiting, the previous slot has ended and the output stage has room. Within a packet, a slot waits for the next tone rather than running without one, so that a gap in the input never delays the next tone by a slot. After the packet's last tone, its last two tones are finished in slots that only predict and update, followed by slots that only refresh until the last symbol's rebuilt tones are written. The next packet's first tone leaves the buffer after that.
 
 At 16 cycles a tone, the lanes serve 300 tones in a symbol time against the 242 that arrive, so the tones that waited during the filter build are drained in about eight symbols, with refresh running all the time.
 
 Refresh
 ^^^^^^^
 
-In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt, where M is 8 or 16 from the ring. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. A rebuilt tone gets 4M >= 32 refresh cycles against the 26 it needs (10 Gram and 16 W column). The last data symbol of a packet is refreshed like the others, and its filters are not used.
+In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt, where M is 8 or 16 from the ring. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. A rebuilt tone's refresh must finish within N_ST - 2 slots of its update, and up to three rebuilt tones can be in progress at once around the end of a symbol, so the sequencer serves them in order of their deadlines. On average a rebuilt tone gets 4M >= 32 refresh cycles against the 26 it needs (10 Gram and 16 W column), and the interface's minimum N_ST of 24 leaves room for the filter unit's latency. The last data symbol of a packet is refreshed like the others, in the refresh-only slots after the packet, and its filters are not used.
 
 Output
 ^^^^^^
@@ -134,7 +134,7 @@ All arithmetic is on two's complement integers. rnd(v, s) adds 2^(s-1) and shift
      - Result
    * - input scaling
      - yq = rnd(y, 12 - B) per component
-     - B bits
+     - B+1 bits (rnd(2047, 2) is 512 for B = 10)
    * - D-LTF sum
      - acc = sat(acc + P[k][n] s_t yq, B + 2), first D-LTF without acc
      - B+2 bits
@@ -190,9 +190,9 @@ All arithmetic is on two's complement integers. rnd(v, s) adds 2^(s-1) and shift
      - sat(rnd(x_k OUT_GAIN_k, 6), 12)
      - Q3.9
 
-W_SCALE is 4, so a W entry holds 2^(B+4) times the filter in streams per input LSB. The pivot floor of 128 is 2^-10 of the normalized Gram diagonal, a condition number of about 1,000. MU values outside 2 to 12 act as 12.
+W_SCALE is 4, so a W entry holds 2^(B+4) times the filter in streams per input LSB. The pivot floor of 128 is 2^-10 of the largest normalized Gram diagonal. A tone on which the weakest stream is more than about 30 dB below the strongest therefore clamps and is sent with zero gains, as an erasure, even where the channel is not near-singular. In 20,000 random 4x4 channels this is 0.12% of the tones at 30 dB SNR and 0.77% at 42 dB. MU values outside 2 to 12 act as 12.
 
-The reciprocal normalizes its input to m' in [1, 2), takes the segment from the two bits below the leading one and a 15-bit position t within the segment, and evaluates c3, then c2 + rnd(acc t, 15), c1 + rnd(acc t, 15) and c0 + rnd(acc t, 15). The coefficients are a cubic minimax fit of 1/m' on each quarter of [1, 2), found by the Remez exchange in ``model/gen_recip.py`` and rounded to 16 fractional bits. This follows the Horner-form polynomial approximation of the reference thesis (Benbouchama, "Contribution à l'implémentation des réseaux de neurones artificiels sur hardware reconfigurable FPGA", section II.2.2 d). Its error is at most 2.4 LSB of the 16-bit result over every input.
+The reciprocal normalizes its input to m' in [1, 2), takes the segment from the two bits below the leading one and a 15-bit position t within the segment, and evaluates c3, then c2 + rnd(acc t, 15), c1 + rnd(acc t, 15) and c0 + rnd(acc t, 15). The coefficients are a cubic minimax fit of 1/m' on each quarter of [1, 2), found by the Remez exchange in ``model/gen_recip.py`` and rounded to 16 fractional bits. This follows the Horner-form polynomial approximation of the reference thesis (Benbouchama, "Contribution à l'implémentation des réseaux de neurones artificiels sur hardware reconfigurable FPGA", section II.2.2 d). Its error is at most 2.42 LSB of the result over every input, and the result lies in [2^15, 2^16 - 1].
 
 .. list-table:: Reciprocal coefficients (16 fractional bits)
    :header-rows: 1

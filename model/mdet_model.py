@@ -90,7 +90,7 @@ def bit_length(value):
 def reciprocal(pivot):
     """Return (mantissa, n) with 1/pivot close to mantissa * 2^-(n + 15).
 
-    pivot lies in [PIVOT_FLOOR, 2^18). The mantissa is in (2^15, 2^16].
+    pivot lies in [PIVOT_FLOOR, 2^18). The mantissa is in [2^15, 2^16 - 1].
     """
     n = bit_length(pivot)
     mantissa_in = pivot << (18 - n)
@@ -440,6 +440,8 @@ class Mdet:
             elif use_pilot:
                 value = -AMPLITUDE[0] if (record["pilot_value"] >> k) & 1 else AMPLITUDE[0]
                 decisions.append((value, 0))
+            elif record["pilot"]:
+                decisions.append(decide(streams[k], 0))
             else:
                 decisions.append(decide(streams[k], self.packet.modulation))
         mu_field = fields["pilot_mu"] if use_pilot else fields["mu"]
