@@ -1,0 +1,1236 @@
+// MDET top-level testbench
+
+`timescale 1ns/1ps
+
+module mdet_tb;
+
+  // vector storage
+  localparam int MAX_TONES = 8192;
+  localparam int MAX_WORDS = 8192;
+  localparam int MAX_STREAM = 16384;
+
+  // figures of the interface
+  localparam int BUFFER_TONES = 512;
+  localparam int SYMBOL_CYCLES = 4800;
+  localparam int SYMBOL_TONES = 242;
+  localparam real RESET_NS = 160.0;
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam logic [95:0] RING_RESET = {8'h00, 8'h00, 8'h01, 8'h40, 8'h40, 8'h40, 8'h40, 8'h00, 8'h04, 8'h05, 8'h01, 8'h00};
+
+  // Tones leave the buffer ahead of their words by at most the four output credits and the
+  // sequencer's own registers, so the bench allows this many in flight.
+  localparam int IN_FLIGHT_MAX = 8;
+
+  // The reload after a core reset crosses to the ring and back through two-stage synchronizers,
+  // so tin_ready cannot rise sooner than one ring period after rst_n.
+  localparam real RELOAD_MIN_NS = 40.0;
+
+  // The ring takes no shift or update in the first three ring_clk cycles after ring_rst_n rises,
+  // so the first access is at this edge.
+  localparam int RING_FIRST_EDGE = 4;
+
+  // bench bounds
+  localparam int QUIET_EDGES = 30000;
+  localparam int SETTLE_POLLS = 16;
+
+  // pacing of tin_valid and tout_ready
+  localparam int PACE_FULL = 0;
+  localparam int PACE_RANDOM = 1;
+  localparam int PACE_SYMBOL = 2;
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic tin_valid = 1'b0;
+  logic tin_ready;
+  logic [95:0] tin_data = '0;
+  logic tin_first = 1'b0;
+  logic [1:0] tin_nsts = '0;
+  logic [1:0] tin_mod = '0;
+  logic tin_tpilot = 1'b0;
+  logic tin_ltf_sign = 1'b0;
+  logic tin_pilot = 1'b0;
+  logic [3:0] tin_pilot_value = '0;
+  logic tin_sym_last = 1'b0;
+  logic tin_pkt_last = 1'b0;
+  logic tout_valid;
+  logic tout_ready = 1'b0;
+  logic [127:0] tout_data;
+  logic [7:0] tout_tone;
+  logic tout_pilot;
+  logic tout_sym_last;
+  logic tout_pkt_last;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b1;
+  logic [7:0] ring_in = '0;
+  logic [7:0] ring_out;
+  logic ring_shift = 1'b0;
+  logic ring_update = 1'b0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  mdet dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tin_valid(tin_valid),
+    .tin_ready(tin_ready),
+    .tin_data(tin_data),
+    .tin_first(tin_first),
+    .tin_nsts(tin_nsts),
+    .tin_mod(tin_mod),
+    .tin_tpilot(tin_tpilot),
+    .tin_ltf_sign(tin_ltf_sign),
+    .tin_pilot(tin_pilot),
+    .tin_pilot_value(tin_pilot_value),
+    .tin_sym_last(tin_sym_last),
+    .tin_pkt_last(tin_pkt_last),
+    .tout_valid(tout_valid),
+    .tout_ready(tout_ready),
+    .tout_data(tout_data),
+    .tout_tone(tout_tone),
+    .tout_pilot(tout_pilot),
+    .tout_sym_last(tout_sym_last),
+    .tout_pkt_last(tout_pkt_last),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .ring_shift(ring_shift),
+    .ring_update(ring_update),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // core clock, period from the plusargs
+  real clk_period_ns = 8.333;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns))
+      clk_period_ns = 8.333;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // ring clock, asynchronous phase
+  initial begin
+    #3.7;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Count core clock edges. Readers at a rising edge see the number of that edge.
+  longint edge_count = 0;
+
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  // run control
+  string test_name = "workload";
+  string case_folder = "tests/cases";
+  longint watchdog_edges = 200000;
+  longint last_activity = 0;
+  bit monitor_on = 1'b0;
+  bit failed = 1'b0;
+  int mismatch_limit = 8;
+
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL %s (at edge %0d, %0t)", reason, edge_count, $realtime);
+      $finish;
+    end
+  endfunction
+
+  // bench random numbers, independent of the simulator's own
+  logic [31:0] random_state = 32'h2545f491;
+
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int bound);
+    return int'(random_next() % 32'(bound));
+  endfunction
+
+  // watchdog
+  always @(posedge clk) begin
+    if (edge_count > watchdog_edges)
+      fail($sformatf("watchdog: run %s passed %0d edges", test_name, watchdog_edges));
+    if (monitor_on && edge_count - last_activity > QUIET_EDGES)
+      fail($sformatf("watchdog: no transfer on tin, tout or the ring for %0d edges", QUIET_EDGES));
+  end
+
+  // case files
+
+  logic [111:0] tone_file [MAX_TONES];
+  logic [139:0] word_file [MAX_WORDS];
+  logic [8:0] setting_file [9];
+  logic [32:0] count_file [3];
+  bit tone_is_ltf [MAX_TONES];
+  int word_tone [MAX_WORDS];
+  int generation_of [256];
+  string case_name = "";
+  int tone_total = 0;
+  int word_total = 0;
+  int packet_total = 0;
+  int last_ltf_tone = 0;
+  int clamp_exact = -1;
+  int clamp_bound = 0;
+
+  function automatic int ltf_count(input logic [1:0] nsts);
+    return nsts == 2'd0 ? 1 : nsts == 2'd1 ? 2 : 4;
+  endfunction
+
+  // Return the data symbol whose refresh built the filter that symbol s uses, -1 for the build.
+  function automatic int filter_generation(input int tone, input int symbol, input int share);
+    int residue;
+    residue = tone % share;
+    if (symbol <= residue)
+      return -1;
+    return residue + share * ((symbol - 1 - residue) / share);
+  endfunction
+
+  task automatic load_case(input string name);
+    string base;
+    int handle;
+    int symbol;
+    int ltf_symbols;
+    int tone_index;
+    int data_symbol_count;
+    int symbol_tones;
+    int words;
+    int share;
+    int zero_gain_builds;
+    int last_refresh_tones;
+    bit open_packet;
+    logic [139:0] derived;
+    string suffixes [4];
+
+    suffixes = '{".tin.hex", ".tout.hex", ".ring.hex", ".count.hex"};
+
+    base = {case_folder, "/", name};
+    foreach (tone_file[i])
+      tone_file[i] = '1;
+    foreach (word_file[i])
+      word_file[i] = '1;
+    foreach (setting_file[i])
+      setting_file[i] = '1;
+    foreach (count_file[i])
+      count_file[i] = '1;
+
+    // read the four files
+    foreach (suffixes[i]) begin
+      handle = $fopen({base, suffixes[i]}, "r");
+      if (handle == 0)
+        fail({"missing vector file ", base, suffixes[i]});
+      $fclose(handle);
+    end
+    $readmemh({base, ".tin.hex"}, tone_file);
+    $readmemh({base, ".tout.hex"}, word_file);
+    $readmemh({base, ".ring.hex"}, setting_file);
+    $readmemh({base, ".count.hex"}, count_file);
+
+    // check the counts against the files
+    if (count_file[0][32] || count_file[1][32])
+      fail({"count file of ", name, " has fewer than two lines"});
+    tone_total = int'(count_file[0][31:0]);
+    word_total = int'(count_file[1][31:0]);
+    clamp_exact = count_file[2][32] ? -1 : int'(count_file[2][31:0]);
+    if (tone_total < 1 || tone_total >= MAX_TONES || word_total < 1 || word_total >= MAX_WORDS)
+      fail($sformatf("case %s: counts %0d tones, %0d words are out of range", name, tone_total, word_total));
+    if (tone_file[tone_total - 1][111:110] != 2'b00 || tone_file[tone_total][111:110] != 2'b11)
+      fail($sformatf("case %s: the tone file does not hold %0d lines", name, tone_total));
+    if (word_file[word_total - 1][139] != 1'b0 || word_file[word_total][139] != 1'b1)
+      fail($sformatf("case %s: the word file does not hold %0d lines", name, word_total));
+    foreach (setting_file[i])
+      if (setting_file[i][8])
+        fail($sformatf("case %s: the ring file does not hold 9 bytes", name));
+
+    // Find the packets and D-LTFs, and derive each word's markers from its tone.
+    packet_total = 0;
+    open_packet = 1'b0;
+    symbol = 0;
+    ltf_symbols = 1;
+    tone_index = 0;
+    symbol_tones = 0;
+    words = 0;
+    share = setting_file[4][0] ? 16 : 8;
+    zero_gain_builds = 0;
+    last_refresh_tones = 0;
+    for (int i = 0; i < tone_total; i++) begin
+      logic [111:0] tone;
+      tone = tone_file[i];
+      if (tone[96]) begin
+        if (open_packet)
+          fail($sformatf("case %s: tone %0d starts a packet inside a packet", name, i));
+        open_packet = 1'b1;
+        packet_total++;
+        symbol = 0;
+        tone_index = 0;
+        ltf_symbols = ltf_count(tone[98:97]);
+        foreach (generation_of[t])
+          generation_of[t] = -2;
+      end
+      if (!open_packet)
+        fail($sformatf("case %s: tone %0d lies outside a packet", name, i));
+      tone_is_ltf[i] = symbol < ltf_symbols;
+      if (tone_is_ltf[i]) begin
+        last_ltf_tone = i;
+      end else begin
+        if (words >= word_total)
+          fail($sformatf("case %s: more data tones than words", name));
+        derived = {1'b0, tone[109], tone[108], tone[103], 8'(tone_index), 128'd0};
+        if (word_file[words][139:128] != derived[139:128])
+          fail($sformatf("case %s: word %0d carries markers %h, its tone %0d gives %h", name, words,
+                         word_file[words][139:128], i, derived[139:128]));
+
+        // count the visible builds with all gains zero, a bound on the clamped builds
+        if (word_file[words][127:96] == 32'd0 && tone_index < 256) begin
+          int generation;
+          generation = filter_generation(tone_index, symbol - ltf_symbols, share);
+          if (generation_of[tone_index] != generation) begin
+            generation_of[tone_index] = generation;
+            zero_gain_builds++;
+          end
+        end
+        word_tone[words] = i;
+        words++;
+      end
+      tone_index++;
+      if (tone[108]) begin
+        symbol_tones = tone_index;
+        tone_index = 0;
+        symbol++;
+      end
+      if (tone[109]) begin
+        if (!tone[108])
+          fail($sformatf("case %s: tone %0d ends a packet without ending its symbol", name, i));
+        if (symbol <= ltf_symbols)
+          fail($sformatf("case %s: packet %0d has no data symbol", name, packet_total));
+        data_symbol_count = symbol - ltf_symbols;
+        for (int t = 0; t < symbol_tones; t++)
+          if (t % share == (data_symbol_count - 1) % share)
+            last_refresh_tones++;
+        open_packet = 1'b0;
+      end
+    end
+    if (open_packet)
+      fail($sformatf("case %s: the last packet has no pkt_last", name));
+    if (words != word_total)
+      fail($sformatf("case %s: %0d data tones against %0d words", name, words, word_total));
+    clamp_bound = zero_gain_builds + last_refresh_tones;
+    case_name = name;
+    $display("case %s: %0d tones, %0d words, %0d packets, settings %h %h %h %h %h %h %h %h %h", name, tone_total, word_total,
+             packet_total, setting_file[0][7:0], setting_file[1][7:0], setting_file[2][7:0], setting_file[3][7:0],
+             setting_file[4][7:0], setting_file[5][7:0], setting_file[6][7:0], setting_file[7][7:0], setting_file[8][7:0]);
+  endtask
+
+  function automatic logic [95:0] case_chain();
+    logic [95:0] chain;
+    chain = '0;
+    for (int i = 0; i < 9; i++)
+      chain[8 * i +: 8] = setting_file[i][7:0];
+    return chain;
+  endfunction
+
+  // stream state
+
+  // A stream is the case's tones sent some number of times in a row. Positions count from the last arming.
+  longint in_edge [MAX_STREAM];
+  longint offer_edge [MAX_STREAM];
+  longint take_edge [MAX_STREAM];
+  int send_count = 0;
+  int take_count = 0;
+  int stream_words = 0;
+  bit stream_armed = 1'b0;
+  bit offer_seen = 1'b0;
+  int mismatch_count = 0;
+  int packets_out = 0;
+  bit quiet_until_data = 1'b0;
+  bit capacity_check = 1'b0;
+
+  task automatic arm_stream(input int repeats);
+    if (repeats * tone_total >= MAX_STREAM)
+      fail("stream longer than the bench's storage");
+    send_count = 0;
+    take_count = 0;
+    offer_seen = 1'b0;
+    mismatch_count = 0;
+    stream_words = repeats * word_total;
+    stream_armed = 1'b1;
+  endtask
+
+  function automatic int word_position(input int word);
+    return (word / word_total) * tone_total + word_tone[word % word_total];
+  endfunction
+
+  // Return the tones accepted and not yet shown to have left the buffer, since tones leave in order.
+  function automatic int waiting_bound();
+    return send_count - (take_count == 0 ? 0 : word_position(take_count - 1) + 1);
+  endfunction
+
+  // tone driver
+
+  int pace_mode = PACE_FULL;
+  longint pace_origin = 0;
+  int pace_first = 0;
+  bit send_abort = 1'b0;
+  bit sender_busy = 1'b0;
+  bit offering = 1'b0;
+
+  // Drive junk while tin_valid is low, since MDET ignores it then.
+  task automatic idle_cycles(input int count);
+    repeat (count) begin
+      @(negedge clk);
+      tin_valid = 1'b0;
+      offering = 1'b0;
+      tin_data = {random_next(), random_next(), random_next()};
+      {tin_first, tin_nsts, tin_mod, tin_tpilot, tin_ltf_sign, tin_pilot} = 8'(random_next());
+      {tin_pilot_value, tin_sym_last, tin_pkt_last} = 6'(random_next());
+      @(posedge clk);
+    end
+  endtask
+
+  // Offer one tone and hold it until MDET takes it or the run aborts the stream.
+  task automatic send_tone(input int position);
+    logic [111:0] tone;
+    bit taken;
+    int index;
+    index = position % tone_total;
+    tone = tone_file[index];
+    @(negedge clk);
+    tin_data = tone[95:0];
+    tin_first = tone[96];
+    tin_nsts = tone[98:97];
+    tin_mod = tone[100:99];
+    tin_tpilot = tone[101];
+    tin_ltf_sign = tone[102];
+    tin_pilot = tone[103];
+    tin_pilot_value = tone[107:104];
+    tin_sym_last = tone[108];
+    tin_pkt_last = tone[109];
+    tin_valid = 1'b1;
+    taken = 1'b0;
+    offering = 1'b1;
+    while (!taken && !send_abort) begin
+      @(posedge clk);
+      if (rst_n && tin_ready && !send_abort) begin
+        taken = 1'b1;
+        in_edge[position] = edge_count;
+        send_count = position + 1;
+        last_activity = edge_count;
+        if (!tone_is_ltf[index])
+          quiet_until_data = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic int pace_gap(input int position);
+    longint due;
+    case (pace_mode)
+      PACE_RANDOM: begin
+        if (random_below(300) == 0)
+          return 50 + random_below(250);
+        return random_below(4) == 0 ? 1 + random_below(8) : 0;
+      end
+      PACE_SYMBOL: begin
+        due = pace_origin + longint'(position - pace_first) * SYMBOL_CYCLES / SYMBOL_TONES;
+        return due > edge_count + 1 ? int'(due - edge_count - 1) : 0;
+      end
+      default: return 0;
+    endcase
+  endfunction
+
+  // Send stream positions first to last-1 with the current pacing.
+  task automatic send_stream(input int first, input int last);
+    sender_busy = 1'b1;
+    for (int position = first; position < last && !send_abort; position++) begin
+      int gap;
+      if (pace_mode == PACE_SYMBOL && position == pace_first)
+        pace_origin = edge_count + 1;
+      gap = pace_gap(position);
+      if (gap > 0)
+        idle_cycles(gap);
+      send_tone(position);
+    end
+    @(negedge clk);
+    tin_valid = 1'b0;
+    offering = 1'b0;
+    sender_busy = 1'b0;
+  endtask
+
+  // output side
+
+  int ready_mode = READY_HIGH;
+  int ready_low_left = 0;
+
+  always @(negedge clk) begin
+    case (ready_mode)
+      READY_LOW: tout_ready = 1'b0;
+      READY_RANDOM: begin
+        if (ready_low_left > 0) begin
+          ready_low_left--;
+          tout_ready = 1'b0;
+        end else if (random_below(500) == 0) begin
+          ready_low_left = 100 + random_below(700);
+          tout_ready = 1'b0;
+        end else begin
+          tout_ready = random_below(3) != 0;
+        end
+      end
+      default: tout_ready = 1'b1;
+    endcase
+  end
+
+  task automatic take_word(input logic [139:0] got);
+    logic [139:0] expected;
+    if (!stream_armed || take_count >= stream_words)
+      fail($sformatf("extra word on tout: %035h after %0d of %0d words", got, take_count, stream_words));
+    expected = word_file[take_count % word_total];
+    if (got !== expected) begin
+      mismatch_count++;
+      if (mismatch_count <= 8)
+        $display("mismatch at word %0d (case %s word %0d, tone %0d of its symbol): expected %035h got %035h differ %035h",
+                 take_count, case_name, take_count % word_total, expected[135:128], expected, got, expected ^ got);
+      if (mismatch_count >= mismatch_limit)
+        fail($sformatf("%0d words differ from the case %s", mismatch_count, case_name));
+    end
+    take_edge[take_count] = edge_count;
+    if (got[138])
+      packets_out++;
+    take_count++;
+    offer_seen = 1'b0;
+    last_activity = edge_count;
+  endtask
+
+  // Sample tin_ready and tout_valid just after each edge, so that the next edge can show that
+  // neither moved when only the bench's inputs did.
+  bit after_edge_ready = 1'b0;
+  bit after_edge_valid = 1'b0;
+  bit after_edge_known = 1'b0;
+
+  initial forever begin
+    @(posedge clk);
+    #0.001;
+    after_edge_ready = tin_ready;
+    after_edge_valid = tout_valid;
+    after_edge_known = rst_n;
+  end
+
+  // protocol and output checks
+  bit held_valid = 1'b0;
+  logic [139:0] held_word = '0;
+  int ready_low_run = 0;
+
+  always @(posedge clk) begin
+    logic [139:0] got;
+    got = {1'b0, tout_pkt_last, tout_sym_last, tout_pilot, tout_tone, tout_data};
+    if (monitor_on && !rst_n) begin
+      if (tin_ready || tout_valid)
+        fail("tin_ready or tout_valid high while rst_n is low");
+      held_valid = 1'b0;
+    end else if (monitor_on) begin
+      if (after_edge_known && tin_ready != after_edge_ready)
+        fail("tin_ready changed between clock edges");
+      if (after_edge_known && tout_valid != after_edge_valid)
+        fail("tout_valid changed between clock edges");
+      if (held_valid && !tout_valid)
+        fail("tout_valid fell before tout_ready took the word");
+      if (held_valid && got != held_word)
+        fail($sformatf("tout changed from %035h to %035h before tout_ready took it", held_word, got));
+      if (tout_valid && quiet_until_data)
+        fail("tout_valid rose with no data tone sent since the reset");
+      // Take each offer once, so that a second transfer of the same tone is caught.
+      if (tin_valid && tin_ready && !offering)
+        fail("bench fault: a transfer on tin that the driver did not offer");
+      if (tin_valid && tin_ready)
+        offering = 1'b0;
+      ready_low_run = tin_ready ? 0 : ready_low_run + 1;
+      if (capacity_check && !tin_ready && waiting_bound() < BUFFER_TONES)
+        fail($sformatf("tin_ready low with at most %0d tones waiting", waiting_bound()));
+      if (tout_valid && !offer_seen && take_count < MAX_STREAM) begin
+        offer_edge[take_count] = edge_count;
+        offer_seen = 1'b1;
+      end
+      if (tout_valid && tout_ready)
+        take_word(got);
+      held_valid = tout_valid && !tout_ready;
+      held_word = got;
+    end
+  end
+
+  // Both handshake outputs fall with rst_n, without a clock edge.
+  always @(negedge rst_n) begin
+    after_edge_known = 1'b0;
+    held_valid = 1'b0;
+    if (monitor_on) begin
+      #0.001;
+      if (tin_ready || tout_valid)
+        fail("tin_ready or tout_valid did not fall at once with rst_n");
+    end
+  end
+
+  // register ring
+
+  int ring_edges = 0;
+
+  always @(posedge ring_clk or negedge ring_rst_n)
+    if (!ring_rst_n)
+      ring_edges <= 0;
+    else if (ring_edges < 1000000)
+      ring_edges <= ring_edges + 1;
+
+  // one ring cycle, no earlier than the first edge that the ring accepts after its reset
+  task automatic ring_step(input bit shift, input bit update, input bit circulate, input logic [7:0] data_in,
+                           output logic [7:0] data_out);
+    @(negedge ring_clk);
+    while (!ring_rst_n || ring_edges < RING_FIRST_EDGE - 1)
+      @(negedge ring_clk);
+    data_out = ring_out;
+    ring_shift = shift;
+    ring_update = update;
+    ring_in = circulate ? ring_out : data_in;
+    @(posedge ring_clk);
+    #1;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    last_activity = edge_count;
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    repeat (cycles)
+      @(posedge ring_clk);
+  endtask
+
+  // Read the chain by twelve shifts that feed ring_out back, which leaves it as it was.
+  task automatic ring_read(output logic [95:0] chain);
+    logic [7:0] data;
+    for (int i = 0; i < 12; i++) begin
+      ring_step(1'b1, 1'b0, 1'b1, 8'h00, data);
+      chain[8 * i +: 8] = data;
+    end
+  endtask
+
+  task automatic ring_load(input logic [95:0] chain);
+    logic [7:0] data;
+    for (int i = 0; i < 12; i++)
+      ring_step(1'b1, 1'b0, 1'b0, chain[8 * i +: 8], data);
+  endtask
+
+  task automatic ring_update_pulse();
+    logic [7:0] data;
+    ring_step(1'b0, 1'b1, 1'b0, 8'h00, data);
+  endtask
+
+  task automatic ring_write(input logic [95:0] chain);
+    ring_load(chain);
+    ring_update_pulse();
+  endtask
+
+  // Load the status bytes by an update and read the chain. The update also applies bytes 0 to 8 again.
+  task automatic ring_status(output logic [95:0] chain);
+    ring_update_pulse();
+    ring_read(chain);
+  endtask
+
+  task automatic expect_chain(input logic [95:0] chain, input logic [95:0] expected, input logic [95:0] care, input string what);
+    if (((chain ^ expected) & care) != '0)
+      fail($sformatf("ring read %024h after %s, expected %024h where %024h", chain, what, expected, care));
+  endtask
+
+  // Poll STATUS until the core is out of reset and holds the settings.
+  task automatic wait_settings_taken();
+    logic [95:0] chain;
+    for (int poll = 0; poll < SETTLE_POLLS; poll++) begin
+      ring_idle(8);
+      ring_status(chain);
+      if (chain[79:72] == 8'h00)
+        return;
+    end
+    fail($sformatf("STATUS still %02h after %0d polls", chain[79:72], SETTLE_POLLS));
+  endtask
+
+  task automatic configure_case();
+    ring_write(case_chain());
+    wait_settings_taken();
+  endtask
+
+  // Check PACKETS and CLAMPS once the traffic has settled.
+  task automatic check_counts(input int packets, input int clamp_low, input int clamp_high, input string what);
+    logic [95:0] chain;
+    ring_idle(40);
+    ring_status(chain);
+    $display("status after %s: STATUS %02h PACKETS %0d CLAMPS %0d", what, chain[79:72], chain[87:80], chain[95:88]);
+    if (chain[87:80] != 8'(packets))
+      fail($sformatf("PACKETS reads %0d after %s, expected %0d", chain[87:80], what, packets % 256));
+    if (int'(chain[95:88]) < clamp_low || int'(chain[95:88]) > clamp_high)
+      fail($sformatf("CLAMPS reads %0d after %s, expected %0d to %0d", chain[95:88], what, clamp_low, clamp_high));
+  endtask
+
+  // resets
+
+  real core_release_time = 0.0;
+
+  task automatic power_up();
+    $display("power-up: both resets for %0.0f ns", RESET_NS);
+    #2;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    monitor_on = 1'b1;
+    last_activity = edge_count;
+  endtask
+
+  task automatic wait_ready(input real limit_ns, input string what);
+    real start;
+    start = $realtime;
+    while (!tin_ready) begin
+      @(posedge clk);
+      if ($realtime - start > limit_ns)
+        fail($sformatf("tin_ready still low %0.0f ns after %s", limit_ns, what));
+    end
+  endtask
+
+  // Assert rst_n for low_ns. The stream in progress is dropped, and no word may follow until a data tone is sent.
+  task automatic core_reset(input real low_ns);
+    send_abort = 1'b1;
+    stream_armed = 1'b0;
+    $display("core reset at edge %0d for %0.1f ns", edge_count, low_ns);
+    rst_n = 1'b0;
+    quiet_until_data = 1'b1;
+    #(low_ns);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    wait (!sender_busy);
+    send_abort = 1'b0;
+  endtask
+
+  task automatic ring_reset(input real low_ns);
+    $display("ring reset at edge %0d for %0.1f ns", edge_count, low_ns);
+    ring_rst_n = 1'b0;
+    packets_out = 0;
+    #(low_ns);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // Check that tin_ready stays low for the reload after a core reset, then rises.
+  task automatic check_reload(input string what);
+    while (!tin_ready) begin
+      @(posedge clk);
+      if ($realtime - core_release_time > 20000.0)
+        fail($sformatf("tin_ready still low 20 us after %s", what));
+    end
+    if ($realtime - core_release_time < RELOAD_MIN_NS)
+      fail($sformatf("tin_ready rose %0.1f ns after %s, before the settings could be reloaded",
+                     $realtime - core_release_time, what));
+  endtask
+
+  // case runs
+
+  task automatic wait_words(input string what);
+    while (take_count < stream_words || sender_busy)
+      @(posedge clk);
+    repeat (200)
+      @(posedge clk);
+    if (mismatch_count != 0)
+      fail($sformatf("%0d words of %s differ from the case", mismatch_count, what));
+    $display("%s: %0d words match the case %s", what, take_count, case_name);
+  endtask
+
+  // Send the case repeats times with the given pacing and check every word.
+  task automatic run_case(input int pace, input int ready, input int repeats);
+    arm_stream(repeats);
+    pace_mode = pace;
+    pace_first = 0;
+    ready_mode = ready;
+    $display("case %s starts at edge %0d, %0d packets", case_name, edge_count, packet_total * repeats);
+    send_stream(0, repeats * tone_total);
+    wait_words({"case ", case_name});
+  endtask
+
+  // CLAMPS bounds of the case: exact where the count file gives a third line
+  function automatic int clamps_high(input int repeats);
+    return clamp_exact >= 0 ? repeats * clamp_exact : repeats * clamp_bound;
+  endfunction
+
+  function automatic int clamps_low(input int repeats);
+    return clamp_exact >= 0 ? repeats * clamp_exact : 0;
+  endfunction
+
+  // runs
+
+  // 1: sustained workload, D-LTFs at the symbol rate and data with tin_valid always high
+  task automatic test_workload();
+    real per_tone;
+    longint ready_edges;
+    load_case("workload");
+    configure_case();
+    arm_stream(1);
+    ready_mode = READY_HIGH;
+    pace_mode = PACE_SYMBOL;
+    pace_first = 0;
+    $display("workload: D-LTFs at %0d edges per symbol from edge %0d", SYMBOL_CYCLES, edge_count);
+    send_stream(0, last_ltf_tone + 1);
+    pace_mode = PACE_FULL;
+    $display("workload: data symbols from edge %0d", edge_count);
+    send_stream(last_ltf_tone + 1, tone_total);
+    wait_words("workload");
+    per_tone = real'(take_edge[word_total - 1] - take_edge[0]) / real'(word_total - 1);
+    ready_edges = take_edge[0] - in_edge[last_ltf_tone];
+    $display("workload: last D-LTF tone in at edge %0d, first word out at edge %0d, last at edge %0d",
+             in_edge[last_ltf_tone], take_edge[0], take_edge[word_total - 1]);
+    $display("FIGURE cycles_per_tone %0.2f", per_tone);
+    $display("FIGURE filter_ready_cycles %0d", ready_edges);
+    check_counts(1, clamps_low(1), clamps_high(1), "the workload");
+  endtask
+
+  // 2: latency of every data tone with the filters ready and the buffer empty
+  task automatic test_latency();
+    int spacing;
+    int worst;
+    int best;
+    int first_data;
+    if (!$value$plusargs("spacing=%d", spacing))
+      spacing = 64;
+    load_case("fullscale");
+    configure_case();
+    arm_stream(1);
+    ready_mode = READY_HIGH;
+    pace_mode = PACE_FULL;
+    first_data = last_ltf_tone + 1;
+    send_stream(0, first_data + 1);
+    while (take_count < 1)
+      @(posedge clk);
+    $display("latency: filters ready, each data tone %0d edges after the last word from edge %0d", spacing, edge_count);
+    for (int position = first_data + 1; position < tone_total; position++) begin
+      while (take_count < position - first_data || edge_count < take_edge[take_count - 1] + spacing - 1)
+        idle_cycles(1);
+      send_tone(position);
+    end
+    idle_cycles(1);
+    wait_words("latency");
+    worst = 0;
+    best = 1000000;
+    for (int word = 1; word < word_total; word++) begin
+      int latency;
+      latency = int'(offer_edge[word] - in_edge[word_tone[word]]) - 1;
+      worst = latency > worst ? latency : worst;
+      best = latency < best ? latency : best;
+    end
+    $display("latency: %0d spaced tones, %0d to %0d cycles", word_total - 1, best, worst);
+    for (int word = 1; word < word_total; word++)
+      if (int'(offer_edge[word] - in_edge[word_tone[word]]) - 1 > best)
+        $display("latency: word %0d (tone %0d of its symbol) took %0d cycles", word, word_file[word][135:128],
+                 offer_edge[word] - in_edge[word_tone[word]] - 1);
+    $display("FIGURE latency_cycles %0d", worst);
+  endtask
+
+  // 3: stream counts changing packet by packet
+  task automatic test_streams();
+    load_case("streams");
+    configure_case();
+    run_case(PACE_RANDOM, READY_RANDOM, 1);
+    check_counts(packet_total, clamps_low(1), clamps_high(1), "the streams case");
+  endtask
+
+  // 4: short packet at the symbol rate, latency of its last data tone
+  task automatic test_short();
+    int last;
+    load_case("short");
+    configure_case();
+    run_case(PACE_SYMBOL, READY_HIGH, 1);
+    last = word_total - 1;
+    $display("short packet: last D-LTF tone in at edge %0d, first word out at edge %0d", in_edge[last_ltf_tone], offer_edge[0]);
+    $display("short packet: last data tone in at edge %0d, out at edge %0d, latency %0d cycles",
+             in_edge[word_tone[last]], offer_edge[last], offer_edge[last] - in_edge[word_tone[last]] - 1);
+  endtask
+
+  // 5: backpressure, a full buffer and random gaps
+  task automatic test_backpressure();
+    int waiting;
+    longint stall_edge;
+    load_case("pilots");
+    configure_case();
+    arm_stream(2);
+    pace_mode = PACE_FULL;
+    ready_mode = READY_HIGH;
+    capacity_check = 1'b1;
+    fork
+      send_stream(0, 2 * tone_total);
+      begin
+        while (take_count < 1)
+          @(posedge clk);
+        ready_mode = READY_LOW;
+        stall_edge = edge_count;
+        $display("backpressure: tout_ready held low from edge %0d", stall_edge);
+        while (ready_low_run < 200) begin
+          @(posedge clk);
+          if (edge_count - stall_edge > 4000)
+            fail("tin_ready never fell with tout_ready held low");
+        end
+        waiting = waiting_bound();
+        $display("backpressure: tin_ready low with %0d tones accepted past the last word taken", waiting);
+        if (waiting > BUFFER_TONES + IN_FLIGHT_MAX)
+          fail($sformatf("tin_ready fell only with %0d tones accepted past the last word taken", waiting));
+        ready_mode = READY_HIGH;
+        while (!tin_ready)
+          @(posedge clk);
+        $display("backpressure: tin_ready rose again %0d edges after tout_ready", edge_count - stall_edge - 200);
+        pace_mode = PACE_RANDOM;
+        ready_mode = READY_RANDOM;
+      end
+    join
+    wait_words("backpressure");
+    capacity_check = 1'b0;
+  endtask
+
+  // 6: core reset alone, in mid-traffic and in each cycle of a settings transfer
+  task automatic test_core_reset();
+    real offset;
+    load_case("refresh16");
+    configure_case();
+    arm_stream(1);
+    pace_mode = PACE_FULL;
+    ready_mode = READY_RANDOM;
+    fork
+      send_stream(0, tone_total);
+      begin
+        while (take_count < 20 + random_below(20))
+          @(posedge clk);
+        repeat (random_below(8))
+          @(posedge clk);
+        #(random_below(8000) / 1000.0);
+        $display("core reset with %0d of %0d tones sent and %0d words out", send_count, tone_total, take_count);
+        if (send_count >= tone_total)
+          fail("the packet was sent in full before the core reset");
+        core_reset(RESET_NS);
+      end
+    join
+    check_reload("the core reset in mid-traffic");
+
+    // sweep the reset across a settings transfer in 7 ns steps
+    $display("core reset across a settings transfer, 60 offsets");
+    for (int step = 0; step < 60; step++) begin
+      ring_write(case_chain());
+      offset = 7.0 * step - 1.0;
+      if (offset > 0.0)
+        #(offset);
+      core_reset(RESET_NS);
+      check_reload($sformatf("the core reset %0.0f ns after an update", offset));
+    end
+    wait_settings_taken();
+
+    // Offer the first tone from the reset on, so that it goes in at the first edge with tin_ready high.
+    core_reset(RESET_NS);
+    arm_stream(1);
+    pace_mode = PACE_FULL;
+    ready_mode = READY_HIGH;
+    fork
+      send_stream(0, tone_total);
+      check_reload("the last core reset");
+    join
+    wait_words("the case after the core resets");
+    check_counts(1, 0, 255, "the core resets");
+  endtask
+
+  // 7: ring reset alone, in mid-traffic and in each cycle of a settings transfer
+  task automatic test_ring_reset();
+    logic [95:0] chain;
+    real offset;
+    load_case("pilots");
+    configure_case();
+    arm_stream(2);
+    pace_mode = PACE_FULL;
+    ready_mode = READY_RANDOM;
+    fork
+      send_stream(0, tone_total);
+      begin
+        $display("ring reset across a settings transfer, 60 offsets");
+        for (int step = 0; step < 60; step++) begin
+          ring_write(case_chain());
+          offset = 7.0 * step - 1.0;
+          if (offset > 0.0)
+            #(offset);
+          ring_reset(RESET_NS);
+          ring_read(chain);
+          expect_chain(chain, RING_RESET, '1, "a ring reset");
+        end
+      end
+    join
+
+    // The core keeps the case's settings, so the second packet must match without a rewrite.
+    while (take_count < word_total)
+      @(posedge clk);
+    repeat (400)
+      @(posedge clk);
+    ring_reset(RESET_NS);
+    ring_read(chain);
+    expect_chain(chain, RING_RESET, '1, "the last ring reset");
+    $display("second packet on the settings that the core kept");
+    send_stream(tone_total, 2 * tone_total);
+    wait_words("the packets around the ring resets");
+    ring_write(case_chain());
+    check_counts(packet_total, clamps_low(1), clamps_high(1), "the ring resets");
+  endtask
+
+  // Assert both resets for the minimum length, in random order and overlap.
+  task automatic both_resets();
+    real first_gap;
+    bit core_first;
+    first_gap = random_below(50000) / 1000.0;
+    core_first = random_below(2) == 1;
+    send_abort = 1'b1;
+    stream_armed = 1'b0;
+    quiet_until_data = 1'b1;
+    $display("both resets at edge %0d, %s first by %0.3f ns", edge_count, core_first ? "rst_n" : "ring_rst_n", first_gap);
+    packets_out = 0;
+    if (core_first) begin
+      rst_n = 1'b0;
+      #(first_gap);
+      ring_rst_n = 1'b0;
+      #(RESET_NS - first_gap);
+      rst_n = 1'b1;
+      core_release_time = $realtime;
+      #(first_gap);
+      ring_rst_n = 1'b1;
+    end else begin
+      ring_rst_n = 1'b0;
+      #(first_gap);
+      rst_n = 1'b0;
+      #(RESET_NS - first_gap);
+      ring_rst_n = 1'b1;
+      #(first_gap);
+      rst_n = 1'b1;
+      core_release_time = $realtime;
+    end
+    wait (!sender_busy);
+    send_abort = 1'b0;
+  endtask
+
+  // 8: both resets together, from a random start, in mid-traffic and across a settings transfer
+  task automatic test_both_resets();
+    logic [95:0] chain;
+    real offset;
+    ring_read(chain);
+    expect_chain(chain, RING_RESET, '1, "power-up");
+    wait_ready(20000.0, "power-up");
+    load_case("fullscale");
+    configure_case();
+    arm_stream(1);
+    pace_mode = PACE_RANDOM;
+    ready_mode = READY_RANDOM;
+    fork
+      send_stream(0, tone_total);
+      begin
+        while (send_count < 50 + random_below(tone_total - 60))
+          @(posedge clk);
+        #(random_below(8000) / 1000.0);
+        both_resets();
+      end
+    join
+    ring_read(chain);
+    expect_chain(chain, RING_RESET, '1, "both resets in mid-traffic");
+    wait_ready(20000.0, "both resets");
+
+    $display("both resets across a settings transfer, 60 offsets");
+    for (int step = 0; step < 60; step++) begin
+      ring_write(case_chain());
+      offset = 7.0 * step - 1.0;
+      if (offset > 0.0)
+        #(offset);
+      both_resets();
+      ring_read(chain);
+      expect_chain(chain, RING_RESET, '1, "both resets");
+      wait_ready(20000.0, "both resets");
+    end
+
+    configure_case();
+    run_case(PACE_RANDOM, READY_RANDOM, 1);
+    check_counts(packet_total, clamps_low(1), clamps_high(1), "both resets");
+  endtask
+
+  // Hold rst_n low while the ring takes an update of junk, shift in settings, then release rst_n
+  // lead ns before an update of those settings. The reload carries the junk, so the update lands
+  // before, in or after the reload's transfer as lead varies.
+  task automatic update_across_reload(input logic [95:0] settings, input real lead);
+    logic [95:0] junk;
+    junk = {24'h0, random_next(), random_next(), 8'(random_next())};
+    ring_load(junk);
+    send_abort = 1'b1;
+    rst_n = 1'b0;
+    quiet_until_data = 1'b1;
+    ring_idle(3);
+    ring_update_pulse();
+    ring_load(settings);
+    @(negedge ring_clk);
+    fork
+      begin
+        #(460.0 - lead);
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+        send_abort = 1'b0;
+      end
+      begin
+        ring_idle(11);
+        ring_update_pulse();
+      end
+    join
+    check_reload($sformatf("an update %0.0f ns after rst_n", lead));
+  endtask
+
+  // 9: ring writes, status, updates at the shortest spacing and during a core reset
+  task automatic test_ring();
+    logic [95:0] chain;
+    logic [95:0] junk;
+    logic [95:0] settings;
+    int low_total;
+    int high_total;
+
+    ring_read(chain);
+    expect_chain(chain, RING_RESET, '1, "power-up");
+
+    // write random settings and read them back with the status
+    junk = {24'h0, random_next(), random_next(), 8'(random_next())};
+    ring_write(junk);
+    ring_read(chain);
+    expect_chain(chain, junk, '1, "a write");
+    ring_idle(20);
+    ring_status(chain);
+    expect_chain(chain, junk, '1, "a status read");
+
+    // updates at the shortest spacing show the settings as not yet taken
+    ring_idle(20);
+    ring_update_pulse();
+    ring_update_pulse();
+    ring_update_pulse();
+    ring_read(chain);
+    expect_chain(chain, {8'h00, 8'h00, 8'h02, junk[71:0]}, '1, "three updates in a row");
+    ring_idle(40);
+    ring_status(chain);
+    expect_chain(chain, junk, '1, "the updates were taken");
+
+    // an update during a core reset wins over bytes shifted in later
+    load_case("singular");
+    settings = case_chain();
+    ring_load(settings);
+    send_abort = 1'b1;
+    rst_n = 1'b0;
+    quiet_until_data = 1'b1;
+    $display("core reset held while the ring is updated");
+    ring_idle(4);
+    ring_update_pulse();
+    ring_update_pulse();
+    ring_read(chain);
+    expect_chain(chain, {8'h00, 8'h00, 8'h03, settings[71:0]}, '1, "an update during a core reset");
+    ring_load(junk);
+    #(random_below(40000) / 1000.0);
+    rst_n = 1'b1;
+    core_release_time = $realtime;
+    send_abort = 1'b0;
+    check_reload("the core reset with an update");
+    run_case(PACE_FULL, READY_HIGH, 1);
+    low_total = clamps_low(1);
+    high_total = clamps_high(1);
+    ring_write(settings);
+    check_counts(1, low_total, high_total, "the singular case");
+
+    // An update in each cycle of a reload transfer. Status polls would apply the settings again
+    // and hide a lost update, so the last step is followed by the case alone.
+    load_case("fullscale");
+    settings = case_chain();
+    $display("updates across a settings transfer, 32 offsets");
+    for (int step = 0; step < 32; step++) begin
+      update_across_reload(settings, 6.0 + 14.0 * step);
+      wait_settings_taken();
+    end
+    update_across_reload(settings, 100.0 + random_below(100000) / 1000.0);
+    ring_idle(40);
+    run_case(PACE_FULL, READY_HIGH, 1);
+    low_total += clamps_low(1);
+    high_total += clamps_high(1);
+    check_counts(2, low_total, high_total, "the fullscale case");
+  endtask
+
+  // 10: full-scale D-LTFs and a near-singular channel
+  task automatic test_corner();
+    int low_total;
+    int high_total;
+    load_case("fullscale");
+    configure_case();
+    run_case(PACE_RANDOM, READY_RANDOM, 1);
+    low_total = clamps_low(1);
+    high_total = clamps_high(1);
+    load_case("singular");
+    configure_case();
+    run_case(PACE_FULL, READY_HIGH, 1);
+    low_total += clamps_low(1);
+    high_total += clamps_high(1);
+    check_counts(2, low_total, high_total, "the fullscale and singular cases");
+  endtask
+
+  // 11: refresh share 16 and traveling pilots
+  task automatic test_refresh();
+    load_case("refresh16");
+    configure_case();
+    run_case(PACE_FULL, READY_RANDOM, 1);
+    load_case("pilots");
+    configure_case();
+    run_case(PACE_RANDOM, READY_HIGH, 1);
+    check_counts(2, 0, clamps_high(1), "the refresh16 and pilots cases");
+  endtask
+
+  // main
+
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      random_state = 32'(seed) * 32'h9e3779b9 + 32'h2545f491;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_folder));
+    case (test_name)
+      "workload": watchdog_edges = 200000;
+      "short": watchdog_edges = 80000;
+      default: watchdog_edges = 60000;
+    endcase
+    void'($value$plusargs("watchdog=%d", watchdog_edges));
+    void'($value$plusargs("mismatches=%d", mismatch_limit));
+    $display("run %s, clk %0.3f ns, ring_clk %0.1f ns, watchdog %0d edges", test_name, clk_period_ns, RING_PERIOD_NS, watchdog_edges);
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "streams": test_streams();
+      "short": test_short();
+      "backpressure": test_backpressure();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "both_resets": test_both_resets();
+      "ring": test_ring();
+      "corner": test_corner();
+      "refresh": test_refresh();
+      default: fail({"unknown run ", test_name});
+    endcase
+    if (!failed) begin
+      $display("run %s ends at edge %0d", test_name, edge_count);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
