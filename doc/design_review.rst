@@ -123,3 +123,75 @@ The last column names the test or run that covers each finding. A finding whose 
      - The ring copies its bytes into a pending register at the update pulse and defers only the transfer.
      - bench run ``ring`` (update during core reset, then more shifting)
      - open
+   * - S1
+     - Every tone writes the four single-port buffer memories. A symbol sent on 242 consecutive cycles during D-LTF processing needs about 272 accesses in 242 cycles.
+     - high
+     - Writes take the memories first and no tone is lost. Reads wait for cycles without an arriving tone, so the lanes fall behind during a burst. The interface now states this and the input pacing that the budgets assume.
+     - bench run ``backpressure`` (bursts at one tone a cycle)
+     - open
+   * - S2
+     - With tones 19 cycles apart, a predict-and-update slot that starts in each gap delays the next tone to 24 cycles of latency.
+     - medium
+     - Within a packet a slot waits for the next tone. Predict-and-update slots run only after the packet's last tone.
+     - bench run ``latency`` with tones 19 to 40 cycles apart
+     - open
+   * - S3
+     - Pilot tones are sliced to the data constellation. A +1 pilot sliced as QPSK tracks the channel 35 to 40 degrees off on that tone.
+     - medium
+     - Tones marked ``tin_pilot`` are sliced as BPSK in both revisions, in the model and the RTL.
+     - every bench case (pilot tones in every data symbol)
+     - open
+   * - S4
+     - At N_ST = 8 a rebuilt tone has 24 refresh cycles before it comes round again, against 26. Up to three rebuilt tones overlap at a symbol's end.
+     - medium
+     - The interface's minimum N_ST is 24. The sequencer serves rebuilt tones in order of their deadlines.
+     - bench run ``streams`` (56 tones) and the model comparison of every case
+     - open
+   * - S5
+     - The last data symbol's rebuilt tones have no slots to run in, or would run on the next packet's channel and settings.
+     - medium
+     - Refresh-only slots after the packet's last tone, before the next packet's first tone leaves the buffer.
+     - bench run ``streams`` (``CLAMPS`` compared with the model)
+     - open
+   * - S6
+     - H = diag(40, 1600, 1600, 1600) clamps its third pivot, and every gain of the tone is zero, although the channel is well conditioned.
+     - medium
+     - No fix. The pivot floor bounds the range of the 18-bit normalized Gram at about 30 dB between the strongest and the weakest stream of a tone. Such tones are sent with zero gains, which the demapper treats as erasures (0.12% of tones at 30 dB SNR). The specification states the limit.
+     - ``model/study.py`` conditions; bench run ``singular``
+     - open
+   * - S7
+     - Budgets rest on an input pacing that the plan never states. D-LTFs sent as bursts delay the filter build past 9,600 cycles.
+     - medium
+     - The interface states that the budgets assume tones spread over the symbol time, and that D-LTF tones faster than one every 8 cycles delay the build.
+     - bench run ``workload`` (D-LTFs at the symbol rate)
+     - open
+   * - S8
+     - A ring reset while the core waits for its reload after its own reset could leave ``tin_ready`` low until the host updates again.
+     - medium
+     - The core's reload request is a level that the ring serves whenever it is out of reset, and a core that sees the ring in reset while waiting starts with its reset values.
+     - bench run ``both_resets``
+     - open
+   * - S9
+     - The interface gave 0x0B8 for a 64-QAM point at 7/sqrt(42); the model gives 0x229.
+     - low
+     - Corrected in the interface.
+     - none needed
+     - closed
+   * - S10
+     - rnd(2047, 2) = 512 does not fit 10 bits, so a B-bit scaled input would wrap at full scale for B = 10 or 11.
+     - low
+     - The scaled input is carried with B+1 bits.
+     - bench run ``fullscale``, at the chosen ``ENTRY_BITS``
+     - open
+   * - S11
+     - The reset minimum was given as 160 ns and as 20 ``clk`` periods, which is 167 ns.
+     - low
+     - One figure, 167 ns.
+     - bench runs ``core_reset`` and ``both_resets`` at that length
+     - open
+   * - S12
+     - The reciprocal's error is 2.42 LSB, not 2.4, and its result reaches 2^15.
+     - low
+     - Corrected in the specification.
+     - none needed
+     - closed
