@@ -1,0 +1,164 @@
+Verification
+============
+
+The top-level testbench ``tb/mdet_tb.sv`` (module ``mdet_tb``) holds one ``mdet`` as ``dut`` and works only through its ports, as a receive FFT, a demapper and a host would. It is written from :doc:`interface`, and its expected outputs come from the reference model. Every run sends tones, writes and reads the register ring, and compares each word on ``tout`` bit for bit with the model's word for that tone. A run ends with ``BENCH PASS`` when every check held, and otherwise prints ``BENCH FAIL`` with the reason and stops.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at the period given by the plusarg ``+period_ns`` (8.333 ns when it is absent). ``ring_clk`` runs at 40 ns with a phase offset, so the two clocks drift against each other as they would on the chip. Every run starts by asserting ``rst_n`` and ``ring_rst_n`` together for 160 ns, the minimum length in :doc:`interface`. The checks are armed only after that reset, so a random start state (``+verilator+rand+reset+2``) is never judged.
+
+The bench changes its inputs at the falling edge of each clock and samples the outputs at the rising edge, before the design's own registers update. It numbers the rising edges of ``clk``, and the figures below are counted in those edges.
+
+Expected values
+---------------
+
+``model/gen_cases.py`` writes four files for each case *NAME* into ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.tin.hex``
+     - one tone per line, 28 hex digits: ``tin_data`` in bits 95:0, then ``first`` (96), ``nsts`` (98:97), ``mod`` (100:99), ``tpilot`` (101), ``ltf_sign`` (102), ``pilot`` (103), ``pilot_value`` (107:104), ``sym_last`` (108), ``pkt_last`` (109)
+   * - ``NAME.tout.hex``
+     - one expected word per line, 35 hex digits: ``tout_data`` in bits 127:0, then ``tout_tone`` (135:128), ``tout_pilot`` (136), ``tout_sym_last`` (137), ``tout_pkt_last`` (138)
+   * - ``NAME.ring.hex``
+     - ring bytes 0 to 8, the settings that the case was computed with
+   * - ``NAME.count.hex``
+     - the number of tones, then the number of words, as 8 hex digits each; an optional third line gives the number of clamped factorizations
+
+Before a case is sent, the bench checks that each file holds exactly the counted lines, finds the packets and their D-LTF symbols (1, 2, 4 or 4 for N_STS of 1 to 4), and checks that the data tones and the words agree in number and in their markers (tone index, pilot, symbol and packet ends). A missing or inconsistent file fails the run.
+
+The bench writes the case's settings through the ring, polls ``STATUS`` until the core has taken them, and then sends the tones in file order. Because the outputs depend only on the tones and the settings, and never on the pacing of ``tin_valid`` and ``tout_ready``, one case file serves every pacing. A case can also be sent several times in a row, since each packet is estimated afresh from its own D-LTFs. The words must come out in the same order. The bench reports the first eight mismatches with the word's index, its tone, the expected and the received word and their difference, and fails. A word after the last expected one fails at once, and a missing word is caught by the watchdog.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - output words
+     - a word differs from the case, or more words come than the case gives
+   * - output hold
+     - ``tout_valid`` falls, or any ``tout_`` output changes, before ``tout_ready`` takes the word
+   * - handshake timing
+     - ``tin_ready`` or ``tout_valid`` changes between two clock edges while only the bench's inputs moved
+   * - reset
+     - ``tin_ready`` or ``tout_valid`` is high while ``rst_n`` is low, or does not fall at once with ``rst_n``
+   * - dropped tones
+     - ``tout_valid`` rises after a core reset before a data tone has been sent again
+   * - reload
+     - ``tin_ready`` rises within 40 ns of the end of a core reset alone (the reload must cross to the ring and back through the synchronizers), or stays low for 20 us
+   * - ring reset values
+     - the first read after a ring reset differs from the reset values (bytes 0 to 11: ``00 01 05 04 00 40 40 40 40 01 00 00``)
+   * - status counts
+     - ``PACKETS`` differs from the packets completed since the ring's reset, or ``CLAMPS`` lies outside its bound
+   * - watchdog
+     - a run passes its edge budget, or no transfer happens on ``tin``, ``tout`` or the ring for 30,000 edges
+
+The bound on ``CLAMPS`` comes from the files. A clamped factorization gives a zero gain on every stream, so the number of distinct filters with all gains zero seen in the output, plus the tones that the last data symbol refreshes (whose filters are never used), is an upper bound. Where ``NAME.count.hex`` has a third line, the count must match it exactly.
+
+The ring is accessed no earlier than the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, since the ring takes no shift and no update in the first three cycles.
+
+Runs
+----
+
+Plusargs select the run (``+test=NAME``) and the seed of the bench's own random numbers (``+seed=N``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Covers
+   * - ``workload``
+     - ``workload``
+     - Four streams of 64-QAM on 242 tones, 4 D-LTFs and 16 data symbols. The D-LTFs arrive at the symbol rate, and the data symbols with ``tin_valid`` always high, so the buffer stays full and the output runs at the slot rate. ``tout_ready`` is always high. Prints ``cycles_per_tone`` and ``filter_ready_cycles``, and its activity gives the power figure.
+   * - ``latency``
+     - ``fullscale``
+     - Sends the D-LTFs and the first data tone, waits for its word (the filters are then ready), and sends each further data tone 64 edges after the previous word was taken, so the lanes are idle and the buffer is empty. Prints ``latency_cycles``, the largest latency over these tones.
+   * - ``streams``
+     - ``streams``
+     - Packets with N_STS 4, 1, 2 and 3 in a row on 56 and 114 tones, with random gaps on ``tin_valid`` and random ``tout_ready``. Checks ``PACKETS``.
+   * - ``short``
+     - ``short``
+     - A packet with two data symbols sent at the symbol rate. Prints the latency of its last data tone, which waits behind the filter build.
+   * - ``backpressure``
+     - ``pilots``, twice
+     - Holds ``tout_ready`` low once the first word is out, until the buffer is full. Then random ``tout_ready`` with long low periods and random ``tin_valid`` gaps.
+   * - ``core_reset``
+     - ``refresh16``
+     - ``rst_n`` alone for 160 ns in mid-packet, with words partly out, then at 60 offsets 7 ns apart from a ring update on, so that the reset falls in each ``clk`` cycle of the first 413 ns of the settings transfer. Finally the case is sent again with its first tone offered from the end of the reset, so it goes in at the first edge with ``tin_ready`` high, and must match in full.
+   * - ``ring_reset``
+     - ``pilots``, twice
+     - ``ring_rst_n`` alone for 160 ns at 60 offsets after a ring update, while the first packet runs, each followed by a read at the first edge allowed. The second packet is sent without rewriting the settings and must match, so the core kept its settings through every ring reset.
+   * - ``both_resets``
+     - ``fullscale``
+     - Starts from a random state. Both resets for 160 ns each, in random order and overlap, in mid-packet and at 60 offsets after a ring update. After each, the ring reads its reset values and ``tin_ready`` rises. The case then runs with its settings written again.
+   * - ``ring``
+     - ``singular``, ``fullscale``
+     - Random settings written and read back with ``STATUS``, three updates in consecutive cycles (``STATUS`` bit 1 set), an update during a core reset followed by twelve more shifts (the update's bytes must reach the core), and an update at 33 offsets across the reload transfer after a core reset. Checks ``PACKETS`` and ``CLAMPS``.
+   * - ``corner``
+     - ``fullscale``, ``singular``
+     - Full-scale D-LTFs on one stream, and a near-singular channel with clamped pivots and zero gains. Checks ``CLAMPS``.
+   * - ``refresh``
+     - ``refresh16``, ``pilots``
+     - Refresh share 16 with settings other than the reset values, and a traveling-pilot packet, which the base revision equalizes and tracks from decisions.
+
+In the ``backpressure`` run the bench counts the tones accepted since the tone of the last word taken. Tones leave the buffer in order, so that count is at least the number waiting in the buffer, and at most that number plus the tones that are equalized and not yet taken (four output credits and the sequencer's registers, eight in all). ``tin_ready`` must not be low while the count is under 512, and once ``tin_ready`` has been low for 200 edges with ``tout_ready`` low, the count must not exceed 520.
+
+In the ``ring`` run the updates across a reload carry junk in the pending settings and the case's settings in the update, so the case that follows shows whether the last update won. Status polls would write the settings again and hide a lost update, so the final step is followed by the case alone, and the earlier steps only check that the handshake completes.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Counted as
+     - Limit
+   * - ``cycles_per_tone``
+     - ``workload``
+     - edges from the transfer of the first data word on ``tout`` to that of the last, divided by the number of words less one
+     - 19
+   * - ``filter_ready_cycles``
+     - ``workload``
+     - edges from the input transfer of the last D-LTF tone to the transfer of the first data word on ``tout``
+     - 9,600
+   * - ``latency_cycles``
+     - ``latency``
+     - for each spaced data tone, the first edge at which ``tout_valid`` is high for its word, less the edge of its input transfer, less one; the largest value
+     - 13
+
+The latency counts the input transfer edge as edge 0 and gives the number of the edge after which ``tout_valid`` is high, which is one less than the first edge at which the demapper could take the word. A design whose output register drives ``tout_`` after edge 11 prints 11.
+
+The workload sends its D-LTFs at the symbol rate because the filter-ready limit is counted from the last D-LTF as it arrives on the air. Sent faster, the D-LTFs would queue in the buffer behind the channel estimator, and the figure would include that queue.
+
+Running the bench
+-----------------
+
+The sign-off tool builds the bench with Verilator and runs each entry of ``bench.plusargs`` in ``design.json``:
+
+.. code-block:: text
+
+   +test=workload
+   +test=latency
+   +test=streams
+   +test=short
+   +test=backpressure +seed=1
+   +test=core_reset +seed=2
+   +test=ring_reset +seed=3
+   +test=both_resets +seed=4 +verilator+rand+reset+2 +verilator+seed+4
+   +test=ring +seed=5
+   +test=corner +seed=6
+   +test=refresh +seed=7
+
+Run them with ``signoff run signoff/mdet.toml --only design,bench``. A run's log stands in ``build/signoff/mdet/bench/``. To repeat one run by hand, start the built program from the project's root with its plusargs. ``+mismatches=N`` lets a run go on to N mismatches before it fails, and ``+watchdog=N`` changes its edge budget.
+
+The bench does not exercise the scan ports, which it holds low. It does not reach the wrap of ``PACKETS`` at 256 or the saturation of ``CLAMPS`` at 255. The final revision's pilot tracking needs the final revision's cases.
