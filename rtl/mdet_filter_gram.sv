@@ -1,0 +1,72 @@
+// MDET filter hub Gram sum
+
+module mdet_filter_gram #(
+  parameter int PRODUCT_BITS = 25,
+  parameter int RAW_BITS = 27
+) (
+  input  logic                           clk,
+  input  logic                           core_rst_n,
+
+  // lane products
+  input  logic                           gram_valid,
+  input  logic [3:0]                     gram_index,
+  input  logic signed [PRODUCT_BITS-1:0] gram_re [4],
+  input  logic signed [PRODUCT_BITS-1:0] gram_im [4],
+  input  logic [7:0]                     gram_tone,
+  input  logic [15:0]                    noise,
+  output logic                           gram_ready,
+
+  // complete Gram matrix, taken by the factorization
+  output logic                           full,
+  input  logic                           take,
+  output logic signed [RAW_BITS-1:0]     raw_re [10],
+  output logic signed [RAW_BITS-1:0]     raw_im [10],
+  output logic [7:0]                     tone
+);
+
+  logic                       filling;
+  logic                       diagonal;
+  logic signed [RAW_BITS-1:0] loading;
+  logic signed [RAW_BITS-1:0] sum_re;
+  logic signed [RAW_BITS-1:0] sum_im;
+
+  // sum over the lanes, noise loading on the diagonal
+  assign diagonal = (gram_index == 4'd0) || (gram_index == 4'd4) || (gram_index == 4'd7) || (gram_index == 4'd9);
+  assign loading = diagonal ? RAW_BITS'({noise, 4'd0}) : '0;
+  assign sum_re = RAW_BITS'(gram_re[0]) + RAW_BITS'(gram_re[1]) + RAW_BITS'(gram_re[2]) + RAW_BITS'(gram_re[3]) + loading;
+  assign sum_im = RAW_BITS'(gram_im[0]) + RAW_BITS'(gram_im[1]) + RAW_BITS'(gram_im[2]) + RAW_BITS'(gram_im[3]);
+
+  always_ff @(posedge clk) begin
+    if (gram_valid) begin
+      raw_re[gram_index] <= sum_re;
+      raw_im[gram_index] <= sum_im;
+    end
+    if (gram_valid && gram_index == 4'd0) begin
+      tone <= gram_tone;
+    end
+  end
+
+  // bank state
+  // The factorization reads entry n in its step n + 1, so a new tone can
+  // start filling as soon as the bank is taken.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      filling <= 1'b0;
+      full <= 1'b0;
+    end else begin
+      if (gram_valid && gram_index == 4'd9) begin
+        filling <= 1'b0;
+      end else if (gram_valid && gram_index == 4'd0) begin
+        filling <= 1'b1;
+      end
+      if (gram_valid && gram_index == 4'd9) begin
+        full <= 1'b1;
+      end else if (take) begin
+        full <= 1'b0;
+      end
+    end
+  end
+
+  assign gram_ready = ~filling & ~full;
+
+endmodule

@@ -1,0 +1,452 @@
+// MDET filter hub inverse and gains
+
+module mdet_filter_inverse #(
+  parameter int ENTRY_BITS = 12
+) (
+  input  logic                clk,
+  input  logic                core_rst_n,
+  input  logic [15:0]         noise,
+
+  // factors of the tone
+  input  logic                start,
+  input  logic signed [17:0]  u_re [6],
+  input  logic signed [17:0]  u_im [6],
+  input  logic [16:0]         recip_mantissa [4],
+  input  logic [4:0]          recip_exponent [4],
+  input  logic signed [5:0]   exponent,
+  input  logic                clamped,
+  input  logic [7:0]          tone,
+  output logic                busy,
+
+  // inverse held for the lanes
+  input  logic [3:0]          inverse_select,
+  output logic signed [17:0]  inverse_entry_re,
+  output logic signed [17:0]  inverse_entry_im,
+  output logic                inverse_valid,
+  output logic [7:0]          inverse_tone,
+  output logic [5:0]          inverse_shift,
+  output logic [7:0]          inverse_gain [4],
+  output logic                inverse_clamped,
+  input  logic                inverse_release
+);
+
+  // Entries below the diagonal of U and V are numbered (1,0) (2,0) (3,0)
+  // (2,1) (3,1) (3,2). Entries above the diagonal of the inverse are
+  // numbered (0,1) (0,2) (0,3) (1,2) (1,3) (2,3).
+
+  typedef enum logic [2:0] {
+    A_U, A_GAIN01, A_GAIN23
+  } a_source_t;
+
+  typedef enum logic [2:0] {
+    B_SCALE, B_V, B_DIAGONAL, B_NOISE
+  } b_source_t;
+
+  typedef enum logic [2:0] {
+    P_NONE, P_V, P_WIDE, P_OFF, P_DIAGONAL, P_GAIN
+  } post_t;
+
+  logic [4:0]         step;
+  logic signed [5:0]  gram_exponent;
+  logic               tone_clamped;
+  logic [7:0]         tone_index;
+  logic [4:0]         nmin;
+  logic [16:0]        scale [4];
+  logic [12:0]        scale_diagonal [4];
+  logic signed [17:0] v_re [6];
+  logic signed [17:0] v_im [6];
+  logic signed [27:0] diagonal_re [4];
+  logic signed [27:0] diagonal_im [4];
+  logic [3:0]         inverse_exponent;
+  logic [7:0]         gain_value [4];
+  logic signed [17:0] held_diagonal_re [4];
+  logic signed [17:0] held_diagonal_im [4];
+  logic signed [17:0] held_upper_re [6];
+  logic signed [17:0] held_upper_im [6];
+  logic               publish;
+
+  // step counter, a tone takes the start cycle and steps 1 to 30
+  // Step 30 waits until the lanes have released the previous inverse.
+  assign publish = busy && step == 5'd30 && !inverse_valid;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      busy <= 1'b0;
+      step <= 5'd0;
+    end else begin
+      if (start) begin
+        busy <= 1'b1;
+        step <= 5'd1;
+      end else if (publish) begin
+        busy <= 1'b0;
+      end else if (busy && step != 5'd30) begin
+        step <= step + 5'd1;
+      end
+    end
+  end
+
+  // smallest reciprocal exponent
+  logic [4:0] nmin_low;
+  logic [4:0] nmin_high;
+  assign nmin_low = (recip_exponent[0] < recip_exponent[1]) ? recip_exponent[0] : recip_exponent[1];
+  assign nmin_high = (recip_exponent[2] < recip_exponent[3]) ? recip_exponent[2] : recip_exponent[3];
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      gram_exponent <= exponent;
+      tone_clamped <= clamped;
+      tone_index <= tone;
+      nmin <= (nmin_low < nmin_high) ? nmin_low : nmin_high;
+    end
+  end
+
+  // bring 1/d to the common exponent, one stream a step (1, 2, 3, 0)
+  logic [1:0]  scale_index;
+  logic [4:0]  scale_shift;
+  logic [17:0] scale_rounded;
+  logic [16:0] scale_value;
+  logic [12:0] scale_diagonal_value;
+
+  assign scale_index = 2'(step);
+  assign scale_shift = recip_exponent[scale_index] - nmin;
+  assign scale_rounded = (scale_shift == 5'd0) ? 18'(recip_mantissa[scale_index])
+                       : ((18'(recip_mantissa[scale_index]) + (18'd1 << (scale_shift - 5'd1))) >> scale_shift);
+  assign scale_value = scale_rounded[16:0];
+
+  assign scale_diagonal_value = 13'((scale_value + 17'd8) >> 4);
+
+  always_ff @(posedge clk) begin
+    if (busy && step >= 5'd1 && step <= 5'd4) begin
+      scale[scale_index] <= scale_value;
+      scale_diagonal[scale_index] <= scale_diagonal_value;
+    end
+  end
+
+  // operand table
+  a_source_t a_source;
+  logic [2:0] a_index;
+  b_source_t b_source;
+  logic [2:0] b_index;
+  logic       conj_a;
+  logic       accumulate;
+
+  always_comb begin
+    a_source = A_U;
+    a_index = 3'd0;
+    b_source = B_SCALE;
+    b_index = 3'd0;
+    conj_a = 1'b0;
+    accumulate = 1'b0;
+    if (busy) begin
+      case (step)
+        // v = u d^-1
+        5'd2:  begin a_index = 3'd0; b_index = 3'd1; end
+        5'd3:  begin a_index = 3'd1; b_index = 3'd2; end
+        5'd4:  begin a_index = 3'd3; b_index = 3'd2; end
+        5'd5:  begin a_index = 3'd2; b_index = 3'd3; end
+        5'd6:  begin a_index = 3'd4; b_index = 3'd3; end
+        5'd7:  begin a_index = 3'd5; b_index = 3'd3; end
+        // diagonal (0,0)
+        5'd8:  begin a_index = 3'd0; b_source = B_V; b_index = 3'd0; conj_a = 1'b1; end
+        5'd9:  begin a_index = 3'd1; b_source = B_V; b_index = 3'd1; conj_a = 1'b1; accumulate = 1'b1; end
+        5'd10: begin a_index = 3'd2; b_source = B_V; b_index = 3'd2; conj_a = 1'b1; accumulate = 1'b1; end
+        // diagonal (1,1)
+        5'd11: begin a_index = 3'd3; b_source = B_V; b_index = 3'd3; conj_a = 1'b1; end
+        5'd12: begin a_index = 3'd4; b_source = B_V; b_index = 3'd4; conj_a = 1'b1; accumulate = 1'b1; end
+        // diagonal (2,2)
+        5'd13: begin a_index = 3'd5; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; end
+        // (0,1)
+        5'd15: begin a_index = 3'd0; b_source = B_DIAGONAL; b_index = 3'd1; conj_a = 1'b1; end
+        5'd16: begin a_index = 3'd1; b_source = B_V; b_index = 3'd3; conj_a = 1'b1; accumulate = 1'b1; end
+        5'd17: begin a_index = 3'd2; b_source = B_V; b_index = 3'd4; conj_a = 1'b1; accumulate = 1'b1; end
+        // (0,2)
+        5'd18: begin a_index = 3'd1; b_source = B_DIAGONAL; b_index = 3'd2; conj_a = 1'b1; end
+        5'd19: begin a_index = 3'd2; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; accumulate = 1'b1; end
+        // (0,3)
+        5'd20: begin a_index = 3'd2; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
+        // (1,2)
+        5'd21: begin a_index = 3'd3; b_source = B_DIAGONAL; b_index = 3'd2; conj_a = 1'b1; end
+        5'd22: begin a_index = 3'd4; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; accumulate = 1'b1; end
+        // (1,3), (2,3)
+        5'd23: begin a_index = 3'd4; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
+        5'd24: begin a_index = 3'd5; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
+        // noise times the diagonal, two streams at a time
+        5'd25: begin a_source = A_GAIN01; b_source = B_NOISE; end
+        5'd26: begin a_source = A_GAIN23; b_source = B_NOISE; end
+        default: begin end
+      endcase
+    end
+  end
+
+  // operand registers
+  logic signed [17:0] a_re;
+  logic signed [17:0] a_im;
+  logic signed [17:0] b_re;
+  logic signed [17:0] b_im;
+  logic               conj_a_multiply;
+  logic               accumulate_multiply;
+
+  always_ff @(posedge clk) begin
+    case (a_source)
+      A_GAIN01: begin a_re <= diagonal_re[0][17:0]; a_im <= diagonal_re[1][17:0]; end
+      A_GAIN23: begin a_re <= diagonal_re[2][17:0]; a_im <= diagonal_re[3][17:0]; end
+      default:  begin a_re <= u_re[a_index]; a_im <= u_im[a_index]; end
+    endcase
+    case (b_source)
+      B_V:        begin b_re <= v_re[b_index]; b_im <= v_im[b_index]; end
+      B_DIAGONAL: begin b_re <= 18'(scale_diagonal[b_index[1:0]]); b_im <= '0; end
+      B_NOISE:    begin b_re <= 18'(noise); b_im <= '0; end
+      default:    begin b_re <= 18'(scale[b_index[1:0]]); b_im <= '0; end
+    endcase
+    conj_a_multiply <= conj_a;
+    accumulate_multiply <= accumulate;
+  end
+
+  logic signed [39:0] acc_re;
+  logic signed [39:0] acc_im;
+
+  mdet_filter_mac #(
+    .A_BITS   (18),
+    .B_BITS   (18),
+    .ACC_BITS (40)
+  ) u_mac (
+    .clk        (clk),
+    .a_re       (a_re),
+    .a_im       (a_im),
+    .b_re       (b_re),
+    .b_im       (b_im),
+    .conj_a     (conj_a_multiply),
+    .conj_b     (1'b0),
+    .accumulate (accumulate_multiply),
+    .acc_re     (acc_re),
+    .acc_im     (acc_im)
+  );
+
+  // post table, three steps after the issue
+  post_t      post;
+  logic [2:0] post_index;
+
+  always_comb begin
+    post = P_NONE;
+    post_index = 3'd0;
+    if (busy) begin
+      case (step)
+        5'd5:  begin post = P_V;        post_index = 3'd0; end
+        5'd6:  begin post = P_V;        post_index = 3'd1; end
+        5'd7:  begin post = P_V;        post_index = 3'd3; end
+        5'd8:  begin post = P_V;        post_index = 3'd2; end
+        5'd9:  begin post = P_V;        post_index = 3'd4; end
+        5'd10: begin post = P_V;        post_index = 3'd5; end
+        5'd13: begin post = P_WIDE;     post_index = 3'd0; end
+        5'd15: begin post = P_WIDE;     post_index = 3'd1; end
+        5'd16: begin post = P_WIDE;     post_index = 3'd2; end
+        5'd18: begin post = P_DIAGONAL; post_index = 3'd0; end
+        5'd19: begin post = P_DIAGONAL; post_index = 3'd1; end
+        5'd20: begin post = P_OFF;      post_index = 3'd0; end
+        5'd21: begin post = P_DIAGONAL; post_index = 3'd2; end
+        5'd22: begin post = P_OFF;      post_index = 3'd1; end
+        5'd23: begin post = P_OFF;      post_index = 3'd2; end
+        5'd24: begin post = P_DIAGONAL; post_index = 3'd3; end
+        5'd25: begin post = P_OFF;      post_index = 3'd3; end
+        5'd26: begin post = P_OFF;      post_index = 3'd4; end
+        5'd27: begin post = P_OFF;      post_index = 3'd5; end
+        5'd28: begin post = P_GAIN;     post_index = 3'd0; end
+        5'd29: begin post = P_GAIN;     post_index = 3'd2; end
+        default: begin end
+      endcase
+    end
+  end
+
+  function automatic logic signed [17:0] saturate18(input logic signed [39:0] value);
+    if (value > 40'sd131071) begin
+      return 18'sd131071;
+    end else if (value < -40'sd131072) begin
+      return -18'sd131072;
+    end else begin
+      return value[17:0];
+    end
+  endfunction
+
+  // v = round(u d^-1 / 2^16)
+  logic signed [39:0] v_next_re;
+  logic signed [39:0] v_next_im;
+  assign v_next_re = (acc_re + 40'sd32768) >>> 16;
+  assign v_next_im = (acc_im + 40'sd32768) >>> 16;
+
+  // diagonal before the common exponent: 1/d of its own row plus round(sum / 2^12)
+  logic signed [39:0] wide_next_re;
+  logic signed [39:0] wide_next_im;
+  assign wide_next_re = 40'(scale_diagonal[post_index[1:0]]) + ((acc_re + 40'sd2048) >>> 12);
+  assign wide_next_im = (acc_im + 40'sd2048) >>> 12;
+
+  // round by 2^12 and then by the inverse exponent, in one shift
+  logic signed [39:0] inverse_in_re;
+  logic signed [39:0] inverse_in_im;
+  logic signed [39:0] inverse_rounding;
+  logic [4:0]         inverse_shift_total;
+  logic signed [39:0] inverse_next_re;
+  logic signed [39:0] inverse_next_im;
+
+  always_comb begin
+    if (post == P_DIAGONAL) begin
+      inverse_in_re = 40'(diagonal_re[post_index[1:0]]) <<< 12;
+      inverse_in_im = 40'(diagonal_im[post_index[1:0]]) <<< 12;
+    end else begin
+      inverse_in_re = acc_re;
+      inverse_in_im = acc_im;
+    end
+  end
+
+  assign inverse_rounding = (inverse_exponent == 4'd0) ? 40'sd2048 : (40'sd2048 + (40'sd2048 <<< inverse_exponent));
+  assign inverse_shift_total = 5'd12 + 5'(inverse_exponent);
+  assign inverse_next_re = (inverse_in_re + inverse_rounding) >>> inverse_shift_total;
+  assign inverse_next_im = (inverse_in_im + inverse_rounding) >>> inverse_shift_total;
+
+  // gain = 256 - round(sigma^2 (G^-1)_kk) in 1/256 steps, within 0 to 255
+  logic signed [6:0] gain_shift;
+  assign gain_shift = 7'(nmin) + 7'(gram_exponent) - 7'(inverse_exponent) - 7'sd1;
+
+  function automatic logic [7:0] gain(input logic signed [39:0] product, input logic signed [6:0] shift, input logic zero);
+    logic [39:0] scaled;
+    logic [4:0]  left;
+    if (shift > 7'sd0) begin
+      scaled = 40'((product + (40'sd1 <<< (shift - 7'sd1))) >>> shift);
+    end else begin
+      // anything at or above 2^9 gives a zero gain, so the left shift stops at 9
+      left = (shift < -7'sd9) ? 5'd9 : 5'(-shift);
+      scaled = 40'(product) << left;
+    end
+    if (zero || scaled >= 40'd256) begin
+      return 8'd0;
+    end else if (scaled == 40'd0) begin
+      return 8'd255;
+    end else begin
+      return 8'(9'd256 - 9'(scaled));
+    end
+  endfunction
+
+  // write the results
+  // The diagonal is normalized in place, and each entry above it takes the
+  // place of the entry of V that was last read before it.
+  always_ff @(posedge clk) begin
+    case (post)
+      P_V: begin
+        v_re[post_index] <= saturate18(v_next_re);
+        v_im[post_index] <= saturate18(v_next_im);
+      end
+      P_WIDE: begin
+        diagonal_re[post_index[1:0]] <= wide_next_re[27:0];
+        diagonal_im[post_index[1:0]] <= wide_next_im[27:0];
+      end
+      P_DIAGONAL: begin
+        diagonal_re[post_index[1:0]] <= 28'(saturate18(inverse_next_re));
+        diagonal_im[post_index[1:0]] <= 28'(saturate18(inverse_next_im));
+      end
+      P_OFF: begin
+        v_re[post_index] <= saturate18(inverse_next_re);
+        v_im[post_index] <= saturate18(inverse_next_im);
+      end
+      P_GAIN: begin
+        gain_value[post_index[1:0]] <= gain(acc_re, gain_shift, tone_clamped);
+        gain_value[post_index[1:0] + 2'd1] <= gain(acc_im, gain_shift, tone_clamped);
+      end
+      default: begin end
+    endcase
+    // diagonal (3,3) before the common exponent is 1/d3 alone
+    if (busy && step == 5'd3) begin
+      diagonal_re[3] <= 28'(scale_diagonal_value);
+      diagonal_im[3] <= '0;
+    end
+  end
+
+  // common exponent of the inverse from its largest diagonal entry
+  logic [27:0] diagonal_or;
+  logic [4:0]  diagonal_length;
+
+  assign diagonal_or = diagonal_re[0] | diagonal_re[1] | diagonal_re[2] | diagonal_re[3];
+
+  always_comb begin
+    diagonal_length = 5'd0;
+    for (int b = 0; b < 28; b++) begin
+      if (diagonal_or[b]) begin
+        diagonal_length = 5'(b + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (busy && step == 5'd17) begin
+      inverse_exponent <= (diagonal_length > 5'd16) ? 4'(diagonal_length - 5'd16) : 4'd0;
+    end
+  end
+
+  // column shift of W
+  logic signed [7:0] shift_next;
+  assign shift_next = 8'(nmin) + 8'(gram_exponent) - 8'(inverse_exponent) + 8'sd19 - 8'(2 * ENTRY_BITS);
+
+  // publish the inverse, hold it until the release
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      inverse_valid <= 1'b0;
+    end else if (publish) begin
+      inverse_valid <= 1'b1;
+    end else if (inverse_release) begin
+      inverse_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (publish) begin
+      for (int k = 0; k < 4; k++) begin
+        held_diagonal_re[k] <= diagonal_re[k][17:0];
+        held_diagonal_im[k] <= diagonal_im[k][17:0];
+      end
+      for (int k = 0; k < 6; k++) begin
+        held_upper_re[k] <= v_re[k];
+        held_upper_im[k] <= v_im[k];
+      end
+      inverse_gain <= gain_value;
+      inverse_shift <= (shift_next < 8'sd0) ? 6'd0 : shift_next[5:0];
+      inverse_clamped <= tone_clamped;
+      inverse_tone <= tone_index;
+    end
+  end
+
+  // entry k*4+j for the lanes, lower entries by conjugation
+  logic [1:0]         row;
+  logic [1:0]         column;
+  logic [2:0]         upper_index;
+  logic signed [17:0] entry_re;
+  logic signed [17:0] entry_im;
+
+  assign row = inverse_select[3:2];
+  assign column = inverse_select[1:0];
+
+  always_comb begin
+    case ({row < column ? row : column, row < column ? column : row})
+      4'b0001: upper_index = 3'd0;
+      4'b0010: upper_index = 3'd1;
+      4'b0011: upper_index = 3'd2;
+      4'b0110: upper_index = 3'd3;
+      4'b0111: upper_index = 3'd4;
+      default: upper_index = 3'd5;
+    endcase
+    if (row == column) begin
+      entry_re = held_diagonal_re[row];
+      entry_im = held_diagonal_im[row];
+    end else if (row < column) begin
+      entry_re = held_upper_re[upper_index];
+      entry_im = held_upper_im[upper_index];
+    end else begin
+      // the conjugate of -2^17 saturates to 2^17 - 1
+      entry_re = held_upper_re[upper_index];
+      entry_im = (held_upper_im[upper_index] == -18'sd131072) ? 18'sd131071 : -held_upper_im[upper_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inverse_entry_re <= entry_re;
+    inverse_entry_im <= entry_im;
+  end
+
+endmodule

@@ -1,0 +1,112 @@
+// MDET shared reciprocal
+
+module mdet_recip (
+  input  logic        clk,
+  input  logic        core_rst_n,
+
+  // pivot, at least 128
+  input  logic        start,
+  input  logic [17:0] pivot,
+
+  // 1/pivot close to mantissa * 2^-(exponent + 15), held until the next result
+  output logic [16:0] mantissa,
+  output logic [4:0]  exponent
+);
+
+  localparam int T_BITS = 15;
+
+  logic [2:0]         phase;
+  logic [4:0]         length;
+  logic [4:0]         length_held;
+  logic [17:0]        normalized;
+  logic [1:0]         segment;
+  logic [T_BITS-1:0]  fraction;
+  logic signed [16:0] horner;
+  logic signed [16:0] factor;
+  logic signed [17:0] addend;
+  logic signed [33:0] step;
+
+  // bit length of the pivot
+  always_comb begin
+    length = 5'd0;
+    for (int b = 0; b < 18; b++) begin
+      if (pivot[b]) begin
+        length = 5'(b + 1);
+      end
+    end
+  end
+
+  assign normalized = pivot << (5'd18 - length);
+
+  // sequence phases: normalize, then three Horner steps
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      phase <= 3'd0;
+    end else begin
+      phase <= {phase[1:0], start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      length_held <= length;
+      segment <= normalized[16:15];
+      fraction <= normalized[14:0];
+    end
+  end
+
+  // select the coefficients of the segment
+  always_comb begin
+    factor = horner;
+    addend = 18'sd0;
+    case (phase)
+      3'b001: begin
+        case (segment)
+          2'd0: factor = -17'sd651;
+          2'd1: factor = -17'sd290;
+          2'd2: factor = -17'sd148;
+          default: factor = -17'sd83;
+        endcase
+        case (segment)
+          2'd0: addend = 18'sd3890;
+          2'd1: addend = 18'sd2024;
+          2'd2: addend = 18'sd1182;
+          default: addend = 18'sd749;
+        endcase
+      end
+      3'b010: begin
+        case (segment)
+          2'd0: addend = -18'sd16346;
+          2'd1: addend = -18'sd10472;
+          2'd2: addend = -18'sd7276;
+          default: addend = -18'sd5347;
+        endcase
+      end
+      default: begin
+        case (segment)
+          2'd0: addend = 18'sd65535;
+          2'd1: addend = 18'sd52428;
+          2'd2: addend = 18'sd43690;
+          default: addend = 18'sd37449;
+        endcase
+      end
+    endcase
+  end
+
+  // Horner step: addend + round(factor * t / 2^15), the rounding folded into the product sum
+  assign step = (34'(factor) * signed'({19'd0, fraction}) + 34'sd16384 + (34'(addend) <<< T_BITS)) >>> T_BITS;
+
+  always_ff @(posedge clk) begin
+    if (phase[0] || phase[1]) begin
+      horner <= step[16:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase[2]) begin
+      mantissa <= step[16:0];
+      exponent <= length_held;
+    end
+  end
+
+endmodule
