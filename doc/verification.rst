@@ -101,13 +101,13 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - Starts from a random state. Both resets for 160 ns each, in random order and overlap, in mid-packet and at 60 offsets after a ring update. After each, the ring reads its reset values and ``tin_ready`` rises. The case then runs with its settings written again.
    * - ``ring``
      - ``singular``, ``fullscale``
-     - Random settings written and read back with ``STATUS``, three updates in consecutive cycles (``STATUS`` bit 1 set), an update during a core reset followed by twelve more shifts (the update's bytes must reach the core), and an update at 33 offsets across the reload transfer after a core reset. Checks ``PACKETS`` and ``CLAMPS``.
+     - Random settings written and read back with ``STATUS``, three updates in consecutive cycles (``STATUS`` bit 1 set), an edge with both ``ring_shift`` and ``ring_update`` (a shift only), an update during a core reset followed by twelve more shifts (the update's bytes must reach the core), and an update at 33 offsets across the reload transfer after a core reset. Checks ``PACKETS`` and ``CLAMPS``.
    * - ``corner``
      - ``fullscale``, ``singular``
      - Full-scale D-LTFs on one stream, and a near-singular channel with clamped pivots and zero gains. Checks ``CLAMPS``.
    * - ``refresh``
-     - ``refresh16``, ``pilots``
-     - Refresh share 16 with settings other than the reset values, and a traveling-pilot packet, which the base revision equalizes and tracks from decisions.
+     - ``refresh16``, then ``pilots``
+     - Refresh share 16 with settings other than the reset values, and a traveling-pilot packet, which the base revision equalizes and tracks from decisions. Both go in as one stream. The pilots case's settings are written while the first packet runs, so the first packet must keep its own settings, and the second, queued behind it in the buffer, must start on the new ones.
 
 In the ``backpressure`` run the bench counts the tones accepted since the tone of the last word taken. Tones leave the buffer in order, so that count is at least the number waiting in the buffer, and at most that number plus the tones that are equalized and not yet taken (four output credits and the sequencer's registers, eight in all). ``tin_ready`` must not be low while the count is under 512, and once ``tin_ready`` has been low for 200 edges with ``tout_ready`` low, the count must not exceed 520.
 

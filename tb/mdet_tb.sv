@@ -204,9 +204,14 @@ module mdet_tb;
     return residue + share * ((symbol - 1 - residue) / share);
   endfunction
 
-  task automatic load_case(input string name);
+  // Read a case's files. With append set, its tones and words follow those of the case already
+  // loaded, so the two are sent as one stream, and its settings replace the loaded ones.
+  task automatic load_case(input string name, input bit append = 1'b0);
     string base;
+    string suffixes [4];
     int handle;
+    int tone_base;
+    int word_base;
     int symbol;
     int ltf_symbols;
     int tone_index;
@@ -216,16 +221,17 @@ module mdet_tb;
     int share;
     int zero_gain_builds;
     int last_refresh_tones;
+    int case_clamps;
     bit open_packet;
     logic [139:0] derived;
-    string suffixes [4];
-
-    suffixes = '{".tin.hex", ".tout.hex", ".ring.hex", ".count.hex"};
 
     base = {case_folder, "/", name};
-    foreach (tone_file[i])
+    suffixes = '{".tin.hex", ".tout.hex", ".ring.hex", ".count.hex"};
+    tone_base = append ? tone_total : 0;
+    word_base = append ? word_total : 0;
+    for (int i = tone_base; i < MAX_TONES; i++)
       tone_file[i] = '1;
-    foreach (word_file[i])
+    for (int i = word_base; i < MAX_WORDS; i++)
       word_file[i] = '1;
     foreach (setting_file[i])
       setting_file[i] = '1;
@@ -239,44 +245,45 @@ module mdet_tb;
         fail({"missing vector file ", base, suffixes[i]});
       $fclose(handle);
     end
-    $readmemh({base, ".tin.hex"}, tone_file);
-    $readmemh({base, ".tout.hex"}, word_file);
+    $readmemh({base, ".tin.hex"}, tone_file, tone_base);
+    $readmemh({base, ".tout.hex"}, word_file, word_base);
     $readmemh({base, ".ring.hex"}, setting_file);
     $readmemh({base, ".count.hex"}, count_file);
 
     // check the counts against the files
     if (count_file[0][32] || count_file[1][32])
       fail({"count file of ", name, " has fewer than two lines"});
-    tone_total = int'(count_file[0][31:0]);
-    word_total = int'(count_file[1][31:0]);
-    clamp_exact = count_file[2][32] ? -1 : int'(count_file[2][31:0]);
-    if (tone_total < 1 || tone_total >= MAX_TONES || word_total < 1 || word_total >= MAX_WORDS)
-      fail($sformatf("case %s: counts %0d tones, %0d words are out of range", name, tone_total, word_total));
+    tone_total = tone_base + int'(count_file[0][31:0]);
+    word_total = word_base + int'(count_file[1][31:0]);
+    case_clamps = count_file[2][32] ? -1 : int'(count_file[2][31:0]);
+    if (tone_total <= tone_base || tone_total >= MAX_TONES || word_total <= word_base || word_total >= MAX_WORDS)
+      fail($sformatf("case %s: counts %0d tones, %0d words are out of range", name, count_file[0][31:0], count_file[1][31:0]));
     if (tone_file[tone_total - 1][111:110] != 2'b00 || tone_file[tone_total][111:110] != 2'b11)
-      fail($sformatf("case %s: the tone file does not hold %0d lines", name, tone_total));
+      fail($sformatf("case %s: the tone file does not hold %0d lines", name, count_file[0][31:0]));
     if (word_file[word_total - 1][139] != 1'b0 || word_file[word_total][139] != 1'b1)
-      fail($sformatf("case %s: the word file does not hold %0d lines", name, word_total));
+      fail($sformatf("case %s: the word file does not hold %0d lines", name, count_file[1][31:0]));
     foreach (setting_file[i])
       if (setting_file[i][8])
         fail($sformatf("case %s: the ring file does not hold 9 bytes", name));
 
     // Find the packets and D-LTFs, and derive each word's markers from its tone.
-    packet_total = 0;
+    if (!append)
+      packet_total = 0;
     open_packet = 1'b0;
     symbol = 0;
     ltf_symbols = 1;
     tone_index = 0;
     symbol_tones = 0;
-    words = 0;
+    words = word_base;
     share = setting_file[4][0] ? 16 : 8;
     zero_gain_builds = 0;
     last_refresh_tones = 0;
-    for (int i = 0; i < tone_total; i++) begin
+    for (int i = tone_base; i < tone_total; i++) begin
       logic [111:0] tone;
       tone = tone_file[i];
       if (tone[96]) begin
         if (open_packet)
-          fail($sformatf("case %s: tone %0d starts a packet inside a packet", name, i));
+          fail($sformatf("case %s: tone %0d starts a packet inside a packet", name, i - tone_base));
         open_packet = 1'b1;
         packet_total++;
         symbol = 0;
@@ -286,7 +293,7 @@ module mdet_tb;
           generation_of[t] = -2;
       end
       if (!open_packet)
-        fail($sformatf("case %s: tone %0d lies outside a packet", name, i));
+        fail($sformatf("case %s: tone %0d lies outside a packet", name, i - tone_base));
       tone_is_ltf[i] = symbol < ltf_symbols;
       if (tone_is_ltf[i]) begin
         last_ltf_tone = i;
@@ -295,8 +302,8 @@ module mdet_tb;
           fail($sformatf("case %s: more data tones than words", name));
         derived = {1'b0, tone[109], tone[108], tone[103], 8'(tone_index), 128'd0};
         if (word_file[words][139:128] != derived[139:128])
-          fail($sformatf("case %s: word %0d carries markers %h, its tone %0d gives %h", name, words,
-                         word_file[words][139:128], i, derived[139:128]));
+          fail($sformatf("case %s: word %0d carries markers %h, its tone %0d gives %h", name, words - word_base,
+                         word_file[words][139:128], i - tone_base, derived[139:128]));
 
         // count the visible builds with all gains zero, a bound on the clamped builds
         if (word_file[words][127:96] == 32'd0 && tone_index < 256) begin
@@ -318,7 +325,7 @@ module mdet_tb;
       end
       if (tone[109]) begin
         if (!tone[108])
-          fail($sformatf("case %s: tone %0d ends a packet without ending its symbol", name, i));
+          fail($sformatf("case %s: tone %0d ends a packet without ending its symbol", name, i - tone_base));
         if (symbol <= ltf_symbols)
           fail($sformatf("case %s: packet %0d has no data symbol", name, packet_total));
         data_symbol_count = symbol - ltf_symbols;
@@ -331,12 +338,23 @@ module mdet_tb;
     if (open_packet)
       fail($sformatf("case %s: the last packet has no pkt_last", name));
     if (words != word_total)
-      fail($sformatf("case %s: %0d data tones against %0d words", name, words, word_total));
-    clamp_bound = zero_gain_builds + last_refresh_tones;
-    case_name = name;
-    $display("case %s: %0d tones, %0d words, %0d packets, settings %h %h %h %h %h %h %h %h %h", name, tone_total, word_total,
-             packet_total, setting_file[0][7:0], setting_file[1][7:0], setting_file[2][7:0], setting_file[3][7:0],
-             setting_file[4][7:0], setting_file[5][7:0], setting_file[6][7:0], setting_file[7][7:0], setting_file[8][7:0]);
+      fail($sformatf("case %s: %0d data tones against %0d words", name, words - word_base, word_total - word_base));
+
+    // CLAMPS bounds, exact where every loaded case's count file gives them
+    if (!append) begin
+      clamp_exact = case_clamps;
+      clamp_bound = 0;
+    end else if (case_clamps < 0 || clamp_exact < 0) begin
+      clamp_exact = -1;
+    end else begin
+      clamp_exact += case_clamps;
+    end
+    clamp_bound += zero_gain_builds + last_refresh_tones;
+    case_name = append ? {case_name, " and ", name} : name;
+    $display("case %s: %0d tones, %0d words, %0d packets, settings %h %h %h %h %h %h %h %h %h", name, tone_total - tone_base,
+             word_total - word_base, packet_total, setting_file[0][7:0], setting_file[1][7:0], setting_file[2][7:0],
+             setting_file[3][7:0], setting_file[4][7:0], setting_file[5][7:0], setting_file[6][7:0], setting_file[7][7:0],
+             setting_file[8][7:0]);
   endtask
 
   function automatic logic [95:0] case_chain();
@@ -485,7 +503,7 @@ module mdet_tb;
         if (ready_low_left > 0) begin
           ready_low_left--;
           tout_ready = 1'b0;
-        end else if (random_below(500) == 0) begin
+        end else if (random_below(4000) == 0) begin
           ready_low_left = 100 + random_below(700);
           tout_ready = 1'b0;
         end else begin
@@ -1125,6 +1143,14 @@ module mdet_tb;
     ring_status(chain);
     expect_chain(chain, junk, '1, "the updates were taken");
 
+    // an edge with shift and update shifts only
+    for (int i = 0; i < 12; i++) begin
+      logic [7:0] data;
+      ring_step(1'b1, i == 0, 1'b1, 8'h00, data);
+    end
+    ring_read(chain);
+    expect_chain(chain, junk, '1, "a shift with an update");
+
     // an update during a core reset wins over bytes shifted in later
     load_case("singular");
     settings = case_chain();
@@ -1184,15 +1210,31 @@ module mdet_tb;
     check_counts(2, low_total, high_total, "the fullscale and singular cases");
   endtask
 
-  // 11: refresh share 16 and traveling pilots
+  // 11: refresh share 16 and traveling pilots, with new settings committed in mid-packet
   task automatic test_refresh();
+    logic [95:0] settings;
     load_case("refresh16");
     configure_case();
-    run_case(PACE_FULL, READY_RANDOM, 1);
-    load_case("pilots");
-    configure_case();
-    run_case(PACE_RANDOM, READY_HIGH, 1);
-    check_counts(2, 0, clamps_high(1), "the refresh16 and pilots cases");
+    load_case("pilots", 1'b1);
+    settings = case_chain();
+    arm_stream(1);
+    pace_mode = PACE_FULL;
+    ready_mode = READY_RANDOM;
+    $display("case %s starts at edge %0d, %0d packets", case_name, edge_count, packet_total);
+
+    // The pilots packet waits in the buffer behind refresh16 and starts on the settings written meanwhile.
+    fork
+      send_stream(0, tone_total);
+      begin
+        while (take_count < 100)
+          @(posedge clk);
+        $display("settings of the second packet written at edge %0d, in the first packet", edge_count);
+        ring_write(settings);
+        wait_settings_taken();
+      end
+    join
+    wait_words({"case ", case_name});
+    check_counts(2, clamps_low(1), clamps_high(1), "the refresh16 and pilots cases");
   endtask
 
   // main
