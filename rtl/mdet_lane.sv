@@ -46,7 +46,7 @@ module mdet_lane #(
   // filter unit
   input  logic signed [17:0]           inverse_entry_re,
   input  logic signed [17:0]           inverse_entry_im,
-  input  logic [7:0]                   inverse_gain,
+  input  logic [7:0]                   row_gain,
   input  logic signed [mdet_pkg::ENTRY_BITS-1:0] row_re [4],
   input  logic signed [mdet_pkg::ENTRY_BITS-1:0] row_im [4],
   input  logic signed [11:0]           decision_all_re [4],
@@ -222,7 +222,7 @@ module mdet_lane #(
       w_write_data[B +: B] = row_im[0];
       w_write_data[2*B +: B] = row_re[1];
       w_write_data[3*B +: B] = row_im[1];
-      w_write_data[63:56] = inverse_gain;
+      w_write_data[63:56] = row_gain;
     end else begin
       w_write_data[0 +: B] = row_re[2];
       w_write_data[B +: B] = row_im[2];

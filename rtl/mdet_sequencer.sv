@@ -42,6 +42,8 @@ module mdet_sequencer (
   output logic [1:0]   nsts,
   output logic [1:0]   modulation,
   output logic [4:0]   track_shift,
+  output logic [5:0]   column_shift,
+  output logic [7:0]   row_gain [4],
 
   // filter unit
   output logic [15:0]  filter_noise,
@@ -50,6 +52,8 @@ module mdet_sequencer (
   output logic [3:0]   inverse_select,
   input  logic         inverse_valid,
   input  logic [7:0]   inverse_tone,
+  input  logic [5:0]   inverse_shift,
+  input  logic [7:0]   inverse_gain [4],
   output logic         inverse_release,
   input  logic         row_valid,
 
@@ -81,14 +85,12 @@ module mdet_sequencer (
     MODE_BUILD
   } mode_t;
 
-  typedef enum logic [2:0] {
-    W_IDLE,
-    W_COLUMN,
-    W_WAIT_ROW,
-    W_READY,
-    W_SECOND,
-    W_SETTLE
-  } w_state_t;
+  typedef enum logic [1:0] {
+    ROW_IDLE,
+    ROW_WAIT,
+    ROW_READY,
+    ROW_SECOND
+  } row_state_t;
 
   // head of the buffer
   logic [7:0] head_tone;
@@ -104,7 +106,7 @@ module mdet_sequencer (
   assign head_pkt_last = tone_record[117];
 
   mode_t      mode;
-  w_state_t   w_state;
+  row_state_t row_state;
 
   // packet settings
   logic [1:0] packet_nsts;
@@ -114,6 +116,7 @@ module mdet_sequencer (
   logic       packet_share;
   logic [7:0] packet_out_gain [4];
   logic [3:0] data_symbol;
+  logic       packet_closed;
 
   // data slot
   logic       slot_busy;
@@ -171,7 +174,11 @@ module mdet_sequencer (
   logic [8:0] build_rows;
   logic       gram_active;
   logic [1:0] gram_part;
+  logic       column_active;
   logic [1:0] column_stream;
+  logic       column_closing;
+  logic       release_last;
+  logic [7:0] row_tone;
   logic       bank_next;
 
   logic       load_valid;
@@ -211,8 +218,11 @@ module mdet_sequencer (
 
   assign can_equalize = tone_valid & ~head_first & (mode == MODE_DATA) & (credits != 3'd0) & ~refresh_block;
   assign pipeline_open = (queue_count < 4'd7);
-  assign advance_go = (mode == MODE_DATA) & ~slot_busy & pipeline_open & (can_equalize | stage_e_valid | stage_p_valid);
-  assign refresh_go = (mode == MODE_DATA) & ~slot_busy & ~advance_go & ~queue_empty;
+  // Within a packet a slot waits for its tone. Slots without one finish the
+  // packet's last tones and its last refreshes, or let a refresh that holds
+  // up the next tone go on.
+  assign advance_go = (mode == MODE_DATA) & ~slot_busy & pipeline_open & (can_equalize | (packet_closed & (stage_e_valid | stage_p_valid)));
+  assign refresh_go = (mode == MODE_DATA) & ~slot_busy & ~advance_go & ~queue_empty & (packet_closed | refresh_block | ~pipeline_open);
   assign slot_go = advance_go | refresh_go;
   assign take_data = advance_go & can_equalize;
 
@@ -248,7 +258,8 @@ module mdet_sequencer (
   end
 
   assign nsts = packet_nsts;
-  assign modulation = packet_mod;
+  // pilots are BPSK whatever the data constellation
+  assign modulation = equalize_pilot ? 2'd0 : packet_mod;
   assign track_shift = packet_track_shift;
   assign filter_noise = packet_noise;
   assign result_nsts = packet_nsts;
@@ -262,7 +273,7 @@ module mdet_sequencer (
       mode <= MODE_LTF;
     end else if (ltf_busy && ltf_cycle == 3'd7 && ltf_final) begin
       mode <= MODE_BUILD;
-    end else if (mode == MODE_BUILD && inverse_release && build_rows + 9'd1 == tone_count) begin
+    end else if (mode == MODE_BUILD && row_state == ROW_SECOND && build_rows + 9'd1 == tone_count) begin
       mode <= MODE_DATA;
     end
   end
@@ -332,7 +343,13 @@ module mdet_sequencer (
       stage_e_valid <= 1'b0;
       stage_p_valid <= 1'b0;
       data_symbol <= 4'd0;
+      packet_closed <= 1'b1;
     end else begin
+      if (ltf_go && head_first) begin
+        packet_closed <= 1'b0;
+      end else if (take_data && head_pkt_last) begin
+        packet_closed <= 1'b1;
+      end
       if (advance_go) begin
         stage_e_valid <= take_data;
         stage_p_valid <= stage_e_valid;
@@ -395,7 +412,9 @@ module mdet_sequencer (
   logic [7:0] gram_start_tone;
 
   assign unit_decide = (mode == MODE_BUILD) ? (build_phase == 2'd3) : (slot_busy & (slot_cycle == 4'd9));
-  assign column_go = (w_state == W_COLUMN) | ((w_state == W_IDLE) & inverse_valid);
+  // The held inverse stays valid until its release, so a new one is taken only
+  // from the cycle after the release has reached the hub.
+  assign column_go = column_active | (inverse_valid & ~column_closing & ~release_last & (row_state != ROW_READY));
   assign gram_start_tone = (mode == MODE_BUILD) ? build_next[7:0] : queue[queue_gram[2:0]][7:0];
   assign gram_start = ~gram_active & gram_ready & ((mode == MODE_BUILD) ? (build_next < tone_count) : (queue_gram != queue_push));
   assign gram_go = gram_active | gram_start;
@@ -420,6 +439,7 @@ module mdet_sequencer (
       unit_count <= 2'd0;
       gram_active <= 1'b0;
       gram_part <= 2'd0;
+      column_active <= 1'b0;
       column_stream <= 2'd0;
       bank_next <= 1'b0;
       build_next <= 9'd0;
@@ -429,6 +449,7 @@ module mdet_sequencer (
         load_phase <= 2'd0;
         bank_next <= (mode == MODE_BUILD) & ~bank_next;
         if (column_go) begin
+          column_active <= (column_stream != 2'd3);
           column_stream <= column_stream + 2'd1;
         end else begin
           gram_active <= (gram_part != 2'd2);
@@ -477,37 +498,58 @@ module mdet_sequencer (
     end
   end
 
-  // W row write and release
+  // release the inverse after the last Gq read, keep the row's tone and gains
+  assign inverse_release = unit_valid & unit_column & (unit_sub == 2'd3) & (unit_count == 2'd3);
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      w_state <= W_IDLE;
+      column_closing <= 1'b0;
+      release_last <= 1'b0;
     end else begin
-      case (w_state)
-        W_IDLE: begin
-          if (launch && column_go) begin
-            w_state <= W_COLUMN;
+      if (launch && column_go && column_stream == 2'd3) begin
+        column_closing <= 1'b1;
+      end else if (inverse_release) begin
+        column_closing <= 1'b0;
+      end
+      release_last <= inverse_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inverse_release) begin
+      row_tone <= inverse_tone;
+      for (int k = 0; k < 4; k++) begin
+        row_gain[k] <= inverse_gain[k];
+      end
+    end
+    if (unit_valid && unit_column && unit_sub == 2'd0 && unit_count == 2'd0) begin
+      column_shift <= inverse_shift;
+    end
+  end
+
+  // W row write: at once while building, in cycles 8 and 9 of a data slot
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      row_state <= ROW_IDLE;
+    end else begin
+      case (row_state)
+        ROW_IDLE: begin
+          if (inverse_release) begin
+            row_state <= ROW_WAIT;
           end
         end
-        W_COLUMN: begin
-          if (launch && column_stream == 2'd3) begin
-            w_state <= W_WAIT_ROW;
-          end
-        end
-        W_WAIT_ROW: begin
+        ROW_WAIT: begin
           if (row_valid) begin
-            w_state <= W_READY;
+            row_state <= ROW_READY;
           end
         end
-        W_READY: begin
+        ROW_READY: begin
           if (mode == MODE_BUILD || (slot_busy && slot_cycle == 4'd8)) begin
-            w_state <= W_SECOND;
+            row_state <= ROW_SECOND;
           end
-        end
-        W_SECOND: begin
-          w_state <= W_SETTLE;
         end
         default: begin
-          w_state <= W_IDLE;
+          row_state <= ROW_IDLE;
         end
       endcase
     end
@@ -515,15 +557,14 @@ module mdet_sequencer (
 
   logic w_row_write;
 
-  assign w_row_write = ((w_state == W_READY) & ((mode == MODE_BUILD) | (slot_busy & (slot_cycle == 4'd8)))) | (w_state == W_SECOND);
-  assign inverse_release = (w_state == W_SECOND);
+  assign w_row_write = ((row_state == ROW_READY) & ((mode == MODE_BUILD) | (slot_busy & (slot_cycle == 4'd8)))) | (row_state == ROW_SECOND);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       build_rows <= 9'd0;
     end else if (ltf_go && head_first) begin
       build_rows <= 9'd0;
-    end else if (mode == MODE_BUILD && inverse_release) begin
+    end else if (mode == MODE_BUILD && row_state == ROW_SECOND) begin
       build_rows <= build_rows + 9'd1;
     end
   end
@@ -541,7 +582,7 @@ module mdet_sequencer (
       if (launch && !column_go && gram_start && mode == MODE_DATA) begin
         queue_gram <= queue_gram + 4'd1;
       end
-      if (inverse_release && mode == MODE_DATA) begin
+      if (row_state == ROW_SECOND && mode == MODE_DATA) begin
         queue_done <= queue_done + 4'd1;
       end
     end
@@ -566,7 +607,7 @@ module mdet_sequencer (
     end else if (w_row_write) begin
       w_enable = 1'b1;
       w_write = 1'b1;
-      w_address = {inverse_tone, w_state == W_SECOND};
+      w_address = {row_tone, row_state == ROW_SECOND};
     end
   end
 
@@ -653,7 +694,7 @@ module mdet_sequencer (
   // lane clock, with a hold for the lane pipeline
   logic lane_busy;
 
-  assign lane_busy = slot_busy | ltf_busy | (mode == MODE_BUILD) | load_valid | unit_valid | (tail != 2'd0) | (w_state != W_IDLE);
+  assign lane_busy = slot_busy | ltf_busy | (mode == MODE_BUILD) | load_valid | unit_valid | (tail != 2'd0) | column_active | column_closing | (row_state != ROW_IDLE);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
