@@ -80,7 +80,7 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - Four streams of 64-QAM on 242 tones, 4 D-LTFs and 16 data symbols. The D-LTFs arrive at the symbol rate, and the data symbols with ``tin_valid`` always high, so the buffer stays full and the output runs at the slot rate. ``tout_ready`` is always high. Prints ``cycles_per_tone`` and ``filter_ready_cycles``, and its activity gives the power figure.
    * - ``latency``
      - ``fullscale``
-     - Sends the D-LTFs and the first data tone, waits for its word (the filters are then ready), and sends each further data tone 64 edges after the previous word was taken, so the lanes are idle and the buffer is empty. Prints ``latency_cycles``, the largest latency over these tones.
+     - Sends the D-LTFs and the first data tone, waits for its word (the filters are then ready), and sends each further data tone a random 64 to 127 edges after the previous word was taken, so the buffer is empty and the tones meet every phase of the work left in the lanes. Prints ``latency_cycles``, the largest latency over these tones, and lists each tone that took longer than the shortest.
    * - ``streams``
      - ``streams``
      - Packets with N_STS 4, 1, 2 and 3 in a row on 56 and 114 tones, with random gaps on ``tin_valid`` and random ``tout_ready``. Checks ``PACKETS``.

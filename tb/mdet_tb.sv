@@ -821,6 +821,7 @@ module mdet_tb;
   // 2: latency of every data tone with the filters ready and the buffer empty
   task automatic test_latency();
     int spacing;
+    int gap;
     int worst;
     int best;
     int first_data;
@@ -835,9 +836,13 @@ module mdet_tb;
     send_stream(0, first_data + 1);
     while (take_count < 1)
       @(posedge clk);
-    $display("latency: filters ready, each data tone %0d edges after the last word from edge %0d", spacing, edge_count);
+
+    // Draw each gap at random, so that the tones meet every phase of the work in the lanes.
+    $display("latency: filters ready, each data tone %0d to %0d edges after the last word from edge %0d", spacing,
+             spacing + 63, edge_count);
     for (int position = first_data + 1; position < tone_total; position++) begin
-      while (take_count < position - first_data || edge_count < take_edge[take_count - 1] + spacing - 1)
+      gap = spacing + random_below(64);
+      while (take_count < position - first_data || edge_count < take_edge[take_count - 1] + gap - 1)
         idle_cycles(1);
       send_tone(position);
     end
@@ -854,8 +859,9 @@ module mdet_tb;
     $display("latency: %0d spaced tones, %0d to %0d cycles", word_total - 1, best, worst);
     for (int word = 1; word < word_total; word++)
       if (int'(offer_edge[word] - in_edge[word_tone[word]]) - 1 > best)
-        $display("latency: word %0d (tone %0d of its symbol) took %0d cycles", word, word_file[word][135:128],
-                 offer_edge[word] - in_edge[word_tone[word]] - 1);
+        $display("latency: word %0d (tone %0d of its symbol) took %0d cycles, %0d edges after the last word",
+                 word, word_file[word][135:128], offer_edge[word] - in_edge[word_tone[word]] - 1,
+                 in_edge[word_tone[word]] - take_edge[word - 1]);
     $display("FIGURE latency_cycles %0d", worst);
   endtask
 
