@@ -62,7 +62,7 @@ Checks in every run
 
 The bound on ``CLAMPS`` comes from the files. A clamped factorization gives a zero gain on every stream, so the number of distinct filters with all gains zero seen in the output, plus the tones that the last data symbol refreshes (whose filters are never used), is an upper bound. Where ``NAME.count.hex`` has a third line, the count must match it exactly.
 
-The ring is accessed no earlier than the fourth ``ring_clk`` edge after ``ring_rst_n`` rises, since the ring takes no shift and no update in the first three cycles.
+The ring is accessed no earlier than the sixth ``ring_clk`` edge after ``ring_rst_n`` rises. The ring leaves reset at the second edge and then takes no shift and no update for three cycles, as :doc:`clocking` counts them. The runs that reset the ring make their first access at exactly that edge.
 
 Runs
 ----

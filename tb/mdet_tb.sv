@@ -25,9 +25,9 @@ module mdet_tb;
   // so tin_ready cannot rise sooner than one ring period after rst_n.
   localparam real RELOAD_MIN_NS = 40.0;
 
-  // The ring takes no shift or update in the first three ring_clk cycles after ring_rst_n rises,
-  // so the first access is at this edge.
-  localparam int RING_FIRST_EDGE = 4;
+  // The ring leaves reset at the second ring_clk edge after ring_rst_n rises and then takes no shift
+  // or update for three cycles, so the first access is at the sixth edge.
+  localparam int RING_FIRST_EDGE = 6;
 
   // bench bounds
   localparam int QUIET_EDGES = 30000;
