@@ -1,0 +1,124 @@
+# MDET build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_BUILD := build/flow
+RTL_FILES ?= rtl/mdet_pkg.sv $(filter-out rtl/mdet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+OPENROAD := openroad -no_splash -exit
+PYTHON_ODB := openroad -python -no_splash -exit
+export FLOW_BUILD RTL_FILES
+
+.PHONY: all synth floorplan pdn scan place flow-checks early check-floorplan \
+  test-check-floorplan test-flow-checks ci-flow ci clean-flow FORCE
+
+all: place
+
+# Stage inputs. A stage reruns only when the content of its inputs changes.
+SETTINGS := flow/settings.tcl
+SYNTH_INPUTS := flow/synth.tcl $(SETTINGS) $(RTL_FILES)
+FLOORPLAN_INPUTS := flow/floorplan.tcl $(SETTINGS) $(FLOW_BUILD)/synth.v
+PDN_INPUTS := flow/pdn.tcl $(SETTINGS) $(FLOW_BUILD)/floorplan.odb
+SCAN_INPUTS := flow/scan.tcl $(SETTINGS) $(FLOW_BUILD)/pdn.odb
+PLACE_INPUTS := flow/place.tcl $(SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/scan.odb
+
+# Write a stage's input digest, and touch it only when it differs
+define digest
+	@mkdir -p $(FLOW_BUILD)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one stage with its log, and time it
+define run_stage
+	@echo "== $(1)"
+	@start=$$(date +%s); $(2) 2>&1 | tee $(FLOW_BUILD)/$(1).log; \
+	  echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/times.log
+endef
+
+$(FLOW_BUILD)/synth.digest: $(SYNTH_INPUTS) FORCE
+	$(call digest,$(SYNTH_INPUTS))
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.digest
+	$(call run_stage,synth,yosys -c flow/synth.tcl)
+
+$(FLOW_BUILD)/floorplan.digest: $(FLOORPLAN_INPUTS) FORCE
+	$(call digest,$(FLOORPLAN_INPUTS))
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.digest
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_BUILD)/pdn.digest: $(PDN_INPUTS) FORCE
+	$(call digest,$(PDN_INPUTS))
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.digest
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(FLOW_BUILD)/scan.digest: $(SCAN_INPUTS) FORCE
+	$(call digest,$(SCAN_INPUTS))
+$(FLOW_BUILD)/scan.odb: $(FLOW_BUILD)/scan.digest
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(FLOW_BUILD)/place.digest: $(PLACE_INPUTS) FORCE
+	$(call digest,$(PLACE_INPUTS))
+$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/place.digest
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+scan: $(FLOW_BUILD)/scan.odb
+place: $(FLOW_BUILD)/placed.odb
+
+# Constraints in every mode, and the macros, placement and supplies
+flow-checks: $(FLOW_BUILD)/placed.odb flow/checks.tcl flow/check_layout.tcl
+	$(call run_stage,checks_func,CHECK_MODE=func $(OPENROAD) flow/checks.tcl)
+	$(call run_stage,checks_shift,CHECK_MODE=shift $(OPENROAD) flow/checks.tcl)
+
+# Early sign-off on the placed design
+early: $(FLOW_BUILD)/placed.odb
+	$(call run_stage,early,signoff run signoff/mdet.toml --early $(FLOW_BUILD)/placed.odb --out $(FLOW_BUILD)/early)
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW_BUILD)/placed.odb
+	$(PYTHON_ODB) scripts/check_floorplan.py $(FLOW_BUILD)
+
+# The floorplan check must fail on a design that breaks its targets
+test-check-floorplan: $(FLOW_BUILD)/placed.odb
+	@rm -rf $(FLOW_BUILD)/bad && mkdir -p $(FLOW_BUILD)/bad
+	$(OPENROAD) tests/cases/floorplan_bad.tcl
+	@if $(PYTHON_ODB) scripts/check_floorplan.py $(FLOW_BUILD)/bad | sed 's/^/    bad design: /'; then \
+	  echo "check_floorplan.py passed a design that breaks the floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan.py failed on the broken design, as it must"; \
+	fi
+
+# The flow checks must fail on bad constraints, an overlapping macro and a floating supply
+test-flow-checks: $(FLOW_BUILD)/placed.odb
+	$(OPENROAD) tests/cases/flow_checks_bad.tcl
+	@if FLOW_BUILD=$(FLOW_BUILD)/bad_checks CHECK_MODE=func CHECK_SDC=tests/cases/mdet_bad.sdc \
+	  $(OPENROAD) flow/checks.tcl 2>&1 | sed 's/^/    bad design: /'; then \
+	  echo "flow/checks.tcl passed a bad design"; exit 1; \
+	else \
+	  echo "flow/checks.tcl failed on the bad design, as it must"; \
+	fi
+
+# Flow through placement and its checks, as CI runs it
+CI_FLOW_CHECKS := flow-checks early check-floorplan test-check-floorplan test-flow-checks
+ci-flow:
+	@if ! $(MAKE) --no-print-directory place; then echo "FAIL: flow place"; exit 1; fi; \
+	echo "PASS: flow place"; failed=0; \
+	for step in $(CI_FLOW_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS: flow $$step"; \
+	  else echo "FAIL: flow $$step"; failed=1; fi; \
+	done; exit $$failed
+
+# The test command
+CI_TARGETS := ci-flow
+ci:
+	@status=0; for target in $(CI_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; echo "CI EXIT $$status"; exit $$status
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+FORCE:

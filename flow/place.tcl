@@ -1,0 +1,45 @@
+# MDET placement
+
+source flow/settings.tcl
+read_db $build_dir/scan.odb
+read_libraries
+read_sdc $sdc_func
+set_thread_count $thread_count
+
+# Set parasitics and layers
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+set_dont_use $dont_use_cells
+
+# Place globally, driven by timing
+global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Repair setup by sizing and cloning. Buffering here strings long chains of
+# rebuffer cells along critical paths, which legalization then stretches.
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
+report_worst_slack -max
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing
+estimate_parasitics -placement
+report_worst_slack -max > $report_dir/place_wns.txt
+report_tns > $report_dir/place_tns.txt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $report_dir/place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/place_hold.txt
+report_design_area
+report_worst_slack -max
+report_tns
+
+# Connect the supplies of the new buffers
+global_connect
+
+write_db $build_dir/placed.odb
