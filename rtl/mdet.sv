@@ -139,7 +139,6 @@ module mdet (
   logic       chest_clk;
   logic       ltf_take;
   logic       ltf_pending;
-  logic [1:0] chest_nsts;
   logic [8:0] tone_count;
   logic [3:0] ltf_negate;
   logic       ltf_first;
@@ -164,7 +163,6 @@ module mdet (
     .tone_sym_last (tone_record[116]),
     .tone_index    (tone_record[103:96]),
     .ltf_pending   (ltf_pending),
-    .nsts          (chest_nsts),
     .tone_count    (tone_count),
     .ltf_negate    (ltf_negate),
     .ltf_first     (ltf_first),
@@ -194,6 +192,8 @@ module mdet (
   logic [1:0] nsts;
   logic [1:0] modulation;
   logic [4:0] track_shift;
+  logic signed [11:0] operand_re;
+  logic signed [11:0] operand_im;
   logic [5:0] column_shift;
   logic [7:0] row_gain [4];
   logic [15:0] filter_noise;
@@ -202,8 +202,12 @@ module mdet (
   logic [3:0] inverse_select;
   logic       inverse_valid;
   logic [7:0] inverse_tone;
+  logic [5:0] inverse_shift;
+  logic [7:0] inverse_gain [4];
   logic       inverse_release;
   logic       row_valid;
+  logic signed [11:0] decision_all_re [4];
+  logic signed [11:0] decision_all_im [4];
   logic       result_valid;
   logic [7:0] result_tone;
   logic       result_pilot;
@@ -247,6 +251,8 @@ module mdet (
     .nsts            (nsts),
     .modulation      (modulation),
     .track_shift     (track_shift),
+    .operand_re      (operand_re),
+    .operand_im      (operand_im),
     .column_shift    (column_shift),
     .row_gain        (row_gain),
     .filter_noise    (filter_noise),
@@ -259,6 +265,8 @@ module mdet (
     .inverse_gain    (inverse_gain),
     .inverse_release (inverse_release),
     .row_valid       (row_valid),
+    .decision_all_re (decision_all_re),
+    .decision_all_im (decision_all_im),
     .result_valid    (result_valid),
     .result_tone     (result_tone),
     .result_pilot    (result_pilot),
@@ -273,15 +281,11 @@ module mdet (
   logic                  lane_clk [4];
   logic signed [17:0]    inverse_entry_re;
   logic signed [17:0]    inverse_entry_im;
-  logic [5:0]            inverse_shift;
-  logic [7:0]            inverse_gain [4];
   logic                  inverse_clamped;
   logic signed [B-1:0]   row_re [4][4];
   logic signed [B-1:0]   row_im [4][4];
   logic signed [11:0]    decision_re [4];
   logic signed [11:0]    decision_im [4];
-  logic signed [11:0]    decision_all_re [4];
-  logic signed [11:0]    decision_all_im [4];
   logic                  gram_valid [4];
   logic [3:0]            gram_index [4];
   logic signed [2*B:0]   gram_re [4];
@@ -305,7 +309,9 @@ module mdet (
   mdet_lane #(.LANE(0)) u_lane0 (
     .clk              (lane_clk[0]),
     .core_rst_n       (core_rst_n),
-    .tone_data        (tone_record[95:0]),
+    .sample           (tone_record[23:0]),
+    .operand_re       (operand_re),
+    .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
     .h_enable         (h_enable),
@@ -335,8 +341,6 @@ module mdet (
     .row_gain         (row_gain[0]),
     .row_re           (row_re[0]),
     .row_im           (row_im[0]),
-    .decision_all_re  (decision_all_re),
-    .decision_all_im  (decision_all_im),
     .gram_valid       (gram_valid[0]),
     .gram_index       (gram_index[0]),
     .gram_re          (gram_re[0]),
@@ -354,7 +358,9 @@ module mdet (
   mdet_lane #(.LANE(1)) u_lane1 (
     .clk              (lane_clk[1]),
     .core_rst_n       (core_rst_n),
-    .tone_data        (tone_record[95:0]),
+    .sample           (tone_record[47:24]),
+    .operand_re       (operand_re),
+    .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
     .h_enable         (h_enable),
@@ -384,8 +390,6 @@ module mdet (
     .row_gain         (row_gain[1]),
     .row_re           (row_re[1]),
     .row_im           (row_im[1]),
-    .decision_all_re  (decision_all_re),
-    .decision_all_im  (decision_all_im),
     .gram_valid       (gram_valid[1]),
     .gram_index       (gram_index[1]),
     .gram_re          (gram_re[1]),
@@ -403,7 +407,9 @@ module mdet (
   mdet_lane #(.LANE(2)) u_lane2 (
     .clk              (lane_clk[2]),
     .core_rst_n       (core_rst_n),
-    .tone_data        (tone_record[95:0]),
+    .sample           (tone_record[71:48]),
+    .operand_re       (operand_re),
+    .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
     .h_enable         (h_enable),
@@ -433,8 +439,6 @@ module mdet (
     .row_gain         (row_gain[2]),
     .row_re           (row_re[2]),
     .row_im           (row_im[2]),
-    .decision_all_re  (decision_all_re),
-    .decision_all_im  (decision_all_im),
     .gram_valid       (gram_valid[2]),
     .gram_index       (gram_index[2]),
     .gram_re          (gram_re[2]),
@@ -452,7 +456,9 @@ module mdet (
   mdet_lane #(.LANE(3)) u_lane3 (
     .clk              (lane_clk[3]),
     .core_rst_n       (core_rst_n),
-    .tone_data        (tone_record[95:0]),
+    .sample           (tone_record[95:72]),
+    .operand_re       (operand_re),
+    .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
     .h_enable         (h_enable),
@@ -482,8 +488,6 @@ module mdet (
     .row_gain         (row_gain[3]),
     .row_re           (row_re[3]),
     .row_im           (row_im[3]),
-    .decision_all_re  (decision_all_re),
-    .decision_all_im  (decision_all_im),
     .gram_valid       (gram_valid[3]),
     .gram_index       (gram_index[3]),
     .gram_re          (gram_re[3]),

@@ -14,7 +14,6 @@ module mdet_chest (
 
   // packet state
   output logic       ltf_pending,
-  output logic [1:0] nsts,
   output logic [8:0] tone_count,
 
   // per-tone accumulation control for the lanes
@@ -32,6 +31,7 @@ module mdet_chest (
   logic [1:0] symbol_now;
   logic [1:0] nsts_now;
   logic [1:0] last_symbol;
+  logic [1:0] nsts;
 
   assign symbol_now = tone_first ? 2'd0 : symbol;
   assign nsts_now = tone_first ? tone_nsts : nsts;

@@ -6,8 +6,10 @@ module mdet_lane #(
   input  logic                         clk,
   input  logic                         core_rst_n,
 
-  // tone samples, antenna a at 24a+23:24a
-  input  logic [95:0]                  tone_data,
+  // this lane's antenna sample, I low, and the broadcast operand of the next issue
+  input  logic [23:0]                  sample,
+  input  logic signed [11:0]           operand_re,
+  input  logic signed [11:0]           operand_im,
 
   // slot control
   input  logic                         y_load,
@@ -49,8 +51,6 @@ module mdet_lane #(
   input  logic [7:0]                   row_gain,
   input  logic signed [mdet_pkg::ENTRY_BITS-1:0] row_re [4],
   input  logic signed [mdet_pkg::ENTRY_BITS-1:0] row_im [4],
-  input  logic signed [11:0]           decision_all_re [4],
-  input  logic signed [11:0]           decision_all_im [4],
 
   // Gram products
   output logic                         gram_valid,
@@ -165,30 +165,33 @@ module mdet_lane #(
     return (value < 0) ? -level : level;
   endfunction
 
-  // samples
-  logic signed [11:0] y_re [4];
-  logic signed [11:0] y_im [4];
+  // own sample of the tone in equalization and of the tone in prediction
+  logic signed [11:0] sample_re;
+  logic signed [11:0] sample_im;
   logic signed [11:0] own_re;
   logic signed [11:0] own_im;
 
   always_ff @(posedge clk) begin
     if (y_load) begin
-      for (int a = 0; a < 4; a++) begin
-        y_re[a] <= tone_data[24*a +: 12];
-        y_im[a] <= tone_data[24*a+12 +: 12];
-      end
+      sample_re <= sample[11:0];
+      sample_im <= sample[23:12];
     end
     if (advance) begin
-      own_re <= y_re[LANE];
-      own_im <= y_im[LANE];
+      own_re <= sample_re;
+      own_im <= sample_im;
     end
   end
 
-  // decisions and errors of the tones in prediction and update
-  logic signed [11:0] predict_re [4];
-  logic signed [11:0] predict_im [4];
-  logic signed [11:0] track_re [4];
-  logic signed [11:0] track_im [4];
+  // broadcast sample or decision, one cycle ahead of its issue
+  logic signed [11:0] broadcast_re;
+  logic signed [11:0] broadcast_im;
+
+  always_ff @(posedge clk) begin
+    broadcast_re <= operand_re;
+    broadcast_im <= operand_im;
+  end
+
+  // errors of the tones in prediction and update
   logic signed [ERROR-1:0] error_re;
   logic signed [ERROR-1:0] error_im;
   logic signed [ERROR-1:0] track_error_re;
@@ -196,12 +199,6 @@ module mdet_lane #(
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      for (int k = 0; k < 4; k++) begin
-        predict_re[k] <= decision_all_re[k];
-        predict_im[k] <= decision_all_im[k];
-        track_re[k] <= predict_re[k];
-        track_im[k] <= predict_im[k];
-      end
       track_error_re <= error_re;
       track_error_im <= error_im;
     end
@@ -335,11 +332,11 @@ module mdet_lane #(
 
   if (B < SAMPLE_BITS) begin : g_scale_down
     localparam int DROP = SAMPLE_BITS - B;
-    assign scaled_re = FIELD'((13'(y_re[LANE]) + 13'(1 << (DROP - 1))) >>> DROP);
-    assign scaled_im = FIELD'((13'(y_im[LANE]) + 13'(1 << (DROP - 1))) >>> DROP);
+    assign scaled_re = FIELD'((13'(sample_re) + 13'(1 << (DROP - 1))) >>> DROP);
+    assign scaled_im = FIELD'((13'(sample_im) + 13'(1 << (DROP - 1))) >>> DROP);
   end else begin : g_scale_up
-    assign scaled_re = FIELD'(y_re[LANE]) <<< (B - SAMPLE_BITS);
-    assign scaled_im = FIELD'(y_im[LANE]) <<< (B - SAMPLE_BITS);
+    assign scaled_re = FIELD'(sample_re) <<< (B - SAMPLE_BITS);
+    assign scaled_im = FIELD'(sample_im) <<< (B - SAMPLE_BITS);
   end
 
   always_comb begin
@@ -362,8 +359,8 @@ module mdet_lane #(
       end
       running = sat_field(64'(total));
       value = running;
+      rounded = (FIELD+2)'(running);
       if (ltf_last) begin
-        rounded = (FIELD+2)'(running);
         if (ltf_shift != 2'd0) begin
           rounded = (rounded + (FIELD+2)'(1 << (ltf_shift - 1))) >>> ltf_shift;
         end
@@ -409,8 +406,8 @@ module mdet_lane #(
   always_comb begin
     entry_t bank_re [4];
     entry_t bank_im [4];
-    int slot;
-    slot = int'(issue_index[1:0]);
+    logic [1:0] slot;
+    slot = issue_index[1:0];
     for (int e = 0; e < 4; e++) begin
       bank_re[e] = issue_bank ? row_h_re[e] : work_re[e];
       bank_im[e] = issue_bank ? row_h_im[e] : work_im[e];
@@ -421,22 +418,38 @@ module mdet_lane #(
     operand_b_im = '0;
     case (issue_op)
       OP_EQUALIZE: begin
-        operand_a_re = WIDE'(w_field(issue_index[1] ? w_word1 : w_word0, 2 * int'(issue_index[0])));
-        operand_a_im = WIDE'(w_field(issue_index[1] ? w_word1 : w_word0, 2 * int'(issue_index[0]) + 1));
-        operand_b_re = NARROW'(y_re[slot]);
-        operand_b_im = NARROW'(y_im[slot]);
+        case (issue_index[1:0])
+          2'd0: begin
+            operand_a_re = WIDE'(w_field(w_word0, 0));
+            operand_a_im = WIDE'(w_field(w_word0, 1));
+          end
+          2'd1: begin
+            operand_a_re = WIDE'(w_field(w_word0, 2));
+            operand_a_im = WIDE'(w_field(w_word0, 3));
+          end
+          2'd2: begin
+            operand_a_re = WIDE'(w_field(w_word1, 0));
+            operand_a_im = WIDE'(w_field(w_word1, 1));
+          end
+          default: begin
+            operand_a_re = WIDE'(w_field(w_word1, 2));
+            operand_a_im = WIDE'(w_field(w_word1, 3));
+          end
+        endcase
+        operand_b_re = NARROW'(broadcast_re);
+        operand_b_im = NARROW'(broadcast_im);
       end
       OP_PREDICT: begin
         operand_a_re = WIDE'(row_h_re[slot]);
         operand_a_im = WIDE'(row_h_im[slot]);
-        operand_b_re = NARROW'(predict_re[slot]);
-        operand_b_im = NARROW'(predict_im[slot]);
+        operand_b_re = NARROW'(broadcast_re);
+        operand_b_im = NARROW'(broadcast_im);
       end
       OP_TRACK: begin
         operand_a_re = WIDE'(track_error_re);
         operand_a_im = WIDE'(track_error_im);
-        operand_b_re = NARROW'(track_re[slot]);
-        operand_b_im = NARROW'(track_im[slot]);
+        operand_b_re = NARROW'(broadcast_re);
+        operand_b_im = NARROW'(broadcast_im);
       end
       OP_GRAM: begin
         operand_a_re = WIDE'(bank_re[gram_column]);
@@ -493,8 +506,10 @@ module mdet_lane #(
   logic [3:0]            p2_index;
   logic                  p2_last;
   logic                  p1_conjugate;
+  logic                  p1_straight;
 
   assign p1_conjugate = (p1_op == OP_TRACK) || (p1_op == OP_GRAM) || (p1_op == OP_COLUMN);
+  assign p1_straight = ~p1_conjugate;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -508,17 +523,9 @@ module mdet_lane #(
     logic signed [ACC-1:0] sum_re;
     logic signed [ACC-1:0] sum_im;
     if (p1_valid) begin
-      if (p1_conjugate) begin
-        sum_re = ACC'(product_rr) + ACC'(product_ii);
-        sum_im = ACC'(product_ir) - ACC'(product_ri);
-      end else begin
-        sum_re = ACC'(product_rr) - ACC'(product_ii);
-        sum_im = ACC'(product_ri) + ACC'(product_ir);
-      end
-      if (!p1_first) begin
-        sum_re = sum_re + acc_re;
-        sum_im = sum_im + acc_im;
-      end
+      // conj(b): rr + ii and ir - ri, otherwise rr - ii and ir + ri
+      sum_re = ACC'(product_rr) + (ACC'(product_ii) ^ {ACC{p1_straight}}) + {{(ACC - 1){1'b0}}, p1_straight} + (p1_first ? '0 : acc_re);
+      sum_im = ACC'(product_ir) + (ACC'(product_ri) ^ {ACC{p1_conjugate}}) + {{(ACC - 1){1'b0}}, p1_conjugate} + (p1_first ? '0 : acc_im);
       acc_re <= sum_re;
       acc_im <= sum_im;
       p2_op <= p1_op;
@@ -537,21 +544,25 @@ module mdet_lane #(
   logic signed [11:0] stream_re;
   logic signed [11:0] stream_im;
 
-  always_ff @(posedge clk) begin
-    if (p2_valid && p2_last && p2_op == OP_EQUALIZE) begin
-      stream_re <= sat_stream(64'((acc_re + ACC'(1 << (B - 6))) >>> (B - 5)));
-      stream_im <= sat_stream(64'((acc_im + ACC'(1 << (B - 6))) >>> (B - 5)));
-    end
-  end
+  logic signed [ACC-1:0] stream_sum_re;
+  logic signed [ACC-1:0] stream_sum_im;
+  logic signed [ACC:0]   error_sum_re;
+  logic signed [ACC:0]   error_sum_im;
+
+  // round the stream by B - 5 bits, the error by 5 bits
+  assign stream_sum_re = (acc_re + ACC'(1 << (B - 6))) >>> (B - 5);
+  assign stream_sum_im = (acc_im + ACC'(1 << (B - 6))) >>> (B - 5);
+  assign error_sum_re = (((ACC+1)'(own_re) <<< (B - 3)) - (ACC+1)'(acc_re) + (ACC+1)'(16)) >>> 5;
+  assign error_sum_im = (((ACC+1)'(own_im) <<< (B - 3)) - (ACC+1)'(acc_im) + (ACC+1)'(16)) >>> 5;
 
   always_ff @(posedge clk) begin
-    logic signed [ACC:0] full_re;
-    logic signed [ACC:0] full_im;
+    if (p2_valid && p2_last && p2_op == OP_EQUALIZE) begin
+      stream_re <= sat_stream(64'(stream_sum_re));
+      stream_im <= sat_stream(64'(stream_sum_im));
+    end
     if (p2_valid && p2_last && p2_op == OP_PREDICT) begin
-      full_re = ((ACC+1)'(own_re) <<< (B - 3)) - (ACC+1)'(acc_re);
-      full_im = ((ACC+1)'(own_im) <<< (B - 3)) - (ACC+1)'(acc_im);
-      error_re <= sat_error(64'((full_re + (ACC+1)'(16)) >>> 5));
-      error_im <= sat_error(64'((full_im + (ACC+1)'(16)) >>> 5));
+      error_re <= sat_error(64'(error_sum_re));
+      error_im <= sat_error(64'(error_sum_im));
     end
   end
 
@@ -586,10 +597,10 @@ module mdet_lane #(
   end
 
   always_ff @(posedge clk) begin
-    int amount;
-    amount = (p2_op == OP_TRACK) ? int'(track_shift) : int'(column_shift);
-    if (amount > SHIFT_LIMIT) begin
-      amount = SHIFT_LIMIT;
+    logic [5:0] amount;
+    amount = (p2_op == OP_TRACK) ? 6'(track_shift) : column_shift;
+    if (amount > 6'(SHIFT_LIMIT)) begin
+      amount = 6'(SHIFT_LIMIT);
     end
     if (p2_valid) begin
       shifted_re <= ((ACC+1)'(acc_re) <<< 1) >>> amount;
@@ -619,8 +630,8 @@ module mdet_lane #(
   always_ff @(posedge clk) begin
     logic signed [ACC:0] rounded_re;
     logic signed [ACC:0] rounded_im;
-    int slot;
-    slot = int'(r1_index[1:0]);
+    logic [1:0] slot;
+    slot = r1_index[1:0];
     rounded_re = (shifted_re + (ACC+1)'(1)) >>> 1;
     rounded_im = (shifted_im + (ACC+1)'(1)) >>> 1;
     if (r1_valid) begin

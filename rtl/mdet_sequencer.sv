@@ -42,6 +42,8 @@ module mdet_sequencer (
   output logic [1:0]   nsts,
   output logic [1:0]   modulation,
   output logic [4:0]   track_shift,
+  output logic signed [11:0] operand_re,
+  output logic signed [11:0] operand_im,
   output logic [5:0]   column_shift,
   output logic [7:0]   row_gain [4],
 
@@ -56,6 +58,8 @@ module mdet_sequencer (
   input  logic [7:0]   inverse_gain [4],
   output logic         inverse_release,
   input  logic         row_valid,
+  input  logic signed [11:0] decision_all_re [4],
+  input  logic signed [11:0] decision_all_im [4],
 
   // output stage
   output logic         result_valid,
@@ -402,6 +406,58 @@ module mdet_sequencer (
   assign result_pilot = equalize_pilot;
   assign result_sym_last = equalize_sym_last;
   assign result_pkt_last = equalize_pkt_last;
+
+  // samples of the tone in equalization, decisions of the tones in prediction and update
+  logic signed [11:0] sample_re [1:3];
+  logic signed [11:0] sample_im [1:3];
+  logic signed [11:0] predict_re [4];
+  logic signed [11:0] predict_im [4];
+  logic signed [11:0] track_re [4];
+  logic signed [11:0] track_im [4];
+
+  always_ff @(posedge clk) begin
+    if (take_data) begin
+      for (int a = 1; a < 4; a++) begin
+        sample_re[a] <= tone_record[24*a +: 12];
+        sample_im[a] <= tone_record[24*a+12 +: 12];
+      end
+    end
+    if (advance_go) begin
+      for (int k = 0; k < 4; k++) begin
+        predict_re[k] <= decision_all_re[k];
+        predict_im[k] <= decision_all_im[k];
+        track_re[k] <= predict_re[k];
+        track_im[k] <= predict_im[k];
+      end
+    end
+  end
+
+  // broadcast the operand that every lane multiplies two cycles later
+  always_ff @(posedge clk) begin
+    operand_re <= '0;
+    operand_im <= '0;
+    if (take_data) begin
+      operand_re <= tone_record[11:0];
+      operand_im <= tone_record[23:12];
+    end else if (slot_busy) begin
+      case (slot_cycle)
+        4'd1, 4'd2, 4'd3: begin
+          operand_re <= sample_re[slot_cycle[1:0]];
+          operand_im <= sample_im[slot_cycle[1:0]];
+        end
+        4'd4, 4'd5, 4'd6, 4'd7: begin
+          operand_re <= predict_re[slot_cycle[1:0]];
+          operand_im <= predict_im[slot_cycle[1:0]];
+        end
+        4'd8, 4'd9, 4'd10, 4'd11: begin
+          operand_re <= track_re[slot_cycle[1:0]];
+          operand_im <= track_im[slot_cycle[1:0]];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
 
   // unit choice: a W column of the held inverse first, then Gram products
   logic       unit_decide;
