@@ -173,6 +173,7 @@ module mdet (
 
   // sequencer
   logic       lane_enable;
+  logic       filter_enable;
   logic       y_load;
   logic       advance;
   logic       h_enable;
@@ -232,6 +233,7 @@ module mdet (
     .ltf_final       (ltf_final),
     .tone_count      (tone_count),
     .lane_enable     (lane_enable),
+    .filter_enable   (filter_enable),
     .y_load          (y_load),
     .advance         (advance),
     .h_enable        (h_enable),
@@ -503,8 +505,17 @@ module mdet (
   );
 
   // filter unit and exchange hub
+  logic filter_clk;
+
+  mdet_clock_gate u_filter_gate (
+    .clk         (clk),
+    .enable      (filter_enable),
+    .test_enable (scan_en),
+    .gated_clk   (filter_clk)
+  );
+
   mdet_filter u_filter (
-    .clk              (clk),
+    .clk              (filter_clk),
     .core_rst_n       (core_rst_n),
     .gram_valid       (gram_valid[0]),
     .gram_index       (gram_index[0]),

@@ -23,6 +23,7 @@ module mdet_sequencer (
 
   // lane control
   output logic         lane_enable,
+  output logic         filter_enable,
   output logic         y_load,
   output logic         advance,
   output logic         h_enable,
@@ -763,5 +764,8 @@ module mdet_sequencer (
   end
 
   assign lane_enable = slot_go | ltf_go | lane_busy | (hold != 3'd0);
+
+  // the filter unit also works on open refreshes between slots
+  assign filter_enable = lane_enable | ~queue_empty;
 
 endmodule
