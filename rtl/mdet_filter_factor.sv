@@ -26,11 +26,8 @@ module mdet_filter_factor #(
 );
 
   // Entries below the diagonal are numbered (1,0) (2,0) (3,0) (2,1) (3,1)
-  // (3,2) in l, u and the operand tables, and f holds (2,1) (3,1) (3,2).
-  // The Gram entries follow the lane order (0,0) (0,1) ... (3,3).
-
-  localparam int SHIFT_BITS = RAW_BITS + 17;
-  localparam logic [17:0] PIVOT_FLOOR = 18'd128;
+  // (3,2) in l and u, and f holds (2,1) (3,1) (3,2). The Gram entries
+  // follow the lane order (0,0) (0,1) ... (3,3), and f(i,0) is conj(G(0,i)).
 
   typedef enum logic [3:0] {
     A_ZERO, A_G01, A_G02, A_G03, A_F21, A_F31, A_F32, A_L21, A_L31, A_L32
@@ -56,7 +53,7 @@ module mdet_filter_factor #(
   logic signed [17:0]  l_im [6];
   logic signed [19:0]  f_re [3];
   logic signed [19:0]  f_im [3];
-  logic [17:0]         pivot;
+  logic signed [29:0]  pivot;
   logic                pivot_new;
   logic [16:0]         mantissa;
   logic [4:0]          length;
@@ -106,32 +103,52 @@ module mdet_filter_factor #(
   end
 
   // normalize entry step-1 to 18 bits
-  logic [3:0]                  norm_index;
-  logic signed [RAW_BITS-1:0]  norm_in_re;
-  logic signed [RAW_BITS-1:0]  norm_in_im;
-  logic signed [17:0]          norm_re;
-  logic signed [17:0]          norm_im;
-  logic                        norm_absent;
-
+  // round(x * 2^17 / 2^n): shift to keep one bit below the point, then add
+  // it, so the carry chain is only as wide as the result.
   function automatic logic signed [17:0] normalize(input logic signed [RAW_BITS-1:0] value, input logic [4:0] shift);
-    logic signed [SHIFT_BITS:0] wide;
-    logic signed [SHIFT_BITS:0] rounding;
-    logic signed [SHIFT_BITS:0] shifted;
-    wide = (SHIFT_BITS + 1)'(value) <<< 17;
-    rounding = (shift == 5'd0) ? '0 : ((SHIFT_BITS + 1)'(1) <<< (shift - 5'd1));
-    shifted = (wide + rounding) >>> shift;
-    if (shifted > 131071) begin
+    logic signed [RAW_BITS+17:0] kept;
+    logic signed [19:0]          half;
+    logic signed [19:0]          rounded;
+    if (shift == 5'd0) begin
+      kept = (RAW_BITS + 18)'(value) <<< 18;
+    end else begin
+      kept = ((RAW_BITS + 18)'(value) <<< 18) >>> shift;
+    end
+    if (kept >= (RAW_BITS + 18)'(262143)) begin
       return 18'sd131071;
-    end else if (shifted < -131072) begin
+    end else if (kept < -(RAW_BITS + 18)'(262145)) begin
       return -18'sd131072;
     end else begin
-      return shifted[17:0];
+      half = kept[19:0];
+      rounded = (half + 20'sd1) >>> 1;
+      return rounded[17:0];
     end
   endfunction
 
+  logic [3:0]                 norm_index;
+  logic signed [RAW_BITS-1:0] norm_source_re;
+  logic signed [RAW_BITS-1:0] norm_source_im;
+  logic signed [17:0]         norm_re;
+  logic signed [17:0]         norm_im;
+  logic                       norm_absent;
+
   assign norm_index = 4'(step - 6'd1);
-  assign norm_in_re = raw_re[norm_index];
-  assign norm_in_im = raw_im[norm_index];
+
+  // take entry step-1 from the bank one step ahead
+  // The diagonal of a Gram matrix is real, so its imaginary part is never read.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      norm_source_re <= raw_re[0];
+      norm_source_im <= '0;
+    end else if (busy && step <= 6'd9) begin
+      norm_source_re <= raw_re[step[3:0]];
+      if (step == 6'd4 || step == 6'd7 || step == 6'd9) begin
+        norm_source_im <= '0;
+      end else begin
+        norm_source_im <= raw_im[step[3:0]];
+      end
+    end
+  end
 
   // absent streams get a unit pivot
   always_comb begin
@@ -143,8 +160,8 @@ module mdet_filter_factor #(
     endcase
   end
 
-  assign norm_re = norm_absent ? 18'sd65536 : normalize(norm_in_re, norm_shift);
-  assign norm_im = normalize(norm_in_im, norm_shift);
+  assign norm_re = norm_absent ? 18'sd65536 : normalize(norm_source_re, norm_shift);
+  assign norm_im = normalize(norm_source_im, norm_shift);
 
   always_ff @(posedge clk) begin
     if (busy && step >= 6'd1 && step <= 6'd10) begin
@@ -153,53 +170,60 @@ module mdet_filter_factor #(
     end
   end
 
-  // operand table
+  // operand table, one operation a step
+  // Terms of f, u and the pivots are subtracted from their base, so those
+  // operations negate the product.
   a_source_t a_source;
   b_source_t b_source;
   direct_t   direct;
+  logic      conj_a;
   logic      conj_b;
   logic      accumulate;
+  logic      negate;
 
   always_comb begin
     a_source = A_ZERO;
     b_source = B_L10;
     direct = D_NONE;
+    conj_a = 1'b0;
     conj_b = 1'b0;
     accumulate = 1'b0;
+    negate = 1'b1;
     if (busy) begin
       case (step)
         // column 0: l(i,0) = f(i,0) / d0
-        6'd5:  begin a_source = A_G01; direct = D_RECIP; end
-        6'd6:  begin a_source = A_G02; direct = D_RECIP; end
-        6'd7:  begin a_source = A_G03; direct = D_RECIP; end
+        6'd5:  begin a_source = A_G01; direct = D_RECIP; conj_a = 1'b1; negate = 1'b0; end
+        6'd6:  begin a_source = A_G02; direct = D_RECIP; conj_a = 1'b1; negate = 1'b0; end
+        6'd7:  begin a_source = A_G03; direct = D_RECIP; conj_a = 1'b1; negate = 1'b0; end
         // pivot 1, f(2,1), f(3,1)
-        6'd8:  begin a_source = A_G01; direct = D_L10; conj_b = 1'b1; end
-        6'd9:  begin a_source = A_G02; b_source = B_L10; conj_b = 1'b1; end
-        6'd10: begin a_source = A_G03; b_source = B_L10; conj_b = 1'b1; end
+        6'd8:  begin a_source = A_G01; direct = D_L10; conj_a = 1'b1; conj_b = 1'b1; end
+        6'd9:  begin a_source = A_G02; b_source = B_L10; conj_a = 1'b1; conj_b = 1'b1; end
+        6'd10: begin a_source = A_G03; b_source = B_L10; conj_a = 1'b1; conj_b = 1'b1; end
         // u(1,0)
         6'd13: begin a_source = A_ZERO; end
         // column 1
-        6'd15: begin a_source = A_F21; direct = D_RECIP; end
-        6'd16: begin a_source = A_F31; direct = D_RECIP; end
+        6'd15: begin a_source = A_F21; direct = D_RECIP; negate = 1'b0; end
+        6'd16: begin a_source = A_F31; direct = D_RECIP; negate = 1'b0; end
         // pivot 2
-        6'd17: begin a_source = A_G02; b_source = B_L20; conj_b = 1'b1; end
+        6'd17: begin a_source = A_G02; b_source = B_L20; conj_a = 1'b1; conj_b = 1'b1; end
         6'd18: begin a_source = A_F21; direct = D_L21; conj_b = 1'b1; accumulate = 1'b1; end
         // f(3,2)
-        6'd19: begin a_source = A_G03; b_source = B_L20; conj_b = 1'b1; end
+        6'd19: begin a_source = A_G03; b_source = B_L20; conj_a = 1'b1; conj_b = 1'b1; end
         6'd20: begin a_source = A_F31; b_source = B_L21; conj_b = 1'b1; accumulate = 1'b1; end
         // u(2,0), u(2,1)
         6'd21: begin a_source = A_L21; b_source = B_U10; end
         6'd22: begin a_source = A_ZERO; end
         // column 2
-        6'd25: begin a_source = A_F32; direct = D_RECIP; end
+        6'd25: begin a_source = A_F32; direct = D_RECIP; negate = 1'b0; end
         // pivot 3
-        6'd26: begin a_source = A_G03; b_source = B_L30; conj_b = 1'b1; end
+        6'd26: begin a_source = A_G03; b_source = B_L30; conj_a = 1'b1; conj_b = 1'b1; end
         6'd27: begin a_source = A_F31; b_source = B_L31; conj_b = 1'b1; accumulate = 1'b1; end
         6'd28: begin a_source = A_F32; direct = D_L32; conj_b = 1'b1; accumulate = 1'b1; end
-        // u(3,1), u(3,0)
+        // u(3,1), u(3,0), u(3,2)
         6'd29: begin a_source = A_L32; b_source = B_U21; end
         6'd30: begin a_source = A_L31; b_source = B_U10; end
         6'd31: begin a_source = A_L32; b_source = B_U20; accumulate = 1'b1; end
+        6'd32: begin a_source = A_ZERO; end
         default: begin end
       endcase
     end
@@ -211,14 +235,16 @@ module mdet_filter_factor #(
   logic signed [17:0] b_re;
   logic signed [17:0] b_im;
   direct_t            direct_multiply;
+  logic               conj_a_multiply;
   logic               conj_b_multiply;
   logic               accumulate_multiply;
+  logic               negate_multiply;
 
   always_ff @(posedge clk) begin
     case (a_source)
-      A_G01: begin a_re <= 20'(gn_re[1]); a_im <= -20'(gn_im[1]); end
-      A_G02: begin a_re <= 20'(gn_re[2]); a_im <= -20'(gn_im[2]); end
-      A_G03: begin a_re <= 20'(gn_re[3]); a_im <= -20'(gn_im[3]); end
+      A_G01: begin a_re <= 20'(gn_re[1]); a_im <= 20'(gn_im[1]); end
+      A_G02: begin a_re <= 20'(gn_re[2]); a_im <= 20'(gn_im[2]); end
+      A_G03: begin a_re <= 20'(gn_re[3]); a_im <= 20'(gn_im[3]); end
       A_F21: begin a_re <= f_re[0]; a_im <= f_im[0]; end
       A_F31: begin a_re <= f_re[1]; a_im <= f_im[1]; end
       A_F32: begin a_re <= f_re[2]; a_im <= f_im[2]; end
@@ -238,8 +264,10 @@ module mdet_filter_factor #(
       default: begin b_re <= u_re[3]; b_im <= u_im[3]; end
     endcase
     direct_multiply <= direct;
+    conj_a_multiply <= conj_a;
     conj_b_multiply <= conj_b;
     accumulate_multiply <= accumulate;
+    negate_multiply <= negate;
   end
 
   // multiplier inputs, with the newest l or 1/d taken straight from its register
@@ -256,6 +284,111 @@ module mdet_filter_factor #(
     endcase
   end
 
+  // post table, three steps after the issue
+  function automatic logic [5:0] post_at(input logic [5:0] at);
+    case (at)
+      6'd8:  return {P_LOWER,  3'd0};
+      6'd9:  return {P_LOWER,  3'd1};
+      6'd10: return {P_LOWER,  3'd2};
+      6'd11: return {P_PIVOT,  3'd1};
+      6'd12: return {P_FACTOR, 3'd0};
+      6'd13: return {P_FACTOR, 3'd1};
+      6'd16: return {P_UNIT,   3'd0};
+      6'd18: return {P_LOWER,  3'd3};
+      6'd19: return {P_LOWER,  3'd4};
+      6'd21: return {P_PIVOT,  3'd2};
+      6'd23: return {P_FACTOR, 3'd2};
+      6'd24: return {P_UNIT,   3'd1};
+      6'd25: return {P_UNIT,   3'd3};
+      6'd28: return {P_LOWER,  3'd5};
+      6'd31: return {P_PIVOT,  3'd3};
+      6'd32: return {P_UNIT,   3'd4};
+      6'd34: return {P_UNIT,   3'd2};
+      6'd35: return {P_UNIT,   3'd5};
+      default: return {P_NONE, 3'd0};
+    endcase
+  endfunction
+
+  // decode both a step ahead
+  logic [5:0] next_step;
+  post_t      post;
+  logic [2:0] post_index;
+  post_t      sum_post;
+  logic [2:0] sum_index;
+
+  always_comb begin
+    if (start) begin
+      next_step = 6'd1;
+    end else if (busy && step != 6'd35) begin
+      next_step = step + 6'd1;
+    end else begin
+      next_step = 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      {post, post_index} <= {P_NONE, 3'd0};
+      {sum_post, sum_index} <= {P_NONE, 3'd0};
+    end else begin
+      {post, post_index} <= post_at(next_step);
+      {sum_post, sum_index} <= post_at(next_step + 6'd1);
+    end
+  end
+
+  // quotient shift of l and its rounding, from the newest reciprocal
+  logic [4:0]         lower_shift;
+  logic signed [39:0] lower_rounding;
+
+  always_ff @(posedge clk) begin
+    lower_shift <= length + 5'd3;
+    lower_rounding <= 40'sd1 <<< (length + 5'd2);
+  end
+
+  // base and rounding of the last term, added in the sum stage
+  // A result r = base - round(sum / 2^12) is (base * 2^12 + 2047 - sum) / 2^12
+  // rounded down. For a negated base -x, -x * 2^12 + 2047 is formed as the
+  // inverted x above 2047 plus 2^12.
+  logic signed [39:0] offset_re;
+  logic signed [39:0] offset_im;
+  logic               unit_re;
+  logic               unit_im;
+
+  always_comb begin
+    offset_re = '0;
+    offset_im = '0;
+    unit_re = 1'b0;
+    unit_im = 1'b0;
+    case (sum_post)
+      P_LOWER: begin
+        offset_re = lower_rounding;
+        offset_im = lower_rounding;
+      end
+      P_PIVOT: begin
+        case (sum_index)
+          3'd1: offset_re = {{10{gn_re[4][17]}}, gn_re[4], 12'd2047};
+          3'd2: offset_re = {{10{gn_re[7][17]}}, gn_re[7], 12'd2047};
+          default: offset_re = {{10{gn_re[9][17]}}, gn_re[9], 12'd2047};
+        endcase
+      end
+      P_FACTOR: begin
+        case (sum_index)
+          3'd0: begin offset_re = {{10{gn_re[5][17]}}, gn_re[5], 12'd2047}; offset_im = {{10{~gn_im[5][17]}}, ~gn_im[5], 12'd2047}; end
+          3'd1: begin offset_re = {{10{gn_re[6][17]}}, gn_re[6], 12'd2047}; offset_im = {{10{~gn_im[6][17]}}, ~gn_im[6], 12'd2047}; end
+          default: begin offset_re = {{10{gn_re[8][17]}}, gn_re[8], 12'd2047}; offset_im = {{10{~gn_im[8][17]}}, ~gn_im[8], 12'd2047}; end
+        endcase
+        unit_im = 1'b1;
+      end
+      P_UNIT: begin
+        offset_re = {{10{~l_re[sum_index][17]}}, ~l_re[sum_index], 12'd2047};
+        offset_im = {{10{~l_im[sum_index][17]}}, ~l_im[sum_index], 12'd2047};
+        unit_re = 1'b1;
+        unit_im = 1'b1;
+      end
+      default: begin end
+    endcase
+  end
+
   logic signed [39:0] acc_re;
   logic signed [39:0] acc_im;
 
@@ -269,89 +402,19 @@ module mdet_filter_factor #(
     .a_im       (a_im),
     .b_re       (multiply_b_re),
     .b_im       (multiply_b_im),
-    .conj_a     (1'b0),
+    .conj_a     (conj_a_multiply),
     .conj_b     (conj_b_multiply),
     .accumulate (accumulate_multiply),
+    .negate     (negate_multiply),
+    .load_re    ('0),
+    .load_im    ('0),
+    .offset_re  (offset_re),
+    .offset_im  (offset_im),
+    .unit_re    (unit_re),
+    .unit_im    (unit_im),
     .acc_re     (acc_re),
     .acc_im     (acc_im)
   );
-
-  // post table, three steps after the issue
-  post_t    post;
-  logic [2:0] post_index;
-
-  always_comb begin
-    post = P_NONE;
-    post_index = 3'd0;
-    if (busy) begin
-      case (step)
-        6'd8:  begin post = P_LOWER;  post_index = 3'd0; end
-        6'd9:  begin post = P_LOWER;  post_index = 3'd1; end
-        6'd10: begin post = P_LOWER;  post_index = 3'd2; end
-        6'd11: begin post = P_PIVOT;  post_index = 3'd1; end
-        6'd12: begin post = P_FACTOR; post_index = 3'd0; end
-        6'd13: begin post = P_FACTOR; post_index = 3'd1; end
-        6'd16: begin post = P_UNIT;   post_index = 3'd0; end
-        6'd18: begin post = P_LOWER;  post_index = 3'd3; end
-        6'd19: begin post = P_LOWER;  post_index = 3'd4; end
-        6'd21: begin post = P_PIVOT;  post_index = 3'd2; end
-        6'd23: begin post = P_FACTOR; post_index = 3'd2; end
-        6'd24: begin post = P_UNIT;   post_index = 3'd1; end
-        6'd25: begin post = P_UNIT;   post_index = 3'd3; end
-        6'd28: begin post = P_LOWER;  post_index = 3'd5; end
-        6'd31: begin post = P_PIVOT;  post_index = 3'd3; end
-        6'd32: begin post = P_UNIT;   post_index = 3'd4; end
-        6'd34: begin post = P_UNIT;   post_index = 3'd2; end
-        default: begin end
-      endcase
-    end
-  end
-
-  // base of the subtraction: conj(G) for f, -l for u, the diagonal for a pivot
-  logic signed [19:0] base_re;
-  logic signed [19:0] base_im;
-
-  always_comb begin
-    base_re = '0;
-    base_im = '0;
-    case (post)
-      P_FACTOR: begin
-        case (post_index)
-          3'd0: begin base_re = 20'(gn_re[5]); base_im = -20'(gn_im[5]); end
-          3'd1: begin base_re = 20'(gn_re[6]); base_im = -20'(gn_im[6]); end
-          default: begin base_re = 20'(gn_re[8]); base_im = -20'(gn_im[8]); end
-        endcase
-      end
-      P_UNIT: begin
-        base_re = -20'(l_re[post_index]);
-        base_im = -20'(l_im[post_index]);
-      end
-      P_PIVOT: begin
-        case (post_index)
-          3'd1: base_re = 20'(gn_re[4]);
-          3'd2: base_re = 20'(gn_re[7]);
-          default: base_re = 20'(gn_re[9]);
-        endcase
-      end
-      default: begin end
-    endcase
-  end
-
-  // difference with the rounded sum, and the rounded quotient for l
-  logic signed [29:0] difference_re;
-  logic signed [29:0] difference_im;
-  logic [4:0]         lower_shift;
-  logic signed [39:0] lower_rounding;
-  logic signed [39:0] lower_re;
-  logic signed [39:0] lower_im;
-
-  assign difference_re = 30'(base_re) - 30'((acc_re + 40'sd2048) >>> 12);
-  assign difference_im = 30'(base_im) - 30'((acc_im + 40'sd2048) >>> 12);
-
-  assign lower_shift = length + 5'd3;
-  assign lower_rounding = 40'sd1 <<< (lower_shift - 5'd1);
-  assign lower_re = (acc_re + lower_rounding) >>> lower_shift;
-  assign lower_im = (acc_im + lower_rounding) >>> lower_shift;
 
   function automatic logic signed [17:0] saturate18(input logic signed [39:0] value);
     if (value > 40'sd131071) begin
@@ -363,10 +426,10 @@ module mdet_filter_factor #(
     end
   endfunction
 
-  function automatic logic signed [19:0] saturate20(input logic signed [29:0] value);
-    if (value > 30'sd524287) begin
+  function automatic logic signed [19:0] saturate20(input logic signed [39:0] value);
+    if (value > 40'sd524287) begin
       return 20'sd524287;
-    end else if (value < -30'sd524288) begin
+    end else if (value < -40'sd524288) begin
       return -20'sd524288;
     end else begin
       return value[19:0];
@@ -374,47 +437,46 @@ module mdet_filter_factor #(
   endfunction
 
   // write the results
-  logic signed [17:0] lower_sat_re;
-  logic signed [17:0] lower_sat_im;
+  logic signed [39:0] quotient_re;
+  logic signed [39:0] quotient_im;
+  logic signed [39:0] lower_re;
+  logic signed [39:0] lower_im;
 
-  assign lower_sat_re = saturate18(lower_re);
-  assign lower_sat_im = saturate18(lower_im);
+  assign quotient_re = acc_re >>> 12;
+  assign quotient_im = acc_im >>> 12;
+  assign lower_re = acc_re >>> lower_shift;
+  assign lower_im = acc_im >>> lower_shift;
 
   always_ff @(posedge clk) begin
     case (post)
       P_LOWER: begin
-        l_re[post_index] <= lower_sat_re;
-        l_im[post_index] <= lower_sat_im;
-        // u(3,2) = -l(3,2) is written here, after the inversion has read the previous one
-        if (post_index == 3'd5) begin
-          u_re[5] <= saturate18(-40'(lower_sat_re));
-          u_im[5] <= saturate18(-40'(lower_sat_im));
-        end
+        l_re[post_index] <= saturate18(lower_re);
+        l_im[post_index] <= saturate18(lower_im);
       end
       P_FACTOR: begin
-        f_re[post_index[1:0]] <= saturate20(difference_re);
-        f_im[post_index[1:0]] <= saturate20(difference_im);
+        f_re[post_index[1:0]] <= saturate20(quotient_re);
+        f_im[post_index[1:0]] <= saturate20(quotient_im);
       end
+      // u(i,j) is written at or after the step at which the inversion of
+      // the previous tone last reads it
       P_UNIT: begin
-        u_re[post_index] <= saturate18(40'(difference_re));
-        u_im[post_index] <= saturate18(40'(difference_im));
+        u_re[post_index] <= saturate18(quotient_re);
+        u_im[post_index] <= saturate18(quotient_im);
       end
       default: begin end
     endcase
   end
 
   // pivots: the first from the normalized diagonal, the others from the post stage
-  logic        pivot_write;
-  logic [29:0] pivot_value;
+  logic pivot_write;
 
-  always_comb begin
-    pivot_write = 1'b0;
-    pivot_value = difference_re;
+  assign pivot_write = (busy && step == 6'd1) || post == P_PIVOT;
+
+  always_ff @(posedge clk) begin
     if (busy && step == 6'd1) begin
-      pivot_write = 1'b1;
-      pivot_value = 30'(norm_re);
+      pivot <= 30'(norm_re);
     end else if (post == P_PIVOT) begin
-      pivot_write = 1'b1;
+      pivot <= quotient_re[29:0];
     end
   end
 
@@ -426,23 +488,13 @@ module mdet_filter_factor #(
       pivot_new <= pivot_write;
       if (start) begin
         clamped <= 1'b0;
-      end else if (pivot_write && signed'(pivot_value) < 30'sd128) begin
+      end else if (pivot_new && pivot < 30'sd128) begin
         clamped <= 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pivot_write) begin
-      if (signed'(pivot_value) < 30'sd128) begin
-        pivot <= PIVOT_FLOOR;
-      end else begin
-        pivot <= pivot_value[17:0];
-      end
-    end
-  end
-
-  // shared reciprocal
+  // shared reciprocal, which also raises the pivot to the floor
   mdet_recip u_recip (
     .clk        (clk),
     .core_rst_n (core_rst_n),

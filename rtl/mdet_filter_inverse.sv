@@ -35,7 +35,7 @@ module mdet_filter_inverse #(
   // numbered (0,1) (0,2) (0,3) (1,2) (1,3) (2,3).
 
   typedef enum logic [2:0] {
-    A_U, A_GAIN01, A_GAIN23
+    A_U, A_ZERO, A_GAIN01, A_GAIN23
   } a_source_t;
 
   typedef enum logic [2:0] {
@@ -46,7 +46,7 @@ module mdet_filter_inverse #(
     P_NONE, P_V, P_WIDE, P_OFF, P_DIAGONAL, P_GAIN
   } post_t;
 
-  logic [4:0]         step;
+  logic [5:0]         step;
   logic signed [5:0]  gram_exponent;
   logic               tone_clamped;
   logic [7:0]         tone_index;
@@ -65,22 +65,22 @@ module mdet_filter_inverse #(
   logic signed [17:0] held_upper_im [6];
   logic               publish;
 
-  // step counter, a tone takes the start cycle and steps 1 to 30
-  // Step 30 waits until the lanes have released the previous inverse.
-  assign publish = busy && step == 5'd30 && !inverse_valid;
+  // step counter, a tone takes the start cycle and steps 1 to 33
+  // Step 33 waits until the lanes have released the previous inverse.
+  assign publish = busy && step == 6'd33 && !inverse_valid;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       busy <= 1'b0;
-      step <= 5'd0;
+      step <= 6'd0;
     end else begin
       if (start) begin
         busy <= 1'b1;
-        step <= 5'd1;
+        step <= 6'd1;
       end else if (publish) begin
         busy <= 1'b0;
-      end else if (busy && step != 5'd30) begin
-        step <= step + 5'd1;
+      end else if (busy && step != 6'd33) begin
+        step <= step + 6'd1;
       end
     end
   end
@@ -101,31 +101,39 @@ module mdet_filter_inverse #(
   end
 
   // bring 1/d to the common exponent, one stream a step (1, 2, 3, 0)
+  // round(m / 2^s) keeps one bit below the point through the shift and then adds it.
   logic [1:0]  scale_index;
   logic [4:0]  scale_shift;
-  logic [17:0] scale_rounded;
+  logic [17:0] scale_half;
   logic [16:0] scale_value;
+  logic [1:0]  diagonal_index;
   logic [12:0] scale_diagonal_value;
 
   assign scale_index = 2'(step);
   assign scale_shift = recip_exponent[scale_index] - nmin;
-  assign scale_rounded = (scale_shift == 5'd0) ? 18'(recip_mantissa[scale_index])
-                       : ((18'(recip_mantissa[scale_index]) + (18'd1 << (scale_shift - 5'd1))) >> scale_shift);
-  assign scale_value = scale_rounded[16:0];
-
-  assign scale_diagonal_value = 13'((scale_value + 17'd8) >> 4);
+  assign scale_half = (scale_shift == 5'd0) ? {recip_mantissa[scale_index], 1'b0} : (18'(recip_mantissa[scale_index]) >> (scale_shift - 5'd1));
+  assign scale_value = 17'((scale_half + 18'd1) >> 1);
 
   always_ff @(posedge clk) begin
-    if (busy && step >= 5'd1 && step <= 5'd4) begin
+    if (busy && step >= 6'd1 && step <= 6'd4) begin
       scale[scale_index] <= scale_value;
-      scale_diagonal[scale_index] <= scale_diagonal_value;
     end
   end
 
-  // operand table
-  a_source_t a_source;
+  // 1/d on the diagonal of V, round(scale / 2^4), one step later
+  assign diagonal_index = 2'(step - 6'd1);
+  assign scale_diagonal_value = 13'(((scale[diagonal_index] >> 3) + 17'd1) >> 1);
+
+  always_ff @(posedge clk) begin
+    if (busy && step >= 6'd2 && step <= 6'd5) begin
+      scale_diagonal[diagonal_index] <= scale_diagonal_value;
+    end
+  end
+
+  // operand table, one operation a step
+  a_source_t  a_source;
   logic [2:0] a_index;
-  b_source_t b_source;
+  b_source_t  b_source;
   logic [2:0] b_index;
   logic       conj_a;
   logic       accumulate;
@@ -140,72 +148,175 @@ module mdet_filter_inverse #(
     if (busy) begin
       case (step)
         // v = u d^-1
-        5'd2:  begin a_index = 3'd0; b_index = 3'd1; end
-        5'd3:  begin a_index = 3'd1; b_index = 3'd2; end
-        5'd4:  begin a_index = 3'd3; b_index = 3'd2; end
-        5'd5:  begin a_index = 3'd2; b_index = 3'd3; end
-        5'd6:  begin a_index = 3'd4; b_index = 3'd3; end
-        5'd7:  begin a_index = 3'd5; b_index = 3'd3; end
+        6'd2:  begin a_index = 3'd0; b_index = 3'd1; end
+        6'd3:  begin a_index = 3'd1; b_index = 3'd2; end
+        6'd4:  begin a_index = 3'd3; b_index = 3'd2; end
+        6'd5:  begin a_index = 3'd2; b_index = 3'd3; end
+        6'd6:  begin a_index = 3'd4; b_index = 3'd3; end
+        6'd7:  begin a_index = 3'd5; b_index = 3'd3; end
         // diagonal (0,0)
-        5'd8:  begin a_index = 3'd0; b_source = B_V; b_index = 3'd0; conj_a = 1'b1; end
-        5'd9:  begin a_index = 3'd1; b_source = B_V; b_index = 3'd1; conj_a = 1'b1; accumulate = 1'b1; end
-        5'd10: begin a_index = 3'd2; b_source = B_V; b_index = 3'd2; conj_a = 1'b1; accumulate = 1'b1; end
+        6'd8:  begin a_index = 3'd0; b_source = B_V; b_index = 3'd0; conj_a = 1'b1; end
+        6'd9:  begin a_index = 3'd1; b_source = B_V; b_index = 3'd1; conj_a = 1'b1; accumulate = 1'b1; end
+        6'd10: begin a_index = 3'd2; b_source = B_V; b_index = 3'd2; conj_a = 1'b1; accumulate = 1'b1; end
         // diagonal (1,1)
-        5'd11: begin a_index = 3'd3; b_source = B_V; b_index = 3'd3; conj_a = 1'b1; end
-        5'd12: begin a_index = 3'd4; b_source = B_V; b_index = 3'd4; conj_a = 1'b1; accumulate = 1'b1; end
+        6'd11: begin a_index = 3'd3; b_source = B_V; b_index = 3'd3; conj_a = 1'b1; end
+        6'd12: begin a_index = 3'd4; b_source = B_V; b_index = 3'd4; conj_a = 1'b1; accumulate = 1'b1; end
         // diagonal (2,2)
-        5'd13: begin a_index = 3'd5; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; end
+        6'd13: begin a_index = 3'd5; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; end
         // (0,1)
-        5'd15: begin a_index = 3'd0; b_source = B_DIAGONAL; b_index = 3'd1; conj_a = 1'b1; end
-        5'd16: begin a_index = 3'd1; b_source = B_V; b_index = 3'd3; conj_a = 1'b1; accumulate = 1'b1; end
-        5'd17: begin a_index = 3'd2; b_source = B_V; b_index = 3'd4; conj_a = 1'b1; accumulate = 1'b1; end
-        // (0,2)
-        5'd18: begin a_index = 3'd1; b_source = B_DIAGONAL; b_index = 3'd2; conj_a = 1'b1; end
-        5'd19: begin a_index = 3'd2; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; accumulate = 1'b1; end
-        // (0,3)
-        5'd20: begin a_index = 3'd2; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
-        // (1,2)
-        5'd21: begin a_index = 3'd3; b_source = B_DIAGONAL; b_index = 3'd2; conj_a = 1'b1; end
-        5'd22: begin a_index = 3'd4; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; accumulate = 1'b1; end
-        // (1,3), (2,3)
-        5'd23: begin a_index = 3'd4; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
-        5'd24: begin a_index = 3'd5; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
+        6'd14: begin a_index = 3'd0; b_source = B_DIAGONAL; b_index = 3'd1; conj_a = 1'b1; end
+        6'd15: begin a_index = 3'd1; b_source = B_V; b_index = 3'd3; conj_a = 1'b1; accumulate = 1'b1; end
+        6'd16: begin a_index = 3'd2; b_source = B_V; b_index = 3'd4; conj_a = 1'b1; accumulate = 1'b1; end
+        // diagonal (0,0) and (1,1) to the common exponent
+        6'd17: begin a_source = A_ZERO; end
+        6'd18: begin a_source = A_ZERO; end
+        // (0,2), (0,3)
+        6'd19: begin a_index = 3'd1; b_source = B_DIAGONAL; b_index = 3'd2; conj_a = 1'b1; end
+        6'd20: begin a_index = 3'd2; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; accumulate = 1'b1; end
+        6'd21: begin a_index = 3'd2; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
+        // diagonal (2,2) and (3,3) to the common exponent
+        6'd22: begin a_source = A_ZERO; end
+        6'd23: begin a_source = A_ZERO; end
+        // (1,2), (1,3), (2,3)
+        6'd24: begin a_index = 3'd3; b_source = B_DIAGONAL; b_index = 3'd2; conj_a = 1'b1; end
+        6'd25: begin a_index = 3'd4; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; accumulate = 1'b1; end
+        6'd26: begin a_index = 3'd4; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
+        6'd27: begin a_index = 3'd5; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
         // noise times the diagonal, two streams at a time
-        5'd25: begin a_source = A_GAIN01; b_source = B_NOISE; end
-        5'd26: begin a_source = A_GAIN23; b_source = B_NOISE; end
+        6'd28: begin a_source = A_GAIN01; b_source = B_NOISE; end
+        6'd29: begin a_source = A_GAIN23; b_source = B_NOISE; end
         default: begin end
       endcase
     end
   end
 
-  // operand registers
+  // operands of the issue step
   logic signed [17:0] a_re;
   logic signed [17:0] a_im;
   logic signed [17:0] b_re;
   logic signed [17:0] b_im;
-  logic               conj_a_multiply;
-  logic               accumulate_multiply;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     case (a_source)
-      A_GAIN01: begin a_re <= diagonal_re[0][17:0]; a_im <= diagonal_re[1][17:0]; end
-      A_GAIN23: begin a_re <= diagonal_re[2][17:0]; a_im <= diagonal_re[3][17:0]; end
-      default:  begin a_re <= u_re[a_index]; a_im <= u_im[a_index]; end
+      A_GAIN01: begin a_re = diagonal_re[0][17:0]; a_im = diagonal_re[1][17:0]; end
+      A_GAIN23: begin a_re = diagonal_re[2][17:0]; a_im = diagonal_re[3][17:0]; end
+      A_ZERO:   begin a_re = '0; a_im = '0; end
+      default:  begin a_re = u_re[a_index]; a_im = u_im[a_index]; end
     endcase
     case (b_source)
-      B_V:        begin b_re <= v_re[b_index]; b_im <= v_im[b_index]; end
-      B_DIAGONAL: begin b_re <= 18'(scale_diagonal[b_index[1:0]]); b_im <= '0; end
-      B_NOISE:    begin b_re <= 18'(noise); b_im <= '0; end
-      default:    begin b_re <= 18'(scale[b_index[1:0]]); b_im <= '0; end
+      B_V:        begin b_re = v_re[b_index]; b_im = v_im[b_index]; end
+      B_DIAGONAL: begin b_re = 18'(scale_diagonal[b_index[1:0]]); b_im = '0; end
+      B_NOISE:    begin b_re = 18'(noise); b_im = '0; end
+      default:    begin b_re = 18'(scale[b_index[1:0]]); b_im = '0; end
     endcase
-    conj_a_multiply <= conj_a;
-    accumulate_multiply <= accumulate;
+  end
+
+  // post table, three steps after the issue
+  function automatic logic [5:0] post_at(input logic [5:0] at);
+    case (at)
+      6'd5:  return {P_V,        3'd0};
+      6'd6:  return {P_V,        3'd1};
+      6'd7:  return {P_V,        3'd3};
+      6'd8:  return {P_V,        3'd2};
+      6'd9:  return {P_V,        3'd4};
+      6'd10: return {P_V,        3'd5};
+      6'd13: return {P_WIDE,     3'd0};
+      6'd15: return {P_WIDE,     3'd1};
+      6'd16: return {P_WIDE,     3'd2};
+      6'd19: return {P_OFF,      3'd0};
+      6'd20: return {P_DIAGONAL, 3'd0};
+      6'd21: return {P_DIAGONAL, 3'd1};
+      6'd23: return {P_OFF,      3'd1};
+      6'd24: return {P_OFF,      3'd2};
+      6'd25: return {P_DIAGONAL, 3'd2};
+      6'd26: return {P_DIAGONAL, 3'd3};
+      6'd28: return {P_OFF,      3'd3};
+      6'd29: return {P_OFF,      3'd4};
+      6'd30: return {P_OFF,      3'd5};
+      6'd31: return {P_GAIN,     3'd0};
+      6'd32: return {P_GAIN,     3'd2};
+      default: return {P_NONE,   3'd0};
+    endcase
+  endfunction
+
+  // decode both a step ahead
+  logic [5:0] next_step;
+  post_t      post;
+  logic [2:0] post_index;
+  post_t      sum_post;
+  logic [2:0] sum_index;
+
+  always_comb begin
+    if (start) begin
+      next_step = 6'd1;
+    end else if (busy && !publish) begin
+      next_step = (step == 6'd33) ? step : step + 6'd1;
+    end else begin
+      next_step = 6'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      {post, post_index} <= {P_NONE, 3'd0};
+      {sum_post, sum_index} <= {P_NONE, 3'd0};
+    end else begin
+      {post, post_index} <= post_at(next_step);
+      {sum_post, sum_index} <= post_at(next_step + 6'd1);
+    end
+  end
+
+  // rounding of the last term, added in the sum stage
+  // The diagonal adds 1/d of its row, and its second pass starts from the
+  // value before the common exponent.
+  logic signed [6:0]  gain_shift;
+  logic signed [39:0] inverse_rounding;
+  logic signed [39:0] gain_rounding;
+  logic signed [39:0] offset_re;
+  logic signed [39:0] offset_im;
+  logic signed [39:0] load_re;
+  logic signed [39:0] load_im;
+
+  assign gain_shift = 7'(nmin) + 7'(gram_exponent) - 7'(inverse_exponent) - 7'sd1;
+  assign inverse_rounding = (inverse_exponent == 4'd0) ? 40'sd2048 : (40'sd2048 | (40'sd2048 <<< inverse_exponent));
+  assign gain_rounding = (gain_shift > 7'sd0) ? (40'sd1 <<< (gain_shift - 7'sd1)) : 40'sd0;
+
+  always_comb begin
+    offset_re = '0;
+    offset_im = '0;
+    load_re = '0;
+    load_im = '0;
+    case (sum_post)
+      P_V: begin
+        offset_re = 40'sd32768;
+        offset_im = 40'sd32768;
+      end
+      P_WIDE: begin
+        offset_re = {15'd0, scale_diagonal[sum_index[1:0]], 12'h800};
+        offset_im = 40'sd2048;
+      end
+      P_OFF: begin
+        offset_re = inverse_rounding;
+        offset_im = inverse_rounding;
+      end
+      P_DIAGONAL: begin
+        offset_re = inverse_rounding;
+        offset_im = inverse_rounding;
+        load_re = 40'(diagonal_re[sum_index[1:0]]) <<< 12;
+        load_im = 40'(diagonal_im[sum_index[1:0]]) <<< 12;
+      end
+      P_GAIN: begin
+        offset_re = gain_rounding;
+        offset_im = gain_rounding;
+      end
+      default: begin end
+    endcase
   end
 
   logic signed [39:0] acc_re;
   logic signed [39:0] acc_im;
 
-  mdet_filter_mac #(
+  mdet_filter_mac_gauss #(
     .A_BITS   (18),
     .B_BITS   (18),
     .ACC_BITS (40)
@@ -215,47 +326,15 @@ module mdet_filter_inverse #(
     .a_im       (a_im),
     .b_re       (b_re),
     .b_im       (b_im),
-    .conj_a     (conj_a_multiply),
-    .conj_b     (1'b0),
-    .accumulate (accumulate_multiply),
+    .conj_a     (conj_a),
+    .accumulate (accumulate),
+    .load_re    (load_re),
+    .load_im    (load_im),
+    .offset_re  (offset_re),
+    .offset_im  (offset_im),
     .acc_re     (acc_re),
     .acc_im     (acc_im)
   );
-
-  // post table, three steps after the issue
-  post_t      post;
-  logic [2:0] post_index;
-
-  always_comb begin
-    post = P_NONE;
-    post_index = 3'd0;
-    if (busy) begin
-      case (step)
-        5'd5:  begin post = P_V;        post_index = 3'd0; end
-        5'd6:  begin post = P_V;        post_index = 3'd1; end
-        5'd7:  begin post = P_V;        post_index = 3'd3; end
-        5'd8:  begin post = P_V;        post_index = 3'd2; end
-        5'd9:  begin post = P_V;        post_index = 3'd4; end
-        5'd10: begin post = P_V;        post_index = 3'd5; end
-        5'd13: begin post = P_WIDE;     post_index = 3'd0; end
-        5'd15: begin post = P_WIDE;     post_index = 3'd1; end
-        5'd16: begin post = P_WIDE;     post_index = 3'd2; end
-        5'd18: begin post = P_DIAGONAL; post_index = 3'd0; end
-        5'd19: begin post = P_DIAGONAL; post_index = 3'd1; end
-        5'd20: begin post = P_OFF;      post_index = 3'd0; end
-        5'd21: begin post = P_DIAGONAL; post_index = 3'd2; end
-        5'd22: begin post = P_OFF;      post_index = 3'd1; end
-        5'd23: begin post = P_OFF;      post_index = 3'd2; end
-        5'd24: begin post = P_DIAGONAL; post_index = 3'd3; end
-        5'd25: begin post = P_OFF;      post_index = 3'd3; end
-        5'd26: begin post = P_OFF;      post_index = 3'd4; end
-        5'd27: begin post = P_OFF;      post_index = 3'd5; end
-        5'd28: begin post = P_GAIN;     post_index = 3'd0; end
-        5'd29: begin post = P_GAIN;     post_index = 3'd2; end
-        default: begin end
-      endcase
-    end
-  end
 
   function automatic logic signed [17:0] saturate18(input logic signed [39:0] value);
     if (value > 40'sd131071) begin
@@ -267,54 +346,16 @@ module mdet_filter_inverse #(
     end
   endfunction
 
-  // v = round(u d^-1 / 2^16)
-  logic signed [39:0] v_next_re;
-  logic signed [39:0] v_next_im;
-  assign v_next_re = (acc_re + 40'sd32768) >>> 16;
-  assign v_next_im = (acc_im + 40'sd32768) >>> 16;
-
-  // diagonal before the common exponent: 1/d of its own row plus round(sum / 2^12)
-  logic signed [39:0] wide_next_re;
-  logic signed [39:0] wide_next_im;
-  assign wide_next_re = 40'(scale_diagonal[post_index[1:0]]) + ((acc_re + 40'sd2048) >>> 12);
-  assign wide_next_im = (acc_im + 40'sd2048) >>> 12;
-
-  // round by 2^12 and then by the inverse exponent, in one shift
-  logic signed [39:0] inverse_in_re;
-  logic signed [39:0] inverse_in_im;
-  logic signed [39:0] inverse_rounding;
-  logic [4:0]         inverse_shift_total;
-  logic signed [39:0] inverse_next_re;
-  logic signed [39:0] inverse_next_im;
-
-  always_comb begin
-    if (post == P_DIAGONAL) begin
-      inverse_in_re = 40'(diagonal_re[post_index[1:0]]) <<< 12;
-      inverse_in_im = 40'(diagonal_im[post_index[1:0]]) <<< 12;
-    end else begin
-      inverse_in_re = acc_re;
-      inverse_in_im = acc_im;
-    end
-  end
-
-  assign inverse_rounding = (inverse_exponent == 4'd0) ? 40'sd2048 : (40'sd2048 + (40'sd2048 <<< inverse_exponent));
-  assign inverse_shift_total = 5'd12 + 5'(inverse_exponent);
-  assign inverse_next_re = (inverse_in_re + inverse_rounding) >>> inverse_shift_total;
-  assign inverse_next_im = (inverse_in_im + inverse_rounding) >>> inverse_shift_total;
-
   // gain = 256 - round(sigma^2 (G^-1)_kk) in 1/256 steps, within 0 to 255
-  logic signed [6:0] gain_shift;
-  assign gain_shift = 7'(nmin) + 7'(gram_exponent) - 7'(inverse_exponent) - 7'sd1;
-
-  function automatic logic [7:0] gain(input logic signed [39:0] product, input logic signed [6:0] shift, input logic zero);
+  function automatic logic [7:0] gain(input logic signed [39:0] rounded, input logic signed [6:0] shift, input logic zero);
     logic [39:0] scaled;
     logic [4:0]  left;
     if (shift > 7'sd0) begin
-      scaled = 40'((product + (40'sd1 <<< (shift - 7'sd1))) >>> shift);
+      scaled = 40'(rounded >>> shift);
     end else begin
       // anything at or above 2^9 gives a zero gain, so the left shift stops at 9
       left = (shift < -7'sd9) ? 5'd9 : 5'(-shift);
-      scaled = 40'(product) << left;
+      scaled = 40'(rounded) << left;
     end
     if (zero || scaled >= 40'd256) begin
       return 8'd0;
@@ -328,15 +369,23 @@ module mdet_filter_inverse #(
   // write the results
   // The diagonal is normalized in place, and each entry above it takes the
   // place of the entry of V that was last read before it.
+  logic [4:0]         inverse_shift_total;
+  logic signed [39:0] inverse_next_re;
+  logic signed [39:0] inverse_next_im;
+
+  assign inverse_shift_total = 5'd12 + 5'(inverse_exponent);
+  assign inverse_next_re = acc_re >>> inverse_shift_total;
+  assign inverse_next_im = acc_im >>> inverse_shift_total;
+
   always_ff @(posedge clk) begin
     case (post)
       P_V: begin
-        v_re[post_index] <= saturate18(v_next_re);
-        v_im[post_index] <= saturate18(v_next_im);
+        v_re[post_index] <= saturate18(acc_re >>> 16);
+        v_im[post_index] <= saturate18(acc_im >>> 16);
       end
       P_WIDE: begin
-        diagonal_re[post_index[1:0]] <= wide_next_re[27:0];
-        diagonal_im[post_index[1:0]] <= wide_next_im[27:0];
+        diagonal_re[post_index[1:0]] <= 28'(acc_re >>> 12);
+        diagonal_im[post_index[1:0]] <= 28'(acc_im >>> 12);
       end
       P_DIAGONAL: begin
         diagonal_re[post_index[1:0]] <= 28'(saturate18(inverse_next_re));
@@ -353,7 +402,7 @@ module mdet_filter_inverse #(
       default: begin end
     endcase
     // diagonal (3,3) before the common exponent is 1/d3 alone
-    if (busy && step == 5'd3) begin
+    if (busy && step == 6'd4) begin
       diagonal_re[3] <= 28'(scale_diagonal_value);
       diagonal_im[3] <= '0;
     end
@@ -375,7 +424,7 @@ module mdet_filter_inverse #(
   end
 
   always_ff @(posedge clk) begin
-    if (busy && step == 5'd17) begin
+    if (busy && step == 6'd17) begin
       inverse_exponent <= (diagonal_length > 5'd16) ? 4'(diagonal_length - 5'd16) : 4'd0;
     end
   end

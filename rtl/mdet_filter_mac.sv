@@ -15,8 +15,17 @@ module mdet_filter_mac #(
   input  logic                       conj_a,
   input  logic                       conj_b,
   input  logic                       accumulate,
+  input  logic                       negate,
 
-  // sum of the products, one cycle after the product registers
+  // start value and offsets of the sum stage
+  input  logic signed [ACC_BITS-1:0] load_re,
+  input  logic signed [ACC_BITS-1:0] load_im,
+  input  logic signed [ACC_BITS-1:0] offset_re,
+  input  logic signed [ACC_BITS-1:0] offset_im,
+  input  logic                       unit_re,
+  input  logic                       unit_im,
+
+  // sum register, one cycle after the product registers
   output logic signed [ACC_BITS-1:0] acc_re,
   output logic signed [ACC_BITS-1:0] acc_im
 );
@@ -27,48 +36,54 @@ module mdet_filter_mac #(
   logic signed [P_BITS-1:0]   product_ii;
   logic signed [P_BITS-1:0]   product_ri;
   logic signed [P_BITS-1:0]   product_ir;
-  logic                       conj_a_sum;
-  logic                       conj_b_sum;
+  logic                       subtract_rr;
+  logic                       subtract_ii;
+  logic                       subtract_ri;
+  logic                       subtract_ir;
   logic                       accumulate_sum;
-  logic signed [ACC_BITS-1:0] sum_re;
-  logic signed [ACC_BITS-1:0] sum_im;
+  logic signed [ACC_BITS-1:0] term_rr;
+  logic signed [ACC_BITS-1:0] term_ii;
+  logic signed [ACC_BITS-1:0] term_ri;
+  logic signed [ACC_BITS-1:0] term_ir;
+  logic [1:0]                 carry_re;
+  logic [1:0]                 carry_im;
+  logic [12:0]                small_re;
+  logic [12:0]                small_im;
+  logic signed [ACC_BITS-1:0] start_re;
+  logic signed [ACC_BITS-1:0] start_im;
 
-  // product registers
+  // product registers, with the sign of each product in the sum
   always_ff @(posedge clk) begin
     product_rr <= a_re * b_re;
     product_ii <= a_im * b_im;
     product_ri <= a_re * b_im;
     product_ir <= a_im * b_re;
-    conj_a_sum <= conj_a;
-    conj_b_sum <= conj_b;
+    subtract_rr <= negate;
+    subtract_ii <= negate ^ ~(conj_a ^ conj_b);
+    subtract_ri <= negate ^ conj_b;
+    subtract_ir <= negate ^ conj_a;
     accumulate_sum <= accumulate;
   end
 
-  // combine with the conjugate signs
-  always_comb begin
-    if (conj_a_sum || conj_b_sum) begin
-      sum_re = ACC_BITS'(product_rr) + ACC_BITS'(product_ii);
-    end else begin
-      sum_re = ACC_BITS'(product_rr) - ACC_BITS'(product_ii);
-    end
-    if (conj_b_sum) begin
-      sum_im = ACC_BITS'(product_ir) - ACC_BITS'(product_ri);
-    end else if (conj_a_sum) begin
-      sum_im = ACC_BITS'(product_ri) - ACC_BITS'(product_ir);
-    end else begin
-      sum_im = ACC_BITS'(product_ri) + ACC_BITS'(product_ir);
-    end
-  end
+  // A subtracted product is inverted here and its carry-in joins the sum.
+  assign term_rr = ACC_BITS'(product_rr) ^ {ACC_BITS{subtract_rr}};
+  assign term_ii = ACC_BITS'(product_ii) ^ {ACC_BITS{subtract_ii}};
+  assign term_ri = ACC_BITS'(product_ri) ^ {ACC_BITS{subtract_ri}};
+  assign term_ir = ACC_BITS'(product_ir) ^ {ACC_BITS{subtract_ir}};
+  assign carry_re = {1'b0, subtract_rr} + {1'b0, subtract_ii};
+  assign carry_im = {1'b0, subtract_ri} + {1'b0, subtract_ir};
 
-  // accumulator
+  // the carry-ins and an added 2^12 share one operand
+  assign small_re = {unit_re, 10'd0, carry_re};
+  assign small_im = {unit_im, 10'd0, carry_im};
+
+  assign start_re = accumulate_sum ? acc_re : load_re;
+  assign start_im = accumulate_sum ? acc_im : load_im;
+
+  // one carry-save sum of the start value, the products, the offset and the small operand
   always_ff @(posedge clk) begin
-    if (accumulate_sum) begin
-      acc_re <= acc_re + sum_re;
-      acc_im <= acc_im + sum_im;
-    end else begin
-      acc_re <= sum_re;
-      acc_im <= sum_im;
-    end
+    acc_re <= start_re + term_rr + term_ii + offset_re + ACC_BITS'(small_re);
+    acc_im <= start_im + term_ri + term_ir + offset_im + ACC_BITS'(small_im);
   end
 
 endmodule

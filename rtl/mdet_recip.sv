@@ -4,9 +4,9 @@ module mdet_recip (
   input  logic        clk,
   input  logic        core_rst_n,
 
-  // pivot, at least 128
-  input  logic        start,
-  input  logic [17:0] pivot,
+  // pivot, raised to the floor of 128 here
+  input  logic               start,
+  input  logic signed [29:0] pivot,
 
   // 1/pivot close to mantissa * 2^-(exponent + 15), held until the next result
   output logic [16:0] mantissa,
@@ -16,6 +16,7 @@ module mdet_recip (
   localparam int T_BITS = 15;
 
   logic [2:0]         phase;
+  logic [17:0]        floored;
   logic [4:0]         length;
   logic [4:0]         length_held;
   logic [17:0]        normalized;
@@ -24,19 +25,22 @@ module mdet_recip (
   logic signed [16:0] horner;
   logic signed [16:0] factor;
   logic signed [17:0] addend;
+  logic signed [32:0] product;
   logic signed [33:0] step;
 
-  // bit length of the pivot
+  // bit length of the pivot, never above 2^17 - 1
+  assign floored = (pivot < 30'sd128) ? 18'd128 : pivot[17:0];
+
   always_comb begin
     length = 5'd0;
     for (int b = 0; b < 18; b++) begin
-      if (pivot[b]) begin
+      if (floored[b]) begin
         length = 5'(b + 1);
       end
     end
   end
 
-  assign normalized = pivot << (5'd18 - length);
+  assign normalized = floored << (5'd18 - length);
 
   // sequence phases: normalize, then three Horner steps
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -94,7 +98,8 @@ module mdet_recip (
   end
 
   // Horner step: addend + round(factor * t / 2^15), the rounding folded into the product sum
-  assign step = (34'(factor) * signed'({19'd0, fraction}) + 34'sd16384 + (34'(addend) <<< T_BITS)) >>> T_BITS;
+  assign product = factor * signed'({1'b0, fraction});
+  assign step = (34'(product) + 34'sd16384 + (34'(addend) <<< T_BITS)) >>> T_BITS;
 
   always_ff @(posedge clk) begin
     if (phase[0] || phase[1]) begin
