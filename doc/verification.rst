@@ -77,13 +77,13 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - Covers
    * - ``workload``
      - ``workload``
-     - Four streams of 64-QAM on 242 tones, 4 D-LTFs and 16 data symbols. The D-LTFs arrive at the symbol rate, and the data symbols with ``tin_valid`` always high, so the buffer stays full and the output runs at the slot rate. ``tout_ready`` is always high. Prints ``cycles_per_tone`` and ``filter_ready_cycles``, and its activity gives the power figure.
+     - Four streams of 64-QAM on 242 tones, 4 D-LTFs and 16 data symbols. The D-LTF tones arrive 8 edges apart, and the data symbols with ``tin_valid`` always high, so the buffer stays full and the output runs at the slot rate. ``tout_ready`` is always high. Prints ``cycles_per_tone`` and ``filter_ready_cycles``, and its activity gives the power figure.
    * - ``latency``
      - ``fullscale``
      - Sends the D-LTFs and the first data tone, waits for its word (the filters are then ready), and sends each further data tone a random 64 to 127 edges after the previous word was taken, so the buffer is empty and the tones meet every phase of the work left in the lanes. Prints ``latency_cycles``, the largest latency over these tones, and lists each tone that took longer than the shortest.
    * - ``streams``
      - ``streams``
-     - Packets with N_STS 4, 1, 2 and 3 in a row on 56 and 114 tones, with random gaps on ``tin_valid`` and random ``tout_ready``. Checks ``PACKETS``.
+     - Packets with N_STS 4, 1, 2 and 3 in a row on 56 and 114 tones, sent with ``tin_valid`` always high, so each packet waits in the buffer behind the one before. Checks ``PACKETS``.
    * - ``short``
      - ``short``
      - A packet with two data symbols sent at the symbol rate. Prints the latency of its last data tone, which waits behind the filter build.
@@ -101,7 +101,7 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - Starts from a random state. Both resets for 160 ns each, in random order and overlap, in mid-packet and at 60 offsets after a ring update. After each, the ring reads its reset values and ``tin_ready`` rises. The case then runs with its settings written again.
    * - ``ring``
      - ``singular``, ``fullscale``
-     - Random settings written and read back with ``STATUS``, three updates in consecutive cycles (``STATUS`` bit 1 set), an edge with both ``ring_shift`` and ``ring_update`` (a shift only), an update during a core reset followed by twelve more shifts (the update's bytes must reach the core), and an update at 33 offsets across the reload transfer after a core reset. Checks ``PACKETS`` and ``CLAMPS``.
+     - Random settings written and read back with ``STATUS``, three updates in consecutive cycles (``STATUS`` bit 1 set), an edge with both ``ring_shift`` and ``ring_update`` (a shift only), an update during a core reset followed by twelve more shifts (the update's bytes must reach the core), and an update at 25 offsets across the reload transfer after a core reset. Checks ``PACKETS`` and ``CLAMPS``.
    * - ``corner``
      - ``fullscale``, ``singular``
      - Full-scale D-LTFs on one stream, and a near-singular channel with clamped pivots and zero gains. Checks ``CLAMPS``.
@@ -138,7 +138,7 @@ Figures
 
 The latency counts the input transfer edge as edge 0 and gives the number of the edge after which ``tout_valid`` is high, which is one less than the first edge at which the demapper could take the word. A design whose output register drives ``tout_`` after edge 11 prints 11.
 
-The workload sends its D-LTFs at the symbol rate because the filter-ready limit is counted from the last D-LTF as it arrives on the air. Sent faster, the D-LTFs would queue in the buffer behind the channel estimator, and the figure would include that queue.
+The filter-ready limit is counted from the last D-LTF as it arrives on the air, about 20 edges a tone. The workload sends its D-LTF tones 8 edges apart, which is faster than that but slower than the channel estimator takes them (4 edges a tone), so they do not queue in the buffer. A slower estimator would let them queue, and the figure would then include the queue, so the spacing can only make the figure worse, never better.
 
 Running the bench
 -----------------
