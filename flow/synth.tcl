@@ -61,4 +61,17 @@ opt_clean -purge
 # Check and report
 tee -o $report_dir/synth_check.txt check -mapped
 tee -o $report_dir/synth_stat.txt stat -liberty $slow_cell_lib
+
+# Count cells without buffers and ties
+set logic_cells 0
+set cell_area 0.0
+set stat [open $report_dir/synth_stat.txt]
+foreach line [split [read $stat] "\n"] {
+  if {[regexp {^\s+([0-9]+)\s+\S+\s+(sg13g2_\w+)\s*$} $line -> count cell] && ![regexp {^sg13g2_(buf|tie)} $cell]} {
+    incr logic_cells $count
+  }
+  regexp {Chip area for module .*: ([0-9.]+)} $line -> cell_area
+}
+close $stat
+puts [format "Logic cells without buffers and ties: %d, standard-cell area: %.0f um2" $logic_cells $cell_area]
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
