@@ -33,13 +33,9 @@ module mdet_filter_factor #(
     A_ZERO, A_G01, A_G02, A_G03, A_F21, A_F31, A_F32, A_L21, A_L31, A_L32
   } a_source_t;
 
-  typedef enum logic [2:0] {
-    B_L10, B_L20, B_L30, B_L21, B_L31, B_U10, B_U20, B_U21
+  typedef enum logic [3:0] {
+    B_L10, B_L20, B_L30, B_L21, B_L31, B_U10, B_U20, B_U21, B_NEW
   } b_source_t;
-
-  typedef enum logic [2:0] {
-    D_NONE, D_RECIP, D_L10, D_L21, D_L32
-  } direct_t;
 
   typedef enum logic [2:0] {
     P_NONE, P_LOWER, P_FACTOR, P_PIVOT, P_UNIT
@@ -57,6 +53,8 @@ module mdet_filter_factor #(
   logic                pivot_new;
   logic [16:0]         mantissa;
   logic [4:0]          length;
+  logic signed [17:0]  lower_sat_re;
+  logic signed [17:0]  lower_sat_im;
 
   // step counter, a tone takes the start cycle and steps 1 to 35
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -172,10 +170,11 @@ module mdet_filter_factor #(
 
   // operand table, one operation a step
   // Terms of f, u and the pivots are subtracted from their base, so those
-  // operations negate the product.
+  // operations negate the product. An l needed at once is taken from the
+  // post step that writes it (B_NEW).
   a_source_t a_source;
   b_source_t b_source;
-  direct_t   direct;
+  logic      use_recip;
   logic      conj_a;
   logic      conj_b;
   logic      accumulate;
@@ -184,7 +183,7 @@ module mdet_filter_factor #(
   always_comb begin
     a_source = A_ZERO;
     b_source = B_L10;
-    direct = D_NONE;
+    use_recip = 1'b0;
     conj_a = 1'b0;
     conj_b = 1'b0;
     accumulate = 1'b0;
@@ -192,21 +191,21 @@ module mdet_filter_factor #(
     if (busy) begin
       case (step)
         // column 0: l(i,0) = f(i,0) / d0
-        6'd5:  begin a_source = A_G01; direct = D_RECIP; conj_a = 1'b1; negate = 1'b0; end
-        6'd6:  begin a_source = A_G02; direct = D_RECIP; conj_a = 1'b1; negate = 1'b0; end
-        6'd7:  begin a_source = A_G03; direct = D_RECIP; conj_a = 1'b1; negate = 1'b0; end
+        6'd5:  begin a_source = A_G01; use_recip = 1'b1; conj_a = 1'b1; negate = 1'b0; end
+        6'd6:  begin a_source = A_G02; use_recip = 1'b1; conj_a = 1'b1; negate = 1'b0; end
+        6'd7:  begin a_source = A_G03; use_recip = 1'b1; conj_a = 1'b1; negate = 1'b0; end
         // pivot 1, f(2,1), f(3,1)
-        6'd8:  begin a_source = A_G01; direct = D_L10; conj_a = 1'b1; conj_b = 1'b1; end
+        6'd8:  begin a_source = A_G01; b_source = B_NEW; conj_a = 1'b1; conj_b = 1'b1; end
         6'd9:  begin a_source = A_G02; b_source = B_L10; conj_a = 1'b1; conj_b = 1'b1; end
         6'd10: begin a_source = A_G03; b_source = B_L10; conj_a = 1'b1; conj_b = 1'b1; end
         // u(1,0)
         6'd13: begin a_source = A_ZERO; end
         // column 1
-        6'd15: begin a_source = A_F21; direct = D_RECIP; negate = 1'b0; end
-        6'd16: begin a_source = A_F31; direct = D_RECIP; negate = 1'b0; end
+        6'd15: begin a_source = A_F21; use_recip = 1'b1; negate = 1'b0; end
+        6'd16: begin a_source = A_F31; use_recip = 1'b1; negate = 1'b0; end
         // pivot 2
         6'd17: begin a_source = A_G02; b_source = B_L20; conj_a = 1'b1; conj_b = 1'b1; end
-        6'd18: begin a_source = A_F21; direct = D_L21; conj_b = 1'b1; accumulate = 1'b1; end
+        6'd18: begin a_source = A_F21; b_source = B_NEW; conj_b = 1'b1; accumulate = 1'b1; end
         // f(3,2)
         6'd19: begin a_source = A_G03; b_source = B_L20; conj_a = 1'b1; conj_b = 1'b1; end
         6'd20: begin a_source = A_F31; b_source = B_L21; conj_b = 1'b1; accumulate = 1'b1; end
@@ -214,11 +213,11 @@ module mdet_filter_factor #(
         6'd21: begin a_source = A_L21; b_source = B_U10; end
         6'd22: begin a_source = A_ZERO; end
         // column 2
-        6'd25: begin a_source = A_F32; direct = D_RECIP; negate = 1'b0; end
+        6'd25: begin a_source = A_F32; use_recip = 1'b1; negate = 1'b0; end
         // pivot 3
         6'd26: begin a_source = A_G03; b_source = B_L30; conj_a = 1'b1; conj_b = 1'b1; end
         6'd27: begin a_source = A_F31; b_source = B_L31; conj_b = 1'b1; accumulate = 1'b1; end
-        6'd28: begin a_source = A_F32; direct = D_L32; conj_b = 1'b1; accumulate = 1'b1; end
+        6'd28: begin a_source = A_F32; b_source = B_NEW; conj_b = 1'b1; accumulate = 1'b1; end
         // u(3,1), u(3,0), u(3,2)
         6'd29: begin a_source = A_L32; b_source = B_U21; end
         6'd30: begin a_source = A_L31; b_source = B_U10; end
@@ -234,7 +233,7 @@ module mdet_filter_factor #(
   logic signed [19:0] a_im;
   logic signed [17:0] b_re;
   logic signed [17:0] b_im;
-  direct_t            direct_multiply;
+  logic               recip_multiply;
   logic               conj_a_multiply;
   logic               conj_b_multiply;
   logic               accumulate_multiply;
@@ -261,28 +260,22 @@ module mdet_filter_factor #(
       B_L31: begin b_re <= l_re[4]; b_im <= l_im[4]; end
       B_U10: begin b_re <= u_re[0]; b_im <= u_im[0]; end
       B_U20: begin b_re <= u_re[1]; b_im <= u_im[1]; end
-      default: begin b_re <= u_re[3]; b_im <= u_im[3]; end
+      B_U21: begin b_re <= u_re[3]; b_im <= u_im[3]; end
+      default: begin b_re <= lower_sat_re; b_im <= lower_sat_im; end
     endcase
-    direct_multiply <= direct;
+    recip_multiply <= use_recip;
     conj_a_multiply <= conj_a;
     conj_b_multiply <= conj_b;
     accumulate_multiply <= accumulate;
     negate_multiply <= negate;
   end
 
-  // multiplier inputs, with the newest l or 1/d taken straight from its register
+  // multiplier inputs, with the newest 1/d taken straight from the reciprocal
   logic signed [17:0] multiply_b_re;
   logic signed [17:0] multiply_b_im;
 
-  always_comb begin
-    case (direct_multiply)
-      D_RECIP: begin multiply_b_re = signed'({1'b0, mantissa}); multiply_b_im = '0; end
-      D_L10:   begin multiply_b_re = l_re[0]; multiply_b_im = l_im[0]; end
-      D_L21:   begin multiply_b_re = l_re[3]; multiply_b_im = l_im[3]; end
-      D_L32:   begin multiply_b_re = l_re[5]; multiply_b_im = l_im[5]; end
-      default: begin multiply_b_re = b_re; multiply_b_im = b_im; end
-    endcase
-  end
+  assign multiply_b_re = recip_multiply ? signed'({1'b0, mantissa}) : b_re;
+  assign multiply_b_im = recip_multiply ? 18'sd0 : b_im;
 
   // post table, three steps after the issue
   function automatic logic [5:0] post_at(input logic [5:0] at);
@@ -439,19 +432,17 @@ module mdet_filter_factor #(
   // write the results
   logic signed [39:0] quotient_re;
   logic signed [39:0] quotient_im;
-  logic signed [39:0] lower_re;
-  logic signed [39:0] lower_im;
 
   assign quotient_re = acc_re >>> 12;
   assign quotient_im = acc_im >>> 12;
-  assign lower_re = acc_re >>> lower_shift;
-  assign lower_im = acc_im >>> lower_shift;
+  assign lower_sat_re = saturate18(acc_re >>> lower_shift);
+  assign lower_sat_im = saturate18(acc_im >>> lower_shift);
 
   always_ff @(posedge clk) begin
     case (post)
       P_LOWER: begin
-        l_re[post_index] <= saturate18(lower_re);
-        l_im[post_index] <= saturate18(lower_im);
+        l_re[post_index] <= lower_sat_re;
+        l_im[post_index] <= lower_sat_im;
       end
       P_FACTOR: begin
         f_re[post_index[1:0]] <= saturate20(quotient_re);
