@@ -76,6 +76,19 @@ module mdet_filter_factor #(
 
   assign last = busy && step == 6'd35;
 
+  // the tables are decoded a step ahead into registers
+  logic [5:0] next_step;
+
+  always_comb begin
+    if (start) begin
+      next_step = 6'd1;
+    end else if (busy && step != 6'd35) begin
+      next_step = step + 6'd1;
+    end else begin
+      next_step = 6'd0;
+    end
+  end
+
   // exponent of the largest diagonal entry
   logic [RAW_BITS-1:0] diagonal_or;
   logic [4:0]          diagonal_length;
@@ -172,63 +185,58 @@ module mdet_filter_factor #(
   // Terms of f, u and the pivots are subtracted from their base, so those
   // operations negate the product. An l needed at once is taken from the
   // post step that writes it (B_NEW).
-  a_source_t a_source;
-  b_source_t b_source;
-  logic      use_recip;
-  logic      conj_a;
-  logic      conj_b;
-  logic      accumulate;
-  logic      negate;
+  typedef struct packed {
+    a_source_t a_source;
+    b_source_t b_source;
+    logic      use_recip;
+    logic      conj_a;
+    logic      conj_b;
+    logic      accumulate;
+    logic      negate;
+  } issue_t;
 
-  always_comb begin
-    a_source = A_ZERO;
-    b_source = B_L10;
-    use_recip = 1'b0;
-    conj_a = 1'b0;
-    conj_b = 1'b0;
-    accumulate = 1'b0;
-    negate = 1'b1;
-    if (busy) begin
-      case (step)
-        // column 0: l(i,0) = f(i,0) / d0
-        6'd5:  begin a_source = A_G01; use_recip = 1'b1; conj_a = 1'b1; negate = 1'b0; end
-        6'd6:  begin a_source = A_G02; use_recip = 1'b1; conj_a = 1'b1; negate = 1'b0; end
-        6'd7:  begin a_source = A_G03; use_recip = 1'b1; conj_a = 1'b1; negate = 1'b0; end
-        // pivot 1, f(2,1), f(3,1)
-        6'd8:  begin a_source = A_G01; b_source = B_NEW; conj_a = 1'b1; conj_b = 1'b1; end
-        6'd9:  begin a_source = A_G02; b_source = B_L10; conj_a = 1'b1; conj_b = 1'b1; end
-        6'd10: begin a_source = A_G03; b_source = B_L10; conj_a = 1'b1; conj_b = 1'b1; end
-        // u(1,0)
-        6'd13: begin a_source = A_ZERO; end
-        // column 1
-        6'd15: begin a_source = A_F21; use_recip = 1'b1; negate = 1'b0; end
-        6'd16: begin a_source = A_F31; use_recip = 1'b1; negate = 1'b0; end
-        // pivot 2
-        6'd17: begin a_source = A_G02; b_source = B_L20; conj_a = 1'b1; conj_b = 1'b1; end
-        6'd18: begin a_source = A_F21; b_source = B_NEW; conj_b = 1'b1; accumulate = 1'b1; end
-        // f(3,2)
-        6'd19: begin a_source = A_G03; b_source = B_L20; conj_a = 1'b1; conj_b = 1'b1; end
-        6'd20: begin a_source = A_F31; b_source = B_L21; conj_b = 1'b1; accumulate = 1'b1; end
-        // u(2,0), u(2,1)
-        6'd21: begin a_source = A_L21; b_source = B_U10; end
-        6'd22: begin a_source = A_ZERO; end
-        // column 2
-        6'd25: begin a_source = A_F32; use_recip = 1'b1; negate = 1'b0; end
-        // pivot 3
-        6'd26: begin a_source = A_G03; b_source = B_L30; conj_a = 1'b1; conj_b = 1'b1; end
-        6'd27: begin a_source = A_F31; b_source = B_L31; conj_b = 1'b1; accumulate = 1'b1; end
-        6'd28: begin a_source = A_F32; b_source = B_NEW; conj_b = 1'b1; accumulate = 1'b1; end
-        // u(3,1), u(3,0), u(3,2)
-        6'd29: begin a_source = A_L32; b_source = B_U21; end
-        6'd30: begin a_source = A_L31; b_source = B_U10; end
-        6'd31: begin a_source = A_L32; b_source = B_U20; accumulate = 1'b1; end
-        6'd32: begin a_source = A_ZERO; end
-        default: begin end
-      endcase
-    end
-  end
+  function automatic issue_t issue_at(input logic [5:0] at);
+    case (at)
+      //                A source  B source  1/d  conj a  conj b  accumulate  negate
+      // column 0: l(i,0) = f(i,0) / d0
+      6'd5:   return '{A_G01,    B_L10,    1'b1, 1'b1,   1'b0,   1'b0,       1'b0};
+      6'd6:   return '{A_G02,    B_L10,    1'b1, 1'b1,   1'b0,   1'b0,       1'b0};
+      6'd7:   return '{A_G03,    B_L10,    1'b1, 1'b1,   1'b0,   1'b0,       1'b0};
+      // pivot 1, f(2,1), f(3,1)
+      6'd8:   return '{A_G01,    B_NEW,    1'b0, 1'b1,   1'b1,   1'b0,       1'b1};
+      6'd9:   return '{A_G02,    B_L10,    1'b0, 1'b1,   1'b1,   1'b0,       1'b1};
+      6'd10:  return '{A_G03,    B_L10,    1'b0, 1'b1,   1'b1,   1'b0,       1'b1};
+      // u(1,0)
+      6'd13:  return '{A_ZERO,   B_L10,    1'b0, 1'b0,   1'b0,   1'b0,       1'b1};
+      // column 1
+      6'd15:  return '{A_F21,    B_L10,    1'b1, 1'b0,   1'b0,   1'b0,       1'b0};
+      6'd16:  return '{A_F31,    B_L10,    1'b1, 1'b0,   1'b0,   1'b0,       1'b0};
+      // pivot 2
+      6'd17:  return '{A_G02,    B_L20,    1'b0, 1'b1,   1'b1,   1'b0,       1'b1};
+      6'd18:  return '{A_F21,    B_NEW,    1'b0, 1'b0,   1'b1,   1'b1,       1'b1};
+      // f(3,2)
+      6'd19:  return '{A_G03,    B_L20,    1'b0, 1'b1,   1'b1,   1'b0,       1'b1};
+      6'd20:  return '{A_F31,    B_L21,    1'b0, 1'b0,   1'b1,   1'b1,       1'b1};
+      // u(2,0), u(2,1)
+      6'd21:  return '{A_L21,    B_U10,    1'b0, 1'b0,   1'b0,   1'b0,       1'b1};
+      6'd22:  return '{A_ZERO,   B_L10,    1'b0, 1'b0,   1'b0,   1'b0,       1'b1};
+      // column 2
+      6'd25:  return '{A_F32,    B_L10,    1'b1, 1'b0,   1'b0,   1'b0,       1'b0};
+      // pivot 3
+      6'd26:  return '{A_G03,    B_L30,    1'b0, 1'b1,   1'b1,   1'b0,       1'b1};
+      6'd27:  return '{A_F31,    B_L31,    1'b0, 1'b0,   1'b1,   1'b1,       1'b1};
+      6'd28:  return '{A_F32,    B_NEW,    1'b0, 1'b0,   1'b1,   1'b1,       1'b1};
+      // u(3,1), u(3,0), u(3,2)
+      6'd29:  return '{A_L32,    B_U21,    1'b0, 1'b0,   1'b0,   1'b0,       1'b1};
+      6'd30:  return '{A_L31,    B_U10,    1'b0, 1'b0,   1'b0,   1'b0,       1'b1};
+      6'd31:  return '{A_L32,    B_U20,    1'b0, 1'b0,   1'b0,   1'b1,       1'b1};
+      6'd32:  return '{A_ZERO,   B_L10,    1'b0, 1'b0,   1'b0,   1'b0,       1'b1};
+      default: return '{A_ZERO,   B_L10,    1'b0, 1'b0,   1'b0,   1'b0,       1'b1};
+    endcase
+  endfunction
 
   // operand registers
+  issue_t             issue;
   logic signed [19:0] a_re;
   logic signed [19:0] a_im;
   logic signed [17:0] b_re;
@@ -239,8 +247,16 @@ module mdet_filter_factor #(
   logic               accumulate_multiply;
   logic               negate_multiply;
 
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      issue <= issue_at(6'd0);
+    end else begin
+      issue <= issue_at(next_step);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    case (a_source)
+    case (issue.a_source)
       A_G01: begin a_re <= 20'(gn_re[1]); a_im <= 20'(gn_im[1]); end
       A_G02: begin a_re <= 20'(gn_re[2]); a_im <= 20'(gn_im[2]); end
       A_G03: begin a_re <= 20'(gn_re[3]); a_im <= 20'(gn_im[3]); end
@@ -252,7 +268,7 @@ module mdet_filter_factor #(
       A_L32: begin a_re <= 20'(l_re[5]); a_im <= 20'(l_im[5]); end
       default: begin a_re <= '0; a_im <= '0; end
     endcase
-    case (b_source)
+    case (issue.b_source)
       B_L10: begin b_re <= l_re[0]; b_im <= l_im[0]; end
       B_L20: begin b_re <= l_re[1]; b_im <= l_im[1]; end
       B_L30: begin b_re <= l_re[2]; b_im <= l_im[2]; end
@@ -263,11 +279,11 @@ module mdet_filter_factor #(
       B_U21: begin b_re <= u_re[3]; b_im <= u_im[3]; end
       default: begin b_re <= lower_sat_re; b_im <= lower_sat_im; end
     endcase
-    recip_multiply <= use_recip;
-    conj_a_multiply <= conj_a;
-    conj_b_multiply <= conj_b;
-    accumulate_multiply <= accumulate;
-    negate_multiply <= negate;
+    recip_multiply <= issue.use_recip;
+    conj_a_multiply <= issue.conj_a;
+    conj_b_multiply <= issue.conj_b;
+    accumulate_multiply <= issue.accumulate;
+    negate_multiply <= issue.negate;
   end
 
   // multiplier inputs, with the newest 1/d taken straight from the reciprocal
@@ -302,84 +318,83 @@ module mdet_filter_factor #(
     endcase
   endfunction
 
-  // decode both a step ahead
-  logic [5:0] next_step;
+  // post control, decoded a step ahead
   post_t      post;
   logic [2:0] post_index;
   post_t      sum_post;
   logic [2:0] sum_index;
 
-  always_comb begin
-    if (start) begin
-      next_step = 6'd1;
-    end else if (busy && step != 6'd35) begin
-      next_step = step + 6'd1;
-    end else begin
-      next_step = 6'd0;
-    end
-  end
-
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       {post, post_index} <= {P_NONE, 3'd0};
-      {sum_post, sum_index} <= {P_NONE, 3'd0};
     end else begin
       {post, post_index} <= post_at(next_step);
-      {sum_post, sum_index} <= post_at(next_step + 6'd1);
     end
   end
 
-  // quotient shift of l and its rounding, from the newest reciprocal
-  logic [4:0]         lower_shift;
-  logic signed [39:0] lower_rounding;
+  // the sum step after next takes the offsets of the operation posted after it
+  assign {sum_post, sum_index} = post_at(next_step + 6'd1);
+
+  // quotient shift of l, from the newest reciprocal
+  logic [4:0] lower_shift;
 
   always_ff @(posedge clk) begin
     lower_shift <= length + 5'd3;
-    lower_rounding <= 40'sd1 <<< (length + 5'd2);
   end
 
   // base and rounding of the last term, added in the sum stage
   // A result r = base - round(sum / 2^12) is (base * 2^12 + 2047 - sum) / 2^12
   // rounded down. For a negated base -x, -x * 2^12 + 2047 is formed as the
   // inverted x above 2047 plus 2^12.
+  logic signed [39:0] offset_next_re;
+  logic signed [39:0] offset_next_im;
+  logic               unit_next_re;
+  logic               unit_next_im;
   logic signed [39:0] offset_re;
   logic signed [39:0] offset_im;
   logic               unit_re;
   logic               unit_im;
 
   always_comb begin
-    offset_re = '0;
-    offset_im = '0;
-    unit_re = 1'b0;
-    unit_im = 1'b0;
+    offset_next_re = '0;
+    offset_next_im = '0;
+    unit_next_re = 1'b0;
+    unit_next_im = 1'b0;
     case (sum_post)
       P_LOWER: begin
-        offset_re = lower_rounding;
-        offset_im = lower_rounding;
+        offset_next_re = 40'sd1 <<< (length + 5'd2);
+        offset_next_im = 40'sd1 <<< (length + 5'd2);
       end
       P_PIVOT: begin
         case (sum_index)
-          3'd1: offset_re = {{10{gn_re[4][17]}}, gn_re[4], 12'd2047};
-          3'd2: offset_re = {{10{gn_re[7][17]}}, gn_re[7], 12'd2047};
-          default: offset_re = {{10{gn_re[9][17]}}, gn_re[9], 12'd2047};
+          3'd1: offset_next_re = {{10{gn_re[4][17]}}, gn_re[4], 12'd2047};
+          3'd2: offset_next_re = {{10{gn_re[7][17]}}, gn_re[7], 12'd2047};
+          default: offset_next_re = {{10{gn_re[9][17]}}, gn_re[9], 12'd2047};
         endcase
       end
       P_FACTOR: begin
         case (sum_index)
-          3'd0: begin offset_re = {{10{gn_re[5][17]}}, gn_re[5], 12'd2047}; offset_im = {{10{~gn_im[5][17]}}, ~gn_im[5], 12'd2047}; end
-          3'd1: begin offset_re = {{10{gn_re[6][17]}}, gn_re[6], 12'd2047}; offset_im = {{10{~gn_im[6][17]}}, ~gn_im[6], 12'd2047}; end
-          default: begin offset_re = {{10{gn_re[8][17]}}, gn_re[8], 12'd2047}; offset_im = {{10{~gn_im[8][17]}}, ~gn_im[8], 12'd2047}; end
+          3'd0: begin offset_next_re = {{10{gn_re[5][17]}}, gn_re[5], 12'd2047}; offset_next_im = {{10{~gn_im[5][17]}}, ~gn_im[5], 12'd2047}; end
+          3'd1: begin offset_next_re = {{10{gn_re[6][17]}}, gn_re[6], 12'd2047}; offset_next_im = {{10{~gn_im[6][17]}}, ~gn_im[6], 12'd2047}; end
+          default: begin offset_next_re = {{10{gn_re[8][17]}}, gn_re[8], 12'd2047}; offset_next_im = {{10{~gn_im[8][17]}}, ~gn_im[8], 12'd2047}; end
         endcase
-        unit_im = 1'b1;
+        unit_next_im = 1'b1;
       end
       P_UNIT: begin
-        offset_re = {{10{~l_re[sum_index][17]}}, ~l_re[sum_index], 12'd2047};
-        offset_im = {{10{~l_im[sum_index][17]}}, ~l_im[sum_index], 12'd2047};
-        unit_re = 1'b1;
-        unit_im = 1'b1;
+        offset_next_re = {{10{~l_re[sum_index][17]}}, ~l_re[sum_index], 12'd2047};
+        offset_next_im = {{10{~l_im[sum_index][17]}}, ~l_im[sum_index], 12'd2047};
+        unit_next_re = 1'b1;
+        unit_next_im = 1'b1;
       end
       default: begin end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    offset_re <= offset_next_re;
+    offset_im <= offset_next_im;
+    unit_re <= unit_next_re;
+    unit_im <= unit_next_im;
   end
 
   logic signed [39:0] acc_re;

@@ -65,9 +65,9 @@ module mdet_filter_inverse #(
   logic signed [17:0] held_upper_im [6];
   logic               publish;
 
-  // step counter, a tone takes the start cycle and steps 1 to 33
-  // Step 33 waits until the lanes have released the previous inverse.
-  assign publish = busy && step == 6'd33 && !inverse_valid;
+  // step counter, a tone takes the start cycle and steps 1 to 34
+  // Step 34 waits until the lanes have released the previous inverse.
+  assign publish = busy && step == 6'd34 && !inverse_valid;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -79,9 +79,22 @@ module mdet_filter_inverse #(
         step <= 6'd1;
       end else if (publish) begin
         busy <= 1'b0;
-      end else if (busy && step != 6'd33) begin
+      end else if (busy && step != 6'd34) begin
         step <= step + 6'd1;
       end
+    end
+  end
+
+  // the tables are decoded a step ahead into registers
+  logic [5:0] next_step;
+
+  always_comb begin
+    if (start) begin
+      next_step = 6'd1;
+    end else if (busy && !publish) begin
+      next_step = (step == 6'd34) ? step : step + 6'd1;
+    end else begin
+      next_step = 6'd0;
     end
   end
 
@@ -131,62 +144,65 @@ module mdet_filter_inverse #(
   end
 
   // operand table, one operation a step
-  a_source_t  a_source;
-  logic [2:0] a_index;
-  b_source_t  b_source;
-  logic [2:0] b_index;
-  logic       conj_a;
-  logic       accumulate;
+  typedef struct packed {
+    a_source_t  a_source;
+    logic [2:0] a_index;
+    b_source_t  b_source;
+    logic [2:0] b_index;
+    logic       conj_a;
+    logic       accumulate;
+  } issue_t;
 
-  always_comb begin
-    a_source = A_U;
-    a_index = 3'd0;
-    b_source = B_SCALE;
-    b_index = 3'd0;
-    conj_a = 1'b0;
-    accumulate = 1'b0;
-    if (busy) begin
-      case (step)
-        // v = u d^-1
-        6'd2:  begin a_index = 3'd0; b_index = 3'd1; end
-        6'd3:  begin a_index = 3'd1; b_index = 3'd2; end
-        6'd4:  begin a_index = 3'd3; b_index = 3'd2; end
-        6'd5:  begin a_index = 3'd2; b_index = 3'd3; end
-        6'd6:  begin a_index = 3'd4; b_index = 3'd3; end
-        6'd7:  begin a_index = 3'd5; b_index = 3'd3; end
-        // diagonal (0,0)
-        6'd8:  begin a_index = 3'd0; b_source = B_V; b_index = 3'd0; conj_a = 1'b1; end
-        6'd9:  begin a_index = 3'd1; b_source = B_V; b_index = 3'd1; conj_a = 1'b1; accumulate = 1'b1; end
-        6'd10: begin a_index = 3'd2; b_source = B_V; b_index = 3'd2; conj_a = 1'b1; accumulate = 1'b1; end
-        // diagonal (1,1)
-        6'd11: begin a_index = 3'd3; b_source = B_V; b_index = 3'd3; conj_a = 1'b1; end
-        6'd12: begin a_index = 3'd4; b_source = B_V; b_index = 3'd4; conj_a = 1'b1; accumulate = 1'b1; end
-        // diagonal (2,2)
-        6'd13: begin a_index = 3'd5; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; end
-        // (0,1)
-        6'd14: begin a_index = 3'd0; b_source = B_DIAGONAL; b_index = 3'd1; conj_a = 1'b1; end
-        6'd15: begin a_index = 3'd1; b_source = B_V; b_index = 3'd3; conj_a = 1'b1; accumulate = 1'b1; end
-        6'd16: begin a_index = 3'd2; b_source = B_V; b_index = 3'd4; conj_a = 1'b1; accumulate = 1'b1; end
-        // diagonal (0,0) and (1,1) to the common exponent
-        6'd17: begin a_source = A_ZERO; end
-        6'd18: begin a_source = A_ZERO; end
-        // (0,2), (0,3)
-        6'd19: begin a_index = 3'd1; b_source = B_DIAGONAL; b_index = 3'd2; conj_a = 1'b1; end
-        6'd20: begin a_index = 3'd2; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; accumulate = 1'b1; end
-        6'd21: begin a_index = 3'd2; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
-        // diagonal (2,2) and (3,3) to the common exponent
-        6'd22: begin a_source = A_ZERO; end
-        6'd23: begin a_source = A_ZERO; end
-        // (1,2), (1,3), (2,3)
-        6'd24: begin a_index = 3'd3; b_source = B_DIAGONAL; b_index = 3'd2; conj_a = 1'b1; end
-        6'd25: begin a_index = 3'd4; b_source = B_V; b_index = 3'd5; conj_a = 1'b1; accumulate = 1'b1; end
-        6'd26: begin a_index = 3'd4; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
-        6'd27: begin a_index = 3'd5; b_source = B_DIAGONAL; b_index = 3'd3; conj_a = 1'b1; end
-        // noise times the diagonal, two streams at a time
-        6'd28: begin a_source = A_GAIN01; b_source = B_NOISE; end
-        6'd29: begin a_source = A_GAIN23; b_source = B_NOISE; end
-        default: begin end
-      endcase
+  function automatic issue_t issue_at(input logic [5:0] at);
+    case (at)
+      //                A source  index  B source     index  conj a  accumulate
+      // v = u d^-1
+      6'd2:   return '{A_U,      3'd0,  B_SCALE,     3'd1,  1'b0,   1'b0};
+      6'd3:   return '{A_U,      3'd1,  B_SCALE,     3'd2,  1'b0,   1'b0};
+      6'd4:   return '{A_U,      3'd3,  B_SCALE,     3'd2,  1'b0,   1'b0};
+      6'd5:   return '{A_U,      3'd2,  B_SCALE,     3'd3,  1'b0,   1'b0};
+      6'd6:   return '{A_U,      3'd4,  B_SCALE,     3'd3,  1'b0,   1'b0};
+      6'd7:   return '{A_U,      3'd5,  B_SCALE,     3'd3,  1'b0,   1'b0};
+      // diagonal (0,0), (1,1), (2,2)
+      6'd8:   return '{A_U,      3'd0,  B_V,         3'd0,  1'b1,   1'b0};
+      6'd9:   return '{A_U,      3'd1,  B_V,         3'd1,  1'b1,   1'b1};
+      6'd10:  return '{A_U,      3'd2,  B_V,         3'd2,  1'b1,   1'b1};
+      6'd11:  return '{A_U,      3'd3,  B_V,         3'd3,  1'b1,   1'b0};
+      6'd12:  return '{A_U,      3'd4,  B_V,         3'd4,  1'b1,   1'b1};
+      6'd13:  return '{A_U,      3'd5,  B_V,         3'd5,  1'b1,   1'b0};
+      // (0,1)
+      6'd15:  return '{A_U,      3'd0,  B_DIAGONAL,  3'd1,  1'b1,   1'b0};
+      6'd16:  return '{A_U,      3'd1,  B_V,         3'd3,  1'b1,   1'b1};
+      6'd17:  return '{A_U,      3'd2,  B_V,         3'd4,  1'b1,   1'b1};
+      // diagonal (0,0) and (1,1) to the common exponent
+      6'd18:  return '{A_ZERO,   3'd0,  B_SCALE,     3'd0,  1'b0,   1'b0};
+      6'd19:  return '{A_ZERO,   3'd0,  B_SCALE,     3'd0,  1'b0,   1'b0};
+      // (0,2), (0,3)
+      6'd20:  return '{A_U,      3'd1,  B_DIAGONAL,  3'd2,  1'b1,   1'b0};
+      6'd21:  return '{A_U,      3'd2,  B_V,         3'd5,  1'b1,   1'b1};
+      6'd22:  return '{A_U,      3'd2,  B_DIAGONAL,  3'd3,  1'b1,   1'b0};
+      // diagonal (2,2) and (3,3) to the common exponent
+      6'd23:  return '{A_ZERO,   3'd0,  B_SCALE,     3'd0,  1'b0,   1'b0};
+      6'd24:  return '{A_ZERO,   3'd0,  B_SCALE,     3'd0,  1'b0,   1'b0};
+      // (1,2), (1,3), (2,3)
+      6'd25:  return '{A_U,      3'd3,  B_DIAGONAL,  3'd2,  1'b1,   1'b0};
+      6'd26:  return '{A_U,      3'd4,  B_V,         3'd5,  1'b1,   1'b1};
+      6'd27:  return '{A_U,      3'd4,  B_DIAGONAL,  3'd3,  1'b1,   1'b0};
+      6'd28:  return '{A_U,      3'd5,  B_DIAGONAL,  3'd3,  1'b1,   1'b0};
+      // noise times the diagonal, two streams at a time
+      6'd29:  return '{A_GAIN01, 3'd0,  B_NOISE,     3'd0,  1'b0,   1'b0};
+      6'd30:  return '{A_GAIN23, 3'd0,  B_NOISE,     3'd0,  1'b0,   1'b0};
+      default: return '{A_ZERO,  3'd0,  B_SCALE,     3'd0,  1'b0,   1'b0};
+    endcase
+  endfunction
+
+  issue_t issue;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      issue <= issue_at(6'd0);
+    end else begin
+      issue <= issue_at(next_step);
     end
   end
 
@@ -197,17 +213,17 @@ module mdet_filter_inverse #(
   logic signed [17:0] b_im;
 
   always_comb begin
-    case (a_source)
+    case (issue.a_source)
       A_GAIN01: begin a_re = diagonal_re[0][17:0]; a_im = diagonal_re[1][17:0]; end
       A_GAIN23: begin a_re = diagonal_re[2][17:0]; a_im = diagonal_re[3][17:0]; end
       A_ZERO:   begin a_re = '0; a_im = '0; end
-      default:  begin a_re = u_re[a_index]; a_im = u_im[a_index]; end
+      default:  begin a_re = u_re[issue.a_index]; a_im = u_im[issue.a_index]; end
     endcase
-    case (b_source)
-      B_V:        begin b_re = v_re[b_index]; b_im = v_im[b_index]; end
-      B_DIAGONAL: begin b_re = 18'(scale_diagonal[b_index[1:0]]); b_im = '0; end
+    case (issue.b_source)
+      B_V:        begin b_re = v_re[issue.b_index]; b_im = v_im[issue.b_index]; end
+      B_DIAGONAL: begin b_re = 18'(scale_diagonal[issue.b_index[1:0]]); b_im = '0; end
       B_NOISE:    begin b_re = 18'(noise); b_im = '0; end
-      default:    begin b_re = 18'(scale[b_index[1:0]]); b_im = '0; end
+      default:    begin b_re = 18'(scale[issue.b_index[1:0]]); b_im = '0; end
     endcase
   end
 
@@ -223,48 +239,38 @@ module mdet_filter_inverse #(
       6'd13: return {P_WIDE,     3'd0};
       6'd15: return {P_WIDE,     3'd1};
       6'd16: return {P_WIDE,     3'd2};
-      6'd19: return {P_OFF,      3'd0};
-      6'd20: return {P_DIAGONAL, 3'd0};
-      6'd21: return {P_DIAGONAL, 3'd1};
-      6'd23: return {P_OFF,      3'd1};
-      6'd24: return {P_OFF,      3'd2};
-      6'd25: return {P_DIAGONAL, 3'd2};
-      6'd26: return {P_DIAGONAL, 3'd3};
-      6'd28: return {P_OFF,      3'd3};
-      6'd29: return {P_OFF,      3'd4};
-      6'd30: return {P_OFF,      3'd5};
-      6'd31: return {P_GAIN,     3'd0};
-      6'd32: return {P_GAIN,     3'd2};
+      6'd20: return {P_OFF,      3'd0};
+      6'd21: return {P_DIAGONAL, 3'd0};
+      6'd22: return {P_DIAGONAL, 3'd1};
+      6'd24: return {P_OFF,      3'd1};
+      6'd25: return {P_OFF,      3'd2};
+      6'd26: return {P_DIAGONAL, 3'd2};
+      6'd27: return {P_DIAGONAL, 3'd3};
+      6'd29: return {P_OFF,      3'd3};
+      6'd30: return {P_OFF,      3'd4};
+      6'd31: return {P_OFF,      3'd5};
+      6'd32: return {P_GAIN,     3'd0};
+      6'd33: return {P_GAIN,     3'd2};
       default: return {P_NONE,   3'd0};
     endcase
   endfunction
 
-  // decode both a step ahead
-  logic [5:0] next_step;
+  // post control, decoded a step ahead
   post_t      post;
   logic [2:0] post_index;
   post_t      sum_post;
   logic [2:0] sum_index;
 
-  always_comb begin
-    if (start) begin
-      next_step = 6'd1;
-    end else if (busy && !publish) begin
-      next_step = (step == 6'd33) ? step : step + 6'd1;
-    end else begin
-      next_step = 6'd0;
-    end
-  end
-
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       {post, post_index} <= {P_NONE, 3'd0};
-      {sum_post, sum_index} <= {P_NONE, 3'd0};
     end else begin
       {post, post_index} <= post_at(next_step);
-      {sum_post, sum_index} <= post_at(next_step + 6'd1);
     end
   end
+
+  // the sum step after next takes the offsets of the operation posted after it
+  assign {sum_post, sum_index} = post_at(next_step + 6'd1);
 
   // rounding of the last term, added in the sum stage
   // The diagonal adds 1/d of its row, and its second pass starts from the
@@ -272,6 +278,10 @@ module mdet_filter_inverse #(
   logic signed [6:0]  gain_shift;
   logic signed [39:0] inverse_rounding;
   logic signed [39:0] gain_rounding;
+  logic signed [39:0] offset_next_re;
+  logic signed [39:0] offset_next_im;
+  logic signed [39:0] load_next_re;
+  logic signed [39:0] load_next_im;
   logic signed [39:0] offset_re;
   logic signed [39:0] offset_im;
   logic signed [39:0] load_re;
@@ -282,35 +292,42 @@ module mdet_filter_inverse #(
   assign gain_rounding = (gain_shift > 7'sd0) ? (40'sd1 <<< (gain_shift - 7'sd1)) : 40'sd0;
 
   always_comb begin
-    offset_re = '0;
-    offset_im = '0;
-    load_re = '0;
-    load_im = '0;
+    offset_next_re = '0;
+    offset_next_im = '0;
+    load_next_re = '0;
+    load_next_im = '0;
     case (sum_post)
       P_V: begin
-        offset_re = 40'sd32768;
-        offset_im = 40'sd32768;
+        offset_next_re = 40'sd32768;
+        offset_next_im = 40'sd32768;
       end
       P_WIDE: begin
-        offset_re = {15'd0, scale_diagonal[sum_index[1:0]], 12'h800};
-        offset_im = 40'sd2048;
+        offset_next_re = {15'd0, scale_diagonal[sum_index[1:0]], 12'h800};
+        offset_next_im = 40'sd2048;
       end
       P_OFF: begin
-        offset_re = inverse_rounding;
-        offset_im = inverse_rounding;
+        offset_next_re = inverse_rounding;
+        offset_next_im = inverse_rounding;
       end
       P_DIAGONAL: begin
-        offset_re = inverse_rounding;
-        offset_im = inverse_rounding;
-        load_re = 40'(diagonal_re[sum_index[1:0]]) <<< 12;
-        load_im = 40'(diagonal_im[sum_index[1:0]]) <<< 12;
+        offset_next_re = inverse_rounding;
+        offset_next_im = inverse_rounding;
+        load_next_re = 40'(diagonal_re[sum_index[1:0]]) <<< 12;
+        load_next_im = 40'(diagonal_im[sum_index[1:0]]) <<< 12;
       end
       P_GAIN: begin
-        offset_re = gain_rounding;
-        offset_im = gain_rounding;
+        offset_next_re = gain_rounding;
+        offset_next_im = gain_rounding;
       end
       default: begin end
     endcase
+  end
+
+  always_ff @(posedge clk) begin
+    offset_re <= offset_next_re;
+    offset_im <= offset_next_im;
+    load_re <= load_next_re;
+    load_im <= load_next_im;
   end
 
   logic signed [39:0] acc_re;
@@ -326,8 +343,8 @@ module mdet_filter_inverse #(
     .a_im       (a_im),
     .b_re       (b_re),
     .b_im       (b_im),
-    .conj_a     (conj_a),
-    .accumulate (accumulate),
+    .conj_a     (issue.conj_a),
+    .accumulate (issue.accumulate),
     .load_re    (load_re),
     .load_im    (load_im),
     .offset_re  (offset_re),
