@@ -184,12 +184,12 @@ module mdet (
   logic       w_enable;
   logic       w_write;
   logic [8:0] w_address;
-  logic       issue_valid;
-  logic [2:0] issue_op;
-  logic [3:0] issue_index;
-  logic       issue_bank;
-  logic       issue_first;
-  logic       issue_last;
+  logic       early_valid;
+  logic [2:0] early_op;
+  logic [3:0] early_index;
+  logic       early_bank;
+  logic       early_first;
+  logic       early_last;
   logic [1:0] nsts;
   logic [1:0] modulation;
   logic [4:0] track_shift;
@@ -244,12 +244,12 @@ module mdet (
     .w_enable        (w_enable),
     .w_write         (w_write),
     .w_address       (w_address),
-    .issue_valid     (issue_valid),
-    .issue_op        (issue_op),
-    .issue_index     (issue_index),
-    .issue_bank      (issue_bank),
-    .issue_first     (issue_first),
-    .issue_last      (issue_last),
+    .early_valid     (early_valid),
+    .early_op        (early_op),
+    .early_index     (early_index),
+    .early_bank      (early_bank),
+    .early_first     (early_first),
+    .early_last      (early_last),
     .nsts            (nsts),
     .modulation      (modulation),
     .track_shift     (track_shift),
@@ -324,12 +324,12 @@ module mdet (
     .w_enable         (w_enable),
     .w_write          (w_write),
     .w_address        (w_address),
-    .issue_valid      (issue_valid),
-    .issue_op         (issue_op),
-    .issue_index      (issue_index),
-    .issue_bank       (issue_bank),
-    .issue_first      (issue_first),
-    .issue_last       (issue_last),
+    .early_valid      (early_valid),
+    .early_op         (early_op),
+    .early_index      (early_index),
+    .early_bank       (early_bank),
+    .early_first      (early_first),
+    .early_last       (early_last),
     .nsts             (nsts),
     .modulation       (modulation),
     .track_shift      (track_shift),
@@ -373,12 +373,12 @@ module mdet (
     .w_enable         (w_enable),
     .w_write          (w_write),
     .w_address        (w_address),
-    .issue_valid      (issue_valid),
-    .issue_op         (issue_op),
-    .issue_index      (issue_index),
-    .issue_bank       (issue_bank),
-    .issue_first      (issue_first),
-    .issue_last       (issue_last),
+    .early_valid      (early_valid),
+    .early_op         (early_op),
+    .early_index      (early_index),
+    .early_bank       (early_bank),
+    .early_first      (early_first),
+    .early_last       (early_last),
     .nsts             (nsts),
     .modulation       (modulation),
     .track_shift      (track_shift),
@@ -422,12 +422,12 @@ module mdet (
     .w_enable         (w_enable),
     .w_write          (w_write),
     .w_address        (w_address),
-    .issue_valid      (issue_valid),
-    .issue_op         (issue_op),
-    .issue_index      (issue_index),
-    .issue_bank       (issue_bank),
-    .issue_first      (issue_first),
-    .issue_last       (issue_last),
+    .early_valid      (early_valid),
+    .early_op         (early_op),
+    .early_index      (early_index),
+    .early_bank       (early_bank),
+    .early_first      (early_first),
+    .early_last       (early_last),
     .nsts             (nsts),
     .modulation       (modulation),
     .track_shift      (track_shift),
@@ -471,12 +471,12 @@ module mdet (
     .w_enable         (w_enable),
     .w_write          (w_write),
     .w_address        (w_address),
-    .issue_valid      (issue_valid),
-    .issue_op         (issue_op),
-    .issue_index      (issue_index),
-    .issue_bank       (issue_bank),
-    .issue_first      (issue_first),
-    .issue_last       (issue_last),
+    .early_valid      (early_valid),
+    .early_op         (early_op),
+    .early_index      (early_index),
+    .early_bank       (early_bank),
+    .early_first      (early_first),
+    .early_last       (early_last),
     .nsts             (nsts),
     .modulation       (modulation),
     .track_shift      (track_shift),

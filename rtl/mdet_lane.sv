@@ -28,12 +28,12 @@ module mdet_lane #(
   input  logic [8:0]                   w_address,
 
   // multiplier issue
-  input  logic                         issue_valid,
-  input  logic [2:0]                   issue_op,
-  input  logic [3:0]                   issue_index,
-  input  logic                         issue_bank,
-  input  logic                         issue_first,
-  input  logic                         issue_last,
+  input  logic                         early_valid,
+  input  logic [2:0]                   early_op,
+  input  logic [3:0]                   early_index,
+  input  logic                         early_bank,
+  input  logic                         early_first,
+  input  logic                         early_last,
 
   // packet and tone settings
   input  logic [1:0]                   nsts,
@@ -328,6 +328,7 @@ module mdet_lane #(
   // D-LTF accumulation of one H word
   logic signed [FIELD-1:0] scaled_re;
   logic signed [FIELD-1:0] scaled_im;
+  logic [63:0]             ltf_sum;
   logic [63:0]             ltf_next;
 
   if (B < SAMPLE_BITS) begin : g_scale_down
@@ -339,16 +340,18 @@ module mdet_lane #(
     assign scaled_im = FIELD'(sample_im) <<< (B - SAMPLE_BITS);
   end
 
+  // add the signed sample to the running sums of one word
+  logic [63:0] ltf_running;
+  logic        ltf_running_half;
+  logic        ltf_running_ready;
+
   always_comb begin
     logic signed [FIELD+1:0] term;
     logic signed [FIELD+1:0] total;
-    logic signed [FIELD-1:0] running;
-    logic signed [FIELD+1:0] rounded;
-    logic signed [FIELD-1:0] value;
-    int stream;
-    ltf_next = '0;
+    logic [1:0] stream;
+    ltf_sum = '0;
     for (int c = 0; c < 4; c++) begin
-      stream = 2 * int'(h_half_ready) + c / 2;
+      stream = {h_half_ready, 1'(c / 2)};
       term = (c % 2 == 0) ? (FIELD+2)'(scaled_re) : (FIELD+2)'(scaled_im);
       if (ltf_negate[stream]) begin
         term = -term;
@@ -357,7 +360,35 @@ module mdet_lane #(
       if (!ltf_first) begin
         total = total + (FIELD+2)'(h_field(h_read_word, c));
       end
-      running = sat_field(64'(total));
+      ltf_sum[c*FIELD +: FIELD] = sat_field(64'(total));
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ltf_running_ready <= 1'b0;
+    end else begin
+      ltf_running_ready <= h_read_ready && h_target_ready == TARGET_LTF;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (h_read_ready && h_target_ready == TARGET_LTF) begin
+      ltf_running <= ltf_sum;
+      ltf_running_half <= h_half_ready;
+    end
+  end
+
+  // scale the last D-LTF's sums, zero the absent streams
+  always_comb begin
+    logic signed [FIELD-1:0] running;
+    logic signed [FIELD+1:0] rounded;
+    logic signed [FIELD-1:0] value;
+    int stream;
+    ltf_next = '0;
+    for (int c = 0; c < 4; c++) begin
+      stream = 2 * int'(ltf_running_half) + c / 2;
+      running = h_field(ltf_running, c);
       value = running;
       rounded = (FIELD+2)'(running);
       if (ltf_last) begin
@@ -374,22 +405,35 @@ module mdet_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (h_read_ready && h_target_ready == TARGET_LTF) begin
+    if (ltf_running_ready) begin
       ltf_word <= ltf_next;
     end
   end
 
-  // operand selection
-  logic signed [WIDE-1:0]   operand_a_re;
-  logic signed [WIDE-1:0]   operand_a_im;
-  logic signed [NARROW-1:0] operand_b_re;
-  logic signed [NARROW-1:0] operand_b_im;
-  logic [1:0]               gram_row;
-  logic [1:0]               gram_column;
+  // issue control, registered a cycle ahead so that the operand selects start at flip-flops
+  logic       issue_valid;
+  logic [2:0] issue_op;
+  logic [3:0] issue_index;
+  logic       issue_bank;
+  logic       issue_first;
+  logic       issue_last;
 
-  // map a Gram index to (j, m), j <= m
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= early_valid;
+    end
+  end
+
+  // entries of the A and B operands; a Gram index maps to (j, m), j <= m
+  logic [1:0] a_entry;
+  logic [1:0] b_entry;
+  logic [1:0] gram_row;
+  logic [1:0] gram_column;
+
   always_comb begin
-    case (issue_index)
+    case (early_index)
       4'd0: begin gram_row = 2'd0; gram_column = 2'd0; end
       4'd1: begin gram_row = 2'd0; gram_column = 2'd1; end
       4'd2: begin gram_row = 2'd0; gram_column = 2'd2; end
@@ -403,22 +447,34 @@ module mdet_lane #(
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    issue_op <= early_op;
+    issue_index <= early_index;
+    issue_bank <= early_bank;
+    issue_first <= early_first;
+    issue_last <= early_last;
+    a_entry <= (early_op == OP_GRAM) ? gram_column : early_index[1:0];
+    b_entry <= (early_op == OP_GRAM) ? gram_row : early_index[1:0];
+  end
+
+  // operand selection
+  logic signed [WIDE-1:0]   operand_a_re;
+  logic signed [WIDE-1:0]   operand_a_im;
+  logic signed [NARROW-1:0] operand_b_re;
+  logic signed [NARROW-1:0] operand_b_im;
+
   always_comb begin
-    entry_t bank_re [4];
-    entry_t bank_im [4];
-    logic [1:0] slot;
-    slot = issue_index[1:0];
-    for (int e = 0; e < 4; e++) begin
-      bank_re[e] = issue_bank ? row_h_re[e] : work_re[e];
-      bank_im[e] = issue_bank ? row_h_im[e] : work_im[e];
-    end
+    logic [1:0] a_slot;
+    logic [1:0] b_slot;
+    a_slot = a_entry;
+    b_slot = b_entry;
     operand_a_re = '0;
     operand_a_im = '0;
     operand_b_re = '0;
     operand_b_im = '0;
     case (issue_op)
       OP_EQUALIZE: begin
-        case (issue_index[1:0])
+        case (a_slot)
           2'd0: begin
             operand_a_re = WIDE'(w_field(w_word0, 0));
             operand_a_im = WIDE'(w_field(w_word0, 1));
@@ -440,8 +496,8 @@ module mdet_lane #(
         operand_b_im = NARROW'(broadcast_im);
       end
       OP_PREDICT: begin
-        operand_a_re = WIDE'(row_h_re[slot]);
-        operand_a_im = WIDE'(row_h_im[slot]);
+        operand_a_re = WIDE'(row_h_re[a_slot]);
+        operand_a_im = WIDE'(row_h_im[a_slot]);
         operand_b_re = NARROW'(broadcast_re);
         operand_b_im = NARROW'(broadcast_im);
       end
@@ -452,30 +508,45 @@ module mdet_lane #(
         operand_b_im = NARROW'(broadcast_im);
       end
       OP_GRAM: begin
-        operand_a_re = WIDE'(bank_re[gram_column]);
-        operand_a_im = WIDE'(bank_im[gram_column]);
-        operand_b_re = NARROW'(bank_re[gram_row]);
-        operand_b_im = NARROW'(bank_im[gram_row]);
+        operand_a_re = WIDE'(issue_bank ? row_h_re[a_slot] : work_re[a_slot]);
+        operand_a_im = WIDE'(issue_bank ? row_h_im[a_slot] : work_im[a_slot]);
+        operand_b_re = NARROW'(issue_bank ? row_h_re[b_slot] : work_re[b_slot]);
+        operand_b_im = NARROW'(issue_bank ? row_h_im[b_slot] : work_im[b_slot]);
       end
       default: begin
         operand_a_re = WIDE'(inverse_entry_re);
         operand_a_im = WIDE'(inverse_entry_im);
-        operand_b_re = NARROW'(bank_re[slot]);
-        operand_b_im = NARROW'(bank_im[slot]);
+        operand_b_re = NARROW'(issue_bank ? row_h_re[b_slot] : work_re[b_slot]);
+        operand_b_im = NARROW'(issue_bank ? row_h_im[b_slot] : work_im[b_slot]);
       end
     endcase
   end
 
-  // first product stage: four real products
-  logic signed [PRODUCT-1:0] product_rr;
-  logic signed [PRODUCT-1:0] product_ii;
-  logic signed [PRODUCT-1:0] product_ri;
-  logic signed [PRODUCT-1:0] product_ir;
+  // first product stage: four real products, each as two partial products
+  // The narrow operand is split into a signed high and an unsigned low half,
+  // so each multiplier is half as deep and the second stage adds the halves.
+  localparam int LOW = NARROW / 2;
+  localparam int HIGH = NARROW - LOW;
+  localparam int PART = WIDE + LOW + 1;
+
+  logic signed [LOW:0]      low_b_re;
+  logic signed [LOW:0]      low_b_im;
+  logic signed [HIGH-1:0]   high_b_re;
+  logic signed [HIGH-1:0]   high_b_im;
+  logic signed [PART-1:0]   product_rr [2];
+  logic signed [PART-1:0]   product_ii [2];
+  logic signed [PART-1:0]   product_ri [2];
+  logic signed [PART-1:0]   product_ir [2];
   logic                      p1_valid;
   logic [2:0]                p1_op;
   logic [3:0]                p1_index;
   logic                      p1_first;
   logic                      p1_last;
+
+  assign low_b_re = {1'b0, operand_b_re[LOW-1:0]};
+  assign low_b_im = {1'b0, operand_b_im[LOW-1:0]};
+  assign high_b_re = operand_b_re[NARROW-1:LOW];
+  assign high_b_im = operand_b_im[NARROW-1:LOW];
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -487,10 +558,14 @@ module mdet_lane #(
 
   always_ff @(posedge clk) begin
     if (issue_valid) begin
-      product_rr <= operand_a_re * operand_b_re;
-      product_ii <= operand_a_im * operand_b_im;
-      product_ri <= operand_a_re * operand_b_im;
-      product_ir <= operand_a_im * operand_b_re;
+      product_rr[0] <= operand_a_re * low_b_re;
+      product_ii[0] <= operand_a_im * low_b_im;
+      product_ri[0] <= operand_a_re * low_b_im;
+      product_ir[0] <= operand_a_im * low_b_re;
+      product_rr[1] <= operand_a_re * high_b_re;
+      product_ii[1] <= operand_a_im * high_b_im;
+      product_ri[1] <= operand_a_re * high_b_im;
+      product_ir[1] <= operand_a_im * high_b_re;
       p1_op <= issue_op;
       p1_index <= issue_index;
       p1_first <= issue_first;
@@ -511,6 +586,17 @@ module mdet_lane #(
   assign p1_conjugate = (p1_op == OP_TRACK) || (p1_op == OP_GRAM) || (p1_op == OP_COLUMN);
   assign p1_straight = ~p1_conjugate;
 
+  // join the partial products
+  logic signed [ACC-1:0] full_rr;
+  logic signed [ACC-1:0] full_ii;
+  logic signed [ACC-1:0] full_ri;
+  logic signed [ACC-1:0] full_ir;
+
+  assign full_rr = (ACC'(product_rr[1]) <<< LOW) + ACC'(product_rr[0]);
+  assign full_ii = (ACC'(product_ii[1]) <<< LOW) + ACC'(product_ii[0]);
+  assign full_ri = (ACC'(product_ri[1]) <<< LOW) + ACC'(product_ri[0]);
+  assign full_ir = (ACC'(product_ir[1]) <<< LOW) + ACC'(product_ir[0]);
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       p2_valid <= 1'b0;
@@ -524,8 +610,8 @@ module mdet_lane #(
     logic signed [ACC-1:0] sum_im;
     if (p1_valid) begin
       // conj(b): rr + ii and ir - ri, otherwise rr - ii and ir + ri
-      sum_re = ACC'(product_rr) + (ACC'(product_ii) ^ {ACC{p1_straight}}) + {{(ACC - 1){1'b0}}, p1_straight} + (p1_first ? '0 : acc_re);
-      sum_im = ACC'(product_ir) + (ACC'(product_ri) ^ {ACC{p1_conjugate}}) + {{(ACC - 1){1'b0}}, p1_conjugate} + (p1_first ? '0 : acc_im);
+      sum_re = full_rr + (full_ii ^ {ACC{p1_straight}}) + {{(ACC - 1){1'b0}}, p1_straight} + (p1_first ? '0 : acc_re);
+      sum_im = full_ir + (full_ri ^ {ACC{p1_conjugate}}) + {{(ACC - 1){1'b0}}, p1_conjugate} + (p1_first ? '0 : acc_im);
       acc_re <= sum_re;
       acc_im <= sum_im;
       p2_op <= p1_op;
@@ -628,22 +714,24 @@ module mdet_lane #(
   end
 
   always_ff @(posedge clk) begin
-    logic signed [ACC:0] rounded_re;
-    logic signed [ACC:0] rounded_im;
+    logic signed [ACC+1:0] rounded_re;
+    logic signed [ACC+1:0] rounded_im;
+    entry_t base_re;
+    entry_t base_im;
     logic [1:0] slot;
     slot = r1_index[1:0];
-    rounded_re = (shifted_re + (ACC+1)'(1)) >>> 1;
-    rounded_im = (shifted_im + (ACC+1)'(1)) >>> 1;
+    // H + ((t + 1) >>> 1) as (2H + t + 1) >>> 1, with H = 0 for a W column
+    base_re = (r1_op == OP_TRACK) ? row_h_re[slot] : '0;
+    base_im = (r1_op == OP_TRACK) ? row_h_im[slot] : '0;
+    rounded_re = (((ACC+2)'(base_re) <<< 1) + (ACC+2)'(shifted_re) + (ACC+2)'(1)) >>> 1;
+    rounded_im = (((ACC+2)'(base_im) <<< 1) + (ACC+2)'(shifted_im) + (ACC+2)'(1)) >>> 1;
     if (r1_valid) begin
       if (r1_op == OP_TRACK) begin
         r2_previous_re <= r2_re;
         r2_previous_im <= r2_im;
-        r2_re <= sat_entry(64'(rounded_re) + 64'(row_h_re[slot]));
-        r2_im <= sat_entry(64'(rounded_im) + 64'(row_h_im[slot]));
-      end else begin
-        r2_re <= sat_entry(64'(rounded_re));
-        r2_im <= sat_entry(64'(rounded_im));
       end
+      r2_re <= sat_entry(64'(rounded_re));
+      r2_im <= sat_entry(64'(rounded_im));
       r2_column <= (r1_op == OP_COLUMN);
       r2_stream <= r1_index[3:2];
     end

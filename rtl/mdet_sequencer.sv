@@ -34,12 +34,12 @@ module mdet_sequencer (
   output logic         w_enable,
   output logic         w_write,
   output logic [8:0]   w_address,
-  output logic         issue_valid,
-  output logic [2:0]   issue_op,
-  output logic [3:0]   issue_index,
-  output logic         issue_bank,
-  output logic         issue_first,
-  output logic         issue_last,
+  output logic         early_valid,
+  output logic [2:0]   early_op,
+  output logic [3:0]   early_index,
+  output logic         early_bank,
+  output logic         early_first,
+  output logic         early_last,
   output logic [1:0]   nsts,
   output logic [1:0]   modulation,
   output logic [4:0]   track_shift,
@@ -678,10 +678,10 @@ module mdet_sequencer (
     if (ltf_busy && (ltf_cycle == 3'd1 || ltf_cycle == 3'd2)) begin
       h_enable = 1'b1;
       h_address = {ltf_tone, ltf_cycle == 3'd2};
-    end else if (ltf_busy && (ltf_cycle == 3'd4 || ltf_cycle == 3'd5)) begin
+    end else if (ltf_busy && (ltf_cycle == 3'd5 || ltf_cycle == 3'd6)) begin
       h_enable = 1'b1;
       h_write = 1'b1;
-      h_address = {ltf_tone, ltf_cycle == 3'd5};
+      h_address = {ltf_tone, ltf_cycle == 3'd6};
     end else if (slot_busy && do_predict && (slot_cycle == 4'd2 || slot_cycle == 4'd3)) begin
       h_enable = 1'b1;
       h_address = {predict_tone, slot_cycle == 4'd3};
@@ -707,46 +707,63 @@ module mdet_sequencer (
     end
   end
 
-  // multiplier issue
+  // multiplier issue of the next cycle, which the lanes register
+  logic       unit_next_valid;
+  logic       unit_next_column;
+  logic [1:0] unit_next_sub;
+  logic       unit_next_bank;
+  logic [1:0] unit_next_count;
+
   always_comb begin
-    issue_valid = 1'b0;
-    issue_op = OP_EQUALIZE;
-    issue_index = {2'd0, slot_cycle[1:0] - 2'd2};
-    issue_bank = unit_bank;
-    issue_first = 1'b1;
-    issue_last = 1'b1;
-    if (slot_busy && do_equalize && slot_cycle >= 4'd2 && slot_cycle <= 4'd5) begin
-      issue_valid = 1'b1;
-      issue_first = (slot_cycle == 4'd2);
-      issue_last = (slot_cycle == 4'd5);
-    end else if (slot_busy && do_predict && slot_cycle >= 4'd6 && slot_cycle <= 4'd9) begin
-      issue_valid = 1'b1;
-      issue_op = OP_PREDICT;
-      issue_first = (slot_cycle == 4'd6);
-      issue_last = (slot_cycle == 4'd9);
-    end else if (slot_busy && do_update && slot_cycle >= 4'd10 && slot_cycle <= 4'd13) begin
-      issue_valid = 1'b1;
-      issue_op = OP_TRACK;
-    end else if (unit_valid && unit_column) begin
-      issue_valid = 1'b1;
-      issue_op = OP_COLUMN;
-      issue_index = {unit_sub, unit_count};
-      issue_first = (unit_count == 2'd0);
-      issue_last = (unit_count == 2'd3);
-    end else if (unit_valid && ({unit_sub, unit_count} <= 4'd9)) begin
-      issue_valid = 1'b1;
-      issue_op = OP_GRAM;
-      issue_index = {unit_sub, unit_count};
+    unit_next_valid = 1'b1;
+    unit_next_column = unit_column;
+    unit_next_sub = unit_sub;
+    unit_next_bank = unit_bank;
+    unit_next_count = unit_count + 2'd1;
+    if (load_valid && load_phase == 2'd3) begin
+      unit_next_column = load_column;
+      unit_next_sub = load_sub;
+      unit_next_bank = load_bank;
+      unit_next_count = 2'd0;
+    end else if (!unit_valid || unit_count == 2'd3) begin
+      unit_next_valid = 1'b0;
     end
   end
 
-  // Gq entry for the next W column issue
   always_comb begin
-    inverse_select = {load_sub, 2'd0};
-    if (unit_valid && unit_column && unit_count != 2'd3) begin
-      inverse_select = {unit_sub, unit_count + 2'd1};
+    early_valid = 1'b0;
+    early_op = OP_EQUALIZE;
+    early_index = {2'd0, slot_cycle[1:0] - 2'd1};
+    early_bank = unit_next_bank;
+    early_first = 1'b1;
+    early_last = 1'b1;
+    if (slot_busy && do_equalize && slot_cycle >= 4'd1 && slot_cycle <= 4'd4) begin
+      early_valid = 1'b1;
+      early_first = (slot_cycle == 4'd1);
+      early_last = (slot_cycle == 4'd4);
+    end else if (slot_busy && do_predict && slot_cycle >= 4'd5 && slot_cycle <= 4'd8) begin
+      early_valid = 1'b1;
+      early_op = OP_PREDICT;
+      early_first = (slot_cycle == 4'd5);
+      early_last = (slot_cycle == 4'd8);
+    end else if (slot_busy && do_update && slot_cycle >= 4'd9 && slot_cycle <= 4'd12) begin
+      early_valid = 1'b1;
+      early_op = OP_TRACK;
+    end else if (unit_next_valid && unit_next_column) begin
+      early_valid = 1'b1;
+      early_op = OP_COLUMN;
+      early_index = {unit_next_sub, unit_next_count};
+      early_first = (unit_next_count == 2'd0);
+      early_last = (unit_next_count == 2'd3);
+    end else if (unit_next_valid && ({unit_next_sub, unit_next_count} <= 4'd9)) begin
+      early_valid = 1'b1;
+      early_op = OP_GRAM;
+      early_index = {unit_next_sub, unit_next_count};
     end
   end
+
+  // Gq entry of the next W column issue, registered by the hub
+  assign inverse_select = {unit_next_sub, unit_next_count};
 
   // lane clock, with a hold for the lane pipeline
   logic lane_busy;
