@@ -22,7 +22,7 @@ module mdet_filter_exchange #(
   output logic signed [11:0]           decision_all_im [4]
 );
 
-  // transpose: column k of the lanes becomes row k
+  // transpose the columns
   always_ff @(posedge clk) begin
     if (column_valid) begin
       for (int i = 0; i < 4; i++) begin
@@ -32,7 +32,7 @@ module mdet_filter_exchange #(
     end
   end
 
-  // the rows are complete after stream 3
+  // mark complete rows
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       row_valid <= 1'b0;

@@ -56,7 +56,8 @@ module mdet_filter_factor #(
   logic signed [17:0]  lower_sat_re;
   logic signed [17:0]  lower_sat_im;
 
-  // step counter, a tone takes the start cycle and steps 1 to 35
+  // count the steps
+  // A tone takes its start cycle and steps 1 to 35.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       busy <= 1'b0;
@@ -76,7 +77,7 @@ module mdet_filter_factor #(
 
   assign last = busy && step == 6'd35;
 
-  // the tables are decoded a step ahead into registers
+  // decode the tables a step ahead
   logic [5:0] next_step;
 
   always_comb begin
@@ -89,7 +90,7 @@ module mdet_filter_factor #(
     end
   end
 
-  // exponent of the largest diagonal entry
+  // find the Gram exponent
   logic [RAW_BITS-1:0] diagonal_or;
   logic [4:0]          diagonal_length;
 
@@ -113,18 +114,14 @@ module mdet_filter_factor #(
     end
   end
 
-  // normalize entry step-1 to 18 bits
-  // round(x * 2^17 / 2^n): shift to keep one bit below the point, then add
-  // it, so the carry chain is only as wide as the result.
+  // normalize to 18 bits
+  // The shift keeps one bit below the point and the rounding adds it after
+  // the shift, so the carry chain is only as wide as the result.
   function automatic logic signed [17:0] normalize(input logic signed [RAW_BITS-1:0] value, input logic [4:0] shift);
     logic signed [RAW_BITS+17:0] kept;
     logic signed [19:0]          half;
     logic signed [19:0]          rounded;
-    if (shift == 5'd0) begin
-      kept = (RAW_BITS + 18)'(value) <<< 18;
-    end else begin
-      kept = ((RAW_BITS + 18)'(value) <<< 18) >>> shift;
-    end
+    kept = ((RAW_BITS + 18)'(value) <<< 18) >>> shift;
     if (kept >= (RAW_BITS + 18)'(262143)) begin
       return 18'sd131071;
     end else if (kept < -(RAW_BITS + 18)'(262145)) begin
@@ -145,7 +142,7 @@ module mdet_filter_factor #(
 
   assign norm_index = 4'(step - 6'd1);
 
-  // take entry step-1 from the bank one step ahead
+  // fetch the next Gram entry
   // The diagonal of a Gram matrix is real, so its imaginary part is never read.
   always_ff @(posedge clk) begin
     if (start) begin
@@ -161,7 +158,7 @@ module mdet_filter_factor #(
     end
   end
 
-  // absent streams get a unit pivot
+  // give absent streams a unit pivot
   always_comb begin
     case (norm_index)
       4'd4: norm_absent = nsts < 2'd1;
@@ -181,10 +178,10 @@ module mdet_filter_factor #(
     end
   end
 
-  // operand table, one operation a step
+  // operation table
   // Terms of f, u and the pivots are subtracted from their base, so those
-  // operations negate the product. An l needed at once is taken from the
-  // post step that writes it (B_NEW).
+  // operations negate the product. An l that is needed at once comes from
+  // the post step that writes it (B_NEW).
   typedef struct packed {
     a_source_t a_source;
     b_source_t b_source;
@@ -235,7 +232,7 @@ module mdet_filter_factor #(
     endcase
   endfunction
 
-  // operand registers
+  // load the operands
   issue_t             issue;
   logic signed [19:0] a_re;
   logic signed [19:0] a_im;
@@ -286,7 +283,7 @@ module mdet_filter_factor #(
     negate_multiply <= issue.negate;
   end
 
-  // multiplier inputs, with the newest 1/d taken straight from the reciprocal
+  // take 1/d from the reciprocal
   logic signed [17:0] multiply_b_re;
   logic signed [17:0] multiply_b_im;
 
@@ -318,7 +315,7 @@ module mdet_filter_factor #(
     endcase
   endfunction
 
-  // post control, decoded a step ahead
+  // decode the post step
   post_t      post;
   logic [2:0] post_index;
   post_t      sum_post;
@@ -332,20 +329,20 @@ module mdet_filter_factor #(
     end
   end
 
-  // the sum step after next takes the offsets of the operation posted after it
+  // find the next sum step's operation
   assign {sum_post, sum_index} = post_at(next_step + 6'd1);
 
-  // quotient shift of l, from the newest reciprocal
+  // shift of l from the newest 1/d
   logic [4:0] lower_shift;
 
   always_ff @(posedge clk) begin
     lower_shift <= length + 5'd3;
   end
 
-  // base and rounding of the last term, added in the sum stage
-  // A result r = base - round(sum / 2^12) is (base * 2^12 + 2047 - sum) / 2^12
-  // rounded down. For a negated base -x, -x * 2^12 + 2047 is formed as the
-  // inverted x above 2047 plus 2^12.
+  // add the base and the rounding
+  // A result base - round(sum / 2^12) is (base * 2^12 + 2047 - sum) / 2^12
+  // rounded down, so the base joins the last term's sum and the post step
+  // only shifts. A negated base -x is the inverted x above 2047 plus 2^12.
   logic signed [39:0] offset_next_re;
   logic signed [39:0] offset_next_im;
   logic               unit_next_re;
@@ -463,8 +460,8 @@ module mdet_filter_factor #(
         f_re[post_index[1:0]] <= saturate20(quotient_re);
         f_im[post_index[1:0]] <= saturate20(quotient_im);
       end
-      // u(i,j) is written at or after the step at which the inversion of
-      // the previous tone last reads it
+      // Each u(i,j) is written at or after the step at which the inversion
+      // of the previous tone last reads it.
       P_UNIT: begin
         u_re[post_index] <= saturate18(quotient_re);
         u_im[post_index] <= saturate18(quotient_im);
@@ -473,7 +470,7 @@ module mdet_filter_factor #(
     endcase
   end
 
-  // pivots: the first from the normalized diagonal, the others from the post stage
+  // load the pivot
   logic pivot_write;
 
   assign pivot_write = (busy && step == 6'd1) || post == P_PIVOT;
@@ -500,7 +497,7 @@ module mdet_filter_factor #(
     end
   end
 
-  // shared reciprocal, which also raises the pivot to the floor
+  // shared reciprocal
   mdet_recip u_recip (
     .clk        (clk),
     .core_rst_n (core_rst_n),
@@ -510,7 +507,8 @@ module mdet_filter_factor #(
     .exponent   (length)
   );
 
-  // keep 1/d of columns 0 to 2, column 3 stays in the reciprocal
+  // keep 1/d for the inversion
+  // The reciprocal itself holds 1/d3 until the inversion has read it.
   logic [16:0] kept_mantissa [3];
   logic [4:0]  kept_exponent [3];
 

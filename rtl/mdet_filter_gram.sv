@@ -30,7 +30,8 @@ module mdet_filter_gram #(
   logic signed [RAW_BITS-1:0] sum_re;
   logic signed [RAW_BITS-1:0] sum_im;
 
-  // sum over the lanes, noise loading on the diagonal
+  // sum over the lanes
+  // The noise loading joins the sum on the diagonal.
   assign diagonal = (gram_index == 4'd0) || (gram_index == 4'd4) || (gram_index == 4'd7) || (gram_index == 4'd9);
   assign loading = diagonal ? RAW_BITS'({noise, 4'd0}) : '0;
   assign sum_re = RAW_BITS'(gram_re[0]) + RAW_BITS'(gram_re[1]) + RAW_BITS'(gram_re[2]) + RAW_BITS'(gram_re[3]) + loading;
@@ -46,7 +47,7 @@ module mdet_filter_gram #(
     end
   end
 
-  // bank state
+  // track the bank
   // The factorization reads entry n in its step n + 1, so a new tone can
   // start filling as soon as the bank is taken.
   always_ff @(posedge clk or negedge core_rst_n) begin

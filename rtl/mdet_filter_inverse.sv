@@ -65,8 +65,9 @@ module mdet_filter_inverse #(
   logic signed [17:0] held_upper_im [6];
   logic               publish;
 
-  // step counter, a tone takes the start cycle and steps 1 to 34
-  // Step 34 waits until the lanes have released the previous inverse.
+  // count the steps
+  // A tone takes its start cycle and steps 1 to 34, and step 34 waits until
+  // the lanes have released the previous inverse.
   assign publish = busy && step == 6'd34 && !inverse_valid;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -85,7 +86,7 @@ module mdet_filter_inverse #(
     end
   end
 
-  // the tables are decoded a step ahead into registers
+  // decode the tables a step ahead
   logic [5:0] next_step;
 
   always_comb begin
@@ -98,7 +99,7 @@ module mdet_filter_inverse #(
     end
   end
 
-  // smallest reciprocal exponent
+  // find the smallest 1/d exponent
   logic [4:0] nmin_low;
   logic [4:0] nmin_high;
   assign nmin_low = (recip_exponent[0] < recip_exponent[1]) ? recip_exponent[0] : recip_exponent[1];
@@ -113,8 +114,9 @@ module mdet_filter_inverse #(
     end
   end
 
-  // bring 1/d to the common exponent, one stream a step (1, 2, 3, 0)
-  // round(m / 2^s) keeps one bit below the point through the shift and then adds it.
+  // bring 1/d to the common exponent
+  // Streams 1, 2, 3 and 0 take one step each. The shift keeps one bit below
+  // the point, and the rounding adds it after the shift.
   logic [1:0]  scale_index;
   logic [4:0]  scale_shift;
   logic [17:0] scale_half;
@@ -133,7 +135,7 @@ module mdet_filter_inverse #(
     end
   end
 
-  // 1/d on the diagonal of V, round(scale / 2^4), one step later
+  // round 1/d for the diagonal of V
   assign diagonal_index = 2'(step - 6'd1);
   assign scale_diagonal_value = 13'(((scale[diagonal_index] >> 3) + 17'd1) >> 1);
 
@@ -143,7 +145,7 @@ module mdet_filter_inverse #(
     end
   end
 
-  // operand table, one operation a step
+  // operation table
   typedef struct packed {
     a_source_t  a_source;
     logic [2:0] a_index;
@@ -206,7 +208,7 @@ module mdet_filter_inverse #(
     end
   end
 
-  // operands of the issue step
+  // select the operands
   logic signed [17:0] a_re;
   logic signed [17:0] a_im;
   logic signed [17:0] b_re;
@@ -255,7 +257,7 @@ module mdet_filter_inverse #(
     endcase
   endfunction
 
-  // post control, decoded a step ahead
+  // decode the post step
   post_t      post;
   logic [2:0] post_index;
   post_t      sum_post;
@@ -269,12 +271,12 @@ module mdet_filter_inverse #(
     end
   end
 
-  // the sum step after next takes the offsets of the operation posted after it
+  // find the next sum step's operation
   assign {sum_post, sum_index} = post_at(next_step + 6'd1);
 
-  // rounding of the last term, added in the sum stage
-  // The diagonal adds 1/d of its row, and its second pass starts from the
-  // value before the common exponent.
+  // add the rounding in the sum step
+  // The diagonal also adds 1/d of its row, and its second pass starts from
+  // its value before the common exponent.
   logic signed [6:0]  gain_shift;
   logic signed [39:0] inverse_rounding;
   logic signed [39:0] gain_rounding;
@@ -363,14 +365,14 @@ module mdet_filter_inverse #(
     end
   endfunction
 
-  // gain = 256 - round(sigma^2 (G^-1)_kk) in 1/256 steps, within 0 to 255
+  // stream gain in 1/256 steps
   function automatic logic [7:0] gain(input logic signed [39:0] rounded, input logic signed [6:0] shift, input logic zero);
     logic [39:0] scaled;
     logic [4:0]  left;
     if (shift > 7'sd0) begin
       scaled = 40'(rounded >>> shift);
     end else begin
-      // anything at or above 2^9 gives a zero gain, so the left shift stops at 9
+      // Anything at or above 2^9 gives a zero gain, so the left shift stops at 9.
       left = (shift < -7'sd9) ? 5'd9 : 5'(-shift);
       scaled = 40'(rounded) << left;
     end
@@ -418,14 +420,14 @@ module mdet_filter_inverse #(
       end
       default: begin end
     endcase
-    // diagonal (3,3) before the common exponent is 1/d3 alone
+    // start (3,3) from 1/d3
     if (busy && step == 6'd4) begin
       diagonal_re[3] <= 28'(scale_diagonal_value);
       diagonal_im[3] <= '0;
     end
   end
 
-  // common exponent of the inverse from its largest diagonal entry
+  // find the inverse exponent
   logic [27:0] diagonal_or;
   logic [4:0]  diagonal_length;
 
@@ -450,7 +452,7 @@ module mdet_filter_inverse #(
   logic signed [7:0] shift_next;
   assign shift_next = 8'(nmin) + 8'(gram_exponent) - 8'(inverse_exponent) + 8'sd19 - 8'(2 * ENTRY_BITS);
 
-  // publish the inverse, hold it until the release
+  // hold the inverse until the release
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       inverse_valid <= 1'b0;
@@ -478,7 +480,7 @@ module mdet_filter_inverse #(
     end
   end
 
-  // entry k*4+j for the lanes, lower entries by conjugation
+  // read entry k*4+j
   logic [1:0]         row;
   logic [1:0]         column;
   logic [2:0]         upper_index;
@@ -504,7 +506,7 @@ module mdet_filter_inverse #(
       entry_re = held_upper_re[upper_index];
       entry_im = held_upper_im[upper_index];
     end else begin
-      // the conjugate of -2^17 saturates to 2^17 - 1
+      // The conjugate of -2^17 does not fit the port and saturates to 2^17 - 1.
       entry_re = held_upper_re[upper_index];
       entry_im = (held_upper_im[upper_index] == -18'sd131072) ? 18'sd131071 : -held_upper_im[upper_index];
     end

@@ -52,7 +52,7 @@ module mdet_filter_mac #(
   logic signed [ACC_BITS-1:0] start_re;
   logic signed [ACC_BITS-1:0] start_im;
 
-  // product registers, with the sign of each product in the sum
+  // register the products
   always_ff @(posedge clk) begin
     product_rr <= a_re * b_re;
     product_ii <= a_im * b_im;
@@ -65,7 +65,8 @@ module mdet_filter_mac #(
     accumulate_sum <= accumulate;
   end
 
-  // A subtracted product is inverted here and its carry-in joins the sum.
+  // invert subtracted products
+  // The carry-in of each inversion joins the sum.
   assign term_rr = ACC_BITS'(product_rr) ^ {ACC_BITS{subtract_rr}};
   assign term_ii = ACC_BITS'(product_ii) ^ {ACC_BITS{subtract_ii}};
   assign term_ri = ACC_BITS'(product_ri) ^ {ACC_BITS{subtract_ri}};
@@ -73,14 +74,14 @@ module mdet_filter_mac #(
   assign carry_re = {1'b0, subtract_rr} + {1'b0, subtract_ii};
   assign carry_im = {1'b0, subtract_ri} + {1'b0, subtract_ir};
 
-  // the carry-ins and an added 2^12 share one operand
+  // merge the carry-ins and the added 2^12
   assign small_re = {unit_re, 10'd0, carry_re};
   assign small_im = {unit_im, 10'd0, carry_im};
 
   assign start_re = accumulate_sum ? acc_re : load_re;
   assign start_im = accumulate_sum ? acc_im : load_im;
 
-  // one carry-save sum of the start value, the products, the offset and the small operand
+  // accumulate
   always_ff @(posedge clk) begin
     acc_re <= start_re + term_rr + term_ii + offset_re + ACC_BITS'(small_re);
     acc_im <= start_im + term_ri + term_ir + offset_im + ACC_BITS'(small_im);

@@ -26,8 +26,8 @@ module mdet_filter_mac_gauss #(
   output logic signed [ACC_BITS-1:0] acc_im
 );
 
-  // (x + iy)(c + id) = c(x + y) - y(c + d) + i(c(x + y) + x(d - c)), and
-  // conj(a) enters as -y.
+  // The product (x + iy)(c + id) is c(x + y) - y(c + d) + i(c(x + y) + x(d - c)),
+  // and conj(a) enters as -y.
   localparam int P_BITS = A_BITS + B_BITS + 1;
 
   logic signed [A_BITS:0]     a_sum;
@@ -48,7 +48,7 @@ module mdet_filter_mac_gauss #(
   logic signed [ACC_BITS-1:0] start_re;
   logic signed [ACC_BITS-1:0] start_im;
 
-  // operand registers with the pre-sums
+  // form the pre-sums
   always_ff @(posedge clk) begin
     if (conj_a) begin
       a_sum <= (A_BITS + 1)'(a_re) - (A_BITS + 1)'(a_im);
@@ -64,7 +64,7 @@ module mdet_filter_mac_gauss #(
     accumulate_multiply <= accumulate;
   end
 
-  // product registers
+  // register the products
   always_ff @(posedge clk) begin
     product_sum <= a_sum * b_real;
     product_real <= a_real * b_difference;
@@ -73,7 +73,8 @@ module mdet_filter_mac_gauss #(
     accumulate_sum <= accumulate_multiply;
   end
 
-  // a subtracted product is inverted and its carry-in joins the sum
+  // accumulate
+  // The subtracted product is inverted and its carry-in joins the sum.
   assign term_imag = ACC_BITS'(product_imag) ^ {ACC_BITS{~conj_a_sum}};
   assign carry_imag = ~conj_a_sum;
 

@@ -1,16 +1,16 @@
 // MDET shared reciprocal
 
 module mdet_recip (
-  input  logic        clk,
-  input  logic        core_rst_n,
+  input  logic               clk,
+  input  logic               core_rst_n,
 
   // pivot, raised to the floor of 128 here
   input  logic               start,
   input  logic signed [29:0] pivot,
 
   // 1/pivot close to mantissa * 2^-(exponent + 15), held until the next result
-  output logic [16:0] mantissa,
-  output logic [4:0]  exponent
+  output logic [16:0]        mantissa,
+  output logic [4:0]         exponent
 );
 
   localparam int T_BITS = 15;
@@ -28,9 +28,11 @@ module mdet_recip (
   logic signed [32:0] product;
   logic signed [33:0] step;
 
-  // bit length of the pivot, never above 2^17 - 1
+  // raise to the floor
+  // A pivot is never above 2^17 - 1.
   assign floored = (pivot < 30'sd128) ? 18'd128 : pivot[17:0];
 
+  // normalize
   always_comb begin
     length = 5'd0;
     for (int b = 0; b < 18; b++) begin
@@ -42,7 +44,8 @@ module mdet_recip (
 
   assign normalized = floored << (5'd18 - length);
 
-  // sequence phases: normalize, then three Horner steps
+  // sequence the steps
+  // A pivot is normalized and then takes three Horner steps.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       phase <= 3'd0;
@@ -59,7 +62,7 @@ module mdet_recip (
     end
   end
 
-  // select the coefficients of the segment
+  // select the coefficients
   always_comb begin
     factor = horner;
     addend = 18'sd0;
@@ -97,7 +100,9 @@ module mdet_recip (
     endcase
   end
 
-  // Horner step: addend + round(factor * t / 2^15), the rounding folded into the product sum
+  // take a Horner step
+  // The step is addend + round(factor * t / 2^15), with the rounding and the
+  // addend in the product's sum.
   assign product = factor * signed'({1'b0, fraction});
   assign step = (34'(product) + 34'sd16384 + (34'(addend) <<< T_BITS)) >>> T_BITS;
 
