@@ -232,17 +232,12 @@ module mdet_filter_factor #(
     endcase
   endfunction
 
-  // load the operands
+  // select the operands
   issue_t             issue;
   logic signed [19:0] a_re;
   logic signed [19:0] a_im;
   logic signed [17:0] b_re;
   logic signed [17:0] b_im;
-  logic               recip_multiply;
-  logic               conj_a_multiply;
-  logic               conj_b_multiply;
-  logic               accumulate_multiply;
-  logic               negate_multiply;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -252,43 +247,31 @@ module mdet_filter_factor #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     case (issue.a_source)
-      A_G01: begin a_re <= 20'(gn_re[1]); a_im <= 20'(gn_im[1]); end
-      A_G02: begin a_re <= 20'(gn_re[2]); a_im <= 20'(gn_im[2]); end
-      A_G03: begin a_re <= 20'(gn_re[3]); a_im <= 20'(gn_im[3]); end
-      A_F21: begin a_re <= f_re[0]; a_im <= f_im[0]; end
-      A_F31: begin a_re <= f_re[1]; a_im <= f_im[1]; end
-      A_F32: begin a_re <= f_re[2]; a_im <= f_im[2]; end
-      A_L21: begin a_re <= 20'(l_re[3]); a_im <= 20'(l_im[3]); end
-      A_L31: begin a_re <= 20'(l_re[4]); a_im <= 20'(l_im[4]); end
-      A_L32: begin a_re <= 20'(l_re[5]); a_im <= 20'(l_im[5]); end
-      default: begin a_re <= '0; a_im <= '0; end
+      A_G01: begin a_re = 20'(gn_re[1]); a_im = 20'(gn_im[1]); end
+      A_G02: begin a_re = 20'(gn_re[2]); a_im = 20'(gn_im[2]); end
+      A_G03: begin a_re = 20'(gn_re[3]); a_im = 20'(gn_im[3]); end
+      A_F21: begin a_re = f_re[0]; a_im = f_im[0]; end
+      A_F31: begin a_re = f_re[1]; a_im = f_im[1]; end
+      A_F32: begin a_re = f_re[2]; a_im = f_im[2]; end
+      A_L21: begin a_re = 20'(l_re[3]); a_im = 20'(l_im[3]); end
+      A_L31: begin a_re = 20'(l_re[4]); a_im = 20'(l_im[4]); end
+      A_L32: begin a_re = 20'(l_re[5]); a_im = 20'(l_im[5]); end
+      default: begin a_re = '0; a_im = '0; end
     endcase
     case (issue.b_source)
-      B_L10: begin b_re <= l_re[0]; b_im <= l_im[0]; end
-      B_L20: begin b_re <= l_re[1]; b_im <= l_im[1]; end
-      B_L30: begin b_re <= l_re[2]; b_im <= l_im[2]; end
-      B_L21: begin b_re <= l_re[3]; b_im <= l_im[3]; end
-      B_L31: begin b_re <= l_re[4]; b_im <= l_im[4]; end
-      B_U10: begin b_re <= u_re[0]; b_im <= u_im[0]; end
-      B_U20: begin b_re <= u_re[1]; b_im <= u_im[1]; end
-      B_U21: begin b_re <= u_re[3]; b_im <= u_im[3]; end
-      default: begin b_re <= lower_sat_re; b_im <= lower_sat_im; end
+      B_L10: begin b_re = l_re[0]; b_im = l_im[0]; end
+      B_L20: begin b_re = l_re[1]; b_im = l_im[1]; end
+      B_L30: begin b_re = l_re[2]; b_im = l_im[2]; end
+      B_L21: begin b_re = l_re[3]; b_im = l_im[3]; end
+      B_L31: begin b_re = l_re[4]; b_im = l_im[4]; end
+      B_U10: begin b_re = u_re[0]; b_im = u_im[0]; end
+      B_U20: begin b_re = u_re[1]; b_im = u_im[1]; end
+      B_U21: begin b_re = u_re[3]; b_im = u_im[3]; end
+      default: begin b_re = lower_sat_re; b_im = lower_sat_im; end
     endcase
-    recip_multiply <= issue.use_recip;
-    conj_a_multiply <= issue.conj_a;
-    conj_b_multiply <= issue.conj_b;
-    accumulate_multiply <= issue.accumulate;
-    negate_multiply <= issue.negate;
   end
-
-  // take 1/d from the reciprocal
-  logic signed [17:0] multiply_b_re;
-  logic signed [17:0] multiply_b_im;
-
-  assign multiply_b_re = recip_multiply ? signed'({1'b0, mantissa}) : b_re;
-  assign multiply_b_im = recip_multiply ? 18'sd0 : b_im;
 
   // post table, three steps after the issue
   function automatic logic [5:0] post_at(input logic [5:0] at);
@@ -397,7 +380,8 @@ module mdet_filter_factor #(
   logic signed [39:0] acc_re;
   logic signed [39:0] acc_im;
 
-  mdet_filter_mac #(
+  // 1/d enters the multiply step straight from the reciprocal
+  mdet_filter_mac_gauss #(
     .A_BITS   (20),
     .B_BITS   (18),
     .ACC_BITS (40)
@@ -405,12 +389,14 @@ module mdet_filter_factor #(
     .clk        (clk),
     .a_re       (a_re),
     .a_im       (a_im),
-    .b_re       (multiply_b_re),
-    .b_im       (multiply_b_im),
-    .conj_a     (conj_a_multiply),
-    .conj_b     (conj_b_multiply),
-    .accumulate (accumulate_multiply),
-    .negate     (negate_multiply),
+    .b_re       (b_re),
+    .b_im       (b_im),
+    .conj_a     (issue.conj_a),
+    .conj_b     (issue.conj_b),
+    .use_direct (issue.use_recip),
+    .accumulate (issue.accumulate),
+    .negate     (issue.negate),
+    .direct     (signed'({1'b0, mantissa})),
     .load_re    ('0),
     .load_im    ('0),
     .offset_re  (offset_re),

@@ -346,11 +346,17 @@ module mdet_filter_inverse #(
     .b_re       (b_re),
     .b_im       (b_im),
     .conj_a     (issue.conj_a),
+    .conj_b     (1'b0),
+    .use_direct (1'b0),
     .accumulate (issue.accumulate),
+    .negate     (1'b0),
+    .direct     ('0),
     .load_re    (load_re),
     .load_im    (load_im),
     .offset_re  (offset_re),
     .offset_im  (offset_im),
+    .unit_re    (1'b0),
+    .unit_im    (1'b0),
     .acc_re     (acc_re),
     .acc_im     (acc_im)
   );
