@@ -381,7 +381,7 @@ module mdet_filter_factor #(
   logic signed [39:0] acc_im;
 
   // 1/d enters the multiply step straight from the reciprocal
-  mdet_filter_mac_gauss #(
+  mdet_filter_mac #(
     .A_BITS   (20),
     .B_BITS   (18),
     .ACC_BITS (40)

@@ -335,7 +335,7 @@ module mdet_filter_inverse #(
   logic signed [39:0] acc_re;
   logic signed [39:0] acc_im;
 
-  mdet_filter_mac_gauss #(
+  mdet_filter_mac #(
     .A_BITS   (18),
     .B_BITS   (18),
     .ACC_BITS (40)

@@ -1,6 +1,6 @@
 // MDET filter hub complex multiply-accumulate on three products
 
-module mdet_filter_mac_gauss #(
+module mdet_filter_mac #(
   parameter int A_BITS = 18,
   parameter int B_BITS = 18,
   parameter int ACC_BITS = 40
