@@ -11,7 +11,7 @@ PYTHON_ODB := openroad -python -no_splash -exit
 export FLOW_BUILD RTL_FILES
 
 .PHONY: all synth floorplan pdn scan place flow-checks early check-floorplan \
-  test-check-floorplan test-flow-checks ci-flow ci clean-flow FORCE
+  test-check-floorplan test-flow-checks congestion ci-flow ci clean-flow FORCE
 
 all: place
 
@@ -100,6 +100,10 @@ test-flow-checks: $(FLOW_BUILD)/placed.odb
 	else \
 	  echo "flow/checks.tcl failed on the bad design, as it must"; \
 	fi
+
+# Global-route congestion of the placed design, to judge the gaps between macros
+congestion: $(FLOW_BUILD)/placed.odb flow/congestion.tcl
+	$(call run_stage,congestion,$(OPENROAD) flow/congestion.tcl)
 
 # Flow through placement and its checks, as CI runs it
 CI_FLOW_CHECKS := flow-checks early check-floorplan test-check-floorplan test-flow-checks

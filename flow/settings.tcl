@@ -91,3 +91,8 @@ set cell_padding 0
 set slew_margin 20
 set cap_margin 20
 set setup_margin 0.0
+
+# Global routing
+set adjustment_metal2 0.65
+set adjustment_metal3 0.5
+set adjustment_upper 0.15
