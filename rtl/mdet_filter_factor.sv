@@ -483,7 +483,7 @@ module mdet_filter_factor #(
     end
   end
 
-  // shared reciprocal
+  // reciprocal of the pivots
   mdet_recip u_recip (
     .clk        (clk),
     .core_rst_n (core_rst_n),

@@ -1,4 +1,4 @@
-// MDET shared reciprocal
+// MDET pivot reciprocal
 
 module mdet_recip (
   input  logic               clk,
