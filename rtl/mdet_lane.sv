@@ -270,10 +270,10 @@ module mdet_lane #(
   logic [1:0]  h_target_ready;
   logic        h_half_last;
   logic        h_half_ready;
-  logic [63:0] ltf_word;
   logic [63:0] track_word;
+  logic [63:0] ltf_next;
 
-  assign h_write_data = h_write_track ? track_word : ltf_word;
+  assign h_write_data = h_write_track ? track_word : ltf_next;
 
   mdet_sram_512x64 u_h_mem (
     .clk        (clk),
@@ -329,7 +329,6 @@ module mdet_lane #(
   logic signed [FIELD-1:0] scaled_re;
   logic signed [FIELD-1:0] scaled_im;
   logic [63:0]             ltf_sum;
-  logic [63:0]             ltf_next;
 
   if (B < SAMPLE_BITS) begin : g_scale_down
     localparam int DROP = SAMPLE_BITS - B;
@@ -343,7 +342,6 @@ module mdet_lane #(
   // add the signed sample to the running sums of one word
   logic [63:0] ltf_running;
   logic        ltf_running_half;
-  logic        ltf_running_ready;
 
   always_comb begin
     logic signed [FIELD+1:0] term;
@@ -364,14 +362,6 @@ module mdet_lane #(
     end
   end
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      ltf_running_ready <= 1'b0;
-    end else begin
-      ltf_running_ready <= h_read_ready && h_target_ready == TARGET_LTF;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (h_read_ready && h_target_ready == TARGET_LTF) begin
       ltf_running <= ltf_sum;
@@ -379,7 +369,7 @@ module mdet_lane #(
     end
   end
 
-  // scale the last D-LTF's sums, zero the absent streams
+  // scale the last D-LTF's sums, zero the absent streams, straight into the H write
   always_comb begin
     logic signed [FIELD-1:0] running;
     logic signed [FIELD+1:0] rounded;
@@ -404,11 +394,7 @@ module mdet_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ltf_running_ready) begin
-      ltf_word <= ltf_next;
-    end
-  end
+
 
   // issue control, registered a cycle ahead so that the operand selects start at flip-flops
   logic       issue_valid;

@@ -678,10 +678,10 @@ module mdet_sequencer (
     if (ltf_busy && (ltf_cycle == 3'd1 || ltf_cycle == 3'd2)) begin
       h_enable = 1'b1;
       h_address = {ltf_tone, ltf_cycle == 3'd2};
-    end else if (ltf_busy && (ltf_cycle == 3'd5 || ltf_cycle == 3'd6)) begin
+    end else if (ltf_busy && (ltf_cycle == 3'd4 || ltf_cycle == 3'd5)) begin
       h_enable = 1'b1;
       h_write = 1'b1;
-      h_address = {ltf_tone, ltf_cycle == 3'd6};
+      h_address = {ltf_tone, ltf_cycle == 3'd5};
     end else if (slot_busy && do_predict && (slot_cycle == 4'd2 || slot_cycle == 4'd3)) begin
       h_enable = 1'b1;
       h_address = {predict_tone, slot_cycle == 4'd3};
