@@ -54,7 +54,7 @@ Checks in every run
    * - reload
      - ``tin_ready`` rises within 40 ns of the end of a core reset alone (the reload must cross to the ring and back through the synchronizers), or stays low for 20 us
    * - ring reset values
-     - the first read after a ring reset differs from the reset values (bytes 0 to 11: ``00 01 05 04 00 40 40 40 40 01 00 00``)
+     - the first read after a ring reset differs from the reset values (bytes 0 to 11: ``00 01 05 04 00 40 40 40 40 01 00 00``), although the bench shifted and updated through the reset
    * - status counts
      - ``PACKETS`` differs from the packets completed since the ring's reset, or ``CLAMPS`` lies outside its bound
    * - watchdog
@@ -62,7 +62,7 @@ Checks in every run
 
 The bound on ``CLAMPS`` comes from the files. A clamped factorization gives a zero gain on every stream, so the number of distinct filters with all gains zero seen in the output, plus the tones that the last data symbol refreshes (whose filters are never used), is an upper bound. Where ``NAME.count.hex`` has a third line, the count must match it exactly.
 
-The ring is accessed no earlier than the sixth ``ring_clk`` edge after ``ring_rst_n`` rises. The ring leaves reset at the second edge and then takes no shift and no update for three cycles, as :doc:`clocking` counts them. The runs that reset the ring make their first access at exactly that edge.
+The ring is accessed no earlier than the sixth ``ring_clk`` edge after ``ring_rst_n`` rises. The ring leaves reset at the second edge and then takes no shift and no update for three cycles, as :doc:`clocking` counts them. Whenever the bench resets the ring, it drives shifts and updates with random bytes on every edge from the start of the reset to the fifth edge after it, and then reads the ring at the sixth edge, which must show the reset values.
 
 Runs
 ----

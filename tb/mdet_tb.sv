@@ -748,12 +748,33 @@ module mdet_tb;
     send_abort = 1'b0;
   endtask
 
+  // Shift and update on every ring edge from the reset to the last edge that the ring must ignore.
+  task automatic ring_busy_in_reset();
+    bit update;
+    update = 1'b0;
+    while (!ring_rst_n || ring_edges < RING_FIRST_EDGE - 1) begin
+      ring_shift = ~update;
+      ring_update = update;
+      ring_in = 8'(random_next());
+      update = ~update;
+      @(posedge ring_clk);
+      #1;
+    end
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+  endtask
+
   task automatic ring_reset(input real low_ns);
     $display("ring reset at edge %0d for %0.1f ns", edge_count, low_ns);
     ring_rst_n = 1'b0;
     packets_out = 0;
-    #(low_ns);
-    ring_rst_n = 1'b1;
+    fork
+      ring_busy_in_reset();
+      begin
+        #(low_ns);
+        ring_rst_n = 1'b1;
+      end
+    join
   endtask
 
   // Check that tin_ready stays low for the reload after a core reset, then rises.
@@ -1033,6 +1054,12 @@ module mdet_tb;
     quiet_until_data = 1'b1;
     $display("both resets at edge %0d, %s first by %0.3f ns", edge_count, core_first ? "rst_n" : "ring_rst_n", first_gap);
     packets_out = 0;
+    fork
+      begin
+        wait (!ring_rst_n);
+        ring_busy_in_reset();
+      end
+    join_none
     if (core_first) begin
       rst_n = 1'b0;
       #(first_gap);
