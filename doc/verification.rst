@@ -50,7 +50,7 @@ Checks in every run
    * - reset
      - ``tin_ready`` or ``tout_valid`` is high while ``rst_n`` is low, or does not fall at once with ``rst_n``
    * - dropped tones
-     - ``tout_valid`` rises after a core reset before a data tone has been sent again
+     - ``tout_valid`` rises after a core reset before a data tone has been sent again (during each core reset the bench offers a junk packet start with ``tin_valid`` high, which must not go in)
    * - reload
      - ``tin_ready`` rises within 40 ns of the end of a core reset alone (the reload must cross to the ring and back through the synchronizers), or stays low for 20 us
    * - ring reset values

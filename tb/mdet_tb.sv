@@ -735,16 +735,25 @@ module mdet_tb;
   endtask
 
   // Assert rst_n for low_ns. The stream in progress is dropped, and no word may follow until a data tone is sent.
+  // Assert rst_n for low_ns. The stream in progress is dropped, and no word may follow until a data tone
+  // is sent. Meanwhile a junk packet start is offered, which MDET must not take.
   task automatic core_reset(input real low_ns);
+    real asserted;
     send_abort = 1'b1;
     stream_armed = 1'b0;
     $display("core reset at edge %0d for %0.1f ns", edge_count, low_ns);
     rst_n = 1'b0;
+    asserted = $realtime;
     quiet_until_data = 1'b1;
-    #(low_ns);
-    rst_n = 1'b1;
-    core_release_time = $realtime;
     wait (!sender_busy);
+    tin_data = {random_next(), random_next(), random_next()};
+    {tin_nsts, tin_mod, tin_ltf_sign, tin_pilot_value} = 9'(random_next());
+    {tin_first, tin_tpilot, tin_pilot, tin_sym_last, tin_pkt_last} = 5'b10000;
+    tin_valid = 1'b1;
+    #(low_ns - ($realtime - asserted));
+    rst_n = 1'b1;
+    tin_valid = 1'b0;
+    core_release_time = $realtime;
     send_abort = 1'b0;
   endtask
 
