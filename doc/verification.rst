@@ -104,7 +104,7 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - Random settings written and read back with ``STATUS``, three updates in consecutive cycles (``STATUS`` bit 1 set), an edge with both ``ring_shift`` and ``ring_update`` (a shift only), an update during a core reset followed by twelve more shifts (the update's bytes must reach the core), and an update at 25 offsets across the reload transfer after a core reset. Checks ``PACKETS`` and ``CLAMPS``.
    * - ``corner``
      - ``fullscale``, ``singular``
-     - Full-scale D-LTFs on one stream, and a near-singular channel with clamped pivots and zero gains. Checks ``CLAMPS``.
+     - Full-scale D-LTFs on one stream, and a near-singular channel with clamped pivots and zero gains. While the full-scale case's filters are built and its clamp counts cross to the ring, the ring is reset every 200 to 600 edges, so status transfers are cut and their counts lost. The core must keep its settings, and the singular case must then add exactly its own count to ``CLAMPS``.
    * - ``refresh``
      - ``refresh16``, then ``pilots``
      - Refresh share 16 with settings other than the reset values, and a traveling-pilot packet, which the base revision equalizes and tracks from decisions. Both go in as one stream. The pilots case's settings are written while the first packet runs, so the first packet must keep its own settings, and the second, queued behind it in the buffer, must start on the new ones.

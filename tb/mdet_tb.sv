@@ -697,10 +697,13 @@ module mdet_tb;
   endtask
 
   // Check PACKETS and CLAMPS once the traffic has settled.
+  int clamps_seen = 0;
+
   task automatic check_counts(input int packets, input int clamp_low, input int clamp_high, input string what);
     logic [95:0] chain;
     ring_idle(40);
     ring_status(chain);
+    clamps_seen = int'(chain[95:88]);
     $display("status after %s: STATUS %02h PACKETS %0d CLAMPS %0d", what, chain[79:72], chain[87:80], chain[95:88]);
     if (chain[87:80] != 8'(packets))
       fail($sformatf("PACKETS reads %0d after %s, expected %0d", chain[87:80], what, packets % 256));
@@ -1244,21 +1247,42 @@ module mdet_tb;
     check_counts(2, low_total, high_total, "the fullscale case");
   endtask
 
-  // 10: full-scale D-LTFs and a near-singular channel
+  // 10: full-scale D-LTFs and a near-singular channel, with ring resets while clamp counts cross
   task automatic test_corner();
-    int low_total;
-    int high_total;
+    logic [95:0] chain;
+    int clamps_before;
     load_case("fullscale");
     configure_case();
-    run_case(PACE_RANDOM, READY_RANDOM, 1);
-    low_total = clamps_low(1);
-    high_total = clamps_high(1);
+    arm_stream(1);
+    pace_mode = PACE_RANDOM;
+    ready_mode = READY_RANDOM;
+    $display("case %s starts at edge %0d, %0d packets", case_name, edge_count, packet_total);
+    fork
+      send_stream(0, tone_total);
+      begin
+        while (send_count <= last_ltf_tone)
+          @(posedge clk);
+        while (take_count == 0) begin
+          repeat (200 + random_below(400))
+            @(posedge clk);
+          if (take_count == 0) begin
+            ring_reset(RESET_NS);
+            ring_read(chain);
+            expect_chain(chain, RING_RESET, '1, "a ring reset during the filter build");
+          end
+        end
+      end
+    join
+    wait_words({"case ", case_name});
+    ring_write(case_chain());
+    check_counts(1, 0, clamps_high(1), "the fullscale case with ring resets");
+
+    // Counting goes on after the lost batches, so the next case adds exactly its own clamps.
+    clamps_before = clamps_seen;
     load_case("singular");
     configure_case();
     run_case(PACE_FULL, READY_HIGH, 1);
-    low_total += clamps_low(1);
-    high_total += clamps_high(1);
-    check_counts(2, low_total, high_total, "the fullscale and singular cases");
+    check_counts(2, clamps_before + clamps_low(1), clamps_before + clamps_high(1), "the singular case");
   endtask
 
   // 11: refresh share 16 and traveling pilots, with new settings committed in mid-packet
