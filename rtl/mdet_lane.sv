@@ -270,6 +270,7 @@ module mdet_lane #(
   logic [1:0]  h_target_ready;
   logic        h_half_last;
   logic        h_half_ready;
+  logic        h_word_half;
   logic [63:0] track_word;
   logic [63:0] ltf_next;
 
@@ -301,6 +302,7 @@ module mdet_lane #(
     h_half_ready <= h_half_last;
     if (h_read_last) begin
       h_read_word <= h_read_data;
+      h_word_half <= h_half_last;
     end
   end
 
@@ -328,7 +330,6 @@ module mdet_lane #(
   // D-LTF accumulation of one H word
   logic signed [FIELD-1:0] scaled_re;
   logic signed [FIELD-1:0] scaled_im;
-  logic [63:0]             ltf_sum;
 
   if (B < SAMPLE_BITS) begin : g_scale_down
     localparam int DROP = SAMPLE_BITS - B;
@@ -339,62 +340,95 @@ module mdet_lane #(
     assign scaled_im = FIELD'(sample_im) <<< (B - SAMPLE_BITS);
   end
 
-  // add the signed sample to the running sums of one word
-  logic [63:0] ltf_running;
-  logic        ltf_running_half;
+  // one entry a cycle: each word stays two cycles in the read register
+  logic                    ltf_second;
+  logic [1:0]              ltf_stream;
+  logic signed [FIELD-1:0] ltf_sum_re;
+  logic signed [FIELD-1:0] ltf_sum_im;
 
-  always_comb begin
-    logic signed [FIELD+1:0] term;
-    logic signed [FIELD+1:0] total;
-    logic [1:0] stream;
-    ltf_sum = '0;
-    for (int c = 0; c < 4; c++) begin
-      stream = {h_half_ready, 1'(c / 2)};
-      term = (c % 2 == 0) ? (FIELD+2)'(scaled_re) : (FIELD+2)'(scaled_im);
-      if (ltf_negate[stream]) begin
-        term = -term;
-      end
-      total = term;
-      if (!ltf_first) begin
-        total = total + (FIELD+2)'(h_field(h_read_word, c));
-      end
-      ltf_sum[c*FIELD +: FIELD] = sat_field(64'(total));
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ltf_second <= 1'b0;
+    end else begin
+      ltf_second <= h_read_ready && h_target_ready == TARGET_LTF;
     end
   end
+
+  assign ltf_stream = {h_word_half, ltf_second};
+
+  // add the signed sample to the entry's running sum
+  always_comb begin
+    logic signed [FIELD+1:0] term_re;
+    logic signed [FIELD+1:0] term_im;
+    logic signed [FIELD+1:0] total_re;
+    logic signed [FIELD+1:0] total_im;
+    term_re = (FIELD+2)'(scaled_re);
+    term_im = (FIELD+2)'(scaled_im);
+    if (ltf_negate[ltf_stream]) begin
+      term_re = -term_re;
+      term_im = -term_im;
+    end
+    total_re = term_re;
+    total_im = term_im;
+    if (!ltf_first) begin
+      total_re = total_re + (FIELD+2)'(h_field(h_read_word, 2 * int'(ltf_second)));
+      total_im = total_im + (FIELD+2)'(h_field(h_read_word, 2 * int'(ltf_second) + 1));
+    end
+    ltf_sum_re = sat_field(64'(total_re));
+    ltf_sum_im = sat_field(64'(total_im));
+  end
+
+  logic signed [FIELD-1:0] ltf_running_re;
+  logic signed [FIELD-1:0] ltf_running_im;
+  logic [1:0]              ltf_running_stream;
+  logic signed [FIELD-1:0] ltf_final_re;
+  logic signed [FIELD-1:0] ltf_final_im;
+  logic signed [FIELD-1:0] ltf_hold_re;
+  logic signed [FIELD-1:0] ltf_hold_im;
 
   always_ff @(posedge clk) begin
-    if (h_read_ready && h_target_ready == TARGET_LTF) begin
-      ltf_running <= ltf_sum;
-      ltf_running_half <= h_half_ready;
-    end
+    ltf_running_re <= ltf_sum_re;
+    ltf_running_im <= ltf_sum_im;
+    ltf_running_stream <= ltf_stream;
   end
 
-  // scale the last D-LTF's sums, zero the absent streams, straight into the H write
+  // scale the last D-LTF's sums and zero the absent streams
   always_comb begin
-    logic signed [FIELD-1:0] running;
-    logic signed [FIELD+1:0] rounded;
-    logic signed [FIELD-1:0] value;
-    int stream;
-    ltf_next = '0;
-    for (int c = 0; c < 4; c++) begin
-      stream = 2 * int'(ltf_running_half) + c / 2;
-      running = h_field(ltf_running, c);
-      value = running;
-      rounded = (FIELD+2)'(running);
-      if (ltf_last) begin
-        if (ltf_shift != 2'd0) begin
-          rounded = (rounded + (FIELD+2)'(1 << (ltf_shift - 1))) >>> ltf_shift;
-        end
-        value = FIELD'(sat_entry(64'(rounded)));
+    logic signed [FIELD+1:0] rounded_re;
+    logic signed [FIELD+1:0] rounded_im;
+    ltf_final_re = ltf_running_re;
+    ltf_final_im = ltf_running_im;
+    rounded_re = (FIELD+2)'(ltf_running_re);
+    rounded_im = (FIELD+2)'(ltf_running_im);
+    if (ltf_last) begin
+      if (ltf_shift != 2'd0) begin
+        rounded_re = (rounded_re + (FIELD+2)'(1 << (ltf_shift - 1))) >>> ltf_shift;
+        rounded_im = (rounded_im + (FIELD+2)'(1 << (ltf_shift - 1))) >>> ltf_shift;
       end
-      if (stream > int'(nsts)) begin
-        value = '0;
-      end
-      ltf_next[c*FIELD +: FIELD] = value;
+      ltf_final_re = FIELD'(sat_entry(64'(rounded_re)));
+      ltf_final_im = FIELD'(sat_entry(64'(rounded_im)));
+    end
+    if (ltf_running_stream > nsts) begin
+      ltf_final_re = '0;
+      ltf_final_im = '0;
     end
   end
 
+  // keep the word's first entry, write both with the second
+  always_ff @(posedge clk) begin
+    if (!ltf_running_stream[0]) begin
+      ltf_hold_re <= ltf_final_re;
+      ltf_hold_im <= ltf_final_im;
+    end
+  end
 
+  always_comb begin
+    ltf_next = '0;
+    ltf_next[0 +: FIELD] = ltf_hold_re;
+    ltf_next[FIELD +: FIELD] = ltf_hold_im;
+    ltf_next[2*FIELD +: FIELD] = ltf_final_re;
+    ltf_next[3*FIELD +: FIELD] = ltf_final_im;
+  end
 
   // issue control, registered a cycle ahead so that the operand selects start at flip-flops
   logic       issue_valid;

@@ -675,13 +675,13 @@ module mdet_sequencer (
     h_address = {ltf_tone, 1'b0};
     h_read_target = TARGET_LTF;
     h_write_track = 1'b0;
-    if (ltf_busy && (ltf_cycle == 3'd1 || ltf_cycle == 3'd2)) begin
+    if (ltf_busy && (ltf_cycle == 3'd1 || ltf_cycle == 3'd3)) begin
       h_enable = 1'b1;
-      h_address = {ltf_tone, ltf_cycle == 3'd2};
-    end else if (ltf_busy && (ltf_cycle == 3'd4 || ltf_cycle == 3'd5)) begin
+      h_address = {ltf_tone, ltf_cycle == 3'd3};
+    end else if (ltf_busy && (ltf_cycle == 3'd5 || ltf_cycle == 3'd7)) begin
       h_enable = 1'b1;
       h_write = 1'b1;
-      h_address = {ltf_tone, ltf_cycle == 3'd5};
+      h_address = {ltf_tone, ltf_cycle == 3'd7};
     end else if (slot_busy && do_predict && (slot_cycle == 4'd2 || slot_cycle == 4'd3)) begin
       h_enable = 1'b1;
       h_address = {predict_tone, slot_cycle == 4'd3};
