@@ -969,6 +969,7 @@ module mdet_tb;
   // 6: core reset alone, in mid-traffic and in each cycle of a settings transfer
   task automatic test_core_reset();
     real offset;
+    int words_out;
     load_case("refresh16");
     configure_case();
     arm_stream(1);
@@ -977,7 +978,8 @@ module mdet_tb;
     fork
       send_stream(0, tone_total);
       begin
-        while (take_count < 20 + random_below(20))
+        words_out = 20 + random_below(20);
+        while (take_count < words_out)
           @(posedge clk);
         repeat (random_below(8))
           @(posedge clk);
@@ -1064,7 +1066,7 @@ module mdet_tb;
     send_abort = 1'b1;
     stream_armed = 1'b0;
     quiet_until_data = 1'b1;
-    $display("both resets at edge %0d, %s first by %0.3f ns", edge_count, core_first ? "rst_n" : "ring_rst_n", first_gap);
+    $display("both resets at edge %0d, %0s first by %0.3f ns", edge_count, core_first ? "rst_n" : "ring_rst_n", first_gap);
     packets_out = 0;
     fork
       begin
@@ -1099,6 +1101,7 @@ module mdet_tb;
   task automatic test_both_resets();
     logic [95:0] chain;
     real offset;
+    int tones_in;
     ring_read(chain);
     expect_chain(chain, RING_RESET, '1, "power-up");
     wait_ready(20000.0, "power-up");
@@ -1110,7 +1113,8 @@ module mdet_tb;
     fork
       send_stream(0, tone_total);
       begin
-        while (send_count < 50 + random_below(tone_total - 60))
+        tones_in = 50 + random_below(tone_total - 60);
+        while (send_count < tones_in)
           @(posedge clk);
         #(random_below(8000) / 1000.0);
         both_resets();
