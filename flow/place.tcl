@@ -14,6 +14,15 @@ set_dont_use $dont_use_cells
 # Place globally, driven by timing
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
+# Buffer every port. buffer_ports passes over inputs under case analysis,
+# so the scan controls get their buffers by name.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+set block [ord::get_db_block]
+foreach port {scan_en scan_mode} {
+  set net [[$block findBTerm $port] getNet]
+  insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${port}_buffer
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
