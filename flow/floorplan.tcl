@@ -59,11 +59,10 @@ set core_target [expr {$cell_area / $target_utilization + $macro_area}]
 set linear [expr {6 * $margin_y + 2 * $margin_x}]
 set die_height [expr {($linear + sqrt($linear * $linear - 12 * (4 * $margin_x * $margin_y - $core_target))) / 6}]
 set core_width [expr {$aspect_ratio * $die_height - 2 * $margin_x}]
-set row_length $west_strip
-foreach key {TB0 H0 H1 H2} {
-  set row_length [expr {$row_length + [width_of $key] + $macro_gap}]
+set minimum_width [expr {$west_strip + [width_of TB0] + $macro_halo}]
+foreach key {H0 H1 H2} gap $column_gaps {
+  set minimum_width [expr {$minimum_width + $gap + [width_of $key]}]
 }
-set minimum_width [expr {$row_length - $macro_gap + $macro_halo}]
 puts [format "Core from the target: %.0f um2, %.1f um wide; the macro rows need %.1f um" $core_target $core_width $minimum_width]
 if {$core_width < $minimum_width} {
   puts "Core widened to the macro rows, so utilization falls below the target"
@@ -101,24 +100,24 @@ set middle_y [snap [expr {$core_ly + $macro_height + $channel}] $row_height]
 set south_y $core_ly
 puts [format "Channels: lower %.1f um, upper %.1f um" \
   [expr {$middle_y - $south_y - $macro_height}] [expr {$north_y - $middle_y - $macro_height}]]
-proc place_row {keys row orientation} {
+proc place_row {keys row orientation gaps} {
   set x [expr {$::core_lx + $::west_strip}]
   set spans {}
-  foreach key $keys {
-    set x [snap $x 0.48]
+  foreach key $keys gap [concat 0 $gaps] {
+    set x [snap [expr {$x + $gap}] 0.48]
     place_macro -macro_name [$::sram($key) getName] -location [list $x $::y_of_row($row)] -orientation $orientation -exact
     $::sram($key) setPlacementStatus FIRM
     lappend spans [list $x [expr {$x + [width_of $key]}]]
-    set x [expr {$x + [width_of $key] + $::macro_gap}]
+    set x [expr {$x + [width_of $key]}]
   }
   return $spans
 }
 set y_of_row(north) $north_y
 set y_of_row(middle) $middle_y
 set y_of_row(south) $south_y
-set rows(north) [place_row {TB0 H0 H1 H2} north R0]
-set rows(middle) [place_row {TB1 W0 W1 W2} middle MX]
-set rows(south) [place_row {TB2 TB3 H3 W3} south MX]
+set rows(north) [place_row {TB0 H0 H1 H2} north R0 $column_gaps]
+set rows(middle) [place_row {TB1 W0 W1 W2} middle MX $column_gaps]
+set rows(south) [place_row {TB2 TB3 H3 W3} south MX $south_gaps]
 
 # Keep cells out of the gaps within a row
 proc to_dbu {value} { expr {round($value * $::dbu)} }

@@ -41,6 +41,8 @@ set site CoreSite
 set row_height 3.78
 set west_strip 30.0
 set macro_gap 40.0
+set column_gaps [list $macro_gap $macro_gap $macro_gap]
+set south_gaps [list $macro_gap $macro_gap $macro_gap]
 set macro_halo 10.0
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
