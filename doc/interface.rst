@@ -42,7 +42,7 @@ Each reset clears only its own domain. The other domain goes on running and sees
      - 160 ns (four ``ring_clk`` periods)
      - the core must see the ring's reset level through its two-stage synchronizer and discard a capture in progress
 
-Both resets may be asserted together, in any order and at any time, including during a tone or ring transfer. After ``rst_n`` rises the core takes two ``clk`` edges to leave reset. After ``ring_rst_n`` rises the ring takes two ``ring_clk`` edges to leave reset and accepts no shift and no update in the first three ``ring_clk`` cycles.
+Both resets may be asserted together, in any order and at any time, including during a tone or ring transfer. After ``rst_n`` rises the core takes two ``clk`` edges to leave reset. After ``ring_rst_n`` rises the ring takes two ``ring_clk`` edges to leave reset and then ignores shift and update for three more cycles, so the first edge of ``ring_clk`` at which a shift or an update takes effect is the sixth after ``ring_rst_n`` rises.
 
 Tone input
 ----------

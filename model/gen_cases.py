@@ -3,7 +3,8 @@
 
 Each case NAME gets NAME.tin.hex (input tones), NAME.tout.hex (expected
 output words from mdet_model), NAME.ring.hex (ring bytes 0 to 8) and
-NAME.count.hex (tone and word counts). Run from the repository root:
+NAME.count.hex (tone and word counts, and the number of builds that
+clamped a pivot). Run from the repository root:
 python3 model/gen_cases.py [--entry-bits N] [--revision base|final] [--out DIR]
 """
 
@@ -118,7 +119,7 @@ def write_case(name, entry_bits, revision, out_dir, seed):
         for value in settings:
             handle.write(f"{value:02x}\n")
     with open(base + ".count.hex", "w") as handle:
-        handle.write(f"{len(records):08x}\n{len(outputs):08x}\n")
+        handle.write(f"{len(records):08x}\n{len(outputs):08x}\n{block.clamp_count:08x}\n")
     print(f"{name}: {len(records)} tones, {len(outputs)} words, {block.packet_count} packets, "
           f"{block.clamp_count} clamped builds, settings {' '.join(f'{v:02x}' for v in settings)}")
 
