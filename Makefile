@@ -126,3 +126,5 @@ clean-flow:
 	rm -rf $(FLOW_BUILD)
 
 FORCE:
+
+-include flow/backend.mk

@@ -1,0 +1,83 @@
+# MDET back-end stages
+
+.PHONY: cts global_route route eco finish views clock-report test-clock-report signoff
+
+BACKEND_SETTINGS := $(SETTINGS) flow/backend_settings.tcl
+CTS_INPUTS := flow/cts.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/placed.odb
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/cts.odb
+ROUTE_INPUTS := flow/route.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/global_route.odb
+ECO_INPUTS := flow/eco.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/route.odb
+FINISH_INPUTS := flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco.odb
+VIEWS_INPUTS := flow/views.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc constraints/mdet_shift.sdc \
+  $(FLOW_BUILD)/final.odb
+
+$(FLOW_BUILD)/cts.digest: $(CTS_INPUTS) FORCE
+	$(call digest,$(CTS_INPUTS))
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.digest
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_BUILD)/global_route.digest: $(GLOBAL_ROUTE_INPUTS) FORCE
+	$(call digest,$(GLOBAL_ROUTE_INPUTS))
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.digest
+	$(call run_stage,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_BUILD)/route.digest: $(ROUTE_INPUTS) FORCE
+	$(call digest,$(ROUTE_INPUTS))
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.digest
+	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
+
+$(FLOW_BUILD)/eco.digest: $(ECO_INPUTS) FORCE
+	$(call digest,$(ECO_INPUTS))
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.digest
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
+$(FLOW_BUILD)/finish.digest: $(FINISH_INPUTS) FORCE
+	$(call digest,$(FINISH_INPUTS))
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/finish.digest
+	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/final.gds
+
+# Write each corner's timing model in a session of its own
+$(FLOW_BUILD)/views.digest: $(VIEWS_INPUTS) FORCE
+	$(call digest,$(VIEWS_INPUTS))
+$(FLOW_BUILD)/views/mdet.lef: $(FLOW_BUILD)/views.digest
+	@rm -rf $(FLOW_BUILD)/views
+	$(call run_stage,views_slow,VIEW_CORNER=slow VIEW_MODE=func $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_fast,VIEW_CORNER=fast VIEW_MODE=func $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_shift,VIEW_CORNER=typical VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call run_stage,views_typical,VIEW_CORNER=typical VIEW_MODE=func $(OPENROAD) flow/views.tcl)
+
+cts: $(FLOW_BUILD)/cts.odb
+global_route: $(FLOW_BUILD)/global_route.odb
+route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
+finish: $(FLOW_BUILD)/final.gds
+views: $(FLOW_BUILD)/views/mdet.lef
+
+# Clock skew at the port registers and insertion delay, every mode and corner
+clock-report: $(FLOW_BUILD)/final.gds
+	$(call run_stage,clock_report,$(OPENROAD) scripts/clock_report.tcl)
+
+# The clock report must fail on a tree whose output register is clocked late
+test-clock-report: $(FLOW_BUILD)/final.gds
+	$(OPENROAD) tests/cases/clock_report_bad.tcl
+	@if CLOCK_REPORT_ODB=$(FLOW_BUILD)/bad_clock/final.odb FLOW_BUILD=$(FLOW_BUILD)/bad_clock \
+	  $(OPENROAD) scripts/clock_report.tcl 2>&1 | sed 's/^/    bad tree: /'; then \
+	  echo "clock_report.tcl passed a tree with a late output register"; exit 1; \
+	else \
+	  echo "clock_report.tcl failed on the late output register, as it must"; \
+	fi
+
+# Everything from a clean checkout to GDS and the views, then sign-off and
+# the own layout checks. It takes hours, so it runs outside CI.
+SIGNOFF_BUILD := build/mdet
+SIGNOFF_CHECKS := clock-report test-clock-report check-floorplan
+signoff:
+	rm -rf $(SIGNOFF_BUILD)
+	$(MAKE) --no-print-directory FLOW_BUILD=$(SIGNOFF_BUILD) finish views
+	@failed=0; \
+	if signoff run signoff/mdet.toml; then echo "PASS: signoff run"; else echo "FAIL: signoff run"; failed=1; fi; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) --no-print-directory FLOW_BUILD=$(SIGNOFF_BUILD) $$step; then echo "PASS: $$step"; \
+	  else echo "FAIL: $$step"; failed=1; fi; \
+	done; exit $$failed

@@ -1,0 +1,146 @@
+# MDET back-end settings
+
+# Threads, pinned so that runs repeat
+set backend_threads 8
+
+# Corners. The SRAMs have no view at -40 C, so the fast corner takes their -55 C view.
+set typical_corner typ_1p20V_25C
+set corner_names {slow fast typical}
+set corner_cell_lib(slow) $slow_cell_lib
+set corner_cell_lib(fast) $fast_cell_lib
+set corner_cell_lib(typical) $platform/lib/sg13g2_stdcell_$typical_corner.lib
+set corner_sram_name(slow) $slow_corner
+set corner_sram_name(fast) $fast_sram_corner
+set corner_sram_name(typical) $typical_corner
+set corner_kit_name(slow) $slow_corner
+set corner_kit_name(fast) $fast_corner
+set corner_kit_name(typical) $typical_corner
+
+# Read cells and macros for the given corners, each as a corner of its own
+proc read_corner_libraries {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $::corner_cell_lib($corner)
+    foreach master $::sram_masters {
+      read_liberty -corner $corner [sram_view $master lib $::corner_sram_name($corner)]
+    }
+  }
+}
+
+# Clock tree: trunk, arms and taps
+set trunk_cell sg13g2_buf_16
+set arm_cell sg13g2_buf_16
+set tap_cell sg13g2_buf_8
+set trunk_spacing 750.0
+set taps_per_channel 4
+set tap_inset 12.0
+
+# Clock tree: wires estimated on this layer until they are routed
+set clock_estimate_layer Metal4
+
+# Clock tree: leaves, within the kit's fanout limit of 8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 200
+
+# Clock tree: delay chains that bring every group of registers to the latest
+set delay_cell sg13g2_buf_2
+set delay_stage 0.11
+
+# Clock tree: early taps for the SRAMs
+set sram_clock_lead 0.75
+set early_tap_cell sg13g2_buf_8
+set early_tap_delay 0.15
+set early_wire_delay 0.0004
+set early_tolerance 0.06
+
+# Timing repair after the tree and at global route
+set hold_margin 0.05
+set setup_repair_margin 0.0
+set repair_max_buffer_percent 20
+
+# Global routing, with less of Metal2 and Metal3 given to the router
+set layer_adjustment(Metal2) 0.65
+set layer_adjustment(Metal3) 0.5
+set layer_adjustment(Metal4) 0.15
+set layer_adjustment(Metal5) 0.15
+set antenna_cell sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 20
+
+# Detailed routing
+set route_end_iteration 64
+set route_seed 42
+
+# Fill, plain cells only, since decap breaks M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Stream out, from the kit's own layouts
+set cell_gds $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set sram_gds_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+set klayout_template $platform/sg13g2.lyt
+
+# Read the worst slack or the total negative slack of one corner, in ns
+proc corner_slack {corner kind} {
+  set scene [sta::find_scene $corner]
+  set min_max [expr {$corner eq "fast" ? "min" : "max"}]
+  set seconds [expr {$kind eq "worst" ? [sta::worst_slack_scene $scene $min_max] : [sta::total_negative_slack_scene_cmd $scene $min_max]}]
+  expr {$seconds * 1e9}
+}
+
+# Report setup at the slow corner and hold at the fast corner, and keep the worst paths
+proc report_stage_timing {stage} {
+  set summary [format "%s: setup WNS %.3f ns TNS %.3f ns (slow), hold WNS %.3f ns TNS %.3f ns (fast)" $stage \
+    [corner_slack slow worst] [corner_slack slow total] [corner_slack fast worst] [corner_slack fast total]]
+  puts $summary
+  set report [open $::report_dir/${stage}_timing.txt w]
+  puts $report $summary
+  close $report
+  report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $::report_dir/${stage}_setup.txt
+  report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded \
+    -digits 3 > $::report_dir/${stage}_hold.txt
+  report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${stage}_electrical.txt
+}
+
+# Setup WNS at global route below which detailed routing is not started
+set route_start_wns -0.3
+
+# Extraction with the kit's rules, which are nominal only. The slow corner
+# takes the capacitance 12% up and the fast one 12% down, the spread of the
+# kit's other rule sets, as sign-off does.
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale(slow) 1.12
+set capacitance_scale(fast) 0.88
+set capacitance_scale(typical) 1.0
+
+# Extract the routed design, write one scaled SPEF for each corner, and read
+# those of the loaded corners. The router's patches are lost in extraction,
+# so write the database first.
+proc extract_corners {stem corners {loaded ""}} {
+  if {$loaded eq ""} { set loaded $corners }
+  set lef [open $::tech_lef]
+  set text [regsub -all {#[^\n]*} [read $lef] ""]
+  close $lef
+  foreach {-> name body} [regexp -all -inline {LAYER\s+(\S+)\s*\n(.*?)\nEND\s+\1} $text] {
+    if {[regexp {TYPE\s+CUT} $body] && [regexp {RESISTANCE\s+([\d.eE+-]+)\s*;} $body -> ohms]} {
+      [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $stem.spef
+  set source [open $stem.spef]
+  set nominal [read $source]
+  close $source
+  foreach corner $corners {
+    set scaled [open ${stem}_$corner.spef w]
+    puts -nonewline $scaled [regsub {\*C_UNIT 1 PF} $nominal "*C_UNIT $::capacitance_scale($corner) PF"]
+    close $scaled
+  }
+  foreach corner $loaded {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
