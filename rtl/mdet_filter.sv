@@ -18,25 +18,30 @@ module mdet_filter #(
   input  logic [1:0]                     nsts,
   input  logic [15:0]                    noise,
 
-  // inverse for the lanes
+  // factors for the lanes
   input  logic [3:0]                     inverse_select,
   output logic signed [17:0]             inverse_entry_re,
   output logic signed [17:0]             inverse_entry_im,
   output logic                           inverse_valid,
   output logic [7:0]                     inverse_tone,
+  output logic [12:0]                    inverse_recip [4],
+  output logic [4:0]                     inverse_vshift [4],
   output logic [5:0]                     inverse_shift,
-  output logic [7:0]                     inverse_gain [4],
   output logic                           inverse_clamped,
   input  logic                           inverse_release,
   output logic                           clamp_event,
 
-  // W column exchange
+  // W column and gain exchange
   input  logic                           column_valid,
   input  logic [1:0]                     column_stream,
   input  logic signed [ENTRY_BITS-1:0]   column_re [4],
   input  logic signed [ENTRY_BITS-1:0]   column_im [4],
+  input  logic                           gain_valid,
+  input  logic [1:0]                     gain_index,
+  input  logic signed [2*ENTRY_BITS:0]   gain_re [4],
   output logic signed [ENTRY_BITS-1:0]   row_re [4][4],
   output logic signed [ENTRY_BITS-1:0]   row_im [4][4],
+  output logic [7:0]                     row_gain [4],
   output logic                           row_valid,
 
   // decision exchange
@@ -59,13 +64,12 @@ module mdet_filter #(
   logic                       factor_held;
   logic signed [17:0]         u_re [6];
   logic signed [17:0]         u_im [6];
-  logic [16:0]                recip_mantissa [4];
+  logic [12:0]                recip [4];
   logic [4:0]                 recip_exponent [4];
   logic signed [5:0]          gram_exponent;
   logic                       factor_clamped;
   logic [7:0]                 factor_tone;
-  logic                       inverse_busy;
-  logic                       inverse_start;
+  logic                       publish;
 
   // Gram sum
   mdet_filter_gram #(
@@ -89,12 +93,10 @@ module mdet_filter #(
   );
 
   // hand the tones on
-  // The factorization of the next tone starts no earlier than the inversion
-  // of this one, and it overwrites each entry of U in place at or after the
-  // step at which the inversion last reads it. The inversion never stops
-  // before its last step, so it always stays ahead.
-  assign inverse_start = factor_held && !inverse_busy;
-  assign take = gram_full && !factor_busy && (!factor_held || inverse_start);
+  // The next tone's factorization may start in the cycle that copies this
+  // tone's factors, because its first write comes a cycle later.
+  assign publish = factor_held && !inverse_valid;
+  assign take = gram_full && !factor_busy && (!factor_held || publish);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -103,7 +105,7 @@ module mdet_filter #(
     end else begin
       if (factor_last) begin
         factor_held <= 1'b1;
-      end else if (inverse_start) begin
+      end else if (publish) begin
         factor_held <= 1'b0;
       end
       clamp_event <= factor_last && factor_clamped;
@@ -125,41 +127,40 @@ module mdet_filter #(
     .last           (factor_last),
     .u_re           (u_re),
     .u_im           (u_im),
-    .recip_mantissa (recip_mantissa),
+    .recip          (recip),
     .recip_exponent (recip_exponent),
     .exponent       (gram_exponent),
     .clamped        (factor_clamped),
     .tone           (factor_tone)
   );
 
-  // G^-1, gains and the held inverse
-  mdet_filter_inverse #(
+  // factors held for the lanes
+  mdet_filter_hold #(
     .ENTRY_BITS (ENTRY_BITS)
-  ) u_inverse (
+  ) u_hold (
     .clk              (clk),
     .core_rst_n       (core_rst_n),
-    .noise            (noise),
-    .start            (inverse_start),
+    .publish          (publish),
     .u_re             (u_re),
     .u_im             (u_im),
-    .recip_mantissa   (recip_mantissa),
+    .recip            (recip),
     .recip_exponent   (recip_exponent),
     .exponent         (gram_exponent),
     .clamped          (factor_clamped),
     .tone             (factor_tone),
-    .busy             (inverse_busy),
     .inverse_select   (inverse_select),
     .inverse_entry_re (inverse_entry_re),
     .inverse_entry_im (inverse_entry_im),
     .inverse_valid    (inverse_valid),
     .inverse_tone     (inverse_tone),
+    .inverse_recip    (inverse_recip),
+    .inverse_vshift   (inverse_vshift),
     .inverse_shift    (inverse_shift),
-    .inverse_gain     (inverse_gain),
     .inverse_clamped  (inverse_clamped),
     .inverse_release  (inverse_release)
   );
 
-  // column and decision exchange
+  // column, gain and decision exchange
   mdet_filter_exchange #(
     .ENTRY_BITS (ENTRY_BITS)
   ) u_exchange (
@@ -169,8 +170,13 @@ module mdet_filter #(
     .column_stream   (column_stream),
     .column_re       (column_re),
     .column_im       (column_im),
+    .inverse_clamped (inverse_clamped),
+    .gain_valid      (gain_valid),
+    .gain_index      (gain_index),
+    .gain_re         (gain_re),
     .row_re          (row_re),
     .row_im          (row_im),
+    .row_gain        (row_gain),
     .row_valid       (row_valid),
     .decision_re     (decision_re),
     .decision_im     (decision_im),

@@ -1,4 +1,4 @@
-// MDET filter hub column and decision exchange
+// MDET filter hub column, gain and decision exchange
 
 module mdet_filter_exchange #(
   parameter int ENTRY_BITS = 12
@@ -11,8 +11,13 @@ module mdet_filter_exchange #(
   input  logic [1:0]                   column_stream,
   input  logic signed [ENTRY_BITS-1:0] column_re [4],
   input  logic signed [ENTRY_BITS-1:0] column_im [4],
+  input  logic                         inverse_clamped,
+  input  logic                         gain_valid,
+  input  logic [1:0]                   gain_index,
+  input  logic signed [2*ENTRY_BITS:0] gain_re [4],
   output logic signed [ENTRY_BITS-1:0] row_re [4][4],
   output logic signed [ENTRY_BITS-1:0] row_im [4][4],
+  output logic [7:0]                   row_gain [4],
   output logic                         row_valid,
 
   // sliced decisions
@@ -21,6 +26,11 @@ module mdet_filter_exchange #(
   output logic signed [11:0]           decision_all_re [4],
   output logic signed [11:0]           decision_all_im [4]
 );
+
+  // Lane products of W H carry 2^(2B + 4) per unit gain, and the gain is
+  // counted in 1/256 steps.
+  localparam int GAIN_SHIFT = 2 * ENTRY_BITS - 16;
+  localparam int SUM_BITS = 2 * ENTRY_BITS + 3;
 
   // transpose the columns
   always_ff @(posedge clk) begin
@@ -32,12 +42,62 @@ module mdet_filter_exchange #(
     end
   end
 
+  // take the clamp flag of the tone
+  // The flag is taken with the tone's first column, while the lanes still
+  // hold its inverse.
+  logic columns_open;
+  logic tone_clamped;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      columns_open <= 1'b0;
+      tone_clamped <= 1'b0;
+    end else begin
+      if (column_valid && !columns_open) begin
+        tone_clamped <= inverse_clamped;
+      end
+      if (column_valid) begin
+        columns_open <= 1'b1;
+      end else if (gain_valid && gain_index == 2'd3) begin
+        columns_open <= 1'b0;
+      end
+    end
+  end
+
+  // sum the lanes and round
+  // A lane's product never exceeds 2^(2B - 1) in magnitude, so the sum and
+  // the half of the rounding fit 2B + 3 bits, and the shift is only wiring.
+  logic signed [SUM_BITS-1:0]            gain_sum;
+  logic signed [SUM_BITS-GAIN_SHIFT-1:0] gain_scaled;
+  logic [7:0]                            gain_next;
+
+  assign gain_sum = SUM_BITS'(gain_re[0]) + SUM_BITS'(gain_re[1]) + SUM_BITS'(gain_re[2]) + SUM_BITS'(gain_re[3])
+                  + SUM_BITS'(1 << (GAIN_SHIFT - 1));
+  assign gain_scaled = gain_sum[SUM_BITS-1:GAIN_SHIFT];
+
+  // clamp to 0 to 255
+  always_comb begin
+    if (tone_clamped || gain_scaled < 0) begin
+      gain_next = 8'd0;
+    end else if (gain_scaled > 255) begin
+      gain_next = 8'd255;
+    end else begin
+      gain_next = gain_scaled[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gain_valid) begin
+      row_gain[gain_index] <= gain_next;
+    end
+  end
+
   // mark complete rows
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       row_valid <= 1'b0;
     end else begin
-      row_valid <= column_valid && column_stream == 2'd3;
+      row_valid <= gain_valid && gain_index == 2'd3;
     end
   end
 

@@ -13,12 +13,12 @@ module mdet_filter_factor #(
   input  logic signed [RAW_BITS-1:0] raw_im [10],
   input  logic [7:0]                 raw_tone,
 
-  // factors for the inversion
+  // factors for the lanes
   output logic                       busy,
   output logic                       last,
   output logic signed [17:0]         u_re [6],
   output logic signed [17:0]         u_im [6],
-  output logic [16:0]                recip_mantissa [4],
+  output logic [12:0]                recip [4],
   output logic [4:0]                 recip_exponent [4],
   output logic signed [5:0]          exponent,
   output logic                       clamped,
@@ -446,8 +446,6 @@ module mdet_filter_factor #(
         f_re[post_index[1:0]] <= saturate20(quotient_re);
         f_im[post_index[1:0]] <= saturate20(quotient_im);
       end
-      // Each u(i,j) is written at or after the step at which the inversion
-      // of the previous tone last reads it.
       P_UNIT: begin
         u_re[post_index] <= saturate18(quotient_re);
         u_im[post_index] <= saturate18(quotient_im);
@@ -493,17 +491,18 @@ module mdet_filter_factor #(
     .exponent   (length)
   );
 
-  // keep 1/d for the inversion
-  // The reciprocal itself holds 1/d3 until the inversion has read it.
-  logic [16:0] kept_mantissa [3];
+  // keep 1/d of each pivot for the lanes
+  // The lanes take the mantissa without its three lowest bits. The
+  // reciprocal itself holds 1/d3 until the next tone's first pivot.
+  logic [12:0] kept_recip [3];
   logic [4:0]  kept_exponent [3];
 
   always_ff @(posedge clk) begin
     if (busy) begin
       case (step)
-        6'd6:  begin kept_mantissa[0] <= mantissa; kept_exponent[0] <= length; end
-        6'd16: begin kept_mantissa[1] <= mantissa; kept_exponent[1] <= length; end
-        6'd26: begin kept_mantissa[2] <= mantissa; kept_exponent[2] <= length; end
+        6'd6:  begin kept_recip[0] <= mantissa[15:3]; kept_exponent[0] <= length; end
+        6'd16: begin kept_recip[1] <= mantissa[15:3]; kept_exponent[1] <= length; end
+        6'd26: begin kept_recip[2] <= mantissa[15:3]; kept_exponent[2] <= length; end
         default: begin end
       endcase
     end
@@ -511,10 +510,10 @@ module mdet_filter_factor #(
 
   always_comb begin
     for (int k = 0; k < 3; k++) begin
-      recip_mantissa[k] = kept_mantissa[k];
+      recip[k] = kept_recip[k];
       recip_exponent[k] = kept_exponent[k];
     end
-    recip_mantissa[3] = mantissa;
+    recip[3] = mantissa[15:3];
     recip_exponent[3] = length;
   end
 
