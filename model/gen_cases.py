@@ -5,11 +5,12 @@ Each case NAME gets NAME.tin.hex (input tones), NAME.tout.hex (expected
 output words from mdet_model), NAME.ring.hex (ring bytes 0 to 8) and
 NAME.count.hex (tone and word counts, and the number of builds that
 clamped a pivot). Run from the repository root:
-python3 model/gen_cases.py [--entry-bits N] [--revision base|final] [--out DIR]
+python3 model/gen_cases.py [--entry-bits N, default the package's ENTRY_BITS] [--revision base|final] [--out DIR]
 """
 
 import argparse
 import os
+import re
 import sys
 
 import numpy as np
@@ -71,6 +72,16 @@ def case_packets(name, rng, entry_bits):
     raise ValueError(name)
 
 
+def package_entry_bits():
+    """ENTRY_BITS as set in rtl/mdet_pkg.sv."""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "mdet_pkg.sv")
+    with open(path) as handle:
+        match = re.search(r"parameter int ENTRY_BITS = (\d+);", handle.read())
+    if not match:
+        raise SystemExit("ENTRY_BITS not found in rtl/mdet_pkg.sv")
+    return int(match.group(1))
+
+
 CASES = ["workload", "streams", "short", "fullscale", "singular", "refresh16", "pilots"]
 
 
@@ -126,7 +137,7 @@ def write_case(name, entry_bits, revision, out_dir, seed):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--entry-bits", type=int, default=12)
+    parser.add_argument("--entry-bits", type=int, default=package_entry_bits())
     parser.add_argument("--revision", default="base")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("cases", nargs="*", default=CASES)

@@ -3,7 +3,7 @@
 package mdet_pkg;
 
   // stored channel and filter entries, I and Q each
-  parameter int ENTRY_BITS = 12;
+  parameter int ENTRY_BITS = 10;
 
   // guard bits of the D-LTF running sums
   parameter int GUARD_BITS = 2;
