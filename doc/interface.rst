@@ -186,7 +186,7 @@ An edge with both high shifts and ignores the update. Bytes 0 to 8 of the chain 
      - ``NOISE_HI``
      - 7:0
      - 0x01
-     - noise variance sigma^2, high byte; sigma^2 is 16 times the 16-bit value, in units of the square of an H entry's LSB
+     - noise variance sigma^2, high byte; sigma^2 is 4 times the 16-bit value, in units of the square of an H entry's LSB
    * - 2
      - ``MU``
      - 3:0

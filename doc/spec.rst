@@ -142,7 +142,7 @@ All arithmetic is on two's complement integers. rnd(v, s) adds 2^(s-1) and shift
      - H = sat(rnd(acc, log2 N_LTF), B)
      - B bits
    * - Gram
-     - G[j][m] = sum over lanes of conj(H[i][j]) H[i][m], then G[j][j] += 16 NOISE
+     - G[j][m] = sum over lanes of conj(H[i][j]) H[i][m], then G[j][j] += 4 NOISE
      - exact
    * - normalization
      - e = bitlength(max_j G[j][j]) - 17, Gn = sat(rnd(G, e), 18)

@@ -14,7 +14,7 @@ HUB_BITS = 18
 F_BITS = 20
 L_FRAC = 12
 PIVOT_FLOOR = 128
-NOISE_SHIFT = 4
+NOISE_SHIFT = 2
 ERROR_FRAC = 4
 
 # W entries carry 2^(ENTRY_BITS + W_SCALE) times the filter in streams per input LSB
