@@ -33,7 +33,7 @@ Units
      - one complex multiply-accumulate unit, H and W memories, slicer, tracking update, W column
    * - Filter unit
      - ``mdet_filter``, ``mdet_recip``
-     - Gram sum, noise loading, LDL factorization with one shared reciprocal, G^-1, gains, column and decision exchange
+     - Gram sum, noise loading, LDL factorization with one shared reciprocal, U = L^-1, gain sum, column and decision exchange
    * - Output stage
      - ``mdet_output``
      - output scale, absent streams, four-word output buffer, ``tout_`` ports
@@ -84,7 +84,7 @@ For D-LTF *n* and tone *t*, lane *i* adds P[k][n] s_t y_i to its entry H[i][k] f
 Filter build
 ^^^^^^^^^^^^
 
-After the last D-LTF tone, the filters of all tones are built in tone order. Each lane forms the ten products conj(H[i][j]) H[i][m] of its own row (j <= m), one per cycle. The filter unit sums them over the lanes into the Gram matrix, adds the noise variance to the diagonal, normalizes, and factors G = L D L^H with one shared reciprocal for the four pivots. A pivot below the floor is clamped to it, so a near-singular channel gives a finite filter, and every gain of that tone is set to zero. The filter unit forms G^-1 and the four stream gains. Lane *i* computes column *i* of W = G^-1 H^H from its own H row in 16 cycles, and the filter unit transposes the columns so that lane *k* receives and writes row *k*.
+After the last D-LTF tone, the filters of all tones are built in tone order. Each lane forms the ten products conj(H[i][j]) H[i][m] of its own row (j <= m), one per cycle. The filter unit sums them over the lanes into the Gram matrix, adds the noise variance to the diagonal, normalizes, and factors G = L D L^H with one shared reciprocal for the four pivots. A pivot below the floor is clamped to it, so a near-singular channel gives a finite filter, and every gain of that tone is set to zero. The filter unit forms U = L^-1 and hands U, the four reciprocals and their shifts to the lanes. Lane *i* computes column *i* of W = G^-1 H^H = U^H D^-1 U conj(h_i) from its own H row in 16 cycles (6 for U conj(h_i), 4 for D^-1, 6 for U^H), and 4 more cycles give its terms W[k][i] H[i][k] of the diagonal of W H. The filter unit transposes the columns so that lane *k* receives and writes row *k*, and sums the diagonal terms into the stream gains. In exact arithmetic the diagonal of W H equals 1 - sigma^2 (G^-1)_kk, the reliability of stream *k*.
 
 The filter unit accepts a tone every 36 cycles, so the 242 filters of an 8 MHz packet are ready 8,712 cycles plus the pipeline's latency after the last D-LTF tone, against the 9,600 cycles of two symbol times. Data tones that arrive meanwhile wait in the tone buffer, and equalization of the packet starts once every filter is ready.
 
@@ -114,7 +114,7 @@ At 16 cycles a tone, the lanes serve 300 tones in a symbol time against the 242 
 Refresh
 ^^^^^^^
 
-In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt, where M is 8 or 16 from the ring. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. A rebuilt tone's refresh must finish within N_ST - 2 slots of its update, and up to three rebuilt tones can be in progress at once around the end of a symbol, so the sequencer serves them in order of their deadlines. On average a rebuilt tone gets 4M >= 32 refresh cycles against the 26 it needs (10 Gram and 16 W column), and the interface's minimum N_ST of 24 leaves room for the filter unit's latency. The last data symbol of a packet is refreshed like the others, in the refresh-only slots after the packet, and its filters are not used.
+In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt, where M is 8 or 16 from the ring. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. A rebuilt tone's refresh must finish within N_ST - 2 slots of its update, and up to three rebuilt tones can be in progress at once around the end of a symbol, so the sequencer serves them in order of their deadlines. On average a rebuilt tone gets 4M >= 32 refresh cycles against the 30 it needs (10 Gram, 16 W column and 4 gain terms), and the interface's minimum N_ST of 24 leaves room for the filter unit's latency. The last data symbol of a packet is refreshed like the others, in the refresh-only slots after the packet, and its filters are not used.
 
 Output
 ^^^^^^
@@ -162,17 +162,20 @@ All arithmetic is on two's complement integers. rnd(v, s) adds 2^(s-1) and shift
    * - inverse factor
      - U = L^-1: U[i][j] = sat(-L[i][j] - rnd(sum_j<k<i L[i][k] U[k][j], 12), 18)
      - Q5.12
-   * - common exponent
-     - n_min = min n_k, r_k = rnd(m_k, n_k - n_min), V[k][b] = sat(rnd(U[k][b] r_k, 16), 18)
+   * - lane reciprocals
+     - n_min = min n_k, r_k = m_k >> 3 (13 bits), v shift s_k = n_k - n_min + 13, w = max(0, 33 + n_min + e - 3B)
+     -
+   * - lane, U conj(h)
+     - z_k = sat(rnd((conj(H[i][k]) << 12) + sum_j<k U[k][j] conj(H[i][j]), B - 2), 18)
      - 18 bits
-   * - G^-1
-     - Gw[a][b] = rnd(sum_k>=b conj(U[k][a]) V[k][b], 12), g = max(0, bitlength(max_a Gw[a][a]) - 16), Gq = sat(rnd(Gw, g), 18)
-     - 18 bits
-   * - W column
-     - W[k][i] = sat(rnd(sum_j Gq[k][j] conj(H[i][j]), w), B), w = max(0, 17 + n_min + e - g - 2B + 6 - W_SCALE)
+   * - lane, D^-1
+     - v_k = sat(rnd(z_k r_k, s_k), 14)
+     - 14 bits
+   * - lane, U^H
+     - W[a][i] = sat(rnd((v_a << 12) + sum_k>a conj(U[k][a]) v_k, w), B)
      - B bits
    * - gain
-     - gain_k = clamp(256 - rnd(16 NOISE Gq[k][k], n_min + 3 + e - g), 0, 255), or 0 if a pivot was clamped
+     - gain_a = clamp(rnd(sum over lanes of Re(W[a][i] H[i][a]), 2B - 16), 0, 255), or 0 if a pivot was clamped
      - 8 bits
    * - equalize
      - x_k = sat(rnd(sum_i W[k][i] y_i, B - 9 + W_SCALE), 12)
@@ -242,32 +245,32 @@ The formats above come from a fixed-point study in the model, following the meth
      - -11.55
      - -11.45
      - -11.53
-     - -11.55
-     - -11.55
-     - -11.53
+     - -11.51
+     - -11.56
+     - -11.60
    * - 4 streams, 16-QAM, 20 dB, 60 Hz
      - -7.64
-     - -7.61
+     - -7.64
      - -7.65
      - -7.67
      - -7.67
      - -7.66
    * - 2 streams, 64-QAM, 30 dB, 200 Hz
      - -18.16
-     - -17.92
-     - -18.15
-     - -18.21
-     - -18.23
+     - -17.97
+     - -18.16
      - -18.24
+     - -18.27
+     - -18.25
    * - 1 stream, 64-QAM, 35 dB, 200 Hz
      - -25.19
-     - -24.43
-     - -25.03
-     - -25.21
-     - -25.31
-     - -25.33
+     - -24.48
+     - -25.08
+     - -25.24
+     - -25.36
+     - -25.36
 
-The double-precision receiver has no tracking, which is why the model can come out slightly better. At B = 12 the fixed-point receiver is within 0.2 dB of double precision in every condition, and B = 10 loses up to 0.8 dB on one stream. The four-stream figures are set by the random channels, whose worst tones are badly conditioned, and not by word size. W_SCALE was set from the same study: one step larger saturates W on weak tones and costs 2 dB with four streams.
+The double-precision receiver has no tracking, which is why the model can come out slightly better. At B = 12 the fixed-point receiver is within 0.1 dB of double precision in every condition, and B = 10 loses up to 0.7 dB on one stream at 35 dB. B is 10, the smallest size, because the first synthesis came out far above the planned cell count (see the run records). The lanes' 14-bit v and its shift of 13 were chosen from the same study: a shift two steps larger costs 0.36 dB with four streams at B = 12, and smaller shifts gain nothing. The four-stream figures are set by the random channels, whose worst tones are badly conditioned, and not by word size. W_SCALE was set from the same study: one step larger saturates W on weak tones and costs 2 dB with four streams.
 
 Budgets
 -------
