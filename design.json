@@ -8,7 +8,7 @@
     "rtl/mdet_filter_exchange.sv",
     "rtl/mdet_filter_factor.sv",
     "rtl/mdet_filter_gram.sv",
-    "rtl/mdet_filter_inverse.sv",
+    "rtl/mdet_filter_hold.sv",
     "rtl/mdet_filter_mac.sv",
     "rtl/mdet_lane.sv",
     "rtl/mdet_output.sv",

@@ -186,7 +186,7 @@ module mdet (
   logic [8:0] w_address;
   logic       early_valid;
   logic [2:0] early_op;
-  logic [3:0] early_index;
+  logic [4:0] early_index;
   logic       early_bank;
   logic       early_first;
   logic       early_last;
@@ -196,7 +196,6 @@ module mdet (
   logic signed [11:0] operand_re;
   logic signed [11:0] operand_im;
   logic [5:0] column_shift;
-  logic [7:0] row_gain [4];
   logic [15:0] filter_noise;
   logic       gram_ready;
   logic [7:0] gram_tone;
@@ -204,7 +203,8 @@ module mdet (
   logic       inverse_valid;
   logic [7:0] inverse_tone;
   logic [5:0] inverse_shift;
-  logic [7:0] inverse_gain [4];
+  logic [12:0] inverse_recip [4];
+  logic [4:0] inverse_vshift [4];
   logic       inverse_release;
   logic       row_valid;
   logic signed [11:0] decision_all_re [4];
@@ -256,7 +256,6 @@ module mdet (
     .operand_re      (operand_re),
     .operand_im      (operand_im),
     .column_shift    (column_shift),
-    .row_gain        (row_gain),
     .filter_noise    (filter_noise),
     .gram_ready      (gram_ready),
     .gram_tone       (gram_tone),
@@ -264,7 +263,6 @@ module mdet (
     .inverse_valid   (inverse_valid),
     .inverse_tone    (inverse_tone),
     .inverse_shift   (inverse_shift),
-    .inverse_gain    (inverse_gain),
     .inverse_release (inverse_release),
     .row_valid       (row_valid),
     .decision_all_re (decision_all_re),
@@ -286,6 +284,7 @@ module mdet (
   logic                  inverse_clamped;
   logic signed [B-1:0]   row_re [4][4];
   logic signed [B-1:0]   row_im [4][4];
+  logic [7:0]            row_gain [4];
   logic signed [11:0]    decision_re [4];
   logic signed [11:0]    decision_im [4];
   logic                  gram_valid [4];
@@ -296,6 +295,9 @@ module mdet (
   logic [1:0]            column_stream [4];
   logic signed [B-1:0]   column_re [4];
   logic signed [B-1:0]   column_im [4];
+  logic                  gain_valid [4];
+  logic [1:0]            gain_index [4];
+  logic signed [2*B:0]   gain_re [4];
   logic [3:0][23:0]      result_stream;
   logic [3:0][7:0]       result_gain;
 
@@ -340,6 +342,8 @@ module mdet (
     .ltf_shift        (ltf_shift),
     .inverse_entry_re (inverse_entry_re),
     .inverse_entry_im (inverse_entry_im),
+    .inverse_recip    (inverse_recip),
+    .inverse_vshift   (inverse_vshift),
     .row_gain         (row_gain[0]),
     .row_re           (row_re[0]),
     .row_im           (row_im[0]),
@@ -351,6 +355,9 @@ module mdet (
     .column_stream    (column_stream[0]),
     .column_re        (column_re[0]),
     .column_im        (column_im[0]),
+    .gain_valid       (gain_valid[0]),
+    .gain_index       (gain_index[0]),
+    .gain_re          (gain_re[0]),
     .decision_re      (decision_re[0]),
     .decision_im      (decision_im[0]),
     .result_stream    (result_stream[0]),
@@ -389,6 +396,8 @@ module mdet (
     .ltf_shift        (ltf_shift),
     .inverse_entry_re (inverse_entry_re),
     .inverse_entry_im (inverse_entry_im),
+    .inverse_recip    (inverse_recip),
+    .inverse_vshift   (inverse_vshift),
     .row_gain         (row_gain[1]),
     .row_re           (row_re[1]),
     .row_im           (row_im[1]),
@@ -400,6 +409,9 @@ module mdet (
     .column_stream    (column_stream[1]),
     .column_re        (column_re[1]),
     .column_im        (column_im[1]),
+    .gain_valid       (gain_valid[1]),
+    .gain_index       (gain_index[1]),
+    .gain_re          (gain_re[1]),
     .decision_re      (decision_re[1]),
     .decision_im      (decision_im[1]),
     .result_stream    (result_stream[1]),
@@ -438,6 +450,8 @@ module mdet (
     .ltf_shift        (ltf_shift),
     .inverse_entry_re (inverse_entry_re),
     .inverse_entry_im (inverse_entry_im),
+    .inverse_recip    (inverse_recip),
+    .inverse_vshift   (inverse_vshift),
     .row_gain         (row_gain[2]),
     .row_re           (row_re[2]),
     .row_im           (row_im[2]),
@@ -449,6 +463,9 @@ module mdet (
     .column_stream    (column_stream[2]),
     .column_re        (column_re[2]),
     .column_im        (column_im[2]),
+    .gain_valid       (gain_valid[2]),
+    .gain_index       (gain_index[2]),
+    .gain_re          (gain_re[2]),
     .decision_re      (decision_re[2]),
     .decision_im      (decision_im[2]),
     .result_stream    (result_stream[2]),
@@ -487,6 +504,8 @@ module mdet (
     .ltf_shift        (ltf_shift),
     .inverse_entry_re (inverse_entry_re),
     .inverse_entry_im (inverse_entry_im),
+    .inverse_recip    (inverse_recip),
+    .inverse_vshift   (inverse_vshift),
     .row_gain         (row_gain[3]),
     .row_re           (row_re[3]),
     .row_im           (row_im[3]),
@@ -498,6 +517,9 @@ module mdet (
     .column_stream    (column_stream[3]),
     .column_re        (column_re[3]),
     .column_im        (column_im[3]),
+    .gain_valid       (gain_valid[3]),
+    .gain_index       (gain_index[3]),
+    .gain_re          (gain_re[3]),
     .decision_re      (decision_re[3]),
     .decision_im      (decision_im[3]),
     .result_stream    (result_stream[3]),
@@ -530,8 +552,9 @@ module mdet (
     .inverse_entry_im (inverse_entry_im),
     .inverse_valid    (inverse_valid),
     .inverse_tone     (inverse_tone),
+    .inverse_recip    (inverse_recip),
+    .inverse_vshift   (inverse_vshift),
     .inverse_shift    (inverse_shift),
-    .inverse_gain     (inverse_gain),
     .inverse_clamped  (inverse_clamped),
     .inverse_release  (inverse_release),
     .clamp_event      (clamp_event),
@@ -539,8 +562,12 @@ module mdet (
     .column_stream    (column_stream[0]),
     .column_re        (column_re),
     .column_im        (column_im),
+    .gain_valid       (gain_valid[0]),
+    .gain_index       (gain_index[0]),
+    .gain_re          (gain_re),
     .row_re           (row_re),
     .row_im           (row_im),
+    .row_gain         (row_gain),
     .row_valid        (row_valid),
     .decision_re      (decision_re),
     .decision_im      (decision_im),

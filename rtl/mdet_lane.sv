@@ -30,7 +30,7 @@ module mdet_lane #(
   // multiplier issue
   input  logic                         early_valid,
   input  logic [2:0]                   early_op,
-  input  logic [3:0]                   early_index,
+  input  logic [4:0]                   early_index,
   input  logic                         early_bank,
   input  logic                         early_first,
   input  logic                         early_last,
@@ -48,6 +48,8 @@ module mdet_lane #(
   // filter unit
   input  logic signed [17:0]           inverse_entry_re,
   input  logic signed [17:0]           inverse_entry_im,
+  input  logic [12:0]                  inverse_recip [4],
+  input  logic [4:0]                   inverse_vshift [4],
   input  logic [7:0]                   row_gain,
   input  logic signed [mdet_pkg::ENTRY_BITS-1:0] row_re [4],
   input  logic signed [mdet_pkg::ENTRY_BITS-1:0] row_im [4],
@@ -64,6 +66,11 @@ module mdet_lane #(
   output logic signed [mdet_pkg::ENTRY_BITS-1:0] column_re,
   output logic signed [mdet_pkg::ENTRY_BITS-1:0] column_im,
 
+  // W H diagonal term
+  output logic                         gain_valid,
+  output logic [1:0]                   gain_index,
+  output logic signed [2*mdet_pkg::ENTRY_BITS:0] gain_re,
+
   // sliced decision of this lane's stream
   output logic signed [11:0]           decision_re,
   output logic signed [11:0]           decision_im,
@@ -78,7 +85,7 @@ module mdet_lane #(
   localparam int B = ENTRY_BITS;
   localparam int FIELD = ENTRY_BITS + GUARD_BITS;
   localparam int WIDE = (B + 6 > 18) ? B + 6 : 18;
-  localparam int NARROW = (B > SAMPLE_BITS) ? B : SAMPLE_BITS;
+  localparam int NARROW = (B > 14) ? B : 14;
   localparam int PRODUCT = WIDE + NARROW;
   localparam int ACC = PRODUCT + 3;
   localparam int ERROR = B + 6;
@@ -430,6 +437,71 @@ module mdet_lane #(
     ltf_next[3*FIELD +: FIELD] = ltf_final_im;
   end
 
+  // W column steps
+  localparam logic [1:0] KIND_Z = 2'd0;
+  localparam logic [1:0] KIND_V = 2'd1;
+  localparam logic [1:0] KIND_W = 2'd2;
+  localparam logic [1:0] KIND_GAIN = 2'd3;
+
+  // products a b, a conj(b) and conj(a) b
+  localparam logic [1:0] MODE_STRAIGHT = 2'd0;
+  localparam logic [1:0] MODE_CONJ_B = 2'd1;
+  localparam logic [1:0] MODE_CONJ_A = 2'd2;
+
+  localparam logic [1:0] A_INVERSE = 2'd0;
+  localparam logic [1:0] A_TERM = 2'd1;
+  localparam logic [1:0] A_FIRST = 2'd2;
+  localparam logic [1:0] A_COLUMN = 2'd3;
+
+  localparam logic [1:0] INIT_NONE = 2'd0;
+  localparam logic [1:0] INIT_H = 2'd1;
+  localparam logic [1:0] INIT_V = 2'd2;
+  localparam logic [1:0] INIT_RESUME = 2'd3;
+
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [1:0] mode;
+    logic [1:0] a_source;
+    logic [1:0] b_entry;
+    logic [1:0] dest;
+    logic       first;
+    logic       last;
+    logic [1:0] init;
+    logic       save;
+    logic       inject;
+  } step_t;
+
+  // The steps are ordered so that every result is read at least four issues
+  // after its producer, even with units back to back, except the gains,
+  // which need one unit between them and the last W step. The W0 sum is
+  // parked in the partial register around the W1 steps, and W3 takes the
+  // rounding stage in the W0 issue, which does not use it.
+  function automatic step_t column_step(input logic [4:0] step);
+    step_t s;
+    s = '{KIND_GAIN, MODE_STRAIGHT, A_COLUMN, step[1:0], step[1:0], 1'b1, 1'b1, INIT_NONE, 1'b0, 1'b0};
+    case (step)
+      5'd0:  s = '{KIND_Z, MODE_CONJ_B, A_INVERSE, 2'd0, 2'd3, 1'b1, 1'b0, INIT_H, 1'b0, 1'b0};
+      5'd1:  s = '{KIND_Z, MODE_CONJ_B, A_INVERSE, 2'd1, 2'd3, 1'b0, 1'b0, INIT_NONE, 1'b0, 1'b0};
+      5'd2:  s = '{KIND_Z, MODE_CONJ_B, A_INVERSE, 2'd2, 2'd3, 1'b0, 1'b1, INIT_NONE, 1'b0, 1'b0};
+      5'd3:  s = '{KIND_Z, MODE_CONJ_B, A_INVERSE, 2'd0, 2'd1, 1'b1, 1'b1, INIT_H, 1'b0, 1'b0};
+      5'd4:  s = '{KIND_Z, MODE_CONJ_B, A_INVERSE, 2'd0, 2'd2, 1'b1, 1'b0, INIT_H, 1'b0, 1'b0};
+      5'd5:  s = '{KIND_Z, MODE_CONJ_B, A_INVERSE, 2'd1, 2'd2, 1'b0, 1'b1, INIT_NONE, 1'b0, 1'b0};
+      5'd6:  s = '{KIND_V, MODE_STRAIGHT, A_TERM, 2'd3, 2'd3, 1'b1, 1'b1, INIT_NONE, 1'b0, 1'b0};
+      5'd7:  s = '{KIND_V, MODE_STRAIGHT, A_TERM, 2'd1, 2'd1, 1'b1, 1'b1, INIT_NONE, 1'b0, 1'b0};
+      5'd8:  s = '{KIND_V, MODE_CONJ_A, A_FIRST, 2'd0, 2'd0, 1'b1, 1'b1, INIT_NONE, 1'b0, 1'b0};
+      5'd9:  s = '{KIND_V, MODE_STRAIGHT, A_TERM, 2'd2, 2'd2, 1'b1, 1'b1, INIT_NONE, 1'b0, 1'b0};
+      5'd10: s = '{KIND_W, MODE_CONJ_A, A_INVERSE, 2'd3, 2'd0, 1'b1, 1'b0, INIT_NONE, 1'b0, 1'b1};
+      5'd11: s = '{KIND_W, MODE_CONJ_A, A_INVERSE, 2'd1, 2'd0, 1'b0, 1'b0, INIT_NONE, 1'b1, 1'b0};
+      5'd12: s = '{KIND_W, MODE_CONJ_A, A_INVERSE, 2'd3, 2'd1, 1'b1, 1'b0, INIT_V, 1'b0, 1'b0};
+      5'd13: s = '{KIND_W, MODE_CONJ_A, A_INVERSE, 2'd2, 2'd1, 1'b0, 1'b1, INIT_NONE, 1'b0, 1'b0};
+      5'd14: s = '{KIND_W, MODE_CONJ_A, A_INVERSE, 2'd2, 2'd0, 1'b1, 1'b1, INIT_RESUME, 1'b0, 1'b0};
+      5'd15: s = '{KIND_W, MODE_CONJ_A, A_INVERSE, 2'd3, 2'd2, 1'b1, 1'b1, INIT_V, 1'b0, 1'b0};
+      default: begin
+      end
+    endcase
+    return s;
+  endfunction
+
   // issue control, registered a cycle ahead so that the operand selects start at flip-flops
   logic       issue_valid;
   logic [2:0] issue_op;
@@ -437,6 +509,12 @@ module mdet_lane #(
   logic       issue_bank;
   logic       issue_first;
   logic       issue_last;
+  logic [1:0] issue_kind;
+  logic [1:0] issue_mode;
+  logic [1:0] issue_a_source;
+  logic [1:0] issue_init;
+  logic       issue_save;
+  logic       issue_inject;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -451,9 +529,10 @@ module mdet_lane #(
   logic [1:0] b_entry;
   logic [1:0] gram_row;
   logic [1:0] gram_column;
+  step_t      early_step;
 
   always_comb begin
-    case (early_index)
+    case (early_index[3:0])
       4'd0: begin gram_row = 2'd0; gram_column = 2'd0; end
       4'd1: begin gram_row = 2'd0; gram_column = 2'd1; end
       4'd2: begin gram_row = 2'd0; gram_column = 2'd2; end
@@ -467,14 +546,51 @@ module mdet_lane #(
     endcase
   end
 
+  assign early_step = column_step(early_index);
+
   always_ff @(posedge clk) begin
     issue_op <= early_op;
-    issue_index <= early_index;
+    issue_index <= early_index[3:0];
     issue_bank <= early_bank;
     issue_first <= early_first;
     issue_last <= early_last;
+    issue_kind <= early_step.kind;
+    issue_mode <= (early_op == OP_TRACK || early_op == OP_GRAM) ? MODE_CONJ_B : MODE_STRAIGHT;
+    issue_a_source <= early_step.a_source;
+    issue_init <= INIT_NONE;
+    issue_save <= 1'b0;
+    issue_inject <= 1'b0;
     a_entry <= (early_op == OP_GRAM) ? gram_column : early_index[1:0];
     b_entry <= (early_op == OP_GRAM) ? gram_row : early_index[1:0];
+    if (early_op == OP_COLUMN) begin
+      issue_first <= early_step.first;
+      issue_last <= early_step.last;
+      issue_mode <= early_step.mode;
+      issue_init <= early_step.init;
+      issue_save <= early_step.save;
+      issue_inject <= early_step.inject && early_valid;
+      a_entry <= early_step.dest;
+      b_entry <= early_step.b_entry;
+    end
+  end
+
+  // W column terms: z, then v in its place; W entries; the parked W0 sum
+  logic signed [17:0]    term_re [4];
+  logic signed [17:0]    term_im [4];
+  entry_t                column_entry_re [4];
+  entry_t                column_entry_im [4];
+  logic signed [ACC-1:0] partial_re;
+  logic signed [ACC-1:0] partial_im;
+
+  // H row of the issue, from the bank that the unit loaded
+  entry_t issue_h_re [4];
+  entry_t issue_h_im [4];
+
+  always_comb begin
+    for (int e = 0; e < 4; e++) begin
+      issue_h_re[e] = issue_bank ? row_h_re[e] : work_re[e];
+      issue_h_im[e] = issue_bank ? row_h_im[e] : work_im[e];
+    end
   end
 
   // operand selection
@@ -528,16 +644,69 @@ module mdet_lane #(
         operand_b_im = NARROW'(broadcast_im);
       end
       OP_GRAM: begin
-        operand_a_re = WIDE'(issue_bank ? row_h_re[a_slot] : work_re[a_slot]);
-        operand_a_im = WIDE'(issue_bank ? row_h_im[a_slot] : work_im[a_slot]);
-        operand_b_re = NARROW'(issue_bank ? row_h_re[b_slot] : work_re[b_slot]);
-        operand_b_im = NARROW'(issue_bank ? row_h_im[b_slot] : work_im[b_slot]);
+        operand_a_re = WIDE'(issue_h_re[a_slot]);
+        operand_a_im = WIDE'(issue_h_im[a_slot]);
+        operand_b_re = NARROW'(issue_h_re[b_slot]);
+        operand_b_im = NARROW'(issue_h_im[b_slot]);
       end
       default: begin
-        operand_a_re = WIDE'(inverse_entry_re);
-        operand_a_im = WIDE'(inverse_entry_im);
-        operand_b_re = NARROW'(issue_bank ? row_h_re[b_slot] : work_re[b_slot]);
-        operand_b_im = NARROW'(issue_bank ? row_h_im[b_slot] : work_im[b_slot]);
+        case (issue_a_source)
+          A_INVERSE: begin
+            operand_a_re = WIDE'(inverse_entry_re);
+            operand_a_im = WIDE'(inverse_entry_im);
+          end
+          A_TERM: begin
+            operand_a_re = WIDE'(term_re[a_slot]);
+            operand_a_im = WIDE'(term_im[a_slot]);
+          end
+          // z0 is conj(h0) scaled to the z format; the product conjugates it
+          A_FIRST: begin
+            operand_a_re = WIDE'(issue_h_re[0]) <<< (14 - B);
+            operand_a_im = WIDE'(issue_h_im[0]) <<< (14 - B);
+          end
+          default: begin
+            operand_a_re = WIDE'(column_entry_re[a_slot]);
+            operand_a_im = WIDE'(column_entry_im[a_slot]);
+          end
+        endcase
+        case (issue_kind)
+          KIND_V: begin
+            operand_b_re = NARROW'({1'b0, inverse_recip[b_slot]});
+          end
+          KIND_W: begin
+            operand_b_re = NARROW'(term_re[b_slot][13:0]);
+            operand_b_im = NARROW'(term_im[b_slot][13:0]);
+          end
+          default: begin
+            operand_b_re = NARROW'(issue_h_re[b_slot]);
+            operand_b_im = NARROW'(issue_h_im[b_slot]);
+          end
+        endcase
+      end
+    endcase
+  end
+
+  // starting value of a W column sum
+  logic signed [ACC-1:0] init_re;
+  logic signed [ACC-1:0] init_im;
+
+  always_comb begin
+    init_re = '0;
+    init_im = '0;
+    case (issue_init)
+      INIT_H: begin
+        init_re = ACC'(issue_h_re[a_entry]) <<< 12;
+        init_im = -(ACC'(issue_h_im[a_entry]) <<< 12);
+      end
+      INIT_V: begin
+        init_re = ACC'(signed'(term_re[a_entry][13:0])) <<< 12;
+        init_im = ACC'(signed'(term_im[a_entry][13:0])) <<< 12;
+      end
+      INIT_RESUME: begin
+        init_re = partial_re + (ACC'(signed'(term_re[0][13:0])) <<< 12);
+        init_im = partial_im + (ACC'(signed'(term_im[0][13:0])) <<< 12);
+      end
+      default: begin
       end
     endcase
   end
@@ -557,11 +726,20 @@ module mdet_lane #(
   logic signed [PART-1:0]   product_ii [2];
   logic signed [PART-1:0]   product_ri [2];
   logic signed [PART-1:0]   product_ir [2];
+  logic signed [ACC-1:0]    p1_init_re;
+  logic signed [ACC-1:0]    p1_init_im;
   logic                      p1_valid;
   logic [2:0]                p1_op;
   logic [3:0]                p1_index;
   logic                      p1_first;
   logic                      p1_last;
+  logic [1:0]                p1_kind;
+  logic [1:0]                p1_dest;
+  logic                      p1_save;
+  logic                      p1_inject;
+  logic                      p1_negate_ii;
+  logic                      p1_negate_ri;
+  logic                      p1_negate_ir;
 
   assign low_b_re = {1'b0, operand_b_re[LOW-1:0]};
   assign low_b_im = {1'b0, operand_b_im[LOW-1:0]};
@@ -586,10 +764,19 @@ module mdet_lane #(
       product_ii[1] <= operand_a_im * high_b_im;
       product_ri[1] <= operand_a_re * high_b_im;
       product_ir[1] <= operand_a_im * high_b_re;
+      p1_init_re <= init_re;
+      p1_init_im <= init_im;
       p1_op <= issue_op;
       p1_index <= issue_index;
       p1_first <= issue_first;
       p1_last <= issue_last;
+      p1_kind <= issue_kind;
+      p1_dest <= a_entry;
+      p1_save <= issue_save;
+      p1_inject <= issue_inject;
+      p1_negate_ii <= (issue_mode == MODE_STRAIGHT);
+      p1_negate_ri <= (issue_mode == MODE_CONJ_B);
+      p1_negate_ir <= (issue_mode == MODE_CONJ_A);
     end
   end
 
@@ -600,11 +787,10 @@ module mdet_lane #(
   logic [2:0]            p2_op;
   logic [3:0]            p2_index;
   logic                  p2_last;
-  logic                  p1_conjugate;
-  logic                  p1_straight;
-
-  assign p1_conjugate = (p1_op == OP_TRACK) || (p1_op == OP_GRAM) || (p1_op == OP_COLUMN);
-  assign p1_straight = ~p1_conjugate;
+  logic [1:0]            p2_kind;
+  logic [1:0]            p2_dest;
+  logic                  p2_save;
+  logic                  p2_inject;
 
   // join the partial products
   logic signed [ACC-1:0] full_rr;
@@ -628,15 +814,29 @@ module mdet_lane #(
   always_ff @(posedge clk) begin
     logic signed [ACC-1:0] sum_re;
     logic signed [ACC-1:0] sum_im;
+    logic                  negate_im;
+    // a b: rr - ii and ir + ri; a conj(b): rr + ii and ir - ri; conj(a) b: rr + ii and ri - ir
+    negate_im = p1_negate_ri | p1_negate_ir;
     if (p1_valid) begin
-      // conj(b): rr + ii and ir - ri, otherwise rr - ii and ir + ri
-      sum_re = full_rr + (full_ii ^ {ACC{p1_straight}}) + {{(ACC - 1){1'b0}}, p1_straight} + (p1_first ? '0 : acc_re);
-      sum_im = full_ir + (full_ri ^ {ACC{p1_conjugate}}) + {{(ACC - 1){1'b0}}, p1_conjugate} + (p1_first ? '0 : acc_im);
+      sum_re = full_rr + (full_ii ^ {ACC{p1_negate_ii}}) + {{(ACC - 1){1'b0}}, p1_negate_ii} + (p1_first ? p1_init_re : acc_re);
+      sum_im = (full_ir ^ {ACC{p1_negate_ir}}) + (full_ri ^ {ACC{p1_negate_ri}}) + {{(ACC - 1){1'b0}}, negate_im} + (p1_first ? p1_init_im : acc_im);
       acc_re <= sum_re;
       acc_im <= sum_im;
       p2_op <= p1_op;
       p2_index <= p1_index;
       p2_last <= p1_last;
+      p2_kind <= p1_kind;
+      p2_dest <= p1_dest;
+      p2_save <= p1_save;
+      p2_inject <= p1_inject;
+    end
+  end
+
+  // park the W0 sum
+  always_ff @(posedge clk) begin
+    if (p2_valid && p2_save) begin
+      partial_re <= acc_re;
+      partial_im <= acc_im;
     end
   end
 
@@ -645,6 +845,11 @@ module mdet_lane #(
   assign gram_index = p2_index;
   assign gram_re = acc_re[2*B:0];
   assign gram_im = acc_im[2*B:0];
+
+  // diagonal terms of W H, exact
+  assign gain_valid = p2_valid && p2_op == OP_COLUMN && p2_kind == KIND_GAIN;
+  assign gain_index = p2_dest;
+  assign gain_re = acc_re[2*B:0];
 
   // equalized stream and prediction error
   logic signed [11:0] stream_re;
@@ -692,31 +897,51 @@ module mdet_lane #(
   logic signed [ACC:0] shifted_im;
   logic                r1_valid;
   logic [2:0]          r1_op;
-  logic [3:0]          r1_index;
+  logic [1:0]          r1_index;
+  logic [1:0]          r1_kind;
+  logic [1:0]          r1_dest;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       r1_valid <= 1'b0;
     end else begin
-      r1_valid <= p2_valid && ((p2_op == OP_TRACK) || (p2_op == OP_COLUMN && p2_last));
+      r1_valid <= p2_valid && ((p2_op == OP_TRACK) || (p2_op == OP_COLUMN && p2_kind != KIND_GAIN && (p2_last || p2_inject)));
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [5:0] amount;
-    amount = (p2_op == OP_TRACK) ? 6'(track_shift) : column_shift;
+    logic [5:0]          amount;
+    logic signed [ACC:0] source_re;
+    logic signed [ACC:0] source_im;
+    amount = 6'(track_shift);
+    if (p2_op == OP_COLUMN) begin
+      case (p2_kind)
+        KIND_Z: amount = 6'(B - 2);
+        KIND_V: amount = 6'(inverse_vshift[p2_dest]);
+        default: amount = column_shift;
+      endcase
+    end
     if (amount > 6'(SHIFT_LIMIT)) begin
       amount = 6'(SHIFT_LIMIT);
     end
+    // W3 is v3 alone and passes in the rounding slot of the W0 issue
+    source_re = (ACC+1)'(acc_re);
+    source_im = (ACC+1)'(acc_im);
+    if (p2_inject) begin
+      source_re = (ACC+1)'(signed'(term_re[3][13:0])) <<< 12;
+      source_im = (ACC+1)'(signed'(term_im[3][13:0])) <<< 12;
+    end
     if (p2_valid) begin
-      shifted_re <= ((ACC+1)'(acc_re) <<< 1) >>> amount;
-      shifted_im <= ((ACC+1)'(acc_im) <<< 1) >>> amount;
+      shifted_re <= (source_re <<< 1) >>> amount;
+      shifted_im <= (source_im <<< 1) >>> amount;
       r1_op <= p2_op;
-      r1_index <= p2_index;
+      r1_index <= p2_index[1:0];
+      r1_kind <= p2_inject ? KIND_W : p2_kind;
+      r1_dest <= p2_inject ? 2'd3 : p2_dest;
     end
   end
 
-  // variable rounding, second stage: tracking update or W column entry
+  // variable rounding, second stage: tracking update or W column result
   entry_t r2_re;
   entry_t r2_im;
   entry_t r2_previous_re;
@@ -724,6 +949,24 @@ module mdet_lane #(
   logic   r2_valid;
   logic   r2_column;
   logic [1:0] r2_stream;
+
+  function automatic logic signed [17:0] sat_term(input logic signed [63:0] value);
+    if (value > 64'sd131071) begin
+      return 18'sh1ffff;
+    end else if (value < -64'sd131072) begin
+      return 18'sh20000;
+    end
+    return value[17:0];
+  endfunction
+
+  function automatic logic signed [17:0] sat_v(input logic signed [63:0] value);
+    if (value > 64'sd8191) begin
+      return 18'sd8191;
+    end else if (value < -64'sd8192) begin
+      return -18'sd8192;
+    end
+    return value[17:0];
+  endfunction
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -739,21 +982,37 @@ module mdet_lane #(
     entry_t base_re;
     entry_t base_im;
     logic [1:0] slot;
+    logic       track;
     slot = r1_index[1:0];
+    track = (r1_op == OP_TRACK);
     // H + ((t + 1) >>> 1) as (2H + t + 1) >>> 1, with H = 0 for a W column
-    base_re = (r1_op == OP_TRACK) ? row_h_re[slot] : '0;
-    base_im = (r1_op == OP_TRACK) ? row_h_im[slot] : '0;
+    base_re = track ? row_h_re[slot] : '0;
+    base_im = track ? row_h_im[slot] : '0;
     rounded_re = (((ACC+2)'(base_re) <<< 1) + (ACC+2)'(shifted_re) + (ACC+2)'(1)) >>> 1;
     rounded_im = (((ACC+2)'(base_im) <<< 1) + (ACC+2)'(shifted_im) + (ACC+2)'(1)) >>> 1;
     if (r1_valid) begin
-      if (r1_op == OP_TRACK) begin
+      if (track) begin
         r2_previous_re <= r2_re;
         r2_previous_im <= r2_im;
       end
-      r2_re <= sat_entry(64'(rounded_re));
-      r2_im <= sat_entry(64'(rounded_im));
-      r2_column <= (r1_op == OP_COLUMN);
-      r2_stream <= r1_index[3:2];
+      if (track || r1_kind == KIND_W) begin
+        r2_re <= sat_entry(64'(rounded_re));
+        r2_im <= sat_entry(64'(rounded_im));
+      end
+      if (!track && r1_kind == KIND_W) begin
+        column_entry_re[r1_dest] <= sat_entry(64'(rounded_re));
+        column_entry_im[r1_dest] <= sat_entry(64'(rounded_im));
+      end
+      if (!track && r1_kind == KIND_Z) begin
+        term_re[r1_dest] <= sat_term(64'(rounded_re));
+        term_im[r1_dest] <= sat_term(64'(rounded_im));
+      end
+      if (!track && r1_kind == KIND_V) begin
+        term_re[r1_dest] <= sat_v(64'(rounded_re));
+        term_im[r1_dest] <= sat_v(64'(rounded_im));
+      end
+      r2_column <= !track && r1_kind == KIND_W;
+      r2_stream <= r1_dest;
     end
   end
 

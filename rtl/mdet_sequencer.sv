@@ -36,7 +36,7 @@ module mdet_sequencer (
   output logic [8:0]   w_address,
   output logic         early_valid,
   output logic [2:0]   early_op,
-  output logic [3:0]   early_index,
+  output logic [4:0]   early_index,
   output logic         early_bank,
   output logic         early_first,
   output logic         early_last,
@@ -46,7 +46,6 @@ module mdet_sequencer (
   output logic signed [11:0] operand_re,
   output logic signed [11:0] operand_im,
   output logic [5:0]   column_shift,
-  output logic [7:0]   row_gain [4],
 
   // filter unit
   output logic [15:0]  filter_noise,
@@ -56,7 +55,6 @@ module mdet_sequencer (
   input  logic         inverse_valid,
   input  logic [7:0]   inverse_tone,
   input  logic [5:0]   inverse_shift,
-  input  logic [7:0]   inverse_gain [4],
   output logic         inverse_release,
   input  logic         row_valid,
   input  logic signed [11:0] decision_all_re [4],
@@ -180,7 +178,8 @@ module mdet_sequencer (
   logic       gram_active;
   logic [1:0] gram_part;
   logic       column_active;
-  logic [1:0] column_stream;
+  logic [2:0] column_unit;
+  logic       column_wait;
   logic       column_closing;
   logic       release_last;
   logic [7:0] row_tone;
@@ -189,13 +188,13 @@ module mdet_sequencer (
   logic       load_valid;
   logic       load_column;
   logic [7:0] load_tone;
-  logic [1:0] load_sub;
+  logic [2:0] load_sub;
   logic       load_bank;
   logic [1:0] load_phase;
 
   logic       unit_valid;
   logic       unit_column;
-  logic [1:0] unit_sub;
+  logic [2:0] unit_sub;
   logic       unit_bank;
   logic [1:0] unit_count;
 
@@ -470,8 +469,11 @@ module mdet_sequencer (
 
   assign unit_decide = (mode == MODE_BUILD) ? (build_phase == 2'd3) : (slot_busy & (slot_cycle == 4'd9));
   // The held inverse stays valid until its release, so a new one is taken only
-  // from the cycle after the release has reached the hub.
-  assign column_go = column_active | (inverse_valid & ~column_closing & ~release_last & (row_state != ROW_READY));
+  // from the cycle after the release has reached the hub. In a build frame a
+  // Gram unit or a gap follows every W column unit: the Gram of the tone after
+  // next is then summed before the hub can take it, and the gains never follow
+  // the last W entries too closely.
+  assign column_go = (column_active & ~column_wait) | (~column_active & inverse_valid & ~column_closing & ~release_last & (row_state != ROW_READY));
   assign gram_start_tone = (mode == MODE_BUILD) ? build_next[7:0] : queue[queue_gram[2:0]][7:0];
   assign gram_start = ~gram_active & gram_ready & ((mode == MODE_BUILD) ? (build_next < tone_count) : (queue_gram != queue_push));
   assign gram_go = gram_active | gram_start;
@@ -497,7 +499,8 @@ module mdet_sequencer (
       gram_active <= 1'b0;
       gram_part <= 2'd0;
       column_active <= 1'b0;
-      column_stream <= 2'd0;
+      column_unit <= 3'd0;
+      column_wait <= 1'b0;
       bank_next <= 1'b0;
       build_next <= 9'd0;
     end else begin
@@ -506,8 +509,8 @@ module mdet_sequencer (
         load_phase <= 2'd0;
         bank_next <= (mode == MODE_BUILD) & ~bank_next;
         if (column_go) begin
-          column_active <= (column_stream != 2'd3);
-          column_stream <= column_stream + 2'd1;
+          column_active <= (column_unit != 3'd4);
+          column_unit <= (column_unit == 3'd4) ? 3'd0 : column_unit + 3'd1;
         end else begin
           gram_active <= (gram_part != 2'd2);
           gram_part <= (gram_part == 2'd2) ? 2'd0 : gram_part + 2'd1;
@@ -524,6 +527,9 @@ module mdet_sequencer (
       if (ltf_go && head_first) begin
         build_next <= 9'd0;
         bank_next <= 1'b0;
+      end
+      if (unit_decide) begin
+        column_wait <= launch & column_go & (mode == MODE_BUILD);
       end
 
       if (load_valid && load_phase == 2'd3) begin
@@ -542,7 +548,7 @@ module mdet_sequencer (
     if (launch) begin
       load_column <= column_go;
       load_tone <= column_go ? inverse_tone : (gram_active ? gram_tone : gram_start_tone);
-      load_sub <= column_go ? column_stream : gram_part;
+      load_sub <= column_go ? column_unit : {1'b0, gram_part};
       load_bank <= (mode == MODE_BUILD) & bank_next;
       if (!column_go && gram_start) begin
         gram_tone <= gram_start_tone;
@@ -555,15 +561,17 @@ module mdet_sequencer (
     end
   end
 
-  // release the inverse after the last Gq read, keep the row's tone and gains
-  assign inverse_release = unit_valid & unit_column & (unit_sub == 2'd3) & (unit_count == 2'd3);
+  // release the inverse after the last U read, keep the row's tone
+  // The hub takes the clamp flag with the first column, which the W0 issue
+  // of the third unit sends before this.
+  assign inverse_release = unit_valid & unit_column & (unit_sub == 3'd3) & (unit_count == 2'd3);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       column_closing <= 1'b0;
       release_last <= 1'b0;
     end else begin
-      if (launch && column_go && column_stream == 2'd3) begin
+      if (launch && column_go && column_unit == 3'd3) begin
         column_closing <= 1'b1;
       end else if (inverse_release) begin
         column_closing <= 1'b0;
@@ -575,11 +583,8 @@ module mdet_sequencer (
   always_ff @(posedge clk) begin
     if (inverse_release) begin
       row_tone <= inverse_tone;
-      for (int k = 0; k < 4; k++) begin
-        row_gain[k] <= inverse_gain[k];
-      end
     end
-    if (unit_valid && unit_column && unit_sub == 2'd0 && unit_count == 2'd0) begin
+    if (unit_valid && unit_column && unit_sub == 3'd0 && unit_count == 2'd0) begin
       column_shift <= inverse_shift;
     end
   end
@@ -710,7 +715,7 @@ module mdet_sequencer (
   // multiplier issue of the next cycle, which the lanes register
   logic       unit_next_valid;
   logic       unit_next_column;
-  logic [1:0] unit_next_sub;
+  logic [2:0] unit_next_sub;
   logic       unit_next_bank;
   logic [1:0] unit_next_count;
 
@@ -733,7 +738,7 @@ module mdet_sequencer (
   always_comb begin
     early_valid = 1'b0;
     early_op = OP_EQUALIZE;
-    early_index = {2'd0, slot_cycle[1:0] - 2'd1};
+    early_index = {3'd0, slot_cycle[1:0] - 2'd1};
     early_bank = unit_next_bank;
     early_first = 1'b1;
     early_last = 1'b1;
@@ -753,17 +758,25 @@ module mdet_sequencer (
       early_valid = 1'b1;
       early_op = OP_COLUMN;
       early_index = {unit_next_sub, unit_next_count};
-      early_first = (unit_next_count == 2'd0);
-      early_last = (unit_next_count == 2'd3);
-    end else if (unit_next_valid && ({unit_next_sub, unit_next_count} <= 4'd9)) begin
+    end else if (unit_next_valid && ({unit_next_sub, unit_next_count} <= 5'd9)) begin
       early_valid = 1'b1;
       early_op = OP_GRAM;
       early_index = {unit_next_sub, unit_next_count};
     end
   end
 
-  // Gq entry of the next W column issue, registered by the hub
-  assign inverse_select = {unit_next_sub, unit_next_count};
+  // U entry k*4+j of the next W column issue, registered by the hub
+  always_comb begin
+    case ({unit_next_sub, unit_next_count})
+      5'd0, 5'd10: inverse_select = 4'd12;
+      5'd1, 5'd12: inverse_select = 4'd13;
+      5'd2, 5'd15: inverse_select = 4'd14;
+      5'd3, 5'd11: inverse_select = 4'd4;
+      5'd4, 5'd14: inverse_select = 4'd8;
+      5'd5, 5'd13: inverse_select = 4'd9;
+      default: inverse_select = 4'd0;
+    endcase
+  end
 
   // lane clock, with a hold for the lane pipeline
   logic lane_busy;
