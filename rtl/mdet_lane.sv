@@ -53,6 +53,8 @@ module mdet_lane #(
   input  logic [7:0]                   row_gain,
   input  logic signed [mdet_pkg::ENTRY_BITS-1:0] row_re [4],
   input  logic signed [mdet_pkg::ENTRY_BITS-1:0] row_im [4],
+  input  logic signed [mdet_pkg::ENTRY_BITS-1:0] held_column_re [4],
+  input  logic signed [mdet_pkg::ENTRY_BITS-1:0] held_column_im [4],
 
   // Gram products
   output logic                         gram_valid,
@@ -524,9 +526,8 @@ module mdet_lane #(
     end
   end
 
-  // entries of the A and B operands; a Gram index maps to (j, m), j <= m
+  // entry of the A operand; a Gram index maps to (j, m), j <= m
   logic [1:0] a_entry;
-  logic [1:0] b_entry;
   logic [1:0] gram_row;
   logic [1:0] gram_column;
   step_t      early_step;
@@ -548,6 +549,35 @@ module mdet_lane #(
 
   assign early_step = column_step(early_index);
 
+  // one-hot sources of the B operand, decoded a cycle ahead to keep the
+  // multiplier's operand mux shallow
+  logic       b_from_broadcast;
+  logic [3:0] b_from_work;
+  logic [3:0] b_from_row;
+  logic [3:0] b_from_recip;
+  logic [3:0] b_from_term;
+  logic [3:0] b_next;
+  logic       b_bank_op;
+
+  always_comb begin
+    b_next = 4'b0001 << early_index[1:0];
+    if (early_op == OP_GRAM) begin
+      b_next = 4'b0001 << gram_row;
+    end else if (early_op == OP_COLUMN) begin
+      b_next = 4'b0001 << early_step.b_entry;
+    end
+  end
+
+  assign b_bank_op = (early_op == OP_GRAM) || (early_op == OP_COLUMN && (early_step.kind == KIND_Z || early_step.kind == KIND_GAIN));
+
+  always_ff @(posedge clk) begin
+    b_from_broadcast <= (early_op == OP_EQUALIZE) || (early_op == OP_PREDICT) || (early_op == OP_TRACK);
+    b_from_work <= (b_bank_op && !early_bank) ? b_next : 4'd0;
+    b_from_row <= (b_bank_op && early_bank) ? b_next : 4'd0;
+    b_from_recip <= (early_op == OP_COLUMN && early_step.kind == KIND_V) ? b_next : 4'd0;
+    b_from_term <= (early_op == OP_COLUMN && early_step.kind == KIND_W) ? b_next : 4'd0;
+  end
+
   always_ff @(posedge clk) begin
     issue_op <= early_op;
     issue_index <= early_index[3:0];
@@ -561,7 +591,6 @@ module mdet_lane #(
     issue_save <= 1'b0;
     issue_inject <= 1'b0;
     a_entry <= (early_op == OP_GRAM) ? gram_column : early_index[1:0];
-    b_entry <= (early_op == OP_GRAM) ? gram_row : early_index[1:0];
     if (early_op == OP_COLUMN) begin
       issue_first <= early_step.first;
       issue_last <= early_step.last;
@@ -570,15 +599,12 @@ module mdet_lane #(
       issue_save <= early_step.save;
       issue_inject <= early_step.inject && early_valid;
       a_entry <= early_step.dest;
-      b_entry <= early_step.b_entry;
     end
   end
 
-  // W column terms: z, then v in its place; W entries; the parked W0 sum
+  // W column terms: z, then v in its place; the parked W0 sum
   logic signed [17:0]    term_re [4];
   logic signed [17:0]    term_im [4];
-  entry_t                column_entry_re [4];
-  entry_t                column_entry_im [4];
   logic signed [ACC-1:0] partial_re;
   logic signed [ACC-1:0] partial_im;
 
@@ -601,9 +627,7 @@ module mdet_lane #(
 
   always_comb begin
     logic [1:0] a_slot;
-    logic [1:0] b_slot;
     a_slot = a_entry;
-    b_slot = b_entry;
     operand_a_re = '0;
     operand_a_im = '0;
     operand_b_re = '0;
@@ -628,26 +652,18 @@ module mdet_lane #(
             operand_a_im = WIDE'(w_field(w_word1, 3));
           end
         endcase
-        operand_b_re = NARROW'(broadcast_re);
-        operand_b_im = NARROW'(broadcast_im);
       end
       OP_PREDICT: begin
         operand_a_re = WIDE'(row_h_re[a_slot]);
         operand_a_im = WIDE'(row_h_im[a_slot]);
-        operand_b_re = NARROW'(broadcast_re);
-        operand_b_im = NARROW'(broadcast_im);
       end
       OP_TRACK: begin
         operand_a_re = WIDE'(track_error_re);
         operand_a_im = WIDE'(track_error_im);
-        operand_b_re = NARROW'(broadcast_re);
-        operand_b_im = NARROW'(broadcast_im);
       end
       OP_GRAM: begin
         operand_a_re = WIDE'(issue_h_re[a_slot]);
         operand_a_im = WIDE'(issue_h_im[a_slot]);
-        operand_b_re = NARROW'(issue_h_re[b_slot]);
-        operand_b_im = NARROW'(issue_h_im[b_slot]);
       end
       default: begin
         case (issue_a_source)
@@ -664,26 +680,22 @@ module mdet_lane #(
             operand_a_re = WIDE'(issue_h_re[0]) <<< (14 - B);
             operand_a_im = WIDE'(issue_h_im[0]) <<< (14 - B);
           end
+          // the gains read this lane's W column back from the hub's rows
           default: begin
-            operand_a_re = WIDE'(column_entry_re[a_slot]);
-            operand_a_im = WIDE'(column_entry_im[a_slot]);
-          end
-        endcase
-        case (issue_kind)
-          KIND_V: begin
-            operand_b_re = NARROW'({1'b0, inverse_recip[b_slot]});
-          end
-          KIND_W: begin
-            operand_b_re = NARROW'(term_re[b_slot][13:0]);
-            operand_b_im = NARROW'(term_im[b_slot][13:0]);
-          end
-          default: begin
-            operand_b_re = NARROW'(issue_h_re[b_slot]);
-            operand_b_im = NARROW'(issue_h_im[b_slot]);
+            operand_a_re = WIDE'(held_column_re[a_slot]);
+            operand_a_im = WIDE'(held_column_im[a_slot]);
           end
         endcase
       end
     endcase
+    operand_b_re = NARROW'(broadcast_re) & {NARROW{b_from_broadcast}};
+    operand_b_im = NARROW'(broadcast_im) & {NARROW{b_from_broadcast}};
+    for (int e = 0; e < 4; e++) begin
+      operand_b_re = operand_b_re | (NARROW'(work_re[e]) & {NARROW{b_from_work[e]}}) | (NARROW'(row_h_re[e]) & {NARROW{b_from_row[e]}})
+                   | (NARROW'({1'b0, inverse_recip[e]}) & {NARROW{b_from_recip[e]}}) | (NARROW'(term_re[e][13:0]) & {NARROW{b_from_term[e]}});
+      operand_b_im = operand_b_im | (NARROW'(work_im[e]) & {NARROW{b_from_work[e]}}) | (NARROW'(row_h_im[e]) & {NARROW{b_from_row[e]}})
+                   | (NARROW'(term_im[e][13:0]) & {NARROW{b_from_term[e]}});
+    end
   end
 
   // starting value of a W column sum
@@ -754,30 +766,29 @@ module mdet_lane #(
     end
   end
 
+  // The stage registers load every cycle: a product is only used with its valid flag.
   always_ff @(posedge clk) begin
-    if (issue_valid) begin
-      product_rr[0] <= operand_a_re * low_b_re;
-      product_ii[0] <= operand_a_im * low_b_im;
-      product_ri[0] <= operand_a_re * low_b_im;
-      product_ir[0] <= operand_a_im * low_b_re;
-      product_rr[1] <= operand_a_re * high_b_re;
-      product_ii[1] <= operand_a_im * high_b_im;
-      product_ri[1] <= operand_a_re * high_b_im;
-      product_ir[1] <= operand_a_im * high_b_re;
-      p1_init_re <= init_re;
-      p1_init_im <= init_im;
-      p1_op <= issue_op;
-      p1_index <= issue_index;
-      p1_first <= issue_first;
-      p1_last <= issue_last;
-      p1_kind <= issue_kind;
-      p1_dest <= a_entry;
-      p1_save <= issue_save;
-      p1_inject <= issue_inject;
-      p1_negate_ii <= (issue_mode == MODE_STRAIGHT);
-      p1_negate_ri <= (issue_mode == MODE_CONJ_B);
-      p1_negate_ir <= (issue_mode == MODE_CONJ_A);
-    end
+    product_rr[0] <= operand_a_re * low_b_re;
+    product_ii[0] <= operand_a_im * low_b_im;
+    product_ri[0] <= operand_a_re * low_b_im;
+    product_ir[0] <= operand_a_im * low_b_re;
+    product_rr[1] <= operand_a_re * high_b_re;
+    product_ii[1] <= operand_a_im * high_b_im;
+    product_ri[1] <= operand_a_re * high_b_im;
+    product_ir[1] <= operand_a_im * high_b_re;
+    p1_init_re <= init_re;
+    p1_init_im <= init_im;
+    p1_op <= issue_op;
+    p1_index <= issue_index;
+    p1_first <= issue_first;
+    p1_last <= issue_last;
+    p1_kind <= issue_kind;
+    p1_dest <= a_entry;
+    p1_save <= issue_save;
+    p1_inject <= issue_inject;
+    p1_negate_ii <= (issue_mode == MODE_STRAIGHT);
+    p1_negate_ri <= (issue_mode == MODE_CONJ_B);
+    p1_negate_ir <= (issue_mode == MODE_CONJ_A);
   end
 
   // second product stage: complex sum and accumulation
@@ -998,10 +1009,6 @@ module mdet_lane #(
       if (track || r1_kind == KIND_W) begin
         r2_re <= sat_entry(64'(rounded_re));
         r2_im <= sat_entry(64'(rounded_im));
-      end
-      if (!track && r1_kind == KIND_W) begin
-        column_entry_re[r1_dest] <= sat_entry(64'(rounded_re));
-        column_entry_im[r1_dest] <= sat_entry(64'(rounded_im));
       end
       if (!track && r1_kind == KIND_Z) begin
         term_re[r1_dest] <= sat_term(64'(rounded_re));
