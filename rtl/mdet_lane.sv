@@ -453,7 +453,7 @@ module mdet_lane #(
   localparam logic [1:0] A_INVERSE = 2'd0;
   localparam logic [1:0] A_TERM = 2'd1;
   localparam logic [1:0] A_FIRST = 2'd2;
-  localparam logic [1:0] A_COLUMN = 2'd3;
+  localparam logic [1:0] A_HELD = 2'd3;
 
   localparam logic [1:0] INIT_NONE = 2'd0;
   localparam logic [1:0] INIT_H = 2'd1;
@@ -477,10 +477,10 @@ module mdet_lane #(
   // after its producer, even with units back to back, except the gains,
   // which need one unit between them and the last W step. The W0 sum is
   // parked in the partial register around the W1 steps, and W3 takes the
-  // rounding stage in the W0 issue, which does not use it.
+  // rounding stage of the first W0 step, which does not round.
   function automatic step_t column_step(input logic [4:0] step);
     step_t s;
-    s = '{KIND_GAIN, MODE_STRAIGHT, A_COLUMN, step[1:0], step[1:0], 1'b1, 1'b1, INIT_NONE, 1'b0, 1'b0};
+    s = '{KIND_GAIN, MODE_STRAIGHT, A_HELD, step[1:0], step[1:0], 1'b1, 1'b1, INIT_NONE, 1'b0, 1'b0};
     case (step)
       5'd0:  s = '{KIND_Z, MODE_CONJ_B, A_INVERSE, 2'd0, 2'd3, 1'b1, 1'b0, INIT_H, 1'b0, 1'b0};
       5'd1:  s = '{KIND_Z, MODE_CONJ_B, A_INVERSE, 2'd1, 2'd3, 1'b0, 1'b0, INIT_NONE, 1'b0, 1'b0};
