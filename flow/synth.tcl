@@ -14,8 +14,8 @@ foreach master $sram_masters {
 read_slang --top $top {*}$rtl_files
 hierarchy -check -top $top
 
-# Elaborate and flatten
-synth -flatten -top $top -run :fine
+# Elaborate and flatten, with Booth multipliers
+synth -flatten -booth -top $top -run :fine
 synth -top $top -run fine:
 chformal -remove
 opt_clean -purge
