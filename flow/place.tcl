@@ -23,9 +23,11 @@ foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${port}_buffer
 }
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout. The kit allows 2.5 ns of slew, so
+# long wires are buffered by length, which the sizing-only timing repair
+# below cannot do.
 estimate_parasitics -placement
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $repair_wire_length
 
 # Repair setup by sizing and cloning. Buffering here strings long chains of
 # rebuffer cells along critical paths, which legalization then stretches.
@@ -35,6 +37,11 @@ report_worst_slack -max
 # Legalize
 detailed_placement
 optimize_mirroring
+
+# Repair setup again on the legal placement, and legalize the resized cells
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
+detailed_placement
 check_placement -verbose
 
 # Report timing

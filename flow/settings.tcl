@@ -90,6 +90,7 @@ set sdc_shift constraints/mdet_shift.sdc
 
 # Placement repair
 set port_buffer sg13g2_buf_4
+set repair_wire_length 300
 set cell_padding 0
 set slew_margin 20
 set cap_margin 20
