@@ -40,6 +40,88 @@ def fullscale_override(h):
     return h
 
 
+# Tone whose lane 1 prediction error is driven into negative saturation. Its
+# antenna 1 samples are chosen against the decisions, first to throw the tracked
+# row far off with the largest step, then to meet that row with the opposite sign.
+# The refresh after data symbol 1 rebuilds the tone's filter from the tracked rows.
+OVERSHOOT_TONE = 9
+OVERSHOOT_MU = 2
+
+
+def lane_error(h_row, decisions, sample, entry_bits):
+    """Lane prediction error before its saturation."""
+    acc = (0, 0)
+    for k in range(4):
+        acc = model.cadd(acc, model.cmul(h_row[k], decisions[k]))
+    return model.rnd((sample[0] << (entry_bits - 3)) - acc[0], 9 - model.ERROR_FRAC)
+
+
+def data_step(h, w, samples, entry_bits):
+    """Return the lane 1 error and the rows after tracking, as the model does for one data tone."""
+    decisions = [model.decide(model.equalize(w[k], samples, entry_bits), 3) for k in range(4)]
+    error = lane_error(h[1], decisions, samples[1], entry_bits)
+    rows = [model.track(h[i], model.predict_error(h[i], decisions, samples[i], entry_bits), decisions,
+                        OVERSHOOT_MU, entry_bits) for i in range(4)]
+    return error, rows
+
+
+def climb(rng, score):
+    """Samples of one tone that maximize score, by a random local search."""
+    samples = [(int(rng.integers(-2048, 2048)), int(rng.integers(-2048, 2048))) for _ in range(4)]
+    best = score(samples)
+    for _ in range(4000):
+        trial = [list(value) for value in samples]
+        for _ in range(int(rng.integers(1, 3))):
+            antenna = int(rng.integers(0, 4))
+            part = int(rng.integers(0, 2))
+            step = int(rng.choice([16, 128, 1024, 4096]))
+            trial[antenna][part] = int(np.clip(trial[antenna][part] + rng.integers(-step, step + 1), -2048, 2047))
+        trial = [tuple(value) for value in trial]
+        value = score(trial)
+        if value >= best:
+            samples, best = trial, value
+    return samples, best
+
+
+def overshoot_packet(rng, entry_bits, noise):
+    """A 4-stream 64-QAM packet whose tone OVERSHOOT_TONE saturates lane 1's error negative in data symbol 1."""
+    records, sent, noise_power = channel.make_packet(rng, 4, 3, 56, 3, 30, 20.0)
+    tones = 56
+    cover = np.array(model.P_MATRIX)
+    while True:
+        # D-LTFs through a strong random channel
+        gains = (rng.normal(size=(4, 4)) + 1j * rng.normal(size=(4, 4))) * 500.0
+        ltf = []
+        for n in range(4):
+            received = gains @ cover[:, n].astype(complex)
+            re, im = channel.quantize(received)
+            ltf.append([(int(re[a]), int(im[a])) for a in range(4)])
+        h = [[(0, 0)] * 4 for _ in range(4)]
+        for n in range(4):
+            for i in range(4):
+                for k in range(4):
+                    h[i][k] = model.ltf_accumulate(h[i][k], ltf[n][i], cover[k][n], n == 0, entry_bits)
+        h = [[model.ltf_final(h[i][k], 4, entry_bits) for k in range(4)] for i in range(4)]
+        w, _, clamped = model.build_filter(h, noise, entry_bits)
+        if clamped:
+            continue
+
+        # throw the row off, then meet it
+        first, _ = climb(rng, lambda samples: data_step(h, w, samples, entry_bits)[0])
+        _, tracked = data_step(h, w, first, entry_bits)
+        second, error = climb(rng, lambda samples: -data_step(tracked, w, samples, entry_bits)[0])
+        if -error < -(1 << (entry_bits + 5)) - 1024:
+            break
+
+    # place the tone's samples
+    for n in range(4):
+        records[n * tones + OVERSHOOT_TONE]["data"] = model.pack_samples(ltf[n])
+        records[n * tones + OVERSHOOT_TONE]["ltf_sign"] = 0
+    records[4 * tones + OVERSHOOT_TONE]["data"] = model.pack_samples(first)
+    records[5 * tones + OVERSHOOT_TONE]["data"] = model.pack_samples(second)
+    return records, sent, noise_power
+
+
 def case_packets(name, rng, entry_bits):
     """Return (list of packets as (records, noise_power)), settings."""
     if name == "workload":
@@ -69,6 +151,10 @@ def case_packets(name, rng, entry_bits):
     if name == "pilots":
         packets = [channel.make_packet(rng, 2, 1, 56, 4, 25, 200.0, tpilot=True)]
         return packets, dict(mu=5, pilot_mu=3)
+    if name == "overshoot":
+        noise_power = (channel.TARGET_RMS ** 2) * 10 ** (-30 / 10)
+        noise = channel.noise_setting(noise_power, entry_bits)
+        return [overshoot_packet(rng, entry_bits, noise)], dict(mu=OVERSHOOT_MU)
     raise ValueError(name)
 
 
@@ -82,7 +168,7 @@ def package_entry_bits():
     return int(match.group(1))
 
 
-CASES = ["workload", "streams", "short", "fullscale", "singular", "refresh16", "pilots"]
+CASES = ["workload", "streams", "short", "fullscale", "singular", "refresh16", "pilots", "overshoot"]
 
 
 def record_word(record):

@@ -1251,7 +1251,8 @@ module mdet_tb;
     check_counts(2, low_total, high_total, "the fullscale case");
   endtask
 
-  // 10: full-scale D-LTFs and a near-singular channel, with ring resets while clamp counts cross
+  // 10: full-scale D-LTFs, a near-singular channel and a saturated prediction error, with ring resets
+  // while clamp counts cross
   task automatic test_corner();
     logic [95:0] chain;
     int clamps_before;
@@ -1287,6 +1288,13 @@ module mdet_tb;
     configure_case();
     run_case(PACE_FULL, READY_HIGH, 1);
     check_counts(2, clamps_before + clamps_low(1), clamps_before + clamps_high(1), "the singular case");
+
+    // Saturate a lane's prediction error negative with the largest tracking step.
+    clamps_before = clamps_seen;
+    load_case("overshoot");
+    configure_case();
+    run_case(PACE_FULL, READY_HIGH, 1);
+    check_counts(3, clamps_before + clamps_low(1), clamps_before + clamps_high(1), "the overshoot case");
   endtask
 
   // 11: refresh share 16 and traveling pilots, with new settings committed in mid-packet
