@@ -38,9 +38,10 @@ report_worst_slack -max
 detailed_placement
 optimize_mirroring
 
-# Repair setup again on the legal placement, and legalize the resized cells
+# Repair setup again on the legal placement, buffers allowed now that
+# legalization moves them little, and legalize the changes
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -skip_buffering
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 
