@@ -384,6 +384,11 @@ module mdet_tb;
   int mismatch_count = 0;
   int packets_out = 0;
   bit quiet_until_data = 1'b0;
+
+  // After the last word of a stream the output register follows a pipeline that no longer moves,
+  // so every tout_ output must hold that word until the next tone goes in.
+  bit tail_hold = 1'b0;
+  logic [139:0] tail_word = '0;
   bit capacity_check = 1'b0;
 
   task automatic arm_stream(input int repeats);
@@ -458,6 +463,7 @@ module mdet_tb;
         last_activity = edge_count;
         if (!tone_is_ltf[index])
           quiet_until_data = 1'b0;
+        tail_hold = 1'b0;
       end
     end
   endtask
@@ -540,6 +546,10 @@ module mdet_tb;
     if (got[138])
       packets_out++;
     take_count++;
+    if (take_count == stream_words) begin
+      tail_hold = 1'b1;
+      tail_word = got;
+    end
     offer_seen = 1'b0;
     last_activity = edge_count;
   endtask
@@ -581,6 +591,8 @@ module mdet_tb;
         fail($sformatf("tout changed from %035h to %035h before tout_ready took it", held_word, got));
       if (tout_valid && quiet_until_data)
         fail("tout_valid rose with no data tone sent since the reset");
+      if (tail_hold && got != tail_word)
+        fail($sformatf("tout changed from the stream's last word %035h to %035h with no tone sent since", tail_word, got));
       // Take each offer once, so that a second transfer of the same tone is caught.
       if (tin_valid && tin_ready && !offering)
         fail("bench fault: a transfer on tin that the driver did not offer");
@@ -604,6 +616,7 @@ module mdet_tb;
   always @(negedge rst_n) begin
     after_edge_known = 1'b0;
     held_valid = 1'b0;
+    tail_hold = 1'b0;
     if (monitor_on) begin
       #0.001;
       if (tin_ready || tout_valid)
