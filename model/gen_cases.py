@@ -41,9 +41,9 @@ def fullscale_override(h):
 
 
 # Tone whose lane 1 prediction error is driven into negative saturation. Its
-# antenna 1 samples are chosen against the decisions, first to throw the tracked
-# row far off with the largest step, then to meet that row with the opposite sign.
-# The refresh after data symbol 1 rebuilds the tone's filter from the tracked rows.
+# data samples are searched, first to throw the tracked rows far off with the
+# largest step, then to meet lane 1's row with the opposite sign. The refresh
+# after data symbol 1 rebuilds the tone's filter from the tracked rows.
 OVERSHOOT_TONE = 9
 OVERSHOOT_MU = 2
 
@@ -109,8 +109,8 @@ def overshoot_packet(rng, entry_bits, noise):
         # throw the row off, then meet it
         first, _ = climb(rng, lambda samples: data_step(h, w, samples, entry_bits)[0])
         _, tracked = data_step(h, w, first, entry_bits)
-        second, error = climb(rng, lambda samples: -data_step(tracked, w, samples, entry_bits)[0])
-        if -error < -(1 << (entry_bits + 5)) - 1024:
+        second, depth = climb(rng, lambda samples: -data_step(tracked, w, samples, entry_bits)[0])
+        if depth > (1 << (entry_bits + 5)) + 1024:
             break
 
     # place the tone's samples
