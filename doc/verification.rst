@@ -45,6 +45,8 @@ Checks in every run
      - a word differs from the case, or more words come than the case gives
    * - output hold
      - ``tout_valid`` falls, or any ``tout_`` output changes, before ``tout_ready`` takes the word
+   * - output tail
+     - any ``tout_`` output changes after the last word of a stream is taken and before the next tone goes in
    * - handshake timing
      - ``tin_ready`` or ``tout_valid`` changes between two clock edges while only the bench's inputs moved
    * - reset
@@ -59,6 +61,8 @@ Checks in every run
      - ``PACKETS`` differs from the packets completed since the ring's reset, or ``CLAMPS`` lies outside its bound
    * - watchdog
      - a run passes its edge budget, or no transfer happens on ``tin``, ``tout`` or the ring for 30,000 edges
+
+Once the last word of a stream has been taken, the output register only follows a pipeline that no longer moves, although the lanes still write the refreshed filters of the last data symbol. Its outputs must therefore hold that word.
 
 The bound on ``CLAMPS`` comes from the files. A clamped factorization gives a zero gain on every stream, so the number of distinct filters with all gains zero seen in the output, plus the tones that the last data symbol refreshes (whose filters are never used), is an upper bound. Where ``NAME.count.hex`` has a third line, the count must match it exactly.
 
@@ -103,11 +107,13 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - ``singular``, ``fullscale``
      - Random settings written and read back with ``STATUS``, three updates in consecutive cycles (``STATUS`` bit 1 set), an edge with both ``ring_shift`` and ``ring_update`` (a shift only), an update during a core reset followed by twelve more shifts (the update's bytes must reach the core), and an update at 25 offsets across the reload transfer after a core reset. Checks ``PACKETS`` and ``CLAMPS``.
    * - ``corner``
-     - ``fullscale``, ``singular``
-     - Full-scale D-LTFs on one stream, and a near-singular channel with clamped pivots and zero gains. While the full-scale case's filters are built and its clamp counts cross to the ring, the ring is reset every 200 to 600 edges, so status transfers are cut and their counts lost. The core must keep its settings, and the singular case must then add exactly its own count to ``CLAMPS``.
+     - ``fullscale``, ``singular``, ``overshoot``
+     - Full-scale D-LTFs on one stream, a near-singular channel with clamped pivots and zero gains, and a prediction error at its negative limit. While the full-scale case's filters are built and its clamp counts cross to the ring, the ring is reset every 200 to 600 edges, so status transfers are cut and their counts lost. The core must keep its settings, and the singular and overshoot cases must then each add exactly their own count to ``CLAMPS``.
    * - ``refresh``
      - ``refresh16``, then ``pilots``
      - Refresh share 16 with settings other than the reset values, and a traveling-pilot packet, which the base revision equalizes and tracks from decisions. Both go in as one stream. The pilots case's settings are written while the first packet runs, so the first packet must keep its own settings, and the second, queued behind it in the buffer, must start on the new ones.
+
+The ``overshoot`` case sends one 4-stream 64-QAM packet on 56 tones with ``MU`` at 2, the largest tracking step. For tone 9, ``model/gen_cases.py`` searches the samples of data symbol 0 that throw the tracked channel rows far off, and then those of data symbol 1 that meet the rows with the opposite sign, so the prediction error of lane 1 saturates at its negative limit. The refresh after data symbol 1 rebuilds the tone's filter from the tracked rows, and the saturated value shows in the tone's word of data symbol 2.
 
 In the ``backpressure`` run the bench counts the tones accepted since the tone of the last word taken. Tones leave the buffer in order, so that count is at least the number waiting in the buffer, and at most that number plus the tones that are equalized and not yet taken (four output credits and the sequencer's registers, eight in all). ``tin_ready`` must not be low while the count is under 512, and once ``tin_ready`` has been low for 200 edges with ``tout_ready`` low, the count must not exceed 520.
 
@@ -162,3 +168,29 @@ The sign-off tool builds the bench with Verilator and runs each entry of ``bench
 Run them with ``signoff run signoff/mdet.toml --only design,bench``. A run's log stands in ``build/signoff/mdet/bench/``. To repeat one run by hand, start the built program from the project's root with its plusargs. ``+mismatches=N`` lets a run go on to N mismatches before it fails, and ``+watchdog=N`` changes its edge budget.
 
 The bench does not exercise the scan ports, which it holds low. It does not reach the wrap of ``PACKETS`` at 256 or the saturation of ``CLAMPS`` at 255. The final revision's pilot tracking needs the final revision's cases.
+
+Mutant survivors
+----------------
+
+The sign-off tool runs the bench on mutants of the RTL (``signoff run signoff/mdet.toml --only mutants``). The checks below were written for mutants that survived an earlier draw, and each now fails at least one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - ``rtl/mdet_lane.sv:138``, the positive limit test of ``sat_error`` stuck at 1 in lane 1, so a negative saturation gives the positive limit
+     - the ``overshoot`` case in the ``corner`` run
+   * - ``rtl/mdet_lane.sv:253``, ``w_write`` stuck at 0 in ``w_read_last``, so a W write reloads a read register with the last read data
+     - the output tail check in the ``workload``, ``streams``, ``ring`` and ``corner`` runs, because the refresh writes after the last word change the gain bytes that the idle output register shows
+
+The survivors below cannot change any output, for the reasons given, within the limit stated for the last one. They stay survivors, because the tool's proof does not finish on them. For each one, every output was also compared at every clock edge with and without the mutant over the eleven runs and 24 further runs with other seeds, and no difference was found.
+
+``rtl/mdet_filter_factor.sv:424``, bit 11 of the negative limit of ``f_im``
+   The F entries are entries of Schur complements of the normalized Gram matrix, which is Hermitian and positive semidefinite with every diagonal entry at most 2^17. A pivot floor only adds to a diagonal entry, so the matrix stays semidefinite, and every F entry stays within the geometric mean of two diagonal entries, 2^17. For the same reason an L entry never exceeds 32 in magnitude, which is its own limit. The rounding of L to 12 fractional bits and the error of the reciprocal add a few hundred LSB at most, so F never comes near its limit of 2^19, and neither limit value can reach an output. A random search over quantized channels with nearly collinear columns and the smallest ``NOISE`` found no F entry above 131,058.
+
+``rtl/mdet_sequencer.sv:622``, the W row write enable stuck at 1, and ``slot_cycle == 4'd8`` inverted in it
+   In data mode the last unit of a refreshed row is issued in cycle 9 of a slot, and the row is ready 12 cycles later. That is cycle 5 of the next slot if it follows at once, and otherwise an earlier cycle of it or a cycle between slots. The first mutant writes half 0 of the row in every cycle from then until cycle 8, and the second in every slot cycle except cycle 8, which always includes cycles 2 to 7 of the slot that ends the wait. Both write the same word to the same address as the correct write in cycle 8, because the hub's rows and ``row_tone`` change only after the row is written. The equalization reads of the slot take the port first, the memory holds its read data through a write, and ``refresh_block`` keeps the refreshed tone from being read before both halves are written. Only the cycles in which the same word is written differ.
+
+``rtl/mdet_sequencer.sv:784``, ``mode == MODE_BUILD`` stuck at 1 in ``lane_busy``
+   The mutant keeps the lane and filter clocks running. The lane gates close only after seven cycles without a slot, a D-LTF, a build, a unit, an update tail or an open row, and the filter gate only when the refresh queue is empty as well. Every lane register then either loads under an enable that is low, or follows sequencer outputs that hold their idle values (a zero operand, no issue and no memory access) through a pipeline shorter than those seven cycles. A filter value reaches a lane register only through a product with the operand, which is zero while idle. A running clock therefore loads every lane register with the value it already holds. This was checked register by register for the lanes. In the filter, the factorization's idle issue has a zero operand and no accumulation, so its multiplier and accumulator settle in the same way. The other filter registers were not checked one by one, and for them the comparison above is the only evidence.
