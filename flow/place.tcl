@@ -39,9 +39,33 @@ detailed_placement
 optimize_mirroring
 
 # Repair setup again on the legal placement, buffers allowed now that
-# legalization moves them little, and legalize the changes
+# legalization moves them little
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+
+# Remove chains of rebuffer cells, which repair_timing strings along some
+# paths and then cannot mend, and size what is left. remove_buffers takes
+# the names, because with none it strips every buffer.
+set block [ord::get_db_block]
+set chained {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set source [[$inst findITerm A] getNet]
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+      lappend chained [$inst getName] [[$iterm getInst] getName]
+    }
+  }
+}
+set chained [lsort -unique $chained]
+puts "Removing [llength $chained] chained rebuffer cells"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering
+}
+
+# Legalize the changes
 detailed_placement
 check_placement -verbose
 
