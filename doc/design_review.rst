@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. A second reading of the plan and the requirements added the cases R1 to R6, and the plan's later changes (the 16-cycle slot and the training sign) were reviewed again in the same way, which gave the cases S1 onwards. Every accepted finding was fixed in the specification, and no requirement was eased.
+The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. A second reading of the plan and the requirements added the cases R1 to R6, and the plan's later changes were reviewed again in the same way: the 16-cycle slot and the training sign gave the cases S1 to S12, and the move of the W computation into the lanes gave T1 to T5. Every accepted finding was fixed in the specification, and no requirement was eased.
 
 The last column names the test or run that covers each finding. A finding whose run does not exist yet or does not pass is marked open.
 
@@ -195,3 +195,33 @@ The last column names the test or run that covers each finding. A finding whose 
      - Corrected in the specification.
      - none needed
      - closed
+   * - T1
+     - Gains from the diagonal of W H miss 1 - sigma^2 (G^-1)_kk by up to 169/256 on an unclamped, badly conditioned tone (B = 10, NOISE = 1), because the lanes' rounding of W is multiplied by the norms of W and h.
+     - high
+     - Partly fixed by T2, which keeps W's precision. The gain is now defined as the bias of the filter as stored, (W H)_kk, which is what the demapper sees, and the specification gives its distance from the exact reliability (2.2 steps rms, 41 at most over 3,000 random tones). Forming the exact value in the filter unit would need ten more products a tone in an engine that is already 86% busy.
+     - bench, every case (gains compared bit for bit with the model)
+     - open
+   * - T2
+     - v has a fixed scale, so on tones with a weak pivot or a low input level it uses 4 to 7 of its 14 bits, and W loses up to 5 bits (stream SINR 3.3 dB exact against -20.1 dB).
+     - medium
+     - A per-tone headroom c = clamp(floor((2B - 1 - n_min - e) / 2), 0, 13) moves the v terms up and W's shift takes it back. The filter unit computes it; the lanes are unchanged.
+     - bench, every case (headroom values 0 to 7 occur in the cases)
+     - open
+   * - T3
+     - At N_ST = 24 to 26 with M = 8 a symbol can need 120 refresh cycles against 104, so a rebuilt tone can miss the slot of its next use, and the plan neither gave the filter unit's latency nor said what a miss does.
+     - medium
+     - The specification states the latency (39 cycles) and that the sequencer holds a tone's slot until its rebuilt row is written, so a miss costs throughput, never a wrong result.
+     - scratch runs with a slowed filter unit (up to 900 cycles of latency) matched the model; bench run ``streams`` at 56 tones
+     - open
+   * - T4
+     - With sigma^2 = 4 NOISE squared H LSBs at B = 10 the settable SNRs jump from 36.1 dB to no noise.
+     - low
+     - NOISE now counts 16 squared input LSBs at every B (sigma^2 = NOISE << (2B - 20) squared H LSBs), so up to 42 dB can be set.
+     - bench, every case (settings from the model)
+     - open
+   * - T5
+     - W's scale is tied to the input LSB, so it saturates on 1.2% of tones at 6 dB below nominal level and 4.8% at 12 dB below.
+     - low
+     - No fix. The specification states the input level that the receiver's gain control must hold. A per-tone exponent in W's spare bits would remove it, at the cost of a variable shift in the latency path.
+     - none
+     - open

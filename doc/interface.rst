@@ -134,7 +134,7 @@ Equalized output
 
 MDET sends one word for every data tone, in the order the tones came in, and none for D-LTF tones. Once ``tout_valid`` is high it stays high, with every ``tout_`` output unchanged, until the demapper takes the word. ``tout_valid`` does not depend on ``tout_ready``. Stream *k* of a packet with N_STS at most *k* is sent as zero with a zero gain.
 
-The stream values are two's complement with 9 fractional bits, so a 64-QAM point of unit average energy at 7/sqrt(42) is 0x229 (553) after an ideal channel with ``NOISE`` at zero. The gain is an unsigned fraction in 1/256 steps. It is the reliability of the stream on that tone, 1 - sigma^2 (G^-1)_kk, where G is the tone's regularized Gram matrix, and it is zero on a tone whose factorization had to clamp a pivot.
+The stream values are two's complement with 9 fractional bits, so a 64-QAM point of unit average energy at 7/sqrt(42) is 0x229 (553) after an ideal channel with ``NOISE`` at zero. The gain is an unsigned fraction in 1/256 steps. It is the bias of the stream's filter on that tone, (W H)_kk, for the filter W as stored, which approximates the reliability 1 - sigma^2 (G^-1)_kk where G is the tone's regularized Gram matrix. It is zero on a tone whose factorization had to clamp a pivot.
 
 ``tout_ready`` may stay low for any time. The buffer then fills, and ``tin_ready`` falls once it holds 512 tones. No tone is lost or reordered.
 
@@ -186,7 +186,7 @@ An edge with both high shifts and ignores the update. Bytes 0 to 8 of the chain 
      - ``NOISE_HI``
      - 7:0
      - 0x01
-     - noise variance sigma^2, high byte; sigma^2 is 4 times the 16-bit value, in units of the square of an H entry's LSB
+     - noise variance sigma^2, high byte; sigma^2 per antenna is 16 times the 16-bit value, in squared input LSBs
    * - 2
      - ``MU``
      - 3:0

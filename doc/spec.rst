@@ -84,7 +84,7 @@ For D-LTF *n* and tone *t*, lane *i* adds P[k][n] s_t y_i to its entry H[i][k] f
 Filter build
 ^^^^^^^^^^^^
 
-After the last D-LTF tone, the filters of all tones are built in tone order. Each lane forms the ten products conj(H[i][j]) H[i][m] of its own row (j <= m), one per cycle. The filter unit sums them over the lanes into the Gram matrix, adds the noise variance to the diagonal, normalizes, and factors G = L D L^H with one shared reciprocal for the four pivots. A pivot below the floor is clamped to it, so a near-singular channel gives a finite filter, and every gain of that tone is set to zero. The filter unit forms U = L^-1 and hands U, the four reciprocals and their shifts to the lanes. Lane *i* computes column *i* of W = G^-1 H^H = U^H D^-1 U conj(h_i) from its own H row in 16 cycles (6 for U conj(h_i), 4 for D^-1, 6 for U^H), and 4 more cycles give its terms W[k][i] H[i][k] of the diagonal of W H. The filter unit transposes the columns so that lane *k* receives and writes row *k*, and sums the diagonal terms into the stream gains. In exact arithmetic the diagonal of W H equals 1 - sigma^2 (G^-1)_kk, the reliability of stream *k*.
+After the last D-LTF tone, the filters of all tones are built in tone order. Each lane forms the ten products conj(H[i][j]) H[i][m] of its own row (j <= m), one per cycle. The filter unit sums them over the lanes into the Gram matrix, adds the noise variance to the diagonal, normalizes, and factors G = L D L^H with one shared reciprocal for the four pivots. A pivot below the floor is clamped to it, so a near-singular channel gives a finite filter, and every gain of that tone is set to zero. The filter unit forms U = L^-1 and hands U, the four reciprocals and their shifts to the lanes. Lane *i* computes column *i* of W = G^-1 H^H = U^H D^-1 U conj(h_i) from its own H row in 16 cycles (6 for U conj(h_i), 4 for D^-1, 6 for U^H), and 4 more cycles give its terms W[k][i] H[i][k] of the diagonal of W H. The filter unit transposes the columns so that lane *k* receives and writes row *k*, and sums the diagonal terms into the stream gains. In exact arithmetic the diagonal of W H equals 1 - sigma^2 (G^-1)_kk, the reliability of stream *k*. The gain is taken from the filter as stored, so it is the bias that the demapper actually sees. On badly conditioned tones the rounding of W moves it away from the exact reliability (over 3,000 random four-stream tones at 30 dB and B = 10: 2.2 steps of 1/256 rms, 5% of the gains more than 4 steps off, 41 at most).
 
 The filter unit accepts a tone every 36 cycles, so the 242 filters of an 8 MHz packet are ready 8,712 cycles plus the pipeline's latency after the last D-LTF tone, against the 9,600 cycles of two symbol times. Data tones that arrive meanwhile wait in the tone buffer, and equalization of the packet starts once every filter is ready.
 
@@ -114,7 +114,7 @@ At 16 cycles a tone, the lanes serve 300 tones in a symbol time against the 242 
 Refresh
 ^^^^^^^
 
-In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt, where M is 8 or 16 from the ring. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. A rebuilt tone's refresh must finish within N_ST - 2 slots of its update, and up to three rebuilt tones can be in progress at once around the end of a symbol, so the sequencer serves them in order of their deadlines. On average a rebuilt tone gets 4M >= 32 refresh cycles against the 30 it needs (10 Gram, 16 W column and 4 gain terms), and the interface's minimum N_ST of 24 leaves room for the filter unit's latency. The last data symbol of a packet is refreshed like the others, in the refresh-only slots after the packet, and its filters are not used.
+In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt, where M is 8 or 16 from the ring. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. A rebuilt tone's refresh must finish within N_ST - 2 slots of its update, and up to three rebuilt tones can be in progress at once around the end of a symbol, so the sequencer serves them in order of their deadlines. The filter unit delivers U 39 cycles after a tone's last Gram product. If a rebuilt row is not written when its tone is due, the sequencer holds that tone's slot until it is, so results never depend on the timing and only the throughput drops. At N_ST = 24 to 26 and M = 8 this can happen with tones sent back to back, with up to four rebuilt tones in progress. On average a rebuilt tone gets 4M >= 32 refresh cycles against the 30 it needs (10 Gram, 16 W column and 4 gain terms), and the interface's minimum N_ST of 24 leaves room for the filter unit's latency. The last data symbol of a packet is refreshed like the others, in the refresh-only slots after the packet, and its filters are not used.
 
 Output
 ^^^^^^
@@ -142,7 +142,7 @@ All arithmetic is on two's complement integers. rnd(v, s) adds 2^(s-1) and shift
      - H = sat(rnd(acc, log2 N_LTF), B)
      - B bits
    * - Gram
-     - G[j][m] = sum over lanes of conj(H[i][j]) H[i][m], then G[j][j] += 4 NOISE
+     - G[j][m] = sum over lanes of conj(H[i][j]) H[i][m], then G[j][j] += NOISE << (2B - 20)
      - exact
    * - normalization
      - e = bitlength(max_j G[j][j]) - 17, Gn = sat(rnd(G, e), 18)
@@ -163,7 +163,7 @@ All arithmetic is on two's complement integers. rnd(v, s) adds 2^(s-1) and shift
      - U = L^-1: U[i][j] = sat(-L[i][j] - rnd(sum_j<k<i L[i][k] U[k][j], 12), 18)
      - Q5.12
    * - lane reciprocals
-     - n_min = min n_k, r_k = m_k >> 3 (13 bits), v shift s_k = n_k - n_min + 13, w = max(0, 33 + n_min + e - 3B)
+     - n_min = min n_k, r_k = m_k >> 3 (13 bits), headroom c = clamp(floor((2B - 1 - n_min - e) / 2), 0, 13), v shift s_k = n_k - n_min + 13 - c, w = max(0, 33 + n_min + e - 3B + c)
      -
    * - lane, U conj(h)
      - z_k = sat(rnd((conj(H[i][k]) << 12) + sum_j<k U[k][j] conj(H[i][j]), B - 2), 18)
@@ -193,7 +193,7 @@ All arithmetic is on two's complement integers. rnd(v, s) adds 2^(s-1) and shift
      - sat(rnd(x_k OUT_GAIN_k, 6), 12)
      - Q3.9
 
-W_SCALE is 4, so a W entry holds 2^(B+4) times the filter in streams per input LSB. The pivot floor of 128 is 2^-10 of the largest normalized Gram diagonal. A tone on which the weakest stream is more than about 30 dB below the strongest therefore clamps and is sent with zero gains, as an erasure, even where the channel is not near-singular. In 20,000 random 4x4 channels this is 0.12% of the tones at 30 dB SNR and 0.77% at 42 dB. MU values outside 2 to 12 act as 12.
+W_SCALE is 4, so a W entry holds 2^(B+4) times the filter in streams per input LSB. The pivot floor of 128 is 2^-10 of the largest normalized Gram diagonal. A tone on which the weakest stream is more than about 30 dB below the strongest therefore clamps and is sent with zero gains, as an erasure, even where the channel is not near-singular. In 20,000 random 4x4 channels this is 0.12% of the tones at 30 dB SNR and 0.77% at 42 dB. MU values outside 2 to 12 act as 12. W is scaled to the input LSB, so the input level must stay near its nominal 512 LSB rms per antenna: with four streams at 30 dB, W saturates on 0.2% of the tones at nominal level, 1.2% at 6 dB below and 4.8% at 12 dB below. The headroom c moves the lanes' v terms up on tones with a weak pivot or a low level, so they keep their 14 bits. NOISE counts 16 squared input LSBs at every B, so at B = 10 the highest settable SNR at nominal level is 42 dB.
 
 The reciprocal normalizes its input to m' in [1, 2), takes the segment from the two bits below the leading one and a 15-bit position t within the segment, and evaluates c3, then c2 + rnd(acc t, 15), c1 + rnd(acc t, 15) and c0 + rnd(acc t, 15). The coefficients are a cubic minimax fit of 1/m' on each quarter of [1, 2), found by the Remez exchange in ``model/gen_recip.py`` and rounded to 16 fractional bits. This follows the Horner-form polynomial approximation of the reference thesis (Benbouchama, "Contribution à l'implémentation des réseaux de neurones artificiels sur hardware reconfigurable FPGA", section II.2.2 d). Its error is at most 2.42 LSB of the result over every input, and the result lies in [2^15, 2^16 - 1].
 
@@ -243,32 +243,32 @@ The formats above come from a fixed-point study in the model, following the meth
      - B = 14
    * - 4 streams, 64-QAM, 30 dB, 60 Hz
      - -11.55
-     - -11.45
-     - -11.53
-     - -11.51
-     - -11.56
-     - -11.60
+     - -11.44
+     - -11.55
+     - -11.58
+     - -11.54
+     - -11.58
    * - 4 streams, 16-QAM, 20 dB, 60 Hz
      - -7.64
      - -7.64
      - -7.65
      - -7.67
      - -7.67
-     - -7.66
+     - -7.67
    * - 2 streams, 64-QAM, 30 dB, 200 Hz
      - -18.16
-     - -17.97
-     - -18.16
+     - -17.92
+     - -18.15
      - -18.24
-     - -18.27
+     - -18.24
      - -18.25
    * - 1 stream, 64-QAM, 35 dB, 200 Hz
      - -25.19
-     - -24.48
-     - -25.08
-     - -25.24
-     - -25.36
-     - -25.36
+     - -24.46
+     - -25.06
+     - -25.23
+     - -25.33
+     - -25.34
 
 The double-precision receiver has no tracking, which is why the model can come out slightly better. At B = 12 the fixed-point receiver is within 0.1 dB of double precision in every condition, and B = 10 loses up to 0.7 dB on one stream at 35 dB. B is 10, the smallest size, because the first synthesis came out far above the planned cell count (see the run records). The lanes' 14-bit v and its shift of 13 were chosen from the same study: a shift two steps larger costs 0.36 dB with four streams at B = 12, and smaller shifts gain nothing. The four-stream figures are set by the random channels, whose worst tones are badly conditioned, and not by word size. W_SCALE was set from the same study: one step larger saturates W on weak tones and costs 2 dB with four streams.
 

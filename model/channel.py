@@ -117,6 +117,6 @@ def make_packet(rng, nsts, modulation, tone_count, data_symbols, snr_db, doppler
 
 
 def noise_setting(noise_power, entry_bits):
-    """NOISE register value for a noise variance per antenna in input LSB^2."""
-    value = noise_power * 2.0 ** (2 * (entry_bits - 12)) / (1 << model.NOISE_SHIFT)
+    """NOISE register value for a noise variance per antenna in input LSB^2 (16 LSB^2 a step)."""
+    value = noise_power / 16.0
     return int(max(1, min(0xFFFF, round(value))))

@@ -14,7 +14,6 @@ HUB_BITS = 18
 F_BITS = 20
 L_FRAC = 12
 PIVOT_FLOOR = 128
-NOISE_SHIFT = 2
 ERROR_FRAC = 4
 
 # W entries carry 2^(ENTRY_BITS + W_SCALE) times the filter in streams per input LSB
@@ -156,7 +155,8 @@ def build_filter(h, noise, entry_bits, nsts=4):
         for i in range(4):
             total = cadd(total, lane_products[i][index])
         gram[(j, m)] = total
-    sigma2 = noise << NOISE_SHIFT
+    # noise register in units of 16 input LSB^2, so 2^(2B - 20) H-LSB^2
+    sigma2 = noise << (2 * entry_bits - 20)
     for j in range(4):
         gram[(j, j)] = cadd(gram[(j, j)], (sigma2, 0))
 
@@ -212,8 +212,10 @@ def build_filter(h, noise, entry_bits, nsts=4):
     # reciprocals for the lanes on the smallest pivot's exponent
     nmin = min(rn)
     recip = [rm[k] >> 3 for k in range(4)]
-    v_shift = [rn[k] - nmin + V_SHIFT for k in range(4)]
-    w_shift = max(0, 50 + nmin + exponent - 3 * entry_bits - V_SHIFT - W_SCALE)
+    # move the v terms up on tones with a weak pivot or a low level
+    headroom = max(0, min(V_SHIFT, (2 * entry_bits - 1 - nmin - exponent) >> 1))
+    v_shift = [rn[k] - nmin + V_SHIFT - headroom for k in range(4)]
+    w_shift = max(0, 50 + nmin + exponent - 3 * entry_bits - V_SHIFT - W_SCALE + headroom)
 
     # lanes: column i of W = U^H D^-1 U conj(h_i)
     w = [[None] * 4 for _ in range(4)]

@@ -31,9 +31,10 @@ module mdet_filter_gram #(
   logic signed [RAW_BITS-1:0] sum_im;
 
   // sum over the lanes
-  // The noise loading joins the sum on the diagonal.
+  // The noise loading joins the sum on the diagonal. NOISE counts 16 input
+  // LSB^2, which is 2^(2B - 20) squared H LSBs, and PRODUCT_BITS is 2B + 1.
   assign diagonal = (gram_index == 4'd0) || (gram_index == 4'd4) || (gram_index == 4'd7) || (gram_index == 4'd9);
-  assign loading = diagonal ? RAW_BITS'({noise, 2'd0}) : '0;
+  assign loading = diagonal ? (RAW_BITS'(noise) <<< (PRODUCT_BITS - 21)) : '0;
   assign sum_re = RAW_BITS'(gram_re[0]) + RAW_BITS'(gram_re[1]) + RAW_BITS'(gram_re[2]) + RAW_BITS'(gram_re[3]) + loading;
   assign sum_im = RAW_BITS'(gram_im[0]) + RAW_BITS'(gram_im[1]) + RAW_BITS'(gram_im[2]) + RAW_BITS'(gram_im[3]);
 

@@ -41,19 +41,28 @@ module mdet_filter_hold #(
   assign nmin_high = (recip_exponent[2] < recip_exponent[3]) ? recip_exponent[2] : recip_exponent[3];
   assign nmin = (nmin_low < nmin_high) ? nmin_low : nmin_high;
 
+  // headroom of the lanes' terms
+  // Tones with a weak pivot or a low level move their v terms up by this
+  // many bits, and W's shift takes them back, so v keeps its 14 bits.
+  logic signed [7:0] headroom_raw;
+  logic [3:0]        headroom;
+
+  assign headroom_raw = 8'(2 * ENTRY_BITS - 1) - 8'(nmin) - 8'(exponent);
+  assign headroom = (headroom_raw <= 8'sd0) ? 4'd0 : (headroom_raw >= 8'sd26) ? 4'd13 : 4'(headroom_raw >>> 1);
+
   // shifts of the lanes' terms and of W
-  // The W shift peaks at 26 (B = 10, largest Gram diagonal, n = 18), so six
-  // bits hold it.
+  // The W shift peaks at 39 (B = 10, largest Gram diagonal, n = 18, full
+  // headroom), so six bits hold it.
   logic [4:0]        vshift_next [4];
   logic signed [7:0] shift_next;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      vshift_next[k] = recip_exponent[k] - nmin + 5'd13;
+      vshift_next[k] = recip_exponent[k] - nmin + 5'd13 - 5'(headroom);
     end
   end
 
-  assign shift_next = 8'(nmin) + 8'(exponent) + 8'sd33 - 8'(3 * ENTRY_BITS);
+  assign shift_next = 8'(nmin) + 8'(exponent) + 8'sd33 - 8'(3 * ENTRY_BITS) + 8'(headroom);
 
   // hold the factors until the release
   logic signed [17:0] held_re [6];
