@@ -61,11 +61,7 @@ set hold_margin 0.05
 set setup_repair_margin 0.0
 set repair_max_buffer_percent 20
 
-# Global routing, with less of Metal2 and Metal3 given to the router
-set layer_adjustment(Metal2) 0.65
-set layer_adjustment(Metal3) 0.5
-set layer_adjustment(Metal4) 0.15
-set layer_adjustment(Metal5) 0.15
+# Global routing, with the layer adjustments of the placement's settings
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
