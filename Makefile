@@ -8,7 +8,7 @@ FLOW_BUILD := build/flow
 RTL_FILES ?= rtl/mdet_pkg.sv $(filter-out rtl/mdet_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 OPENROAD := openroad -no_splash -exit
 PYTHON_ODB := openroad -python -no_splash -exit
-export FLOW_BUILD RTL_FILES
+export FLOW_BUILD RTL_FILES PLACE_GLOBAL_ONLY
 
 .PHONY: all synth floorplan pdn scan place flow-checks early check-floorplan \
   test-check-floorplan test-flow-checks congestion ci-flow ci clean-flow FORCE
@@ -115,8 +115,17 @@ ci-flow:
 	  else echo "FAIL: flow $$step"; failed=1; fi; \
 	done; exit $$failed
 
+# Testbench, coverage and mutants, judged by the sign-off command
+ci-function:
+	@if signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants --out build/ci/function; \
+	then echo "PASS: function"; else echo "FAIL: function"; exit 1; fi
+
+# Flow through global placement, in a folder of its own
+ci-place:
+	@$(MAKE) --no-print-directory ci-flow FLOW_BUILD=build/ci/flow PLACE_GLOBAL_ONLY=1
+
 # The test command
-CI_TARGETS := ci-flow
+CI_TARGETS := ci-function ci-place
 ci:
 	@status=0; for target in $(CI_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
@@ -128,3 +137,37 @@ clean-flow:
 FORCE:
 
 -include flow/backend.mk
+
+# Own gate-level checks: scan shift through every chain, and no control
+# output unknown after reset, each also run on a netlist broken on purpose
+OWN_NETLIST ?= $(FLOW_BUILD)/final.v
+OWN_BUILD := $(FLOW_BUILD)/own
+.PHONY: scan-shift test-scan-shift xcheck test-xcheck own-checks
+
+scan-shift: $(OWN_NETLIST)
+	scripts/scan_shift.sh $(OWN_NETLIST) $(OWN_BUILD)/scan
+
+test-scan-shift: $(OWN_NETLIST)
+	@mkdir -p $(OWN_BUILD)
+	python3 tests/cases/netlist_faults.py chain $(OWN_NETLIST) $(OWN_BUILD)/bad_chain.v
+	@if scripts/scan_shift.sh $(OWN_BUILD)/bad_chain.v $(OWN_BUILD)/scan_bad | grep '^SCAN' | sed 's/^/    bad netlist: /'; \
+	  test $${PIPESTATUS[0]} -eq 0; then \
+	  echo "scan_shift.sh passed a netlist with a cut chain"; exit 1; \
+	else \
+	  echo "scan_shift.sh failed on the cut chain, as it must"; \
+	fi
+
+xcheck: $(OWN_NETLIST)
+	scripts/xcheck.sh $(OWN_NETLIST) $(OWN_BUILD)/xcheck
+
+test-xcheck: $(OWN_NETLIST)
+	@mkdir -p $(OWN_BUILD)
+	python3 tests/cases/netlist_faults.py reset $(OWN_NETLIST) $(OWN_BUILD)/bad_reset.v
+	@if scripts/xcheck.sh $(OWN_BUILD)/bad_reset.v $(OWN_BUILD)/xcheck_bad | grep '^XCHECK' | sed 's/^/    bad netlist: /'; \
+	  test $${PIPESTATUS[0]} -eq 0; then \
+	  echo "xcheck.sh passed a netlist with an unknown control output"; exit 1; \
+	else \
+	  echo "xcheck.sh failed on the unknown control output, as it must"; \
+	fi
+
+own-checks: scan-shift test-scan-shift xcheck test-xcheck check-floorplan clock-report test-clock-report

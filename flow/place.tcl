@@ -23,6 +23,12 @@ foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${port}_buffer
 }
 
+# Stop after global placement when only the placed checks are wanted (CI)
+if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
+  write_db $build_dir/placed.odb
+  exit
+}
+
 # Repair slew, capacitance and fanout. The kit allows 2.5 ns of slew, so
 # long wires are buffered by length, which the sizing-only timing repair
 # below cannot do.

@@ -115,14 +115,22 @@ for {set chain 0} {$chain < 7} {incr chain} {
 }
 set chains(7) [serpentine $domain(ring_clk) $band]
 
-# Keep a synchronizer's first stage off the end of a chain
+# Tell whether a flop has a reset, not a reset pin tied off
+proc has_reset {inst} {
+  set source [driver_of [$inst findITerm RESET_B]]
+  expr {$source ne "" && ![string match sg13g2_tie* [[$source getMaster] getName]]}
+}
+
+# End each chain on a flop with a reset that is no synchronizer's first
+# stage, so scan_out is known after reset in functional mode
 for {set chain 0} {$chain < 8} {incr chain} {
   set members $chains($chain)
   set last [expr {[llength $members] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {
-    if {[[lindex $members $index] getName] ni $first_stages} break
+    set inst [lindex $members $index]
+    if {[$inst getName] ni $first_stages && [has_reset $inst]} break
   }
-  if {$index < 0} { error "chain $chain holds only synchronizer first stages" }
+  if {$index < 0} { error "chain $chain holds no flop with a reset that may end it" }
   if {$index != $last} {
     set members [linsert [lreplace $members $index $index] end [lindex $members $index]]
   }
@@ -147,8 +155,20 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
   }
   set output [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$output getNet]
   $output disconnect
   $output connect $source
+
+  # Remove the buffers that drove the tied-off output and now drive nothing
+  while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    set driver [lindex [$old_net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} break
+    set next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old_net
+    set old_net $next
+  }
   puts "Chain $chain: [llength $chains($chain)] flops"
 }
 

@@ -1,7 +1,8 @@
 # Placed design with an overlapping macro and a floating supply pin
 
 # Start from the placed design
-read_db build/flow/placed.odb
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+read_db $build_dir/placed.odb
 set block [ord::get_db_block]
 
 # Move H1 onto H0
@@ -19,5 +20,5 @@ foreach inst [$block getInsts] {
   }
 }
 
-file mkdir build/flow/bad_checks
-write_db build/flow/bad_checks/placed.odb
+file mkdir $build_dir/bad_checks
+write_db $build_dir/bad_checks/placed.odb
