@@ -117,14 +117,27 @@ set capacitance_scale(typical) 1.0
 # so write the database first.
 proc extract_corners {stem corners {loaded ""}} {
   if {$loaded eq ""} { set loaded $corners }
+
+  # Take each cut's resistance from the technology LEF, as sign-off does
   set lef [open $::tech_lef]
-  set text [regsub -all {#[^\n]*} [read $lef] ""]
-  close $lef
-  foreach {-> name body} [regexp -all -inline {LAYER\s+(\S+)\s*\n(.*?)\nEND\s+\1} $text] {
-    if {[regexp {TYPE\s+CUT} $body] && [regexp {RESISTANCE\s+([\d.eE+-]+)\s*;} $body -> ohms]} {
-      [[ord::get_db_tech] findLayer $name] setResistance $ohms
+  set layer ""
+  set cut 0
+  foreach line [split [read $lef] "\n"] {
+    set line [regsub {#.*} $line ""]
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.eE+-]+)\s*;} $line -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+      set cut 0
     }
   }
+  close $lef
+
+  # Extract once, and scale the capacitance for each corner
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::rcx_rules
   write_spef $stem.spef

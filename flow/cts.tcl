@@ -45,13 +45,15 @@ set core_ux [to_um [$core xMax]]
 set core_width [expr {$core_ux - $core_lx}]
 set center_x [expr {($core_lx + $core_ux) / 2}]
 
-# Add a placed buffer between a net and a new net of its own
+# Add a placed buffer between a net and a new net of its own. The net is
+# named apart from the buffer, since a SPEF reader takes a node of a net
+# named like an instance for that instance's pin.
 proc add_buffer {name cell x y input} {
   set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
   set master [$inst getMaster]
   $inst setLocation [expr {[to_dbu $x] - [$master getWidth] / 2}] [expr {[to_dbu $y] - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
