@@ -6,14 +6,25 @@ read_db $build_dir/final.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# Find the register that drives tout_valid
+# Find the register that drives tout_valid, through the port buffers
+set net [[$block findBTerm tout_valid] getNet]
 set register ""
-foreach iterm [[[$block findBTerm tout_valid] getNet] getITerms] {
-  if {[$iterm isOutputSignal]} { set register [$iterm getInst] }
+while {$register eq ""} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { error "tout_valid has no driver" }
+  set master [[$driver getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    set register $driver
+  } elseif {[string match sg13g2_buf_* $master]} {
+    set net [[$driver findITerm A] getNet]
+  } else {
+    error "tout_valid is driven by $master, not by a register through buffers"
+  }
 }
-if {$register eq "" || ![string match sg13g2_sdf* [[$register getMaster] getName]]} {
-  error "tout_valid is not driven straight from a register"
-}
+puts "Delaying the clock of [$register getName]"
 
 # Put a chain of ten buffers in front of its clock pin
 set clock_pin [$register findITerm CLK]
@@ -24,7 +35,7 @@ for {set stage 0} {$stage < 10} {incr stage} {
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block late_clock_$stage]
+  set net [odb::dbNet_create $block late_clock_${stage}_net]
   [$buffer findITerm X] connect $net
 }
 $clock_pin disconnect
