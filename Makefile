@@ -33,8 +33,9 @@ endef
 # Run one stage with its log, and time it
 define run_stage
 	@echo "== $(1)"
-	@start=$$(date +%s); $(2) 2>&1 | tee $(FLOW_BUILD)/$(1).log; \
-	  echo "== $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/times.log
+	@start=$$(date +%s); $(2) 2>&1 | tee $(FLOW_BUILD)/$(1).log; status=$${PIPESTATUS[0]}; \
+	  echo "== $(1) took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(FLOW_BUILD)/times.log; \
+	  exit $$status
 endef
 
 $(FLOW_BUILD)/synth.digest: $(SYNTH_INPUTS) FORCE

@@ -23,8 +23,13 @@ foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name ${port}_buffer
 }
 
-# Stop after global placement when only the placed checks are wanted (CI)
+# Stop after global placement when only the placed checks are wanted (CI):
+# legalize and connect the port buffers' supplies, and skip the repairs
 if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  report_worst_slack -max > $report_dir/place_wns.txt
   write_db $build_dir/placed.odb
   exit
 }

@@ -2,10 +2,14 @@ include = "signoff/mdet.limits.toml"
 design = "design.json"
 patience = 4
 
+# build folder of the flow run to judge
+[vars]
+build = "build/mdet"
+
 [files]
-synth = "build/mdet/synth.v"
-odb = "build/mdet/final.odb"
-gds = "build/mdet/final.gds"
+synth = "$build/synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,7 +1,7 @@
 # Floorplan that breaks its targets
 
 # Start from the placed design
-set build_dir build/flow
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 read_db $build_dir/placed.odb
 set block [ord::get_db_block]
 
