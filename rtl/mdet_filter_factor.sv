@@ -302,7 +302,6 @@ module mdet_filter_factor #(
   post_t      post;
   logic [2:0] post_index;
   post_t      sum_post;
-  logic [2:0] sum_index;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -312,8 +311,19 @@ module mdet_filter_factor #(
     end
   end
 
-  // find the next sum step's operation
-  assign {sum_post, sum_index} = post_at(next_step + 6'd1);
+  // decode the sum step's operation two steps ahead
+  post_t      early_post;
+  logic [2:0] early_index;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      {early_post, early_index} <= {P_NONE, 3'd0};
+      sum_post <= P_NONE;
+    end else begin
+      {early_post, early_index} <= post_at(next_step + 6'd3);
+      sum_post <= early_post;
+    end
+  end
 
   // shift of l from the newest 1/d
   logic [4:0] lower_shift;
@@ -325,56 +335,59 @@ module mdet_filter_factor #(
   // add the base and the rounding
   // A result base - round(sum / 2^12) is (base * 2^12 + 2047 - sum) / 2^12
   // rounded down, so the base joins the last term's sum and the post step
-  // only shifts. A negated base -x is the inverted x above 2047 plus 2^12.
-  logic signed [39:0] offset_next_re;
-  logic signed [39:0] offset_next_im;
-  logic               unit_next_re;
-  logic               unit_next_im;
+  // only shifts.
+  function automatic logic signed [39:0] base(input logic signed [17:0] value);
+    return {{10{value[17]}}, value, 12'd2047};
+  endfunction
+
+  function automatic logic signed [39:0] negated_base(input logic signed [17:0] value);
+    logic signed [18:0] negated;
+    negated = -19'(value);
+    return {{9{negated[18]}}, negated, 12'd2047};
+  endfunction
+
+  // register the bases a step ahead
+  // Every base comes from entries that are final a step before it is
+  // needed, and only the rounding of l waits for the newest 1/d.
+  logic signed [39:0] base_re;
+  logic signed [39:0] base_im;
   logic signed [39:0] offset_re;
   logic signed [39:0] offset_im;
-  logic               unit_re;
-  logic               unit_im;
 
-  always_comb begin
-    offset_next_re = '0;
-    offset_next_im = '0;
-    unit_next_re = 1'b0;
-    unit_next_im = 1'b0;
-    case (sum_post)
-      P_LOWER: begin
-        offset_next_re = 40'sd1 <<< (length + 5'd2);
-        offset_next_im = 40'sd1 <<< (length + 5'd2);
-      end
+  always_ff @(posedge clk) begin
+    base_re <= '0;
+    base_im <= '0;
+    case (early_post)
       P_PIVOT: begin
-        case (sum_index)
-          3'd1: offset_next_re = {{10{gn_re[4][17]}}, gn_re[4], 12'd2047};
-          3'd2: offset_next_re = {{10{gn_re[7][17]}}, gn_re[7], 12'd2047};
-          default: offset_next_re = {{10{gn_re[9][17]}}, gn_re[9], 12'd2047};
+        case (early_index)
+          3'd1: base_re <= base(gn_re[4]);
+          3'd2: base_re <= base(gn_re[7]);
+          default: base_re <= base(gn_re[9]);
         endcase
       end
       P_FACTOR: begin
-        case (sum_index)
-          3'd0: begin offset_next_re = {{10{gn_re[5][17]}}, gn_re[5], 12'd2047}; offset_next_im = {{10{~gn_im[5][17]}}, ~gn_im[5], 12'd2047}; end
-          3'd1: begin offset_next_re = {{10{gn_re[6][17]}}, gn_re[6], 12'd2047}; offset_next_im = {{10{~gn_im[6][17]}}, ~gn_im[6], 12'd2047}; end
-          default: begin offset_next_re = {{10{gn_re[8][17]}}, gn_re[8], 12'd2047}; offset_next_im = {{10{~gn_im[8][17]}}, ~gn_im[8], 12'd2047}; end
+        case (early_index)
+          3'd0: begin base_re <= base(gn_re[5]); base_im <= negated_base(gn_im[5]); end
+          3'd1: begin base_re <= base(gn_re[6]); base_im <= negated_base(gn_im[6]); end
+          default: begin base_re <= base(gn_re[8]); base_im <= negated_base(gn_im[8]); end
         endcase
-        unit_next_im = 1'b1;
       end
       P_UNIT: begin
-        offset_next_re = {{10{~l_re[sum_index][17]}}, ~l_re[sum_index], 12'd2047};
-        offset_next_im = {{10{~l_im[sum_index][17]}}, ~l_im[sum_index], 12'd2047};
-        unit_next_re = 1'b1;
-        unit_next_im = 1'b1;
+        base_re <= negated_base(l_re[early_index]);
+        base_im <= negated_base(l_im[early_index]);
       end
       default: begin end
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    offset_re <= offset_next_re;
-    offset_im <= offset_next_im;
-    unit_re <= unit_next_re;
-    unit_im <= unit_next_im;
+  always_comb begin
+    if (sum_post == P_LOWER) begin
+      offset_re = 40'sd1 <<< (length + 5'd2);
+      offset_im = 40'sd1 <<< (length + 5'd2);
+    end else begin
+      offset_re = base_re;
+      offset_im = base_im;
+    end
   end
 
   logic signed [39:0] acc_re;
@@ -397,12 +410,8 @@ module mdet_filter_factor #(
     .accumulate (issue.accumulate),
     .negate     (issue.negate),
     .direct     (signed'({1'b0, mantissa})),
-    .load_re    ('0),
-    .load_im    ('0),
     .offset_re  (offset_re),
     .offset_im  (offset_im),
-    .unit_re    (unit_re),
-    .unit_im    (unit_im),
     .acc_re     (acc_re),
     .acc_im     (acc_im)
   );

@@ -22,7 +22,6 @@ module mdet_recip (
   logic [17:0]        normalized;
   logic [1:0]         segment;
   logic [T_BITS-1:0]  fraction;
-  logic signed [16:0] horner;
   logic signed [16:0] factor;
   logic signed [17:0] addend;
   logic signed [32:0] product;
@@ -54,50 +53,59 @@ module mdet_recip (
     end
   end
 
+  // select the coefficients a step ahead
+  // The factor and the addend of each Horner step sit in registers, so the
+  // step starts straight at its multiplier.
+  function automatic logic signed [16:0] first_factor(input logic [1:0] at);
+    case (at)
+      2'd0: return -17'sd651;
+      2'd1: return -17'sd290;
+      2'd2: return -17'sd148;
+      default: return -17'sd83;
+    endcase
+  endfunction
+
+  function automatic logic signed [17:0] first_addend(input logic [1:0] at);
+    case (at)
+      2'd0: return 18'sd3890;
+      2'd1: return 18'sd2024;
+      2'd2: return 18'sd1182;
+      default: return 18'sd749;
+    endcase
+  endfunction
+
+  function automatic logic signed [17:0] second_addend(input logic [1:0] at);
+    case (at)
+      2'd0: return -18'sd16346;
+      2'd1: return -18'sd10472;
+      2'd2: return -18'sd7276;
+      default: return -18'sd5347;
+    endcase
+  endfunction
+
+  function automatic logic signed [17:0] last_addend(input logic [1:0] at);
+    case (at)
+      2'd0: return 18'sd65535;
+      2'd1: return 18'sd52428;
+      2'd2: return 18'sd43690;
+      default: return 18'sd37449;
+    endcase
+  endfunction
+
   always_ff @(posedge clk) begin
     if (start) begin
       length_held <= length;
       segment <= normalized[16:15];
       fraction <= normalized[14:0];
+      factor <= first_factor(normalized[16:15]);
+      addend <= first_addend(normalized[16:15]);
+    end else if (phase[0]) begin
+      factor <= step[16:0];
+      addend <= second_addend(segment);
+    end else if (phase[1]) begin
+      factor <= step[16:0];
+      addend <= last_addend(segment);
     end
-  end
-
-  // select the coefficients
-  always_comb begin
-    factor = horner;
-    addend = 18'sd0;
-    case (phase)
-      3'b001: begin
-        case (segment)
-          2'd0: factor = -17'sd651;
-          2'd1: factor = -17'sd290;
-          2'd2: factor = -17'sd148;
-          default: factor = -17'sd83;
-        endcase
-        case (segment)
-          2'd0: addend = 18'sd3890;
-          2'd1: addend = 18'sd2024;
-          2'd2: addend = 18'sd1182;
-          default: addend = 18'sd749;
-        endcase
-      end
-      3'b010: begin
-        case (segment)
-          2'd0: addend = -18'sd16346;
-          2'd1: addend = -18'sd10472;
-          2'd2: addend = -18'sd7276;
-          default: addend = -18'sd5347;
-        endcase
-      end
-      default: begin
-        case (segment)
-          2'd0: addend = 18'sd65535;
-          2'd1: addend = 18'sd52428;
-          2'd2: addend = 18'sd43690;
-          default: addend = 18'sd37449;
-        endcase
-      end
-    endcase
   end
 
   // take a Horner step
@@ -105,12 +113,6 @@ module mdet_recip (
   // addend in the product's sum.
   assign product = factor * signed'({1'b0, fraction});
   assign step = (34'(product) + 34'sd16384 + (34'(addend) <<< T_BITS)) >>> T_BITS;
-
-  always_ff @(posedge clk) begin
-    if (phase[0] || phase[1]) begin
-      horner <= step[16:0];
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (phase[2]) begin
