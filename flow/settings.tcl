@@ -41,7 +41,10 @@ set site CoreSite
 set row_height 3.78
 set west_strip 30.0
 set macro_gap 40.0
-set column_gaps [list $macro_gap $macro_gap $macro_gap]
+# The middle row is a wall on Metal1 to Metal4, and the first global route
+# found 5,611 of its 5,884 congested cells over it with 40 um gaps, so the
+# gaps between the columns are widened where the outline has room.
+set column_gaps [list 200.0 200.0 200.0]
 set south_gaps [list $macro_gap $macro_gap $macro_gap]
 set macro_halo 10.0
 set pin_layer_vertical Metal2
