@@ -71,7 +71,7 @@ test-clock-report: $(FLOW_BUILD)/final.gds
 # Everything from a clean checkout to GDS and the views, then sign-off and
 # the own layout checks. It takes hours, so it runs outside CI.
 SIGNOFF_BUILD := build/mdet
-SIGNOFF_CHECKS := clock-report test-clock-report check-floorplan
+SIGNOFF_CHECKS := clock-report test-clock-report check-floorplan scan-shift test-scan-shift xcheck test-xcheck
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
 	$(MAKE) --no-print-directory FLOW_BUILD=$(SIGNOFF_BUILD) finish views
