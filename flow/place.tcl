@@ -25,7 +25,7 @@ foreach port {scan_en scan_mode} {
 
 # Stop after global placement when only the placed checks are wanted (CI):
 # legalize and connect the port buffers' supplies, and skip the repairs
-if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY)} {
+if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY) eq "1"} {
   detailed_placement
   global_connect
   estimate_parasitics -placement
