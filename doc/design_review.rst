@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. A second reading of the plan and the requirements added the cases R1 to R6, and the plan's later changes were reviewed again in the same way: the 16-cycle slot and the training sign gave the cases S1 to S12, and the move of the W computation into the lanes gave T1 to T5. Every accepted finding was fixed in the specification, and no requirement was eased.
 
-The last column names the test or run that covers each finding. A finding whose run does not exist yet or does not pass is marked open.
+The last column names the test or run that covers each finding. Closed means that run exists and passes at commit dd11c6d (``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants``); a finding whose run does not exist yet, does not pass or does not show the case is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -26,25 +26,25 @@ The last column names the test or run that covers each finding. A finding whose 
      - high
      - Slots of 16 cycles with refresh in every data symbol (see R2), so the lanes gain 58 tones a symbol and the buffer drains in about eight symbols.
      - bench run ``short``: last tone's latency printed
-     - open
+     - closed
    * - 3
      - Four D-LTFs of +2,000 on one stream sum to 8,000, saturate a 12-bit entry at 2,047 and leave 512 after scaling. A separate scaling pass would cost 968 H-port cycles.
      - high
      - Two guard bits per component during the D-LTFs, and the 1/N_LTF scaling with rounding in the last D-LTF's write.
-     - bench run ``fullscale`` against the model
-     - open
+     - bench run ``corner`` (case ``fullscale``) against the model
+     - closed
    * - 4
      - Per-packet controls through the ring apply only at the next packet start, so a 2-stream packet after a 4-stream one is despread with all four rows of P.
      - high
      - Packet-start fields on ``tin_``, valid with the packet's first tone.
      - bench run ``streams`` (N_STS 4, 1, 2, 3 in a row)
-     - open
+     - closed
    * - 5
      - A toggle from the ring to the core breaks under a reset of one domain: after a core reset alone the core runs on defaults or older settings depending on the parity of earlier writes.
      - high
      - Four-phase request and acknowledge, each domain's reset state seen by the other, a reload request when the core's reset ends, updates deferred while the core is in reset.
      - bench runs ``core_reset``, ``ring_reset``, ``both_resets``
-     - open
+     - closed
    * - 6
      - A clock trunk fed from the west edge puts the ``tout_`` registers 1.5 to 2.4 ns after the ``tin_`` registers, against 500 ps for port registers.
      - high
@@ -55,20 +55,20 @@ The last column names the test or run that covers each finding. A finding whose 
      - A rebuilt filter written in place serves the same symbol or the next depending on where the share lies, so the model and the RTL would disagree.
      - medium
      - Symbol s rebuilds tones with r mod M = s mod M, each after its own update, so a new filter first serves symbol s+1.
-     - bench runs ``workload`` and ``refresh16`` against the model
-     - open
+     - bench runs ``workload`` and ``refresh`` (case ``refresh16``) against the model
+     - closed
    * - 8
      - In a 1- or 2-stream packet the absent columns keep the previous packet's channel, and phantom decisions corrupt the update.
      - medium
      - The first D-LTF writes, absent columns are written zero, absent decisions are zero and never update.
      - bench run ``streams``
-     - open
+     - closed
    * - 9
      - Status sent back by a toggle loses events 25 ns apart and can capture mixed bits.
      - medium
      - The same request and acknowledge as the settings, with counts collected in the core between transfers.
      - bench run ``ring``
-     - open
+     - closed
    * - 10
      - A 2x2 block of buffer macros (873 um wide) in lane 0's column (820 um) cut lane 0 in two on Metal1 to Metal4.
      - medium
@@ -86,25 +86,25 @@ The last column names the test or run that covers each finding. A finding whose 
      - low
      - A second pair of operand registers for word 1. The latency table gives 11 of 13 cycles.
      - bench run ``latency``
-     - open
+     - closed
    * - R1
      - The D-LTF's per-tone training value is never removed. A tone with training value -1 stores H = -h, equalizes every point inverted, and tracking cannot see it because (-h)(-x) matches y.
      - high
      - ``tin_ltf_sign`` carries the training value, and the estimator multiplies y by it before accumulation. The model draws training values of both signs.
      - every bench case (half the tones have training value -1)
-     - open
+     - closed
    * - R2
      - Filters are not refreshed until the buffer empties. A demapper that takes one tone every 19 cycles delays refresh by about 43 symbols, and at exactly 242 tones a symbol forever.
      - high
      - Refresh in every data symbol. The slot is always 16 cycles with 4 refresh cycles, and M is 8 or 16, so a rebuilt tone has at least 32 cycles against 26.
      - bench runs ``workload`` and ``backpressure`` against the model
-     - open
+     - closed
    * - R3
      - A packet that starts in the 20 or so cycles after a core reset, before the reload arrives, runs entirely on reset values.
      - high
      - ``tin_ready`` stays low after a core reset until the reload has been committed, or starts at once with reset values if the ring is in reset.
      - bench run ``core_reset``
-     - open
+     - closed
    * - R4
      - A ring reset just before the core captures the settings clears the ring's bytes inside the capture window and leaves a torn configuration in the running core.
      - high
@@ -122,7 +122,7 @@ The last column names the test or run that covers each finding. A finding whose 
      - medium
      - The ring copies its bytes into a pending register at the update pulse and defers only the transfer.
      - bench run ``ring`` (update during core reset, then more shifting)
-     - open
+     - closed
    * - S1
      - Every tone writes the four single-port buffer memories. A symbol sent on 242 consecutive cycles during D-LTF processing needs about 272 accesses in 242 cycles.
      - high
@@ -140,24 +140,24 @@ The last column names the test or run that covers each finding. A finding whose 
      - medium
      - Tones marked ``tin_pilot`` are sliced as BPSK in both revisions, in the model and the RTL.
      - every bench case (pilot tones in every data symbol)
-     - open
+     - closed
    * - S4
      - At N_ST = 8 a rebuilt tone has 24 refresh cycles before it comes round again, against 26. Up to three rebuilt tones overlap at a symbol's end.
      - medium
      - The interface's minimum N_ST is 24. The sequencer serves rebuilt tones in order of their deadlines.
      - bench run ``streams`` (56 tones) and the model comparison of every case
-     - open
+     - closed
    * - S5
      - The last data symbol's rebuilt tones have no slots to run in, or would run on the next packet's channel and settings.
      - medium
      - Refresh-only slots after the packet's last tone, before the next packet's first tone leaves the buffer.
      - bench run ``streams`` (``CLAMPS`` compared with the model)
-     - open
+     - closed
    * - S6
      - H = diag(40, 1600, 1600, 1600) clamps its third pivot, and every gain of the tone is zero, although the channel is well conditioned.
      - medium
      - No fix. The pivot floor bounds the range of the 18-bit normalized Gram at about 30 dB between the strongest and the weakest stream of a tone. Such tones are sent with zero gains, which the demapper treats as erasures (0.12% of tones at 30 dB SNR). The specification states the limit.
-     - ``model/study.py`` conditions; bench run ``singular``
+     - ``model/study.py`` conditions; bench run ``corner`` (case ``singular``)
      - open
    * - S7
      - Budgets rest on an input pacing that the plan never states. D-LTFs sent as bursts delay the filter build past 9,600 cycles.
@@ -170,7 +170,7 @@ The last column names the test or run that covers each finding. A finding whose 
      - medium
      - The core's reload request is a level that the ring serves whenever it is out of reset, and a core that sees the ring in reset while waiting starts with its reset values.
      - bench run ``both_resets``
-     - open
+     - closed
    * - S9
      - The interface gave 0x0B8 for a 64-QAM point at 7/sqrt(42); the model gives 0x229.
      - low
@@ -181,8 +181,8 @@ The last column names the test or run that covers each finding. A finding whose 
      - rnd(2047, 2) = 512 does not fit 10 bits, so a B-bit scaled input would wrap at full scale for B = 10 or 11.
      - low
      - The scaled input is carried with B+1 bits.
-     - bench run ``fullscale``, at the chosen ``ENTRY_BITS``
-     - open
+     - bench run ``corner`` (case ``fullscale``), at ENTRY_BITS 10
+     - closed
    * - S11
      - The reset minimum was given as 160 ns and as 20 ``clk`` periods, which is 167 ns.
      - low
@@ -200,13 +200,13 @@ The last column names the test or run that covers each finding. A finding whose 
      - high
      - Partly fixed by T2, which keeps W's precision. The gain is now defined as the bias of the filter as stored, (W H)_kk, which is what the demapper sees, and the specification gives its distance from the exact reliability (2.2 steps rms, 41 at most over 3,000 random tones). Forming the exact value in the filter unit would need ten more products a tone in an engine that is already 86% busy.
      - bench, every case (gains compared bit for bit with the model)
-     - open
+     - closed
    * - T2
      - v has a fixed scale, so on tones with a weak pivot or a low input level it uses 4 to 7 of its 14 bits, and W loses up to 5 bits (stream SINR 3.3 dB exact against -20.1 dB).
      - medium
      - A per-tone headroom c = clamp(floor((2B - 1 - n_min - e) / 2), 0, 13) moves the v terms up and W's shift takes it back. The filter unit computes it; the lanes are unchanged.
      - bench, every case (headroom values 0 to 7 occur in the cases)
-     - open
+     - closed
    * - T3
      - At N_ST = 24 to 26 with M = 8 a symbol can need 120 refresh cycles against 104, so a rebuilt tone can miss the slot of its next use, and the plan neither gave the filter unit's latency nor said what a miss does.
      - medium
@@ -218,7 +218,7 @@ The last column names the test or run that covers each finding. A finding whose 
      - low
      - NOISE now counts 16 squared input LSBs at every B (sigma^2 = NOISE << (2B - 20) squared H LSBs), so up to 42 dB can be set.
      - bench, every case (settings from the model)
-     - open
+     - closed
    * - T5
      - W's scale is tied to the input LSB, so it saturates on 1.2% of tones at 6 dB below nominal level and 4.8% at 12 dB below.
      - low

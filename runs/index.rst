@@ -24,3 +24,30 @@ Each row is a run that decided something. Figures come from the run's own report
      - -
      - -
      - 1,404,865
+   * - :doc:`002 <002_placement>`
+     - 8360cee
+     - placement, stopped in repair
+     - -10.98
+     - -8,186
+     - -
+     - -
+     - -
+     - 1,246,079
+   * - :doc:`003 <003_placement>`
+     - dd11c6d
+     - placement, stopped in repair
+     - -5.15
+     - -5,761
+     - -
+     - -
+     - -
+     - 1,259,461
+   * - :doc:`004 <004_backend_trials>`
+     - stand-in netlist
+     - detailed route, 4 iterations
+     - -3.70
+     - -191
+     - -0.69
+     - 15,301
+     - 12,555
+     - 545,297
