@@ -1,33 +1,57 @@
 # MDET
 
-MDET is the four-stream MIMO detector and channel tracker of an 802.11ah (Wi-Fi HaLow) access-point baseband. It estimates each tone's 4x4 channel from the D-LTFs, builds an MMSE filter per tone by LDL factorization, equalizes every data tone into four streams with per-stream gains, and tracks the channel through the packet. It is built in IHP SG13G2 at 120 MHz, with about 31,000 cells and twelve SRAMs, hardened flat.
+MDET is the four-stream MIMO detector and channel tracker of an 802.11ah (Wi-Fi HaLow) access-point baseband. It estimates each tone's 4x4 channel from the D-LTFs, builds an MMSE filter per tone by LDL factorization of the noise-regularized Gram matrix, equalizes every data tone into four streams with per-stream gains, and tracks the channel through the packet from its own decisions. It is built in IHP SG13G2 at 120 MHz with twelve SRAMs, hardened flat.
 
-The specification is [doc/spec.rst](doc/spec.rst), the ports and registers are in [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
+![MDET after global placement](runs/layout_placed.png)
 
-## Status
+The picture is the CI placement of commit 1eac1e2, drawn by scripts/layout_picture.py: three rows of SRAMs with the logic channels between them, west edge on the left.
 
-The design is not signed off. This section is replaced as results come in.
+The design is **not signed off**. The RTL passes its testbench bit for bit against the reference model, with coverage and mutants at the sign-off bars, and the flow runs through placement. Placed timing, the clock tree, routing and sign-off are open (see Status).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 120 MHz | not measured yet | |
-| Cycles per tone, sustained | at most 19 | not measured yet | |
-| Latency, filters ready, buffer empty | at most 13 cycles | not measured yet | |
-| Filters ready after the last D-LTF | at most 9,600 cycles | not measured yet | |
-| Cells | about 31,000 | not measured yet | |
-| Utilization at the floorplan | 48% | not measured yet | |
+| Cycles per tone, sustained | at most 19 | 16 | bench `workload`, commit 377becd |
+| Latency, filters ready, buffer empty | at most 13 cycles | 11 | bench `latency`, commit 377becd |
+| Filters ready after the last D-LTF | at most 9,600 cycles | 8,801 | bench `workload`, commit 377becd |
+| Core clock, slow corner | 120 MHz (8.333 ns) | not met: -3.74 ns after sizing repair, -5.15 ns after legalization | run 003, commit dd11c6d |
+| Logic cells | about 31,000 (ceiling 93,000) | 91,459 at ENTRY_BITS 10 | run 003 synthesis |
+| Utilization at the floorplan | 48% | 47.8% (core 3,680.64 x 1,220.94 um) | CI placement, commit 1eac1e2 |
 | Static IR drop | within 3% per rail | not measured yet | |
+| Final revision | same outline and pins, at most 56% | not built yet | |
+
+## Status
+
+Closed:
+- Specification, interface, clocking, verification and integration pages in doc/, and the review table in doc/design_review.rst.
+- Bit-accurate reference model with its fixed-point study (model/), and the testbench cases it writes (tests/cases/).
+- Full RTL (rtl/), with ENTRY_BITS set to 10 after the first synthesis.
+- Testbench (tb/): eleven runs, all passing; `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants` passes, with four mutant survivors argued in doc/verification.rst.
+- Constraints for the `func` and `shift` modes, and the flow through synthesis, floorplan, power grid, scan insertion and placement, with its checks.
+- Own checks: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on a netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay (scripts/clock_report.tcl). Each is shown to fail on a bad input.
+
+Open:
+- Placed timing at the slow corner misses the period by several nanoseconds; the worst paths are in the lanes' multiply stages, the filter unit's multiply-accumulate engine and the operands broadcast to the lanes (runs/003_placement.rst). A rework of the lanes that meets the period without wires would add about 7,000 cells and cross the cell ceiling, so it is not in.
+- The cell count is three times the plan's estimate and 2% under the sign-off ceiling (runs/001_first_synthesis.rst).
+- Clock tree, routing, GDS, the ECO stage and the full `signoff run` have been run only on trial placements; no routed result of the real design exists yet. `make signoff` is written but has not been run end to end.
+- The RTL is not frozen.
+- The final revision (traveling pilots) is not built; the reference model already has it.
+- Latency for a tone that arrives while a slot is running is up to 26 cycles (doc/design_review.rst, R5).
+
+The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the sign-off command, which judges every result), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`.
+The project needs these installed tools: `signoff` (the sign-off command, which judges every result), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, GNU make and bash, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, flow through global placement, early sign-off, floorplan targets |
-| `python3 model/gen_cases.py` | writes the testbench cases into tests/cases from the reference model |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, then the flow through global placement with the flow checks, early sign-off and the floorplan targets (about 20 minutes) |
+| `make place` | synthesis, floorplan, power grid, scan and placement with timing repair, in build/flow |
+| `make finish` | clock tree, global and detailed routing, ECO, fill and GDS |
+| `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/mdet.toml` and the own checks (hours) |
+| `python3 model/gen_cases.py` | writes the testbench cases from the reference model |
 | `python3 model/study.py` | the fixed-point study |
 
-Build results go under `build/`, which may be a link to a cache folder.
+Build results go under `build/`, which may be a link to a cache folder. Each stage saves a database and reruns only when its inputs' content changes.
