@@ -51,3 +51,12 @@ Each row is a run that decided something. Figures come from the run's own report
      - 15,301
      - 12,555
      - 545,297
+   * - :doc:`005 <005_placement_spread>`
+     - 0a84732
+     - global placement, analysis and placement trials
+     - -6.38
+     - -5,692
+     - -
+     - -
+     - -
+     - 1,274,343

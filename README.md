@@ -13,8 +13,8 @@ The design is **not signed off**. The RTL passes its testbench bit for bit again
 | Cycles per tone, sustained | at most 19 | 16 | bench `workload`, commit 377becd |
 | Latency, filters ready, buffer empty | at most 13 cycles | 11 | bench `latency`, commit 377becd |
 | Filters ready after the last D-LTF | at most 9,600 cycles | 8,801 | bench `workload`, commit 377becd |
-| Core clock, slow corner | 120 MHz (8.333 ns) | not met: -3.74 ns after sizing repair, -5.15 ns after legalization | run 003, commit dd11c6d |
-| Logic cells | about 31,000 (ceiling 93,000) | 91,459 at ENTRY_BITS 10 | run 003 synthesis |
+| Core clock, slow corner | 120 MHz (8.333 ns) | met without wires (+0.40 ns); not met placed: -3.74 ns after sizing repair, -5.15 ns after legalization | runs 005 and 003 |
+| Logic cells | about 31,000 (ceiling 93,000) | 91,750 at ENTRY_BITS 10 (sign-off `size`) | run 005, commit 0a84732 |
 | Utilization at the floorplan | 48% | 47.8% (core 3,680.64 x 1,220.94 um) | CI placement, commit 1eac1e2 |
 | Static IR drop | within 3% per rail | not measured yet | |
 | Final revision | same outline and pins, at most 56% | not built yet | |
@@ -30,10 +30,11 @@ Closed:
 - Own checks: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on a netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay (scripts/clock_report.tcl). Each is shown to fail on a bad input.
 
 Open:
-- Placed timing at the slow corner misses the period by several nanoseconds; the worst paths are in the lanes' multiply stages, the filter unit's multiply-accumulate engine and the operands broadcast to the lanes (runs/003_placement.rst). A rework of the lanes that meets the period without wires would add about 7,000 cells and cross the cell ceiling, so it is not in.
+- Placed timing at the slow corner misses the period by several nanoseconds. The synthesized netlist meets the period without wires (+0.40 ns), so the loss is in placement: the placer spreads each lane's registers over most of the die's length, and the wires land inside the lanes' multi-level paths (runs/005_placement_spread.rst). Holding each lane between its own memories is the next step; the placer's own regions fail on this outline, and a trial that draws the lanes into their boxes before legalization has no repaired figure yet.
 - The cell count is three times the plan's estimate and 2% under the sign-off ceiling (runs/001_first_synthesis.rst).
 - Clock tree, routing, GDS, the ECO stage and the full `signoff run` have been run only on trial placements; no routed result of the real design exists yet. `make signoff` is written but has not been run end to end.
 - The RTL is not frozen.
+- The bench passes on the synthesized netlist (sign-off `gatesim`, synthesized half, run 005); the final-netlist half needs a routed database.
 - The final revision (traveling pilots) is not built; the reference model already has it.
 - Latency for a tone that arrives while a slot is running is up to 26 cycles (doc/design_review.rst, R5).
 
