@@ -83,7 +83,7 @@ Three ways of holding the lanes were tried on this database, each in its own ses
    * - lanes started at random places in their boxes, then global placement
      - no gain: the placer spread the lanes again (lane 0 from x 232 to 2,679), worst slack -6.39 ns after ``repair_design``
    * - lanes drawn into their boxes in their placed order, then legalization
-     - the lanes are compact (lane 0's registers from x 535 to 1,481, lane 3's from 1,234 to 1,996); legalization took 411 s with an average displacement of 32 um. ``repair_design`` on this placement ran for over 20 minutes without finishing its first pass and the session then stopped without a message, so there is no slack figure.
+     - the lanes are compact (lane 0's registers from x 535 to 1,481, lane 3's from 1,234 to 1,996); legalization took 411 s with an average displacement of 32 um. ``repair_design`` on this placement ran for over 20 minutes without finishing its first pass and the session then stopped without a message, so there is no slack figure. A second session on the legalized result, with gain-based buffering (``repair_design -buffer_gain 4.0``), stopped after 25 minutes with ``[ERROR EST-0104] inconsistent parasitics state``. The nets that the placer's buffers had split are whole again there: ``scan_en`` drives 10,198 pins and the core reset 10,146.
 
 Not run: repair on the drawn placement, a box for the filter unit, the clock tree and routing.
 
