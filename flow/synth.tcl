@@ -33,6 +33,12 @@ yosys setattr -set keep 1 t:*dff* n:*u_lane* %i
 # pair sums.
 yosys setattr -set keep 1 t:*dff* n:*u_exchange* %i
 yosys setattr -set keep 1 t:*dff* n:*u_gram* %i
+
+# Keep the sequencer's state and its four lane port copies apart, and the
+# estimator's per-lane controls. Each copy drives one lane only and can sit
+# near it; merged with the state, a copy also fed the sequencer's own logic.
+yosys setattr -set keep 1 t:*dff* n:*u_sequencer* %i
+yosys setattr -set keep 1 t:*dff* n:*u_chest* %i
 synth -flatten -booth -top $top -run coarse:fine
 
 # Map adders as Han-Carlson prefix trees. The default ripple carry took 6.0 ns

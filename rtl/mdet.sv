@@ -140,10 +140,10 @@ module mdet (
   logic       ltf_take;
   logic       ltf_pending;
   logic [8:0] tone_count;
-  logic [3:0] ltf_negate;
-  logic       ltf_first;
-  logic       ltf_last;
-  logic [1:0] ltf_shift;
+  logic [3:0] ltf_negate [4];
+  logic       ltf_first [4];
+  logic       ltf_last [4];
+  logic [1:0] ltf_shift [4];
   logic       ltf_final;
 
   mdet_clock_gate u_chest_gate (
@@ -176,20 +176,21 @@ module mdet (
   logic       filter_enable;
   logic       y_load;
   logic       advance;
-  logic       h_enable;
-  logic       h_write;
-  logic [8:0] h_address;
-  logic [1:0] h_read_target;
-  logic       h_write_track;
-  logic       w_enable;
-  logic       w_write;
-  logic [8:0] w_address;
-  logic       early_valid;
-  logic [2:0] early_op;
-  logic [4:0] early_index;
-  logic       early_bank;
-  logic       early_first;
-  logic       early_last;
+  logic       h_enable [4];
+  logic       h_write [4];
+  logic [8:0] h_address [4];
+  logic [1:0] h_read_target [4];
+  logic       h_write_track [4];
+  logic       w_enable [4];
+  logic       w_write [4];
+  logic [8:0] w_address [4];
+  logic       w_row_half [4];
+  logic       early_valid [4];
+  logic [2:0] early_op [4];
+  logic [4:0] early_index [4];
+  logic       early_bank [4];
+  logic       early_first [4];
+  logic       early_last [4];
   logic [1:0] nsts;
   logic [1:0] modulation;
   logic [4:0] track_shift;
@@ -244,6 +245,7 @@ module mdet (
     .w_enable        (w_enable),
     .w_write         (w_write),
     .w_address       (w_address),
+    .w_row_half      (w_row_half),
     .early_valid     (early_valid),
     .early_op        (early_op),
     .early_index     (early_index),
@@ -318,28 +320,29 @@ module mdet (
     .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
-    .h_enable         (h_enable),
-    .h_write          (h_write),
-    .h_address        (h_address),
-    .h_read_target    (h_read_target),
-    .h_write_track    (h_write_track),
-    .w_enable         (w_enable),
-    .w_write          (w_write),
-    .w_address        (w_address),
-    .early_valid      (early_valid),
-    .early_op         (early_op),
-    .early_index      (early_index),
-    .early_bank       (early_bank),
-    .early_first      (early_first),
-    .early_last       (early_last),
+    .h_enable         (h_enable[0]),
+    .h_write          (h_write[0]),
+    .h_address        (h_address[0]),
+    .h_read_target    (h_read_target[0]),
+    .h_write_track    (h_write_track[0]),
+    .w_enable         (w_enable[0]),
+    .w_write          (w_write[0]),
+    .w_address        (w_address[0]),
+    .w_row_half       (w_row_half[0]),
+    .early_valid      (early_valid[0]),
+    .early_op         (early_op[0]),
+    .early_index      (early_index[0]),
+    .early_bank       (early_bank[0]),
+    .early_first      (early_first[0]),
+    .early_last       (early_last[0]),
     .nsts             (nsts),
     .modulation       (modulation),
     .track_shift      (track_shift),
     .column_shift     (column_shift),
-    .ltf_negate       (ltf_negate),
-    .ltf_first        (ltf_first),
-    .ltf_last         (ltf_last),
-    .ltf_shift        (ltf_shift),
+    .ltf_negate       (ltf_negate[0]),
+    .ltf_first        (ltf_first[0]),
+    .ltf_last         (ltf_last[0]),
+    .ltf_shift        (ltf_shift[0]),
     .inverse_entry_re (inverse_entry_re),
     .inverse_entry_im (inverse_entry_im),
     .inverse_recip    (inverse_recip),
@@ -372,28 +375,29 @@ module mdet (
     .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
-    .h_enable         (h_enable),
-    .h_write          (h_write),
-    .h_address        (h_address),
-    .h_read_target    (h_read_target),
-    .h_write_track    (h_write_track),
-    .w_enable         (w_enable),
-    .w_write          (w_write),
-    .w_address        (w_address),
-    .early_valid      (early_valid),
-    .early_op         (early_op),
-    .early_index      (early_index),
-    .early_bank       (early_bank),
-    .early_first      (early_first),
-    .early_last       (early_last),
+    .h_enable         (h_enable[1]),
+    .h_write          (h_write[1]),
+    .h_address        (h_address[1]),
+    .h_read_target    (h_read_target[1]),
+    .h_write_track    (h_write_track[1]),
+    .w_enable         (w_enable[1]),
+    .w_write          (w_write[1]),
+    .w_address        (w_address[1]),
+    .w_row_half       (w_row_half[1]),
+    .early_valid      (early_valid[1]),
+    .early_op         (early_op[1]),
+    .early_index      (early_index[1]),
+    .early_bank       (early_bank[1]),
+    .early_first      (early_first[1]),
+    .early_last       (early_last[1]),
     .nsts             (nsts),
     .modulation       (modulation),
     .track_shift      (track_shift),
     .column_shift     (column_shift),
-    .ltf_negate       (ltf_negate),
-    .ltf_first        (ltf_first),
-    .ltf_last         (ltf_last),
-    .ltf_shift        (ltf_shift),
+    .ltf_negate       (ltf_negate[1]),
+    .ltf_first        (ltf_first[1]),
+    .ltf_last         (ltf_last[1]),
+    .ltf_shift        (ltf_shift[1]),
     .inverse_entry_re (inverse_entry_re),
     .inverse_entry_im (inverse_entry_im),
     .inverse_recip    (inverse_recip),
@@ -426,28 +430,29 @@ module mdet (
     .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
-    .h_enable         (h_enable),
-    .h_write          (h_write),
-    .h_address        (h_address),
-    .h_read_target    (h_read_target),
-    .h_write_track    (h_write_track),
-    .w_enable         (w_enable),
-    .w_write          (w_write),
-    .w_address        (w_address),
-    .early_valid      (early_valid),
-    .early_op         (early_op),
-    .early_index      (early_index),
-    .early_bank       (early_bank),
-    .early_first      (early_first),
-    .early_last       (early_last),
+    .h_enable         (h_enable[2]),
+    .h_write          (h_write[2]),
+    .h_address        (h_address[2]),
+    .h_read_target    (h_read_target[2]),
+    .h_write_track    (h_write_track[2]),
+    .w_enable         (w_enable[2]),
+    .w_write          (w_write[2]),
+    .w_address        (w_address[2]),
+    .w_row_half       (w_row_half[2]),
+    .early_valid      (early_valid[2]),
+    .early_op         (early_op[2]),
+    .early_index      (early_index[2]),
+    .early_bank       (early_bank[2]),
+    .early_first      (early_first[2]),
+    .early_last       (early_last[2]),
     .nsts             (nsts),
     .modulation       (modulation),
     .track_shift      (track_shift),
     .column_shift     (column_shift),
-    .ltf_negate       (ltf_negate),
-    .ltf_first        (ltf_first),
-    .ltf_last         (ltf_last),
-    .ltf_shift        (ltf_shift),
+    .ltf_negate       (ltf_negate[2]),
+    .ltf_first        (ltf_first[2]),
+    .ltf_last         (ltf_last[2]),
+    .ltf_shift        (ltf_shift[2]),
     .inverse_entry_re (inverse_entry_re),
     .inverse_entry_im (inverse_entry_im),
     .inverse_recip    (inverse_recip),
@@ -480,28 +485,29 @@ module mdet (
     .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
-    .h_enable         (h_enable),
-    .h_write          (h_write),
-    .h_address        (h_address),
-    .h_read_target    (h_read_target),
-    .h_write_track    (h_write_track),
-    .w_enable         (w_enable),
-    .w_write          (w_write),
-    .w_address        (w_address),
-    .early_valid      (early_valid),
-    .early_op         (early_op),
-    .early_index      (early_index),
-    .early_bank       (early_bank),
-    .early_first      (early_first),
-    .early_last       (early_last),
+    .h_enable         (h_enable[3]),
+    .h_write          (h_write[3]),
+    .h_address        (h_address[3]),
+    .h_read_target    (h_read_target[3]),
+    .h_write_track    (h_write_track[3]),
+    .w_enable         (w_enable[3]),
+    .w_write          (w_write[3]),
+    .w_address        (w_address[3]),
+    .w_row_half       (w_row_half[3]),
+    .early_valid      (early_valid[3]),
+    .early_op         (early_op[3]),
+    .early_index      (early_index[3]),
+    .early_bank       (early_bank[3]),
+    .early_first      (early_first[3]),
+    .early_last       (early_last[3]),
     .nsts             (nsts),
     .modulation       (modulation),
     .track_shift      (track_shift),
     .column_shift     (column_shift),
-    .ltf_negate       (ltf_negate),
-    .ltf_first        (ltf_first),
-    .ltf_last         (ltf_last),
-    .ltf_shift        (ltf_shift),
+    .ltf_negate       (ltf_negate[3]),
+    .ltf_first        (ltf_first[3]),
+    .ltf_last         (ltf_last[3]),
+    .ltf_shift        (ltf_shift[3]),
     .inverse_entry_re (inverse_entry_re),
     .inverse_entry_im (inverse_entry_im),
     .inverse_recip    (inverse_recip),

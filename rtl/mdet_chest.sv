@@ -16,11 +16,11 @@ module mdet_chest (
   output logic       ltf_pending,
   output logic [8:0] tone_count,
 
-  // per-tone accumulation control for the lanes
-  output logic [3:0] ltf_negate,
-  output logic       ltf_first,
-  output logic       ltf_last,
-  output logic [1:0] ltf_shift,
+  // per-tone accumulation control, a copy for each lane
+  output logic [3:0] ltf_negate [4],
+  output logic       ltf_first [4],
+  output logic       ltf_last [4],
+  output logic [1:0] ltf_shift [4],
   output logic       ltf_final
 );
 
@@ -70,18 +70,22 @@ module mdet_chest (
   // accumulation control of the tone just taken
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      ltf_negate <= 4'd0;
-      ltf_first <= 1'b0;
-      ltf_last <= 1'b0;
-      ltf_shift <= 2'd0;
+      for (int i = 0; i < 4; i++) begin
+        ltf_negate[i] <= 4'd0;
+        ltf_first[i] <= 1'b0;
+        ltf_last[i] <= 1'b0;
+        ltf_shift[i] <= 2'd0;
+      end
       ltf_final <= 1'b0;
     end else if (ltf_take) begin
-      for (int k = 0; k < 4; k++) begin
-        ltf_negate[k] <= COVER_NEGATIVE[k][symbol_now] ^ tone_ltf_sign;
+      for (int i = 0; i < 4; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          ltf_negate[i][k] <= COVER_NEGATIVE[k][symbol_now] ^ tone_ltf_sign;
+        end
+        ltf_first[i] <= (symbol_now == 2'd0);
+        ltf_last[i] <= (symbol_now == last_symbol);
+        ltf_shift[i] <= (last_symbol == 2'd0) ? 2'd0 : (last_symbol == 2'd1) ? 2'd1 : 2'd2;
       end
-      ltf_first <= (symbol_now == 2'd0);
-      ltf_last <= (symbol_now == last_symbol);
-      ltf_shift <= (last_symbol == 2'd0) ? 2'd0 : (last_symbol == 2'd1) ? 2'd1 : 2'd2;
       ltf_final <= (symbol_now == last_symbol) & tone_sym_last;
     end
   end

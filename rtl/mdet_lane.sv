@@ -26,6 +26,7 @@ module mdet_lane #(
   input  logic                         w_enable,
   input  logic                         w_write,
   input  logic [8:0]                   w_address,
+  input  logic                         w_row_half,
 
   // multiplier issue
   input  logic                         early_valid,
@@ -237,9 +238,12 @@ module mdet_lane #(
   logic [63:0] w_word0;
   logic [63:0] w_word1;
 
+  // Select the row half from the sequencer's registered half, which equals
+  // w_address[0] in every write. The address carries the buffer head in a
+  // take cycle, and that path is too long for the data pins.
   always_comb begin
     w_write_data = '0;
-    if (!w_address[0]) begin
+    if (!w_row_half) begin
       w_write_data[0 +: B] = row_re[0];
       w_write_data[B +: B] = row_im[0];
       w_write_data[2*B +: B] = row_re[1];

@@ -26,20 +26,21 @@ module mdet_sequencer (
   output logic         filter_enable,
   output logic         y_load,
   output logic         advance,
-  output logic         h_enable,
-  output logic         h_write,
-  output logic [8:0]   h_address,
-  output logic [1:0]   h_read_target,
-  output logic         h_write_track,
-  output logic         w_enable,
-  output logic         w_write,
-  output logic [8:0]   w_address,
-  output logic         early_valid,
-  output logic [2:0]   early_op,
-  output logic [4:0]   early_index,
-  output logic         early_bank,
-  output logic         early_first,
-  output logic         early_last,
+  output logic         h_enable [4],
+  output logic         h_write [4],
+  output logic [8:0]   h_address [4],
+  output logic [1:0]   h_read_target [4],
+  output logic         h_write_track [4],
+  output logic         w_enable [4],
+  output logic         w_write [4],
+  output logic [8:0]   w_address [4],
+  output logic         w_row_half [4],
+  output logic         early_valid [4],
+  output logic [2:0]   early_op [4],
+  output logic [4:0]   early_index [4],
+  output logic         early_bank [4],
+  output logic         early_first [4],
+  output logic         early_last [4],
   output logic [1:0]   nsts,
   output logic [1:0]   modulation,
   output logic [4:0]   track_shift,
@@ -70,17 +71,6 @@ module mdet_sequencer (
   output logic [7:0]   result_out_gain [4],
   input  logic         credit_return
 );
-
-  // operations, as in the lanes
-  localparam logic [2:0] OP_EQUALIZE = 3'd0;
-  localparam logic [2:0] OP_PREDICT = 3'd1;
-  localparam logic [2:0] OP_TRACK = 3'd2;
-  localparam logic [2:0] OP_GRAM = 3'd3;
-  localparam logic [2:0] OP_COLUMN = 3'd4;
-
-  localparam logic [1:0] TARGET_LTF = 2'd0;
-  localparam logic [1:0] TARGET_ROW = 2'd1;
-  localparam logic [1:0] TARGET_WORK = 2'd2;
 
   typedef enum logic [1:0] {
     MODE_DATA,
@@ -200,6 +190,35 @@ module mdet_sequencer (
 
   logic [2:0] hold;
 
+  // next state of the registers that the lane ports decode
+  mode_t      mode_next;
+  row_state_t row_state_next;
+  logic [7:0] row_tone_next;
+  logic       slot_busy_next;
+  logic [3:0] slot_cycle_next;
+  logic       do_equalize_next;
+  logic       do_predict_next;
+  logic       do_update_next;
+  logic [7:0] equalize_tone_next;
+  logic [7:0] predict_tone_next;
+  logic [7:0] update_tone_next;
+  logic [1:0] tail_next;
+  logic [7:0] tail_tone_next;
+  logic       ltf_busy_next;
+  logic [2:0] ltf_cycle_next;
+  logic [7:0] ltf_tone_next;
+  logic       load_valid_next;
+  logic [1:0] load_phase_next;
+  logic       load_column_next;
+  logic [7:0] load_tone_next;
+  logic [2:0] load_sub_next;
+  logic       load_bank_next;
+  logic       unit_valid_next;
+  logic [1:0] unit_count_next;
+  logic       unit_column_next;
+  logic [2:0] unit_sub_next;
+  logic       unit_bank_next;
+
   // slot start conditions
   logic       refresh_mask_hit;
   logic       refresh_block;
@@ -270,41 +289,77 @@ module mdet_sequencer (
   assign result_out_gain = packet_out_gain;
 
   // mode
+  always_comb begin
+    mode_next = mode;
+    if (ltf_go && head_first) begin
+      mode_next = MODE_LTF;
+    end else if (ltf_busy && ltf_cycle == 3'd7 && ltf_final) begin
+      mode_next = MODE_BUILD;
+    end else if (mode == MODE_BUILD && row_state == ROW_SECOND && build_rows + 9'd1 == tone_count) begin
+      mode_next = MODE_DATA;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       mode <= MODE_DATA;
-    end else if (ltf_go && head_first) begin
-      mode <= MODE_LTF;
-    end else if (ltf_busy && ltf_cycle == 3'd7 && ltf_final) begin
-      mode <= MODE_BUILD;
-    end else if (mode == MODE_BUILD && row_state == ROW_SECOND && build_rows + 9'd1 == tone_count) begin
-      mode <= MODE_DATA;
+    end else begin
+      mode <= mode_next;
     end
   end
 
   // D-LTF slot, eight cycles
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      ltf_busy <= 1'b0;
-      ltf_cycle <= 3'd0;
-    end else if (ltf_go) begin
-      ltf_busy <= 1'b1;
-      ltf_cycle <= 3'd1;
+  always_comb begin
+    ltf_busy_next = ltf_busy;
+    ltf_cycle_next = ltf_cycle;
+    ltf_tone_next = ltf_tone;
+    if (ltf_go) begin
+      ltf_busy_next = 1'b1;
+      ltf_cycle_next = 3'd1;
+      ltf_tone_next = head_tone;
     end else if (ltf_busy) begin
-      ltf_cycle <= ltf_cycle + 3'd1;
+      ltf_cycle_next = ltf_cycle + 3'd1;
       if (ltf_cycle == 3'd7) begin
-        ltf_busy <= 1'b0;
+        ltf_busy_next = 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ltf_go) begin
-      ltf_tone <= head_tone;
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ltf_busy <= 1'b0;
+      ltf_cycle <= 3'd0;
+    end else begin
+      ltf_busy <= ltf_busy_next;
+      ltf_cycle <= ltf_cycle_next;
     end
   end
 
+  always_ff @(posedge clk) begin
+    ltf_tone <= ltf_tone_next;
+  end
+
   // data slot, sixteen cycles
+  always_comb begin
+    slot_busy_next = slot_busy;
+    slot_cycle_next = slot_cycle;
+    do_equalize_next = do_equalize;
+    do_predict_next = do_predict;
+    do_update_next = do_update;
+    if (slot_go) begin
+      slot_busy_next = 1'b1;
+      slot_cycle_next = 4'd1;
+      do_equalize_next = take_data;
+      do_predict_next = advance_go & stage_e_valid;
+      do_update_next = advance_go & stage_p_valid;
+    end else if (slot_busy) begin
+      slot_cycle_next = slot_cycle + 4'd1;
+      if (slot_cycle == 4'd15) begin
+        slot_busy_next = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       slot_busy <= 1'b0;
@@ -312,30 +367,29 @@ module mdet_sequencer (
       do_equalize <= 1'b0;
       do_predict <= 1'b0;
       do_update <= 1'b0;
-    end else if (slot_go) begin
-      slot_busy <= 1'b1;
-      slot_cycle <= 4'd1;
-      do_equalize <= take_data;
-      do_predict <= advance_go & stage_e_valid;
-      do_update <= advance_go & stage_p_valid;
-    end else if (slot_busy) begin
-      slot_cycle <= slot_cycle + 4'd1;
-      if (slot_cycle == 4'd15) begin
-        slot_busy <= 1'b0;
-      end
+    end else begin
+      slot_busy <= slot_busy_next;
+      slot_cycle <= slot_cycle_next;
+      do_equalize <= do_equalize_next;
+      do_predict <= do_predict_next;
+      do_update <= do_update_next;
     end
   end
 
+  assign equalize_tone_next = take_data ? head_tone : equalize_tone;
+  assign predict_tone_next = advance_go ? stage_e_tone : predict_tone;
+  assign update_tone_next = advance_go ? stage_p_tone : update_tone;
+
   always_ff @(posedge clk) begin
+    equalize_tone <= equalize_tone_next;
+    predict_tone <= predict_tone_next;
+    update_tone <= update_tone_next;
     if (take_data) begin
-      equalize_tone <= head_tone;
       equalize_pilot <= head_pilot;
       equalize_sym_last <= head_sym_last;
       equalize_pkt_last <= head_pkt_last;
     end
     if (advance_go) begin
-      predict_tone <= stage_e_tone;
-      update_tone <= stage_p_tone;
       update_refresh <= stage_p_refresh;
       update_parity <= stage_p_parity;
     end
@@ -378,18 +432,19 @@ module mdet_sequencer (
   end
 
   // update tail
+  assign tail_next = {tail[0], slot_busy & (slot_cycle == 4'd15) & do_update};
+  assign tail_tone_next = (slot_busy && slot_cycle == 4'd15) ? update_tone : tail_tone;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tail <= 2'd0;
     end else begin
-      tail <= {tail[0], slot_busy & (slot_cycle == 4'd15) & do_update};
+      tail <= tail_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_busy && slot_cycle == 4'd15) begin
-      tail_tone <= update_tone;
-    end
+    tail_tone <= tail_tone_next;
   end
 
   // output credits
@@ -490,12 +545,74 @@ module mdet_sequencer (
   end
 
   // launch: H reads in the first two cycles, issues four cycles later
+  always_comb begin
+    load_valid_next = load_valid;
+    load_phase_next = load_phase;
+    load_column_next = load_column;
+    load_tone_next = load_tone;
+    load_sub_next = load_sub;
+    load_bank_next = load_bank;
+    if (launch) begin
+      load_valid_next = 1'b1;
+      load_phase_next = 2'd0;
+      load_column_next = column_go;
+      load_tone_next = column_go ? inverse_tone : (gram_active ? gram_tone : gram_start_tone);
+      load_sub_next = column_go ? column_unit : {1'b0, gram_part};
+      load_bank_next = (mode == MODE_BUILD) & bank_next;
+    end else if (load_valid) begin
+      load_phase_next = load_phase + 2'd1;
+      if (load_phase == 2'd3) begin
+        load_valid_next = 1'b0;
+      end
+    end
+  end
+
+  always_comb begin
+    unit_valid_next = unit_valid;
+    unit_count_next = unit_count;
+    unit_column_next = unit_column;
+    unit_sub_next = unit_sub;
+    unit_bank_next = unit_bank;
+    if (load_valid && load_phase == 2'd3) begin
+      unit_valid_next = 1'b1;
+      unit_count_next = 2'd0;
+      unit_column_next = load_column;
+      unit_sub_next = load_sub;
+      unit_bank_next = load_bank;
+    end else if (unit_valid) begin
+      unit_count_next = unit_count + 2'd1;
+      if (unit_count == 2'd3) begin
+        unit_valid_next = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       load_valid <= 1'b0;
       load_phase <= 2'd0;
       unit_valid <= 1'b0;
       unit_count <= 2'd0;
+    end else begin
+      load_valid <= load_valid_next;
+      load_phase <= load_phase_next;
+      unit_valid <= unit_valid_next;
+      unit_count <= unit_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    load_column <= load_column_next;
+    load_tone <= load_tone_next;
+    load_sub <= load_sub_next;
+    load_bank <= load_bank_next;
+    unit_column <= unit_column_next;
+    unit_sub <= unit_sub_next;
+    unit_bank <= unit_bank_next;
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       gram_active <= 1'b0;
       gram_part <= 2'd0;
       column_active <= 1'b0;
@@ -505,8 +622,6 @@ module mdet_sequencer (
       build_next <= 9'd0;
     end else begin
       if (launch) begin
-        load_valid <= 1'b1;
-        load_phase <= 2'd0;
         bank_next <= (mode == MODE_BUILD) & ~bank_next;
         if (column_go) begin
           column_active <= (column_unit != 3'd4);
@@ -518,11 +633,6 @@ module mdet_sequencer (
             build_next <= build_next + 9'd1;
           end
         end
-      end else if (load_valid) begin
-        load_phase <= load_phase + 2'd1;
-        if (load_phase == 2'd3) begin
-          load_valid <= 1'b0;
-        end
       end
       if (ltf_go && head_first) begin
         build_next <= 9'd0;
@@ -531,33 +641,12 @@ module mdet_sequencer (
       if (unit_decide) begin
         column_wait <= launch & column_go & (mode == MODE_BUILD);
       end
-
-      if (load_valid && load_phase == 2'd3) begin
-        unit_valid <= 1'b1;
-        unit_count <= 2'd0;
-      end else if (unit_valid) begin
-        unit_count <= unit_count + 2'd1;
-        if (unit_count == 2'd3) begin
-          unit_valid <= 1'b0;
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (launch) begin
-      load_column <= column_go;
-      load_tone <= column_go ? inverse_tone : (gram_active ? gram_tone : gram_start_tone);
-      load_sub <= column_go ? column_unit : {1'b0, gram_part};
-      load_bank <= (mode == MODE_BUILD) & bank_next;
-      if (!column_go && gram_start) begin
-        gram_tone <= gram_start_tone;
-      end
-    end
-    if (load_valid && load_phase == 2'd3) begin
-      unit_column <= load_column;
-      unit_sub <= load_sub;
-      unit_bank <= load_bank;
+    if (launch && !column_go && gram_start) begin
+      gram_tone <= gram_start_tone;
     end
   end
 
@@ -580,46 +669,47 @@ module mdet_sequencer (
     end
   end
 
+  assign row_tone_next = inverse_release ? inverse_tone : row_tone;
+
   always_ff @(posedge clk) begin
-    if (inverse_release) begin
-      row_tone <= inverse_tone;
-    end
+    row_tone <= row_tone_next;
     if (unit_valid && unit_column && unit_sub == 3'd0 && unit_count == 2'd0) begin
       column_shift <= inverse_shift;
     end
   end
 
   // W row write: at once while building, in cycles 8 and 9 of a data slot
+  always_comb begin
+    row_state_next = row_state;
+    case (row_state)
+      ROW_IDLE: begin
+        if (inverse_release) begin
+          row_state_next = ROW_WAIT;
+        end
+      end
+      ROW_WAIT: begin
+        if (row_valid) begin
+          row_state_next = ROW_READY;
+        end
+      end
+      ROW_READY: begin
+        if (mode == MODE_BUILD || (slot_busy && slot_cycle == 4'd8)) begin
+          row_state_next = ROW_SECOND;
+        end
+      end
+      default: begin
+        row_state_next = ROW_IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       row_state <= ROW_IDLE;
     end else begin
-      case (row_state)
-        ROW_IDLE: begin
-          if (inverse_release) begin
-            row_state <= ROW_WAIT;
-          end
-        end
-        ROW_WAIT: begin
-          if (row_valid) begin
-            row_state <= ROW_READY;
-          end
-        end
-        ROW_READY: begin
-          if (mode == MODE_BUILD || (slot_busy && slot_cycle == 4'd8)) begin
-            row_state <= ROW_SECOND;
-          end
-        end
-        default: begin
-          row_state <= ROW_IDLE;
-        end
-      endcase
+      row_state <= row_state_next;
     end
   end
-
-  logic w_row_write;
-
-  assign w_row_write = ((row_state == ROW_READY) & ((mode == MODE_BUILD) | (slot_busy & (slot_cycle == 4'd8)))) | (row_state == ROW_SECOND);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -656,6 +746,269 @@ module mdet_sequencer (
     end
   end
 
+  // lane ports, each decoded from the lane's own copy of the state
+  for (genvar i = 0; i < 4; i++) begin : g_lane
+    mdet_sequencer_port u_port (
+      .clk                 (clk),
+      .core_rst_n          (core_rst_n),
+      .take_data           (take_data),
+      .head_tone           (head_tone),
+      .build_next          (mode_next == MODE_BUILD),
+      .row_state_next      (row_state_next),
+      .row_tone_next       (row_tone_next),
+      .slot_busy_next      (slot_busy_next),
+      .slot_cycle_next     (slot_cycle_next),
+      .do_equalize_next    (do_equalize_next),
+      .do_predict_next     (do_predict_next),
+      .do_update_next      (do_update_next),
+      .equalize_tone_next  (equalize_tone_next),
+      .predict_tone_next   (predict_tone_next),
+      .update_tone_next    (update_tone_next),
+      .tail_next           (tail_next),
+      .tail_tone_next      (tail_tone_next),
+      .ltf_busy_next       (ltf_busy_next),
+      .ltf_cycle_next      (ltf_cycle_next),
+      .ltf_tone_next       (ltf_tone_next),
+      .load_valid_next     (load_valid_next),
+      .load_phase_next     (load_phase_next),
+      .load_column_next    (load_column_next),
+      .load_tone_next      (load_tone_next),
+      .load_sub_next       (load_sub_next),
+      .load_bank_next      (load_bank_next),
+      .unit_valid_next     (unit_valid_next),
+      .unit_count_next     (unit_count_next),
+      .unit_column_next    (unit_column_next),
+      .unit_sub_next       (unit_sub_next),
+      .unit_bank_next      (unit_bank_next),
+      .h_enable            (h_enable[i]),
+      .h_write             (h_write[i]),
+      .h_address           (h_address[i]),
+      .h_read_target       (h_read_target[i]),
+      .h_write_track       (h_write_track[i]),
+      .w_enable            (w_enable[i]),
+      .w_write             (w_write[i]),
+      .w_address           (w_address[i]),
+      .w_row_half          (w_row_half[i]),
+      .early_valid         (early_valid[i]),
+      .early_op            (early_op[i]),
+      .early_index         (early_index[i]),
+      .early_bank          (early_bank[i]),
+      .early_first         (early_first[i]),
+      .early_last          (early_last[i])
+    );
+  end
+
+  // multiplier issue of the cycle after next
+  logic       issue_load;
+  logic [2:0] issue_sub;
+  logic [1:0] issue_count;
+
+  assign issue_load = load_valid_next & (load_phase_next == 2'd3);
+  assign issue_sub = issue_load ? load_sub_next : unit_sub_next;
+  assign issue_count = issue_load ? 2'd0 : unit_count_next + 2'd1;
+
+  // U entry k*4+j of the next W column issue
+  // Decode it from the next state and register it. The hub's select and
+  // the lanes' entry registers behind it then start at a flip-flop.
+  always_ff @(posedge clk) begin
+    case ({issue_sub, issue_count})
+      5'd0, 5'd10: inverse_select <= 4'd12;
+      5'd1, 5'd12: inverse_select <= 4'd13;
+      5'd2, 5'd15: inverse_select <= 4'd14;
+      5'd3, 5'd11: inverse_select <= 4'd4;
+      5'd4, 5'd14: inverse_select <= 4'd8;
+      5'd5, 5'd13: inverse_select <= 4'd9;
+      default: inverse_select <= 4'd0;
+    endcase
+  end
+
+  // lane clock, with a hold for the lane pipeline
+  logic lane_busy;
+
+  assign lane_busy = slot_busy | ltf_busy | (mode == MODE_BUILD) | load_valid | unit_valid | (tail != 2'd0) | column_active | column_closing | (row_state != ROW_IDLE);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hold <= 3'd0;
+    end else if (lane_busy) begin
+      hold <= 3'd7;
+    end else if (hold != 3'd0) begin
+      hold <= hold - 3'd1;
+    end
+  end
+
+  // The clock gates' enables come from registers through a few gates only.
+  // A slot or D-LTF start is covered by the tone, stage and refresh terms
+  // that it needs, since the full start conditions take most of a period
+  // and the gates are clocked well ahead of their registers.
+  assign lane_enable = lane_busy | (hold != 3'd0) | tone_valid | stage_e_valid | stage_p_valid | ~queue_empty;
+
+  // the filter unit also works on open refreshes between slots
+  assign filter_enable = lane_enable | ~queue_empty;
+
+endmodule
+
+// MDET sequencer lane port
+
+module mdet_sequencer_port (
+  input  logic       clk,
+  input  logic       core_rst_n,
+
+  // tone taken in this cycle
+  input  logic       take_data,
+  input  logic [7:0] head_tone,
+
+  // next state of the sequencer
+  input  logic       build_next,
+  input  logic [1:0] row_state_next,
+  input  logic [7:0] row_tone_next,
+  input  logic       slot_busy_next,
+  input  logic [3:0] slot_cycle_next,
+  input  logic       do_equalize_next,
+  input  logic       do_predict_next,
+  input  logic       do_update_next,
+  input  logic [7:0] equalize_tone_next,
+  input  logic [7:0] predict_tone_next,
+  input  logic [7:0] update_tone_next,
+  input  logic [1:0] tail_next,
+  input  logic [7:0] tail_tone_next,
+  input  logic       ltf_busy_next,
+  input  logic [2:0] ltf_cycle_next,
+  input  logic [7:0] ltf_tone_next,
+  input  logic       load_valid_next,
+  input  logic [1:0] load_phase_next,
+  input  logic       load_column_next,
+  input  logic [7:0] load_tone_next,
+  input  logic [2:0] load_sub_next,
+  input  logic       load_bank_next,
+  input  logic       unit_valid_next,
+  input  logic [1:0] unit_count_next,
+  input  logic       unit_column_next,
+  input  logic [2:0] unit_sub_next,
+  input  logic       unit_bank_next,
+
+  // H memory access
+  output logic       h_enable,
+  output logic       h_write,
+  output logic [8:0] h_address,
+  output logic [1:0] h_read_target,
+  output logic       h_write_track,
+
+  // W memory access
+  output logic       w_enable,
+  output logic       w_write,
+  output logic [8:0] w_address,
+  output logic       w_row_half,
+
+  // multiplier issue
+  output logic       early_valid,
+  output logic [2:0] early_op,
+  output logic [4:0] early_index,
+  output logic       early_bank,
+  output logic       early_first,
+  output logic       early_last
+);
+
+  // operations, as in the lanes
+  localparam logic [2:0] OP_EQUALIZE = 3'd0;
+  localparam logic [2:0] OP_PREDICT = 3'd1;
+  localparam logic [2:0] OP_TRACK = 3'd2;
+  localparam logic [2:0] OP_GRAM = 3'd3;
+  localparam logic [2:0] OP_COLUMN = 3'd4;
+
+  localparam logic [1:0] TARGET_LTF = 2'd0;
+  localparam logic [1:0] TARGET_ROW = 2'd1;
+  localparam logic [1:0] TARGET_WORK = 2'd2;
+
+  // row states, as in the sequencer
+  localparam logic [1:0] ROW_READY = 2'd2;
+  localparam logic [1:0] ROW_SECOND = 2'd3;
+
+  // state copy
+  logic       build;
+  logic [1:0] row_state;
+  logic [7:0] row_tone;
+  logic       slot_busy;
+  logic [3:0] slot_cycle;
+  logic       do_equalize;
+  logic       do_predict;
+  logic       do_update;
+  logic [7:0] equalize_tone;
+  logic [7:0] predict_tone;
+  logic [7:0] update_tone;
+  logic [1:0] tail;
+  logic [7:0] tail_tone;
+  logic       ltf_busy;
+  logic [2:0] ltf_cycle;
+  logic [7:0] ltf_tone;
+  logic       load_valid;
+  logic [1:0] load_phase;
+  logic       load_column;
+  logic [7:0] load_tone;
+  logic [2:0] load_sub;
+  logic       load_bank;
+  logic       unit_valid;
+  logic [1:0] unit_count;
+  logic       unit_column;
+  logic [2:0] unit_sub;
+  logic       unit_bank;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      build <= 1'b0;
+      row_state <= 2'd0;
+      slot_busy <= 1'b0;
+      slot_cycle <= 4'd0;
+      do_equalize <= 1'b0;
+      do_predict <= 1'b0;
+      do_update <= 1'b0;
+      tail <= 2'd0;
+      ltf_busy <= 1'b0;
+      ltf_cycle <= 3'd0;
+      load_valid <= 1'b0;
+      load_phase <= 2'd0;
+      unit_valid <= 1'b0;
+      unit_count <= 2'd0;
+    end else begin
+      build <= build_next;
+      row_state <= row_state_next;
+      slot_busy <= slot_busy_next;
+      slot_cycle <= slot_cycle_next;
+      do_equalize <= do_equalize_next;
+      do_predict <= do_predict_next;
+      do_update <= do_update_next;
+      tail <= tail_next;
+      ltf_busy <= ltf_busy_next;
+      ltf_cycle <= ltf_cycle_next;
+      load_valid <= load_valid_next;
+      load_phase <= load_phase_next;
+      unit_valid <= unit_valid_next;
+      unit_count <= unit_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_tone <= row_tone_next;
+    equalize_tone <= equalize_tone_next;
+    predict_tone <= predict_tone_next;
+    update_tone <= update_tone_next;
+    tail_tone <= tail_tone_next;
+    ltf_tone <= ltf_tone_next;
+    load_column <= load_column_next;
+    load_tone <= load_tone_next;
+    load_sub <= load_sub_next;
+    load_bank <= load_bank_next;
+    unit_column <= unit_column_next;
+    unit_sub <= unit_sub_next;
+    unit_bank <= unit_bank_next;
+  end
+
+  // W row write: at once while building, in cycles 8 and 9 of a data slot
+  logic w_row_write;
+
+  assign w_row_write = ((row_state == ROW_READY) & (build | (slot_busy & (slot_cycle == 4'd8)))) | (row_state == ROW_SECOND);
+  assign w_row_half = (row_state == ROW_SECOND);
+
   // W memory port
   always_comb begin
     w_enable = 1'b0;
@@ -669,7 +1022,7 @@ module mdet_sequencer (
     end else if (w_row_write) begin
       w_enable = 1'b1;
       w_write = 1'b1;
-      w_address = {row_tone, row_state == ROW_SECOND};
+      w_address = {row_tone, w_row_half};
     end
   end
 
@@ -764,42 +1117,5 @@ module mdet_sequencer (
       early_index = {unit_next_sub, unit_next_count};
     end
   end
-
-  // U entry k*4+j of the next W column issue, registered by the hub
-  always_comb begin
-    case ({unit_next_sub, unit_next_count})
-      5'd0, 5'd10: inverse_select = 4'd12;
-      5'd1, 5'd12: inverse_select = 4'd13;
-      5'd2, 5'd15: inverse_select = 4'd14;
-      5'd3, 5'd11: inverse_select = 4'd4;
-      5'd4, 5'd14: inverse_select = 4'd8;
-      5'd5, 5'd13: inverse_select = 4'd9;
-      default: inverse_select = 4'd0;
-    endcase
-  end
-
-  // lane clock, with a hold for the lane pipeline
-  logic lane_busy;
-
-  assign lane_busy = slot_busy | ltf_busy | (mode == MODE_BUILD) | load_valid | unit_valid | (tail != 2'd0) | column_active | column_closing | (row_state != ROW_IDLE);
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      hold <= 3'd0;
-    end else if (lane_busy) begin
-      hold <= 3'd7;
-    end else if (hold != 3'd0) begin
-      hold <= hold - 3'd1;
-    end
-  end
-
-  // The clock gates' enables come from registers through a few gates only.
-  // A slot or D-LTF start is covered by the tone, stage and refresh terms
-  // that it needs, since the full start conditions take most of a period
-  // and the gates are clocked well ahead of their registers.
-  assign lane_enable = lane_busy | (hold != 3'd0) | tone_valid | stage_e_valid | stage_p_valid | ~queue_empty;
-
-  // the filter unit also works on open refreshes between slots
-  assign filter_enable = lane_enable | ~queue_empty;
 
 endmodule
