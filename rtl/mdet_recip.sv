@@ -28,8 +28,9 @@ module mdet_recip (
   logic [DIGITS-1:0]  digit_one;
   logic [DIGITS-1:0]  digit_two;
   logic [DIGITS-1:0]  digit_negative;
-  logic signed [16:0] factor;
-  logic signed [17:0] addend;
+  logic signed [16:0] factor_low;
+  logic signed [16:0] factor_high;
+  logic [16:0]        addend;
   logic [16:0]        step;
 
   // raise to the floor
@@ -74,6 +75,19 @@ module mdet_recip (
     end
   end
 
+  // sign constant of the rows
+  localparam int SUM_BITS = 32;
+  localparam int ROW_BITS = 18;
+
+  function automatic logic [SUM_BITS-1:0] sign_constant();
+    sign_constant = '0;
+    for (int k = 0; k < DIGITS; k++) begin
+      sign_constant = sign_constant - (SUM_BITS'(1) << (2 * k + ROW_BITS - 1));
+    end
+  endfunction
+
+  localparam logic [SUM_BITS-1:0] SIGN_CONSTANT = sign_constant();
+
   // select the coefficients a step ahead
   // The factor and the addend of each Horner step sit in registers, so the
   // step starts straight at its multiplier.
@@ -113,6 +127,12 @@ module mdet_recip (
     endcase
   endfunction
 
+  // The addend register holds bits 15 to 31 of the addend's term with the
+  // sign constant already in, so the constant adds no row to the step.
+  function automatic logic [16:0] biased(input logic signed [17:0] value);
+    return value[16:0] + SIGN_CONSTANT[SUM_BITS-1:T_BITS];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (start) begin
       length_held <= length;
@@ -122,45 +142,47 @@ module mdet_recip (
         digit_two[k] <= (padded[2*k+2] & ~padded[2*k+1] & ~padded[2*k]) | (~padded[2*k+2] & padded[2*k+1] & padded[2*k]);
         digit_negative[k] <= padded[2*k+2] & ~(padded[2*k+1] & padded[2*k]);
       end
-      factor <= first_factor(normalized[16:15]);
-      addend <= first_addend(normalized[16:15]);
+      addend <= biased(first_addend(normalized[16:15]));
     end else if (phase[0]) begin
-      factor <= step;
-      addend <= second_addend(segment);
+      addend <= biased(second_addend(segment));
     end else if (phase[1]) begin
-      factor <= step;
-      addend <= last_addend(segment);
+      addend <= biased(last_addend(segment));
+    end
+  end
+
+  // One factor register drove all eight Booth rows through a buffer tree,
+  // so each half of the rows has its own copy. The copies are kept, since
+  // synthesis merges registers with equal inputs.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (start) begin
+      factor_low <= first_factor(normalized[16:15]);
+      factor_high <= first_factor(normalized[16:15]);
+    end else if (phase[0] || phase[1]) begin
+      factor_low <= step;
+      factor_high <= step;
     end
   end
 
   // take a Horner step
   // The step is addend + round(factor * t / 2^15), with the rounding and the
   // addend in the product's sum. A negative digit inverts its row and adds
-  // one at the row's lowest bit, and the rounding's bit 14 joins the last
-  // of those. The terms are reduced with carry-save adders to one two-term
-  // add, since synthesis maps only two-term adds as prefix adders.
+  // one at the row's lowest bit. t is below 2^15, so the top digit is never
+  // negative, and the rounding's bit 14 takes the place of its carry-in.
   //
   // Only bits 15 to 31 of the sum are kept, so it is taken modulo 2^32.
-  // Each signed term enters with its sign bit inverted and no extension,
-  // and the constant below takes back the 2^n that every inversion adds.
-  localparam int SUM_BITS = 32;
-  localparam int TERMS = DIGITS + 2;
-  localparam int ROW_BITS = 18;
-
-  function automatic logic [SUM_BITS-1:0] sign_constant();
-    sign_constant = '0;
-    for (int k = 0; k < DIGITS; k++) begin
-      sign_constant = sign_constant - (SUM_BITS'(1) << (2 * k + ROW_BITS - 1));
-    end
-  endfunction
+  // Each signed row enters with its sign bit inverted and no extension, and
+  // the addend register holds the constant that takes back the 2^n that
+  // every inversion adds.
+  localparam int TERMS = DIGITS + 1;
+  localparam int CARRY_BITS = SUM_BITS - 1;
+  localparam int SPANS = $clog2(CARRY_BITS);
 
   logic [SUM_BITS-1:0] terms [TERMS];
-  logic [SUM_BITS-1:0] carry_ins;
-  logic [SUM_BITS-1:0] level_1 [7];
-  logic [SUM_BITS-1:0] level_2 [5];
-  logic [SUM_BITS-1:0] level_3 [4];
-  logic [SUM_BITS-1:0] level_4 [3];
-  logic [SUM_BITS-1:0] level_5 [2];
+  logic [SUM_BITS-1:0] level_1 [6];
+  logic [SUM_BITS-1:0] level_2 [4];
+  logic [SUM_BITS-1:0] level_3 [3];
+  logic [SUM_BITS-1:0] level_4 [2];
   logic [SUM_BITS-1:0] sum;
 
   function automatic logic [ROW_BITS-1:0] row(input logic signed [16:0] value, input logic one, input logic two, input logic negative);
@@ -171,15 +193,13 @@ module mdet_recip (
   endfunction
 
   always_comb begin
-    carry_ins = sign_constant();
     for (int k = 0; k < DIGITS; k++) begin
-      terms[k] = SUM_BITS'(row(factor, digit_one[k], digit_two[k], digit_negative[k])) << (2 * k);
-      carry_ins[2*k] = digit_negative[k];
+      terms[k] = SUM_BITS'(row((k < DIGITS / 2) ? factor_low : factor_high, digit_one[k], digit_two[k], digit_negative[k])) << (2 * k);
     end
-    carry_ins[2*DIGITS-2] = ~digit_negative[DIGITS-1];
-    carry_ins[2*DIGITS-1] = digit_negative[DIGITS-1];
-    terms[DIGITS] = carry_ins;
-    terms[DIGITS+1] = SUM_BITS'({~addend[17], addend[16:0]}) << T_BITS;
+    terms[DIGITS] = {addend, 1'b1, 14'b0};
+    for (int k = 0; k < DIGITS - 1; k++) begin
+      terms[DIGITS][2*k] = digit_negative[k];
+    end
   end
 
   function automatic logic [SUM_BITS-1:0] carry_save_sum(input logic [SUM_BITS-1:0] a, input logic [SUM_BITS-1:0] b, input logic [SUM_BITS-1:0] c);
@@ -190,30 +210,57 @@ module mdet_recip (
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  // ten terms to two
+  // nine terms to two
   always_comb begin
     for (int g = 0; g < 3; g++) begin
       level_1[2*g] = carry_save_sum(terms[3*g], terms[3*g+1], terms[3*g+2]);
       level_1[2*g+1] = carry_save_carry(terms[3*g], terms[3*g+1], terms[3*g+2]);
     end
-    level_1[6] = terms[9];
     for (int g = 0; g < 2; g++) begin
       level_2[2*g] = carry_save_sum(level_1[3*g], level_1[3*g+1], level_1[3*g+2]);
       level_2[2*g+1] = carry_save_carry(level_1[3*g], level_1[3*g+1], level_1[3*g+2]);
     end
-    level_2[4] = level_1[6];
     level_3[0] = carry_save_sum(level_2[0], level_2[1], level_2[2]);
     level_3[1] = carry_save_carry(level_2[0], level_2[1], level_2[2]);
     level_3[2] = level_2[3];
-    level_3[3] = level_2[4];
     level_4[0] = carry_save_sum(level_3[0], level_3[1], level_3[2]);
     level_4[1] = carry_save_carry(level_3[0], level_3[1], level_3[2]);
-    level_4[2] = level_3[3];
-    level_5[0] = carry_save_sum(level_4[0], level_4[1], level_4[2]);
-    level_5[1] = carry_save_carry(level_4[0], level_4[1], level_4[2]);
   end
 
-  assign sum = level_5[0] + level_5[1];
+  // Kogge-Stone carry network of the sum
+  // Each level's new bits are kept as nets, as in the lanes' accumulator,
+  // since synthesis otherwise maps the add as a near ripple chain. Bit 31
+  // only takes a carry, so the network spans bits 0 to 30.
+  logic [CARRY_BITS-1:0] carry_generate [SPANS+1];
+  logic [CARRY_BITS-1:0] carry_propagate [SPANS+1];
+  logic [SUM_BITS-1:0]   bit_propagate;
+
+  assign bit_propagate = level_4[0] ^ level_4[1];
+  assign carry_generate[0] = level_4[0][CARRY_BITS-1:0] & level_4[1][CARRY_BITS-1:0];
+  assign carry_propagate[0] = bit_propagate[CARRY_BITS-1:0];
+
+  for (genvar level = 1; level <= SPANS; level++) begin : g_level
+    localparam int SPAN = 1 << (level - 1);
+    (* keep *) logic [CARRY_BITS-1:SPAN] next_generate;
+
+    for (genvar i = SPAN; i < CARRY_BITS; i++) begin : g_bit
+      assign next_generate[i] = carry_generate[level-1][i] | (carry_propagate[level-1][i] & carry_generate[level-1][i-SPAN]);
+    end
+    assign carry_generate[level] = {next_generate, carry_generate[level-1][SPAN-1:0]};
+
+    if (2 * SPAN < CARRY_BITS) begin : g_propagate
+      (* keep *) logic [CARRY_BITS-1:2*SPAN] next_propagate;
+
+      for (genvar i = 2 * SPAN; i < CARRY_BITS; i++) begin : g_bit
+        assign next_propagate[i] = carry_propagate[level-1][i] & carry_propagate[level-1][i-SPAN];
+      end
+      assign carry_propagate[level] = {next_propagate, carry_propagate[level-1][2*SPAN-1:0]};
+    end else begin : g_pass
+      assign carry_propagate[level] = carry_propagate[level-1];
+    end
+  end
+
+  assign sum = bit_propagate ^ {carry_generate[SPANS], 1'b0};
   assign step = sum[SUM_BITS-1:T_BITS];
 
   assign pending_exponent = length_held;
