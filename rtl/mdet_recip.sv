@@ -25,9 +25,9 @@ module mdet_recip (
   logic [4:0]         length_held;
   logic [17:0]        normalized;
   logic [1:0]         segment;
-  logic [DIGITS-1:0]  digit_one;
-  logic [DIGITS-1:0]  digit_two;
-  logic [DIGITS-1:0]  digit_negative;
+  logic [1:0][DIGITS-1:0] digit_one;
+  logic [1:0][DIGITS-1:0] digit_two;
+  logic [1:0][DIGITS-2:0] digit_negative;
   logic signed [16:0] factor_low;
   logic signed [16:0] factor_high;
   logic [16:0]        addend;
@@ -137,11 +137,6 @@ module mdet_recip (
     if (start) begin
       length_held <= length;
       segment <= normalized[16:15];
-      for (int k = 0; k < DIGITS; k++) begin
-        digit_one[k] <= padded[2*k+1] ^ padded[2*k];
-        digit_two[k] <= (padded[2*k+2] & ~padded[2*k+1] & ~padded[2*k]) | (~padded[2*k+2] & padded[2*k+1] & padded[2*k]);
-        digit_negative[k] <= padded[2*k+2] & ~(padded[2*k+1] & padded[2*k]);
-      end
       addend <= biased(first_addend(normalized[16:15]));
     end else if (phase[0]) begin
       addend <= biased(second_addend(segment));
@@ -150,9 +145,27 @@ module mdet_recip (
     end
   end
 
-  // One factor register drove all eight Booth rows through a buffer tree,
-  // so each half of the rows has its own copy. The copies are kept, since
-  // synthesis merges registers with equal inputs.
+  // copy the multiplier's operands
+  // A single factor register drove all eight Booth rows, and each digit
+  // register a whole row, through buffer trees, so each half of the rows
+  // takes its own factor and each half of a row its own digits. The copies
+  // are kept, since synthesis merges registers with equal inputs. The top
+  // digit has no sign register, as it is never negative.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (start) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int k = 0; k < DIGITS; k++) begin
+          digit_one[half][k] <= padded[2*k+1] ^ padded[2*k];
+          digit_two[half][k] <= (padded[2*k+2] & ~padded[2*k+1] & ~padded[2*k]) | (~padded[2*k+2] & padded[2*k+1] & padded[2*k]);
+        end
+        for (int k = 0; k < DIGITS - 1; k++) begin
+          digit_negative[half][k] <= padded[2*k+2] & ~(padded[2*k+1] & padded[2*k]);
+        end
+      end
+    end
+  end
+
   (* keep *)
   always_ff @(posedge clk) begin
     if (start) begin
@@ -185,20 +198,25 @@ module mdet_recip (
   logic [SUM_BITS-1:0] level_4 [2];
   logic [SUM_BITS-1:0] sum;
 
-  function automatic logic [ROW_BITS-1:0] row(input logic signed [16:0] value, input logic one, input logic two, input logic negative);
+  function automatic logic [ROW_BITS-1:0] row(input logic signed [16:0] value, input logic [1:0] one, input logic [1:0] two, input logic [1:0] negative);
+    logic [ROW_BITS-1:0] shifted;
     logic [ROW_BITS-1:0] magnitude;
-    magnitude = two ? (ROW_BITS'(value) << 1) : one ? ROW_BITS'(value) : '0;
-    magnitude = magnitude ^ {ROW_BITS{negative}};
+    shifted = ROW_BITS'(value) << 1;
+    for (int i = 0; i < ROW_BITS; i++) begin
+      automatic int half = i / (ROW_BITS / 2);
+      magnitude[i] = (two[half] ? shifted[i] : one[half] & value[i < 17 ? i : 16]) ^ negative[half];
+    end
     return {~magnitude[ROW_BITS-1], magnitude[ROW_BITS-2:0]};
   endfunction
 
   always_comb begin
     for (int k = 0; k < DIGITS; k++) begin
-      terms[k] = SUM_BITS'(row((k < DIGITS / 2) ? factor_low : factor_high, digit_one[k], digit_two[k], digit_negative[k])) << (2 * k);
+      terms[k] = SUM_BITS'(row((k < DIGITS / 2) ? factor_low : factor_high, {digit_one[1][k], digit_one[0][k]}, {digit_two[1][k], digit_two[0][k]},
+                              (k < DIGITS - 1) ? {digit_negative[1][k], digit_negative[0][k]} : 2'b00)) << (2 * k);
     end
     terms[DIGITS] = {addend, 1'b1, 14'b0};
     for (int k = 0; k < DIGITS - 1; k++) begin
-      terms[DIGITS][2*k] = digit_negative[k];
+      terms[DIGITS][2*k] = digit_negative[0][k];
     end
   end
 
