@@ -104,38 +104,26 @@ module mdet_lane #(
 
   typedef logic signed [B-1:0] entry_t;
 
+  // Saturate by the bits above the kept width, which must all equal the
+  // sign. This stays an AND and OR tree, where a compare against the limits
+  // mapped as another carry chain behind the adders.
   function automatic logic signed [B-1:0] sat_entry(input logic signed [63:0] value);
-    if (value > 64'sd0 + ((64'sd1 <<< (B - 1)) - 1)) begin
-      return {1'b0, {(B - 1){1'b1}}};
-    end else if (value < -(64'sd1 <<< (B - 1))) begin
-      return {1'b1, {(B - 1){1'b0}}};
+    if (!(&value[63:B-1]) && (|value[63:B-1])) begin
+      return {value[63], {(B - 1){~value[63]}}};
     end
     return value[B-1:0];
   endfunction
 
   function automatic logic signed [FIELD-1:0] sat_field(input logic signed [63:0] value);
-    if (value > ((64'sd1 <<< (FIELD - 1)) - 1)) begin
-      return {1'b0, {(FIELD - 1){1'b1}}};
-    end else if (value < -(64'sd1 <<< (FIELD - 1))) begin
-      return {1'b1, {(FIELD - 1){1'b0}}};
+    if (!(&value[63:FIELD-1]) && (|value[63:FIELD-1])) begin
+      return {value[63], {(FIELD - 1){~value[63]}}};
     end
     return value[FIELD-1:0];
   endfunction
 
-  function automatic logic signed [11:0] sat_stream(input logic signed [63:0] value);
-    if (value > 64'sd2047) begin
-      return 12'sh7ff;
-    end else if (value < -64'sd2048) begin
-      return 12'sh800;
-    end
-    return value[11:0];
-  endfunction
-
   function automatic logic signed [ERROR-1:0] sat_error(input logic signed [63:0] value);
-    if (value > ((64'sd1 <<< (ERROR - 1)) - 1)) begin
-      return {1'b0, {(ERROR - 1){1'b1}}};
-    end else if (value < -(64'sd1 <<< (ERROR - 1))) begin
-      return {1'b1, {(ERROR - 1){1'b0}}};
+    if (!(&value[63:ERROR-1]) && (|value[63:ERROR-1])) begin
+      return {value[63], {(ERROR - 1){~value[63]}}};
     end
     return value[ERROR-1:0];
   endfunction
@@ -746,6 +734,65 @@ module mdet_lane #(
     end
   end
 
+  // Kogge-Stone adders of the resumed W0 sum, the prediction error and the
+  // variable rounding, real part first
+  // Their levels are kept as nets, as in the accumulator, so that synthesis
+  // does not fold them back into a ripple chain ahead of the saturation.
+  // The operands enter as bit generate and propagate vectors: a plain copy
+  // of a register here would lend the register its name in the netlist.
+  localparam int PREFIX_BITS = 23;
+  localparam int PREFIX_LEVELS = $clog2(PREFIX_BITS);
+  localparam int ADD_RESUME = 0;
+  localparam int ADD_ERROR = 2;
+  localparam int ADD_ROUND = 4;
+
+  function automatic logic [2*PREFIX_BITS-1:0] half_add(input logic [PREFIX_BITS-1:0] a, input logic [PREFIX_BITS-1:0] b);
+    return {a & b, a ^ b};
+  endfunction
+
+  logic [PREFIX_BITS-1:0] adder_generate [6];
+  logic [PREFIX_BITS-1:0] adder_propagate [6];
+  logic                   adder_carry [6];
+  logic [PREFIX_BITS-1:0] adder_sum [6];
+
+  for (genvar unit = 0; unit < 6; unit++) begin : g_adder
+    logic [PREFIX_BITS-1:0] carry_generate [PREFIX_LEVELS+1];
+    logic [PREFIX_BITS-1:0] carry_propagate [PREFIX_LEVELS+1];
+
+    // carry in folded into bit 0
+    assign carry_generate[0] = adder_generate[unit] | PREFIX_BITS'(adder_propagate[unit][0] & adder_carry[unit]);
+    assign carry_propagate[0] = adder_propagate[unit];
+
+    for (genvar level = 1; level <= PREFIX_LEVELS; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+      (* keep *) logic [PREFIX_BITS-1:SPAN] next_generate;
+
+      for (genvar i = SPAN; i < PREFIX_BITS; i++) begin : g_bit
+        assign next_generate[i] = carry_generate[level-1][i] | (carry_propagate[level-1][i] & carry_generate[level-1][i-SPAN]);
+      end
+      assign carry_generate[level] = {next_generate, carry_generate[level-1][SPAN-1:0]};
+
+      if (2 * SPAN < PREFIX_BITS) begin : g_propagate
+        (* keep *) logic [PREFIX_BITS-1:2*SPAN] next_propagate;
+
+        for (genvar i = 2 * SPAN; i < PREFIX_BITS; i++) begin : g_bit
+          assign next_propagate[i] = carry_propagate[level-1][i] & carry_propagate[level-1][i-SPAN];
+        end
+        assign carry_propagate[level] = {next_propagate, carry_propagate[level-1][2*SPAN-1:0]};
+      end else begin : g_pass
+        assign carry_propagate[level] = carry_propagate[level-1];
+      end
+    end
+
+    assign adder_sum[unit] = adder_propagate[unit] ^ {carry_generate[PREFIX_LEVELS][PREFIX_BITS-2:0], adder_carry[unit]};
+  end
+
+  // resumed W0 sum: the low 12 bits pass, the term adds above them
+  assign {adder_generate[ADD_RESUME], adder_propagate[ADD_RESUME]} = half_add(partial_re[ACC-1:12], PREFIX_BITS'(signed'(term_re[0][13:0])));
+  assign adder_carry[ADD_RESUME] = 1'b0;
+  assign {adder_generate[ADD_RESUME+1], adder_propagate[ADD_RESUME+1]} = half_add(partial_im[ACC-1:12], PREFIX_BITS'(signed'(term_im[0][13:0])));
+  assign adder_carry[ADD_RESUME+1] = 1'b0;
+
   // starting value of a W column sum
   logic signed [ACC-1:0] init_re;
   logic signed [ACC-1:0] init_im;
@@ -763,8 +810,8 @@ module mdet_lane #(
         init_im = ACC'(signed'(term_im[a_entry][13:0])) <<< 12;
       end
       INIT_RESUME: begin
-        init_re = partial_re + (ACC'(signed'(term_re[0][13:0])) <<< 12);
-        init_im = partial_im + (ACC'(signed'(term_im[0][13:0])) <<< 12);
+        init_re = {adder_sum[ADD_RESUME], partial_re[11:0]};
+        init_im = {adder_sum[ADD_RESUME+1], partial_im[11:0]};
       end
       default: begin
       end
@@ -788,7 +835,7 @@ module mdet_lane #(
   localparam int DIGITS = (NARROW + 1) / 2;
   localparam logic [ACC-1:0] PRODUCT_BIAS = ACC'(((64'sd1 <<< (2 * DIGITS)) - 1) / 3 <<< WIDE);
 
-  function automatic logic [127:0] multiply(input logic signed [WIDE-1:0] a, input logic signed [NARROW-1:0] b,
+  function automatic logic [191:0] multiply(input logic signed [WIDE-1:0] a, input logic signed [NARROW-1:0] b,
                                             input logic negate);
     logic [2*DIGITS:0] digits;
     logic [63:0]       rows [DIGITS+1];
@@ -802,7 +849,6 @@ module mdet_lane #(
     logic [127:0]      level_2;
     logic [127:0]      level_3;
     logic [127:0]      level_4;
-    logic [127:0]      level_5;
     digits = {(2*DIGITS)'(b), 1'b0};
     sign = 1'b0;
     for (int i = 0; i < DIGITS; i++) begin
@@ -820,17 +866,17 @@ module mdet_lane #(
     level_2 = compress(level_0[63:0], level_0[127:64], level_1[63:0]);
     level_3 = compress(level_1[127:64], rows[6], rows[7]);
     level_4 = compress(level_2[63:0], level_2[127:64], level_3[63:0]);
-    level_5 = compress(level_4[63:0], level_4[127:64], level_3[127:64]);
-    return level_5;
+    return {level_3[127:64], level_4};
   endfunction
 
-  // first product stage: four real products, each a sum and a carry vector
-  // The rows are non-negative, so both vectors are below 2^PRODUCT and
-  // their upper bits can be dropped.
-  logic [PRODUCT-1:0]       product_rr [2];
-  logic [PRODUCT-1:0]       product_ii [2];
-  logic [PRODUCT-1:0]       product_ri [2];
-  logic [PRODUCT-1:0]       product_ir [2];
+  // first product stage: four real products, each in three vectors
+  // The rows are non-negative, so every vector is below 2^PRODUCT and its
+  // upper bits can be dropped. The last three to two step of each product
+  // is left to the second stage, which has the slack for it.
+  logic [PRODUCT-1:0]       product_rr [3];
+  logic [PRODUCT-1:0]       product_ii [3];
+  logic [PRODUCT-1:0]       product_ri [3];
+  logic [PRODUCT-1:0]       product_ir [3];
   logic signed [ACC-1:0]    p1_start_re;
   logic signed [ACC-1:0]    p1_start_im;
   logic                      p1_valid;
@@ -861,18 +907,18 @@ module mdet_lane #(
 
   // The stage registers load every cycle: a product is only used with its valid flag.
   always_ff @(posedge clk) begin
-    logic [127:0] save_rr;
-    logic [127:0] save_ii;
-    logic [127:0] save_ri;
-    logic [127:0] save_ir;
+    logic [191:0] save_rr;
+    logic [191:0] save_ii;
+    logic [191:0] save_ri;
+    logic [191:0] save_ir;
     save_rr = multiply(operand_a_re, operand_b_re, 1'b0);
     save_ii = multiply(operand_a_im, operand_b_im, negate_ii);
     save_ri = multiply(operand_a_re, operand_b_im, negate_ri);
     save_ir = multiply(operand_a_im, operand_b_re, negate_ir);
-    product_rr <= '{save_rr[PRODUCT-1:0], save_rr[64 +: PRODUCT]};
-    product_ii <= '{save_ii[PRODUCT-1:0], save_ii[64 +: PRODUCT]};
-    product_ri <= '{save_ri[PRODUCT-1:0], save_ri[64 +: PRODUCT]};
-    product_ir <= '{save_ir[PRODUCT-1:0], save_ir[64 +: PRODUCT]};
+    product_rr <= '{save_rr[PRODUCT-1:0], save_rr[64 +: PRODUCT], save_rr[128 +: PRODUCT]};
+    product_ii <= '{save_ii[PRODUCT-1:0], save_ii[64 +: PRODUCT], save_ii[128 +: PRODUCT]};
+    product_ri <= '{save_ri[PRODUCT-1:0], save_ri[64 +: PRODUCT], save_ri[128 +: PRODUCT]};
+    product_ir <= '{save_ir[PRODUCT-1:0], save_ir[64 +: PRODUCT], save_ir[128 +: PRODUCT]};
     p1_op <= issue_op;
     p1_index <= issue_index;
     p1_last <= issue_last;
@@ -909,14 +955,20 @@ module mdet_lane #(
   always_comb begin
     logic [127:0] save_re;
     logic [127:0] save_im;
+    logic [127:0] first_re;
+    logic [127:0] first_im;
     logic [127:0] rest_re;
     logic [127:0] rest_im;
-    rest_re = compress(64'(product_ii[1]), 64'(p1_start_re), 64'(PAIR_BIAS));
-    save_re = compress(64'(product_rr[0]), 64'(product_rr[1]), 64'(product_ii[0]));
+    first_re = compress(64'(product_ii[0]), 64'(product_ii[1]), 64'(product_ii[2]));
+    rest_re = compress(first_re[127:64], 64'(p1_start_re), 64'(PAIR_BIAS));
+    save_re = compress(64'(product_rr[0]), 64'(product_rr[1]), 64'(product_rr[2]));
+    save_re = compress(save_re[63:0], save_re[127:64], first_re[63:0]);
     save_re = compress(save_re[63:0], save_re[127:64], rest_re[63:0]);
     save_re = compress(save_re[63:0], save_re[127:64], rest_re[127:64]);
-    rest_im = compress(64'(product_ri[1]), 64'(p1_start_im), 64'(PAIR_BIAS));
-    save_im = compress(64'(product_ir[0]), 64'(product_ir[1]), 64'(product_ri[0]));
+    first_im = compress(64'(product_ri[0]), 64'(product_ri[1]), 64'(product_ri[2]));
+    rest_im = compress(first_im[127:64], 64'(p1_start_im), 64'(PAIR_BIAS));
+    save_im = compress(64'(product_ir[0]), 64'(product_ir[1]), 64'(product_ir[2]));
+    save_im = compress(save_im[63:0], save_im[127:64], first_im[63:0]);
     save_im = compress(save_im[63:0], save_im[127:64], rest_im[63:0]);
     save_im = compress(save_im[63:0], save_im[127:64], rest_im[127:64]);
     pair_sum[0] = save_re[ACC-1:0];
@@ -1018,15 +1070,29 @@ module mdet_lane #(
   logic signed [11:0] stream_re;
   logic signed [11:0] stream_im;
 
-  logic signed [ACC-1:0] stream_sum_re;
-  logic signed [ACC-1:0] stream_sum_im;
   logic signed [ACC:0]   error_sum_re;
   logic signed [ACC:0]   error_sum_im;
 
-  // round the stream by B - 5 bits, the error by 5 bits
-  assign stream_sum_re = (acc_re + ACC'(1 << (B - 6))) >>> (B - 5);
-  assign stream_sum_im = (acc_im + ACC'(1 << (B - 6))) >>> (B - 5);
-  // Form the error from the accumulator's low bits only. When the
+  // Round the stream by B - 5 bits and saturate it from the bits above the
+  // kept ones and the rounding bit, leaving only a 12-bit increment. The
+  // rounding add is ACC bits wide and wraps at the top of the range, so a
+  // sum there saturates negative.
+  function automatic logic signed [11:0] round_stream(input logic signed [ACC-1:0] value);
+    logic wrap;
+    logic high;
+    logic low;
+    wrap = !value[ACC-1] && (&value[ACC-2:B-6]);
+    high = !value[ACC-1] && ((|value[ACC-2:B+6]) || (&value[B+5:B-6])) && !wrap;
+    low = (value[ACC-1] && !(&value[ACC-2:B+6]) && !((&value[ACC-2:B+7]) && !value[B+6] && (&value[B+5:B-6]))) || wrap;
+    if (high) begin
+      return 12'sh7ff;
+    end else if (low) begin
+      return 12'sh800;
+    end
+    return value[B+6:B-5] + 12'(value[B-6]);
+  endfunction
+
+  // Round the error by 5 bits from the accumulator's low bits only. When the
   // accumulator does not fit them, the error saturates against its sign.
   localparam int ERROR_SPAN = B + 13;
 
@@ -1037,15 +1103,22 @@ module mdet_lane #(
 
   assign acc_fits_re = (&acc_re[ACC-1:ERROR_SPAN-1]) | ~(|acc_re[ACC-1:ERROR_SPAN-1]);
   assign acc_fits_im = (&acc_im[ACC-1:ERROR_SPAN-1]) | ~(|acc_im[ACC-1:ERROR_SPAN-1]);
-  assign error_narrow_re = (((ERROR_SPAN+1)'(own_re) <<< (B - 3)) - (ERROR_SPAN+1)'(signed'(acc_re[ERROR_SPAN-1:0])) + (ERROR_SPAN+1)'(16)) >>> 5;
+
+  // (own << (B - 3)) - acc + 16 as (own << (B - 3)) + ~acc + 17: below bit
+  // 5 only the carry remains, set when acc[4:0] <= 16
+  assign {adder_generate[ADD_ERROR], adder_propagate[ADD_ERROR]} = half_add(PREFIX_BITS'(own_re) <<< (B - 8), PREFIX_BITS'(signed'(~acc_re[ERROR_SPAN-1:5])));
+  assign adder_carry[ADD_ERROR] = !acc_re[4] || !(|acc_re[3:0]);
+  assign {adder_generate[ADD_ERROR+1], adder_propagate[ADD_ERROR+1]} = half_add(PREFIX_BITS'(own_im) <<< (B - 8), PREFIX_BITS'(signed'(~acc_im[ERROR_SPAN-1:5])));
+  assign adder_carry[ADD_ERROR+1] = !acc_im[4] || !(|acc_im[3:0]);
+  assign error_narrow_re = (ERROR_SPAN+1)'(signed'(adder_sum[ADD_ERROR][ERROR_SPAN-5:0]));
   assign error_sum_re = acc_fits_re ? (ACC+1)'(error_narrow_re) : (acc_re[ACC-1] ? (ACC+1)'(1 <<< ERROR) : -(ACC+1)'(1 <<< ERROR));
-  assign error_narrow_im = (((ERROR_SPAN+1)'(own_im) <<< (B - 3)) - (ERROR_SPAN+1)'(signed'(acc_im[ERROR_SPAN-1:0])) + (ERROR_SPAN+1)'(16)) >>> 5;
+  assign error_narrow_im = (ERROR_SPAN+1)'(signed'(adder_sum[ADD_ERROR+1][ERROR_SPAN-5:0]));
   assign error_sum_im = acc_fits_im ? (ACC+1)'(error_narrow_im) : (acc_im[ACC-1] ? (ACC+1)'(1 <<< ERROR) : -(ACC+1)'(1 <<< ERROR));
 
   always_ff @(posedge clk) begin
     if (p2_valid && p2_last && p2_op == OP_EQUALIZE) begin
-      stream_re <= sat_stream(64'(stream_sum_re));
-      stream_im <= sat_stream(64'(stream_sum_im));
+      stream_re <= round_stream(acc_re);
+      stream_im <= round_stream(acc_im);
     end
     if (p2_valid && p2_last && p2_op == OP_PREDICT) begin
       error_re <= sat_error(64'(error_sum_re));
@@ -1129,19 +1202,15 @@ module mdet_lane #(
   logic [1:0] r2_stream;
 
   function automatic logic signed [17:0] sat_term(input logic signed [63:0] value);
-    if (value > 64'sd131071) begin
-      return 18'sh1ffff;
-    end else if (value < -64'sd131072) begin
-      return 18'sh20000;
+    if (!(&value[63:17]) && (|value[63:17])) begin
+      return {value[63], {17{~value[63]}}};
     end
     return value[17:0];
   endfunction
 
   function automatic logic signed [17:0] sat_v(input logic signed [63:0] value);
-    if (value > 64'sd8191) begin
-      return 18'sd8191;
-    end else if (value < -64'sd8192) begin
-      return -18'sd8192;
+    if (!(&value[63:13]) && (|value[63:13])) begin
+      return {{5{value[63]}}, {13{~value[63]}}};
     end
     return value[17:0];
   endfunction
@@ -1162,6 +1231,11 @@ module mdet_lane #(
   assign shifted_fits_re = (&shifted_re[ACC:ROUND_SPAN-1]) | ~(|shifted_re[ACC:ROUND_SPAN-1]);
   assign shifted_fits_im = (&shifted_im[ACC:ROUND_SPAN-1]) | ~(|shifted_im[ACC:ROUND_SPAN-1]);
 
+  assign {adder_generate[ADD_ROUND], adder_propagate[ADD_ROUND]} = half_add(PREFIX_BITS'(r1_base_re), PREFIX_BITS'(signed'(shifted_re[ROUND_SPAN-1:0])));
+  assign adder_carry[ADD_ROUND] = 1'b0;
+  assign {adder_generate[ADD_ROUND+1], adder_propagate[ADD_ROUND+1]} = half_add(PREFIX_BITS'(r1_base_im), PREFIX_BITS'(signed'(shifted_im[ROUND_SPAN-1:0])));
+  assign adder_carry[ADD_ROUND+1] = 1'b0;
+
   always_ff @(posedge clk) begin
     logic signed [ACC+1:0] rounded_re;
     logic signed [ACC+1:0] rounded_im;
@@ -1172,8 +1246,8 @@ module mdet_lane #(
     // H + ((t + 1) >>> 1) as (2H + 1 + t) >>> 1, with H = 0 for a W column
     // and 2H + 1 formed a stage early
     // add on the low bits only, since a shifted term beyond them saturates every result
-    narrow_re = ((ROUND_SPAN+1)'(r1_base_re) + (ROUND_SPAN+1)'(signed'(shifted_re[ROUND_SPAN-1:0]))) >>> 1;
-    narrow_im = ((ROUND_SPAN+1)'(r1_base_im) + (ROUND_SPAN+1)'(signed'(shifted_im[ROUND_SPAN-1:0]))) >>> 1;
+    narrow_re = signed'(adder_sum[ADD_ROUND]) >>> 1;
+    narrow_im = signed'(adder_sum[ADD_ROUND+1]) >>> 1;
     rounded_re = {{(ACC+2-ROUND_SPAN){shifted_re[ACC]}}, {ROUND_SPAN{~shifted_re[ACC]}}};
     rounded_im = {{(ACC+2-ROUND_SPAN){shifted_im[ACC]}}, {ROUND_SPAN{~shifted_im[ACC]}}};
     if (shifted_fits_re) begin
