@@ -300,6 +300,11 @@ report_worst_slack -min
 # Keep the tree before repair, so that a repair can be tried again from it
 write_db $build_dir/cts_tree.odb
 
+# Buffer the nets that the tree stretched. The builder moves each clock gate
+# to the middle of its registers, so one enable net shared by the lane and
+# filter gates spans the die, driven by a single small gate.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 # Repair setup and hold at both corners, then legalize. Setup is repaired
 # without new buffers, which here string long chains of rebuffer cells
 # along the paths that they then fail on.
