@@ -93,8 +93,10 @@ proc report_stage_timing {stage} {
   report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators > $::report_dir/${stage}_electrical.txt
 }
 
-# Setup WNS at global route below which detailed routing is not started
-set route_start_wns -0.3
+# Setup WNS at global route below which detailed routing is not started.
+# ROUTE_START_WNS lowers it for a pass that must reach sign-off however
+# far timing is missed.
+set route_start_wns [expr {[info exists ::env(ROUTE_START_WNS)] ? $::env(ROUTE_START_WNS) : -0.3}]
 
 # Extraction with the kit's rules, which are nominal only. The slow corner
 # takes the capacitance 12% up and the fast one 12% down, the spread of the
