@@ -45,6 +45,7 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm A_CLK]
   if {[$pin getNet] eq "NULL"} continue
   lappend sram_clock_pins $inst
+  set sram_clock_net($inst) [$pin getNet]
   $pin disconnect
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
@@ -139,6 +140,21 @@ proc clock_path {iterm} {
   return $nets
 }
 
+# Name the clock gate that a tree net hangs below, or port for none
+proc net_domain {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return port }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return port }
+    if {[string match sg13g2_*lgcp_* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set net [[$driver findITerm A] getNet]
+  }
+  return port
+}
+
 # Read a pin's late clock arrival
 proc arrival {iterm} {
   get_property [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
@@ -229,12 +245,27 @@ proc driver_location {net} {
 # latest net that can still bring it sram_clock_lead before the registers
 # around it. The early buffer stands beside that net's driver, so the tree
 # net gains one short branch and the buffer drives the long wire.
+#
+# A tap stays below the SRAM's own clock gate and above every other gate, so
+# that the SRAM sees the clock of its netlist. Registers behind another gate
+# that synthesis added still count for the target.
 set macros $sram_clock_pins
 foreach macro $macros {
   set registers [nearby_registers $macro]
   set pin [$macro findITerm A_CLK]
-  set nearest [lindex [lsort -real -index 0 [lmap inst $registers { list [distance $inst $pin] $inst }]] 0 1]
-  set sources($macro) [clock_path [$nearest findITerm CLK]]
+  set domain [net_domain $sram_clock_net($macro)]
+  set nearest ""
+  foreach item [lsort -real -index 0 [lmap inst $registers { list [distance $inst $pin] $inst }]] {
+    set path [clock_path [[lindex $item 1] findITerm CLK]]
+    if {[llength [lmap net $path { expr {[net_domain $net] eq $domain ? $net : [continue]} }]]} {
+      set nearest [lindex $item 1]
+      break
+    }
+  }
+  if {$nearest eq ""} { error "no register near [$macro getName] shares its clock domain $domain" }
+  set sources($macro) [lmap net [clock_path [$nearest findITerm CLK]] {
+    expr {[net_domain $net] eq $domain ? $net : [continue]}
+  }]
   set sram_registers($macro) $registers
   set target($macro) [expr {[mean_arrival $registers] - $sram_clock_lead}]
   set pin_box [$pin getBBox]
