@@ -184,18 +184,18 @@ The sign-off tool runs the bench on mutants of the RTL (``signoff run signoff/md
    * - ``rtl/mdet_lane.sv:253``, ``w_write`` stuck at 0 in ``w_read_last``, so a W write reloads a read register with the last read data
      - the output tail check in the ``workload``, ``streams``, ``ring`` and ``corner`` runs, because the refresh writes after the last word change the gain bytes that the idle output register shows
 
-The survivors below cannot change any output, for the reasons given, within the limit stated for the last one. They stay survivors, because the tool's proof does not finish on them. For each one, every output was also compared at every clock edge with and without the mutant over the eleven runs and 24 further runs with other seeds, and no difference was found. These comparisons were run on the RTL of commit b5017fc. The filter unit, the lanes and the clock gates' enables have changed since, and they were not repeated.
+The survivors below cannot change any output, for the reasons given, within the limit stated for the last one. They stay survivors, because the tool's proof does not finish on them. For each one, every output was also compared at every clock edge with and without the mutant over the eleven runs and 24 further runs with other seeds, and no difference was found. These comparisons were run on the RTL of commit b5017fc. The filter unit, the lanes, the sequencer's port decode and the clock gates' enables have changed since, and they were not repeated. The line numbers are those of the draw on commit fff1d59.
 
 ``rtl/mdet_filter_factor.sv:439``, bit 11 of the negative limit of ``f_im``
    The F entries are entries of Schur complements of the normalized Gram matrix, which is Hermitian and positive semidefinite with every diagonal entry at most 2^17. A pivot floor only adds to a diagonal entry, so the matrix stays semidefinite, and every F entry stays within the geometric mean of two diagonal entries, 2^17. For the same reason an L entry never exceeds 32 in magnitude, which is its own limit. The rounding of L to 12 fractional bits and the error of the reciprocal add a few hundred LSB at most, so F never comes near its limit of 2^19, and neither limit value can reach an output. A random search over quantized channels with nearly collinear columns and the smallest ``NOISE`` found no F entry above 131,058.
 
-``rtl/mdet_sequencer.sv:784``, ``mode == MODE_BUILD`` stuck at 1 in ``lane_busy``, and the terms before ``column_closing`` stuck at 1 there
+``rtl/mdet_sequencer.sv:828``, ``mode == MODE_BUILD`` stuck at 1 in ``lane_busy``, and the terms before ``column_closing`` stuck at 1 there
    The mutant keeps the lane and filter clocks running. The lane and filter gates close only after seven cycles without a slot, a D-LTF, a build, a unit, an update tail or an open row, and only while no tone is offered, no slot stage is valid and the refresh queue is empty. Every lane register then either loads under an enable that is low, or follows sequencer outputs that hold their idle values (a zero operand, no issue and no memory access) through a pipeline shorter than those seven cycles. A filter value reaches a lane register only through a product with the operand, which is zero while idle. A running clock therefore loads every lane register with the value it already holds. This was checked register by register for the lanes. In the filter, the factorization's idle issue has a zero operand and no accumulation, so its multiplier and accumulator settle in the same way. The other filter registers were not checked one by one, and for them the comparison above is the only evidence.
 
-An earlier draw also left two mutants of the W row write enable (``rtl/mdet_sequencer.sv:622``) alive, argued as harmless in the same way. They do not survive the draw of the current RTL.
+An earlier draw also left two mutants of the W row write enable alive, argued as harmless in the same way. On the current RTL, where each lane decodes its memory ports from its own copy of the sequencer state, one of them survives again, in lane 0's copy (``rtl/mdet_sequencer.sv:1009``, ``slot_busy & (slot_cycle == 4'd8)`` stuck at 1 in the W row write). It was not compared edge by edge on this RTL, and no new test kills it.
 
 The survivor below was argued only. It was not compared edge by edge as the others were.
 
-``rtl/mdet_lane.sv:985``, ``p1_valid`` stuck at 1 as the load enable of the accumulator and the second-stage fields
-   The fields that the mutant loads in every cycle (``p2_op``, ``p2_index``, ``p2_last``, ``p2_kind``, ``p2_dest``, ``p2_save``, ``p2_inject``) are read only with ``p2_valid``, which is not mutated and follows ``p1_valid`` by one cycle, so in every valid cycle they hold what the correct design holds. The accumulator differs only if it loads in an idle cycle. In an idle cycle the operands are zero, so the two vectors of every product add up to the rows' constant offset, which ``PAIR_BIAS`` cancels, and the sum equals its start value. That start value is the previous sum or the accumulator itself, so the accumulator keeps its value, unless ``issue_first`` is high in a cycle without a valid issue, which the bench never produced. Whether the sequencer can produce it was not proved.
+``rtl/mdet_lane.sv:1041``, ``p1_valid`` stuck at 1 in lane 2 as the load enable of the accumulator and the second-stage fields
+   The fields that the mutant loads in every cycle (``p2_op``, ``p2_index``, ``p2_last``, ``p2_kind``, ``p2_dest``, ``p2_save``, ``p2_inject``) are read only with ``p2_valid``, which is not mutated and follows ``p1_valid`` by one cycle, so in every valid cycle they hold what the correct design holds. The accumulator differs only if it loads in an idle cycle. In an idle cycle the operands are zero, so the two vectors of every product add up to the rows' constant offset, which ``PAIR_BIAS`` cancels, and the sum equals its start value. That start value is the previous sum or the accumulator itself, so the accumulator keeps its value, unless ``issue_first`` is high in a cycle without a valid issue, which the bench never produced. Whether the sequencer can produce it was not proved. The argument was written when each product was held as two vectors; products are now held as three, and it was not checked again for them.
 

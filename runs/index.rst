@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something. Figures come from the run's own reports, at the slow corner (setup) and the fast corner (hold) unless a record says otherwise. A dash means the stage was not reached.
+Each row is a run that decided something. Figures come from the run's own reports, at the slow corner (setup) and the fast corner (hold) unless a record says otherwise. A dash means the stage was not reached. For runs 011 and 012 the hold figure is sign-off's worst over the three corners, and the cell area is the standard cells of the routed database without fill.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,21 @@ Each row is a run that decided something. Figures come from the run's own report
      - 0
      - -
      - 1,208,586
+   * - :doc:`011 <011_first_full_pass>`
+     - 9cb262b
+     - detailed route, GDS and sign-off (run 010's database, started below the gate; no ECO)
+     - -3.53
+     - -1,776
+     - -0.25
+     - 0
+     - 0
+     - 1,860,127
+   * - :doc:`012 <012_port_copies>`
+     - fff1d59
+     - detailed route, GDS and sign-off (started below the gate; no ECO)
+     - -2.77
+     - -707
+     - -0.17
+     - 0
+     - -
+     - 1,939,053
