@@ -10,11 +10,27 @@ import sys
 
 
 def cut_chain(text):
-    # the flop whose scan input is scan_in[3] starts chain 3; tie it low
-    pattern = re.compile(r"\.SCD\(scan_in\[3\]\)")
-    if not pattern.search(text):
-        raise SystemExit("no flop takes scan_in[3]")
-    return pattern.sub(".SCD(1'b0)", text, count=1)
+    # the flop that chain 3 reaches first from scan_in[3], through any
+    # buffers that placement put on the port; tie its scan input low
+    cells = re.compile(r"^ (sg13g2_\w+) (\S+)\s+\((.*?)\);", re.M | re.S)
+    loads = {}
+    for match in cells.finditer(text):
+        pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3)))
+        for pin, net in pins.items():
+            loads.setdefault(net.strip(), []).append((match.group(1), pin, pins, match))
+    net = "scan_in[3]"
+    for _ in range(200):
+        flops = [load for load in loads.get(net, []) if load[1] == "SCD"]
+        if flops:
+            match = flops[0][3]
+            cell = match.group(0)
+            patched = re.sub(r"\.SCD\([^)]*\)", ".SCD(1'b0)", cell)
+            return text[:match.start()] + patched + text[match.end():]
+        buffers = [load for load in loads.get(net, []) if load[0].startswith("sg13g2_buf_") and load[1] == "A"]
+        if not buffers:
+            break
+        net = buffers[0][2]["X"].strip()
+    raise SystemExit("no flop takes scan_in[3]")
 
 
 def drop_reset(text):
