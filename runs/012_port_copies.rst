@@ -70,7 +70,7 @@ The ECO stage stopped in its first repair on a net whose global route it could n
 
 The net's eight pins lie within 20 um. Routing the design globally again ahead of the repair gave the same error, and that change was not kept. The GDS below has no ECO (``build/r2n``).
 
-``signoff run signoff/mdet.toml -D build=build/r2n --record`` at commit 8dad99c:
+``signoff run signoff/mdet.toml -D build=build/r2n --record`` at commit 8dad99c ended ``SIGNOFF FAIL`` (21 passed; failed: gatesim, equiv, rtl, power, ir, slack, clocks, electrical; ``record`` wrote its 15 figures to runs/signoff.csv). signoff/pending, which lists each of these failures, was written while the run was under way:
 
 .. list-table::
    :header-rows: 1
@@ -97,15 +97,42 @@ The net's eight pins lie within 20 um. Routing the design globally again ahead o
      - errors: the workload fails on the final netlist
      - the same
    * - drc
-     - not finished when this record was written
+     - pass (86 minutes)
      -
    * - lock, design, size, bench, placement, structure, grid, antenna, crossings, macros, coverage, parasitics, corners, mutants, exceptions, constrained, sdc, routing, lvs
      - pass
      -
 
+Worst register-to-register slack by mode and corner (ns), from sign-off's timing tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - func
+     - -2.771
+     - +1.172
+     - +2.176
+     - -0.166
+     - -0.131
+     - -0.114
+   * - shift
+     - +7.356
+     - +7.750
+     - +7.952
+     - -0.166
+     - -0.131
+     - -0.114
+
 The tree-stage fault was found by these checks and is fixed in ``flow/cts.tcl`` (commit 8dad99c): an SRAM's early tap now comes only from the nets of its own clock domain, below its own gate and above any other. Run 011's layout had the same fault on three SRAMs, but there the wrong domains were the filter unit's gate and the ungated clock, which are open whenever the lane is, so its bench passed. A tree built with the fix on this placement (``build/c18``) has all twelve SRAM clocks in their own domains, reads -1.032 ns after its repair (hold +0.035 ns), and routes globally with zero overflow at -1.334 ns (TNS -199 ns, hold +0.031 ns).
 
-Own checks on the final netlist: ``scripts/scan_shift.sh`` passes (8 chains, 12,670 flops), ``scripts/xcheck.sh`` passes. ``scripts/clock_report.tcl`` fails in every mode and corner on the spread of the port registers' clocks::
+Own checks on the final netlist: ``scripts/scan_shift.sh`` passes (8 chains, 12,670 flops) and fails on the netlist with chain 3 cut (``make test-scan-shift``; the fault injector had to be taught to follow the buffers on the port first), ``scripts/xcheck.sh`` passes and fails on the netlist with a reset tied off (``make test-xcheck``). ``scripts/clock_report.tcl`` fails in every mode and corner on the spread of the port registers' clocks::
 
   mode   corner   clock     registers   min_ns  mean_ns   max_ns ports port_skew  limit_ns   slew_ns  limit_ns
   func   slow     clk       12418    5.149    5.718    6.541   286     1.191     0.500     0.826      none

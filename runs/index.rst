@@ -121,5 +121,5 @@ Each row is a run that decided something. Figures come from the run's own report
      - -707
      - -0.17
      - 0
-     - -
+     - 0
      - 1,939,053
