@@ -130,7 +130,7 @@ Worst register-to-register slack by mode and corner (ns), from sign-off's timing
      - -0.131
      - -0.114
 
-The tree-stage fault was found by these checks and is fixed in ``flow/cts.tcl`` (commit 8dad99c): an SRAM's early tap now comes only from the nets of its own clock domain, below its own gate and above any other. Run 011's layout had the same fault on three SRAMs, but there the wrong domains were the filter unit's gate and the ungated clock, which are open whenever the lane is, so its bench passed. A tree built with the fix on this placement (``build/c18``) has all twelve SRAM clocks in their own domains, reads -1.032 ns after its repair (hold +0.035 ns), and routes globally with zero overflow at -1.334 ns (TNS -199 ns, hold +0.031 ns). Its detailed route had reached zero violations and was in its second round of antenna repair when this record was written; it has not been finished to GDS or judged.
+The tree-stage fault was found by these checks and is fixed in ``flow/cts.tcl`` (commit 8dad99c): an SRAM's early tap now comes only from the nets of its own clock domain, below its own gate and above any other. Run 011's layout had the same fault on three SRAMs, but there the wrong domains were the filter unit's gate and the ungated clock, which are open whenever the lane is, so its bench passed. A tree built with the fix on this placement (``build/c18``) has all twelve SRAM clocks in their own domains, reads -1.032 ns after its repair (hold +0.035 ns), and routes globally with zero overflow at -1.334 ns (TNS -199 ns, hold +0.031 ns). It was then routed in detail (no router violations, two rounds of antenna repair) and finished to GDS without the ECO stage, and ``signoff run signoff/mdet.toml --only gatesim,equiv,slack -D build=build/c18`` judged it: gatesim passes all 22 runs, the final netlist's seven included, and equiv passes every item but the one that asks to remove the now empty ``mdet:equiv`` and ``mdet:gatesim`` rows of signoff/pending, which were removed. Slack on that layout: setup -2.954 ns at the slow corner (1,229 endpoints, TNS -676 ns), recovery -0.950 ns, hold -0.140, -0.091 and -0.072 ns at the slow, typical and fast corners. The other checks have not been run on it.
 
 Own checks on the final netlist: ``scripts/scan_shift.sh`` passes (8 chains, 12,670 flops) and fails on the netlist with chain 3 cut (``make test-scan-shift``; the fault injector had to be taught to follow the buffers on the port first), ``scripts/xcheck.sh`` passes and fails on the netlist with a reset tied off (``make test-xcheck``). ``scripts/clock_report.tcl`` fails in every mode and corner on the spread of the port registers' clocks::
 

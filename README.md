@@ -6,7 +6,7 @@ MDET is the four-stream MIMO detector and channel tracker of an 802.11ah (Wi-Fi 
 
 The picture is the routed layout of run 012 (commit fff1d59, no ECO), drawn by scripts/layout_picture.py: three rows of SRAMs with the logic channels between them, west edge on the left. The vertical wiring crowds the gaps between the SRAMs of the middle row.
 
-The design is **not signed off**. The first full pass to GDS and `signoff run signoff/mdet.toml` has run on two netlists (runs 011 and 012); it misses setup by 2.77 ns at the slow corner, and run 012's final netlist fails the bench because of a clock-tree fault that has been fixed in the flow but not yet routed again. Every failing check stands in signoff/pending. The RTL is frozen at commit fff1d59.
+The design is **not signed off**. The first full pass to GDS and `signoff run signoff/mdet.toml` has run on two netlists (runs 011 and 012); it misses setup by 2.77 ns at the slow corner, and run 012's final netlist failed the bench because of a clock-tree fault; the layout with the fixed tree passes the bench on its final netlist and the equivalence checks. Every failing check stands in signoff/pending. The RTL is frozen at commit fff1d59.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -32,7 +32,7 @@ Closed:
 
 Open:
 - Timing. Routed and extracted, setup is 1.3 ns worse than at global route (run 012) and 2.1 ns worse on run 011's netlist: nets that cross a row of SRAMs can pass only through the 200 um gaps between them, and the placer, which sees half-perimeter lengths only, puts connected cells on both sides of a row (one net of 302 um half perimeter is 1,018 um routed). The worst paths run from the lanes' copies of the sequencer state into their operand selects and from the Gram unit's taken products into its pair sums (-2.77 ns). The clock tree is about 5 ns deep (two levels of gates), which with 5% OCV costs cross-die paths about 1 ns.
-- Sign-off of run 012 (`signoff run signoff/mdet.toml -D build=build/r2n --record`): fails slack (setup, hold, recovery, output hold), electrical (slew, capacitance), clocks (port skew at the slow corner, clock slew at typical), gatesim on the final netlist, equiv and rtl on two SRAM clock pins, and errors in power and ir, which need the final netlist's workload; each has a row in signoff/pending. The bench failure on the final netlist comes from the tree stage of that run, which hung lane 3's W memory clock below a clock gate that synthesis added; flow/cts.tcl has kept each SRAM's tap in its own clock domain since commit 8dad99c, and a tree built that way has all twelve SRAM clocks in their own domains, but it has not yet been routed to GDS and judged. DRC (86 minutes) and LVS pass; the verdict is SIGNOFF FAIL, since signoff/pending was written while the run was under way. runs/signoff.csv holds the figures that this run recorded.
+- Sign-off of run 012 (`signoff run signoff/mdet.toml -D build=build/r2n --record`): fails slack (setup, hold, recovery, output hold), electrical (slew, capacitance), clocks (port skew at the slow corner, clock slew at typical), gatesim on the final netlist, equiv and rtl on two SRAM clock pins, and errors in power and ir, which need the final netlist's workload; each still open has a row in signoff/pending. The bench failure on the final netlist comes from the tree stage of that run, which hung lane 3's W memory clock below a clock gate that synthesis added; flow/cts.tcl has kept each SRAM's tap in its own clock domain since commit 8dad99c. The same placement with a tree built that way (build c18, routed and finished without ECO) passes gatesim, final netlist included, and equiv, at setup -2.95 ns and hold -0.14 ns (sign-off `--only gatesim,equiv,slack`); rtl, power, ir and the other checks have not been run on it, so their rows stay in signoff/pending. DRC (86 minutes) and LVS pass; the verdict is SIGNOFF FAIL, since signoff/pending was written while the run was under way. runs/signoff.csv holds the figures that this run recorded.
 - Own clock report on run 012 (scripts/clock_report.tcl, both modes): insertion delay of `clk` 5.15 to 6.54 ns at the slow corner (mean 5.72 ns), 2.20 to 2.79 ns fast, 3.25 to 4.13 ns typical, and of `ring_clk` 2.45 to 3.00 ns slow; the `tin_` and `tout_` port registers' clocks spread 1.19 ns at the slow corner, 0.52 ns fast and 0.77 ns typical, against 0.5 ns, so it fails in every mode and corner. Scan shift through all eight chains (12,670 flops) and the four-state reset simulation pass on run 012's final netlist.
 - The ECO stage has not run to completion on a full design: on run 011 it took setup from -3.53 to -2.44 ns by its own estimate and was stopped during its routing; on run 012 it stopped in its first repair on a net that it could not rebuild from the stored global routes (RSZ-0074), also when the design was routed globally again first. Not yet understood.
 - `make signoff` (every stage from a clean build folder) has not been run end to end: the passes of runs 011 and 012 ran the same scripts stage by stage from saved databases, with detailed routing started below the -0.3 ns gate.
