@@ -17,11 +17,12 @@ all: place
 
 # Stage inputs. A stage reruns only when the content of its inputs changes.
 SETTINGS := flow/settings.tcl
+WIRE_RC := flow/wire_rc.tcl flow/wire_rc_fit.tcl
 SYNTH_INPUTS := flow/synth.tcl $(SETTINGS) $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(SETTINGS) $(FLOW_BUILD)/synth.v
 PDN_INPUTS := flow/pdn.tcl $(SETTINGS) $(FLOW_BUILD)/floorplan.odb
 SCAN_INPUTS := flow/scan.tcl $(SETTINGS) $(FLOW_BUILD)/pdn.odb
-PLACE_INPUTS := flow/place.tcl flow/scan_chains.tcl $(SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/scan.odb
+PLACE_INPUTS := flow/place.tcl flow/scan_chains.tcl $(SETTINGS) $(WIRE_RC) constraints/mdet_func.sdc $(FLOW_BUILD)/scan.odb
 
 # Write a stage's input digest, and touch it only when it differs
 define digest
@@ -103,7 +104,7 @@ test-flow-checks: $(FLOW_BUILD)/placed.odb
 	fi
 
 # Global-route congestion of the placed design, to judge the gaps between macros
-congestion: $(FLOW_BUILD)/placed.odb flow/congestion.tcl
+congestion: $(FLOW_BUILD)/placed.odb flow/congestion.tcl $(WIRE_RC)
 	$(call run_stage,congestion,$(OPENROAD) flow/congestion.tcl)
 
 # Flow through placement and its checks, as CI runs it

@@ -2,7 +2,7 @@
 
 .PHONY: cts global_route route eco finish views clock-report test-clock-report signoff
 
-BACKEND_SETTINGS := $(SETTINGS) flow/backend_settings.tcl
+BACKEND_SETTINGS := $(SETTINGS) $(WIRE_RC) flow/backend_settings.tcl
 CTS_INPUTS := flow/cts.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/placed.odb
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/cts.odb
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/global_route.odb

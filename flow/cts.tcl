@@ -7,6 +7,8 @@ read_corner_libraries {slow fast}
 read_sdc $sdc_func
 set_thread_count $backend_threads
 source $platform/setRC.tcl
+source flow/wire_rc.tcl
+apply_wire_rc {slow fast}
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_dont_use $dont_use_cells
 set db [ord::get_db]

@@ -8,14 +8,29 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_thread_count $backend_threads
 source $platform/setRC.tcl
+source flow/wire_rc.tcl
+apply_wire_rc {slow fast}
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Read the routed parasitics of each corner
+# Route globally again, in this session. The repair builds its buffer trees
+# from the global routes of the nets it changes, and those kept in the
+# routed database no longer reach every pin once the antenna repair has added
+# its diodes (RSZ-0074 and RSZ-0075 in every pass, and no buffer inserted).
+# The new global routes serve only as those trees: the router keeps every
+# wire that it is not told to route again.
+set_global_routing_layer_adjustment Metal2 $adjustment_metal2
+set_global_routing_layer_adjustment Metal3 $adjustment_metal3
+set_global_routing_layer_adjustment Metal4-Metal5 $adjustment_upper
+global_route -congestion_iterations 100 -allow_congestion
+
+# Read the routed parasitics of each corner; the nets that the repair changes
+# are estimated on their global routes
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route_$corner.spef
 }
+est::set_parasitics_src global_routing
 report_stage_timing eco_before
 
 # Count what is left to repair
@@ -38,11 +53,38 @@ foreach inst [$block getInsts] {
   set before([$inst getName]) [list [$inst getMaster] [$inst getLocation]]
 }
 
+# Run a repair command again after RSZ-0074, with the net whose global route
+# it could not follow set dont_touch, so that the repair leaves that net and
+# goes on. Any other error stops the stage, and so do more than
+# eco_route_misses such nets.
+set eco_route_misses 50
+set eco_skipped_nets {}
+proc repair_with_retries {args} {
+  while 1 {
+    # The error carries only the message's code: take the net from the output
+    utl::teeStringBegin
+    set failed [catch {{*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} return
+    if {![regexp {RSZ-0074\]? Failed to build tree from global routes for pin '[^']+' and net '([^']+)'} $output -> net_name]} {
+      error $message
+    }
+    if {[llength $::eco_skipped_nets] >= $::eco_route_misses || $net_name in $::eco_skipped_nets} {
+      error "the repair stopped on $net_name again, after $::eco_skipped_nets: $message"
+    }
+    lappend ::eco_skipped_nets $net_name
+    set_dont_touch [get_nets $net_name]
+    puts "ECO: [lindex $args 0] stopped on RSZ-0074 at net $net_name, set dont_touch and run again"
+  }
+}
+
 # Repair on the routed parasitics, with only new and resized cells free to move
 global_route -start_incremental
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
+repair_with_retries repair_design -slew_margin 0 -cap_margin 0
+repair_with_retries repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
+repair_with_retries repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
+foreach net_name $eco_skipped_nets { unset_dont_touch [get_nets $net_name] }
+puts "Nets left to the retries: [llength $eco_skipped_nets]"
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

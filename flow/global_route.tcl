@@ -8,6 +8,8 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_thread_count $backend_threads
 source $platform/setRC.tcl
+source flow/wire_rc.tcl
+apply_wire_rc {slow fast}
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_dont_use $dont_use_cells
 

@@ -9,6 +9,8 @@ source flow/scan_chains.tcl
 
 # Set parasitics and layers
 source $platform/setRC.tcl
+source flow/wire_rc.tcl
+apply_wire_rc
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_dont_use $dont_use_cells
 
