@@ -173,3 +173,23 @@ test-xcheck: $(OWN_NETLIST)
 	fi
 
 own-checks: scan-shift test-scan-shift xcheck test-xcheck check-floorplan clock-report test-clock-report
+
+# Lockstep comparison of the RTL with each mutant that survives the bench,
+# on every bench run; the known pair must give one pass and one failure
+COMPARE_BUILD := build/compare
+SURVIVOR_PATCHES := $(sort $(wildcard tests/mutants/*.patch))
+.PHONY: mutant-compare test-mutant-compare
+
+mutant-compare:
+	@status=0; for patch in $(SURVIVOR_PATCHES); do \
+	  python3 scripts/mutant_compare.py $$patch --work $(COMPARE_BUILD)/$$(basename $$patch .patch) -j 4 || status=1; \
+	done; exit $$status
+
+test-mutant-compare:
+	python3 scripts/mutant_compare.py tests/mutants/known/identical.patch --work $(COMPARE_BUILD)/identical -j 4
+	@if python3 scripts/mutant_compare.py tests/mutants/known/lane0_row_write_lost.patch \
+	  --work $(COMPARE_BUILD)/lane0_row_write_lost -j 4 | grep '^compare'; then \
+	  echo "mutant_compare.py passed a mutant that loses lane 0's refresh writes"; exit 1; \
+	else \
+	  echo "mutant_compare.py failed on the lost refresh writes, as it must"; \
+	fi
