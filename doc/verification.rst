@@ -184,18 +184,18 @@ The sign-off tool runs the bench on mutants of the RTL (``signoff run signoff/md
    * - ``rtl/mdet_lane.sv:253``, ``w_write`` stuck at 0 in ``w_read_last``, so a W write reloads a read register with the last read data
      - the output tail check in the ``workload``, ``streams``, ``ring`` and ``corner`` runs, because the refresh writes after the last word change the gain bytes that the idle output register shows
 
-The survivors below cannot change any output, for the reasons given, within the limit stated for the last one. They stay survivors, because the tool's proof does not finish on them. For each one, every output was also compared at every clock edge with and without the mutant over the eleven runs and 24 further runs with other seeds, and no difference was found. These comparisons were run on the RTL of commit b5017fc. The filter unit, the lanes, the sequencer's port decode and the clock gates' enables have changed since, and they were not repeated. The line numbers are those of the draw on commit fff1d59.
+The draw on commit 8f324d1 (RTL of commit fff1d59, default seed) catches 29 of 30 mutants over all modules and 16 of 20 in control logic; the tool proved one more in each group equivalent and replaced it. The five survivors below stay survivors because the tool's proof does not finish on them. No stimulus was found under which any of them changes an output, and the reasons are given for each. Line numbers are those of this draw.
 
-``rtl/mdet_filter_factor.sv:439``, bit 11 of the negative limit of ``f_im``
-   The F entries are entries of Schur complements of the normalized Gram matrix, which is Hermitian and positive semidefinite with every diagonal entry at most 2^17. A pivot floor only adds to a diagonal entry, so the matrix stays semidefinite, and every F entry stays within the geometric mean of two diagonal entries, 2^17. For the same reason an L entry never exceeds 32 in magnitude, which is its own limit. The rounding of L to 12 fractional bits and the error of the reciprocal add a few hundred LSB at most, so F never comes near its limit of 2^19, and neither limit value can reach an output. A random search over quantized channels with nearly collinear columns and the smallest ``NOISE`` found no F entry above 131,058.
+Each survivor was also simulated against the RTL in lockstep with ``make mutant-compare``. A patch in ``tests/mutants`` applies the mutation by hand to a copy of the RTL, and the two copies run under one top driven by the bench, which sees the RTL's outputs. Every output is compared at both edges of ``clk`` and ``ring_clk``. The runs are the eleven bench runs and the same seeded runs with seeds 100 and 200 higher, each from all-zero and from all-one uninitialised registers, 50 runs in all. The bench's own random start in the ``both_resets`` run is left out there, because the two copies would draw different values. On commit 8f324d1 every patch compared the same in all 50 runs, over 3,015,676 edges each. ``make test-mutant-compare`` shows the comparison failing: a lane 0 copy that never writes a refreshed row differs in 48 of the 50 runs, all but the two ``latency`` runs, which have no refresh, and an unchanged copy compares the same. How often each mutation acted in these runs was counted with display statements in scratch copies of the patches, which are not kept. A run's log stands in ``build/compare/NAME/runs/``.
 
-``rtl/mdet_sequencer.sv:828``, ``mode == MODE_BUILD`` stuck at 1 in ``lane_busy``, and the terms before ``column_closing`` stuck at 1 there
-   The mutant keeps the lane and filter clocks running. The lane and filter gates close only after seven cycles without a slot, a D-LTF, a build, a unit, an update tail or an open row, and only while no tone is offered, no slot stage is valid and the refresh queue is empty. Every lane register then either loads under an enable that is low, or follows sequencer outputs that hold their idle values (a zero operand, no issue and no memory access) through a pipeline shorter than those seven cycles. A filter value reaches a lane register only through a product with the operand, which is zero while idle. A running clock therefore loads every lane register with the value it already holds. This was checked register by register for the lanes. In the filter, the factorization's idle issue has a zero operand and no accumulation, so its multiplier and accumulator settle in the same way. The other filter registers were not checked one by one, and for them the comparison above is the only evidence.
+``rtl/mdet_filter_factor.sv:439``, bit 11 of the negative limit of ``f_im`` inverted (the tool's survivor 6)
+   The F entries are entries of Schur complements of the normalized Gram matrix, which is Hermitian and positive semidefinite with every diagonal entry at most 2^17. A pivot floor only adds to a diagonal entry, so the matrix stays semidefinite, and every F entry stays within the geometric mean of two diagonal entries, 2^17. For the same reason an L entry never exceeds 32 in magnitude, which is its own limit. The rounding of L to 12 fractional bits and the error of the reciprocal add a few hundred LSB at most, so F never comes near its limit of 2^19, and neither limit value can reach an output. A random search over quantized channels with nearly collinear columns and the smallest ``NOISE`` found no F entry above 131,058. In the 50 runs of the lockstep comparison, ``quotient_im`` of the F writes stayed between -55,766 and 71,542, so the mutated limit was never selected, and no output differed.
 
-An earlier draw also left two mutants of the W row write enable alive, argued as harmless in the same way. On the current RTL, where each lane decodes its memory ports from its own copy of the sequencer state, one of them survives again, in lane 0's copy (``rtl/mdet_sequencer.sv:1009``, ``slot_busy & (slot_cycle == 4'd8)`` stuck at 1 in the W row write). It was not compared edge by edge on this RTL, and no new test kills it.
+``rtl/mdet_sequencer.sv:828``, ``mode == MODE_BUILD`` stuck at 1 in ``lane_busy`` (survivor 107), and the terms before ``column_closing`` stuck at 1 there (survivor 109)
+   Both mutants hold ``lane_busy`` high, so one patch stands for both. The mutant keeps the lane and filter clocks running. The lane and filter gates close only after seven cycles without a slot, a D-LTF, a build, a unit, an update tail or an open row, and only while no tone is offered, no slot stage is valid and the refresh queue is empty. Every lane register then either loads under an enable that is low, or follows sequencer outputs that hold their idle values (a zero operand, no issue and no memory access) through a pipeline shorter than those seven cycles. A filter value reaches a lane register only through a product with the operand, which is zero while idle. A running clock therefore loads every lane register with the value it already holds. This was checked register by register for the lanes of the RTL of commit b5017fc, and the check was not repeated on the current lanes. In the filter, the factorization's idle issue has a zero operand and no accumulation, so its multiplier and accumulator settle in the same way. The other filter registers were not checked one by one, and for them and for the current lanes the lockstep comparison is the only evidence: in its 50 runs ``lane_busy`` of the RTL is low in 310,676 cycles, in which the mutant's clocks run on, and no output differed.
 
-The survivor below was argued only. It was not compared edge by edge as the others were.
+``rtl/mdet_sequencer.sv:1009``, ``slot_busy & (slot_cycle == 4'd8)`` stuck at 1 in lane 0's copy of the W row write (survivor 91)
+   Lane 0 then writes the first half of a refreshed row in every cycle of ``ROW_READY`` that no W read takes, not only in slot cycle 8. The row stays in ``ROW_READY`` until slot cycle 8, and in that cycle both designs write, with the same data: a take needs an idle slot, and the equalizer's read falls in slot cycle 1, so no read displaces the write. Every early write is therefore overwritten before the row leaves ``ROW_READY``, and it matters only if the same address is read in between. The only read of a first half is the take of the buffer's head tone. The row in ``ROW_READY`` is the refresh at the head of the queue: ``refresh_block`` keeps every tone of the next symbol at or above it from being taken until ``ROW_SECOND``, and the tones of its own symbol up to it were taken before its update. ``row_tone`` changes only at an inverse release, and a release in ``ROW_READY`` would send the RTL's own write to the wrong tone; none occurred in the 50 runs. A write cycle loads no W operand register, since ``w_read_last`` stays low, and the memory keeps its read data through a write. In the 50 runs lane 0 wrote early in 3,662 cycles, in the ``latency`` runs and the ``refresh`` runs with seeds 107 and 207, though not in the bench's own ``refresh`` run, and no output differed.
 
-``rtl/mdet_lane.sv:1041``, ``p1_valid`` stuck at 1 in lane 2 as the load enable of the accumulator and the second-stage fields
-   The fields that the mutant loads in every cycle (``p2_op``, ``p2_index``, ``p2_last``, ``p2_kind``, ``p2_dest``, ``p2_save``, ``p2_inject``) are read only with ``p2_valid``, which is not mutated and follows ``p1_valid`` by one cycle, so in every valid cycle they hold what the correct design holds. The accumulator differs only if it loads in an idle cycle. In an idle cycle the operands are zero, so the two vectors of every product add up to the rows' constant offset, which ``PAIR_BIAS`` cancels, and the sum equals its start value. That start value is the previous sum or the accumulator itself, so the accumulator keeps its value, unless ``issue_first`` is high in a cycle without a valid issue, which the bench never produced. Whether the sequencer can produce it was not proved. The argument was written when each product was held as two vectors; products are now held as three, and it was not checked again for them.
-
+``rtl/mdet_lane.sv:1041``, ``p1_valid`` stuck at 1 in lane 2 as the load enable of ``acc_re`` (survivor 99)
+   The tool mutates the enable of ``acc_re`` alone, and ``acc_im`` and the second-stage fields keep theirs. ``acc_re`` is read only in cycles with ``p2_valid``, by the stream and error registers, the rounding stage, the parked W0 sum and the Gram and gain products, which the filter takes under the valid flags of lane 0 (identical to lane 2's), and by ``p1_start_re`` after a cycle with neither ``issue_first`` nor ``p1_valid``. In a cycle with ``p2_valid`` both designs loaded ``acc_re`` from the same products and ``p1_start_re``, so they differ only if ``p1_start_re`` took the accumulator before a valid issue, that is, if a valid issue without its first flag follows a cycle without a valid issue. The sequencer port clears the first flag only for equalizer steps in slot cycles 2 to 4, prediction steps in cycles 6 to 8 and column steps of count 1 to 3 (steps 1, 2, 5, 11 and 13). Each follows, in the cycle before, the step of the previous slot cycle or count, which the port issues through the same branch or through a slot branch of higher priority. Such an issue therefore never occurs, and the mutant's idle loads never reach an output. The earlier argument, that idle operands are zero and the sum keeps its value, does not hold: the first flag is high by default in idle cycles, so an idle load starts a new sum from zero, and the operand selects follow the default equalizer issue. In the 50 runs the idle loads changed lane 2's ``acc_re`` in 16,226 cycles, a valid issue without its first flag never followed an idle cycle, and no output differed.
