@@ -148,7 +148,10 @@ def simulate(binary, work, words, start):
     log = work / "runs" / f"{name}.log"
     argv = [str(binary), "+verilator+seed+1", f"+verilator+rand+reset+{start}", *words]
     with open(log, "w") as stream:
-        subprocess.run(argv, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=600)
+        try:
+            subprocess.run(argv, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT, timeout=600)
+        except subprocess.TimeoutExpired:
+            stream.write("\nCOMPARE timed out\n")
     text = log.read_text()
     passed = "BENCH PASS" in text and "BENCH FAIL" not in text
     verdict = re.search(r"^COMPARE (SAME|DIFFERS in).*$", text, flags=re.M)
