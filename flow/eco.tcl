@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
+source flow/fences.tcl
 read_db $build_dir/route.odb
 read_corner_libraries {slow fast}
 set ::clock_tree_built 1
@@ -14,23 +15,14 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
-# Route globally again, in this session. The repair builds its buffer trees
-# from the global routes of the nets it changes, and those kept in the
-# routed database no longer reach every pin once the antenna repair has added
-# its diodes (RSZ-0074 and RSZ-0075 in every pass, and no buffer inserted).
-# The new global routes serve only as those trees: the router keeps every
-# wire that it is not told to route again.
-set_global_routing_layer_adjustment Metal2 $adjustment_metal2
-set_global_routing_layer_adjustment Metal3 $adjustment_metal3
-set_global_routing_layer_adjustment Metal4-Metal5 $adjustment_upper
-global_route -congestion_iterations 100 -allow_congestion
-
-# Read the routed parasitics of each corner; the nets that the repair changes
-# are estimated on their global routes
+# Read the routed parasitics of each corner. The nets that the repair changes
+# are estimated on their placement, since the global routes kept in the routed
+# database no longer reach the antenna diodes: estimated on those, repair
+# stops on RSZ-0074 at dozens of nets.
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route_$corner.spef
 }
-est::set_parasitics_src global_routing
+est::set_parasitics_src placement
 report_stage_timing eco_before
 
 # Count what is left to repair
@@ -81,7 +73,10 @@ proc repair_with_retries {args} {
 # Repair on the routed parasitics, with only new and resized cells free to move
 global_route -start_incremental
 repair_with_retries repair_design -slew_margin 0 -cap_margin 0
-repair_with_retries repair_timing -setup -setup_margin 0 -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
+# Setup repair sizes and swaps but adds no buffer: buffer moves follow the
+# global routes whatever the estimate, and there every one fails (RSZ-0075)
+# and some stop the repair (RSZ-0074), also after a fresh global route
+repair_with_retries repair_timing -setup -setup_margin 0 -skip_buffering -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
 repair_with_retries repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
 foreach net_name $eco_skipped_nets { unset_dont_touch [get_nets $net_name] }
 puts "Nets left to the retries: [llength $eco_skipped_nets]"
@@ -94,6 +89,7 @@ foreach inst [$block getInsts] {
     lappend touched $inst
   }
 }
+join_lane_fence
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
@@ -113,7 +109,14 @@ foreach inst [$block getInsts] {
     incr rerouted
   }
 }
-puts "Nets to route again: $rerouted"
+puts "Wires dropped on moved or resized cells: $rerouted"
+
+# Resizing drops the wires of the cell's nets by itself
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
+}
+puts "Nets without wires, to route: $unrouted"
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
 global_connect
 
