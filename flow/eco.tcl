@@ -2,7 +2,6 @@
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
-source flow/fences.tcl
 read_db $build_dir/route.odb
 read_corner_libraries {slow fast}
 set ::clock_tree_built 1
@@ -89,7 +88,6 @@ foreach inst [$block getInsts] {
     lappend touched $inst
   }
 }
-join_lane_fence
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }

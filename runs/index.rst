@@ -123,3 +123,12 @@ Each row is a run that decided something. Figures come from the run's own report
      - 0
      - 0
      - 1,939,053
+   * - :doc:`013 <013_fixed_tree_signoff>`
+     - 8a584b9 (flow), fff1d59 (RTL)
+     - run 012's placement with the fixed tree: detailed route, GDS and full sign-off (no ECO); ECO trial on it
+     - -2.95
+     - -676
+     - -0.14
+     - 0
+     - 0
+     - 1,939,550
