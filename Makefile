@@ -187,9 +187,13 @@ mutant-compare:
 
 test-mutant-compare:
 	python3 scripts/mutant_compare.py tests/mutants/known/identical.patch --work $(COMPARE_BUILD)/identical -j 4
-	@if python3 scripts/mutant_compare.py tests/mutants/known/lane0_row_write_lost.patch \
-	  --work $(COMPARE_BUILD)/lane0_row_write_lost -j 4 | grep '^compare'; then \
-	  echo "mutant_compare.py passed a mutant that loses lane 0's refresh writes"; exit 1; \
-	else \
+	@mkdir -p $(COMPARE_BUILD)
+	@python3 scripts/mutant_compare.py tests/mutants/known/lane0_row_write_lost.patch \
+	  --work $(COMPARE_BUILD)/lane0_row_write_lost -j 4 > $(COMPARE_BUILD)/lane0_row_write_lost.txt || true
+	@grep '^compare' $(COMPARE_BUILD)/lane0_row_write_lost.txt || true
+	@if grep -Eq '^compare lane0_row_write_lost: [0-9]+ runs, [0-9]+ same, [1-9][0-9]* differ, 0 without' \
+	  $(COMPARE_BUILD)/lane0_row_write_lost.txt; then \
 	  echo "mutant_compare.py failed on the lost refresh writes, as it must"; \
+	else \
+	  echo "mutant_compare.py found no difference on a mutant that loses lane 0's refresh writes, or did not run"; exit 1; \
 	fi
