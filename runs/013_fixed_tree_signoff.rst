@@ -123,7 +123,9 @@ Detours across the middle macro row
 
 With the fitted values, global-route repair showed a second cause. A trial of the global-route stage with setup repair over all endpoints and buffers allowed, on run 014's tree (``build/g5``), reached -1.099 ns and -3.1 ns TNS by its own estimate, and -4.235 ns with TNS -531 ns once the repaired nets were routed again. The worst path then runs from lane 1's copy of the slot cycle into ``u_lane1.issue_last``: its net ``_063027_`` joins a cell in the lower channel (y 480 um) to one in the upper channel (y 748 um), 292 um apart in half perimeter, and its global route of 3,283 um goes 800 um west along the lower channel to the gap at x 1,490 um and wanders back through the upper channel. The placer, which sees half-perimeter lengths only, put lane 1's issue logic on both sides of the middle row.
 
-A trial fenced the lanes in the upper channel (``build/f1``, from run 014's scan database): an exclusive region east of TB0 and TB1 between the north and middle rows (3,174 x 308 um), holding the registers of lanes 0 to 2 and of their sequencer port copies and the logic between registers of that set alone, 32,849 cells of 540,854 um2 (55% of the region). Global placement cannot place it: it computes the region's free area as negative (GPL-0302, "Target density 0.7000 is too low for the available free area. Automatically adjusting to uniform density -0.6000"), the region's overflow stays at 2.01 for all 5,000 iterations (GPL-1010), and the trial was stopped in the repair after it. The fence was taken out of the flow again; the lanes' placement across the middle row stays open.
+A trial fenced the lanes in the upper channel (``build/f1``, from run 014's scan database): an exclusive region east of TB0 and TB1 between the north and middle rows (3,174 x 308 um), holding the registers of lanes 0 to 2 and of their sequencer port copies and the logic between registers of that set alone, 32,849 cells of 540,854 um2 (55% of the region). Global placement cannot place it: it computes the region's free area as negative (GPL-0302, "Target density 0.7000 is too low for the available free area. Automatically adjusting to uniform density -0.6000"), the region's overflow stays at 2.01 for all 5,000 iterations (GPL-1010), and the trial was stopped in the repair after it. The fence was taken out of the flow again.
+
+A second trial sorted the cells between the channels after global placement instead (``build/f3``, from the same scan database; a first version, ``build/f2``, that moved only the logic between registers of one side, 369 and 1,749 cells, was stopped at the tree): each cell that feeds only registers of lanes 0 to 2 and their port copies moved from the lower channel to the same place in the upper one, each cell that feeds only other registers moved the other way (1,209 and 2,145 cells), and global placement ran again incrementally. No cell drifted back, but the worst slack after the placement stage's repair and legalization fell from -0.10 ns (TNS -1.8 ns, run 014) to -2.25 ns (TNS -369 ns), and -8.52 ns after the tree, so the trial was stopped there. The cells that join the two sides carry the crossing wherever they stand; the lanes' placement across the middle row stays open.
 
 Sign-off report, check lines (build/c18_full, folder path shortened)::
 
