@@ -132,3 +132,12 @@ Each row is a run that decided something. Figures come from the run's own report
      - 0
      - 0
      - 1,939,550
+   * - :doc:`014 <014_make_signoff>`
+     - 8f324d1
+     - ``make signoff`` from a clean checkout, fitted wire values: global route; detailed routing stopped with one violation left
+     - -2.28
+     - -792
+     - -0.22
+     - 0
+     - 1 (router)
+     - -
