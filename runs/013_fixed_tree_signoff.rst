@@ -60,6 +60,11 @@ rtl, power and ir failed only because signoff/pending still listed them from run
 - power: 121.7 mW on the ``workload`` run at the typical corner (internal 79.2 mW, switching 42.4 mW, leakage 0.03 mW; clock network 36.9 mW, SRAMs 9.9 mW).
 - ir: 0.15% on VDD and 0.17% on VSS (2.1 mV), static, fed over all 105 TopMetal1 pin shapes of the block; the drop to the chip's real feed points is not in this figure.
 
+Own checks
+----------
+
+On run 013's final netlist and layout (``make scan-shift test-scan-shift xcheck test-xcheck FLOW_BUILD=build/c18``, then ``scripts/clock_report.tcl``): scan shift through all eight chains passes (12,670 flops) and fails on the netlist with chain 3 cut; the four-state reset simulation passes and fails on the netlist with an unknown control output. The clock report fails in every mode and corner: the ``clk`` port registers' clocks spread 1.226 ns at the slow corner, 0.778 ns typical and 0.526 ns fast, against 0.5 ns. Insertion delay of ``clk`` (min, mean, max over 12,418 registers, ns): slow 5.145, 5.715, 6.371; typical 3.250, 3.592, 4.027; fast 2.204, 2.411, 2.730. ``ring_clk``: slow 2.448, 2.543, 3.028, port spread 0.093 ns. Sign-off's port skew, measured from the mean, is 0.624 ns at slow.
+
 Why routed timing is worse than global route
 --------------------------------------------
 
