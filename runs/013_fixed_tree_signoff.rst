@@ -123,6 +123,8 @@ Run on ``build/c18``'s routed database and SPEF (``build/e18``):
 
   The last line is after detailed routing and extraction. The router routed every net again (track assignment of all 820,000 wires and ten passes, then a second routing after one antenna round of 7 diodes; about 55 minutes in all, the stage 64 minutes), so the result is a new route, not a patch. Total negative slack fell by four fifths and hold is nearly met, but the worst path got worse: the Gram unit's long nets keep their ``xor2_1`` and ``nand3_1`` drivers, which have no larger size, and the sizing judged on placement estimates did not see their routed load. The stage's final report line ran into an error in this trial because the script was edited while it ran; the database and SPEF had been written.
 
+A trial let the ECO's ``repair_design`` buffer long wires as the placement stage does (``-max_wire_length 200``; ``build/e19``, ``build/e20``): it added 9,594 buffers on 8,885 nets (+3.0% area), and the setup repair after it estimated -1.895 ns with 243 endpoints left. With the unchanged cells locked, legalization failed on 10 cells (DPL-0036). With them free, legalization raised the half-perimeter wire length by 15%, and the incremental global route of the 61,869 nets left without wires had not finished after 50 minutes, so the trial was stopped. The stage keeps ``repair_design`` without a length limit.
+
 Detours across the middle macro row
 -----------------------------------
 
