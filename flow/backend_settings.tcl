@@ -1,7 +1,8 @@
 # MDET back-end settings
 
-# Threads, pinned so that runs repeat
-set backend_threads 8
+# Threads, pinned so that runs repeat. A trial beside a full run may take
+# fewer through BACKEND_THREADS; its routes then differ from the pinned run's.
+set backend_threads [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : 12}]
 
 # Corners. The SRAMs have no view at -40 C, so the fast corner takes their -55 C view.
 set typical_corner typ_1p20V_25C
@@ -58,8 +59,12 @@ set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
 
-# Detailed routing
-set route_end_iteration 64
+# Detailed routing. The route stage only feeds the ECO its extraction, and
+# the ECO's router starts again from those routes, so the first routing
+# stops after 24 passes: run 014's router held one violation from its 36th
+# to its 43rd pass, at up to 15 minutes a pass. The ECO routes to the end.
+set route_end_iteration 24
+set eco_route_end_iteration 64
 set route_seed 42
 
 # Fill, plain cells only, since decap breaks M1.b

@@ -120,7 +120,7 @@ global_connect
 
 # Repair antennas on the new routes and route in detail
 set route_args [list \
-  -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1]
+  -droute_end_iter $eco_route_end_iteration -or_seed $route_seed -verbose 1]
 detailed_route {*}$route_args -output_drc $report_dir/eco_drc.rpt
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
