@@ -186,6 +186,10 @@ The sign-off tool runs the bench on mutants of the RTL (``signoff run signoff/md
 
 The draw on commit 8f324d1 (RTL of commit fff1d59, default seed) catches 29 of 30 mutants over all modules and 16 of 20 in control logic; the tool proved one more in each group equivalent and replaced it. The five survivors below stay survivors because the tool's proof does not finish on them. No stimulus was found under which any of them changes an output, and the reasons are given for each. Line numbers are those of this draw.
 
+The draw was repeated on commit f6f306a, whose RTL, bench and configuration are those of 8f324d1, with ``signoff run signoff/mdet.toml -j 2 --only design,bench,coverage,mutants``. It gave the same figures and the same five survivors (6, 91, 99, 107 and 109). The eleven runs took 5.4 s of simulation, coverage stayed at 99.9 % of lines and 98.9 % of branches, and the mutants check took 568 s on two cores.
+
+No check on internal signals can catch these survivors in the tool's count. The design check fails a bench that names ``dut.`` or uses ``bind`` (item ``bench/inside``), and gate simulation runs the same bench on netlists. The mutants check simulates every bench, an ``[[extra_bench]]`` too, on one flattened Yosys netlist in which only memories keep their names (such as ``\u_filter.u_factor.f_im``). ``lane_busy``, ``w_row_write`` and ``acc_re`` do not exist there, so a reference such as ``dut.u_sequencer.lane_busy`` elaborates against the RTL but not against that netlist, where Verilator stops with ``Can't find definition of 'u_sequencer' in dotted scope/variable``. An extra bench does not count at a release either. The intended behaviour behind each survivor (lane 0 writes the first half of a refreshed row only in slot cycle 8, the accumulator loads only with ``p1_valid``, the gate enables fall once the lanes idle, and ``f_im`` saturates at its limits) can therefore be checked only outside the tool, on the RTL and the patches in ``tests/mutants``, and such a check leaves the tool's verdicts as they are.
+
 Each survivor was also simulated against the RTL in lockstep with ``make mutant-compare``. A patch in ``tests/mutants`` applies the mutation by hand to a copy of the RTL, and the two copies run under one top driven by the bench, which sees the RTL's outputs. Every output is compared at both edges of ``clk`` and ``ring_clk``. The runs are the eleven bench runs and the same seeded runs with seeds 100 and 200 higher, each from all-zero and from all-one uninitialised registers, 50 runs in all. The bench's own random start in the ``both_resets`` run is left out there, because the two copies would draw different values. On commit 8f324d1 every patch compared the same in all 50 runs, over 3,015,676 edges each. ``make test-mutant-compare`` shows the comparison failing: a lane 0 copy that never writes a refreshed row differs in 48 of the 50 runs, all but the two ``latency`` runs, which have no refresh, and an unchanged copy compares the same. How often each mutation acted in these runs was counted with display statements in scratch copies of the patches, which are not kept. A run's log stands in ``build/compare/NAME/runs/``.
 
 ``rtl/mdet_filter_factor.sv:439``, bit 11 of the negative limit of ``f_im`` inverted (the tool's survivor 6)
