@@ -17,6 +17,36 @@ SRAM_MODELS = ["RM_IHPSG13_1P_512x64_c2_bm_bist.v", "RM_IHPSG13_1P_512x32_c2_bm_
 EXTRA_SEED_OFFSETS = [100, 200]
 STARTS = [0, 1]
 
+# The kit's clock gate cell, as its Liberty function: a latch open while
+# the clock is low. Verilator does not read the kit's UDP models.
+CLOCK_GATE_MODEL = ["module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input wire SCE);",
+                    "  logic open_state;", "", "  always_latch begin", "    if (!CLK)", "      open_state = GATE | SCE;",
+                    "  end", "", "  assign GCLK = CLK & open_state;", "", "endmodule", ""]
+
+
+class PatchError(Exception):
+    pass
+
+
+def kit_models():
+    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+    return [kit / name for name in SRAM_MODELS]
+
+
+def patch_copy(files, directory, patch):
+    (directory / "rtl").mkdir(parents=True)
+    copies = []
+    for path in files:
+        shutil.copy(path, directory / "rtl" / path.name)
+        copies.append(directory / "rtl" / path.name)
+    result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(directory), "-i", str(patch.resolve())],
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise PatchError(f"{patch} does not apply\n{result.stdout}{result.stderr}")
+    if all(path.read_text() == copy.read_text() for path, copy in zip(files, copies)):
+        raise PatchError(f"{patch} changes nothing")
+    return copies
+
 
 def module_names(files):
     names = []
@@ -76,11 +106,7 @@ def write_wrapper(path, ports):
               "      $display(\"COMPARE DIFFERS in %0d port edges of %0d, first %s at %0.3f ns\", differences, edges, first_port, first_time);",
               "  end", "", "endmodule", ""]
 
-    # The kit's clock gate cell, as its Liberty function: a latch open while
-    # the clock is low. Verilator does not read the kit's UDP models.
-    lines += ["module sg13g2_slgcp_1 (output wire GCLK, input wire CLK, input wire GATE, input wire SCE);",
-              "  logic open_state;", "", "  always_latch begin", "    if (!CLK)", "      open_state = GATE | SCE;",
-              "  end", "", "  assign GCLK = CLK & open_state;", "", "endmodule", ""]
+    lines += CLOCK_GATE_MODEL
     path.write_text("\n".join(lines))
 
 
@@ -92,22 +118,18 @@ def prepare(work, patch):
 
     if work.exists():
         shutil.rmtree(work)
-    for side in ("ref", "mut"):
-        (work / side / "rtl").mkdir(parents=True)
-        for path in modules:
-            shutil.copy(path, work / side / "rtl" / path.name)
+    (work / "ref" / "rtl").mkdir(parents=True)
+    for path in modules:
+        shutil.copy(path, work / "ref" / "rtl" / path.name)
 
     # mutate
-    result = subprocess.run(["patch", "-p1", "--no-backup-if-mismatch", "-d", str(work / "mut"), "-i", str(patch.resolve())],
-                            capture_output=True, text=True)
-    if result.returncode != 0:
-        sys.exit(f"COMPARE ERROR: {patch} does not apply\n{result.stdout}{result.stderr}")
-    if all(path.read_text() == (work / "mut" / "rtl" / path.name).read_text() for path in modules):
-        sys.exit(f"COMPARE ERROR: {patch} changes nothing")
+    try:
+        mut_files = patch_copy(modules, work / "mut", patch)
+    except PatchError as error:
+        sys.exit(f"COMPARE ERROR: {error}")
 
     # rename each copy
     ref_files = [work / "ref" / "rtl" / path.name for path in modules]
-    mut_files = [work / "mut" / "rtl" / path.name for path in modules]
     rename(ref_files, ["mdet"], "_ref")
     rename(mut_files, module_names(mut_files), "_mut")
     top = next(path for path in modules if re.search(r"^\s*module\s+" + design["top"] + r"\b", path.read_text(), flags=re.M))
@@ -116,13 +138,12 @@ def prepare(work, patch):
 
 
 def build(work, design, sources, jobs):
-    kit = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
     bench = design["bench"]
     argv = ["verilator", "--binary", "--timing", "--timescale", bench.get("timescale", "1ns/1ps"),
             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
             "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", "-j", str(jobs),
             "--Mdir", str(work / "obj"), "--top-module", bench["top"], "-o", "bench",
-            *[str(kit / name) for name in SRAM_MODELS], *map(str, sources),
+            *map(str, kit_models()), *map(str, sources),
             *[str(ROOT / name) for name in bench["files"]]]
     with open(work / "build.log", "w") as log:
         if subprocess.run(argv, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
