@@ -197,3 +197,14 @@ test-mutant-compare:
 	else \
 	  echo "mutant_compare.py found no difference on a mutant that loses lane 0's refresh writes, or did not run"; exit 1; \
 	fi
+
+# Internal properties behind the surviving mutants, on the RTL, and on each
+# patch, which must break the property named for it
+PROPERTY_BUILD := build/properties
+.PHONY: mutant-properties test-mutant-properties
+
+mutant-properties:
+	python3 scripts/mutant_properties.py --work $(PROPERTY_BUILD)/rtl -j 2
+
+test-mutant-properties:
+	python3 scripts/mutant_properties.py --mutants tests/mutants --work $(PROPERTY_BUILD)/patches -j 2

@@ -1,0 +1,207 @@
+// MDET internal properties
+
+// Accumulator holds without an issue
+module mdet_lane_properties #(
+  parameter int LANE = 0,
+  parameter int ACC = 40
+) (
+  input logic                  clk,
+  input logic                  core_rst_n,
+  input logic                  p1_valid,
+  input logic signed [ACC-1:0] acc_re,
+  input logic signed [ACC-1:0] acc_im
+);
+
+  logic                  armed = 1'b0;
+  logic                  idle_before;
+  logic signed [ACC-1:0] re_before;
+  logic signed [ACC-1:0] im_before;
+  longint                checked = 0;
+  longint                failed = 0;
+
+  always @(posedge clk) begin
+    if (armed && core_rst_n && idle_before) begin
+      checked++;
+      assert (acc_re == re_before && acc_im == im_before) else begin
+        failed++;
+        if (failed <= 3)
+          $display("PROPERTY FAIL accumulator_hold: lane %0d at %0.3f ns, acc_re %h to %h, acc_im %h to %h after an edge without p1_valid",
+                   LANE, $realtime, re_before, acc_re, im_before, acc_im);
+      end
+    end
+    armed = core_rst_n;
+    idle_before = !p1_valid;
+    re_before = acc_re;
+    im_before = acc_im;
+  end
+
+  final
+    $display("PROPERTY accumulator_hold: lane %0d, %0d checked, %0d failed", LANE, checked, failed);
+
+endmodule
+
+// Row writes in slot cycle 8, and gates closed once idle
+module mdet_sequencer_properties #(
+  parameter int IDLE_LIMIT = 9
+) (
+  input logic       clk,
+  input logic       core_rst_n,
+  input logic       building,
+  input logic       slot_busy,
+  input logic [3:0] slot_cycle,
+  input logic       w_write [4],
+  input logic       w_row_half [4],
+  input logic       tone_valid,
+  input logic       ltf_busy,
+  input logic       stage_e_valid,
+  input logic       stage_p_valid,
+  input logic       queue_empty,
+  input logic       lane_enable,
+  input logic       filter_enable
+);
+
+  longint row_checked [4] = '{default: 0};
+  longint row_failed [4] = '{default: 0};
+  longint idle_checked = 0;
+  longint idle_failed = 0;
+  int     idle_cycles = 0;
+  int     longest_open = 0;
+  logic   idle;
+
+  // first half of a refreshed row, per lane port
+  always @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (core_rst_n && w_write[i] && !w_row_half[i] && !building) begin
+        row_checked[i]++;
+        assert (slot_busy && slot_cycle == 4'd8) else begin
+          row_failed[i]++;
+          if (row_failed[i] <= 3)
+            $display("PROPERTY FAIL row_write_slot: lane %0d at %0.3f ns, first half written with slot_busy %b in slot cycle %0d",
+                     i, $realtime, slot_busy, slot_cycle);
+        end
+      end
+    end
+  end
+
+  // gate enables once no work is queued
+  // Allow nine idle cycles: the last slot's unit and update tail run two
+  // cycles past it, and the hold keeps the gates open seven more.
+  assign idle = !tone_valid && !slot_busy && !ltf_busy && !building && !stage_e_valid && !stage_p_valid && queue_empty;
+
+  always @(posedge clk) begin
+    if (!core_rst_n || !idle) begin
+      idle_cycles = 0;
+    end else begin
+      idle_cycles++;
+      if (lane_enable || filter_enable)
+        longest_open = (idle_cycles > longest_open) ? idle_cycles : longest_open;
+      if (idle_cycles > IDLE_LIMIT) begin
+        idle_checked++;
+        assert (!lane_enable && !filter_enable) else begin
+          idle_failed++;
+          if (idle_failed <= 3)
+            $display("PROPERTY FAIL gate_idle: at %0.3f ns, lane_enable %b filter_enable %b after %0d idle cycles",
+                     $realtime, lane_enable, filter_enable, idle_cycles);
+        end
+      end
+    end
+  end
+
+  final begin
+    for (int i = 0; i < 4; i++)
+      $display("PROPERTY row_write_slot: lane %0d, %0d checked, %0d failed", i, row_checked[i], row_failed[i]);
+    $display("PROPERTY gate_idle: sequencer, %0d checked, %0d failed, longest idle stretch with a gate open %0d cycles",
+             idle_checked, idle_failed, longest_open);
+  end
+
+endmodule
+
+// Saturation of the F entries
+module mdet_factor_properties (
+  input logic               clk,
+  input logic               core_rst_n,
+  input logic               post_factor,
+  input logic [1:0]         post_index,
+  input logic signed [39:0] quotient_re,
+  input logic signed [39:0] quotient_im,
+  input logic signed [19:0] f_re [3],
+  input logic signed [19:0] f_im [3]
+);
+
+  localparam logic signed [39:0] HIGH = 40'sd524287;
+  localparam logic signed [39:0] LOW = -40'sd524288;
+
+  function automatic logic signed [19:0] limited(input logic signed [39:0] value);
+    return (value > HIGH) ? 20'(HIGH) : (value < LOW) ? 20'(LOW) : value[19:0];
+  endfunction
+
+  logic               pending = 1'b0;
+  logic [1:0]         index;
+  logic signed [19:0] expected_re;
+  logic signed [19:0] expected_im;
+  longint             checked = 0;
+  longint             failed = 0;
+  longint             below = 0;
+  longint             above = 0;
+
+  always @(posedge clk) begin
+    if (pending && core_rst_n) begin
+      checked++;
+      assert (f_re[index] == expected_re && f_im[index] == expected_im) else begin
+        failed++;
+        if (failed <= 3)
+          $display("PROPERTY FAIL factor_limit: at %0.3f ns, F entry %0d is (%0d, %0d), expected (%0d, %0d)",
+                   $realtime, index, f_re[index], f_im[index], expected_re, expected_im);
+      end
+    end
+    pending = core_rst_n && post_factor;
+    if (pending) begin
+      index = post_index;
+      expected_re = limited(quotient_re);
+      expected_im = limited(quotient_im);
+      below += (quotient_im < LOW);
+      above += (quotient_im > HIGH);
+    end
+  end
+
+  final
+    $display("PROPERTY factor_limit: %m, %0d checked, %0d failed, f_im below its limit %0d times, above %0d times",
+             checked, failed, below, above);
+
+endmodule
+
+bind mdet_lane mdet_lane_properties #(.LANE(LANE), .ACC(ACC)) u_properties (
+  .clk        (clk),
+  .core_rst_n (core_rst_n),
+  .p1_valid   (p1_valid),
+  .acc_re     (acc_re),
+  .acc_im     (acc_im)
+);
+
+bind mdet_sequencer mdet_sequencer_properties u_properties (
+  .clk           (clk),
+  .core_rst_n    (core_rst_n),
+  .building      (mode == MODE_BUILD),
+  .slot_busy     (slot_busy),
+  .slot_cycle    (slot_cycle),
+  .w_write       (w_write),
+  .w_row_half    (w_row_half),
+  .tone_valid    (tone_valid),
+  .ltf_busy      (ltf_busy),
+  .stage_e_valid (stage_e_valid),
+  .stage_p_valid (stage_p_valid),
+  .queue_empty   (queue_empty),
+  .lane_enable   (lane_enable),
+  .filter_enable (filter_enable)
+);
+
+bind mdet_filter_factor mdet_factor_properties u_properties (
+  .clk         (clk),
+  .core_rst_n  (core_rst_n),
+  .post_factor (post == P_FACTOR),
+  .post_index  (post_index[1:0]),
+  .quotient_re (quotient_re),
+  .quotient_im (quotient_im),
+  .f_re        (f_re),
+  .f_im        (f_im)
+);
