@@ -188,7 +188,7 @@ The draw on commit 8f324d1 (RTL of commit fff1d59, default seed) catches 29 of 3
 
 The draw was repeated on commit f6f306a, whose RTL, bench and configuration are those of 8f324d1, with ``signoff run signoff/mdet.toml -j 2 --only design,bench,coverage,mutants``. It gave the same figures and the same five survivors (6, 91, 99, 107 and 109). The eleven runs took 5.4 s of simulation, coverage stayed at 99.9 % of lines and 98.9 % of branches, and the mutants check took 568 s on two cores.
 
-No check on internal signals can catch these survivors in the tool's count. The design check fails a bench that names ``dut.`` or uses ``bind`` (item ``bench/inside``), and gate simulation runs the same bench on netlists. The mutants check simulates every bench, an ``[[extra_bench]]`` too, on one flattened Yosys netlist in which only memories keep their names (such as ``\u_filter.u_factor.f_im``). ``lane_busy``, ``w_row_write`` and ``acc_re`` do not exist there, so a reference such as ``dut.u_sequencer.lane_busy`` elaborates against the RTL but not against that netlist, where Verilator stops with ``Can't find definition of 'u_sequencer' in dotted scope/variable``. An extra bench does not count at a release either. The intended behaviour behind each survivor (lane 0 writes the first half of a refreshed row only in slot cycle 8, the accumulator loads only with ``p1_valid``, the gate enables fall once the lanes idle, and ``f_im`` saturates at its limits) can therefore be checked only outside the tool, on the RTL and the patches in ``tests/mutants``, and such a check leaves the tool's verdicts as they are.
+No check on internal signals can catch these survivors in the tool's count. The design check fails a bench that names ``dut.`` or uses ``bind`` (item ``bench/inside``), and gate simulation runs the same bench on netlists. The mutants check simulates every bench, an ``[[extra_bench]]`` too, on one flattened Yosys netlist in which only memories keep their names (such as ``\u_filter.u_factor.f_im``). ``lane_busy``, ``w_row_write`` and ``acc_re`` do not exist there, so a reference such as ``dut.u_sequencer.lane_busy`` elaborates against the RTL but not against that netlist, where Verilator stops with ``Can't find definition of 'u_sequencer' in dotted scope/variable``. An extra bench does not count at a release either. The intended behaviour behind each survivor (lane 0 writes the first half of a refreshed row only in slot cycle 8, the accumulator loads only with ``p1_valid``, the gate enables fall once the lanes idle, and ``f_im`` saturates at its limits) can therefore be checked only outside the tool, on the RTL and the patches in ``tests/mutants``, and such a check leaves the tool's verdicts as they are. ``make mutant-properties`` is that check, described below.
 
 Each survivor was also simulated against the RTL in lockstep with ``make mutant-compare``. A patch in ``tests/mutants`` applies the mutation by hand to a copy of the RTL, and the two copies run under one top driven by the bench, which sees the RTL's outputs. Every output is compared at both edges of ``clk`` and ``ring_clk``. The runs are the eleven bench runs and the same seeded runs with seeds 100 and 200 higher, each from all-zero and from all-one uninitialised registers, 50 runs in all. The bench's own random start in the ``both_resets`` run is left out there, because the two copies would draw different values. On commit 8f324d1 every patch compared the same in all 50 runs, over 3,015,676 edges each. ``make test-mutant-compare`` shows the comparison failing: a lane 0 copy that never writes a refreshed row differs in 48 of the 50 runs, all but the two ``latency`` runs, which have no refresh, and an unchanged copy compares the same. How often each mutation acted in these runs was counted with display statements in scratch copies of the patches, which are not kept. A run's log stands in ``build/compare/NAME/runs/``.
 
@@ -203,3 +203,54 @@ Each survivor was also simulated against the RTL in lockstep with ``make mutant-
 
 ``rtl/mdet_lane.sv:1041``, ``p1_valid`` stuck at 1 in lane 2 as the load enable of ``acc_re`` (survivor 99)
    The tool mutates the enable of ``acc_re`` alone, and ``acc_im`` and the second-stage fields keep theirs. ``acc_re`` is read only in cycles with ``p2_valid``, by the stream and error registers, the rounding stage, the parked W0 sum and the Gram and gain products, which the filter takes under the valid flags of lane 0 (identical to lane 2's), and by ``p1_start_re`` after a cycle with neither ``issue_first`` nor ``p1_valid``. In a cycle with ``p2_valid`` both designs loaded ``acc_re`` from the same products and ``p1_start_re``, so they differ only if ``p1_start_re`` took the accumulator before a valid issue, that is, if a valid issue without its first flag follows a cycle without a valid issue. The sequencer port clears the first flag only for equalizer steps in slot cycles 2 to 4, prediction steps in cycles 6 to 8 and column steps of count 1 to 3 (steps 1, 2, 5, 11 and 13). Each follows, in the cycle before, the step of the previous slot cycle or count, which the port issues through the same branch or through a slot branch of higher priority. Such an issue therefore never occurs, and the mutant's idle loads never reach an output. The earlier argument, that idle operands are zero and the sum keeps its value, does not hold: the first flag is high by default in idle cycles, so an idle load starts a new sum from zero, and the operand selects follow the default equalizer issue. In the 50 runs the idle loads changed lane 2's ``acc_re`` in 16,226 cycles, a valid issue without its first flag never followed an idle cycle, and no output differed.
+
+Internal properties
+~~~~~~~~~~~~~~~~~~~
+
+``make mutant-properties`` (``scripts/mutant_properties.py``) checks on the RTL the intended behaviour behind each survivor. The checker modules in ``tb/checks/mdet_properties.sv`` are bound into ``mdet_lane``, ``mdet_sequencer`` and ``mdet_filter_factor`` and read their internal signals, so the bench itself is unchanged. The script builds the bench with them as the sign-off tool does, with Verilator's ``--binary --timing`` and here also ``--assert``, without C++ optimization, and runs the eleven entries of ``bench.plusargs``. The F limits cannot be reached from the ports, so ``tb/checks/mdet_factor_tb.sv`` drives ``mdet_filter_factor`` alone, with the same checker bound into it, through 400 random Gram matrices that no channel gives: small diagonals and large off-diagonal entries drive L to its limit and F past 2^19 in both directions. It runs with seeds 1 and 2. The check fails when a property fails, when a run ends without its verdict (``BENCH PASS`` or ``FACTOR DONE``) or without the summary of each property, when a property is never checked, or when ``f_im`` does not pass both of its limits, and it fails on a ``BENCH FAIL`` of the RTL.
+
+``make test-mutant-properties`` applies each patch in ``tests/mutants`` to a copy of the RTL in ``build/properties/patches/NAME/`` with the patch step of ``scripts/mutant_compare.py``, runs the same builds and runs, and prints a ``CAUGHT`` line with the first failure of the property named for the patch in the script, or a ``MISSED`` line. It fails unless every patch breaks its property in full runs. A patch without a named property counts as missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Holds when
+     - Catches
+   * - ``accumulator_hold``, every lane
+     - after a lane clock edge without ``p1_valid``, ``acc_re`` and ``acc_im`` still hold their values at the next edge
+     - survivor 99, ``lane_1041_lane2_load.patch``
+   * - ``row_write_slot``, every lane port
+     - a write of the first half of a W row (``w_write`` with ``w_row_half`` low) outside a build falls in slot cycle 8 of a busy slot
+     - survivor 91, ``sequencer_1009_lane0_row_write.patch``
+   * - ``gate_idle``
+     - once no tone is offered and there is no data or D-LTF slot, no build, no valid slot stage and no open refresh, ``lane_enable`` and ``filter_enable`` are low from the tenth such cycle on
+     - survivors 107 and 109, ``sequencer_828_lane_busy.patch``
+   * - ``factor_limit``
+     - each F write holds the real and imaginary parts of the quotient saturated to -524,288 and 524,287
+     - survivor 6, ``filter_factor_439_f_im_limit.patch``
+
+The bound of ``gate_idle`` counts the unit launched in slot cycle 9 of the last slot and the update tail, which both run two cycles past the slot, and the seven hold cycles. The longest idle stretch with a gate open was nine cycles in the ``core_reset`` run and seven in every other run.
+
+On commit 5fac94b ``make mutant-properties`` passed in 67 s on two cores: 34 s to build the bench, 11 s to build the factorization bench and 22 s for the 13 runs. In the eleven bench runs and the two factorization runs, ``accumulator_hold`` was checked at 332,336 lane clock edges, ``row_write_slot`` at 3,820 row writes, ``gate_idle`` in 37,483 cycles and ``factor_limit`` at 10,611 F writes. In the bench runs the 8,211 F writes all stayed within the limits, as argued for survivor 6, and the factorization bench took ``f_im`` past its negative limit 728 times and past its positive limit 755 times. ``make test-mutant-properties`` caught all four patches in 3 min 45 s, and every patch still passed the eleven bench runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - First failure
+     - Failures
+   * - ``filter_factor_439_f_im_limit``
+     - ``factor_limit``: F entry 2 is (-524288, -522240), expected (-524288, -524288), at 295 ns of the factorization run with seed 1
+     - 728, every F write past the negative limit of ``f_im``
+   * - ``lane_1041_lane2_load``
+     - ``accumulator_hold``: lane 2, ``acc_re`` from 0 to 755580000 (hex) after an edge without ``p1_valid``, at 1,729 ns of the ``workload`` run
+     - 4,437, in all eleven runs and only in lane 2
+   * - ``sequencer_1009_lane0_row_write``
+     - ``row_write_slot``: lane 0 writes a first half outside a slot, at 45,599 ns of the ``latency`` run
+     - 1,120, all in lane 0 in the ``latency`` run, the only bench run in which the early write acts
+   * - ``sequencer_828_lane_busy``
+     - ``gate_idle``: both enables high after ten idle cycles, at 254 ns of the ``workload`` run
+     - 37,483, every idle cycle checked
+
+With ``lane_busy`` held high, the running lane clocks raised the edges checked by ``accumulator_hold`` to 495,364, and the accumulators still held at each of them, as argued for survivors 107 and 109. The logs stand in ``build/properties/rtl/runs/`` and ``build/properties/patches/NAME/runs/``.
