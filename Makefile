@@ -126,8 +126,15 @@ ci-function:
 ci-place:
 	@$(MAKE) --no-print-directory ci-flow FLOW_BUILD=build/ci/flow PLACE_GLOBAL_ONLY=1
 
+# Internal properties behind the mutant survivors, on the RTL and on each patch
+ci-properties:
+	@failed=0; for step in mutant-properties test-mutant-properties; do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS: $$step"; \
+	  else echo "FAIL: $$step"; failed=1; fi; \
+	done; exit $$failed
+
 # The test command
-CI_TARGETS := ci-function ci-place
+CI_TARGETS := ci-function ci-properties ci-place
 ci:
 	@status=0; for target in $(CI_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \

@@ -53,7 +53,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, then the flow through global placement with the flow checks, early sign-off and the floorplan targets (about 20 minutes) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the internal properties on the RTL and on each survivor's patch, then the flow through global placement with the flow checks, early sign-off and the floorplan targets (about 20 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement with timing repair, in build/flow |
 | `make finish` | clock tree, global and detailed routing, ECO, fill and GDS |
 | `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/mdet.toml` and the own checks (hours) |
