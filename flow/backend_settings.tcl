@@ -49,6 +49,15 @@ set early_tap_delay 0.15
 set early_wire_delay 0.0004
 set early_tolerance 0.06
 
+# Clock tree: port registers within this of the mean clk arrival
+set port_tolerance 0.1
+
+# Clock tree: registers further than this from their leaf buffer or from
+# each other get a buffer a cluster, and a port tap as far from its
+# registers gets a second buffer beside them
+set leaf_span 200
+set leaf_buffer sg13g2_buf_4
+
 # Timing repair after the tree and at global route
 set hold_margin 0.05
 set setup_repair_margin 0.0

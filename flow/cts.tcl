@@ -119,6 +119,63 @@ while {[llength $frontier]} {
 }
 if {$split} { detailed_placement }
 
+# Tell registers from the tree's cells
+proc is_register {inst} {
+  regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]
+}
+
+# Give each far group of a leaf's registers a buffer of its own. The
+# builder's trees below the clock gates keep leaves whose registers lie up
+# to 2.5 mm apart or far from their buffer, and the wire alone then breaks
+# the clock slew limit.
+set spread 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+    if {[is_register [$iterm getInst]]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || ![llength $loads]} continue
+  set xs [lmap iterm $loads { to_um [lindex [[$iterm getInst] getLocation] 0] }]
+  set ys [lmap iterm $loads { to_um [lindex [[$iterm getInst] getLocation] 1] }]
+  set driver_x [to_um [[$driver getBBox] xMin]]
+  set driver_y [to_um [[$driver getBBox] yMin]]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set reach [tcl::mathfunc::max {*}[lmap x $xs y $ys { expr {abs($x - $driver_x) + abs($y - $driver_y)} }]]
+  if {$span <= $leaf_span && $reach <= $leaf_span} continue
+  set left [lsort -real -index 1 [lmap iterm $loads x $xs y $ys { list $iterm $x $y }]]
+  set clusters {}
+  while {[llength $left]} {
+    lassign [lindex $left 0] seed seed_x seed_y
+    set cluster {}
+    set rest {}
+    foreach item $left {
+      lassign $item iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $cts_cluster_diameter} { lappend cluster $item } else { lappend rest $item }
+    }
+    lappend clusters $cluster
+    set left $rest
+  }
+  set number 0
+  foreach cluster $clusters {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 1 }]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $cluster { lindex $item 2 }]] / [llength $cluster]}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $cts_cluster_diameter} continue
+    set buffer [add_buffer clock_leaf_${spread}_$number $leaf_buffer $x $y $net]
+    foreach item $cluster {
+      [lindex $item 0] disconnect
+      [lindex $item 0] connect $buffer
+    }
+    incr number
+  }
+  if {!$number} continue
+  puts [format "Leaf %s: %d registers over %.0f um, %d clusters, %d buffers" [$net getName] [llength $loads] $span [llength $clusters] $number]
+  incr spread
+}
+if {$spread} { detailed_placement }
+
 # Time with the tree, as sign-off does
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -323,6 +380,146 @@ foreach round {0 1 2 3} {
 foreach macro $macros {
   puts [format "SRAM %s: %d registers at %.3f ns, clock at %.3f ns" [$macro getName] \
     [llength $sram_registers($macro)] [mean_arrival $sram_registers($macro)] [arrival [$macro findITerm A_CLK]]]
+}
+
+# Find the registers that the tone ports reach through logic. Clock gates
+# and SRAMs end the search.
+proc port_register_insts {} {
+  set found [dict create]
+  set seen [dict create]
+  set frontier {}
+  foreach bterm [$::block getBTerms] {
+    if {[regexp {^(tin_|tout_)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend frontier [list [$bterm getNet] [$bterm getIoType]]
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net direction
+      if {[dict exists $seen [$net getName],$direction]} continue
+      dict set seen [$net getName],$direction 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_*lgcp_* [$master getName]]} continue
+        if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        if {[is_register $inst]} {
+          dict set found [$inst getName] $inst
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
+          if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+            lappend next [list [$other getNet] $direction]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  dict values $found
+}
+
+# List every register of clk
+proc clk_register_insts {} {
+  set insts {}
+  foreach cell [all_registers -clock clk -cells] {
+    set inst [$::block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} { lappend insts $inst }
+  }
+  return $insts
+}
+
+# Bring the port registers to the mean clk arrival, which the port budgets
+# count from. Registers behind a clock gate move with the gate: a late gate
+# is hung on an earlier tree net through a tap buffer, an early one gets
+# delay buffers. Registers on the tree's own leaves move one by one.
+estimate_parasitics -placement
+set port_insts [port_register_insts]
+set clk_insts [clk_register_insts]
+set port_groups [dict create]
+foreach inst $port_insts {
+  set net [[$inst findITerm CLK] getNet]
+  set domain [net_domain $net]
+  if {$domain eq "port"} {
+    dict lappend port_groups leaf:[$net getName] $inst
+  } else {
+    dict lappend port_groups gate:[[[$block findInst $domain] findITerm CLK] getNet] $inst
+  }
+}
+set group_index 0
+dict for {key registers} $port_groups {
+  if {[string match gate:* $key]} {
+    set net [string range $key 5 end]
+    set pins [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]
+  } else {
+    set pins [lmap inst $registers { $inst findITerm CLK }]
+  }
+  set group_pins($group_index) $pins
+  set group_registers($group_index) $registers
+  set group_tap($group_index) ""
+  set group_delayed($group_index) 0
+  incr group_index
+}
+foreach round {0 1 2 3} {
+  estimate_parasitics -placement
+  set clk_mean [mean_arrival $clk_insts]
+  set moved 0
+  for {set index 0} {$index < $group_index} {incr index} {
+    set late [expr {[mean_arrival $group_registers($index)] - $clk_mean}]
+    set pins $group_pins($index)
+    puts [format "Round %d: %d port registers on %d pins at %+.3f ns from the clk mean %.3f ns" \
+      $round [llength $group_registers($index)] [llength $pins] $late $clk_mean]
+    if {$late > $port_tolerance && !$group_delayed($index)} {
+      set first [lindex $pins 0]
+      if {$group_tap($index) eq ""} {
+        set path [lrange [clock_path $first] 1 end]
+        set pin_box [$first getBBox]
+        set reached [arrival $first]
+        set chosen [lindex $path end]
+        foreach net $path {
+          lassign [driver_location $net] x y
+          set wire [expr {abs($x - [to_um [$pin_box xMin]]) + abs($y - [to_um [$pin_box yMin]])}]
+          if {[net_arrival $net] + $early_tap_delay + $wire * $early_wire_delay <= $reached - $late} {
+            set chosen $net
+            break
+          }
+        }
+        lassign [driver_location $chosen] x y
+        set tap [add_buffer clock_port_tap_$index $early_tap_cell $x $y $chosen]
+        set far_x [expr {[tcl::mathop::+ {*}[lmap iterm $pins { to_um [[$iterm getBBox] xMin] }]] / [llength $pins]}]
+        set far_y [expr {[tcl::mathop::+ {*}[lmap iterm $pins { to_um [[$iterm getBBox] yMin] }]] / [llength $pins]}]
+        if {abs($far_x - $x) + abs($far_y - $y) > $leaf_span} {
+          set tap [add_buffer clock_port_tap_${index}_far $early_tap_cell $far_x $far_y $tap]
+        }
+        foreach iterm $pins {
+          $iterm disconnect
+          $iterm connect $tap
+        }
+        set group_tap($index) [[$block findInst clock_port_tap_$index] findITerm A]
+      } else {
+        set path [clock_path $group_tap($index)]
+        if {[llength $path] < 2} continue
+        set net [lindex $path 1]
+        lassign [driver_location $net] x y
+        set inst [$group_tap($index) getInst]
+        $inst setLocation [to_dbu $x] [to_dbu $y]
+        $group_tap($index) disconnect
+        $group_tap($index) connect $net
+      }
+      incr moved
+    } elseif {$late < -$port_tolerance} {
+      set stages [expr {max(1, int(floor(-$late / $delay_stage + 0.5)))}]
+      set targets [expr {$group_tap($index) eq "" ? $pins : [list $group_tap($index)]}]
+      add_delay [[lindex $targets 0] getNet] $targets $stages clock_port_delay_${index}_$round
+      set group_delayed($index) 1
+      incr moved
+    }
+  }
+  if {!$moved} break
 }
 detailed_placement
 estimate_parasitics -placement
