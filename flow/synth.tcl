@@ -91,6 +91,12 @@ hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
 
+# Name the feedthrough buffers after their nets and sort the netlist. insbuf
+# creates them in a different order in each run, which renamed instances and
+# so changed the placement from run to run.
+yosys rename -wire -suffix {$feed} t:sg13g2_buf_1
+yosys sort
+
 # Check and report
 tee -o $report_dir/synth_check.txt check -mapped
 tee -o $report_dir/synth_stat.txt stat -liberty $slow_cell_lib
