@@ -341,6 +341,8 @@ The upper channel holds the input stage and lanes 0 to 2, each between its H and
 
 ``clk`` is carried to the middle of the core and drives a tree with equal east and west arms, so the ``tin_`` registers at the west edge and the ``tout_`` registers at the east edge are clocked within about 250 ps of each other. A tree fed from the west edge would put them 1.5 ns or more apart. ``ring_clk`` has its own small tree at the west end. Clock gates (``mdet_clock_gate``) stop each lane, the filter unit and the estimator when they are idle. Synthesis adds a clock gate in front of each group of eight or more registers that load under one enable, in place of the enable's feedback mux. The lanes' and the filter unit's registers therefore sit behind two levels of gates, and their trees are about 4 ns deep below the unit gate. Every branch is balanced to them, so registers see the clock about 5 ns after the port, and each unit gate sees it about 4 ns before its registers. The unit gates' enables are therefore decoded from registers through a few gates only. A lane's gate opens whenever a tone is offered, a slot stage is valid, a refresh is open, the lanes are busy or the seven-cycle hold after busy runs, which covers every slot and D-LTF start, and the filter unit's gate opens with it.
 
+Two steps follow the balanced tree. A leaf whose registers spread over more than 200 um, or lie more than 200 um from its driver, is split into clusters about 60 um across, each behind its own buffer, so that no register clock pin sits at the end of a long leaf wire. The registers behind the ``tin_`` and ``tout_`` ports are then brought to the mean clock arrival of all registers, because the port budgets count from that mean. A group of port registers that sees the clock more than 0.1 ns late is fed through a tap buffer from an earlier net of its own tree, and a group that sees it more than 0.1 ns early gets added delay in front of it.
+
 Scan has eight chains. Chains 0 to 6 hold the ``clk`` flip-flops and chain 7 the ``ring_clk`` flip-flops, so no chain crosses domains. The chains are stitched in placed order after global placement, so that they add no pull between distant registers. In ``scan_mode`` the reset synchronizers are bypassed, and every clock gate, including those that synthesis adds, is held open by ``scan_en``.
 
 RTL freeze
