@@ -141,3 +141,12 @@ Each row is a run that decided something. Figures come from the run's own report
      - 0
      - 1 (router)
      - -
+   * - :doc:`015 <015_make_signoff>`
+     - 4a552c1
+     - ``make signoff`` from a clean checkout with the port-register taps: global route; detailed routing stopped in its fourth pass
+     - -6.19
+     - -1,116
+     - -0.31
+     - 0
+     - 30,707 (router, third pass)
+     - -

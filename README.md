@@ -28,7 +28,7 @@ Closed:
 - Bit-accurate reference model with its fixed-point study (model/), and the testbench cases it writes (tests/cases/).
 - Full RTL (rtl/), with ENTRY_BITS set to 10 after the first synthesis, frozen at commit fff1d59 (doc/spec.rst, RTL freeze): from then on an RTL change gives the report, review or failing test that calls for it in its commit message.
 - Testbench (tb/): eleven runs, all passing; `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants` passes on commit fff1d59 with 99.9% of lines, 98.9% of branches and 96.7% of mutants (CI runs it on every commit). The five surviving mutants are each compared with the RTL output by output at every clock edge over 50 runs (`make mutant-compare`, doc/verification.rst), with no difference.
-- The flow from synthesis to GDS and the views: floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing with antenna repair, ECO, fill and GDS, and the timing views written one corner per session (flow/), run end to end in runs 011 to 013. Wire estimates use per-layer values fitted to the extraction of run 013's routed layout (scripts/fit_wire_rc.py, flow/wire_rc_fit.tcl) since commit 8f324d1.
+- The flow from synthesis to GDS and the views: floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing with antenna repair, ECO, fill and GDS, and the timing views written one corner per session (flow/), run end to end in runs 011 to 013. Wire estimates use per-layer values fitted to the extraction of run 013's routed layout (scripts/fit_wire_rc.py, flow/wire_rc_fit.tcl) since commit 8f324d1. The back-end stages run at a pinned 12 threads, and synthesis writes the same netlist in every run since commit c2892b5.
 - Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the lockstep mutant comparison (scripts/mutant_compare.py), and the internal properties behind the surviving mutants (scripts/mutant_properties.py).
 
 Open:
@@ -36,8 +36,9 @@ Open:
 - Hold (-0.14 ns) and recovery (-0.95 ns, core reset into the output gain registers) at the slow corner, and slew and capacitance on 45 and 26 pins: the ECO stage mends most of hold and total slack, not the worst paths.
 - The ECO stage (flow/eco.tcl) runs end to end since commit 654f61e, on the routed parasitics, sizing and swapping pins for setup and buffering for hold. It cannot buffer for setup: every buffer move follows the global routes kept in the routed database, which no longer reach the antenna diodes (RSZ-0075, RSZ-0074). The router then routes every net again. On run 013's layout it took setup TNS from -711 to -145 ns and hold from -0.143 to -0.013 ns, and the worst slack from -2.95 to -3.82 ns (flow extraction, not sign-off).
 - Clocks: sign-off measures the `clk` port registers 0.62 ns from their mean at the slow corner against 0.5 ns, and 39 clock pins see up to 317 ps of slew at typical against 150 ps (run 013). The own clock report on run 013 fails in every mode and corner (port registers spread 1.23 ns slow, 0.78 typical, 0.53 fast) and measures insertion delays of `clk` of 5.15 to 6.37 ns at the slow corner. Scan shift (8 chains, 12,670 flops) and the four-state reset simulation pass on run 013's final netlist.
+- Since commit 4a552c1 the tree stage brings the port registers to the mean `clk` arrival with tap buffers and added delay, and splits far-flung leaves into clusters of their own. At run 015's tree stage the port groups moved from 0.19 ns early and 0.63 ns late to within 0.04 ns of the mean, by the flow's estimate on placed wires. No routed layout with these steps has been signed off yet, so the sign-off figures above are still run 013's.
 - Mutants: no test in the sign-off tool's count kills the five survivors; each stands argued in doc/verification.rst, with the lockstep comparison as evidence. The intended behaviour behind each is checked outside the tool on internal signals (`make mutant-properties`), and each patch in tests/mutants breaks its property (`make test-mutant-properties`).
-- `make signoff` has not run end to end. Run 014 started it in a clean clone of commit 8f324d1 (the ECO of commit 654f61e pulled in before that stage); synthesis, floorplan, placement (-0.10 ns), tree (-1.59 ns) and global route (-2.28 ns, TNS -791 ns, fitted wire values) ran, and detailed routing was stopped after 3 hours 14 minutes with one violation left since its 36th pass (runs/014_make_signoff.rst). With the ECO routing every net again, the whole target takes over seven hours.
+- `make signoff` has not run end to end. Run 014 (commit 8f324d1) stopped in detailed routing with one violation left. Run 015 (commit 4a552c1, the port-register taps) reached global route at -6.19 ns, TNS -1,116 ns, and was stopped in its fourth pass of detailed routing (runs/015_make_signoff.rst). Its global-route stage repairs to -1.24 ns, and each new route after a repair takes up to 4.8 ns of that again: 158 nets then detour by over 0.5 mm, 131 of them across the middle row and the rest within the lower channel. Fewer nets across the middle row and room in the lower channel come before the next full pass. `scripts/route_detours.py` counts the detours in a global-routed database.
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
 - The final revision (traveling pilots) is not built; the reference model already has it.
@@ -62,6 +63,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make mutant-properties` | the internal properties behind the surviving mutants, bound into the lanes, the sequencer and the factorization, on the RTL over the eleven bench runs and a factorization bench (about a minute) |
 | `make test-mutant-properties` | the same on a copy of the RTL with each patch in tests/mutants applied, failing unless each patch breaks its property (about 4 minutes) |
 | `openroad -python -no_splash -exit scripts/fit_wire_rc.py ...` | fits the per-layer wire values of flow/wire_rc_fit.tcl to a routed layout's extraction (arguments in the script) |
+| `openroad -python -no_splash -exit scripts/route_detours.py build/flow/global_route.odb` | counts the nets whose global routes reach far beyond their pins, and lists the worst |
 | `python3 model/gen_cases.py` | writes the testbench cases from the reference model |
 | `python3 model/study.py` | the fixed-point study |
 
