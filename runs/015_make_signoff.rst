@@ -102,6 +102,41 @@ The repairs reach -1.24 ns, and each new route, incremental or complete, takes f
 
 Of run 015's 158 nets, 131 have pins on both sides of the middle row (y 529 to 721 um) and detour to one of its gaps, the cause found in run 013. The other 27 lie within the lower channel, and they include the worst: ``_046648_`` and nets such as ``net51879``, whose pins lie within 5 um of height (y 463 to 467 um) and whose guides span 1.4 mm more than they. The global route's final usage is 47% on Metal2, 61% on Metal3, 15% on Metal4 and 32% on Metal5, so the horizontal layers carry most of the demand, and a net in the lower channel that the router takes up again can find the short path taken. The repair at global route cannot hold its gains while the lower channel stays this full. Fewer nets across the middle row and room in the lower channel are the next work, judged at global route by the slack and by these detour counts.
 
+How full the channels are
+-------------------------
+
+The cell area grows from 1,285,461 um2 in the floorplan's netlist to 1,971,157 um2 at the end of global route, by 53%. Counted by the cells' kinds and names in the two databases:
+
+.. list-table:: Standard-cell area (um2)
+   :header-rows: 1
+
+   * - Cells
+     - Floorplan
+     - Global route
+   * - flip-flops (12,670), scan flip-flops after the scan stage
+     - 620,688
+     - 804,830
+   * - logic
+     - 608,998
+     - 609,880
+   * - buffers and inverters from synthesis
+     - 55,760
+     - 60,164
+   * - tie cells (2, then 14,091)
+     - 15
+     - 102,267
+   * - repair buffers (20,059)
+     - -
+     - 217,171
+   * - clock tree buffers (3,971)
+     - -
+     - 127,601
+   * - hold delay cells (2,977)
+     - -
+     - 48,613
+
+Placement gives every tied pin a tie cell of its own: 11,832 of the 12,488 tie-high cells hold the reset pin of a register that has no reset. At global route the standard cells fill 74% of the free area in the lower channel (y 199 to 529 um) and 71% in the upper channel (y 721 to 1,048 um), against 23% in the band of the middle row and 10% in that of the north row, where blockages keep cells out of the gaps between the SRAMs and only the east ends take cells.
+
 Detailed routing, stopped
 -------------------------
 
