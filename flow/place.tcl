@@ -24,6 +24,48 @@ repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 # Place globally, driven by timing
 global_placement -timing_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 
+# Share tie cells between pins placed close together. A tie of its own for
+# each pin gave 11,832 tie-high cells on the reset pins of registers without
+# reset, 5% of the cell area in channels that were over 70% full.
+proc share_ties {master_name port bin fanout} {
+  set block [ord::get_db_block]
+  set step [expr {round($bin * [$block getDbUnitsPerMicron])}]
+  array set groups {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    lassign [$inst getLocation] x y
+    lappend groups([expr {$x / $step}],[expr {$y / $step}]) $inst
+  }
+  set removed 0
+  foreach key [array names groups] {
+    set keeper NULL
+    set loads 0
+    foreach inst $groups($key) {
+      set output [$inst findITerm $port]
+      set net [$output getNet]
+      set sinks [lsearch -all -inline -not -exact [$net getITerms] $output]
+      if {$keeper eq "NULL" || $loads + [llength $sinks] > $fanout} {
+        set keeper $net
+        set loads [llength $sinks]
+        continue
+      }
+
+      # Move the pins to the kept tie and drop this one
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $keeper
+      }
+      incr loads [llength $sinks]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "Tie cells $master_name: $removed removed, pins share ties within $bin um, at most $fanout a tie"
+}
+share_ties sg13g2_tiehi L_HI $tie_share_bin $tie_share_fanout
+share_ties sg13g2_tielo L_LO $tie_share_bin $tie_share_fanout
+
 # Stitch the scan chains in placed order. Chains stitched before placement
 # tie every register to neighbours picked from a rough start, and the placer
 # then spread each lane over most of the die to follow them.

@@ -60,6 +60,10 @@ set thread_count 4
 # 0.62 the placer pushed them into each other's columns.
 set place_density 0.70
 
+# Placement: neighbouring tied pins share a tie cell, within the kit's fanout limit
+set tie_share_bin 25
+set tie_share_fanout 8
+
 # Scan twins of the kit's flops
 set scan_twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
