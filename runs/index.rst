@@ -149,4 +149,13 @@ Each row is a run that decided something. Figures come from the run's own report
      - -0.31
      - 0
      - 30,707 (router, third pass)
+     - 1,971,157 (global route)
+   * - :doc:`016 <016_shared_ties>`
+     - 057fb18
+     - shared tie cells on run 015's scan database: placement, tree and global route
+     - -2.46
+     - -785
+     - -0.08
+     - 0
      - -
+     - 1,893,560 (global route)

@@ -38,7 +38,7 @@ Open:
 - Clocks: sign-off measures the `clk` port registers 0.62 ns from their mean at the slow corner against 0.5 ns, and 39 clock pins see up to 317 ps of slew at typical against 150 ps (run 013). The own clock report on run 013 fails in every mode and corner (port registers spread 1.23 ns slow, 0.78 typical, 0.53 fast) and measures insertion delays of `clk` of 5.15 to 6.37 ns at the slow corner. Scan shift (8 chains, 12,670 flops) and the four-state reset simulation pass on run 013's final netlist.
 - Since commit 4a552c1 the tree stage brings the port registers to the mean `clk` arrival with tap buffers and added delay, and splits far-flung leaves into clusters of their own. At run 015's tree stage the port groups moved from 0.19 ns early and 0.63 ns late to within 0.04 ns of the mean, by the flow's estimate on placed wires. No routed layout with these steps has been signed off yet, so the sign-off figures above are still run 013's.
 - Mutants: no test in the sign-off tool's count kills the five survivors; each stands argued in doc/verification.rst, with the lockstep comparison as evidence. The intended behaviour behind each is checked outside the tool on internal signals (`make mutant-properties`), and each patch in tests/mutants breaks its property (`make test-mutant-properties`).
-- `make signoff` has not run end to end. Run 014 (commit 8f324d1) stopped in detailed routing with one violation left. Run 015 (commit 4a552c1, the port-register taps) reached global route at -6.19 ns, TNS -1,116 ns, and was stopped in its fourth pass of detailed routing (runs/015_make_signoff.rst). Its global-route stage repairs to -1.24 ns, and each new route after a repair takes up to 4.8 ns of that again: 158 nets then detour by over 0.5 mm, 131 of them across the middle row and the rest within the lower channel. Fewer nets across the middle row and room in the lower channel come before the next full pass. `scripts/route_detours.py` counts the detours in a global-routed database.
+- `make signoff` has not run end to end. Run 014 (commit 8f324d1) stopped in detailed routing with one violation left. Run 015 (commit 4a552c1, the port-register taps) reached global route at -6.19 ns, TNS -1,116 ns, and was stopped in its fourth pass of detailed routing (runs/015_make_signoff.rst). Its global-route stage repairs to -1.24 ns, and each new route after a repair takes up to 4.8 ns of that again: 158 nets then detour by over 0.5 mm, 131 of them across the middle row and the rest within the lower channel. `scripts/route_detours.py` counts the detours in a global-routed database. Since commit 057fb18, neighbouring tied pins share a tie cell: on run 015's scan database that removed 10,196 of 14,091 tie cells, and global route then ended at -2.46 ns, TNS -785 ns, hold -0.08 ns, with 73 nets detouring by over 0.5 mm and none within the lower channel (run 016, not routed in detail). The remaining detours all cross the middle row, and the worst path, lane 2's issue logic, crosses it too.
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
 - The final revision (traveling pilots) is not built; the reference model already has it.
