@@ -61,4 +61,9 @@ Tree and global route::
 
 The usage at the end of global route is 46% on Metal2, 61% on Metal3, 12% on Metal4 and 31% on Metal5, with zero overflow. Every remaining detour over 500 um crosses the middle row. The worst path is now lane 2's issue logic, from the sequencer's lane 2 copy of ``slot_busy`` to ``u_lane2.b_from_term[3]``, which crosses the middle row as in run 013. Recovery from the core reset into the ``tout_data`` registers reads -0.26 ns.
 
-Routing results move from route to route (run 015), so one trial does not fix the size of the gain. Every figure after placement improved, though, and the detours inside the lower channel, which gave run 015 its worst paths, are gone. The change is kept. The trial was not routed in detail, and sign-off has not judged shared ties yet.
+Routing results move from route to route (run 015), so one trial does not fix the size of the gain. Every figure after placement improved, though, and the detours inside the lower channel, which gave run 015 its worst paths, are gone. The change is kept. Detailed routing was started on the trial's global route at 8 threads (flow/route.tcl) and stopped after two passes, so the trial has no routed timing. Its passes left fewer violations than run 015's, though each took longer at 8 threads than run 015's at 12::
+
+  Number of violations = 53118.
+  Number of violations = 25387.
+
+against 63,062 and 31,904 in run 015, in 26 and 25 minutes against 19 and 17. Sign-off has not judged shared ties yet.
