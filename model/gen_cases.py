@@ -6,6 +6,7 @@ output words from mdet_model), NAME.ring.hex (ring bytes 0 to 8) and
 NAME.count.hex (tone and word counts, and the number of builds that
 clamped a pivot). Run from the repository root:
 python3 model/gen_cases.py [--entry-bits N, default the package's ENTRY_BITS] [--revision base|final] [--out DIR]
+The final revision writes its own cases, named with the prefix final_.
 """
 
 import argparse
@@ -151,6 +152,18 @@ def case_packets(name, rng, entry_bits):
     if name == "pilots":
         packets = [channel.make_packet(rng, 2, 1, 56, 4, 25, 200.0, tpilot=True)]
         return packets, dict(mu=5, pilot_mu=3)
+    if name == "traveling":
+        packets = [
+            channel.make_packet(rng, 1, 1, 114, 6, 25, 200.0, tpilot=True),
+            channel.make_packet(rng, 2, 2, 56, 6, 25, 200.0, tpilot=True),
+            channel.make_packet(rng, 3, 1, 56, 3, 25, 200.0, tpilot=True),
+            channel.make_packet(rng, 4, 2, 56, 3, 30, 200.0, tpilot=True),
+        ]
+        return packets, dict(mu=6, pilot_mu=2)
+    if name == "slow_pilots":
+        # PILOT_MU 0 lies outside 2 to 12 and acts as 12
+        packets = [channel.make_packet(rng, 2, 3, 56, 4, 30, 200.0, tpilot=True)]
+        return packets, dict(mu=3, pilot_mu=0)
     if name == "overshoot":
         noise_power = (channel.TARGET_RMS ** 2) * 10 ** (-30 / 10)
         noise = channel.noise_setting(noise_power, entry_bits)
@@ -169,6 +182,16 @@ def package_entry_bits():
 
 
 CASES = ["workload", "streams", "short", "fullscale", "singular", "refresh16", "pilots", "overshoot"]
+
+# Cases of the final revision. final_pilots sends the tones of pilots, and
+# the other base cases give the same words in both revisions, because none of
+# their packets has traveling pilots at one or two streams.
+FINAL_CASES = ["pilots", "traveling", "slow_pilots"]
+FINAL_PREFIX = "final_"
+
+
+def case_seed(name):
+    return 1000 + (CASES + FINAL_CASES).index(name)
 
 
 def record_word(record):
@@ -194,7 +217,7 @@ def output_word(output):
     return word
 
 
-def write_case(name, entry_bits, revision, out_dir, seed):
+def write_case(name, entry_bits, revision, out_dir, seed, prefix=""):
     rng = np.random.default_rng(seed)
     packets, options = case_packets(name, rng, entry_bits)
     noise_power = max(p[2] for p in packets)
@@ -205,7 +228,7 @@ def write_case(name, entry_bits, revision, out_dir, seed):
     for record in records:
         outputs.extend(block.feed(record))
 
-    base = os.path.join(out_dir, name)
+    base = os.path.join(out_dir, prefix + name)
     with open(base + ".tin.hex", "w") as handle:
         for record in records:
             handle.write(f"{record_word(record):028x}\n")
@@ -217,20 +240,24 @@ def write_case(name, entry_bits, revision, out_dir, seed):
             handle.write(f"{value:02x}\n")
     with open(base + ".count.hex", "w") as handle:
         handle.write(f"{len(records):08x}\n{len(outputs):08x}\n{block.clamp_count:08x}\n")
-    print(f"{name}: {len(records)} tones, {len(outputs)} words, {block.packet_count} packets, "
+    print(f"{prefix}{name}: {len(records)} tones, {len(outputs)} words, {block.packet_count} packets, "
           f"{block.clamp_count} clamped builds, settings {' '.join(f'{v:02x}' for v in settings)}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--entry-bits", type=int, default=package_entry_bits())
-    parser.add_argument("--revision", default="base")
+    parser.add_argument("--revision", choices=["base", "final"], default="base")
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("cases", nargs="*", default=CASES)
+    parser.add_argument("--prefix", help="file name prefix, default final_ for the final revision")
+    parser.add_argument("cases", nargs="*")
     args = parser.parse_args()
+    final = args.revision == "final"
+    cases = args.cases or (FINAL_CASES if final else CASES)
+    prefix = args.prefix if args.prefix is not None else (FINAL_PREFIX if final else "")
     os.makedirs(args.out, exist_ok=True)
-    for index, name in enumerate(args.cases):
-        write_case(name, args.entry_bits, args.revision, args.out, seed=1000 + CASES.index(name))
+    for name in cases:
+        write_case(name, args.entry_bits, args.revision, args.out, case_seed(name), prefix)
 
 
 if __name__ == "__main__":
