@@ -1,0 +1,77 @@
+# MDET final revision
+
+FINAL_BUILD := build/final
+FINAL_PATCHES := eco/final_rtl.patch eco/final_tb.patch
+FINAL_RTL_FILES := $(patsubst rtl/%,$(FINAL_BUILD)/rtl/%,$(RTL_FILES))
+FINAL_BENCH_SOURCES := $(FINAL_RTL_FILES) $(FINAL_BUILD)/tb/mdet_tb.sv
+FINAL_CASES := $(wildcard tests/cases/final_*.hex)
+FINAL_SIGNOFF := signoff run signoff/mdet_final.toml -j 3
+
+.PHONY: final final-check-patch test-final-check-patch final-bench test-final-bench final-cases final-synth final-ci
+
+# Copy rtl/ and tb/ and apply the patches, with no fuzz
+final: $(FINAL_BUILD)/patched.stamp
+
+$(FINAL_BUILD)/patched.stamp: $(FINAL_PATCHES) $(wildcard rtl/*.sv) tb/mdet_tb.sv
+	@rm -rf $(FINAL_BUILD)/rtl $(FINAL_BUILD)/tb
+	@mkdir -p $(FINAL_BUILD)
+	cp -r rtl tb $(FINAL_BUILD)/
+	@for patch in $(FINAL_PATCHES); do \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(FINAL_BUILD) -i $(abspath .)/$$patch || exit 1; \
+	done
+	@touch $@
+
+$(FINAL_BENCH_SOURCES): $(FINAL_BUILD)/patched.stamp
+
+# Each patch must apply to a fresh copy of rtl/ and tb/ with no fuzz, offset or reject
+final-check-patch:
+	scripts/check_patches.sh $(FINAL_BUILD)/check $(FINAL_PATCHES)
+
+# The check must fail on a patch whose context no longer matches
+test-final-check-patch:
+	@mkdir -p $(FINAL_BUILD)
+	sed '0,/^ .*[a-z]/s/$$/ changed/' eco/final_rtl.patch > $(FINAL_BUILD)/broken_rtl.patch
+	@if scripts/check_patches.sh $(FINAL_BUILD)/check_broken $(FINAL_BUILD)/broken_rtl.patch | sed 's/^/    broken patch: /'; \
+	  test $${PIPESTATUS[0]} -eq 0; then \
+	  echo "check_patches.sh passed a patch that does not apply"; exit 1; \
+	else \
+	  echo "check_patches.sh failed on the broken patch, as it must"; \
+	fi
+
+# Bench runs of the final revision on the patched copy, judged by the sign-off command
+final-bench: $(FINAL_BENCH_SOURCES) $(FINAL_CASES)
+	$(FINAL_SIGNOFF) --only design,bench --out $(FINAL_BUILD)/bench
+
+# The same runs on the unpatched RTL must fail, in the runs with final cases only
+test-final-bench: $(FINAL_BENCH_SOURCES) $(FINAL_CASES)
+	sed 's#"$(FINAL_BUILD)/rtl/#"rtl/#' design_final.json > $(FINAL_BUILD)/design_unpatched.json
+	@if $(FINAL_SIGNOFF) -D design=$(FINAL_BUILD)/design_unpatched.json --only design,bench \
+	  --out $(FINAL_BUILD)/bench_unpatched | sed 's/^/    unpatched RTL: /'; test $${PIPESTATUS[0]} -eq 0; then \
+	  echo "the final bench passed the unpatched RTL"; exit 1; \
+	fi
+	python3 scripts/final_bench_misses.py $(FINAL_BUILD)/bench_unpatched/report.json
+
+# Write the final cases again and compare them with tests/cases; the base cases
+# without traveling pilots must come out the same from the final revision
+final-cases:
+	@rm -rf $(FINAL_BUILD)/cases && mkdir -p $(FINAL_BUILD)/cases
+	python3 model/gen_cases.py --revision final --out $(FINAL_BUILD)/cases
+	python3 model/gen_cases.py --revision final --prefix "" --out $(FINAL_BUILD)/cases \
+	  workload streams short fullscale singular refresh16 overshoot
+	@status=0; for file in $(FINAL_BUILD)/cases/*.hex; do \
+	  if ! cmp -s $$file tests/cases/$$(basename $$file); then echo "differs: $$(basename $$file)"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "final cases: $$(ls $(FINAL_BUILD)/cases | wc -l) files as committed"; fi; \
+	exit $$status
+
+# Synthesis of the patched copy, in a flow folder of its own
+final-synth: $(FINAL_RTL_FILES)
+	$(MAKE) --no-print-directory synth FLOW_BUILD=$(FINAL_BUILD)/flow RTL_FILES="$(FINAL_RTL_FILES)"
+
+# Patch, cases and bench checks of the final revision
+FINAL_CI_TARGETS := final-check-patch test-final-check-patch final-cases final-bench test-final-bench
+final-ci:
+	@failed=0; for step in $(FINAL_CI_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS: $$step"; \
+	  else echo "FAIL: $$step"; failed=1; fi; \
+	done; exit $$failed
