@@ -5,7 +5,7 @@ MDET is the four-stream MIMO detector and channel tracker of an 802.11ah (Wi-Fi 
 
 The top module is ``mdet``, in IHP SG13G2, clocked at 120 MHz and hardened flat. The ports, markers, register ring and crossing protocol are given in :doc:`interface`, the clock domains and resets in :doc:`clocking`. The bit-accurate reference model is ``model/mdet_model.py``, and where this page and the model differ, the model rules.
 
-There are two revisions. The base revision is signed off as the level ``mdet``. The final revision adds traveling-pilot tracking and is signed off as the level ``mdet_final`` in the base's outline and pin positions.
+There are two revisions. The base revision is signed off as the level ``mdet``. The final revision adds traveling-pilot tracking and is signed off as the level ``mdet_final`` in the base's outline and pin positions. Its pilot tracking and the patch that adds it are described in :doc:`final_revision`.
 
 Units
 -----

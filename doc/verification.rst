@@ -167,7 +167,7 @@ The sign-off tool builds the bench with Verilator and runs each entry of ``bench
 
 Run them with ``signoff run signoff/mdet.toml --only design,bench``. A run's log stands in ``build/signoff/mdet/bench/``. To repeat one run by hand, start the built program from the project's root with its plusargs. ``+mismatches=N`` lets a run go on to N mismatches before it fails, and ``+watchdog=N`` changes its edge budget.
 
-The bench does not exercise the scan ports, which it holds low. It does not reach the wrap of ``PACKETS`` at 256 or the saturation of ``CLAMPS`` at 255. The final revision's pilot tracking needs the final revision's cases.
+The bench does not exercise the scan ports, which it holds low. It does not reach the wrap of ``PACKETS`` at 256 or the saturation of ``CLAMPS`` at 255. The final revision's cases and its twelfth run, ``traveling``, are described in :doc:`final_revision`.
 
 Mutant survivors
 ----------------

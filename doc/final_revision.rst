@@ -1,0 +1,140 @@
+Final revision
+==============
+
+The final revision adds traveling-pilot tracking to the base revision. On the pilot positions of each data symbol, which advance from symbol to symbol, the lanes track the channel from the known pilot values instead of from their own decisions, with a step size of its own. Everything else, including the ports, the ring map, the memories, the lanes and the equalized output, is the base revision's. The final revision is signed off as the level ``mdet_final`` in the base revision's outline and pin positions.
+
+The revision is kept as patches on the frozen base RTL and testbench, and make applies them to a copy. The reference model computes both revisions (``revision="final"`` in ``model/mdet_model.py``).
+
+Pilot tracking
+--------------
+
+Pilot tracking is on for a packet whose first tone has ``tin_tpilot`` set and N_STS of 1 or 2. At 3 and 4 streams the flag is ignored, and pilot tones are tracked from their BPSK decisions as in the base revision. The flag, N_STS and ``PILOT_MU`` are taken at packet start with the other packet settings, so ``PILOT_MU`` written during a packet applies from the next one.
+
+When pilot tracking is on, every data tone marked ``tin_pilot`` is equalized, sliced and sent as in the base revision. Its prediction and update, which follow in the next two slots, use the known pilot values in place of the sliced decisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Operation
+   * - pilot decision
+     - xhat_k = 512 if bit k of ``tin_pilot_value`` is 0, -512 if it is 1, with a zero imaginary part, for k < N_STS, and zero for the absent streams
+   * - error
+     - e_i = sat(rnd((y_i << (B - 3)) - sum_k H[i][k] xhat_k, 5), B + 6), as in the base revision
+   * - update
+     - H[i][k] = sat(H[i][k] + rnd(e_i conj(xhat_k), 13 + PILOT_MU), B) for k < N_STS
+
+``PILOT_MU`` values outside 2 to 12 act as 12, as for ``MU``. Data tones that are not pilots keep the decisions and ``MU``. The filters that the refresh rebuilds come from the channel as tracked, so the pilot updates reach the output through the rebuilt filters of the following symbols.
+
+Changes to the RTL
+------------------
+
+The patch changes the sequencer and connects the ring's ``PILOT_MU`` field to it in ``mdet``. The field was already in the ring, where the base revision only reads it back. No port, ring byte, memory or lane changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Loaded
+     - Contents
+   * - ``packet_pilot_track``
+     - 1
+     - packet start
+     - ``tin_tpilot`` of the first tone, cleared for N_STS of 3 and 4
+   * - ``packet_pilot_shift``
+     - 5
+     - packet start
+     - 13 + ``PILOT_MU``, or 25 where ``PILOT_MU`` lies outside 2 to 12
+   * - ``equalize_known``
+     - 2
+     - tone taken
+     - bit k set for a pilot tone with pilot tracking on, bit 1 only at N_STS 2
+   * - ``equalize_pilot_sign``
+     - 2
+     - tone taken
+     - bits 1:0 of ``tin_pilot_value``
+   * - ``predict_known``
+     - 1
+     - slot start
+     - the tone in prediction is tracked from its pilots
+   * - ``track_shift``
+     - 5
+     - slot start
+     - rounding shift of the tone in update, ``packet_pilot_shift`` or ``packet_track_shift``
+
+At a slot start the decisions of the tone equalized in the previous slot move into the prediction registers, and the known values replace them there for streams 0 and 1, so the prediction and the update of that tone both use them. The imaginary decisions need no change, because a pilot tone is sliced as BPSK and its imaginary decision is already zero. The replacement adds one AND-OR level in front of the 24 registers of those two real parts. ``track_shift`` was a wire from ``packet_track_shift`` and is now a register loaded at each slot start, so the lanes still see it from a flip-flop.
+
+Building and checking
+---------------------
+
+The patches are ``eco/final_rtl.patch`` and ``eco/final_tb.patch``, and the targets below are in ``eco/final.mk``, which the Makefile includes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make final``
+     - copies ``rtl/`` and ``tb/`` to ``build/final`` and applies both patches with no fuzz
+   * - ``make final-check-patch``
+     - applies each patch to a fresh copy as a dry run, and fails on a reject, fuzz or offset
+   * - ``make test-final-check-patch``
+     - runs the same check on a copy of the RTL patch with one context line changed, which must fail
+   * - ``make final-bench``
+     - the final revision's twelve bench runs on the patched copy, ``signoff run signoff/mdet_final.toml --only design,bench``
+   * - ``make test-final-bench``
+     - the same runs on the unpatched RTL with the patched testbench, which must fail the four runs that send final cases and pass the other eight
+   * - ``make final-cases``
+     - writes the final cases again and compares them with ``tests/cases``, and checks that the final revision gives the base cases' words for every case without pilot tracking
+   * - ``make final-synth``
+     - synthesizes the patched copy with ``flow/synth.tcl`` in ``build/final/flow``
+   * - ``make final-ci``
+     - the patch, case and bench checks above in a row
+
+Synthesis of the patched copy gives 85,036 logic cells (buffers and ties aside) and 1,290,087 um2 of standard cells, against 84,596 cells and 1,285,314 um2 for the base revision from the same script, so the revision adds 440 cells (0.5%) and 38 flip-flops. At the base revision's outline the starting utilization moves by about 0.2 points, well under the ceiling of 56%. This is an estimate from synthesis, before scan insertion and the floorplan.
+
+The sign-off configuration is ``signoff/mdet_final.toml``, with the locked limits of the final revision and ``design_final.json``, which lists the patched copy's files. Its ``[frozen]`` table keeps the outline, the pins and the pin order of the base revision's routed database (``build/mdet/final.odb``).
+
+Verification
+------------
+
+The testbench patch points the runs that send the pilots case at ``final_pilots`` and adds a twelfth run, ``traveling``. The words of every final case come from the model with ``python3 model/gen_cases.py --revision final``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Packets
+     - Settings
+   * - ``final_pilots``
+     - the tones of ``pilots`` (two streams, QPSK, 56 tones, four data symbols, traveling pilots)
+     - ``MU`` 5, ``PILOT_MU`` 3
+   * - ``final_traveling``
+     - four packets with the traveling-pilot flag: N_STS 1 (QPSK, 114 tones, six data symbols), 2 (16-QAM, 56 tones, six), 3 (QPSK, 56 tones, three) and 4 (16-QAM, 56 tones, three)
+     - ``MU`` 6, ``PILOT_MU`` 2
+   * - ``final_slow_pilots``
+     - two streams, 64-QAM, 56 tones, four data symbols, traveling pilots
+     - ``MU`` 3, ``PILOT_MU`` 0, which acts as 12
+
+The ``traveling`` run sends ``final_traveling`` with random gaps on ``tin_valid`` and random ``tout_ready``, then ``final_slow_pilots`` with both held high, and checks ``PACKETS`` and ``CLAMPS`` after each. Its watchdog is 80,000 edges. The other cases send no packet with pilot tracking, so the final revision gives their words unchanged, and the eight runs that send only them are the base revision's runs.
+
+Pilot tracking changes 7 of the 224 words of ``final_pilots`` and 49 of the 1,356 words of ``final_traveling`` against the base revision, all in the one- and two-stream packets. A model that also tracked the three- and four-stream packets from their pilots would change 3 words in each of them, so the case also shows that the flag is ignored there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Final revision
+   * - ``cycles_per_tone``
+     - 19
+     - 16
+   * - ``latency_cycles``
+     - 13
+     - 11
+   * - ``filter_ready_cycles``
+     - 9,600
+     - 8,804
+
+All twelve runs pass on the patched copy. On the unpatched RTL the ``backpressure``, ``ring_reset``, ``refresh`` and ``traveling`` runs fail at the first word after a pilot update has reached a rebuilt filter, and the other eight pass.

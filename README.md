@@ -19,7 +19,7 @@ The design is **not signed off**. The latest full sign-off is run 013 (run 012's
 | Utilization at the floorplan | 48% | 47.9% (core 3,720.48 x 1,232.28 um, die 3,739.68 x 1,247.40 um) | run 012, commit fff1d59 |
 | Power | none set | 121.7 mW on the `workload` run, typical corner | run 013 |
 | Static IR drop | within 3% per rail | 0.15% VDD, 0.17% VSS, fed over all TopMetal1 pin shapes (not from the chip's feed points) | run 013 |
-| Final revision | same outline and pins, at most 56% | not built yet | |
+| Final revision | same outline and pins, at most 56% | RTL patch in eco/, all twelve bench runs pass; 85,036 logic cells at synthesis against the base's 84,596; not laid out | |
 
 ## Status
 
@@ -41,7 +41,7 @@ Open:
 - `make signoff` has not run end to end. Run 014 (commit 8f324d1) stopped in detailed routing with one violation left. Run 015 (commit 4a552c1, the port-register taps) reached global route at -6.19 ns, TNS -1,116 ns, and was stopped in its fourth pass of detailed routing (runs/015_make_signoff.rst). Its global-route stage repairs to -1.24 ns, and each new route after a repair takes up to 4.8 ns of that again: 158 nets then detour by over 0.5 mm, 131 of them across the middle row and the rest within the lower channel. `scripts/route_detours.py` counts the detours in a global-routed database. Since commit 057fb18, neighbouring tied pins share a tie cell: on run 015's scan database that removed 10,196 of 14,091 tie cells, and global route then ended at -2.46 ns, TNS -785 ns, hold -0.08 ns, with 73 nets detouring by over 0.5 mm and none within the lower channel (run 016, not routed in detail). The remaining detours all cross the middle row, and the worst path, lane 2's issue logic, crosses it too.
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
-- The final revision (traveling pilots) is not built; the reference model already has it.
+- The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes; it has not been laid out, so its frozen outline and pins are not judged yet.
 - Latency for a tone that arrives while a slot is running is up to 26 cycles (doc/design_review.rst, R5).
 
 The block is flat, so flat timing across a hierarchy does not apply.
@@ -64,7 +64,9 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make test-mutant-properties` | the same on a copy of the RTL with each patch in tests/mutants applied, failing unless each patch breaks its property (about 4 minutes) |
 | `openroad -python -no_splash -exit scripts/fit_wire_rc.py ...` | fits the per-layer wire values of flow/wire_rc_fit.tcl to a routed layout's extraction (arguments in the script) |
 | `openroad -python -no_splash -exit scripts/route_detours.py build/flow/global_route.odb` | counts the nets whose global routes reach far beyond their pins, and lists the worst |
-| `python3 model/gen_cases.py` | writes the testbench cases from the reference model |
+| `python3 model/gen_cases.py` | writes the testbench cases from the reference model (`--revision final` the final revision's) |
+| `make final-ci` | the final revision: both patches apply cleanly, its cases regenerate, its twelve bench runs pass on the patched copy and fail on the unpatched RTL (targets in eco/final.mk) |
+| `make final-synth` | synthesis of the final revision's patched copy, in build/final/flow |
 | `python3 model/study.py` | the fixed-point study |
 
 Build results go under `build/`, which may be a link to a cache folder. Each stage saves a database and reruns only when its inputs' content changes.
