@@ -111,7 +111,7 @@ The testbench patch points the runs that send the pilots case at ``final_pilots`
      - the tones of ``pilots`` (two streams, QPSK, 56 tones, four data symbols, traveling pilots)
      - ``MU`` 5, ``PILOT_MU`` 3
    * - ``final_traveling``
-     - four packets with the traveling-pilot flag: N_STS 1 (QPSK, 114 tones, six data symbols), 2 (16-QAM, 56 tones, six), 3 (QPSK, 56 tones, three) and 4 (16-QAM, 56 tones, three)
+     - four packets with the traveling-pilot flag: N_STS 1 (QPSK, 114 tones, six data symbols, 15 dB, 600 Hz Doppler), 2 (16-QAM, 56 tones, six), 3 (QPSK, 56 tones, three) and 4 (16-QAM, 56 tones, three)
      - ``MU`` 6, ``PILOT_MU`` 2
    * - ``final_slow_pilots``
      - two streams, 64-QAM, 56 tones, four data symbols, traveling pilots
@@ -119,7 +119,7 @@ The testbench patch points the runs that send the pilots case at ``final_pilots`
 
 The ``traveling`` run sends ``final_traveling`` with random gaps on ``tin_valid`` and random ``tout_ready``, then ``final_slow_pilots`` with both held high, and checks ``PACKETS`` and ``CLAMPS`` after each. Its watchdog is 80,000 edges. The other cases send no packet with pilot tracking, so the final revision gives their words unchanged, and the eight runs that send only them are the base revision's runs.
 
-Pilot tracking changes 7 of the 224 words of ``final_pilots`` and 49 of the 1,356 words of ``final_traveling`` against the base revision, all in the one- and two-stream packets. A model that also tracked the three- and four-stream packets from their pilots would change 3 words in each of them, so the case also shows that the flag is ignored there.
+Pilot tracking changes 7 of the 224 words of ``final_pilots`` and 51 of the 1,356 words of ``final_traveling`` against the base revision, all in the one- and two-stream packets. A model that also tracked the three- and four-stream packets from their pilots would change 3 words in each of them, so the case also shows that the flag is ignored there. The one-stream packet is sent at a low SNR and a high Doppler, because a known value given to the absent stream 1 moves its H column only by the prediction error, and at 25 dB and 200 Hz no word showed it.
 
 .. list-table::
    :header-rows: 1
@@ -137,4 +137,4 @@ Pilot tracking changes 7 of the 224 words of ``final_pilots`` and 49 of the 1,35
      - 9,600
      - 8,804
 
-All twelve runs pass on the patched copy. On the unpatched RTL the ``backpressure``, ``ring_reset``, ``refresh`` and ``traveling`` runs fail at the first word after a pilot update has reached a rebuilt filter, and the other eight pass.
+All twelve runs pass on the patched copy. Each of four changes to the new logic, made by hand in copies of the patched RTL, fails the ``traveling`` run: pilot tracking at every stream count, a known value for stream 1 at N_STS 1, the pilot step not used, and ``PILOT_MU`` taken without its range. On the unpatched RTL the ``backpressure``, ``ring_reset``, ``refresh`` and ``traveling`` runs fail at the first word after a pilot update has reached a rebuilt filter, and the other eight pass.

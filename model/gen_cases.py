@@ -154,7 +154,7 @@ def case_packets(name, rng, entry_bits):
         return packets, dict(mu=5, pilot_mu=3)
     if name == "traveling":
         packets = [
-            channel.make_packet(rng, 1, 1, 114, 6, 25, 200.0, tpilot=True),
+            channel.make_packet(rng, 1, 1, 114, 6, 15, 600.0, tpilot=True),
             channel.make_packet(rng, 2, 2, 56, 6, 25, 200.0, tpilot=True),
             channel.make_packet(rng, 3, 1, 56, 3, 25, 200.0, tpilot=True),
             channel.make_packet(rng, 4, 2, 56, 3, 30, 200.0, tpilot=True),
