@@ -13,7 +13,7 @@ synth = "$build/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
-# Keep the base revision's outline, pins and pin order, so the final revision drops into the base's place
+# Keep the base revision's outline, pins and pin order, from its routed database
 [frozen]
 start = "$base/final.odb"
 keep = ["outline", "pins", "pin_order"]
