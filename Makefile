@@ -134,7 +134,7 @@ ci-properties:
 	done; exit $$failed
 
 # The test command
-CI_TARGETS := ci-function ci-properties ci-place
+CI_TARGETS := ci-function ci-properties ci-place final-ci
 ci:
 	@status=0; for target in $(CI_TARGETS); do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
@@ -215,3 +215,6 @@ mutant-properties:
 
 test-mutant-properties:
 	python3 scripts/mutant_properties.py --mutants tests/mutants --work $(PROPERTY_BUILD)/patches -j 2
+
+# Final revision
+include eco/final.mk

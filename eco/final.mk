@@ -7,7 +7,7 @@ FINAL_BENCH_SOURCES := $(FINAL_RTL_FILES) $(FINAL_BUILD)/tb/mdet_tb.sv
 FINAL_CASES := $(wildcard tests/cases/final_*.hex)
 FINAL_SIGNOFF := signoff run signoff/mdet_final.toml -j 3
 
-.PHONY: final final-check-patch test-final-check-patch final-bench test-final-bench final-cases final-synth final-ci
+.PHONY: final-early final final-check-patch test-final-check-patch final-bench test-final-bench final-cases final-synth final-ci
 
 # Copy rtl/ and tb/ and apply the patches, with no fuzz
 final: $(FINAL_BUILD)/patched.stamp
@@ -69,9 +69,14 @@ final-synth: $(FINAL_RTL_FILES)
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(FINAL_BUILD)/flow RTL_FILES="$(FINAL_RTL_FILES)"
 
 # Patch, cases and bench checks of the final revision
-FINAL_CI_TARGETS := final-check-patch test-final-check-patch final-cases final-bench test-final-bench
+FINAL_CI_TARGETS := final-check-patch test-final-check-patch final-cases final-bench test-final-bench final-early
 final-ci:
 	@failed=0; for step in $(FINAL_CI_TARGETS); do \
 	  if $(MAKE) --no-print-directory $$step; then echo "PASS: $$step"; \
 	  else echo "FAIL: $$step"; failed=1; fi; \
 	done; exit $$failed
+
+# Early sign-off of the final level on its synthesized netlist, which needs
+# no layout of either revision
+final-early: final-synth
+	$(FINAL_SIGNOFF) --early $(FINAL_BUILD)/flow/synth.v --out $(FINAL_BUILD)/early
