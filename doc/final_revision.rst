@@ -89,8 +89,10 @@ The patches are ``eco/final_rtl.patch`` and ``eco/final_tb.patch``, and the targ
      - writes the final cases again and compares them with ``tests/cases``, and checks that the final revision gives the base cases' words for every case without pilot tracking
    * - ``make final-synth``
      - synthesizes the patched copy with ``flow/synth.tcl`` in ``build/final/flow``
+   * - ``make final-early``
+     - synthesizes the patched copy and runs ``signoff run signoff/mdet_final.toml --early`` on its netlist (constraints and exceptions, no layout)
    * - ``make final-ci``
-     - the patch, case and bench checks above in a row
+     - the patch, case and bench checks above and the early run in a row, as ``make ci`` runs them
 
 Synthesis of the patched copy gives 85,036 logic cells (buffers and ties aside) and 1,290,087 um2 of standard cells, against 84,596 cells and 1,285,314 um2 for the base revision from the same script, so the revision adds 440 cells (0.5%) and 38 flip-flops. At the base revision's outline the starting utilization moves by about 0.2 points, well under the ceiling of 56%. This is an estimate from synthesis, before scan insertion and the floorplan.
 

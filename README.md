@@ -54,7 +54,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the internal properties on the RTL and on each survivor's patch, then the flow through global placement with the flow checks, early sign-off and the floorplan targets (about 20 minutes) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the internal properties on the RTL and on each survivor's patch, then the flow through global placement with the flow checks, early sign-off and the floorplan targets, then the final revision's patch, bench and early checks (about 35 minutes) |
 | `make place` | synthesis, floorplan, power grid, scan and placement with timing repair, in build/flow |
 | `make finish` | clock tree, global and detailed routing, ECO, fill and GDS |
 | `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/mdet.toml` and the own checks (hours) |
@@ -65,7 +65,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `openroad -python -no_splash -exit scripts/fit_wire_rc.py ...` | fits the per-layer wire values of flow/wire_rc_fit.tcl to a routed layout's extraction (arguments in the script) |
 | `openroad -python -no_splash -exit scripts/route_detours.py build/flow/global_route.odb` | counts the nets whose global routes reach far beyond their pins, and lists the worst |
 | `python3 model/gen_cases.py` | writes the testbench cases from the reference model (`--revision final` the final revision's) |
-| `make final-ci` | the final revision: both patches apply cleanly, its cases regenerate, its twelve bench runs pass on the patched copy and fail on the unpatched RTL (targets in eco/final.mk) |
+| `make final-ci` | the final revision: both patches apply cleanly, its cases regenerate, its twelve bench runs pass on the patched copy and fail on the unpatched RTL, and the early sign-off of `mdet_final` passes on its synthesized netlist (targets in eco/final.mk; part of `make ci`) |
 | `make final-synth` | synthesis of the final revision's patched copy, in build/final/flow |
 | `python3 model/study.py` | the fixed-point study |
 
