@@ -533,7 +533,11 @@ write_db $build_dir/cts_tree.odb
 # Buffer the nets that the tree stretched. The builder moves each clock gate
 # to the middle of its registers, so one enable net shared by the lane and
 # filter gates spans the die, driven by a single small gate.
+# Lift the scan controls' case analysis, as at placement, so that the
+# scan enable nets are repaired too (4.4 ns of slew after routing)
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup and hold at both corners, then legalize. Setup is repaired
 # without new buffers, which here string long chains of rebuffer cells

@@ -71,7 +71,11 @@ proc repair_with_retries {args} {
 
 # Repair on the routed parasitics, with only new and resized cells free to move
 global_route -start_incremental
+# Lift the scan controls' case analysis, as at placement, so that the
+# scan enable nets are repaired too (4.4 ns of slew after routing)
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_with_retries repair_design -slew_margin 0 -cap_margin 0
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Setup repair sizes and swaps but adds no buffer: buffer moves follow the
 # global routes whatever the estimate, and there every one fails (RSZ-0075)
 # and some stop the repair (RSZ-0074), also after a fresh global route

@@ -25,7 +25,11 @@ estimate_parasitics -global_routing
 report_stage_timing global_route_initial
 
 # Repair slew, capacitance and fanout on the routed wires
+# Lift the scan controls' case analysis, as at placement, so that the
+# scan enable nets are repaired too (4.4 ns of slew after routing)
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
