@@ -48,6 +48,8 @@ set early_tap_cell sg13g2_buf_8
 set early_tap_delay 0.15
 set early_wire_delay 0.0004
 set early_tolerance 0.06
+# longest early wire that one tap buffer drives, in um
+set early_repeat_length 300
 
 # Clock tree: port registers within this of the mean clk arrival
 set port_tolerance 0.1

@@ -300,6 +300,36 @@ proc driver_location {net} {
   list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Repeat an SRAM's early wire from its tap, every early_repeat_length, and
+# drop the repeaters of the tap's earlier place. A tap high in the tree can
+# stand 2 mm from its SRAM, and a single buffer there gave the tone buffer's
+# clock pins up to 0.79 ns of slew against their limit of 0.6 ns.
+proc repeat_early_wire {macro} {
+  set pin [$macro findITerm A_CLK]
+  set tap_net [[[$::block findInst $::early_name($macro)] findITerm X] getNet]
+  set net [$pin getNet]
+  $pin disconnect
+  while {$net ne $tap_net} {
+    set repeater [[$net getFirstOutput] getInst]
+    set input [[$repeater findITerm A] getNet]
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $net
+    set net $input
+  }
+
+  lassign [driver_location $net] x y
+  set pin_box [$pin getBBox]
+  set pin_x [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [to_um [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set stages [expr {int((abs($pin_x - $x) + abs($pin_y - $y)) / $::early_repeat_length)}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    set net [add_buffer $::early_name($macro)_repeat_$stage $::early_tap_cell \
+      [expr {$x + ($pin_x - $x) * $fraction}] [expr {$y + ($pin_y - $y) * $fraction}] $net]
+  }
+  $pin connect $net
+}
+
 # Hang each SRAM clock pin on the path to its nearest register, at the
 # latest net that can still bring it sram_clock_lead before the registers
 # around it. The early buffer stands beside that net's driver, so the tree
@@ -347,6 +377,7 @@ foreach macro $macros {
   $pin connect [add_buffer $name $early_tap_cell $x $y $net]
   set head($macro) [[$block findInst $name] findITerm A]
   set delayed($macro) 0
+  repeat_early_wire $macro
 }
 
 # Move a late SRAM one net up its path, or delay an early one, until each
@@ -366,6 +397,7 @@ foreach round {0 1 2 3} {
       $inst setLocation [to_dbu $x] [to_dbu $y]
       $head($macro) disconnect
       $head($macro) connect $net
+      repeat_early_wire $macro
       incr moved
     } elseif {$error < -$early_tolerance} {
       set stages [expr {max(1, int(floor(-$error / $delay_stage + 0.5)))}]
