@@ -343,6 +343,8 @@ The upper channel holds the input stage and lanes 0 to 2, each between its H and
 
 Two steps follow the balanced tree. A leaf whose registers spread over more than 200 um, or lie more than 200 um from its driver, is split into clusters about 60 um across, each behind its own buffer, so that no register clock pin sits at the end of a long leaf wire. The registers behind the ``tin_`` and ``tout_`` ports are then brought to the mean clock arrival of all registers, because the port budgets count from that mean. A group of port registers that sees the clock more than 0.1 ns late is fed through a tap buffer from an earlier net of its own tree, and a group that sees it more than 0.1 ns early gets added delay in front of it.
 
+Each SRAM clock pin hangs on its own tap buffer, taken from the latest net of its registers' tree that still reaches the pin 0.75 ns before their mean arrival. That net can lie high in the tree, up to 2 mm from the pin for the tone buffer's SRAMs, so the wire from the tap is repeated every 300 um to keep the pin's slew under the macro's 0.6 ns limit.
+
 Scan has eight chains. Chains 0 to 6 hold the ``clk`` flip-flops and chain 7 the ``ring_clk`` flip-flops, so no chain crosses domains. The chains are stitched in placed order after global placement, so that they add no pull between distant registers. In ``scan_mode`` the reset synchronizers are bypassed, and every clock gate, including those that synthesis adds, is held open by ``scan_en``.
 
 RTL freeze
