@@ -159,3 +159,30 @@ Each row is a run that decided something. Figures come from the run's own report
      - 0
      - -
      - 1,893,560 (global route)
+   * - :doc:`017 <017_make_signoff>`
+     - 08723de
+     - ``make signoff`` from a clean checkout with shared tie cells: detailed route, ECO, GDS, views, sign-off (SIGNOFF FAIL) and own checks
+     - -0.51
+     - -22
+     - +0.03
+     - 0
+     - 0
+     - 1,890,800
+   * - :doc:`018 <018_port_copies_trial>`
+     - 08723de with a scratch placement step
+     - sequencer port copies held at their lanes, on run 017's scan database: placement, tree and global route
+     - -1.08
+     - -162
+     - -0.01
+     - 0
+     - -
+     - 1,901,161 (global route)
+   * - :doc:`019 <019_scan_enable_and_sram_clock>`
+     - 11f0e01
+     - scan-enable repair and repeated SRAM clock wires on run 017's placement: tree and global route
+     - -1.18
+     - -215
+     - -0.07
+     - 0
+     - -
+     - 1,884,799 (global route)

@@ -4,21 +4,21 @@ MDET is the four-stream MIMO detector and channel tracker of an 802.11ah (Wi-Fi 
 
 ![MDET after detailed routing](runs/layout_routed.png)
 
-The picture is the routed layout of run 013 (run 012's placement with the fixed clock tree, no ECO), drawn by scripts/layout_picture.py: three rows of SRAMs with the logic channels between them, west edge on the left. The vertical wiring crowds the gaps between the SRAMs of the middle row.
+The picture is the routed layout of run 017 (`make signoff` from a clean checkout of commit 08723de), drawn by scripts/layout_picture.py: three rows of SRAMs with the logic channels between them, west edge on the left.
 
-The design is **not signed off**. The latest full sign-off is run 013 (run 012's placement with the fixed clock tree, routed and finished without ECO; flow of commit 8a584b9, RTL frozen at commit fff1d59): `signoff run signoff/mdet.toml` gives SIGNOFF FAIL, with slack, clocks and electrical open and every other check passing, gatesim on the final netlist, equiv, rtl, power, ir, DRC and LVS included. Every open check stands in signoff/pending with its figure and cause.
+The design is **not signed off**. The latest full sign-off is run 017, the first `make signoff` to run end to end, from a clean checkout of commit 08723de with the RTL frozen at commit fff1d59: `signoff run signoff/mdet.toml` gives SIGNOFF FAIL, with slack, clocks and electrical open, the record check failing because runs/signoff.csv still holds run 013's figures, and every other check passing, gatesim on the final netlist, equiv, rtl, power, ir, DRC and LVS included. Every open check stands in signoff/pending with its figure and cause. Commits 5763792 and 11f0e01 change the flow for the electrical item after that run, and have not yet run end to end.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per tone, sustained | at most 19 | 16 | bench `workload`, commit fff1d59 |
 | Latency, filters ready, buffer empty | at most 13 cycles | 11 | bench `latency`, commit fff1d59 |
 | Filters ready after the last D-LTF | at most 9,600 cycles | 8,804 | bench `workload`, commit fff1d59 |
-| Core clock, slow corner | 120 MHz (8.333 ns) | routed, sign-off: -2.95 ns, 1,229 endpoints, TNS -676 ns; recovery -0.95 ns | run 013 |
-| Hold, all corners | met | sign-off: -0.14 ns slow, -0.09 ns typical, -0.07 ns fast (no ECO) | run 013 |
-| Logic cells | about 31,000 (ceiling 93,000) | 84,919 at ENTRY_BITS 10 (sign-off `size`, buffers and ties aside) | runs 012 and 013, commit fff1d59 |
-| Utilization at the floorplan | 48% | 47.9% (core 3,720.48 x 1,232.28 um, die 3,739.68 x 1,247.40 um) | run 012, commit fff1d59 |
-| Power | none set | 121.7 mW on the `workload` run, typical corner | run 013 |
-| Static IR drop | within 3% per rail | 0.15% VDD, 0.17% VSS, fed over all TopMetal1 pin shapes (not from the chip's feed points) | run 013 |
+| Core clock, slow corner | 120 MHz (8.333 ns) | routed, sign-off: -0.51 ns, 146 of 26,167 endpoints, TNS -21.7 ns; recovery met | run 017 |
+| Hold, all corners | met | sign-off: +0.060 ns slow, +0.049 ns typical, +0.033 ns fast, in both modes | run 017 |
+| Logic cells | about 31,000 (ceiling 93,000) | 84,919 at ENTRY_BITS 10 (sign-off `size`, buffers and ties aside) | run 017, commit fff1d59 |
+| Utilization at the floorplan | 48% | 47.9% (core 3,720.48 x 1,232.28 um, die 3,739.68 x 1,247.40 um) | run 017 |
+| Power | none set | 122.1 mW on the `workload` run, typical corner | run 017 |
+| Static IR drop | within 3% per rail | 0.16% VDD, 0.20% VSS, fed over all TopMetal1 pin shapes (not from the chip's feed points) | run 017 |
 | Final revision | same outline and pins, at most 56% | RTL patch in eco/, all twelve bench runs pass; 85,036 logic cells at synthesis against the base's 84,596; not laid out | |
 
 ## Status
@@ -28,17 +28,16 @@ Closed:
 - Bit-accurate reference model with its fixed-point study (model/), and the testbench cases it writes (tests/cases/).
 - Full RTL (rtl/), with ENTRY_BITS set to 10 after the first synthesis, frozen at commit fff1d59 (doc/spec.rst, RTL freeze): from then on an RTL change gives the report, review or failing test that calls for it in its commit message.
 - Testbench (tb/): eleven runs, all passing; `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants` passes on commit fff1d59 with 99.9% of lines, 98.9% of branches and 96.7% of mutants (CI runs it on every commit). The five surviving mutants are each compared with the RTL output by output at every clock edge over 50 runs (`make mutant-compare`, doc/verification.rst), with no difference.
-- The flow from synthesis to GDS and the views: floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing with antenna repair, ECO, fill and GDS, and the timing views written one corner per session (flow/), run end to end in runs 011 to 013. Wire estimates use per-layer values fitted to the extraction of run 013's routed layout (scripts/fit_wire_rc.py, flow/wire_rc_fit.tcl) since commit 8f324d1. The back-end stages run at a pinned 12 threads, and synthesis writes the same netlist in every run since commit c2892b5.
+- The flow from synthesis to GDS and the views: floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing with antenna repair, ECO, fill and GDS, and the timing views written one corner per session (flow/), run end to end in runs 011 to 013, and from a clean checkout by `make signoff` in run 017. Wire estimates use per-layer values fitted to the extraction of run 013's routed layout (scripts/fit_wire_rc.py, flow/wire_rc_fit.tcl) since commit 8f324d1. The back-end stages run at a pinned 12 threads, and synthesis writes the same netlist in every run since commit c2892b5.
+- Hold and recovery in both modes at every corner, DRC, LVS, antennas, the grid and IR drop at sign-off of run 017 (worst hold +0.033 ns, fast corner).
 - Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the lockstep mutant comparison (scripts/mutant_compare.py), and the internal properties behind the surviving mutants (scripts/mutant_properties.py).
 
 Open:
-- Timing, setup. Two causes were found (runs/013_fixed_tree_signoff.rst). First, the platform's wire values gave long nets about half their extracted capacitance, so global route read -1.33 ns where extraction gives -2.95 ns; with fitted values the same global routes read -2.17 ns and TNS -723 ns against -711 ns extracted, and the flow now uses them. Second, nets between cells on both sides of the middle macro row detour to one of its gaps, 940 um apart: one 292 um net was routed globally over 3.3 mm. Repair cannot mend that; a fence holding the lanes in the upper channel did not place (GPL-0302: global placement computes the region's free area as negative), and sorting cells between the channels after global placement took the placement stage from -0.10 to -2.25 ns. The worst paths are the Gram unit's pair sums, whose long nets keep drivers that have no larger size, and the lanes' issue logic from the sequencer's port copies.
-- Hold (-0.14 ns) and recovery (-0.95 ns, core reset into the output gain registers) at the slow corner, and slew and capacitance on 45 and 26 pins: the ECO stage mends most of hold and total slack, not the worst paths.
-- The ECO stage (flow/eco.tcl) runs end to end since commit 654f61e, on the routed parasitics, sizing and swapping pins for setup and buffering for hold. It cannot buffer for setup: every buffer move follows the global routes kept in the routed database, which no longer reach the antenna diodes (RSZ-0075, RSZ-0074). The router then routes every net again. On run 013's layout it took setup TNS from -711 to -145 ns and hold from -0.143 to -0.013 ns, and the worst slack from -2.95 to -3.82 ns (flow extraction, not sign-off).
-- Clocks: sign-off measures the `clk` port registers 0.62 ns from their mean at the slow corner against 0.5 ns, and 39 clock pins see up to 317 ps of slew at typical against 150 ps (run 013). The own clock report on run 013 fails in every mode and corner (port registers spread 1.23 ns slow, 0.78 typical, 0.53 fast) and measures insertion delays of `clk` of 5.15 to 6.37 ns at the slow corner. Scan shift (8 chains, 12,670 flops) and the four-state reset simulation pass on run 013's final netlist.
-- Since commit 4a552c1 the tree stage brings the port registers to the mean `clk` arrival with tap buffers and added delay, and splits far-flung leaves into clusters of their own. At run 015's tree stage the port groups moved from 0.19 ns early and 0.63 ns late to within 0.04 ns of the mean, by the flow's estimate on placed wires. No routed layout with these steps has been signed off yet, so the sign-off figures above are still run 013's.
+- Setup at the slow corner: -0.51 ns on 146 of 26,167 endpoints, TNS -21.7 ns, at sign-off of run 017 (runs/017_make_signoff.rst). The worst paths are the filter unit's exchange and lane 0's issue logic from its sequencer port copy. Nets between the two channels must pass the middle macro row through one of its gaps, and placement does not see that detour (54 nets detour by over 0.5 mm at run 017's global route). Holding the port copies at their lanes moved the crossing onto longer paths and was worse (run 018). The ECO sizes and swaps pins on the routed wires and then reroutes the moved nets, which gave back 0.51 ns of its estimated repair in run 017. It cannot buffer for setup, because buffer moves follow the global routes kept in the routed database, which no longer reach the antenna diodes (RSZ-0075, RSZ-0074).
+- Slew at sign-off of run 017: 25 pins at the slow corner, the clock gates' scan-enable pins up to 4.56 ns against 2.51 ns, and two tone-buffer SRAM clock pins at the fast corner (0.46 ns against 0.38 ns). Since commits 5763792 and 11f0e01 the tree, global-route and ECO stages repair the scan-enable nets and the SRAM clock wires are repeated every 300 um. At the tree stage on run 017's placement that takes the slew and capacitance violations from 19 to 0, and at global route from 28 to 1, but that global route ended at -1.18 ns against run 017's -0.68 ns at a third of its threads, a difference whose cause was not separated (run 019). Neither change has run end to end.
+- Clocks: sign-off measures the `clk` port registers 0.67 ns apart at the slow corner against 0.5 ns, 30 of 288 over, the latest behind the input stage's clock gate, which drives its subtree across the middle row (run 017). Clock slew passes at every corner since the port taps and leaf clusters of commit 4a552c1. The own clock report on run 017 fails at the slow and typical corners in both modes, with the port registers 1.03 and 0.68 ns apart (from `packet_done` to the input stage's `tone_count`), and passes at the fast corner (0.45 ns). It measures `clk` insertion delays of 5.26 to 6.83 ns at the slow corner, and every SRAM clock pin 0.83 to 1.12 ns ahead of the mean register.
+- `make signoff` ran end to end for the first time in run 017 (about 6 h from synthesis to the sign-off verdict; it fails on that verdict and on the own clock report). The route stage took 2 h 5 min, about half of it in three antenna rounds that each route the whole design again.
 - Mutants: no test in the sign-off tool's count kills the five survivors; each stands argued in doc/verification.rst, with the lockstep comparison as evidence. The intended behaviour behind each is checked outside the tool on internal signals (`make mutant-properties`), and each patch in tests/mutants breaks its property (`make test-mutant-properties`).
-- `make signoff` has not run end to end. Run 014 (commit 8f324d1) stopped in detailed routing with one violation left. Run 015 (commit 4a552c1, the port-register taps) reached global route at -6.19 ns, TNS -1,116 ns, and was stopped in its fourth pass of detailed routing (runs/015_make_signoff.rst). Its global-route stage repairs to -1.24 ns, and each new route after a repair takes up to 4.8 ns of that again: 158 nets then detour by over 0.5 mm, 131 of them across the middle row and the rest within the lower channel. `scripts/route_detours.py` counts the detours in a global-routed database. Since commit 057fb18, neighbouring tied pins share a tie cell: on run 015's scan database that removed 10,196 of 14,091 tie cells, and global route then ended at -2.46 ns, TNS -785 ns, hold -0.08 ns, with 73 nets detouring by over 0.5 mm and none within the lower channel (run 016, not routed in detail). The remaining detours all cross the middle row, and the worst path, lane 2's issue logic, crosses it too.
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
 - The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes; it has not been laid out, so its frozen outline and pins are not judged yet.
