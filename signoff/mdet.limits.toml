@@ -92,3 +92,9 @@ max = 13.0
 [[goal]]
 figure = "bench_filter_ready_cycles"
 max = 9600.0
+
+# outline frozen with the RTL: the 48% rule on the base netlist drew a
+# 3,739.68 x 1,247.40 um die
+[[goal]]
+figure = "die_area_um2"
+max = 4665000.0

@@ -92,3 +92,9 @@ max = 13.0
 [[goal]]
 figure = "bench_filter_ready_cycles"
 max = 9600.0
+
+# the base revision's outline, 3,739.68 x 1,247.40 um, unchanged
+[[goal]]
+figure = "die_area_um2"
+min = 4664000.0
+max = 4665000.0
