@@ -48,31 +48,27 @@ foreach key {TB0 TB1 TB2 TB3 H0 H1 H2 H3 W0 W1 W2 W3} {
   if {![info exists sram($key)]} { error "no macro found for $key" }
 }
 
-# Size the core from the utilization target, as a 3:1 die
+# Take the outline frozen with the RTL, and check that the macro rows fit
 proc snap {value grid} { expr {round(ceil($value / $grid - 1e-6)) * $grid} }
 proc width_of {key} { expr {[[$::sram($key) getMaster] getWidth] / double($::dbu)} }
 proc height_of {key} { expr {[[$::sram($key) getMaster] getHeight] / double($::dbu)} }
 set site_width 0.48
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set core_target [expr {$cell_area / $target_utilization + $macro_area}]
-set linear [expr {6 * $margin_y + 2 * $margin_x}]
-set die_height [expr {($linear + sqrt($linear * $linear - 12 * (4 * $margin_x * $margin_y - $core_target))) / 6}]
-set core_width [expr {$aspect_ratio * $die_height - 2 * $margin_x}]
+set die_width $frozen_die_width
+set die_height $frozen_die_height
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+if {abs([snap $core_width $site_width] - $core_width) > 1e-3 || abs([snap $core_height $row_height] - $core_height) > 1e-3} {
+  error "the frozen core $core_width x $core_height um is off the site grid"
+}
 set minimum_width [expr {$west_strip + [width_of TB0] + $macro_halo}]
 foreach key {H0 H1 H2} gap $column_gaps {
   set minimum_width [expr {$minimum_width + $gap + [width_of $key]}]
 }
-puts [format "Core from the target: %.0f um2, %.1f um wide; the macro rows need %.1f um" $core_target $core_width $minimum_width]
 if {$core_width < $minimum_width} {
-  puts "Core widened to the macro rows, so utilization falls below the target"
-  set core_width $minimum_width
-  set die_height [expr {($core_width + 2 * $margin_x) / $aspect_ratio}]
+  error [format "the macro rows need %.1f um of the core's %.1f um" $minimum_width $core_width]
 }
-set core_width [snap $core_width $site_width]
-set core_height [snap [expr {$die_height - 2 * $margin_y}] $row_height]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 set core_lx $margin_x
 set core_ly $margin_y
 set core_ux [expr {$core_lx + $core_width}]

@@ -34,9 +34,11 @@ set abc_driver sg13g2_buf_4
 set abc_load_ff 6.0
 set clock_period_ps 8333
 
-# Floorplan
-set target_utilization 0.48
-set aspect_ratio 3.0
+# Floorplan. The outline was drawn at RTL freeze as a 3:1 die with 48%
+# standard-cell utilization of the core less the macros, on the base
+# netlist, and both revisions keep it.
+set frozen_die_width 3739.68
+set frozen_die_height 1247.40
 set site CoreSite
 set row_height 3.78
 set west_strip 30.0

@@ -13,8 +13,8 @@ except ImportError:
     print("FAIL: the odb module is missing; run this under 'openroad -python'")
     sys.exit(2)
 
-UTILIZATION_TARGET = 48.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_LIMIT = 56.0
+FROZEN_DIE = (3739.68, 1247.40)
 WEST_STRIP = 30.0
 MACRO_GAP = 40.0
 SITE = 0.48
@@ -92,13 +92,15 @@ def check_utilization(scan_block, block, settings):
                      for inst in block.getInsts() if inst.getMaster().isBlock()) / scale
     core_area = core.dx() * core.dy() / scale
     utilization = 100 * cell_area(scan_block) / (core_area - macro_area)
-    check(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-          f"utilization {utilization:.1f}% against {UTILIZATION_TARGET:.0f} +- {UTILIZATION_TOLERANCE:.0f}")
-    target = 100 * float(settings.get("target_utilization", "nan"))
-    check(target == UTILIZATION_TARGET, f"flow target_utilization {target:.0f}%")
+    check(utilization <= UTILIZATION_LIMIT,
+          f"utilization {utilization:.1f}% against at most {UTILIZATION_LIMIT:.0f}%")
+    frozen = (float(settings.get("frozen_die_width", "nan")), float(settings.get("frozen_die_height", "nan")))
+    check(frozen == FROZEN_DIE, f"flow frozen die {frozen[0]} x {frozen[1]} um")
     die = block.getDieArea()
-    ratio = die.dx() / die.dy()
-    check(abs(ratio - 3.0) < 0.05, f"die {microns(block, die.dx()):.1f} x {microns(block, die.dy()):.1f} um, ratio {ratio:.2f}")
+    width = microns(block, die.dx())
+    height = microns(block, die.dy())
+    check(abs(width - FROZEN_DIE[0]) < 0.005 and abs(height - FROZEN_DIE[1]) < 0.005,
+          f"die {width:.2f} x {height:.2f} um against the frozen {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
 
 
 def check_macros(block, settings):
