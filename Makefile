@@ -179,7 +179,8 @@ test-xcheck: $(OWN_NETLIST)
 	  echo "xcheck.sh failed on the unknown control output, as it must"; \
 	fi
 
-own-checks: scan-shift test-scan-shift xcheck test-xcheck check-floorplan clock-report test-clock-report
+own-checks: scan-shift test-scan-shift xcheck test-xcheck check-floorplan clock-report test-clock-report \
+  check-views test-check-views
 
 # Lockstep comparison of the RTL with each mutant that survives the bench,
 # on every bench run; the known pair must give one pass and one failure

@@ -7,7 +7,7 @@ FINAL_BENCH_SOURCES := $(FINAL_RTL_FILES) $(FINAL_BUILD)/tb/mdet_tb.sv
 FINAL_CASES := $(wildcard tests/cases/final_*.hex)
 FINAL_SIGNOFF := signoff run signoff/mdet_final.toml -j 3
 
-.PHONY: final-early final final-check-patch test-final-check-patch final-bench test-final-bench final-cases final-synth final-ci
+.PHONY: final-early final-check-views final final-check-patch test-final-check-patch final-bench test-final-bench final-cases final-synth final-ci
 
 # Copy rtl/ and tb/ and apply the patches, with no fuzz
 final: $(FINAL_BUILD)/patched.stamp
@@ -80,3 +80,8 @@ final-ci:
 # no layout of either revision
 final-early: final-synth
 	$(FINAL_SIGNOFF) --early $(FINAL_BUILD)/flow/synth.v --out $(FINAL_BUILD)/early
+
+# Pins of the final level's views against its layout and routed database,
+# and against the base revision's, once the final level is laid out
+final-check-views:
+	$(MAKE) --no-print-directory check-views FLOW_BUILD=$(FINAL_BUILD)/flow

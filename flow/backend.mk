@@ -1,6 +1,6 @@
 # MDET back-end stages
 
-.PHONY: cts global_route route eco finish views clock-report test-clock-report signoff
+.PHONY: cts global_route route eco finish views clock-report test-clock-report check-views test-check-views signoff
 
 BACKEND_SETTINGS := $(SETTINGS) $(WIRE_RC) flow/backend_settings.tcl
 CTS_INPUTS := flow/cts.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/placed.odb
@@ -68,10 +68,33 @@ test-clock-report: $(FLOW_BUILD)/final.gds
 	  echo "clock_report.tcl failed on the late output register, as it must"; \
 	fi
 
+# Pins of the abstract against the layout and the routed database, and
+# against the base revision's routed database, whose pins every level keeps
+VIEWS_FROZEN_ODB ?= build/mdet/final.odb
+CHECK_VIEWS := $(PYTHON_ODB) scripts/check_views.py --gds $(FLOW_BUILD)/views/mdet.gds \
+  --routed $(FLOW_BUILD)/final.odb --frozen $(VIEWS_FROZEN_ODB)
+check-views:
+	$(CHECK_VIEWS) --lef $(FLOW_BUILD)/views/mdet.lef
+
+# The view check must fail on an abstract with one pin moved by two tracks
+test-check-views:
+	@rm -rf $(FLOW_BUILD)/bad_views && mkdir -p $(FLOW_BUILD)/bad_views
+	python3 tests/cases/lef_faults.py move tout_valid 0.84 $(FLOW_BUILD)/views/mdet.lef $(FLOW_BUILD)/bad_views/mdet.lef
+	@if $(CHECK_VIEWS) --lef $(FLOW_BUILD)/bad_views/mdet.lef > $(FLOW_BUILD)/bad_views/check.txt 2>&1; then \
+	  sed 's/^/    bad abstract: /' $(FLOW_BUILD)/bad_views/check.txt; \
+	  echo "check_views.py passed an abstract with a moved pin"; exit 1; \
+	fi
+	@grep -E 'MISS|tout_valid|FAIL' $(FLOW_BUILD)/bad_views/check.txt | sed 's/^/    bad abstract: /'
+	@if grep -q 'tout_valid on Metal3' $(FLOW_BUILD)/bad_views/check.txt; then \
+	  echo "check_views.py failed on the moved pin, as it must"; \
+	else \
+	  echo "check_views.py failed, but not on the moved pin"; exit 1; \
+	fi
+
 # Everything from a clean checkout to GDS and the views, then sign-off and
 # the own layout checks. It takes hours, so it runs outside CI.
 SIGNOFF_BUILD := build/mdet
-SIGNOFF_CHECKS := clock-report test-clock-report check-floorplan scan-shift test-scan-shift xcheck test-xcheck
+SIGNOFF_CHECKS := clock-report test-clock-report check-views test-check-views check-floorplan scan-shift test-scan-shift xcheck test-xcheck
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
 	$(MAKE) --no-print-directory FLOW_BUILD=$(SIGNOFF_BUILD) finish views

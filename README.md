@@ -30,7 +30,7 @@ Closed:
 - Testbench (tb/): eleven runs, all passing; `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants` passes on commit fff1d59 with 99.9% of lines, 98.9% of branches and 96.7% of mutants (CI runs it on every commit). The five surviving mutants are each compared with the RTL output by output at every clock edge over 50 runs (`make mutant-compare`, doc/verification.rst), with no difference.
 - The flow from synthesis to GDS and the views: floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing with antenna repair, ECO, fill and GDS, and the timing views written one corner per session (flow/), run end to end in runs 011 to 013, and from a clean checkout by `make signoff` in run 017. Wire estimates use per-layer values fitted to the extraction of run 013's routed layout (scripts/fit_wire_rc.py, flow/wire_rc_fit.tcl) since commit 8f324d1. The back-end stages run at a pinned 12 threads, and synthesis writes the same netlist in every run since commit c2892b5.
 - Hold and recovery in both modes at every corner, DRC, LVS, antennas, the grid and IR drop at sign-off of run 017 (worst hold +0.033 ns, fast corner).
-- Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the lockstep mutant comparison (scripts/mutant_compare.py), and the internal properties behind the surviving mutants (scripts/mutant_properties.py).
+- Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the pins of the LEF abstract against the GDS and the routed database (scripts/check_views.py), the lockstep mutant comparison (scripts/mutant_compare.py), and the internal properties behind the surviving mutants (scripts/mutant_properties.py).
 
 Open:
 - Setup at the slow corner: -0.51 ns on 146 of 26,167 endpoints, TNS -21.7 ns, at sign-off of run 017 (runs/017_make_signoff.rst). The worst paths are the filter unit's exchange and lane 0's issue logic from its sequencer port copy. Nets between the two channels must pass the middle macro row through one of its gaps, and placement does not see that detour (54 nets detour by over 0.5 mm at run 017's global route). Holding the port copies at their lanes moved the crossing onto longer paths and was worse (run 018). The ECO sizes and swaps pins on the routed wires and then reroutes the moved nets, which gave back 0.51 ns of its estimated repair in run 017. It cannot buffer for setup, because buffer moves follow the global routes kept in the routed database, which no longer reach the antenna diodes (RSZ-0075, RSZ-0074).
@@ -58,6 +58,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make finish` | clock tree, global and detailed routing, ECO, fill and GDS |
 | `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/mdet.toml` and the own checks (hours) |
 | `make signoff ROUTE_START_WNS=-3` | the same, routing in detail however far global routing misses timing (the flow stops below -0.3 ns otherwise) |
+| `make check-views FLOW_BUILD=build/mdet` | compares the LEF abstract's pins with the GDS pin shapes and labels and with the routed database's pins, and the base revision's (`make test-check-views` shows it failing on a moved pin; `make final-check-views` runs it on the final revision's build/final/flow) |
 | `make mutant-compare` | the lockstep comparison of the RTL with each surviving mutant (`make test-mutant-compare` shows it failing on a mutant that changes outputs) |
 | `make mutant-properties` | the internal properties behind the surviving mutants, bound into the lanes, the sequencer and the factorization, on the RTL over the eleven bench runs and a factorization bench (about a minute) |
 | `make test-mutant-properties` | the same on a copy of the RTL with each patch in tests/mutants applied, failing unless each patch breaks its property (about 4 minutes) |
