@@ -873,15 +873,46 @@ module mdet_tb;
     check_counts(1, clamps_low(1), clamps_high(1), "the workload");
   endtask
 
-  // 2: latency of every data tone with the filters ready and the buffer empty
-  task automatic test_latency();
-    int spacing;
-    int gap;
-    int worst;
-    int best;
-    int first_data;
-    if (!$value$plusargs("spacing=%d", spacing))
-      spacing = 64;
+  // Return the number of words that the tones before a stream position give.
+  function automatic int words_before(input int position);
+    int words;
+    words = 0;
+    for (int i = 0; i < position; i++)
+      if (!tone_is_ltf[i % tone_total])
+        words++;
+    return words;
+  endfunction
+
+  function automatic int word_latency(input int word);
+    return int'(offer_edge[word] - in_edge[word_position(word)]) - 1;
+  endfunction
+
+  // Send a tone gap edges after the word of the tone before it was taken, so that it finds the buffer
+  // empty and the lanes idle. With a nonzero offset the next tone must go in exactly offset edges later,
+  // because the buffer holds at most that one tone and tin_ready can only be low for a full buffer.
+  task automatic send_after_gap(input int position, input int gap, input int offset);
+    int words;
+    words = words_before(position);
+    while (take_count < words || edge_count < take_edge[take_count - 1] + gap - 1)
+      idle_cycles(1);
+    send_tone(position);
+    if (offset == 0)
+      return;
+
+    // check that the pair stays inside the data symbols of one packet
+    if (tone_is_ltf[(position + 1) % tone_total] || tone_file[position % tone_total][109])
+      fail($sformatf("bench fault: stream positions %0d and %0d are not two data tones of one packet", position,
+                     position + 1));
+    if (offset > 1)
+      idle_cycles(offset - 1);
+    send_tone(position + 1);
+    if (in_edge[position + 1] - in_edge[position] != longint'(offset))
+      fail($sformatf("a tone offered %0d edges after a tone that found the buffer empty went in %0d edges after it",
+                     offset, in_edge[position + 1] - in_edge[position]));
+  endtask
+
+  // Send the case's D-LTFs and its first data tone, and wait for that tone's word, so the filters are ready.
+  task automatic start_filters_ready(output int first_data);
     load_case("fullscale");
     configure_case();
     arm_stream(1);
@@ -891,33 +922,145 @@ module mdet_tb;
     send_stream(0, first_data + 1);
     while (take_count < 1)
       @(posedge clk);
+  endtask
 
-    // Draw each gap at random, so that the tones meet every phase of the work in the lanes.
-    $display("latency: filters ready, each data tone %0d to %0d edges after the last word from edge %0d", spacing,
+  // 2: latency with the filters ready and the buffer empty, for spaced tones and for a second tone at
+  // every cycle of the slot that the first one started
+  task automatic test_latency();
+    localparam int ROUNDS = 3;
+    localparam int SLOT_CYCLES = 16;
+    int spacing;
+    int first_data;
+    int position;
+    int offsets [$];
+    int offset_of [MAX_STREAM];
+    int pair_count [SLOT_CYCLES + 1];
+    int second_low [SLOT_CYCLES + 1];
+    int second_high [SLOT_CYCLES + 1];
+    int first_low [SLOT_CYCLES + 1];
+    int first_high [SLOT_CYCLES + 1];
+    int spaced_count;
+    int spaced_low;
+    int spaced_high;
+    int worst;
+    if (!$value$plusargs("spacing=%d", spacing))
+      spacing = 64;
+    start_filters_ready(first_data);
+    if (first_data + 1 + 2 * ROUNDS * SLOT_CYCLES > tone_total)
+      fail($sformatf("case %s has too few data tones for %0d rounds of pairs", case_name, ROUNDS));
+    foreach (offset_of[i])
+      offset_of[i] = 0;
+
+    // Draw each gap at random, so that the spaced tones meet every phase of the work in the lanes.
+    $display("latency: filters ready, spaced tones %0d to %0d edges after the last word from edge %0d", spacing,
              spacing + 63, edge_count);
-    for (int position = first_data + 1; position < tone_total; position++) begin
-      gap = spacing + random_below(64);
-      while (take_count < position - first_data || edge_count < take_edge[take_count - 1] + gap - 1)
-        idle_cycles(1);
-      send_tone(position);
+    position = first_data + 1;
+
+    // pair a spaced tone with a second tone at each offset, in random order
+    for (int round = 0; round < ROUNDS; round++) begin
+      string order;
+      offsets.delete();
+      for (int offset = 1; offset <= SLOT_CYCLES; offset++)
+        offsets.push_back(offset);
+      for (int i = SLOT_CYCLES - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random_below(i + 1);
+        swap = offsets[i];
+        offsets[i] = offsets[j];
+        offsets[j] = swap;
+      end
+      order = "";
+      foreach (offsets[i])
+        order = {order, i == 0 ? "" : " ", $sformatf("%0d", offsets[i])};
+      $display("latency: round %0d of pairs from edge %0d, offsets %s", round + 1, edge_count, order);
+      foreach (offsets[i]) begin
+        send_after_gap(position, spacing + random_below(64), offsets[i]);
+        offset_of[position + 1] = offsets[i];
+        position += 2;
+      end
     end
+
+    // send the rest spaced
+    $display("latency: %0d spaced tones alone from edge %0d", tone_total - position, edge_count);
+    for (; position < tone_total; position++)
+      send_after_gap(position, spacing + random_below(64), 0);
     idle_cycles(1);
     wait_words("latency");
+
+    // sort each word by the offset of its tone
+    foreach (pair_count[offset]) begin
+      pair_count[offset] = 0;
+      second_low[offset] = 1000000;
+      second_high[offset] = 0;
+      first_low[offset] = 1000000;
+      first_high[offset] = 0;
+    end
+    spaced_count = 0;
+    spaced_low = 1000000;
+    spaced_high = 0;
     worst = 0;
-    best = 1000000;
     for (int word = 1; word < word_total; word++) begin
       int latency;
-      latency = int'(offer_edge[word] - in_edge[word_tone[word]]) - 1;
+      int offset;
+      latency = word_latency(word);
+      offset = offset_of[word_position(word)];
       worst = latency > worst ? latency : worst;
-      best = latency < best ? latency : best;
+      if (offset > 0) begin
+        pair_count[offset]++;
+        second_low[offset] = latency < second_low[offset] ? latency : second_low[offset];
+        second_high[offset] = latency > second_high[offset] ? latency : second_high[offset];
+        latency = word_latency(word - 1);
+        first_low[offset] = latency < first_low[offset] ? latency : first_low[offset];
+        first_high[offset] = latency > first_high[offset] ? latency : first_high[offset];
+      end else begin
+        spaced_count++;
+        spaced_low = latency < spaced_low ? latency : spaced_low;
+        spaced_high = latency > spaced_high ? latency : spaced_high;
+      end
     end
-    $display("latency: %0d spaced tones, %0d to %0d cycles", word_total - 1, best, worst);
+
+    // report the spaced tones, then each offset
+    $display("latency: %0d spaced tones, %0d to %0d cycles", spaced_count, spaced_low, spaced_high);
     for (int word = 1; word < word_total; word++)
-      if (int'(offer_edge[word] - in_edge[word_tone[word]]) - 1 > best)
+      if (offset_of[word_position(word)] == 0 && word_latency(word) > spaced_low)
         $display("latency: word %0d (tone %0d of its symbol) took %0d cycles, %0d edges after the last word",
-                 word, word_file[word][135:128], offer_edge[word] - in_edge[word_tone[word]] - 1,
-                 in_edge[word_tone[word]] - take_edge[word - 1]);
+                 word, word_file[word][135:128], word_latency(word), in_edge[word_position(word)] - take_edge[word - 1]);
+    for (int offset = 1; offset <= SLOT_CYCLES; offset++) begin
+      if (pair_count[offset] == 0)
+        fail($sformatf("no tone went in %0d edges after a spaced tone", offset));
+      $display("latency: offset %2d, %0d pairs, second tone %0d to %0d cycles, spaced tone %0d to %0d cycles", offset,
+               pair_count[offset], second_low[offset], second_high[offset], first_low[offset], first_high[offset]);
+    end
     $display("FIGURE latency_cycles %0d", worst);
+  endtask
+
+  // two tones at spacings 1 to 4 with the buffer empty before the first, run by hand
+  task automatic test_latency_pair();
+    localparam int ROUNDS = 4;
+    localparam int SPACING_MAX = 4;
+    int first_data;
+    int position;
+    int pair_first [$];
+    int pair_spacing [$];
+    start_filters_ready(first_data);
+    $display("latency pairs: filters ready, %0d rounds of spacings 1 to %0d from edge %0d", ROUNDS, SPACING_MAX,
+             edge_count);
+    position = first_data + 1;
+    for (int round = 0; round < ROUNDS; round++)
+      for (int spacing = 1; spacing <= SPACING_MAX; spacing++) begin
+        send_after_gap(position, 64 + random_below(64), spacing);
+        pair_first.push_back(words_before(position));
+        pair_spacing.push_back(spacing);
+        position += 2;
+      end
+
+    // send the rest at full rate
+    send_stream(position, tone_total);
+    wait_words("latency pairs");
+    foreach (pair_first[i])
+      $display("latency_pair_cycles spacing %0d first %0d second %0d", pair_spacing[i], word_latency(pair_first[i]),
+               word_latency(pair_first[i] + 1));
   endtask
 
   // 3: stream counts changing packet by packet
@@ -1357,6 +1500,7 @@ module mdet_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
+      "latency_pair": test_latency_pair();
       "streams": test_streams();
       "short": test_short();
       "backpressure": test_backpressure();
