@@ -84,7 +84,7 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - Four streams of 64-QAM on 242 tones, 4 D-LTFs and 16 data symbols. The D-LTF tones arrive 8 edges apart, and the data symbols with ``tin_valid`` always high, so the buffer stays full and the output runs at the slot rate. ``tout_ready`` is always high. Prints ``cycles_per_tone`` and ``filter_ready_cycles``, and its activity gives the power figure.
    * - ``latency``
      - ``fullscale``
-     - Sends the D-LTFs and the first data tone, waits for its word (the filters are then ready), and sends each further data tone a random 64 to 127 edges after the previous word was taken, so the buffer is empty and the tones meet every phase of the work left in the lanes. Prints ``latency_cycles``, the largest latency over these tones, and lists each tone that took longer than the shortest.
+     - Sends the D-LTFs and the first data tone and waits for its word, so the filters are ready. Spaced tones then go in a random 64 to 127 edges after the previous word was taken, so each finds the buffer empty and starts a slot. In three rounds every spaced tone is followed by a second tone exactly 1 to 16 edges later, each offset once a round in random order, and the last 15 tones go in spaced alone. Prints the latencies of the spaced tones and, for each offset, of the second tones, lists each spaced tone that took longer than the shortest, and prints ``latency_cycles``, the largest latency over all these tones.
    * - ``streams``
      - ``streams``
      - Packets with N_STS 4, 1, 2 and 3 in a row on 56 and 114 tones, sent with ``tin_valid`` always high, so each packet waits in the buffer behind the one before. Checks ``PACKETS``.
@@ -117,6 +117,10 @@ The ``overshoot`` case sends one 4-stream 64-QAM packet on 56 tones with ``MU`` 
 
 In the ``backpressure`` run the bench counts the tones accepted since the tone of the last word taken. Tones leave the buffer in order, so that count is at least the number waiting in the buffer, and at most that number plus the tones that are equalized and not yet taken (four output credits and the sequencer's registers, eight in all). ``tin_ready`` must not be low while the count is under 512, and once ``tin_ready`` has been low for 200 edges with ``tout_ready`` low, the count must not exceed 520.
 
+In the ``latency`` run a spaced tone finds the lanes idle and leaves the buffer for its slot at once, so the second tone of a pair finds the buffer empty and meets the spaced tone's slot in each of its 16 cycles. ``tin_ready`` may be low only for a full buffer, so a second tone that does not go in at exactly its offset fails the run. The offsets are counted between the two input transfers, from the ports alone.
+
+The ``latency_pair`` run is not in the sign-off list and is started by hand (see `Running the bench`_). It sends the ``fullscale`` case like the ``latency`` run, then four rounds of two tones 1, 2, 3 and 4 edges apart, each pair a random 64 to 127 edges after the previous word, and the rest of the case at full rate. For each pair it prints a line ``latency_pair_cycles spacing S first A second B`` with both latencies. These lines are not figures, so the sign-off tool ignores them.
+
 In the ``ring`` run the updates across a reload carry junk in the pending settings and the case's settings in the update, so the case that follows shows whether the last update won. Status polls would write the settings again and hide a lost update, so the final step is followed by the case alone, and the earlier steps only check that the handshake completes.
 
 Figures
@@ -139,10 +143,52 @@ Figures
      - 9,600
    * - ``latency_cycles``
      - ``latency``
-     - for each spaced data tone, the first edge at which ``tout_valid`` is high for its word, less the edge of its input transfer, less one; the largest value
+     - the first edge at which ``tout_valid`` is high for a tone's word, less the edge of its input transfer, less one, taken as the largest over the spaced and the second tones
      - 13
 
 The latency counts the input transfer edge as edge 0 and gives the number of the edge after which ``tout_valid`` is high, which is one less than the first edge at which the demapper could take the word. A design whose output register drives ``tout_`` after edge 11 prints 11.
+
+The latency limit applies to every tone that finds the filters ready and the buffer empty, including a tone that arrives while a slot is running. Such a tone waits for the slot to end, because the lanes do not interrupt a slot. On the RTL of commit 2c2a0d0 every spaced tone takes 11 cycles, and a second tone takes 27 cycles less its offset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset (edges)
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - Latency (cycles)
+     - 26
+     - 25
+     - 24
+     - 23
+     - 22
+     - 21
+     - 20
+     - 19
+     - 18
+     - 17
+     - 16
+     - 15
+     - 14
+     - 13
+     - 12
+     - 11
+
+Each offset gave the same latency in all three rounds, so ``latency_cycles`` is 26 and misses its limit for the offsets 1 to 13. The run still ends with ``BENCH PASS``, because the bench checks the words and the handshakes, and the sign-off tool judges the figure against its limit as a goal. The ``latency_pair`` run gives the same values: 11 cycles for the first tone of every pair, and 26, 25, 24 and 23 for the second at spacings 1 to 4.
 
 The filter-ready limit is counted from the last D-LTF as it arrives on the air, about 20 edges a tone. The workload sends its D-LTF tones 8 edges apart, which is faster than that but slower than the channel estimator takes them (4 edges a tone), so they do not queue in the buffer. A slower estimator would let them queue, and the figure would then include the queue, so the spacing can only make the figure worse, never better.
 
@@ -165,7 +211,7 @@ The sign-off tool builds the bench with Verilator and runs each entry of ``bench
    +test=corner +seed=6
    +test=refresh +seed=7
 
-Run them with ``signoff run signoff/mdet.toml --only design,bench``. A run's log stands in ``build/signoff/mdet/bench/``. To repeat one run by hand, start the built program from the project's root with its plusargs. ``+mismatches=N`` lets a run go on to N mismatches before it fails, and ``+watchdog=N`` changes its edge budget.
+Run them with ``signoff run signoff/mdet.toml --only design,bench``. A run's log stands in ``build/signoff/mdet/bench/``. To repeat one run by hand, start the built program from the project's root with its plusargs, for example ``build/signoff/mdet/bench/obj/bench +test=latency_pair``. The ``latency_pair`` run is left out of ``bench.plusargs`` because the tool takes at most twelve runs, and the final revision, which shares this bench, already has twelve. ``+mismatches=N`` lets a run go on to N mismatches before it fails, and ``+watchdog=N`` changes its edge budget.
 
 The bench does not exercise the scan ports, which it holds low. It does not reach the wrap of ``PACKETS`` at 256 or the saturation of ``CLAMPS`` at 255. The final revision's cases and its twelfth run, ``traveling``, are described in :doc:`final_revision`.
 
