@@ -84,4 +84,49 @@ final-early: final-synth
 # Pins of the final level's views against its layout and routed database,
 # and against the base revision's, once the final level is laid out
 final-check-views:
-	$(MAKE) --no-print-directory check-views FLOW_BUILD=$(FINAL_BUILD)/flow
+	$(MAKE) --no-print-directory check-views FLOW_BUILD=$(FINAL_LEVEL)
+
+# Final level, laid out in the base level's floorplan
+FINAL_LEVEL := build/mdet_final
+BASE_LEVEL := build/mdet
+FINAL_LEVEL_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(FINAL_LEVEL) RTL_FILES="$(FINAL_RTL_FILES)" \
+  FINAL_LEVEL_STAGE=1 -o $(FINAL_LEVEL)/floorplan.odb
+
+.PHONY: final-level-synth final-level-floorplan final-level-pdn final-level-scan final-level-place
+
+# The base stage rules would synthesize the base RTL into the final level and
+# draw its floorplan again, so the final level is built only through the
+# targets below. Their sub-make passes the final netlist and keeps the
+# copied floorplan out of the base's floorplan rule (make -o).
+ifeq ($(FLOW_BUILD),$(FINAL_LEVEL))
+ifneq ($(FINAL_LEVEL_STAGE),1)
+$(error build $(FINAL_LEVEL) with the final-level targets of eco/final.mk)
+endif
+else
+
+# Synthesize the patched copy
+$(FINAL_LEVEL)/synth.v: $(FINAL_RTL_FILES) FORCE
+	@$(FINAL_LEVEL_MAKE) synth
+final-level-synth: $(FINAL_LEVEL)/synth.v
+
+# Copy the base level's floorplan onto the final netlist, and compare
+$(FINAL_LEVEL)/floorplan.odb: FLOW_BUILD := $(FINAL_LEVEL)
+$(FINAL_LEVEL)/floorplan.odb: eco/final_floorplan.tcl scripts/compare_floorplan.py $(SETTINGS) \
+  $(FINAL_LEVEL)/synth.v $(BASE_LEVEL)/floorplan.odb
+	$(call run_stage,floorplan,BASE_BUILD=$(BASE_LEVEL) $(OPENROAD) eco/final_floorplan.tcl)
+	$(call run_stage,floorplan_compare,$(PYTHON_ODB) scripts/compare_floorplan.py $(BASE_LEVEL)/floorplan.odb $@)
+final-level-floorplan: $(FINAL_LEVEL)/floorplan.odb
+
+# Build the grid with the base's script, and hold it to the base level's grid
+final-level-pdn: final-level-floorplan
+	@$(FINAL_LEVEL_MAKE) pdn
+	@$(PYTHON_ODB) scripts/compare_floorplan.py $(BASE_LEVEL)/pdn.odb $(FINAL_LEVEL)/pdn.odb \
+	  | tee $(FINAL_LEVEL)/pdn_compare.log || { rm -f $(FINAL_LEVEL)/pdn.odb; exit 1; }
+
+final-level-scan: final-level-pdn
+	@$(FINAL_LEVEL_MAKE) scan
+
+final-level-place: final-level-scan
+	@$(FINAL_LEVEL_MAKE) place
+
+endif
