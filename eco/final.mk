@@ -92,7 +92,8 @@ BASE_LEVEL := build/mdet
 FINAL_LEVEL_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(FINAL_LEVEL) RTL_FILES="$(FINAL_RTL_FILES)" \
   FINAL_LEVEL_STAGE=1 -o $(FINAL_LEVEL)/floorplan.odb
 
-.PHONY: final-level-synth final-level-floorplan final-level-pdn final-level-scan final-level-place
+.PHONY: final-level-synth final-level-floorplan final-level-pdn final-level-scan final-level-place \
+  final-level-check-floorplan test-final-level-check-floorplan final-level-check-placed
 
 # The base stage rules would synthesize the base RTL into the final level and
 # draw its floorplan again, so the final level is built only through the
@@ -128,5 +129,24 @@ final-level-scan: final-level-pdn
 
 final-level-place: final-level-scan
 	@$(FINAL_LEVEL_MAKE) place
+
+# Floorplan targets at scan insertion: starting utilization, outline, macros,
+# pins and layers. The chains are judged after placement.
+final-level-check-floorplan: final-level-scan
+	$(PYTHON_ODB) scripts/check_floorplan.py $(FINAL_LEVEL) --scan
+
+# The check must fail on a scan database that breaks the floorplan
+test-final-level-check-floorplan: final-level-scan
+	@rm -rf $(FINAL_LEVEL)/bad_scan && mkdir -p $(FINAL_LEVEL)/bad_scan
+	FLOW_BUILD=$(FINAL_LEVEL) $(OPENROAD) tests/cases/floorplan_bad_scan.tcl
+	@if $(PYTHON_ODB) scripts/check_floorplan.py $(FINAL_LEVEL)/bad_scan --scan | sed 's/^/    bad design: /'; then \
+	  echo "check_floorplan.py passed a design that breaks the floorplan"; exit 1; \
+	else \
+	  echo "check_floorplan.py failed on the broken design, as it must"; \
+	fi
+
+# The base's floorplan and scan checks, chains included, on the final level's placement
+final-level-check-placed: final-level-place
+	@$(FINAL_LEVEL_MAKE) check-floorplan test-check-floorplan
 
 endif

@@ -1,8 +1,9 @@
 # MDET floorplan and scan targets
 #
-# Run as: openroad -python -no_splash -exit scripts/check_floorplan.py BUILD [SETTINGS]
+# Run as: openroad -python -no_splash -exit scripts/check_floorplan.py BUILD [SETTINGS] [--scan]
 # BUILD holds scan.odb (the netlist entering placement, with scan flops) and
-# placed.odb. SETTINGS defaults to flow/settings.tcl.
+# placed.odb. SETTINGS defaults to flow/settings.tcl. With --scan only
+# scan.odb is read, and the chains, which placement stitches, are left out.
 
 import re
 import sys
@@ -355,16 +356,21 @@ def check_layers(db, block, settings):
 
 
 def main():
-    if len(sys.argv) < 2:
-        raise SystemExit("usage: check_floorplan.py BUILD [SETTINGS]")
-    build = sys.argv[1]
-    settings = read_settings(sys.argv[2] if len(sys.argv) > 2 else "flow/settings.tcl")
-    _, scan_block = load(f"{build}/scan.odb")
-    db, block = load(f"{build}/placed.odb")
+    at_scan = "--scan" in sys.argv
+    arguments = [argument for argument in sys.argv[1:] if argument != "--scan"]
+    if not arguments:
+        raise SystemExit("usage: check_floorplan.py BUILD [SETTINGS] [--scan]")
+    build = arguments[0]
+    settings = read_settings(arguments[1] if len(arguments) > 1 else "flow/settings.tcl")
+    scan_db, scan_block = load(f"{build}/scan.odb")
+    db, block = (scan_db, scan_block) if at_scan else load(f"{build}/placed.odb")
     check_utilization(scan_block, block, settings)
     check_macros(block, settings)
     check_pins(block)
-    check_chains(block)
+    if at_scan:
+        print("Scan chains: stitched at placement, not judged on scan.odb")
+    else:
+        check_chains(block)
     check_layers(db, block, settings)
     if failures:
         print(f"FAIL: {len(failures)} floorplan or scan targets missed")
