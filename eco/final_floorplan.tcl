@@ -1,7 +1,6 @@
 # MDET final floorplan
 
 source flow/settings.tcl
-set base_dir [expr {[info exists ::env(BASE_BUILD)] ? $::env(BASE_BUILD) : "build/mdet"}]
 
 # Read views and the final netlist
 read_lef $tech_lef
@@ -16,6 +15,7 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # Open the base floorplan in a database of its own
+set base_dir [expr {[info exists ::env(BASE_BUILD)] ? $::env(BASE_BUILD) : "build/mdet"}]
 set base_db [odb::dbDatabase_create]
 odb::read_db $base_db $base_dir/floorplan.odb
 set base [[$base_db getChip] getBlock]
@@ -24,7 +24,9 @@ puts "Base floorplan: $base_dir/floorplan.odb"
 # Copy the outline and rows
 $block setDieArea [$base getDieArea]
 $block setCoreArea [$base getCoreArea]
-set core_site [[[ord::get_db] findMaster sg13g2_inv_1] getSite]
+foreach lib [[ord::get_db] getLibs] {
+  if {[$lib findSite $site] ne "NULL"} { set core_site [$lib findSite $site] }
+}
 foreach row [$base getRows] {
   odb::dbRow_create $block [$row getName] $core_site {*}[$row getOrigin] [$row getOrient] \
     [$row getDirection] [$row getSiteCount] [$row getSpacing]
