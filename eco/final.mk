@@ -89,11 +89,11 @@ final-check-views:
 # Final level, laid out in the base level's floorplan
 FINAL_LEVEL := build/mdet_final
 BASE_LEVEL := build/mdet
-FINAL_LEVEL_MAKE = $(MAKE) --no-print-directory FLOW_BUILD=$(FINAL_LEVEL) RTL_FILES="$(FINAL_RTL_FILES)" \
+FINAL_LEVEL_FLAGS = --no-print-directory FLOW_BUILD=$(FINAL_LEVEL) RTL_FILES="$(FINAL_RTL_FILES)" \
   FINAL_LEVEL_STAGE=1 -o $(FINAL_LEVEL)/floorplan.odb
 
 .PHONY: final-level-synth final-level-floorplan final-level-pdn final-level-scan final-level-place \
-  final-level-check-floorplan test-final-level-check-floorplan final-level-check-placed
+  final-level-check-floorplan test-final-level-check-floorplan final-level-check-placed final-level
 
 # The base stage rules would synthesize the base RTL into the final level and
 # draw its floorplan again, so the final level is built only through the
@@ -107,7 +107,7 @@ else
 
 # Synthesize the patched copy
 $(FINAL_LEVEL)/synth.v: $(FINAL_RTL_FILES) FORCE
-	@$(FINAL_LEVEL_MAKE) synth
+	@$(MAKE) $(FINAL_LEVEL_FLAGS) synth
 final-level-synth: $(FINAL_LEVEL)/synth.v
 
 # Copy the base level's floorplan onto the final netlist, and compare
@@ -120,15 +120,15 @@ final-level-floorplan: $(FINAL_LEVEL)/floorplan.odb
 
 # Build the grid with the base's script, and hold it to the base level's grid
 final-level-pdn: final-level-floorplan
-	@$(FINAL_LEVEL_MAKE) pdn
+	@$(MAKE) $(FINAL_LEVEL_FLAGS) pdn
 	@$(PYTHON_ODB) scripts/compare_floorplan.py $(BASE_LEVEL)/pdn.odb $(FINAL_LEVEL)/pdn.odb \
 	  | tee $(FINAL_LEVEL)/pdn_compare.log || { rm -f $(FINAL_LEVEL)/pdn.odb; exit 1; }
 
 final-level-scan: final-level-pdn
-	@$(FINAL_LEVEL_MAKE) scan
+	@$(MAKE) $(FINAL_LEVEL_FLAGS) scan
 
 final-level-place: final-level-scan
-	@$(FINAL_LEVEL_MAKE) place
+	@$(MAKE) $(FINAL_LEVEL_FLAGS) place
 
 # Floorplan targets at scan insertion: starting utilization, outline, macros,
 # pins and layers. The chains are judged after placement.
@@ -147,6 +147,13 @@ test-final-level-check-floorplan: final-level-scan
 
 # The base's floorplan and scan checks, chains included, on the final level's placement
 final-level-check-placed: final-level-place
-	@$(FINAL_LEVEL_MAKE) check-floorplan test-check-floorplan
+	@$(MAKE) $(FINAL_LEVEL_FLAGS) check-floorplan test-check-floorplan
+
+# Everything from a clean final level to GDS and the views. It needs the base
+# level's floorplan and grid, and takes hours, so it runs outside CI.
+final-level: $(BASE_LEVEL)/floorplan.odb $(BASE_LEVEL)/pdn.odb
+	rm -rf $(FINAL_LEVEL)
+	$(MAKE) --no-print-directory final-level-scan
+	@$(MAKE) $(FINAL_LEVEL_FLAGS) finish views
 
 endif
