@@ -94,9 +94,88 @@ The patches are ``eco/final_rtl.patch`` and ``eco/final_tb.patch``, and the targ
    * - ``make final-ci``
      - the patch, case and bench checks above and the early run in a row, as ``make ci`` runs them
 
-Synthesis of the patched copy gives 85,036 logic cells (buffers and ties aside) and 1,290,087 um2 of standard cells, against 84,596 cells and 1,285,314 um2 for the base revision from the same script, so the revision adds 440 cells (0.5%) and 38 flip-flops. At the base revision's outline the starting utilization moves by about 0.2 points, well under the ceiling of 56%. This is an estimate from synthesis, before scan insertion and the floorplan.
+Synthesis of the patched copy gives 85,036 logic cells (buffers and ties aside) and 1,290,087 um2 of standard cells, against 84,596 cells and 1,285,314 um2 for the base revision from the same script, so the revision adds 440 cells (0.5%) and 38 flip-flops. In the base level's floorplan, with scan flops in, the final revision starts at 48.1% utilization against the base's 47.9% (see Layout).
 
 The sign-off configuration is ``signoff/mdet_final.toml``, with the locked limits of the final revision and ``design_final.json``, which lists the patched copy's files. Its ``[frozen]`` table keeps the outline, the pins and the pin order of the base revision's routed database (``build/mdet/final.odb``).
+
+Layout
+------
+
+The final revision is laid out as a new implementation in the base level's floorplan. Its netlist is synthesized from the patched copy, its floorplan and power grid are taken from the base level, and placement, clock tree, routing, ECO, finish and the views run the base's scripts unchanged, in ``build/mdet_final``.
+
+A functional ECO on the base level's routed layout was not chosen. The final drop changes the sequencer's update control and the update inputs of all four lanes, so the ECO would have to copy logic cones that cross the middle macro row through its gaps, and the nets through those gaps already limit the base level's setup. A new implementation keeps every flow script as it is, at the cost of a full layout run (about 3 h 50 min from synthesis to the views for the base level's run 017 at 12 threads).
+
+The floorplan step reads the final netlist and copies the following from the base level's floorplan database (``build/mdet/floorplan.odb``), which you must have built first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Taken over
+   * - outline
+     - die and core area, the 986 rows and the routing tracks of every layer
+   * - placement blockages
+     - the 21 blockages of the row gaps and macro halos
+   * - pins
+     - every pin's layer, shapes and placement status, so the pin order is the base's
+   * - macros
+     - every SRAM's place, orientation and placement status (FIRM)
+   * - power grid
+     - rebuilt by ``flow/pdn.tcl`` on the copied floorplan, then held to the base's
+
+The step stops if a pin or a macro on either side has no partner on the other. The pins are taken from the floorplan database rather than the routed one, because no later stage moves a signal pin (the 293 signal pins of run 017's floorplan and routed databases are identical) and because the floorplan database exists a few minutes into the base level's run. The routed database adds only the two supply pins, which the grid step makes again. The sign-off configuration's ``[frozen]`` table still judges the final layout against ``build/mdet/final.odb``.
+
+The grid is built again rather than copied, because ``flow/pdn.tcl`` places its straps from the rows and the macro places alone. ``scripts/compare_floorplan.py`` then compares the final level's ``pdn.odb`` with the base's: outline, rows, tracks, blockages, pins and macros as above, and the special wires shape by shape for each net and each metal or via layer. A difference fails the step and removes the final level's ``pdn.odb``. On the final netlist both comparisons pass, for example::
+
+  ok    295 of 295 pins the same, 0 differ []
+  ok    12 of 12 macros the same, 0 differ []
+  ok    VDD Metal5: 5174 shapes against 5174, bounding box (14.18 11.03 3690.76 1236.37)
+  ok    VSS TopMetal1: 50 shapes against 50, bounding box (22.10 6.93 3728.70 1240.47)
+  PASS: the same floorplan as the base
+
+The starting utilization is measured by ``scripts/check_floorplan.py`` as standard-cell area over the core less the macros, on the scan database, where every flop is a scan flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Standard cells (um2)
+     - Core less macros (um2)
+     - Utilization
+   * - ``mdet``
+     - 1,469,368
+     - 3,064,974
+     - 47.9%
+   * - ``mdet_final``
+     - 1,474,688
+     - 3,064,974
+     - 48.1%
+
+The limit is 56% for both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it does
+   * - ``make final-level-synth``
+     - synthesizes the patched copy into ``build/mdet_final/synth.v``
+   * - ``make final-level-floorplan``
+     - copies the base level's floorplan onto the final netlist and compares the two
+   * - ``make final-level-pdn``
+     - builds the grid with ``flow/pdn.tcl`` and compares it with the base level's
+   * - ``make final-level-scan``, ``make final-level-place``
+     - scan insertion and placement with the base's scripts
+   * - ``make final-level-check-floorplan``
+     - ``check_floorplan.py --scan`` on the final level: utilization, outline, macro rows, pins and layers, with the chains left to placement
+   * - ``make test-final-level-check-floorplan``
+     - the same check on a scan database with decap cells up to 60%, H1 turned and an output pin on the west edge, which must fail
+   * - ``make final-level-check-placed``
+     - the base's ``check-floorplan`` and ``test-check-floorplan`` on the final level's placement, chains included
+   * - ``make final-level``
+     - every stage from an empty ``build/mdet_final`` to GDS and the views (hours, outside CI)
+
+Every stage of the final level runs in a sub-make with ``FLOW_BUILD=build/mdet_final``, the patched RTL and the copied floorplan marked as not to be remade. If you run a base target with ``FLOW_BUILD=build/mdet_final`` yourself, make stops with an error, because the base's rules would synthesize the base RTL into the final level and draw its floorplan again.
 
 Verification
 ------------

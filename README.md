@@ -67,6 +67,8 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `python3 model/gen_cases.py` | writes the testbench cases from the reference model (`--revision final` the final revision's) |
 | `make final-ci` | the final revision: both patches apply cleanly, its cases regenerate, its twelve bench runs pass on the patched copy and fail on the unpatched RTL, and the early sign-off of `mdet_final` passes on its synthesized netlist (targets in eco/final.mk; part of `make ci`) |
 | `make final-synth` | synthesis of the final revision's patched copy, in build/final/flow |
+| `make final-level` | the final revision's layout from an empty build/mdet_final to GDS and the views, in the base level's floorplan and grid (needs build/mdet; hours) |
+| `make final-level-check-floorplan` | the final level's floorplan targets and starting utilization at scan insertion (`make test-final-level-check-floorplan` shows the check failing on a broken scan database) |
 | `python3 model/study.py` | the fixed-point study |
 
 Build results go under `build/`, which may be a link to a cache folder. Each stage saves a database and reruns only when its inputs' content changes.
