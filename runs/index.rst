@@ -186,3 +186,12 @@ Each row is a run that decided something. Figures come from the run's own report
      - 0
      - -
      - 1,884,799 (global route)
+   * - :doc:`020 <020_final_level_placement>`
+     - a17c307
+     - final level in the base level's copied floorplan and grid: synthesis, scan and placement
+     - -0.08
+     - -0.87
+     - -
+     - -
+     - -
+     - 1,720,342 (placement)

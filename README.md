@@ -19,7 +19,7 @@ The design is **not signed off**. The latest full sign-off is run 017, the first
 | Utilization at the floorplan | 48% | 47.9% (core 3,720.48 x 1,232.28 um, die 3,739.68 x 1,247.40 um) | run 017 |
 | Power | none set | 122.1 mW on the `workload` run, typical corner | run 017 |
 | Static IR drop | within 3% per rail | 0.16% VDD, 0.20% VSS, fed over all TopMetal1 pin shapes (not from the chip's feed points) | run 017 |
-| Final revision | same outline and pins, at most 56% | RTL patch in eco/, all twelve bench runs pass; 85,036 logic cells at synthesis against the base's 84,596; not laid out | |
+| Final revision | same outline and pins, at most 56% | RTL patch in eco/, all twelve bench runs pass; 85,036 logic cells at synthesis against the base's 84,596; 48.1% at scan insertion in the base level's copied floorplan and grid, placed at -0.08 ns; not routed | run 020 |
 
 ## Status
 
@@ -40,7 +40,7 @@ Open:
 - Mutants: no test in the sign-off tool's count kills the five survivors; each stands argued in doc/verification.rst, with the lockstep comparison as evidence. The intended behaviour behind each is checked outside the tool on internal signals (`make mutant-properties`), and each patch in tests/mutants breaks its property (`make test-mutant-properties`).
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
-- The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes; it has not been laid out, so its frozen outline and pins are not judged yet.
+- The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes. Its floorplan and grid are copied from the base level and compare equal to it, and it starts at 48.1% utilization, but its layout has not run past placement (run 020), so sign-off has not judged its frozen outline and pins yet.
 - Latency for a tone that arrives while a slot is running is up to 26 cycles (doc/design_review.rst, R5).
 
 The block is flat, so flat timing across a hierarchy does not apply.
