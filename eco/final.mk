@@ -84,7 +84,7 @@ final-early: final-synth
 # Pins of the final level's views against its layout and routed database,
 # and against the base revision's, once the final level is laid out
 final-check-views:
-	$(MAKE) --no-print-directory check-views FLOW_BUILD=$(FINAL_LEVEL)
+	$(MAKE) --no-print-directory check-views FLOW_BUILD=$(FINAL_LEVEL) FINAL_LEVEL_STAGE=1
 
 # Final level, laid out in the base level's floorplan
 FINAL_LEVEL := build/mdet_final
