@@ -319,7 +319,7 @@ The macro's clock-to-output at the slow corner is 6.42 to 6.66 ns, 6.9 ns with t
 Floorplan and clocking
 ----------------------
 
-The die is a 3:1 rectangle with its long axis east-west, between the transmit baseband to the north and the host interface to the south. Data flows west to east. Utilization is the standard-cell area over the core area less the macros' area, measured on the netlist that enters the floorplan with scan flip-flops in place, and the outline is drawn at 48%. The twelve macros stand in three rows with two logic channels between them.
+The die is a 3:1 rectangle with its long axis east-west, between the transmit baseband to the north and the host interface to the south. Data flows west to east. Utilization is the standard-cell area over the core area less the macros' area, measured on the netlist that enters the floorplan with scan flip-flops in place. The outline was drawn at 48% on the base netlist at RTL freeze, 3,739.68 by 1,247.40 um, and is fixed from then on, so a later netlist changes the utilization and not the die. The floorplan check allows at most 56%. The twelve macros stand in three rows with two logic channels between them.
 
 .. list-table::
    :header-rows: 1
