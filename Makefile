@@ -11,7 +11,7 @@ PYTHON_ODB := openroad -python -no_splash -exit
 export FLOW_BUILD RTL_FILES PLACE_GLOBAL_ONLY
 
 .PHONY: all synth floorplan pdn scan place flow-checks early check-floorplan \
-  test-check-floorplan test-flow-checks congestion ci-flow ci clean-flow FORCE
+  test-check-floorplan test-flow-checks congestion ci clean-flow FORCE
 
 all: place
 
@@ -107,38 +107,54 @@ test-flow-checks: $(FLOW_BUILD)/placed.odb
 congestion: $(FLOW_BUILD)/placed.odb flow/congestion.tcl $(WIRE_RC)
 	$(call run_stage,congestion,$(OPENROAD) flow/congestion.tcl)
 
-# Flow through placement and its checks, as CI runs it
-CI_FLOW_CHECKS := flow-checks early check-floorplan test-check-floorplan test-flow-checks
-ci-flow:
-	@if ! $(MAKE) --no-print-directory place; then echo "FAIL: flow place"; exit 1; fi; \
-	echo "PASS: flow place"; failed=0; \
-	for step in $(CI_FLOW_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "PASS: flow $$step"; \
-	  else echo "FAIL: flow $$step"; failed=1; fi; \
-	done; exit $$failed
+# Continuous integration. Each step prints its own PASS or FAIL line. make ci
+# runs the steps side by side, JOBS at a time, and holds each step's output
+# until the step ends. A group target (ci-place, final-ci) runs its steps in a row.
+JOBS ?= $(shell nproc)
+
+# Run one step in a sub-make and print its verdict
+define ci_step
+	@if $(3) $(MAKE) --no-print-directory $(2); then echo "PASS: $(1)"; else echo "FAIL: $(1)"; exit 1; fi
+endef
 
 # Testbench, coverage and mutants, judged by the sign-off command
 ci-function:
-	@if signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants --out build/ci/function; \
+	@if $(CI_NICE) signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants --out build/ci/function; \
 	then echo "PASS: function"; else echo "FAIL: function"; exit 1; fi
 
-# Flow through global placement, in a folder of its own
-ci-place:
-	@$(MAKE) --no-print-directory ci-flow FLOW_BUILD=build/ci/flow PLACE_GLOBAL_ONLY=1
-
 # Internal properties behind the mutant survivors, on the RTL and on each patch
+CI_PROPERTY_STEPS := ci-mutant-properties ci-test-mutant-properties
+$(CI_PROPERTY_STEPS): ci-%:
+	$(call ci_step,$*,$*,$(CI_NICE))
 ci-properties:
-	@failed=0; for step in mutant-properties test-mutant-properties; do \
-	  if $(MAKE) --no-print-directory $$step; then echo "PASS: $$step"; \
-	  else echo "FAIL: $$step"; failed=1; fi; \
-	done; exit $$failed
+	@$(MAKE) --no-print-directory -k $(CI_PROPERTY_STEPS)
 
-# The test command
+# Flow through global placement and its checks, in a folder of its own. The
+# checks only read the placed design, so their sub-makes take it as made (-o).
+# Side by side, each would otherwise check the stage digests again and race
+# on the digest files.
+CI_FLOW_BUILD := build/ci/flow
+CI_FLOW_CHECKS := flow-checks early check-floorplan test-check-floorplan test-flow-checks
+CI_PLACE_STEPS := ci-flow-place $(addprefix ci-flow-,$(CI_FLOW_CHECKS))
+ci-flow-place:
+	$(call ci_step,flow place,place FLOW_BUILD=$(CI_FLOW_BUILD) PLACE_GLOBAL_ONLY=1)
+$(addprefix ci-flow-,$(CI_FLOW_CHECKS)): ci-flow-%: ci-flow-place
+	$(call ci_step,flow $*,$* FLOW_BUILD=$(CI_FLOW_BUILD) PLACE_GLOBAL_ONLY=1 -o $(CI_FLOW_BUILD)/placed.odb)
+ci-place:
+	@$(MAKE) --no-print-directory -k $(CI_PLACE_STEPS)
+
+.PHONY: ci-function ci-properties ci-place $(CI_PROPERTY_STEPS) $(CI_PLACE_STEPS)
+
+# The test command. Synthesis and placement of the base revision form the
+# longest chain and run on one core, so they start first and every other
+# step runs at a lower priority. The final revision's steps are in eco/final.mk.
 CI_TARGETS := ci-function ci-properties ci-place final-ci
+CI_FIRST := ci-flow-place ci-function ci-final-early
+CI_STEPS = $(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_PLACE_STEPS) $(CI_PROPERTY_STEPS) $(CI_FINAL_STEPS))
 ci:
-	@status=0; for target in $(CI_TARGETS); do \
-	  $(MAKE) --no-print-directory $$target || status=1; \
-	done; echo "CI EXIT $$status"; exit $$status
+	@echo "CI: $(words $(CI_STEPS)) steps, $(JOBS) at a time"; status=0; \
+	$(MAKE) --no-print-directory -k -j$(JOBS) --output-sync=recurse CI_NICE="nice -n 10" $(CI_STEPS) || status=1; \
+	echo "CI EXIT $$status"; exit $$status
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
@@ -212,10 +228,10 @@ PROPERTY_BUILD := build/properties
 .PHONY: mutant-properties test-mutant-properties
 
 mutant-properties:
-	python3 scripts/mutant_properties.py --work $(PROPERTY_BUILD)/rtl -j 2
+	python3 scripts/mutant_properties.py --work $(PROPERTY_BUILD)/rtl -j $(JOBS)
 
 test-mutant-properties:
-	python3 scripts/mutant_properties.py --mutants tests/mutants --work $(PROPERTY_BUILD)/patches -j 2
+	python3 scripts/mutant_properties.py --mutants tests/mutants --work $(PROPERTY_BUILD)/patches -j $(JOBS)
 
 # Final revision
 include eco/final.mk

@@ -92,7 +92,7 @@ The patches are ``eco/final_rtl.patch`` and ``eco/final_tb.patch``, and the targ
    * - ``make final-early``
      - synthesizes the patched copy and runs ``signoff run signoff/mdet_final.toml --early`` on its netlist (constraints and exceptions, no layout)
    * - ``make final-ci``
-     - the patch, case and bench checks above and the early run in a row, as ``make ci`` runs them
+     - the patch, case and bench checks above and the early run in a row, each with its PASS or FAIL line (``make ci`` runs the same steps side by side)
 
 Synthesis of the patched copy gives 85,036 logic cells (buffers and ties aside) and 1,290,087 um2 of standard cells, against 84,596 cells and 1,285,314 um2 for the base revision from the same script, so the revision adds 440 cells (0.5%) and 38 flip-flops. In the base level's floorplan, with scan flops in, the final revision starts at 48.1% utilization against the base's 47.9% (see Layout).
 

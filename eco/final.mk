@@ -5,7 +5,7 @@ FINAL_PATCHES := eco/final_rtl.patch eco/final_tb.patch
 FINAL_RTL_FILES := $(patsubst rtl/%,$(FINAL_BUILD)/rtl/%,$(RTL_FILES))
 FINAL_BENCH_SOURCES := $(FINAL_RTL_FILES) $(FINAL_BUILD)/tb/mdet_tb.sv
 FINAL_CASES := $(wildcard tests/cases/final_*.hex)
-FINAL_SIGNOFF := signoff run signoff/mdet_final.toml -j 3
+FINAL_SIGNOFF := signoff run signoff/mdet_final.toml -j $(JOBS)
 
 .PHONY: final-early final-check-views final final-check-patch test-final-check-patch final-bench test-final-bench final-cases final-synth final-ci
 
@@ -68,13 +68,20 @@ final-cases:
 final-synth: $(FINAL_RTL_FILES)
 	$(MAKE) --no-print-directory synth FLOW_BUILD=$(FINAL_BUILD)/flow RTL_FILES="$(FINAL_RTL_FILES)"
 
-# Patch, cases and bench checks of the final revision
+# Patch, cases, bench and early checks of the final revision, as CI steps.
+# Make the patched copy once, ahead of the steps, so that steps side by side
+# do not patch it at the same time. A copy that fails to patch is tried again
+# by each step that reads it, and fails that step.
 FINAL_CI_TARGETS := final-check-patch test-final-check-patch final-cases final-bench test-final-bench final-early
+CI_FINAL_STEPS := $(addprefix ci-,$(FINAL_CI_TARGETS))
+.PHONY: ci-final-copy $(CI_FINAL_STEPS)
+
+ci-final-copy:
+	-@$(MAKE) --no-print-directory final
+$(CI_FINAL_STEPS): ci-%: ci-final-copy
+	$(call ci_step,$*,$*,$(CI_NICE))
 final-ci:
-	@failed=0; for step in $(FINAL_CI_TARGETS); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "PASS: $$step"; \
-	  else echo "FAIL: $$step"; failed=1; fi; \
-	done; exit $$failed
+	@$(MAKE) --no-print-directory -k $(CI_FINAL_STEPS)
 
 # Early sign-off of the final level on its synthesized netlist, which needs
 # no layout of either revision
