@@ -146,13 +146,16 @@ ci-place:
 .PHONY: ci-function ci-properties ci-place $(CI_PROPERTY_STEPS) $(CI_PLACE_STEPS)
 
 # The test command. Synthesis and placement of the base revision form the
-# longest chain and run on one core, so they start first and every other
-# step runs at a lower priority. The final revision's steps are in eco/final.mk.
+# longest chain and run on one core, so they start first and keep their slot
+# for the flow checks, and every other step runs at a lower priority. The
+# longer steps start first. The final revision's steps are in eco/final.mk.
 CI_TARGETS := ci-function ci-properties ci-place final-ci
-CI_FIRST := ci-flow-place ci-function ci-final-early
-CI_STEPS = $(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_PLACE_STEPS) $(CI_PROPERTY_STEPS) $(CI_FINAL_STEPS))
+CI_FIRST := ci-place ci-function ci-final-early ci-test-mutant-properties ci-test-final-bench ci-final-bench
+CI_STEPS = $(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_PROPERTY_STEPS) $(CI_FINAL_STEPS))
 ci:
-	@echo "CI: $(words $(CI_STEPS)) steps, $(JOBS) at a time"; status=0; \
+	@echo "CI: $(words $(CI_PLACE_STEPS) $(filter-out ci-place,$(CI_STEPS))) steps, $(JOBS) at a time"
+	-@$(MAKE) --no-print-directory final
+	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(JOBS) --output-sync=recurse CI_NICE="nice -n 10" $(CI_STEPS) || status=1; \
 	echo "CI EXIT $$status"; exit $$status
 

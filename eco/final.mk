@@ -74,13 +74,12 @@ final-synth: $(FINAL_RTL_FILES)
 # by each step that reads it, and fails that step.
 FINAL_CI_TARGETS := final-check-patch test-final-check-patch final-cases final-bench test-final-bench final-early
 CI_FINAL_STEPS := $(addprefix ci-,$(FINAL_CI_TARGETS))
-.PHONY: ci-final-copy $(CI_FINAL_STEPS)
+.PHONY: $(CI_FINAL_STEPS)
 
-ci-final-copy:
-	-@$(MAKE) --no-print-directory final
-$(CI_FINAL_STEPS): ci-%: ci-final-copy
+$(CI_FINAL_STEPS): ci-%:
 	$(call ci_step,$*,$*,$(CI_NICE))
 final-ci:
+	-@$(MAKE) --no-print-directory final
 	@$(MAKE) --no-print-directory -k $(CI_FINAL_STEPS)
 
 # Early sign-off of the final level on its synthesized netlist, which needs
