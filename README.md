@@ -47,13 +47,13 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 ## Tools
 
-The project needs these installed tools: `signoff` (the sign-off command, which judges every result), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, GNU make and bash, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
+The project needs these installed tools: `signoff` (the sign-off command, which judges every result), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with NumPy, GNU make 4.0 or later (for `--output-sync`) and bash, and the IHP SG13G2 kit in `$PDK_ROOT` with the OpenROAD flow's platform files in `$FLOW_HOME`.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the internal properties on the RTL and on each survivor's patch, then the flow through global placement with the flow checks, early sign-off and the floorplan targets, then the final revision's patch, bench and early checks (about 35 minutes) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the internal properties on the RTL and on each survivor's patch, then the flow through global placement with the flow checks, early sign-off and the floorplan targets, then the final revision's patch, bench and early checks. The steps run side by side, `JOBS` at a time (by default every core that make may use), and each step's output is printed whole when it ends. From a clean clone of commit 58c763f it took 25 minutes on three cores, against 42 minutes with the steps in a row at commit 2c2a0d0 |
 | `make place` | synthesis, floorplan, power grid, scan and placement with timing repair, in build/flow |
 | `make finish` | clock tree, global and detailed routing, ECO, fill and GDS |
 | `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/mdet.toml` and the own checks (hours) |
