@@ -339,7 +339,7 @@ The die is a 3:1 rectangle with its long axis east-west, between the transmit ba
 
 The upper channel holds the input stage and lanes 0 to 2, each between its H and W memory. The lower channel holds lane 3, the filter unit, the sequencer, the estimator and the ring, with the output stage in the south-east corner beside the ``tout_`` pins. The ``tin_``, ``ring_`` and ``scan_`` pins, ``clk`` and ``rst_n`` are on the west edge, the ``tout_`` pins on the east edge. Signals route on Metal1 to Metal5. The supply grid has Metal1 follow-pins, Metal5 straps over the SRAM rows that cross the macros' Metal4 supply pins, and TopMetal1 straps that are the block's supply pins. TopMetal2 is left to the chip.
 
-``clk`` is carried to the middle of the core and drives a tree with equal east and west arms, so the ``tin_`` registers at the west edge and the ``tout_`` registers at the east edge are clocked within about 250 ps of each other. A tree fed from the west edge would put them 1.5 ns or more apart. ``ring_clk`` has its own small tree at the west end. Clock gates (``mdet_clock_gate``) stop each lane, the filter unit and the estimator when they are idle. Synthesis adds a clock gate in front of each group of eight or more registers that load under one enable, in place of the enable's feedback mux. The lanes' and the filter unit's registers therefore sit behind two levels of gates, and their trees are about 4 ns deep below the unit gate. Every branch is balanced to them, so registers see the clock about 5 ns after the port, and each unit gate sees it about 4 ns before its registers. The unit gates' enables are therefore decoded from registers through a few gates only. A lane's gate opens whenever a tone is offered, a slot stage is valid, a refresh is open, the lanes are busy or the seven-cycle hold after busy runs, which covers every slot and D-LTF start, and the filter unit's gate opens with it.
+``clk`` is carried to the middle of the core and drives a tree with equal east and west arms, so the ``tin_`` registers at the west edge and the ``tout_`` registers at the east edge are clocked within about 250 ps of each other. A tree fed from the west edge would put them 1.5 ns or more apart. ``ring_clk`` has its own small tree at the west end. Clock gates (``mdet_clock_gate``) stop each lane, the filter unit and the estimator when they are idle. Synthesis adds a clock gate in front of each group of eight or more registers that load under one enable, in place of the enable's feedback mux. The lanes' and the filter unit's registers therefore sit behind two levels of gates. The kit's only clock gate is a 1x cell, so before the tree is built each gate is placed in the middle of the loads that it drives and given one ``buf_8`` beside it to drive them, and the tree's buffers stand up to 800 um apart along a branch. Every branch is balanced to the deepest, and at the slow corner registers see the clock about 3.5 ns after the port, each unit gate up to 2.5 ns before its registers (tree stage, run 021). The unit gates' enables are therefore decoded from registers through a few gates only. A lane's gate opens whenever a tone is offered, a slot stage is valid, a refresh is open, the lanes are busy or the seven-cycle hold after busy runs, which covers every slot and D-LTF start, and the filter unit's gate opens with it.
 
 Two steps follow the balanced tree. A leaf whose registers spread over more than 200 um, or lie more than 200 um from its driver, is split into clusters about 60 um across, each behind its own buffer, so that no register clock pin sits at the end of a long leaf wire. The registers behind the ``tin_`` and ``tout_`` ports are then brought to the mean clock arrival of all registers, because the port budgets count from that mean. A group of port registers that sees the clock more than 0.1 ns late is fed through a tap buffer from an earlier net of its own tree, and a group that sees it more than 0.1 ns early gets added delay in front of it.
 

@@ -2,7 +2,8 @@
 
 # Threads, pinned so that runs repeat. A trial beside a full run may take
 # fewer through BACKEND_THREADS; its routes then differ from the pinned run's.
-set backend_threads [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : 12}]
+# Seven threads let the two revisions run side by side on 15 cores.
+set backend_threads [expr {[info exists ::env(BACKEND_THREADS)] ? $::env(BACKEND_THREADS) : 7}]
 
 # Corners. The SRAMs have no view at -40 C, so the fast corner takes their -55 C view.
 set typical_corner typ_1p20V_25C
@@ -36,7 +37,14 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 200
+# Buffers along the tree's branches, at most this far apart in um. At 200 um
+# a branch across a unit took four buffers in series, and the registers
+# outside the gates were padded with up to 29 delay buffers to match.
+set cts_buffer_distance 800
+# Clock gates further than this from the middle of their loads are moved,
+# and a gate with more than one load drives them through this buffer
+set gate_reach 20
+set gate_buffer sg13g2_buf_8
 
 # Clock tree: delay chains behind the SRAMs' early taps
 set delay_cell sg13g2_buf_2
@@ -65,10 +73,12 @@ set hold_margin 0.05
 set setup_repair_margin 0.0
 set repair_max_buffer_percent 20
 
-# Global routing, with the layer adjustments of the placement's settings
+# Global routing, with the layer adjustments of the placement's settings.
+# Antennas are repaired on the global routes to 60% of the kit's ratio:
+# at 80% the detailed routes of run 017 broke the rule on 22 nets.
 set antenna_cell sg13g2_antennanp
 set antenna_iterations 5
-set antenna_ratio_margin 20
+set antenna_ratio_margin 40
 
 # Detailed routing. The route stage only feeds the ECO its extraction, and
 # the ECO's router starts again from those routes, so the first routing

@@ -52,6 +52,42 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
 
+# Move each clock gate to the middle of the loads that it drives, where the
+# builder roots its subtree. Placement leaves a gate near the logic of its
+# enable, in run 017 up to 370 um from its subtree's root, and the gate is a
+# 1x cell, the kit's only clock gate. The tree's buffers then drive the long
+# wires.
+set gates_moved 0
+set gates_buffered 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {![llength $loads]} continue
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $loads { to_um [[$iterm getBBox] xMin] }]] / [llength $loads]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $loads { to_um [[$iterm getBBox] yMin] }]] / [llength $loads]}]
+  set box [$inst getBBox]
+  if {abs($x - [to_um [$box xMin]]) + abs($y - [to_um [$box yMin]]) > $gate_reach} {
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    incr gates_moved
+  }
+
+  # Give the gate one buffer to drive, beside it. Left to the builder, a 1x
+  # gate drove up to 0.24 pF of subtree roots and their wires, at 1.5 ns of
+  # slew (run 021).
+  if {[llength $loads] > 1} {
+    set drive [add_buffer clock_gate_drive_$gates_buffered $gate_buffer $x $y $net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $drive
+    }
+    incr gates_buffered
+  }
+}
+puts "Clock gates moved beside their loads: $gates_moved, given a buffer: $gates_buffered"
+detailed_placement
+
 # Build the tree from the port through the clock gates. The builder starts
 # an H-tree at the middle of the registers, so the east and west arms are
 # equal, and it balances the gated branches against the free ones with
@@ -556,6 +592,9 @@ foreach round {0 1 2 3} {
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
+set arrivals [lmap inst $clk_insts { arrival [$inst findITerm CLK] }]
+puts [format "clk insertion at the registers: %.3f to %.3f ns, mean %.3f ns" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean_arrival $clk_insts]]
 report_worst_slack -max
 report_worst_slack -min
 
