@@ -195,3 +195,21 @@ Each row is a run that decided something. Figures come from the run's own report
      - -
      - -
      - 1,720,342 (placement)
+   * - :doc:`021 <021_shallow_clock_tree>`
+     - e8f196a
+     - clock gates at their loads with a drive buffer and 800 um tree branches, on run 017's placement: tree and global route
+     - -0.68
+     - -164
+     - +0.01
+     - 0
+     - -
+     - 1,869,311 (global route)
+   * - :doc:`022 <022_abc_delay_target>`
+     - e8f196a with scratch ABC scripts
+     - synthesis with three ABC scripts, none kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1,285,314 (synthesis)
