@@ -138,6 +138,16 @@ The stream values are two's complement with 9 fractional bits, so a 64-QAM point
 
 ``tout_ready`` may stay low for any time. The buffer then fills, and ``tin_ready`` falls once it holds 512 tones. No tone is lost or reordered.
 
+Tone output timing
+^^^^^^^^^^^^^^^^^^
+
+A data tone whose filters are ready and that finds no other tone waiting in the buffer is shown on ``tout_`` after the 11th edge from its input edge, counting the input edge as 0, while the lanes are idle and at any cycle of their work on earlier tones. It waits, and comes out later by the same number of cycles, in two cases:
+
+* its input edge comes one to three cycles after that of a tone taken at once, and it then comes out 14, 13 or 12 cycles after its input;
+* two tones are already equalized ahead of the lanes' other work, and then it waits for that work to reach the next tone, up to 28 cycles after its input.
+
+Every tone comes out within 13 cycles if tones arrive at least two cycles apart and no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both, which tones spread over the symbol time always do. A tone that arrives while the buffer holds others, or before its filter has been built or rebuilt, waits in the buffer for its turn at 16 cycles a tone.
+
 Register ring
 -------------
 
@@ -308,9 +318,11 @@ Where requests meet
      - The ring loses its counts. The core clears the counts it sent once it sees the ring in reset.
    * - Both resets together
      - Each domain returns to its reset state. The core starts with reset values if the ring is still in reset when the core leaves reset, and otherwise reloads the ring's values.
-   * - A tone's single-port memories within one slot
-     - The sequencer gives each memory access a fixed cycle of the slot, so accesses never meet. See the plan's slot schedule.
+   * - A data tone arrives while the lanes are working on earlier tones
+     - The tone is equalized at once, and its word is shown after the 11th edge from its input edge. The lanes hold their other work for the four cycles the equalization uses and then resume it with the same results. The tone waits instead if it follows the previous tone's take by less than four cycles, or if two tones are already equalized ahead of the lanes' other work (see `Tone output timing`_).
+   * - A tone's single-port memories
+     - The sequencer gives each H access a fixed cycle of the slot, and an equalization during a slot moves the slot's accesses by four cycles together. The equalization's two W reads take precedence over the write of a rebuilt filter row, which then follows within two cycles. See the specification's slot schedule.
    * - Refresh write of a tone's filter against the equalize read of the same tone
-     - The refresh of tone *r* in symbol *s* writes the new filter after tone *r* has been equalized in symbol *s* and before it is equalized in symbol *s+1*, so symbol *s* uses the old filter and symbol *s+1* the new one.
+     - The refresh of tone *r* in symbol *s* writes the new filter after tone *r* has been equalized in symbol *s* and before it is equalized in symbol *s+1*, so symbol *s* uses the old filter and symbol *s+1* the new one. Tone *r* of symbol *s+1* is not taken from the buffer until both halves of its row are written.
    * - Tracking update of a tone against the Gram read of the same tone
      - The Gram read of a refreshed tone comes after that tone's update in the same symbol, so the filter is built from the updated channel.

@@ -27,10 +27,10 @@ Units
      - D-LTF cover signs and count, first and last D-LTF, tone count N_ST
    * - Sequencer
      - ``mdet_sequencer``
-     - packet state, settings of the running packet, slot schedule, refresh rotation, control of the lanes in lockstep
+     - packet state, settings of the running packet, slot schedule, equalization during a slot, refresh rotation, control of the lanes in lockstep
    * - Lane (four)
      - ``mdet_lane``
-     - one complex multiply-accumulate unit, H and W memories, slicer, tracking update, W column
+     - one complex multiply-accumulate unit with a second accumulator for equalization, H and W memories, slicer, tracking update, W column
    * - Filter unit
      - ``mdet_filter``, ``mdet_recip``
      - Gram sum, noise loading, LDL factorization with one shared reciprocal, U = L^-1, gain sum, column and decision exchange
@@ -91,30 +91,119 @@ The filter unit accepts a tone every 36 cycles, so the 242 filters of an 8 MHz p
 Data symbols and the slot
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The lanes work in 16-cycle slots, one slot per data tone. A slot holds four cycles of each kind of work:
+The lanes work in slots, one slot per data tone. The slot that equalizes tone t+1 also predicts tone t, updates tone t-1 and does one unit of refresh work, four multiplier cycles each. Lane *k* equalizes stream *k* (x_k = W[k] y), lane *i* predicts its antenna (yhat_i = H[i] xhat, and the error y_i - yhat_i) and updates its row (H[i][k] += mu e_i conj(xhat_k) for k < N_STS). A refresh unit is four Gram products or four steps of a W column. Cycle 0 is the cycle in which the sequencer takes the tone from the buffer's head, so a tone that finds the lanes idle is taken in the cycle after its input edge.
 
-.. list-table::
+.. list-table:: Slot with its tone taken at the start
    :header-rows: 1
 
-   * - Slot cycles
-     - Work
-   * - 0 to 3
-     - equalize tone t+1: lane *k* forms x_k = W[k] y
-   * - 4 to 7
-     - predict tone t: lane *i* forms yhat_i = H[i] xhat and the error y_i - yhat_i
-   * - 8 to 11
-     - update tone t-1: lane *i* adds mu e_i conj(xhat_k) to H[i][k] for k < N_STS
-   * - 12 to 15
-     - refresh work: Gram products or W column of a tone being rebuilt
+   * - Cycle
+     - Multiplier
+     - H memory
+     - W memory
+   * - 0
+     - refresh unit of the previous slot, step 3
+     - update write of tone t-2, half 0
+     - equalization read of tone t+1, word 0
+   * - 1
+     - refresh unit of the previous slot, step 4
+     - update write of tone t-2, half 1
+     - equalization read, word 1
+   * - 2 to 5
+     - equalize tone t+1, entries 0 to 3
+     -
+     -
+   * - 6 to 9
+     - predict tone t, entries 0 to 3
+     - 7 and 8: update reads of tone t-1
+     - 8 and 9: refresh write of a rebuilt W row, when one is ready
+   * - 10 to 13
+     - update tone t-1, streams 0 to 3
+     - 10 and 11: reads of the refresh unit's tone
+     -
+   * - 14 and 15
+     - refresh unit, steps 1 and 2
+     - prediction reads of tone t+1, for the next slot
+     -
 
-Each lane slices its own stream to the packet's constellation, and a tone marked ``tin_pilot`` to BPSK, because pilots are BPSK whatever the data constellation. The four decisions are exchanged through the filter unit. Decisions of absent streams are zero, and their columns of H are never updated. Every memory access has a fixed cycle of the slot, so accesses never meet on a single-port memory. A slot starts as soon as a tone is waiting, the previous slot has ended and the output stage has room. Within a packet, a slot waits for the next tone rather than running without one, so that a gap in the input never delays the next tone by a slot. After the packet's last tone, its last two tones are finished in slots that only predict and update, followed by slots that only refresh until the last symbol's rebuilt tones are written. The next packet's first tone leaves the buffer after that.
+The refresh unit is launched in cycle 9 and its last two steps run in cycles 0 and 1 of the next slot. The update of tone t-1 is written in the two cycles after the slot, which are cycles 0 and 1 of the next slot or cycles 4 and 5 of a slot that starts at cycle 4 (see below). Each lane collects its four updated entries in an update register as they leave the rounding stage, so the write does not depend on when the results arrived. The prediction reads fetch the row of the tone that the next slot predicts, which is always equalized by then. Its row stays in the lane's row register until the next slot's prediction, because only the update reads of that slot reload the register.
+
+Each lane slices its own stream to the packet's constellation, and a tone marked ``tin_pilot`` to BPSK, because pilots are BPSK whatever the data constellation. The four decisions are exchanged through the filter unit, and the sequencer keeps them in a three-entry decision queue until the tone's prediction. Decisions of absent streams are zero, and their columns of H are never updated. The H memory is accessed only in the fixed cycles of the table, and the W memory's single port is shared as given in `Equalization during a slot`_.
+
+A slot starts as soon as the previous slot has ended, the output stage has room and a tone is waiting or has already been equalized. A slot whose tone was equalized ahead of it, during an earlier slot, skips cycles 0 to 3 and runs from cycle 4, so it takes 12 cycles. Within a packet a slot waits for the next tone rather than running without one. After the packet's last tone, its last two tones are finished in slots that only predict and update, followed by slots that only refresh until the last symbol's rebuilt tones are written. The next packet's first tone leaves the buffer after that.
 
 At 16 cycles a tone, the lanes serve 300 tones in a symbol time against the 242 that arrive, so the tones that waited during the filter build are drained in about eight symbols, with refresh running all the time.
+
+Equalization during a slot
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A data tone that arrives while a slot is running is equalized at once rather than after the slot. The sequencer takes it in the cycle after its input edge when all of these hold:
+
+* the buffer holds no other tone;
+* its filter is ready, that is, no rebuilt row of its tone is still waiting to be written (see `Refresh`_);
+* the output stage has room for its word;
+* no equalization was taken in the three cycles before;
+* fewer than two tones have been equalized ahead of their own slots.
+
+The equalization then takes the W port in the take cycle and the next, and the multiplier in the four cycles after those. The running slot holds for four cycles and loses no work. Every stage of the slot's control holds in the four cycles in which it would have prepared the displaced multiplier steps, so each step keeps its distance from its operands and memory accesses. In the table, cycle c is the take cycle and s is the slot cycle that the running slot had reached in it.
+
+.. list-table:: Equalization taken in cycle c of a running slot
+   :header-rows: 1
+
+   * - Cycle
+     - Multiplier
+     - Operand register
+     - Slot counter
+     - W memory
+   * - c
+     - slot step s
+     - sample of antenna 0
+     - s
+     - equalization read, word 0
+   * - c+1
+     - slot step s+1
+     - sample of antenna 1
+     - held
+     - equalization read, word 1
+   * - c+2
+     - equalize, entry 0
+     - sample of antenna 2
+     - held
+     - free for a displaced row write
+   * - c+3
+     - equalize, entry 1
+     - sample of antenna 3
+     - held
+     - free for a displaced row write
+   * - c+4
+     - equalize, entry 2
+     - operand of slot step s+2, which the take displaced
+     - held
+     - free
+   * - c+5
+     - equalize, entry 3
+     - operand of slot step s+3
+     - s+1
+     -
+   * - c+6
+     - slot step s+2
+     - and so on
+     - s+2
+     -
+
+Every action of the slot that is timed from slot cycle s+1 on moves by exactly four cycles, which covers the H accesses, the W row write, the refresh unit's launch, loads and steps, the update write and the entry of a rebuilt tone into the refresh queue. The H memory is therefore idle from c+1 to c+4, and equalization never uses it. Actions at slot cycle s or earlier keep their cycle. The U entry that the filter unit selects for a column step is prepared two cycles ahead, as the operand is, and holds with the operand register.
+
+The slot's sums resume unchanged, because each lane has a second accumulator for equalization. The equalizer's four steps always run back to back and add up in that accumulator, which feeds the stream register. The slot's own accumulator keeps its running sum through the equalization, and the first slot step after it starts from that sum. A prediction, a Gram product or a W column sum can therefore be split at any step, and every result is the same as without the equalization. The slot's pipeline registers behind the multiplier (the rounding stage, the parked W0 sum, the terms and the error register) load only on the slot's own steps, so the equalization passes through them without changing them.
+
+The tone's samples, tone index and markers wait in small queues until its slot: each lane keeps the samples of up to three equalized tones for their predictions, and the sequencer keeps their decisions, tone indices, refresh flags and output markers. The slicer takes the pilot flag of the tone whose stream it slices, which travels with the equalization.
+
+A rebuilt W row is written in slot cycles 8 and 9, moved by any hold. An equalization's read takes precedence, so a half whose cycle falls on c or c+1 is written in the next free cycle, c+2 or c+3. Takes are at least four cycles apart, so each half waits at most two cycles and a row is written within three cycles of its slot cycles.
+
+A core reset during an equalization or a held slot clears the slot, its holds, the equalization and the queues at once. The held sums and queued samples need no reset, because nothing reads them without a valid step. Every tone in flight is dropped as in any other reset, and the lanes start idle.
 
 Refresh
 ^^^^^^^
 
-In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt, where M is 8 or 16 from the ring. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. A rebuilt tone's refresh must finish within N_ST - 2 slots of its update, and up to three rebuilt tones can be in progress at once around the end of a symbol, so the sequencer serves them in order of their deadlines. The filter unit delivers U 40 cycles after a tone's last Gram product. If a rebuilt row is not written when its tone is due, the sequencer holds that tone's slot until it is, so results never depend on the timing and only the throughput drops. At N_ST = 24 to 26 and M = 8 this can happen with tones sent back to back, with up to four rebuilt tones in progress. On average a rebuilt tone gets 4M >= 32 refresh cycles against the 30 it needs (10 Gram, 16 W column and 4 gain terms), and the interface's minimum N_ST of 24 leaves room for the filter unit's latency. The last data symbol of a packet is refreshed like the others, in the refresh-only slots after the packet, and its filters are not used.
+In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt, where M is 8 or 16 from the ring. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. A rebuilt tone's refresh must finish within N_ST - 2 slots of its update, or N_ST - 4 slots when the tone arrives while two tones are equalized ahead of their slots, and up to three rebuilt tones can be in progress at once around the end of a symbol, so the sequencer serves them in order of their deadlines. The filter unit delivers U 40 cycles after a tone's last Gram product. A rebuilt row counts as written when its second half is, and until then the sequencer does not take its tone from the buffer, whether at a slot start or during a slot. Its filter is then not ready, and the tone waits, so results never depend on the timing and only the throughput drops. At N_ST = 24 to 26 and M = 8 this can happen with tones sent back to back, with up to four rebuilt tones in progress. On average a rebuilt tone gets 4M >= 32 refresh cycles against the 30 it needs (10 Gram, 16 W column and 4 gain terms), and the interface's minimum N_ST of 24 leaves room for the filter unit's latency. The last data symbol of a packet is refreshed like the others, in the refresh-only slots after the packet, and its filters are not used.
 
 Output
 ^^^^^^
@@ -280,10 +369,12 @@ Throughput
 
 A data tone costs 16 cycles, so a symbol of 242 tones takes 3,872 of its 4,800 cycles, against the limit of 19 cycles a tone. The filter build takes 36 cycles a tone. After the build about 440 tones are waiting, and the buffer holds 512.
 
+An equalization during a slot holds that slot for exactly its four multiplier cycles, and the slot of its own tone then runs in 12 cycles, so such a tone also costs 16 cycles. While the buffer is never empty, a tone is waiting whenever a slot ends and is taken at the slot's start, and no slot is ever held.
+
 Latency
 ^^^^^^^
 
-Latency is counted from the edge at which ``tin_valid`` and ``tin_ready`` are both high to the edge after which ``tout_valid`` shows that tone, with the filters ready, the buffer empty and the lanes idle.
+Latency is counted from the edge at which ``tin_valid`` and ``tin_ready`` are both high to the edge after which ``tout_valid`` shows that tone, with the filters ready and the buffer empty. The buffer is empty when it holds no other tone at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -299,7 +390,7 @@ Latency is counted from the edge at which ``tin_valid`` and ``tin_ready`` are bo
    * - 3
      - word 1 in a second pair of operand registers, first product stage of entry 0
    * - 4 to 7
-     - second product stage with accumulation, entries 0 to 3
+     - second product stage with accumulation in the equalization accumulator, entries 0 to 3
    * - 8
      - round and saturate into the lane's output register
    * - 9
@@ -309,7 +400,50 @@ Latency is counted from the edge at which ``tin_valid`` and ``tin_ready`` are bo
    * - 11
      - output register drives ``tout_*``
 
-That is 11 of the 13 allowed cycles. A tone that arrives while a slot is running waits for the slot to end, up to 15 cycles more, because the lanes do not interrupt a slot.
+That is 11 of the 13 allowed cycles, and a tone gets it whenever it is taken in the cycle after its input edge, whether the lanes are idle or in any cycle of a slot. A tone that is not taken at once is delayed by the cycles it waits. With the filters ready and the buffer empty it waits only in two cases:
+
+* an equalization was taken less than four cycles before, and the tone waits until four cycles after that take, because the multiplier's four equalization cycles cannot be shared;
+* two tones are already equalized ahead of their slots, and the tone waits for the running slot to end.
+
+The table gives the latency of a tone that arrives during a slot whose own tone was taken at its start, by the number of cycles between the two input edges. The same figures hold for the second of two tones sent that many cycles apart while the first is taken at once, whether the lanes were idle or in a slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles after the previous tone's input edge
+     - Waits
+     - Latency
+   * - 1
+     - 3
+     - 14
+   * - 2
+     - 2
+     - 13
+   * - 3
+     - 1
+     - 12
+   * - 4 to 15, or any cycle of a slot whose tone was equalized ahead
+     - 0
+     - 11
+
+The limit is missed in two cases, both with the filters ready and the buffer empty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Latency
+     - Cause
+   * - A tone's input edge comes one cycle after that of a tone taken at once.
+     - 14
+     - The first tone's four multiplier cycles start at cycle 2, so the second tone's last entry is issued in cycle 9 at the earliest and its word is shown after edge 15. With one complex multiply-accumulate unit per lane no schedule does better.
+   * - A tone arrives while two tones are equalized ahead of their slots, such as the third of three tones sent a few cycles apart while a slot runs.
+     - up to 28
+     - The tone waits for the running slot to end, which can take its 12 slot cycles and the 8 cycles of the two equalizations ahead, up to 17 cycles after the tone's input edge.
+
+Two tones ahead is the depth that keeps every pair of tones within the limit. A deeper queue only moves the miss to a later tone, because the lanes need 16 cycles for every tone and tones that keep coming faster than that always overtake them. Every tone stays within 13 cycles if tones arrive at least two cycles apart and no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both. Counting the cycles of this schedule over every arrival pattern of up to six tones that keeps to this rule gives at most 13. Tones spread over the symbol time, as the interface asks, keep to it.
+
+Equalization during a slot adds registers to every lane: the equalization accumulator (two components of 35 bits at ``ENTRY_BITS`` 10), the update register (four entries, 80 bits) and two more sample entries (48 bits). The sequencer adds the decision queue (three entries of four decisions, 288 bits), the entries of the two tones ahead and of the two equalizations in flight (about 40 bits), and the take and hold counters with their copies in the four lane ports. That is about 1,250 flip-flops and, with their multiplexers, about 2,100 cells, 2.5% of the 84,919 logic cells of run 017. At the present outline the utilization would rise from 47.9% to about 49%, and the outline is drawn again at 48% from the new netlist. The accumulator's start still chooses among the initial value, the running sum and one held sum, because the equalization's four steps always forward their running sum, so the accumulator path gets no added level. The take decision gains three terms from registers (the tones ahead, the take four cycles back and a second stored tone), and it already drives the W address through the bypass, so that path must be checked again after synthesis.
 
 SRAM read
 ^^^^^^^^^
