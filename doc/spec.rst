@@ -443,7 +443,7 @@ The limit is missed in two cases, both with the filters ready and the buffer emp
 
 Two tones ahead is the depth that keeps every pair of tones within the limit. A deeper queue only moves the miss to a later tone, because the lanes need 16 cycles for every tone and tones that keep coming faster than that always overtake them. Every tone stays within 13 cycles if tones arrive at least two cycles apart and no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both. Counting the cycles of this schedule over every arrival pattern of up to six tones that keeps to this rule gives at most 13. Tones spread over the symbol time, as the interface asks, keep to it.
 
-Equalization during a slot adds registers to every lane: the equalization accumulator (two components of 35 bits at ``ENTRY_BITS`` 10), the update register (four entries, 80 bits) and two more sample entries (48 bits). The sequencer adds the decision queue (three entries of four decisions, 288 bits), the entries of the two tones ahead and of the two equalizations in flight (about 40 bits), and the take and hold counters with their copies in the four lane ports. That is about 1,250 flip-flops and, with their multiplexers, about 2,100 cells, 2.5% of the 84,919 logic cells of run 017. At the present outline the utilization would rise from 47.9% to about 49%, and the outline is drawn again at 48% from the new netlist. The accumulator's start still chooses among the initial value, the running sum and one held sum, because the equalization's four steps always forward their running sum, so the accumulator path gets no added level. The take decision gains three terms from registers (the tones ahead, the take four cycles back and a second stored tone), and it already drives the W address through the bypass, so that path must be checked again after synthesis.
+Equalization during a slot adds registers to every lane: the equalization accumulator (two components of 35 bits at ``ENTRY_BITS`` 10), the update register (four entries, 80 bits) and two more sample entries (48 bits). The sequencer adds the decision queue (three entries of four decisions, 288 bits), the entries of the two tones ahead and of the two equalizations in flight (about 40 bits), and the take and hold counters with their copies in the four lane ports. That is about 1,250 flip-flops and, with their multiplexers, about 2,100 cells, 2.5% of the 84,919 logic cells of run 017. The outline stays as frozen, so the utilization rises from 47.9% to about 49%. The accumulator's start still chooses among the initial value, the running sum and one held sum, because the equalization's four steps always forward their running sum, so the accumulator path gets no added level. The take decision gains three terms from registers (the tones ahead, the take four cycles back and a second stored tone), and it already drives the W address through the bypass, so that path must be checked again after synthesis.
 
 SRAM read
 ^^^^^^^^^
