@@ -141,12 +141,14 @@ The stream values are two's complement with 9 fractional bits, so a 64-QAM point
 Tone output timing
 ^^^^^^^^^^^^^^^^^^
 
-A data tone whose filters are ready and that finds no other tone waiting in the buffer is shown on ``tout_`` after the 11th edge from its input edge, counting the input edge as 0, while the lanes are idle and at any cycle of their work on earlier tones. It waits, and comes out later by the same number of cycles, in two cases:
+A data tone whose filters are ready and that finds no other tone waiting in the buffer is shown on ``tout_`` after the 10th edge from its input edge, counting the input edge as 0, while the lanes are idle and at any cycle of their work on earlier tones. It waits, and comes out later by the same number of cycles, in these cases:
 
-* its input edge comes one to three cycles after that of a tone taken at once, and it then comes out 14, 13 or 12 cycles after its input;
-* two tones are already equalized ahead of the lanes' other work, and then it waits for that work to reach the next tone, up to 28 cycles after its input.
+* the cycle after its input edge comes one to three cycles after the previous tone was taken into the lanes, and it then comes out 13, 12 or 11 cycles after its input, so a second tone sent one to three cycles after a tone that found the lanes free comes out within 13 cycles;
+* two tones are already equalized ahead of the lanes' other work, and it then waits for that work to reach the next tone, up to 25 cycles after its input;
+* tones keep arriving faster than one every 16 cycles, for example one every 12 cycles, and from the eighth such tone on the latency grows by 4 cycles a tone (14, 18 and 22 for the eighth to tenth);
+* ``tout_ready`` is low while earlier words wait, and the word then waits for them.
 
-Every tone comes out within 13 cycles if tones arrive at least two cycles apart and no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both, which tones spread over the symbol time always do. A tone that arrives while the buffer holds others, or before its filter has been built or rebuilt, waits in the buffer for its turn at 16 cycles a tone.
+Every tone comes out within 13 cycles if tones arrive at least two cycles apart, no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both, and ``tout_ready`` takes every word when it is offered. Tones spread over the symbol time keep to this. A tone that arrives while the buffer holds others, or before its filter has been built or rebuilt, waits in the buffer for its turn at 16 cycles a tone.
 
 Register ring
 -------------
@@ -221,7 +223,7 @@ An edge with both high shifts and ignores the update. Bytes 0 to 8 of the chain 
      - ``REFRESH``
      - 0
      - 0
-     - refresh share M, 0 for 8 and 1 for 16
+     - refresh share M, 0 for 8 and 1 for 16; MDET uses 16 for packets with N_ST below 32
    * - 4
      - ``REFRESH``
      - 7:1
@@ -311,7 +313,7 @@ Where requests meet
    * - Settings committed in the middle of a packet
      - The running packet keeps its settings. The new ones apply from the next packet's first D-LTF.
    * - ``rst_n`` asserted during a tone transfer, while tones are in flight, or during a settings transfer
-     - The core drops every tone it holds and sends nothing more from them. ``tin_ready`` and ``tout_valid`` fall asynchronously. The ring abandons the open transfer, keeps its pending settings and sends them again after the core's reset, together with the reload.
+     - The core drops every tone it holds and sends nothing more from them. ``tin_ready`` and ``tout_valid`` fall asynchronously. The ring abandons the open transfer, keeps its pending settings and sends them again after the core's reset, together with the reload. After the reset, send the next packet from its ``tin_first`` tone. A data tone sent before that tone is equalized with whatever filter the W memory holds, under the reset settings, and gives one word whose contents are undefined.
    * - ``ring_rst_n`` asserted during a settings transfer
      - The core discards the capture and keeps its settings. The ring's pending settings return to their reset values, which the core takes only if it is reset too.
    * - ``ring_rst_n`` asserted during a status transfer
@@ -319,10 +321,10 @@ Where requests meet
    * - Both resets together
      - Each domain returns to its reset state. The core starts with reset values if the ring is still in reset when the core leaves reset, and otherwise reloads the ring's values.
    * - A data tone arrives while the lanes are working on earlier tones
-     - The tone is equalized at once, and its word is shown after the 11th edge from its input edge. The lanes hold their other work for the four cycles the equalization uses and then resume it with the same results. The tone waits instead if it follows the previous tone's take by less than four cycles, or if two tones are already equalized ahead of the lanes' other work (see `Tone output timing`_).
+     - The tone is equalized at once, and its word is shown after the 10th edge from its input edge. The lanes hold their other work for the four cycles the equalization uses and then resume it with the same results. The tone waits instead if the previous tone was taken less than four cycles before, or if two tones are already equalized ahead of the lanes' other work (see `Tone output timing`_). A tone that came in while the buffer held another is taken only when the lanes reach it.
    * - A tone's single-port memories
-     - The sequencer gives each H access a fixed cycle of the slot, and an equalization during a slot moves the slot's accesses by four cycles together. The equalization's two W reads take precedence over the write of a rebuilt filter row, which then follows within two cycles. See the specification's slot schedule.
+     - The sequencer gives each H access a fixed cycle of the slot, and an equalization during a slot moves the slot's later accesses by four cycles together. The equalization's two W reads take precedence over the write of a rebuilt filter row, whose halves each follow within two cycles. See the specification's slot schedule.
    * - Refresh write of a tone's filter against the equalize read of the same tone
-     - The refresh of tone *r* in symbol *s* writes the new filter after tone *r* has been equalized in symbol *s* and before it is equalized in symbol *s+1*, so symbol *s* uses the old filter and symbol *s+1* the new one. Tone *r* of symbol *s+1* is not taken from the buffer until both halves of its row are written.
+     - The refresh of tone *r* in symbol *s* writes the new filter after tone *r* has been equalized in symbol *s* and before it is equalized in symbol *s+1*, so symbol *s* uses the old filter and symbol *s+1* the new one. Tone *r* of symbol *s+1* is not taken from the buffer until both halves of its row are written. While it waits at the buffer's head, the lanes run refresh work alone until the row is written, so the wait always ends.
    * - Tracking update of a tone against the Gram read of the same tone
      - The Gram read of a refreshed tone comes after that tone's update in the same symbol, so the filter is built from the updated channel.

@@ -91,7 +91,7 @@ The filter unit accepts a tone every 36 cycles, so the 242 filters of an 8 MHz p
 Data symbols and the slot
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The lanes work in slots, one slot per data tone. The slot that equalizes tone t+1 also predicts tone t, updates tone t-1 and does one unit of refresh work, four multiplier cycles each. Lane *k* equalizes stream *k* (x_k = W[k] y), lane *i* predicts its antenna (yhat_i = H[i] xhat, and the error y_i - yhat_i) and updates its row (H[i][k] += mu e_i conj(xhat_k) for k < N_STS). A refresh unit is four Gram products or four steps of a W column. Cycle 0 is the cycle in which the sequencer takes the tone from the buffer's head, so a tone that finds the lanes idle is taken in the cycle after its input edge.
+The lanes work in slots, one slot per data tone. The slot of tone t+1 equalizes it, predicts tone t, updates tone t-1 and does one unit of refresh work, four multiplier cycles each. Lane *k* equalizes stream *k* (x_k = W[k] y), lane *i* predicts its antenna (yhat_i = H[i] xhat, and the error y_i - yhat_i) and updates its row (H[i][k] += mu e_i conj(xhat_k) for k < N_STS). A refresh unit is four Gram products or four steps of a W column. Cycle 0 is the cycle in which the sequencer takes the tone from the buffer's head, so a tone that finds the lanes idle is taken in the cycle after its input edge.
 
 .. list-table:: Slot with its tone taken at the start
    :header-rows: 1
@@ -115,7 +115,7 @@ The lanes work in slots, one slot per data tone. The slot that equalizes tone t+
    * - 6 to 9
      - predict tone t, entries 0 to 3
      - 7 and 8: update reads of tone t-1
-     - 8 and 9: refresh write of a rebuilt W row, when one is ready
+     - from 8: write of a rebuilt W row, when one is ready
    * - 10 to 13
      - update tone t-1, streams 0 to 3
      - 10 and 11: reads of the refresh unit's tone
@@ -125,90 +125,100 @@ The lanes work in slots, one slot per data tone. The slot that equalizes tone t+
      - prediction reads of tone t+1, for the next slot
      -
 
-The refresh unit is launched in cycle 9 and its last two steps run in cycles 0 and 1 of the next slot. The update of tone t-1 is written in the two cycles after the slot, which are cycles 0 and 1 of the next slot or cycles 4 and 5 of a slot that starts at cycle 4 (see below). Each lane collects its four updated entries in an update register as they leave the rounding stage, so the write does not depend on when the results arrived. The prediction reads fetch the row of the tone that the next slot predicts, which is always equalized by then. Its row stays in the lane's row register until the next slot's prediction, because only the update reads of that slot reload the register.
+The slot's own control runs slot cycles 4 to 15. The equalization in cycles 0 to 5 belongs to the take, and a take holds the slot's control for four cycles (see `Equalization during a slot`_), so a slot that takes its tone at its start lasts 16 cycles. A slot whose tone was equalized ahead of it, during an earlier slot, starts at slot cycle 4 and lasts 12 cycles. Slots that only predict and update, or only refresh, take no tone and also last 12 cycles.
 
-Each lane slices its own stream to the packet's constellation, and a tone marked ``tin_pilot`` to BPSK, because pilots are BPSK whatever the data constellation. The four decisions are exchanged through the filter unit, and the sequencer keeps them in a three-entry decision queue until the tone's prediction. Decisions of absent streams are zero, and their columns of H are never updated. The H memory is accessed only in the fixed cycles of the table, and the W memory's single port is shared as given in `Equalization during a slot`_.
+The refresh unit is launched in cycle 9 and its last two steps run in cycles 0 and 1 of the next slot. The update of tone t-1 is written in the two cycles after the slot, which are cycles 0 and 1 of the next slot or cycles 4 and 5 of a 12-cycle slot. Each lane collects its four updated entries in an update register as they leave the rounding stage, so the write does not depend on when the results arrived. The prediction reads fetch the row of the tone that the next slot predicts, which is the tone that this slot equalized or took ahead. Its row stays in the lane's row register until the next slot's prediction, because only the update reads of that slot reload the register.
 
-A slot starts as soon as the previous slot has ended, the output stage has room and a tone is waiting or has already been equalized. A slot whose tone was equalized ahead of it, during an earlier slot, skips cycles 0 to 3 and runs from cycle 4, so it takes 12 cycles. Within a packet a slot waits for the next tone rather than running without one. After the packet's last tone, its last two tones are finished in slots that only predict and update, followed by slots that only refresh until the last symbol's rebuilt tones are written. The next packet's first tone leaves the buffer after that.
+The update multiplies by the error of tone t-1, which each lane keeps in an update error register of its own (2(B+6) bits). It is loaded from the prediction error register at the start of the slot, and the prediction of tone t loads the prediction error register only at its end, so the two errors never share a register, whatever holds the slot.
+
+Each lane slices its own stream to the packet's constellation, and a tone marked ``tin_pilot`` to BPSK, because pilots are BPSK whatever the data constellation. The four decisions are exchanged through the filter unit, and the sequencer keeps them in a three-entry decision queue until the tone's prediction. Decisions of absent streams are zero, and their columns of H are never updated. The H memory is accessed only in the slot cycles of the table, and the W memory's single port is shared as given in `Equalization during a slot`_.
+
+A slot starts as soon as the previous slot has ended, the refresh queue has room and a tone has been equalized ahead, or is waiting at the buffer's head with its filter ready while the output stage has room. Within a packet a slot waits for the next tone rather than running without one, except when the head tone waits for its rebuilt row (see `Refresh`_). After the packet's last tone, its last two tones are finished in slots that only predict and update, followed by slots that only refresh until the last symbol's rebuilt tones are written. The next packet's first tone leaves the buffer after that.
 
 At 16 cycles a tone, the lanes serve 300 tones in a symbol time against the 242 that arrive, so the tones that waited during the filter build are drained in about eight symbols, with refresh running all the time.
 
 Equalization during a slot
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A data tone that arrives while a slot is running is equalized at once rather than after the slot. The sequencer takes it in the cycle after its input edge when all of these hold:
+A data tone that arrives while a slot is running is equalized at once rather than after the slot. The sequencer takes it in any cycle of the slot, the first included, when all of these hold:
 
-* the buffer holds no other tone;
-* its filter is ready, that is, no rebuilt row of its tone is still waiting to be written (see `Refresh`_);
+* it came in while no tone was stored in the buffer;
+* its filter is ready, that is, no rebuild of its tone has started without its row being written (see `Refresh`_);
 * the output stage has room for its word;
-* no equalization was taken in the three cycles before;
-* fewer than two tones have been equalized ahead of their own slots.
+* no tone was taken in the three cycles before;
+* fewer than two tones are equalized ahead of their own slots, not counting the tone whose slot starts in that cycle.
 
-The equalization then takes the W port in the take cycle and the next, and the multiplier in the four cycles after those. The running slot holds for four cycles and loses no work. Every stage of the slot's control holds in the four cycles in which it would have prepared the displaced multiplier steps, so each step keeps its distance from its operands and memory accesses. In the table, cycle c is the take cycle and s is the slot cycle that the running slot had reached in it.
+The buffer flags its head tone when the tone came in to an empty buffer, and the flag stays while later tones arrive behind it, so such a tone is taken as soon as the other rules let it. Tones that came in behind others are taken only at slot starts, and never hold a slot.
 
-.. list-table:: Equalization taken in cycle c of a running slot
+The take uses the W port in the take cycle and the next, and the multiplier in the four cycles after those. The slot's control issues each multiplier step one cycle before the multiplier runs it, and in the four cycles after the take it issues the equalization's entries instead and stands still. Every action of the slot that falls in the cycle after the take or later therefore comes exactly four cycles later: the multiplier steps and their operands, the U entries, the H accesses, the refresh unit's launch, steps and release, the earliest cycle of a row write, the update's entry into the refresh queue and the start of the update write. Results that are already in flight in the take cycle, such as an H read, a product or a rounding, arrive on time and wait in their registers, which nothing else loads during the hold. A tone taken in the fourth cycle after a take holds the slot for four more cycles. In the table, c is the take cycle, the slot's control is at slot cycle s in it, and step n is the last slot step that the multiplier runs before the take.
+
+.. list-table:: Tone taken in cycle c of a running slot
    :header-rows: 1
 
    * - Cycle
      - Multiplier
-     - Operand register
-     - Slot counter
+     - Slot control
+     - H memory
      - W memory
    * - c
-     - slot step s
-     - sample of antenna 0
-     - s
+     - slot step n
+     - slot cycle s, issues step n+1
+     - access of slot cycle s
      - equalization read, word 0
    * - c+1
-     - slot step s+1
-     - sample of antenna 1
-     - held
+     - slot step n+1
+     - holds, issues entry 0
+     -
      - equalization read, word 1
    * - c+2
      - equalize, entry 0
-     - sample of antenna 2
-     - held
-     - free for a displaced row write
+     - holds, issues entry 1
+     -
+     - free for a row write
    * - c+3
      - equalize, entry 1
-     - sample of antenna 3
-     - held
-     - free for a displaced row write
+     - holds, issues entry 2
+     -
+     - free for a row write
    * - c+4
      - equalize, entry 2
-     - operand of slot step s+2, which the take displaced
-     - held
-     - free
+     - holds, issues entry 3, may take again
+     -
+     - free for a row write
    * - c+5
      - equalize, entry 3
-     - operand of slot step s+3
-     - s+1
-     -
+     - slot cycle s+1, issues step n+2
+     - access of slot cycle s+1
+     - free for a row write
    * - c+6
-     - slot step s+2
-     - and so on
-     - s+2
-     -
+     - slot step n+2
+     - slot cycle s+2, issues step n+3
+     - access of slot cycle s+2
+     - free for a row write
 
-Every action of the slot that is timed from slot cycle s+1 on moves by exactly four cycles, which covers the H accesses, the W row write, the refresh unit's launch, loads and steps, the update write and the entry of a rebuilt tone into the refresh queue. The H memory is therefore idle from c+1 to c+4, and equalization never uses it. Actions at slot cycle s or earlier keep their cycle. The U entry that the filter unit selects for a column step is prepared two cycles ahead, as the operand is, and holds with the operand register.
+A slot that takes its tone at its start is the case s = 4 with the take in cycle 0, so its tone's entries run in cycles 2 to 5 and its own steps follow from cycle 6.
 
-The slot's sums resume unchanged, because each lane has a second accumulator for equalization. The equalizer's four steps always run back to back and add up in that accumulator, which feeds the stream register. The slot's own accumulator keeps its running sum through the equalization, and the first slot step after it starts from that sum. A prediction, a Gram product or a W column sum can therefore be split at any step, and every result is the same as without the equalization. The slot's pipeline registers behind the multiplier (the rounding stage, the parked W0 sum, the terms and the error register) load only on the slot's own steps, so the equalization passes through them without changing them.
+The slot's sums resume unchanged, because each lane has a second accumulator for equalization. The equalizer's four steps always run back to back, start from zero and forward their running sum, and the last one loads the equalization accumulator, which feeds the stream register. The slot accumulator loads only on the slot's own steps and keeps its running sum through the equalization. A slot step that is not the first of its sum forwards the result of the step before it when that step was the slot's own, and starts from the slot accumulator otherwise. A prediction, a Gram product or a W column sum can therefore be split at any step, and every result is the same as without the equalization. The slot's pipeline registers behind the multiplier (the rounding stages, the parked W0 sum, the terms, the prediction error and the update register) load only on the slot's own steps, so the equalization passes through them without changing them.
 
-The tone's samples, tone index and markers wait in small queues until its slot: each lane keeps the samples of up to three equalized tones for their predictions, and the sequencer keeps their decisions, tone indices, refresh flags and output markers. The slicer takes the pilot flag of the tone whose stream it slices, which travels with the equalization.
+A tone's index and output markers travel with its equalization and reach the output stage 8 cycles after its take. Each lane keeps the gain from W word 0 at its last equalize step, because a take four cycles later reads the next tone's word into the same register. The slicer takes the pilot flag of the tone whose stream it slices, and the four decisions enter the decision queue 9 cycles after the take. Each lane keeps the samples of the last three tones taken, and at a slot start it picks the predicted tone's sample by the number of tones equalized ahead. The sequencer keeps the tone index, refresh flag and symbol parity of up to two tones ahead until their slots.
 
-A rebuilt W row is written in slot cycles 8 and 9, moved by any hold. An equalization's read takes precedence, so a half whose cycle falls on c or c+1 is written in the next free cycle, c+2 or c+3. Takes are at least four cycles apart, so each half waits at most two cycles and a row is written within three cycles of its slot cycles.
+A rebuilt W row is written from slot cycle 8 on, half 0 and then half 1, each in the first cycle in which the W port is free. Only the two equalization reads of a take use the port, in the take cycle and the next, and takes are at least four cycles apart, so each half waits at most two cycles.
 
 A core reset during an equalization or a held slot clears the slot, its holds, the equalization and the queues at once. The held sums and queued samples need no reset, because nothing reads them without a valid step. Every tone in flight is dropped as in any other reset, and the lanes start idle.
 
 Refresh
 ^^^^^^^
 
-In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt, where M is 8 or 16 from the ring. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. A rebuilt tone's refresh must finish within N_ST - 2 slots of its update, or N_ST - 4 slots when the tone arrives while two tones are equalized ahead of their slots, and up to three rebuilt tones can be in progress at once around the end of a symbol, so the sequencer serves them in order of their deadlines. The filter unit delivers U 40 cycles after a tone's last Gram product. A rebuilt row counts as written when its second half is, and until then the sequencer does not take its tone from the buffer, whether at a slot start or during a slot. Its filter is then not ready, and the tone waits, so results never depend on the timing and only the throughput drops. At N_ST = 24 to 26 and M = 8 this can happen with tones sent back to back, with up to four rebuilt tones in progress. On average a rebuilt tone gets 4M >= 32 refresh cycles against the 30 it needs (10 Gram, 16 W column and 4 gain terms), and the interface's minimum N_ST of 24 leaves room for the filter unit's latency. The last data symbol of a packet is refreshed like the others, in the refresh-only slots after the packet, and its filters are not used.
+In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt. M is the refresh share, 8 or 16 from the ring, and MDET uses 16 whenever N_ST is below 32. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. The filter unit delivers U 40 cycles after a tone's last Gram product. Up to three rebuilt tones can be in progress at once around the end of a symbol.
+
+A rebuilt tone's refresh must finish within N_ST - 2 slots of its update. The deadline is one slot shorter when tone *r* of the next symbol is taken as the only tone ahead of its slot, and two slots shorter when it is taken as the second. A rebuilt row counts as written when its second half is. Until then the sequencer does not take its tone from the buffer, whether at a slot start or during a slot, and while that tone waits at the buffer's head the sequencer starts slots that only refresh, as after a packet, so the row is always written. Results therefore never depend on the timing. A missed deadline costs only throughput and the waiting tone's latency.
+
+A rebuilt tone needs eight refresh units, 32 multiplier cycles: three units for its 10 Gram products and five for its 16 W column steps and 4 gain terms. With one unit a slot, M = 16 gives a rebuilt tone 64 cycles on average, and M = 8 gives it exactly the 32 it needs, with no unit to spare. At N_ST of 24 to 29 and M = 8, the symbols in which one tone more than N_ST/8 is rebuilt then miss deadlines (the design review counted misses with tones sent back to back at every N_ST from 24 to 29, and at 26 and 27 with tones spread over the symbol). The review counted no miss at N_ST of 30 or more with M = 8, nor at any N_ST with M = 16, and MDET uses M = 16 below 32, so the deadline holds at every N_ST that the interface allows. The last data symbol of a packet is refreshed like the others, in the refresh-only slots after the packet, and its filters are not used.
 
 Output
 ^^^^^^
 
-The output stage scales each present stream by its ``OUT_GAIN`` setting, rounds and saturates it to 12-bit I and Q, and sends the four streams with the four 8-bit gains as one 128-bit word. Absent streams are sent as zero with a zero gain.
+The output stage scales each present stream by its ``OUT_GAIN`` setting, rounds and saturates it to 12-bit I and Q, and sends the four streams with the four 8-bit gains as one 128-bit word. Absent streams are sent as zero with a zero gain. It scales the streams straight from the lanes' stream registers, and the saturation follows in front of the output register.
 
 Numbers
 -------
@@ -369,7 +379,7 @@ Throughput
 
 A data tone costs 16 cycles, so a symbol of 242 tones takes 3,872 of its 4,800 cycles, against the limit of 19 cycles a tone. The filter build takes 36 cycles a tone. After the build about 440 tones are waiting, and the buffer holds 512.
 
-An equalization during a slot holds that slot for exactly its four multiplier cycles, and the slot of its own tone then runs in 12 cycles, so such a tone also costs 16 cycles. While the buffer is never empty, a tone is waiting whenever a slot ends and is taken at the slot's start, and no slot is ever held.
+A tone equalized during a slot holds that slot for exactly its four multiplier cycles, and its own slot then runs in 12 cycles, so such a tone also costs 16 cycles. While the buffer is never empty, a tone is waiting whenever a slot ends and is taken at the slot's start, and no slot is held by another tone.
 
 Latency
 ^^^^^^^
@@ -392,41 +402,39 @@ Latency is counted from the edge at which ``tin_valid`` and ``tin_ready`` are bo
    * - 4 to 7
      - second product stage with accumulation in the equalization accumulator, entries 0 to 3
    * - 8
-     - round and saturate into the lane's output register
+     - round and saturate into the lane's stream register
    * - 9
-     - output stage input register
+     - output stage scales the streams taken straight from the lanes (see `Lane to output stage`_)
    * - 10
-     - output scale applied
-   * - 11
      - output register drives ``tout_*``
 
-That is 11 of the 13 allowed cycles, and a tone gets it whenever it is taken in the cycle after its input edge, whether the lanes are idle or in any cycle of a slot. A tone that is not taken at once is delayed by the cycles it waits. With the filters ready and the buffer empty it waits only in two cases:
+That is 10 of the 13 allowed cycles, and a tone gets it whenever it is taken in the cycle after its input edge, whether the lanes are idle or in any cycle of a slot. A tone that is not taken at once is delayed by the cycles it waits. With the filters ready and the buffer empty it waits in two cases:
 
-* an equalization was taken less than four cycles before, and the tone waits until four cycles after that take, because the multiplier's four equalization cycles cannot be shared;
+* a tone was taken less than four cycles before, and the tone waits until four cycles after that take, because the multiplier's four equalization cycles cannot be shared;
 * two tones are already equalized ahead of their slots, and the tone waits for the running slot to end.
 
-The table gives the latency of a tone that arrives during a slot whose own tone was taken at its start, by the number of cycles between the two input edges. The same figures hold for the second of two tones sent that many cycles apart while the first is taken at once, whether the lanes were idle or in a slot.
+The first case gives the latency in the table, by the distance between the cycle after the tone's input edge and the previous take. A second tone sent one to three cycles after a tone that was taken at once is this case.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycles after the previous tone's input edge
+   * - Cycles after the previous take
      - Waits
      - Latency
    * - 1
      - 3
-     - 14
+     - 13
    * - 2
      - 2
-     - 13
+     - 12
    * - 3
      - 1
-     - 12
-   * - 4 to 15, or any cycle of a slot whose tone was equalized ahead
-     - 0
      - 11
+   * - 4 or more
+     - 0
+     - 10
 
-The limit is missed in two cases, both with the filters ready and the buffer empty:
+The limit is missed in the cases below, all with the filters ready and the buffer empty. They are misses against the requirement and are stated here with their numbers.
 
 .. list-table::
    :header-rows: 1
@@ -434,21 +442,51 @@ The limit is missed in two cases, both with the filters ready and the buffer emp
    * - Case
      - Latency
      - Cause
-   * - A tone's input edge comes one cycle after that of a tone taken at once.
-     - 14
-     - The first tone's four multiplier cycles start at cycle 2, so the second tone's last entry is issued in cycle 9 at the earliest and its word is shown after edge 15. With one complex multiply-accumulate unit per lane no schedule does better.
-   * - A tone arrives while two tones are equalized ahead of their slots, such as the third of three tones sent a few cycles apart while a slot runs.
-     - up to 28
-     - The tone waits for the running slot to end, which can take its 12 slot cycles and the 8 cycles of the two equalizations ahead, up to 17 cycles after the tone's input edge.
+   * - A tone arrives while two tones are equalized ahead of their slots, such as the fourth of four tones with input edges 0, 4, 8 and 9 that arrive while no other tone waits.
+     - up to 25
+     - The tone waits for the running slot to end and is taken at the start of the next. The second tone ahead is taken at slot cycle 4 or later, so the tone waits at most 15 cycles after its input edge.
+   * - Tones arrive faster than one every 16 cycles for a while, each finding the buffer empty, such as one tone every 12 cycles.
+     - 14, 18 and 22 for the eighth to tenth tones, then growing by 4 a tone
+     - The lanes need 16 cycles for every tone. Each tone taken ahead adds four cycles to the running slot, so two tones are soon equalized ahead and each later tone waits longer than the one before.
+   * - ``tout_ready`` stays low while words are waiting.
+     - grows by the cycles that ``tout_ready`` is low
+     - A word is shown only after the words before it have been taken.
 
-Two tones ahead is the depth that keeps every pair of tones within the limit. A deeper queue only moves the miss to a later tone, because the lanes need 16 cycles for every tone and tones that keep coming faster than that always overtake them. Every tone stays within 13 cycles if tones arrive at least two cycles apart and no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both. Counting the cycles of this schedule over every arrival pattern of up to six tones that keeps to this rule gives at most 13. Tones spread over the symbol time, as the interface asks, keep to it.
+Two tones ahead is the depth that keeps every pair of tones within the limit. A deeper queue only moves the miss to a later tone, because tones that keep coming faster than 16 cycles a tone always overtake the lanes. Every tone stays within 13 cycles if tones arrive at least two cycles apart and no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both. Tones spread over the symbol time, as the interface asks, keep to it. This rule describes the input that meets the limit and does not narrow it.
 
-Equalization during a slot adds registers to every lane: the equalization accumulator (two components of 35 bits at ``ENTRY_BITS`` 10), the update register (four entries, 80 bits) and two more sample entries (48 bits). The sequencer adds the decision queue (three entries of four decisions, 288 bits), the entries of the two tones ahead and of the two equalizations in flight (about 40 bits), and the take and hold counters with their copies in the four lane ports. That is about 1,250 flip-flops and, with their multiplexers, about 2,100 cells, 2.5% of the 84,919 logic cells of run 017. The outline stays as frozen, so the utilization rises from 47.9% to about 49%. The accumulator's start still chooses among the initial value, the running sum and one held sum, because the equalization's four steps always forward their running sum, so the accumulator path gets no added level. The take decision gains three terms from registers (the tones ahead, the take four cycles back and a second stored tone), and it already drives the W address through the bypass, so that path must be checked again after synthesis.
+Equalization during a slot adds registers to every lane: the equalization accumulator (two components of 35 bits at ``ENTRY_BITS`` 10), the update register (four entries, 80 bits), two more sample entries (48 bits) and the word's gain (8 bits). The sequencer adds the decision queue (three entries of four decisions, 288 bits), the entries of the two tones ahead and of the two equalizations in flight (about 50 bits), and the take counter with its copies in the four lane ports. The output stage loses its input register (171 bits). That is about 1,100 flip-flops more and, with their multiplexers, about 2,000 cells, 2.5% of the 84,919 logic cells of run 017. The outline stays as frozen, so the utilization rises from 47.9% to about 49%. The accumulator's start still chooses among the initial value, the running sum and the slot accumulator, with the choice made from registers, so the accumulator path gets no added level. The take decision gains terms from registers (the tones ahead, the take counter and the head tone's flag), and it already drives the W address through the bypass, so that path must be checked again after synthesis.
 
 SRAM read
 ^^^^^^^^^
 
 The macro's clock-to-output at the slow corner is 6.42 to 6.66 ns, 6.9 ns with the 5% derate. Of the 8.333 ns period, 0.25 ns goes to uncertainty and about 0.15 ns to setup, which leaves about 0.9 ns for the wire from a DOUT pin to its register. The operand registers therefore sit at the W memory's DOUT pins with no logic between, and the H memory's read registers sit at its own pins. The macros' address and data inputs need up to 1.05 ns of hold at the slow corner, so every SRAM clock pin is clocked about 0.7 to 0.8 ns before its registers, which also adds the same margin to the read path.
+
+Lane to output stage
+^^^^^^^^^^^^^^^^^^^^
+
+The output stage scales the lanes' stream registers in the cycle after they are loaded, so the wire from each lane to the output stage and the 12 by 9 bit scale share one cycle. Lanes 0 to 2 sit in the upper channel and the output stage in the south-east corner, so the longest of these wires runs from lane 0's west end along the long axis and down across the middle row, about 3.1 mm east and 0.7 mm south. The table budgets that path at the slow corner. The wire figure assumes a ``sg13g2_buf_8`` every 300 um, each driving the 65 fF of its segment (0.161 ns a stage in the kit's slow Liberty, about 13 stages), and the scale figure comes from the scale step synthesized alone with the flow's mapping and timed without wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ns
+   * - clock to output of the lane's stream register
+     - 0.45
+   * - repeated wire, 3.8 mm
+     - 2.10
+   * - output scale, multiply and round
+     - 3.92
+   * - 5% late derate on the cells above
+     - 0.32
+   * - setup of the scaled register
+     - 0.20
+   * - setup uncertainty
+     - 0.25
+   * - total, against 8.333
+     - 7.24
+
+The path fits with about 1.1 ns to spare, which covers the skew between the lanes' and the output stage's clock branches and some detour around the SRAM rows. The saturation to 12 bits lies between the scaled register and the output register, in the output stage. The output stage's previous input register, which held the streams for a cycle with only wire in front of it, is therefore left out.
 
 Floorplan and clocking
 ----------------------
