@@ -133,14 +133,14 @@ The update multiplies by the error of tone t-1, which each lane keeps in an upda
 
 Each lane slices its own stream to the packet's constellation, and a tone marked ``tin_pilot`` to BPSK, because pilots are BPSK whatever the data constellation. The four decisions are exchanged through the filter unit, and the sequencer keeps them in a three-entry decision queue until the tone's prediction. Decisions of absent streams are zero, and their columns of H are never updated. The H memory is accessed only in the slot cycles of the table, and the W memory's single port is shared as given in `Equalization during a slot`_.
 
-A slot starts as soon as the previous slot has ended, the refresh queue has room and a tone has been equalized ahead, or is waiting at the buffer's head with its filter ready while the output stage has room. Within a packet a slot waits for the next tone rather than running without one, except when the head tone waits for its rebuilt row (see `Refresh`_). After the packet's last tone, its last two tones are finished in slots that only predict and update, followed by slots that only refresh until the last symbol's rebuilt tones are written. The next packet's first tone leaves the buffer after that.
+A slot starts as soon as the previous slot has ended, no take's entries are issuing, the refresh queue has room and a tone has been equalized ahead, or is waiting at the buffer's head with its filter ready while the output stage has room. The refresh unit's last step comes in the cycle after the slot, so a take in the slot's last cycles holds that step, and the next slot waits for it. Within a packet a slot waits for the next tone rather than running without one, except when the head tone waits for its rebuilt row (see `Refresh`_). After the packet's last tone, its last two tones are finished in slots that only predict and update, followed by slots that only refresh until the last symbol's rebuilt tones are written. The next packet's first tone leaves the buffer after that.
 
 At 16 cycles a tone, the lanes serve 300 tones in a symbol time against the 242 that arrive, so the tones that waited during the filter build are drained in about eight symbols, with refresh running all the time.
 
 Equalization during a slot
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-A data tone that arrives while a slot is running is equalized at once rather than after the slot. The sequencer takes it in any cycle of the slot, the first included, when all of these hold:
+A data tone that arrives while a slot is running is equalized at once rather than after the slot. The sequencer takes it in any cycle of the slot, the first included, or of a take's hold after the slot has ended, when all of these hold:
 
 * it came in while no tone was stored in the buffer;
 * its filter is ready, that is, no rebuild of its tone has started without its row being written (see `Refresh`_);
@@ -209,7 +209,7 @@ A core reset during an equalization or a held slot clears the slot, its holds, t
 Refresh
 ^^^^^^^
 
-In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt. M is the refresh share, 8 or 16 from the ring, and MDET uses 16 whenever N_ST is below 32. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. The filter unit delivers U 40 cycles after a tone's last Gram product. Up to three rebuilt tones can be in progress at once around the end of a symbol.
+In data symbol *s* (counted from 0 at the packet's first data symbol), the tones *r* with r mod M = s mod M are rebuilt. M is the refresh share, 8 or 16 from the ring, and MDET uses 16 whenever N_ST is below 32. Tone *r*'s Gram starts after tone *r*'s own update in symbol *s*, and its new W row is written before tone *r* is equalized in symbol *s+1*. A rebuilt filter therefore always sees the updated channel, and first serves the next symbol. The filter unit delivers U 40 cycles after a tone's last Gram product. Up to three rebuilt tones can be in progress at once around the end of a symbol. The unit of gain terms follows the release of the tone's inverse, after which the filter unit may already hold the next tone's inverse, so it reads the H row of the tone whose W row is pending.
 
 A rebuilt tone's refresh must finish within N_ST - 2 slots of its update. The deadline is one slot shorter when tone *r* of the next symbol is taken as the only tone ahead of its slot, and two slots shorter when it is taken as the second. A rebuilt row counts as written when its second half is. Until then the sequencer does not take its tone from the buffer, whether at a slot start or during a slot, and while that tone waits at the buffer's head the sequencer starts slots that only refresh, as after a packet, so the row is always written. Results therefore never depend on the timing. A missed deadline costs only throughput and the waiting tone's latency.
 

@@ -411,7 +411,10 @@ class Mdet:
             self.build_tone(t)
 
     def refresh(self):
+        # M = 8 leaves no refresh unit to spare, so packets below 32 tones use 16
         share = self.settings_fields()["share"]
+        if self.tone_count < 32:
+            share = 16
         for t in range(self.tone_count):
             if t % share == self.data_symbol % share:
                 self.build_tone(t)

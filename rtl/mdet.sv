@@ -98,6 +98,7 @@ module mdet (
   logic [117:0] in_record;
   logic         buffer_full;
   logic         buffer_empty;
+  logic         tone_alone;
   logic         tone_valid;
   logic         tone_ready;
   logic [117:0] tone_record;
@@ -132,6 +133,7 @@ module mdet (
     .tone_valid   (tone_valid),
     .tone_ready   (tone_ready),
     .tone_record  (tone_record),
+    .tone_alone   (tone_alone),
     .buffer_empty (buffer_empty)
   );
 
@@ -176,6 +178,7 @@ module mdet (
   logic       filter_enable;
   logic       y_load;
   logic       advance;
+  logic [1:0] advance_depth;
   logic       h_enable [4];
   logic       h_write [4];
   logic [8:0] h_address [4];
@@ -225,6 +228,7 @@ module mdet (
     .tone_valid      (tone_valid),
     .tone_ready      (tone_ready),
     .tone_record     (tone_record),
+    .tone_alone      (tone_alone),
     .noise           (noise),
     .mu              (mu),
     .refresh_share   (refresh_share),
@@ -237,6 +241,7 @@ module mdet (
     .filter_enable   (filter_enable),
     .y_load          (y_load),
     .advance         (advance),
+    .advance_depth   (advance_depth),
     .h_enable        (h_enable),
     .h_write         (h_write),
     .h_address       (h_address),
@@ -320,6 +325,7 @@ module mdet (
     .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
+    .advance_depth    (advance_depth),
     .h_enable         (h_enable[0]),
     .h_write          (h_write[0]),
     .h_address        (h_address[0]),
@@ -375,6 +381,7 @@ module mdet (
     .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
+    .advance_depth    (advance_depth),
     .h_enable         (h_enable[1]),
     .h_write          (h_write[1]),
     .h_address        (h_address[1]),
@@ -430,6 +437,7 @@ module mdet (
     .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
+    .advance_depth    (advance_depth),
     .h_enable         (h_enable[2]),
     .h_write          (h_write[2]),
     .h_address        (h_address[2]),
@@ -485,6 +493,7 @@ module mdet (
     .operand_im       (operand_im),
     .y_load           (y_load),
     .advance          (advance),
+    .advance_depth    (advance_depth),
     .h_enable         (h_enable[3]),
     .h_write          (h_write[3]),
     .h_address        (h_address[3]),

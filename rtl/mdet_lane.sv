@@ -14,6 +14,7 @@ module mdet_lane #(
   // slot control
   input  logic                         y_load,
   input  logic                         advance,
+  input  logic [1:0]                   advance_depth,
 
   // H memory access
   input  logic                         h_enable,
@@ -161,9 +162,11 @@ module mdet_lane #(
     return (value < 0) ? -level : level;
   endfunction
 
-  // own sample of the tone in equalization and of the tone in prediction
+  // own samples of the last three tones taken, and of the tone in prediction
   logic signed [11:0] sample_re;
   logic signed [11:0] sample_im;
+  logic signed [11:0] earlier_re [1:2];
+  logic signed [11:0] earlier_im [1:2];
   logic signed [11:0] own_re;
   logic signed [11:0] own_im;
 
@@ -173,6 +176,7 @@ module mdet_lane #(
   logic [23:0] sample_next;
   logic        y_load_next;
   logic        advance_next;
+  logic [1:0]  advance_depth_next;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -184,15 +188,34 @@ module mdet_lane #(
     end
   end
 
+  // A slot's predicted tone was taken before the tones equalized ahead of
+  // the slot, so the depth counts back past them.
   always_ff @(posedge clk) begin
     sample_next <= sample;
+    advance_depth_next <= advance_depth;
     if (y_load_next) begin
       sample_re <= sample_next[11:0];
       sample_im <= sample_next[23:12];
+      earlier_re[1] <= sample_re;
+      earlier_im[1] <= sample_im;
+      earlier_re[2] <= earlier_re[1];
+      earlier_im[2] <= earlier_im[1];
     end
     if (advance_next) begin
-      own_re <= sample_re;
-      own_im <= sample_im;
+      case (advance_depth_next)
+        2'd0: begin
+          own_re <= sample_re;
+          own_im <= sample_im;
+        end
+        2'd1: begin
+          own_re <= earlier_re[1];
+          own_im <= earlier_im[1];
+        end
+        default: begin
+          own_re <= earlier_re[2];
+          own_im <= earlier_im[2];
+        end
+      endcase
     end
   end
 
@@ -275,7 +298,6 @@ module mdet_lane #(
     end
   end
 
-  assign result_gain = w_word0[63:56];
 
   // H memory, read register at the read pins
   logic [63:0] h_write_data;
@@ -516,6 +538,7 @@ module mdet_lane #(
 
   // issue control, registered a cycle ahead so that the operand selects start at flip-flops
   logic       issue_valid;
+  logic       issue_equalize;
   logic [2:0] issue_op;
   logic [3:0] issue_index;
   logic       issue_bank;
@@ -588,6 +611,7 @@ module mdet_lane #(
   end
 
   always_ff @(posedge clk) begin
+    issue_equalize <= early_valid && early_op == OP_EQUALIZE;
     issue_op <= early_op;
     issue_index <= early_index[3:0];
     issue_bank <= early_bank;
@@ -884,6 +908,7 @@ module mdet_lane #(
   logic signed [ACC-1:0]    p1_start_re;
   logic signed [ACC-1:0]    p1_start_im;
   logic                      p1_valid;
+  logic                      p1_equalize;
   logic [2:0]                p1_op;
   logic [3:0]                p1_index;
   logic                      p1_last;
@@ -923,6 +948,7 @@ module mdet_lane #(
     product_ii <= '{save_ii[PRODUCT-1:0], save_ii[64 +: PRODUCT], save_ii[128 +: PRODUCT]};
     product_ri <= '{save_ri[PRODUCT-1:0], save_ri[64 +: PRODUCT], save_ri[128 +: PRODUCT]};
     product_ir <= '{save_ir[PRODUCT-1:0], save_ir[64 +: PRODUCT], save_ir[128 +: PRODUCT]};
+    p1_equalize <= issue_equalize;
     p1_op <= issue_op;
     p1_index <= issue_index;
     p1_last <= issue_last;
@@ -932,9 +958,11 @@ module mdet_lane #(
     p1_inject <= issue_inject;
   end
 
-  // second product stage: complex sum and accumulation
+  // second product stage: complex sum and the two accumulators
   logic signed [ACC-1:0] acc_re;
   logic signed [ACC-1:0] acc_im;
+  logic signed [ACC-1:0] equalize_re;
+  logic signed [ACC-1:0] equalize_im;
   logic                  p2_valid;
   logic [2:0]            p2_op;
   logic [3:0]            p2_index;
@@ -1026,21 +1054,28 @@ module mdet_lane #(
 
   // The start of the next issue's sum is chosen as this stage loads, its
   // initial value for a first issue and the running sum otherwise, so the
-  // first flag's fanout stays off the accumulator's carry chain.
+  // first flag's fanout stays off the accumulator's carry chain. A slot
+  // step right behind an equalization resumes from the slot's accumulator.
   always_ff @(posedge clk) begin
     if (issue_first) begin
       p1_start_re <= init_re;
       p1_start_im <= init_im;
-    end else if (p1_valid) begin
+    end else if (p1_valid && (p1_equalize == issue_equalize)) begin
       p1_start_re <= total[0];
       p1_start_im <= total[1];
     end else begin
       p1_start_re <= acc_re;
       p1_start_im <= acc_im;
     end
-    if (p1_valid) begin
+    if (p1_valid && !p1_equalize) begin
       acc_re <= total[0];
       acc_im <= total[1];
+    end
+    if (p1_valid && p1_equalize) begin
+      equalize_re <= total[0];
+      equalize_im <= total[1];
+    end
+    if (p1_valid) begin
       p2_op <= p1_op;
       p2_index <= p1_index;
       p2_last <= p1_last;
@@ -1121,8 +1156,8 @@ module mdet_lane #(
 
   always_ff @(posedge clk) begin
     if (p2_valid && p2_last && p2_op == OP_EQUALIZE) begin
-      stream_re <= round_stream(acc_re);
-      stream_im <= round_stream(acc_im);
+      stream_re <= round_stream(equalize_re);
+      stream_im <= round_stream(equalize_im);
     end
     if (p2_valid && p2_last && p2_op == OP_PREDICT) begin
       error_re <= sat_error(64'(error_sum_re));
@@ -1131,6 +1166,15 @@ module mdet_lane #(
   end
 
   assign result_stream = {stream_im, stream_re};
+
+  // gain of the word
+  // Keep it from the last equalize issue, because a take four cycles on
+  // reloads W word 0 before the word leaves.
+  always_ff @(posedge clk) begin
+    if (issue_valid && issue_equalize && issue_last) begin
+      result_gain <= w_word0[63:56];
+    end
+  end
 
   // slicer
   always_comb begin
@@ -1199,8 +1243,8 @@ module mdet_lane #(
   // variable rounding, second stage: tracking update or W column result
   entry_t r2_re;
   entry_t r2_im;
-  entry_t r2_previous_re;
-  entry_t r2_previous_im;
+  entry_t update_re [4];
+  entry_t update_im [4];
   logic   r2_valid;
   logic   r2_column;
   logic [1:0] r2_stream;
@@ -1262,10 +1306,10 @@ module mdet_lane #(
     end
     if (r1_valid) begin
       if (track) begin
-        r2_previous_re <= r2_re;
-        r2_previous_im <= r2_im;
+        update_re[r1_dest] <= sat_entry(64'(rounded_re));
+        update_im[r1_dest] <= sat_entry(64'(rounded_im));
       end
-      if (track || r1_kind == KIND_W) begin
+      if (!track && r1_kind == KIND_W) begin
         r2_re <= sat_entry(64'(rounded_re));
         r2_im <= sat_entry(64'(rounded_im));
       end
@@ -1287,13 +1331,13 @@ module mdet_lane #(
   assign column_re = r2_re;
   assign column_im = r2_im;
 
-  // updated H word, entries k-1 and k
+  // updated H word of the half being written
   always_comb begin
     track_word = '0;
-    track_word[0 +: FIELD] = FIELD'(r2_previous_re);
-    track_word[FIELD +: FIELD] = FIELD'(r2_previous_im);
-    track_word[2*FIELD +: FIELD] = FIELD'(r2_re);
-    track_word[3*FIELD +: FIELD] = FIELD'(r2_im);
+    track_word[0 +: FIELD] = FIELD'(update_re[{h_address[0], 1'b0}]);
+    track_word[FIELD +: FIELD] = FIELD'(update_im[{h_address[0], 1'b0}]);
+    track_word[2*FIELD +: FIELD] = FIELD'(update_re[{h_address[0], 1'b1}]);
+    track_word[3*FIELD +: FIELD] = FIELD'(update_im[{h_address[0], 1'b1}]);
   end
 
 endmodule

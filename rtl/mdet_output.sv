@@ -28,14 +28,7 @@ module mdet_output (
   output logic             credit_return
 );
 
-  // input register, edge 9
-  logic                  input_valid;
-  logic [3:0][23:0]      input_stream;
-  logic [3:0][7:0]       input_gain;
-  logic [3:0][7:0]       input_scale;
-  logic [10:0]           input_marker;
-
-  // scaled register, edge 10
+  // scaled register, edge 9
   logic                  scaled_valid;
   logic [3:0][1:0][13:0] scaled_value;
   logic [3:0][7:0]       scaled_gain;
@@ -58,52 +51,36 @@ module mdet_output (
   logic [138:0]          head_word;
   logic [3:0]            present;
 
-  // take the result, zero the scale and gain of absent streams
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      input_valid <= 1'b0;
-    end else begin
-      input_valid <= result_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    input_marker <= {result_pkt_last, result_sym_last, result_pilot, result_tone};
-  end
-
   // mark the streams of the packet
   assign present[0] = 1'b1;
   assign present[1] = (result_nsts != 2'd0);
   assign present[2] = result_nsts[1];
   assign present[3] = (result_nsts == 2'd3);
 
-  for (genvar k = 0; k < 4; k++) begin : g_stream
-    always_ff @(posedge clk) begin
-      input_stream[k] <= result_stream[k];
-      input_gain[k] <= present[k] ? result_gain[k] : 8'd0;
-      input_scale[k] <= present[k] ? result_out_gain[k] : 8'd0;
-    end
-  end
-
-  // scale and round each component
-  // The sum v * g + 32 fits 20 bits, and bits 19:6 are the rounded value.
+  // scale and round each component straight from the lanes' stream registers
+  // The long wire from the lanes and the scale share this cycle. The sum
+  // v * g + 32 fits 20 bits, and bits 19:6 are the rounded value. Absent
+  // streams get a zero scale and gain.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       scaled_valid <= 1'b0;
     end else begin
-      scaled_valid <= input_valid;
+      scaled_valid <= result_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    scaled_gain <= input_gain;
-    scaled_marker <= input_marker;
+    scaled_marker <= {result_pkt_last, result_sym_last, result_pilot, result_tone};
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_scale
+    always_ff @(posedge clk) begin
+      scaled_gain[k] <= present[k] ? result_gain[k] : 8'd0;
+    end
+
     for (genvar c = 0; c < 2; c++) begin : g_part
       always_ff @(posedge clk) begin
-        scaled_value[k][c] <= mdet_output_scale(input_stream[k][12*c +: 12], {1'b0, input_scale[k]});
+        scaled_value[k][c] <= mdet_output_scale(result_stream[k][12*c +: 12], present[k] ? {1'b0, result_out_gain[k]} : 9'd0);
       end
 
       // saturate to 12 bits

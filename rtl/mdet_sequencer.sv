@@ -8,6 +8,7 @@ module mdet_sequencer (
   input  logic         tone_valid,
   output logic         tone_ready,
   input  logic [117:0] tone_record,
+  input  logic         tone_alone,
 
   // settings
   input  logic [15:0]  noise,
@@ -26,6 +27,7 @@ module mdet_sequencer (
   output logic         filter_enable,
   output logic         y_load,
   output logic         advance,
+  output logic [1:0]   advance_depth,
   output logic         h_enable [4],
   output logic         h_write [4],
   output logic [8:0]   h_address [4],
@@ -117,11 +119,7 @@ module mdet_sequencer (
   logic       do_equalize;
   logic       do_predict;
   logic       do_update;
-  logic [7:0] equalize_tone;
   logic       equalize_pilot;
-  logic       equalize_sym_last;
-  logic       equalize_pkt_last;
-  logic [7:0] predict_tone;
   logic [7:0] update_tone;
   logic       update_refresh;
   logic       update_parity;
@@ -136,7 +134,34 @@ module mdet_sequencer (
   logic       stage_p_refresh;
   logic       stage_p_parity;
 
-  // second H write of an update, after the slot
+  // takes, and the tones equalized ahead of their slots
+  logic [2:0] equalize_step;
+  logic       stall;
+  logic       take_last;
+  logic [1:0] ahead_count;
+  logic       ahead_write;
+  logic       ahead_read;
+  logic [7:0] ahead_tone [2];
+  logic       ahead_refresh [2];
+  logic       ahead_parity [2];
+
+  // equalizations on their way to the output stage
+  logic [8:0] flight;
+  logic       flight_write;
+  logic       flight_read;
+  logic       flight_shown;
+  logic [7:0] flight_tone [2];
+  logic       flight_pilot [2];
+  logic       flight_sym_last [2];
+  logic       flight_pkt_last [2];
+
+  // decisions of the tones equalized and not yet predicted
+  logic signed [11:0] decided_re [3][4];
+  logic signed [11:0] decided_im [3][4];
+  logic [1:0] decided_push;
+  logic [1:0] decided_pop;
+
+  // H writes of an update, after the slot
   logic [1:0] tail;
   logic [7:0] tail_tone;
 
@@ -199,8 +224,9 @@ module mdet_sequencer (
   logic       do_equalize_next;
   logic       do_predict_next;
   logic       do_update_next;
-  logic [7:0] equalize_tone_next;
-  logic [7:0] predict_tone_next;
+  logic [2:0] equalize_step_next;
+  logic       stage_e_valid_next;
+  logic [7:0] stage_e_tone_next;
   logic [7:0] update_tone_next;
   logic [1:0] tail_next;
   logic [7:0] tail_tone_next;
@@ -220,19 +246,29 @@ module mdet_sequencer (
   logic       unit_bank_next;
 
   // slot start conditions
+  logic       refresh_wide;
   logic       refresh_mask_hit;
   logic       refresh_block;
   logic       can_equalize;
   logic       pipeline_open;
+  logic       slot_free;
+  logic       take_spaced;
+  logic       start_ahead;
+  logic       start_take;
+  logic       start_finish;
+  logic       take_ahead;
   logic       advance_go;
   logic       refresh_go;
   logic       slot_go;
   logic       take_data;
   logic       quiet;
   logic       ltf_go;
+  logic       row_free;
 
   // refresh share: tone r in data symbol s when r mod M = s mod M
-  assign refresh_mask_hit = packet_share ? (head_tone[3:0] == data_symbol[3:0]) : (head_tone[2:0] == data_symbol[2:0]);
+  // M = 8 leaves no refresh unit to spare, so packets below 32 tones use 16.
+  assign refresh_wide = packet_share | ~(|tone_count[8:5]);
+  assign refresh_mask_hit = refresh_wide ? (head_tone[3:0] == data_symbol[3:0]) : (head_tone[2:0] == data_symbol[2:0]);
 
   // The refresh of a tone in the previous symbol must be written before the
   // tone is equalized again. The oldest open refresh decides, because
@@ -241,21 +277,33 @@ module mdet_sequencer (
 
   assign can_equalize = tone_valid & ~head_first & (mode == MODE_DATA) & (credits != 3'd0) & ~refresh_block;
   assign pipeline_open = (queue_count < 4'd7);
+  assign take_spaced = (equalize_step == 3'd0) | (equalize_step == 3'd4);
+
   // Within a packet a slot waits for its tone. Slots without one finish the
   // packet's last tones and its last refreshes, or let a refresh that holds
   // up the next tone go on.
-  assign advance_go = (mode == MODE_DATA) & ~slot_busy & pipeline_open & (can_equalize | (packet_closed & (stage_e_valid | stage_p_valid)));
-  assign refresh_go = (mode == MODE_DATA) & ~slot_busy & ~advance_go & ~queue_empty & (packet_closed | refresh_block | ~pipeline_open);
+  // The refresh unit's last step comes in the cycle after the slot, so a
+  // slot never starts while a take holds that step back.
+  assign slot_free = (mode == MODE_DATA) & ~slot_busy & ~stall & pipeline_open;
+  assign start_ahead = slot_free & (ahead_count != 2'd0);
+  assign start_take = slot_free & (ahead_count == 2'd0) & can_equalize;
+  assign start_finish = slot_free & (ahead_count == 2'd0) & ~start_take & packet_closed & (stage_e_valid | stage_p_valid);
+  assign advance_go = start_ahead | start_take | start_finish;
+  assign refresh_go = (mode == MODE_DATA) & ~slot_busy & ~stall & ~advance_go & ~queue_empty & (packet_closed | refresh_block | ~pipeline_open);
   assign slot_go = advance_go | refresh_go;
-  assign take_data = advance_go & can_equalize;
 
-  assign quiet = ~slot_busy & ~ltf_busy & ~stage_e_valid & ~stage_p_valid & (tail == 2'd0) & queue_empty & (mode != MODE_BUILD);
+  // take a tone that came in to an empty buffer during a slot or a take, at most two ahead
+  assign take_ahead = (slot_busy | stall | start_ahead) & can_equalize & tone_alone & take_spaced & (start_ahead | (ahead_count != 2'd2));
+  assign take_data = start_take | take_ahead;
+
+  assign quiet = ~slot_busy & ~ltf_busy & ~stage_e_valid & ~stage_p_valid & (ahead_count == 2'd0) & (tail == 2'd0) & queue_empty & (mode != MODE_BUILD);
   assign ltf_go = tone_valid & ~ltf_busy & ((head_first & quiet) | ((mode == MODE_LTF) & ltf_pending & ~head_first));
 
   assign tone_ready = take_data | ltf_go;
   assign ltf_take = ltf_go;
   assign y_load = take_data | ltf_go;
   assign advance = advance_go;
+  assign advance_depth = ahead_count;
 
   // packet settings, taken with the packet's first tone
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -295,7 +343,7 @@ module mdet_sequencer (
       mode_next = MODE_LTF;
     end else if (ltf_busy && ltf_cycle == 3'd7 && ltf_final) begin
       mode_next = MODE_BUILD;
-    end else if (mode == MODE_BUILD && row_state == ROW_SECOND && build_rows + 9'd1 == tone_count) begin
+    end else if (mode == MODE_BUILD && row_state == ROW_SECOND && row_free && build_rows + 9'd1 == tone_count) begin
       mode_next = MODE_DATA;
     end
   end
@@ -339,7 +387,8 @@ module mdet_sequencer (
     ltf_tone <= ltf_tone_next;
   end
 
-  // data slot, sixteen cycles
+  // data slot, slot cycles 4 to 15
+  // The slot's control stands still while a take's entries issue.
   always_comb begin
     slot_busy_next = slot_busy;
     slot_cycle_next = slot_cycle;
@@ -348,11 +397,11 @@ module mdet_sequencer (
     do_update_next = do_update;
     if (slot_go) begin
       slot_busy_next = 1'b1;
-      slot_cycle_next = 4'd1;
-      do_equalize_next = take_data;
+      slot_cycle_next = 4'd5;
+      do_equalize_next = start_take | start_ahead;
       do_predict_next = advance_go & stage_e_valid;
       do_update_next = advance_go & stage_p_valid;
-    end else if (slot_busy) begin
+    end else if (slot_busy && !stall) begin
       slot_cycle_next = slot_cycle + 4'd1;
       if (slot_cycle == 4'd15) begin
         slot_busy_next = 1'b0;
@@ -376,26 +425,60 @@ module mdet_sequencer (
     end
   end
 
-  assign equalize_tone_next = take_data ? head_tone : equalize_tone;
-  assign predict_tone_next = advance_go ? stage_e_tone : predict_tone;
+  // take and its four entries
+  always_comb begin
+    equalize_step_next = 3'd0;
+    if (take_data) begin
+      equalize_step_next = 3'd1;
+    end else if (equalize_step != 3'd0 && equalize_step != 3'd4) begin
+      equalize_step_next = equalize_step + 3'd1;
+    end
+  end
+
+  assign stall = (equalize_step != 3'd0);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      equalize_step <= 3'd0;
+      take_last <= 1'b0;
+      ahead_count <= 2'd0;
+      ahead_write <= 1'b0;
+      ahead_read <= 1'b0;
+    end else begin
+      equalize_step <= equalize_step_next;
+      take_last <= take_data;
+      ahead_count <= ahead_count + 2'(take_ahead) - 2'(start_ahead);
+      if (take_ahead) begin
+        ahead_write <= ~ahead_write;
+      end
+      if (start_ahead) begin
+        ahead_read <= ~ahead_read;
+      end
+    end
+  end
+
+  // keep a tone taken ahead until its slot
+  always_ff @(posedge clk) begin
+    if (take_ahead) begin
+      ahead_tone[ahead_write] <= head_tone;
+      ahead_refresh[ahead_write] <= refresh_mask_hit;
+      ahead_parity[ahead_write] <= data_symbol[0];
+    end
+  end
+
+  // pipeline stages and the data symbol count
+  assign stage_e_valid_next = advance_go ? (start_take | start_ahead) : stage_e_valid;
+  assign stage_e_tone_next = start_take ? head_tone : (start_ahead ? ahead_tone[ahead_read] : stage_e_tone);
   assign update_tone_next = advance_go ? stage_p_tone : update_tone;
 
   always_ff @(posedge clk) begin
-    equalize_tone <= equalize_tone_next;
-    predict_tone <= predict_tone_next;
     update_tone <= update_tone_next;
-    if (take_data) begin
-      equalize_pilot <= head_pilot;
-      equalize_sym_last <= head_sym_last;
-      equalize_pkt_last <= head_pkt_last;
-    end
     if (advance_go) begin
       update_refresh <= stage_p_refresh;
       update_parity <= stage_p_parity;
     end
   end
 
-  // pipeline stages and the data symbol count
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stage_e_valid <= 1'b0;
@@ -408,8 +491,8 @@ module mdet_sequencer (
       end else if (take_data && head_pkt_last) begin
         packet_closed <= 1'b1;
       end
+      stage_e_valid <= stage_e_valid_next;
       if (advance_go) begin
-        stage_e_valid <= take_data;
         stage_p_valid <= stage_e_valid;
       end
       if (ltf_go && head_first) begin
@@ -421,18 +504,23 @@ module mdet_sequencer (
   end
 
   always_ff @(posedge clk) begin
-    if (advance_go) begin
-      stage_e_tone <= head_tone;
+    stage_e_tone <= stage_e_tone_next;
+    if (start_take) begin
       stage_e_refresh <= refresh_mask_hit;
       stage_e_parity <= data_symbol[0];
+    end else if (start_ahead) begin
+      stage_e_refresh <= ahead_refresh[ahead_read];
+      stage_e_parity <= ahead_parity[ahead_read];
+    end
+    if (advance_go) begin
       stage_p_tone <= stage_e_tone;
       stage_p_refresh <= stage_e_refresh;
       stage_p_parity <= stage_e_parity;
     end
   end
 
-  // update tail
-  assign tail_next = {tail[0], slot_busy & (slot_cycle == 4'd15) & do_update};
+  // update writes in the two cycles after the slot
+  assign tail_next = {tail[0], slot_busy & (slot_cycle == 4'd15) & do_update & ~stall};
   assign tail_tone_next = (slot_busy && slot_cycle == 4'd15) ? update_tone : tail_tone;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -456,11 +544,65 @@ module mdet_sequencer (
     end
   end
 
-  assign result_valid = slot_busy & (slot_cycle == 4'd8) & do_equalize;
-  assign result_tone = equalize_tone;
-  assign result_pilot = equalize_pilot;
-  assign result_sym_last = equalize_sym_last;
-  assign result_pkt_last = equalize_pkt_last;
+  // equalizations in flight
+  // The word is due 8 cycles after its take, the decisions 9.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      flight <= 9'd0;
+      flight_write <= 1'b0;
+      flight_read <= 1'b0;
+    end else begin
+      flight <= {flight[7:0], take_data};
+      if (take_data) begin
+        flight_write <= ~flight_write;
+      end
+      if (result_valid) begin
+        flight_read <= ~flight_read;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_data) begin
+      flight_tone[flight_write] <= head_tone;
+      flight_pilot[flight_write] <= head_pilot;
+      flight_sym_last[flight_write] <= head_sym_last;
+      flight_pkt_last[flight_write] <= head_pkt_last;
+    end
+    if (flight[6]) begin
+      equalize_pilot <= flight_pilot[flight_read];
+    end
+  end
+
+  // Between words show the last one, which the idle output register follows.
+  assign result_valid = flight[7];
+  assign flight_shown = flight[7] ? flight_read : ~flight_read;
+  assign result_tone = flight_tone[flight_shown];
+  assign result_pilot = flight_pilot[flight_shown];
+  assign result_sym_last = flight_sym_last[flight_shown];
+  assign result_pkt_last = flight_pkt_last[flight_shown];
+
+  // decision queue, from the equalization to the tone's prediction
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      decided_push <= 2'd0;
+      decided_pop <= 2'd0;
+    end else begin
+      if (flight[8]) begin
+        decided_push <= (decided_push == 2'd2) ? 2'd0 : decided_push + 2'd1;
+      end
+      if (advance_go && stage_e_valid) begin
+        decided_pop <= (decided_pop == 2'd2) ? 2'd0 : decided_pop + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flight[8]) begin
+      decided_re[decided_push] <= decision_all_re;
+      decided_im[decided_push] <= decision_all_im;
+    end
+  end
 
   // samples of the tone in equalization, decisions of the tones in prediction and update
   logic signed [11:0] sample_re [1:3];
@@ -479,8 +621,8 @@ module mdet_sequencer (
     end
     if (advance_go) begin
       for (int k = 0; k < 4; k++) begin
-        predict_re[k] <= decision_all_re[k];
-        predict_im[k] <= decision_all_im[k];
+        predict_re[k] <= decided_re[decided_pop][k];
+        predict_im[k] <= decided_im[decided_pop][k];
         track_re[k] <= predict_re[k];
         track_im[k] <= predict_im[k];
       end
@@ -488,25 +630,30 @@ module mdet_sequencer (
   end
 
   // broadcast the operand that every lane multiplies two cycles later
+  // A slot that starts without a take predicts in its next cycle, before
+  // its decisions reach predict_re, so its first one comes from the queue.
   always_ff @(posedge clk) begin
     operand_re <= '0;
     operand_im <= '0;
     if (take_data) begin
       operand_re <= tone_record[11:0];
       operand_im <= tone_record[23:12];
-    end else if (slot_busy) begin
-      case (slot_cycle)
-        4'd1, 4'd2, 4'd3: begin
-          operand_re <= sample_re[slot_cycle[1:0]];
-          operand_im <= sample_im[slot_cycle[1:0]];
+    end else if (equalize_step != 3'd0 && equalize_step != 3'd4) begin
+      operand_re <= sample_re[equalize_step[1:0]];
+      operand_im <= sample_im[equalize_step[1:0]];
+    end else if (slot_busy_next) begin
+      case (slot_cycle_next)
+        4'd5: begin
+          operand_re <= advance_go ? decided_re[decided_pop][0] : predict_re[0];
+          operand_im <= advance_go ? decided_im[decided_pop][0] : predict_im[0];
         end
-        4'd4, 4'd5, 4'd6, 4'd7: begin
-          operand_re <= predict_re[slot_cycle[1:0]];
-          operand_im <= predict_im[slot_cycle[1:0]];
+        4'd6, 4'd7, 4'd8: begin
+          operand_re <= predict_re[slot_cycle_next[1:0] - 2'd1];
+          operand_im <= predict_im[slot_cycle_next[1:0] - 2'd1];
         end
-        4'd8, 4'd9, 4'd10, 4'd11: begin
-          operand_re <= track_re[slot_cycle[1:0]];
-          operand_im <= track_im[slot_cycle[1:0]];
+        4'd9, 4'd10, 4'd11, 4'd12: begin
+          operand_re <= track_re[slot_cycle_next[1:0] - 2'd1];
+          operand_im <= track_im[slot_cycle_next[1:0] - 2'd1];
         end
         default: begin
         end
@@ -522,7 +669,7 @@ module mdet_sequencer (
   logic       launch;
   logic [7:0] gram_start_tone;
 
-  assign unit_decide = (mode == MODE_BUILD) ? (build_phase == 2'd3) : (slot_busy & (slot_cycle == 4'd9));
+  assign unit_decide = (mode == MODE_BUILD) ? (build_phase == 2'd3) : (slot_busy & (slot_cycle == 4'd9) & ~stall);
   // The held inverse stays valid until its release, so a new one is taken only
   // from the cycle after the release has reached the hub. In a build frame a
   // Gram unit or a gap follows every W column unit: the Gram of the tone after
@@ -545,6 +692,8 @@ module mdet_sequencer (
   end
 
   // launch: H reads in the first two cycles, issues four cycles later
+  // A gain unit launched after the release reads the row's own tone,
+  // because the hub may already hold the next tone's inverse.
   always_comb begin
     load_valid_next = load_valid;
     load_phase_next = load_phase;
@@ -556,10 +705,10 @@ module mdet_sequencer (
       load_valid_next = 1'b1;
       load_phase_next = 2'd0;
       load_column_next = column_go;
-      load_tone_next = column_go ? inverse_tone : (gram_active ? gram_tone : gram_start_tone);
+      load_tone_next = column_go ? ((column_unit == 3'd4 && !column_closing) ? row_tone : inverse_tone) : (gram_active ? gram_tone : gram_start_tone);
       load_sub_next = column_go ? column_unit : {1'b0, gram_part};
       load_bank_next = (mode == MODE_BUILD) & bank_next;
-    end else if (load_valid) begin
+    end else if (load_valid && !stall) begin
       load_phase_next = load_phase + 2'd1;
       if (load_phase == 2'd3) begin
         load_valid_next = 1'b0;
@@ -573,13 +722,13 @@ module mdet_sequencer (
     unit_column_next = unit_column;
     unit_sub_next = unit_sub;
     unit_bank_next = unit_bank;
-    if (load_valid && load_phase == 2'd3) begin
+    if (load_valid && load_phase == 2'd3 && !stall) begin
       unit_valid_next = 1'b1;
       unit_count_next = 2'd0;
       unit_column_next = load_column;
       unit_sub_next = load_sub;
       unit_bank_next = load_bank;
-    end else if (unit_valid) begin
+    end else if (unit_valid && !stall) begin
       unit_count_next = unit_count + 2'd1;
       if (unit_count == 2'd3) begin
         unit_valid_next = 1'b0;
@@ -653,7 +802,7 @@ module mdet_sequencer (
   // release the inverse after the last U read, keep the row's tone
   // The hub takes the clamp flag with the first column, which the W0 issue
   // of the third unit sends before this.
-  assign inverse_release = unit_valid & unit_column & (unit_sub == 3'd3) & (unit_count == 2'd3);
+  assign inverse_release = unit_valid & unit_column & (unit_sub == 3'd3) & (unit_count == 2'd3) & ~stall;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -678,7 +827,10 @@ module mdet_sequencer (
     end
   end
 
-  // W row write: at once while building, in cycles 8 and 9 of a data slot
+  // W row write: at once while building, from slot cycle 8 of a data slot
+  // A take's two W reads come first, so each half waits for a free cycle.
+  assign row_free = ~take_data & ~take_last;
+
   always_comb begin
     row_state_next = row_state;
     case (row_state)
@@ -693,12 +845,14 @@ module mdet_sequencer (
         end
       end
       ROW_READY: begin
-        if (mode == MODE_BUILD || (slot_busy && slot_cycle == 4'd8)) begin
+        if (row_free && (mode == MODE_BUILD || (slot_busy && slot_cycle >= 4'd8))) begin
           row_state_next = ROW_SECOND;
         end
       end
       default: begin
-        row_state_next = ROW_IDLE;
+        if (row_free) begin
+          row_state_next = ROW_IDLE;
+        end
       end
     endcase
   end
@@ -716,7 +870,7 @@ module mdet_sequencer (
       build_rows <= 9'd0;
     end else if (ltf_go && head_first) begin
       build_rows <= 9'd0;
-    end else if (mode == MODE_BUILD && row_state == ROW_SECOND) begin
+    end else if (mode == MODE_BUILD && row_state == ROW_SECOND && row_free) begin
       build_rows <= build_rows + 9'd1;
     end
   end
@@ -728,20 +882,20 @@ module mdet_sequencer (
       queue_gram <= 4'd0;
       queue_done <= 4'd0;
     end else begin
-      if (slot_busy && slot_cycle == 4'd15 && do_update && update_refresh) begin
+      if (slot_busy && slot_cycle == 4'd15 && !stall && do_update && update_refresh) begin
         queue_push <= queue_push + 4'd1;
       end
       if (launch && !column_go && gram_start && mode == MODE_DATA) begin
         queue_gram <= queue_gram + 4'd1;
       end
-      if (row_state == ROW_SECOND && mode == MODE_DATA) begin
+      if (row_state == ROW_SECOND && row_free && mode == MODE_DATA) begin
         queue_done <= queue_done + 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (slot_busy && slot_cycle == 4'd15 && do_update && update_refresh) begin
+    if (slot_busy && slot_cycle == 4'd15 && !stall && do_update && update_refresh) begin
       queue[queue_push[2:0]] <= {update_parity, update_tone};
     end
   end
@@ -761,8 +915,8 @@ module mdet_sequencer (
       .do_equalize_next    (do_equalize_next),
       .do_predict_next     (do_predict_next),
       .do_update_next      (do_update_next),
-      .equalize_tone_next  (equalize_tone_next),
-      .predict_tone_next   (predict_tone_next),
+      .equalize_step_next  (equalize_step_next),
+      .stage_e_tone_next   (stage_e_tone_next),
       .update_tone_next    (update_tone_next),
       .tail_next           (tail_next),
       .tail_tone_next      (tail_tone_next),
@@ -867,8 +1021,8 @@ module mdet_sequencer_port (
   input  logic       do_equalize_next,
   input  logic       do_predict_next,
   input  logic       do_update_next,
-  input  logic [7:0] equalize_tone_next,
-  input  logic [7:0] predict_tone_next,
+  input  logic [2:0] equalize_step_next,
+  input  logic [7:0] stage_e_tone_next,
   input  logic [7:0] update_tone_next,
   input  logic [1:0] tail_next,
   input  logic [7:0] tail_tone_next,
@@ -933,8 +1087,11 @@ module mdet_sequencer_port (
   logic       do_equalize;
   logic       do_predict;
   logic       do_update;
-  logic [7:0] equalize_tone;
-  logic [7:0] predict_tone;
+  logic [2:0] equalize_step;
+  logic       stall;
+  logic       take_last;
+  logic [7:0] take_tone;
+  logic [7:0] stage_e_tone;
   logic [7:0] update_tone;
   logic [1:0] tail;
   logic [7:0] tail_tone;
@@ -962,6 +1119,8 @@ module mdet_sequencer_port (
       do_equalize <= 1'b0;
       do_predict <= 1'b0;
       do_update <= 1'b0;
+      equalize_step <= 3'd0;
+      take_last <= 1'b0;
       tail <= 2'd0;
       ltf_busy <= 1'b0;
       ltf_cycle <= 3'd0;
@@ -977,6 +1136,8 @@ module mdet_sequencer_port (
       do_equalize <= do_equalize_next;
       do_predict <= do_predict_next;
       do_update <= do_update_next;
+      equalize_step <= equalize_step_next;
+      take_last <= take_data;
       tail <= tail_next;
       ltf_busy <= ltf_busy_next;
       ltf_cycle <= ltf_cycle_next;
@@ -989,8 +1150,8 @@ module mdet_sequencer_port (
 
   always_ff @(posedge clk) begin
     row_tone <= row_tone_next;
-    equalize_tone <= equalize_tone_next;
-    predict_tone <= predict_tone_next;
+    take_tone <= head_tone;
+    stage_e_tone <= stage_e_tone_next;
     update_tone <= update_tone_next;
     tail_tone <= tail_tone_next;
     ltf_tone <= ltf_tone_next;
@@ -1003,28 +1164,31 @@ module mdet_sequencer_port (
     unit_bank <= unit_bank_next;
   end
 
-  // W row write: at once while building, in cycles 8 and 9 of a data slot
+  // W row write: at once while building, from slot cycle 8 of a data slot
   logic w_row_write;
 
-  assign w_row_write = ((row_state == ROW_READY) & (build | (slot_busy & (slot_cycle == 4'd8)))) | (row_state == ROW_SECOND);
+  assign w_row_write = ((row_state == ROW_READY) & (build | (slot_busy & (slot_cycle >= 4'd8)))) | (row_state == ROW_SECOND);
   assign w_row_half = (row_state == ROW_SECOND);
 
-  // W memory port
+  // W memory port: a take's two reads, then row writes
   always_comb begin
     w_enable = 1'b0;
     w_write = 1'b0;
     w_address = {head_tone, 1'b0};
     if (take_data) begin
       w_enable = 1'b1;
-    end else if (slot_busy && slot_cycle == 4'd1 && do_equalize) begin
+    end else if (take_last) begin
       w_enable = 1'b1;
-      w_address = {equalize_tone, 1'b1};
+      w_address = {take_tone, 1'b1};
     end else if (w_row_write) begin
       w_enable = 1'b1;
       w_write = 1'b1;
       w_address = {row_tone, w_row_half};
     end
   end
+
+  // the slot stands still while a take's entries issue
+  assign stall = (equalize_step != 3'd0);
 
   // H memory port
   always_comb begin
@@ -1040,25 +1204,20 @@ module mdet_sequencer_port (
       h_enable = 1'b1;
       h_write = 1'b1;
       h_address = {ltf_tone, ltf_cycle == 3'd7};
-    end else if (slot_busy && do_predict && (slot_cycle == 4'd2 || slot_cycle == 4'd3)) begin
+    end else if (tail != 2'd0) begin
       h_enable = 1'b1;
-      h_address = {predict_tone, slot_cycle == 4'd3};
-      h_read_target = TARGET_ROW;
-    end else if (slot_busy && do_update && (slot_cycle == 4'd7 || slot_cycle == 4'd8)) begin
+      h_write = 1'b1;
+      h_address = {tail_tone, tail[1]};
+      h_write_track = 1'b1;
+    end else if (!stall && slot_busy && do_update && (slot_cycle == 4'd7 || slot_cycle == 4'd8)) begin
       h_enable = 1'b1;
       h_address = {update_tone, slot_cycle == 4'd8};
       h_read_target = TARGET_ROW;
-    end else if (slot_busy && do_update && slot_cycle == 4'd15) begin
+    end else if (!stall && slot_busy && do_equalize && (slot_cycle == 4'd14 || slot_cycle == 4'd15)) begin
       h_enable = 1'b1;
-      h_write = 1'b1;
-      h_address = {update_tone, 1'b0};
-      h_write_track = 1'b1;
-    end else if (tail[1]) begin
-      h_enable = 1'b1;
-      h_write = 1'b1;
-      h_address = {tail_tone, 1'b1};
-      h_write_track = 1'b1;
-    end else if (load_valid && (load_phase == 2'd0 || load_phase == 2'd1)) begin
+      h_address = {stage_e_tone, slot_cycle == 4'd15};
+      h_read_target = TARGET_ROW;
+    end else if (!stall && load_valid && (load_phase == 2'd0 || load_phase == 2'd1)) begin
       h_enable = 1'b1;
       h_address = {load_tone, load_phase == 2'd1};
       h_read_target = load_bank ? TARGET_ROW : TARGET_WORK;
@@ -1095,10 +1254,11 @@ module mdet_sequencer_port (
     early_bank = unit_next_bank;
     early_first = 1'b1;
     early_last = 1'b1;
-    if (slot_busy && do_equalize && slot_cycle >= 4'd1 && slot_cycle <= 4'd4) begin
+    if (stall) begin
       early_valid = 1'b1;
-      early_first = (slot_cycle == 4'd1);
-      early_last = (slot_cycle == 4'd4);
+      early_index = {3'd0, equalize_step[1:0] - 2'd1};
+      early_first = (equalize_step == 3'd1);
+      early_last = (equalize_step == 3'd4);
     end else if (slot_busy && do_predict && slot_cycle >= 4'd5 && slot_cycle <= 4'd8) begin
       early_valid = 1'b1;
       early_op = OP_PREDICT;

@@ -13,6 +13,7 @@ module mdet_tone_buffer (
   output logic         tone_valid,
   input  logic         tone_ready,
   output logic [117:0] tone_record,
+  output logic         tone_alone,
   output logic         buffer_empty
 );
 
@@ -22,6 +23,7 @@ module mdet_tone_buffer (
   // two-deep prefetch in front of the SRAM queue.
   logic         head_valid;
   logic [117:0] head_record;
+  logic         head_alone;
   logic         read_valid;
   logic [117:0] read_record;
   logic         read_pending;
@@ -61,6 +63,9 @@ module mdet_tone_buffer (
   assign pop = tone_valid & tone_ready;
   assign buffer_empty = stored_none;
 
+  // flag a tone that came in while no tone was stored
+  assign tone_alone = bypass | (head_valid & head_alone);
+
   // flag the level at which one more tone fills the buffer
   // Waiting tones are the stored ones plus the one in the input register.
   // The input stage keeps tin_ready low at 512 from this flag.
@@ -84,10 +89,14 @@ module mdet_tone_buffer (
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       head_valid <= 1'b0;
+      head_alone <= 1'b0;
       read_valid <= 1'b0;
       read_pending <= 1'b0;
     end else begin
       head_valid <= head_hold | head_from_read | head_from_input;
+      if (head_from_read || head_from_input) begin
+        head_alone <= head_from_input;
+      end
       read_valid <= read_pending | (read_valid & head_hold);
       read_pending <= sram_read;
     end
