@@ -115,7 +115,7 @@ The lanes work in slots, one slot per data tone. The slot of tone t+1 equalizes 
    * - 6 to 9
      - predict tone t, entries 0 to 3
      - 7 and 8: update reads of tone t-1
-     - from 8: write of a rebuilt W row, when one is ready
+     - 8 and 9: write of a rebuilt W row, when one is ready
    * - 10 to 13
      - update tone t-1, streams 0 to 3
      - 10 and 11: reads of the refresh unit's tone
@@ -150,7 +150,7 @@ A data tone that arrives while a slot is running is equalized at once rather tha
 
 The buffer flags its head tone when the tone came in to an empty buffer, and the flag stays while later tones arrive behind it, so such a tone is taken as soon as the other rules let it. Tones that came in behind others are taken only at slot starts, and never hold a slot.
 
-The take uses the W port in the take cycle and the next, and the multiplier in the four cycles after those. The slot's control issues each multiplier step one cycle before the multiplier runs it, and in the four cycles after the take it issues the equalization's entries instead and stands still. Every action of the slot that falls in the cycle after the take or later therefore comes exactly four cycles later: the multiplier steps and their operands, the U entries, the H accesses, the refresh unit's launch, steps and release, the earliest cycle of a row write, the update's entry into the refresh queue and the start of the update write. Results that are already in flight in the take cycle, such as an H read, a product or a rounding, arrive on time and wait in their registers, which nothing else loads during the hold. A tone taken in the fourth cycle after a take holds the slot for four more cycles. In the table, c is the take cycle, the slot's control is at slot cycle s in it, and step n is the last slot step that the multiplier runs before the take.
+The take uses the W port in the take cycle and the next, and the multiplier in the four cycles after those. The slot's control issues each multiplier step one cycle before the multiplier runs it, and in the four cycles after the take it issues the equalization's entries instead and stands still. Every action of the slot that falls in the cycle after the take or later therefore comes exactly four cycles later: the multiplier steps and their operands, the U entries, the H accesses, the refresh unit's launch, steps and release, the row write, the update's entry into the refresh queue and the start of the update write. Results that are already in flight in the take cycle, such as an H read, a product or a rounding, arrive on time and wait in their registers, which nothing else loads during the hold. A tone taken in the fourth cycle after a take holds the slot for four more cycles. In the table, c is the take cycle, the slot's control is at slot cycle s in it, and step n is the last slot step that the multiplier runs before the take.
 
 .. list-table:: Tone taken in cycle c of a running slot
    :header-rows: 1
@@ -202,7 +202,7 @@ The slot's sums resume unchanged, because each lane has a second accumulator for
 
 A tone's index and output markers travel with its equalization and reach the output stage 8 cycles after its take. Each lane keeps the gain from W word 0 at its last equalize step, because a take four cycles later reads the next tone's word into the same register. The slicer takes the pilot flag of the tone whose stream it slices, and the four decisions enter the decision queue 9 cycles after the take. Each lane keeps the samples of the last three tones taken, and at a slot start it picks the predicted tone's sample by the number of tones equalized ahead. The sequencer keeps the tone index, refresh flag and symbol parity of up to two tones ahead until their slots.
 
-A rebuilt W row is written from slot cycle 8 on, half 0 and then half 1, each in the first cycle in which the W port is free. Only the two equalization reads of a take use the port, in the take cycle and the next, and takes are at least four cycles apart, so each half waits at most two cycles.
+A rebuilt W row is written in slot cycles 8 and 9, half 0 and then half 1, moved by any hold. Only the two equalization reads of a take use the port otherwise, in the take cycle and the next, and they come first. A half that meets one of them is written in the next free cycle, and takes are at least four cycles apart, so each half waits at most two cycles.
 
 A core reset during an equalization or a held slot clears the slot, its holds, the equalization and the queues at once. The held sums and queued samples need no reset, because nothing reads them without a valid step. Every tone in flight is dropped as in any other reset, and the lanes start idle.
 

@@ -264,6 +264,8 @@ module mdet_sequencer (
   logic       quiet;
   logic       ltf_go;
   logic       row_free;
+  logic       row_due;
+  logic       row_deferred;
 
   // refresh share: tone r in data symbol s when r mod M = s mod M
   // M = 8 leaves no refresh unit to spare, so packets below 32 tones use 16.
@@ -827,9 +829,19 @@ module mdet_sequencer (
     end
   end
 
-  // W row write: at once while building, from slot cycle 8 of a data slot
-  // A take's two W reads come first, so each half waits for a free cycle.
+  // W row write: at once while building, in cycles 8 and 9 of a data slot
+  // A take's two W reads come first, so a half that meets one waits for
+  // the next free cycle.
   assign row_free = ~take_data & ~take_last;
+  assign row_due = (mode == MODE_BUILD) | (slot_busy & (slot_cycle == 4'd8)) | row_deferred;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      row_deferred <= 1'b0;
+    end else begin
+      row_deferred <= (row_state == ROW_READY) & row_due & ~row_free;
+    end
+  end
 
   always_comb begin
     row_state_next = row_state;
@@ -845,7 +857,7 @@ module mdet_sequencer (
         end
       end
       ROW_READY: begin
-        if (row_free && (mode == MODE_BUILD || (slot_busy && slot_cycle >= 4'd8))) begin
+        if (row_free && row_due) begin
           row_state_next = ROW_SECOND;
         end
       end
@@ -1164,10 +1176,21 @@ module mdet_sequencer_port (
     unit_bank <= unit_bank_next;
   end
 
-  // W row write: at once while building, from slot cycle 8 of a data slot
+  // W row write: at once while building, in cycles 8 and 9 of a data slot
+  logic w_row_due;
+  logic w_row_deferred;
   logic w_row_write;
 
-  assign w_row_write = ((row_state == ROW_READY) & (build | (slot_busy & (slot_cycle >= 4'd8)))) | (row_state == ROW_SECOND);
+  assign w_row_due = build | (slot_busy & (slot_cycle == 4'd8)) | w_row_deferred;
+  assign w_row_write = ((row_state == ROW_READY) & w_row_due) | (row_state == ROW_SECOND);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      w_row_deferred <= 1'b0;
+    end else begin
+      w_row_deferred <= (row_state == ROW_READY) & w_row_due & (take_data | take_last);
+    end
+  end
   assign w_row_half = (row_state == ROW_SECOND);
 
   // W memory port: a take's two reads, then row writes
