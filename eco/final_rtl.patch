@@ -1,7 +1,7 @@
 --- a/rtl/mdet.sv
 +++ b/rtl/mdet.sv
-@@ -227,6 +227,7 @@
-     .tone_record     (tone_record),
+@@ -231,6 +231,7 @@
+     .tone_alone      (tone_alone),
      .noise           (noise),
      .mu              (mu),
 +    .pilot_mu        (pilot_mu),
@@ -10,7 +10,7 @@
      .ltf_take        (ltf_take),
 --- a/rtl/mdet_sequencer.sv
 +++ b/rtl/mdet_sequencer.sv
-@@ -12,6 +12,7 @@
+@@ -13,6 +13,7 @@
    // settings
    input  logic [15:0]  noise,
    input  logic [3:0]   mu,
@@ -18,7 +18,7 @@
    input  logic         refresh_share,
    input  logic [7:0]   out_gain [4],
  
-@@ -106,6 +107,8 @@
+@@ -108,6 +109,8 @@
    logic [1:0] packet_mod;
    logic [15:0] packet_noise;
    logic [4:0] packet_track_shift;
@@ -27,17 +27,24 @@
    logic       packet_share;
    logic [7:0] packet_out_gain [4];
    logic [3:0] data_symbol;
-@@ -121,6 +124,9 @@
-   logic       equalize_pilot;
-   logic       equalize_sym_last;
-   logic       equalize_pkt_last;
-+  logic [1:0] equalize_known;
-+  logic [1:0] equalize_pilot_sign;
+@@ -154,10 +157,16 @@
+   logic       flight_pilot [2];
+   logic       flight_sym_last [2];
+   logic       flight_pkt_last [2];
++  logic [1:0] flight_known [2];
++  logic [1:0] flight_pilot_sign [2];
+ 
+   // decisions of the tones equalized and not yet predicted
+   logic signed [11:0] decided_re [3][4];
+   logic signed [11:0] decided_im [3][4];
++  logic [1:0] result_known;
++  logic [1:0] result_pilot_sign;
++  logic       decided_known [3];
 +  logic       predict_known;
-   logic [7:0] predict_tone;
-   logic [7:0] update_tone;
-   logic       update_refresh;
-@@ -264,6 +270,8 @@
+   logic [1:0] decided_push;
+   logic [1:0] decided_pop;
+ 
+@@ -314,6 +323,8 @@
        packet_mod <= 2'd0;
        packet_noise <= 16'd0;
        packet_track_shift <= 5'd0;
@@ -46,7 +53,7 @@
        packet_share <= 1'b0;
        for (int k = 0; k < 4; k++) begin
          packet_out_gain[k] <= 8'd0;
-@@ -273,6 +281,8 @@
+@@ -323,6 +334,8 @@
        packet_mod <= tone_record[108:107];
        packet_noise <= noise;
        packet_track_shift <= ((mu >= 4'd2) && (mu <= 4'd12)) ? 5'd13 + 5'(mu) : 5'd25;
@@ -55,7 +62,7 @@
        packet_share <= refresh_share;
        for (int k = 0; k < 4; k++) begin
          packet_out_gain[k] <= out_gain[k];
-@@ -283,7 +293,6 @@
+@@ -333,7 +346,6 @@
    assign nsts = packet_nsts;
    // pilots are BPSK whatever the data constellation
    assign modulation = equalize_pilot ? 2'd0 : packet_mod;
@@ -63,51 +70,64 @@
    assign filter_noise = packet_noise;
    assign result_nsts = packet_nsts;
    assign result_out_gain = packet_out_gain;
-@@ -388,6 +397,9 @@
-       equalize_pilot <= head_pilot;
-       equalize_sym_last <= head_sym_last;
-       equalize_pkt_last <= head_pkt_last;
-+      equalize_known[0] <= head_pilot & packet_pilot_track;
-+      equalize_known[1] <= head_pilot & packet_pilot_track & packet_nsts[0];
-+      equalize_pilot_sign <= tone_record[113:112];
+@@ -570,6 +582,9 @@
+       flight_pilot[flight_write] <= head_pilot;
+       flight_sym_last[flight_write] <= head_sym_last;
+       flight_pkt_last[flight_write] <= head_pkt_last;
++      flight_known[flight_write][0] <= head_pilot & packet_pilot_track;
++      flight_known[flight_write][1] <= head_pilot & packet_pilot_track & packet_nsts[0];
++      flight_pilot_sign[flight_write] <= tone_record[113:112];
      end
-     if (advance_go) begin
-       update_refresh <= stage_p_refresh;
-@@ -469,7 +481,14 @@
-   logic signed [11:0] predict_im [4];
-   logic signed [11:0] track_re [4];
-   logic signed [11:0] track_im [4];
-+  logic signed [11:0] known_re [2];
+     if (flight[6]) begin
+       equalize_pilot <= flight_pilot[flight_read];
+@@ -599,10 +614,32 @@
+     end
+   end
  
 +  // known pilot values, stream k in bit k, 0 for +1
-+  assign known_re[0] = equalize_pilot_sign[0] ? -12'sd512 : 12'sd512;
-+  assign known_re[1] = equalize_pilot_sign[1] ? -12'sd512 : 12'sd512;
++  // Keep them with the word, because a take two on reuses the entry.
++  logic signed [11:0] known_re [2];
++
++  always_ff @(posedge clk) begin
++    if (result_valid) begin
++      result_known <= flight_known[flight_read];
++      result_pilot_sign <= flight_pilot_sign[flight_read];
++    end
++  end
++
++  assign known_re[0] = result_pilot_sign[0] ? -12'sd512 : 12'sd512;
++  assign known_re[1] = result_pilot_sign[1] ? -12'sd512 : 12'sd512;
 +
 +  // A traveling pilot replaces the real part of the decision alone, since
 +  // pilots are sliced as BPSK and their imaginary decisions are already zero.
    always_ff @(posedge clk) begin
-     if (take_data) begin
-       for (int a = 1; a < 4; a++) begin
-@@ -484,6 +503,22 @@
-         track_re[k] <= predict_re[k];
-         track_im[k] <= predict_im[k];
-       end
+     if (flight[8]) begin
+       decided_re[decided_push] <= decision_all_re;
+       decided_im[decided_push] <= decision_all_im;
++      decided_known[decided_push] <= result_known[0];
 +      for (int k = 0; k < 2; k++) begin
-+        if (equalize_known[k]) begin
-+          predict_re[k] <= known_re[k];
++        if (result_known[k]) begin
++          decided_re[decided_push][k] <= known_re[k];
 +        end
 +      end
-+    end
-+  end
-+
+     end
+   end
+ 
+@@ -631,6 +668,17 @@
+     end
+   end
+ 
 +  // step size of the tone in update, pilot step for a known pilot
 +  always_ff @(posedge clk or negedge core_rst_n) begin
 +    if (!core_rst_n) begin
 +      predict_known <= 1'b0;
 +      track_shift <= 5'd0;
 +    end else if (advance_go) begin
-+      predict_known <= equalize_known[0];
++      predict_known <= decided_known[decided_pop];
 +      track_shift <= predict_known ? packet_pilot_shift : packet_track_shift;
-     end
-   end
- 
++    end
++  end
++
+   // broadcast the operand that every lane multiplies two cycles later
+   // A slot that starts without a take predicts in its next cycle, before
+   // its decisions reach predict_re, so its first one comes from the queue.
