@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. A second reading of the plan and the requirements added the cases R1 to R6, and the plan's later changes were reviewed again in the same way: the 16-cycle slot and the training sign gave the cases S1 to S12, and the move of the W computation into the lanes gave T1 to T5. Every accepted finding was fixed in the specification, and no requirement was eased.
+The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. A second reading of the plan and the requirements added the cases R1 to R6, and the plan's later changes were reviewed again in the same way: the 16-cycle slot and the training sign gave the cases S1 to S12, and the move of the W computation into the lanes gave T1 to T5. The preemptive slot schedule, which answers R5, was reviewed from the requirements and the specification alone and gave P1 to P12. Every accepted finding was fixed in the specification, and no requirement was eased.
 
-The last column names the test or run that covers each finding. Closed means that run exists and passes at commit dd11c6d (``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants``); a finding whose run does not exist yet, does not pass or does not show the case is marked open.
+The last column names the test or run that covers each finding. Closed means that run exists and passes at commit dd11c6d (``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants``); a finding whose run does not exist yet, does not pass or does not show the case is marked open. R5 and P1 to P12 are judged at commit 5aa84c0 with ``signoff run signoff/mdet.toml --only design,bench,coverage,mutants`` and the ``latency_pair`` run.
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +114,9 @@ The last column names the test or run that covers each finding. Closed means tha
    * - R5
      - A tone accepted 10 cycles into a slot waits for the slot to end and leaves 20 cycles after its input although the buffer is empty.
      - medium
-     - No fix yet. The latency limit is met for a tone that finds the lanes idle. Preempting a slot for equalization needs a second accumulator set and a change of the memory schedule in every lane.
-     - bench run ``latency`` measures idle-lane latency only
-     - open
+     - A tone that came in to an empty buffer is equalized at once in any cycle of a slot, which holds for the four cycles, and the output stage lost a register. Tones taken at once leave after 10 cycles, and a tone 1 to 3 cycles behind a take after 13 to 11. Two tones ahead (up to 25) and tones faster than 16 cycles a tone remain misses, stated in the specification.
+     - bench run ``latency``: ``latency_cycles`` 13, offsets 1 to 16 give 13, 12, 11 and then 10; ``latency_pair`` gives 13, 12, 11, 10
+     - closed
    * - R6
      - A deferred update copies the shift register when the core leaves reset, so bytes shifted in after the update pulse are applied.
      - medium
@@ -225,3 +225,75 @@ The last column names the test or run that covers each finding. Closed means tha
      - No fix. The specification states the input level that the receiver's gain control must hold. A per-tone exponent in W's spare bits would remove it, at the cost of a variable shift in the latency path.
      - none
      - open
+   * - P1
+     - A take at slot cycles 8 to 11 would let the prediction of tone t load the error register before the update of tone t-1 has read it in streams 1 to 3.
+     - high
+     - The update reads an error register of its own, loaded from the prediction error at the slot start, as the RTL already did. The specification now states it.
+     - bench runs ``latency`` and ``latency_pair``, which take tones in every slot cycle, words compared with the model
+     - closed
+   * - P2
+     - A head tone that waits for its rebuilt row stops the lanes for good, because no slot runs without a tone inside a packet.
+     - high
+     - While the head tone waits for its row, the sequencer starts slots that only refresh, as the RTL already did. The specification and the interface now state it.
+     - bench runs ``workload``, ``streams`` and ``corner``, which start such slots
+     - closed
+   * - P3
+     - A rebuilt tone needs 32 refresh cycles, not 30, so M = 8 runs at full load and misses deadlines at N_ST 24 to 29.
+     - high
+     - MDET uses M = 16 below 32 tones, in the RTL and the model. The budget now reads 32 cycles.
+     - none in the bench, which has no packet below 56 tones; scratch runs at 26 and 30 tones with random gaps matched the model
+     - open
+   * - P4
+     - A tone waiting for the spacing rule loses its take when a later tone arrives, and leaves after 24 cycles with the buffer empty at its input.
+     - medium
+     - The buffer flags a head tone that came in to an empty buffer, and the sequencer takes it whatever waits behind it.
+     - none in the bench, which never sends a third tone behind a waiting one
+     - open
+   * - P5
+     - The latency table was keyed to the previous tone's input edge, so edges 0, 2 and 5 give 14 where it gave 12.
+     - medium
+     - The table is keyed to the previous take (wait 4 less the distance), and with P7 the worst wait gives 13.
+     - bench runs ``latency`` and ``latency_pair`` for the pairs; the case with three tones is not sent
+     - open
+   * - P6
+     - The bound with two tones ahead was given as 28 cycles.
+     - medium
+     - The bound is 15 cycles of wait after the input edge, now 25 cycles with the shorter output path.
+     - none in the bench
+     - open
+   * - P7
+     - A tone one cycle behind a tone taken at once leaves after 14 cycles, and the lane-to-output path had no budget.
+     - high
+     - The output stage scales the lanes' streams straight away. The specification budgets the path at 7.24 of 8.333 ns at the slow corner, so the tone leaves after 13 cycles.
+     - bench runs ``latency`` (offset 1) and ``latency_pair`` (spacing 1) give 13; the path's timing is not yet checked after placement
+     - open
+   * - P8
+     - The arrival rule, per-tone refresh readiness and ``tout_ready`` high narrow the requirement's condition. Tones every 12 cycles leave after 15, 19 and 23 cycles from the eighth on.
+     - medium
+     - The condition is kept as the requirement gives it. The specification and the interface list the misses with their numbers (14, 18 and 22 from the eighth tone, growing by 4), and the input rule as a description of the input that meets the limit.
+     - none in the bench
+     - open
+   * - P9
+     - The outcome of data tones sent after a core reset in mid-packet was not given.
+     - low
+     - The interface states that each gives one word whose contents are undefined until the next ``tin_first``.
+     - none in the bench, which sends the next case from its first tone
+     - open
+   * - P10
+     - The take rule called a filter ready while its rebuilt row was still being computed.
+     - low
+     - Reworded: no rebuild of the tone has started without its row being written.
+     - none needed
+     - closed
+   * - P11
+     - The tables of a take during a slot disagreed for two takes four cycles apart.
+     - low
+     - The table now shows the slot's control, and a take in the fourth cycle after a take holds the slot for four more cycles.
+     - bench run ``latency`` (offset 4, a take in the last cycle of the slot's own hold)
+     - closed
+   * - P12
+     - The shortened refresh deadline was tied to two tones ahead, where it applies to every tone taken ahead.
+     - low
+     - Reworded: one slot less for the only tone ahead, two for the second.
+     - none needed
+     - closed

@@ -46,14 +46,22 @@ The patch changes the sequencer and connects the ring's ``PILOT_MU`` field to it
      - 5
      - packet start
      - 13 + ``PILOT_MU``, or 25 where ``PILOT_MU`` lies outside 2 to 12
-   * - ``equalize_known``
-     - 2
+   * - ``flight_known``
+     - 2 a take
      - tone taken
-     - bit k set for a pilot tone with pilot tracking on, bit 1 only at N_STS 2
-   * - ``equalize_pilot_sign``
-     - 2
+     - bit k set for a pilot tone with pilot tracking on, bit 1 only at N_STS 2, kept with the tone's other markers until its word
+   * - ``flight_pilot_sign``
+     - 2 a take
      - tone taken
      - bits 1:0 of ``tin_pilot_value``
+   * - ``result_known``, ``result_pilot_sign``
+     - 4
+     - word to the output stage
+     - the two fields above for the tone whose decisions enter the decision queue in the next cycle
+   * - ``decided_known``
+     - 1 an entry
+     - decisions queued
+     - bit 0 of ``result_known``, kept beside the tone's decisions
    * - ``predict_known``
      - 1
      - slot start
@@ -63,7 +71,7 @@ The patch changes the sequencer and connects the ring's ``PILOT_MU`` field to it
      - slot start
      - rounding shift of the tone in update, ``packet_pilot_shift`` or ``packet_track_shift``
 
-At a slot start the decisions of the tone equalized in the previous slot move into the prediction registers, and the known values replace them there for streams 0 and 1, so the prediction and the update of that tone both use them. The imaginary decisions need no change, because a pilot tone is sliced as BPSK and its imaginary decision is already zero. The replacement adds one AND-OR level in front of the 24 registers of those two real parts. ``track_shift`` was a wire from ``packet_track_shift`` and is now a register loaded at each slot start, so the lanes still see it from a flip-flop.
+A tone's decisions enter the base revision's decision queue 9 cycles after its take, and the known values replace them there for streams 0 and 1, so the prediction and the update of that tone both use them, whether the tone was taken at its slot's start or ahead of it. The flags and signs travel with the tone's markers and are copied when its word goes to the output stage, because a take two later reuses the marker entry before the decisions are queued. The imaginary decisions need no change, because a pilot tone is sliced as BPSK and its imaginary decision is already zero. The replacement adds one AND-OR level in front of the queue's registers of the two real parts. ``track_shift`` was a wire from ``packet_track_shift`` and is now a register loaded at each slot start, so the lanes still see it from a flip-flop.
 
 Building and checking
 ---------------------
@@ -213,11 +221,11 @@ Pilot tracking changes 7 of the 224 words of ``final_pilots`` and 51 of the 1,35
      - 16
    * - ``latency_cycles``
      - 13
-     - 11
+     - 13
    * - ``filter_ready_cycles``
      - 9,600
-     - 8,804
+     - 8,803
 
-All twelve runs pass on the patched copy. Each of four changes to the new logic, made by hand in copies of the patched RTL, fails the ``traveling`` run: pilot tracking at every stream count, a known value for stream 1 at N_STS 1, the pilot step not used, and ``PILOT_MU`` taken without its range. On the unpatched RTL the ``backpressure``, ``ring_reset``, ``refresh`` and ``traveling`` runs fail at the first word after a pilot update has reached a rebuilt filter, and the other eight pass.
+All twelve runs pass on the patched copy, and they pass again with the patch rebased on the preemptive slot schedule (``make final-bench`` at commit 5aa84c0, 16 of 16 items), where the unpatched RTL still fails the ``backpressure``, ``ring_reset``, ``refresh`` and ``traveling`` runs and passes the other eight. Each of four changes to the new logic, made by hand in copies of the patched RTL, fails the ``traveling`` run: pilot tracking at every stream count, a known value for stream 1 at N_STS 1, the pilot step not used, and ``PILOT_MU`` taken without its range. On the unpatched RTL the ``backpressure``, ``ring_reset``, ``refresh`` and ``traveling`` runs fail at the first word after a pilot update has reached a rebuilt filter, and the other eight pass.
 
-``signoff run signoff/mdet_final.toml --only coverage,mutants`` passes with 99.9% of lines (1,769 of 1,771) and 98.9% of branches covered, and 29 of 30 mutants caught over all modules and 16 of 20 in control logic. The default draw puts no mutant in the new logic, and its five survivors are those of the base revision, argued in :doc:`verification` under Mutant survivors.
+Before that rebase, ``signoff run signoff/mdet_final.toml --only coverage,mutants`` passed with 99.9% of lines (1,769 of 1,771) and 98.9% of branches covered, and 29 of 30 mutants caught over all modules and 16 of 20 in control logic. The default draw put no mutant in the new logic, and its five survivors were those of the base revision, argued in :doc:`verification` under Mutant survivors. Coverage and mutants have not been run on the rebased patch.

@@ -454,7 +454,7 @@ The limit is missed in the cases below, all with the filters ready and the buffe
 
 Two tones ahead is the depth that keeps every pair of tones within the limit. A deeper queue only moves the miss to a later tone, because tones that keep coming faster than 16 cycles a tone always overtake the lanes. Every tone stays within 13 cycles if tones arrive at least two cycles apart and no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both. Tones spread over the symbol time, as the interface asks, keep to it. This rule describes the input that meets the limit and does not narrow it.
 
-Equalization during a slot adds registers to every lane: the equalization accumulator (two components of 35 bits at ``ENTRY_BITS`` 10), the update register (four entries, 80 bits), two more sample entries (48 bits) and the word's gain (8 bits). The sequencer adds the decision queue (three entries of four decisions, 288 bits), the entries of the two tones ahead and of the two equalizations in flight (about 50 bits), and the take counter with its copies in the four lane ports. The output stage loses its input register (171 bits). That is about 1,100 flip-flops more and, with their multiplexers, about 2,000 cells, 2.5% of the 84,919 logic cells of run 017. The outline stays as frozen, so the utilization rises from 47.9% to about 49%. The accumulator's start still chooses among the initial value, the running sum and the slot accumulator, with the choice made from registers, so the accumulator path gets no added level. The take decision gains terms from registers (the tones ahead, the take counter and the head tone's flag), and it already drives the W address through the bypass, so that path must be checked again after synthesis.
+Equalization during a slot adds registers to every lane: the equalization accumulator (two components of 35 bits at ``ENTRY_BITS`` 10), the update register (four entries, 80 bits), two more sample entries (48 bits) and the word's gain (8 bits). The sequencer adds the decision queue (three entries of four decisions, 288 bits), the entries of the two tones ahead and of the two equalizations in flight (about 50 bits), and the take counter with its copies in the four lane ports. The output stage loses its input register (171 bits). Synthesis gives 87,602 logic cells against 84,596 before the change, 3.6% more, about 1,000 cells more than the estimate of the registers and their multiplexers. The outline stays as frozen, so the utilization rises from 47.9% by about the same share, to about 49.6%, which the floorplan check measures at the next placement. The accumulator's start still chooses among the initial value, the running sum and the slot accumulator, with the choice made from registers, so the accumulator path gets no added level. The take decision gains terms from registers (the tones ahead, the take counter and the head tone's flag), and it already drives the W address through the bypass, so that path must be checked again after placement.
 
 SRAM read
 ^^^^^^^^^
