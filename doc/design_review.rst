@@ -264,7 +264,7 @@ The last column names the test or run that covers each finding. Closed means tha
    * - P7
      - A tone one cycle behind a tone taken at once leaves after 14 cycles, and the lane-to-output path had no budget.
      - high
-     - The output stage scales the lanes' streams straight away. The specification budgets the path at 7.24 of 8.333 ns at the slow corner, so the tone leaves after 13 cycles.
+     - The output stage scales the lanes' streams straight away. The specification budgets the path at 7.81 of 8.333 ns at the slow corner, with the scale timed in the synthesized netlist, so the tone leaves after 13 cycles.
      - bench runs ``latency`` (offset 1) and ``latency_pair`` (spacing 1) give 13; the path's timing is not yet checked after placement
      - open
    * - P8

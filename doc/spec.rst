@@ -464,7 +464,7 @@ The macro's clock-to-output at the slow corner is 6.42 to 6.66 ns, 6.9 ns with t
 Lane to output stage
 ^^^^^^^^^^^^^^^^^^^^
 
-The output stage scales the lanes' stream registers in the cycle after they are loaded, so the wire from each lane to the output stage and the 12 by 9 bit scale share one cycle. Lanes 0 to 2 sit in the upper channel and the output stage in the south-east corner, so the longest of these wires runs from lane 0's west end along the long axis and down across the middle row, about 3.1 mm east and 0.7 mm south. The table budgets that path at the slow corner. The wire figure assumes a ``sg13g2_buf_8`` every 300 um, each driving the 65 fF of its segment (0.161 ns a stage in the kit's slow Liberty, about 13 stages), and the scale figure comes from the scale step synthesized alone with the flow's mapping and timed without wires.
+The output stage scales the lanes' stream registers in the cycle after they are loaded, so the wire from each lane to the output stage and the 12 by 9 bit scale share one cycle. Lanes 0 to 2 sit in the upper channel and the output stage in the south-east corner, so the longest of these wires runs from lane 0's west end along the long axis and down across the middle row, about 3.1 mm east and 0.7 mm south. The table budgets that path at the slow corner with the 5% late derate. The register and scale figures come from the synthesized netlist of the whole block, timed without wires (commit 5aa84c0, worst path from lane 3's stream register to the scaled register). The wire figure assumes a ``sg13g2_buf_8`` every 300 um, each driving the 65 fF of its segment, 0.161 ns a stage in the kit's slow Liberty, about 13 stages.
 
 .. list-table::
    :header-rows: 1
@@ -472,21 +472,19 @@ The output stage scales the lanes' stream registers in the cycle after they are 
    * - Part
      - ns
    * - clock to output of the lane's stream register
-     - 0.45
-   * - repeated wire, 3.8 mm
-     - 2.10
+     - 0.42
    * - output scale, multiply and round
-     - 3.92
-   * - 5% late derate on the cells above
-     - 0.32
+     - 4.71
+   * - repeated wire, 3.8 mm, derated
+     - 2.21
    * - setup of the scaled register
-     - 0.20
+     - 0.22
    * - setup uncertainty
      - 0.25
    * - total, against 8.333
-     - 7.24
+     - 7.81
 
-The path fits with about 1.1 ns to spare, which covers the skew between the lanes' and the output stage's clock branches and some detour around the SRAM rows. The saturation to 12 bits lies between the scaled register and the output register, in the output stage. The output stage's previous input register, which held the streams for a cycle with only wire in front of it, is therefore left out.
+The path fits with about 0.5 ns to spare, which must also cover the skew between the lanes' and the output stage's clock branches and any detour around the SRAM rows, so it must be checked after placement. If it fails there, the scale can move into the lanes, which leaves only the saturation behind the long wire. The saturation to 12 bits lies between the scaled register and the output register, in the output stage. The output stage's previous input register, which held the streams for a cycle with only wire in front of it, is therefore left out.
 
 Floorplan and clocking
 ----------------------
