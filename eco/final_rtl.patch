@@ -129,5 +129,5 @@
 +  end
 +
    // broadcast the operand that every lane multiplies two cycles later
-   // A slot that starts without a take predicts in its next cycle, before
-   // its decisions reach predict_re, so its first one comes from the queue.
+   // It serves the slot cycle of the next cycle, which is the present one
+   // while a take holds the slot. A slot that starts without a take predicts

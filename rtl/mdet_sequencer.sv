@@ -632,8 +632,14 @@ module mdet_sequencer (
   end
 
   // broadcast the operand that every lane multiplies two cycles later
-  // A slot that starts without a take predicts in its next cycle, before
-  // its decisions reach predict_re, so its first one comes from the queue.
+  // It serves the slot cycle of the next cycle, which is the present one
+  // while a take holds the slot. A slot that starts without a take predicts
+  // in its next cycle, before its decisions reach predict_re, so its first
+  // one comes from the queue.
+  logic [3:0] operand_cycle;
+
+  assign operand_cycle = stall ? slot_cycle : slot_cycle + 4'd1;
+
   always_ff @(posedge clk) begin
     operand_re <= '0;
     operand_im <= '0;
@@ -643,19 +649,18 @@ module mdet_sequencer (
     end else if (equalize_step != 3'd0 && equalize_step != 3'd4) begin
       operand_re <= sample_re[equalize_step[1:0]];
       operand_im <= sample_im[equalize_step[1:0]];
-    end else if (slot_busy_next) begin
-      case (slot_cycle_next)
-        4'd5: begin
-          operand_re <= advance_go ? decided_re[decided_pop][0] : predict_re[0];
-          operand_im <= advance_go ? decided_im[decided_pop][0] : predict_im[0];
-        end
-        4'd6, 4'd7, 4'd8: begin
-          operand_re <= predict_re[slot_cycle_next[1:0] - 2'd1];
-          operand_im <= predict_im[slot_cycle_next[1:0] - 2'd1];
+    end else if (slot_go) begin
+      operand_re <= decided_re[decided_pop][0];
+      operand_im <= decided_im[decided_pop][0];
+    end else if (slot_busy) begin
+      case (operand_cycle)
+        4'd5, 4'd6, 4'd7, 4'd8: begin
+          operand_re <= predict_re[operand_cycle[1:0] - 2'd1];
+          operand_im <= predict_im[operand_cycle[1:0] - 2'd1];
         end
         4'd9, 4'd10, 4'd11, 4'd12: begin
-          operand_re <= track_re[slot_cycle_next[1:0] - 2'd1];
-          operand_im <= track_im[slot_cycle_next[1:0] - 2'd1];
+          operand_re <= track_re[operand_cycle[1:0] - 2'd1];
+          operand_im <= track_im[operand_cycle[1:0] - 2'd1];
         end
         default: begin
         end
