@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and who had only the requirements and the plan. Each worked concrete cases through it and reported only faults that they could show. A second reading of the plan and the requirements added the cases R1 to R6, and the plan's later changes were reviewed again in the same way: the 16-cycle slot and the training sign gave the cases S1 to S12, and the move of the W computation into the lanes gave T1 to T5. The preemptive slot schedule, which answers R5, was reviewed from the requirements and the specification alone and gave P1 to P12. Every accepted finding was fixed in the specification, and no requirement was eased.
 
-The last column names the test or run that covers each finding. Closed means that run exists and passes at commit dd11c6d (``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants``); a finding whose run does not exist yet, does not pass or does not show the case is marked open. R5 and P1 to P12 are judged at commit 5aa84c0 with ``signoff run signoff/mdet.toml --only design,bench,coverage,mutants`` and the ``latency_pair`` run.
+The last column names the test or run that covers each finding. Closed means that run exists and passes at commit dd11c6d (``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants``); a finding whose run does not exist yet, does not pass or does not show the case is marked open. R5 and P1 to P12 are judged at commit e001051 with ``signoff run signoff/mdet.toml --only design,bench,coverage,mutants`` and the ``latency_pair`` run.
 
 .. list-table::
    :header-rows: 1
@@ -264,7 +264,7 @@ The last column names the test or run that covers each finding. Closed means tha
    * - P7
      - A tone one cycle behind a tone taken at once leaves after 14 cycles, and the lane-to-output path had no budget.
      - high
-     - The output stage scales the lanes' streams straight away. The specification budgets the path at 7.81 of 8.333 ns at the slow corner, with the scale timed in the synthesized netlist, so the tone leaves after 13 cycles.
+     - The output stage scales the lanes' streams straight away. The specification budgets the path at 7.82 of 8.333 ns at the slow corner, with the scale timed in the synthesized netlist, so the tone leaves after 13 cycles.
      - bench runs ``latency`` (offset 1) and ``latency_pair`` (spacing 1) give 13; the path's timing is not yet checked after placement
      - open
    * - P8

@@ -226,6 +226,6 @@ Pilot tracking changes 7 of the 224 words of ``final_pilots`` and 51 of the 1,35
      - 9,600
      - 8,803
 
-All twelve runs pass on the patched copy, and they pass again with the patch rebased on the preemptive slot schedule (``make final-bench`` at commit 5aa84c0, 16 of 16 items), where the unpatched RTL still fails the ``backpressure``, ``ring_reset``, ``refresh`` and ``traveling`` runs and passes the other eight. Each of four changes to the new logic, made by hand in copies of the patched RTL, fails the ``traveling`` run: pilot tracking at every stream count, a known value for stream 1 at N_STS 1, the pilot step not used, and ``PILOT_MU`` taken without its range. On the unpatched RTL the ``backpressure``, ``ring_reset``, ``refresh`` and ``traveling`` runs fail at the first word after a pilot update has reached a rebuilt filter, and the other eight pass.
+All twelve runs pass on the patched copy, and they pass again with the patch rebased on the preemptive slot schedule (``make final-bench`` at commit e001051, 16 of 16 items), where the unpatched RTL still fails the ``backpressure``, ``ring_reset``, ``refresh`` and ``traveling`` runs and passes the other eight. Each of four changes to the new logic, made by hand in copies of the patched RTL, fails the ``traveling`` run: pilot tracking at every stream count, a known value for stream 1 at N_STS 1, the pilot step not used, and ``PILOT_MU`` taken without its range. On the unpatched RTL the ``backpressure``, ``ring_reset``, ``refresh`` and ``traveling`` runs fail at the first word after a pilot update has reached a rebuilt filter, and the other eight pass.
 
 Before that rebase, ``signoff run signoff/mdet_final.toml --only coverage,mutants`` passed with 99.9% of lines (1,769 of 1,771) and 98.9% of branches covered, and 29 of 30 mutants caught over all modules and 16 of 20 in control logic. The default draw put no mutant in the new logic, and its five survivors were those of the base revision, argued in :doc:`verification` under Mutant survivors. Coverage and mutants have not been run on the rebased patch.

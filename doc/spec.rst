@@ -454,7 +454,7 @@ The limit is missed in the cases below, all with the filters ready and the buffe
 
 Two tones ahead is the depth that keeps every pair of tones within the limit. A deeper queue only moves the miss to a later tone, because tones that keep coming faster than 16 cycles a tone always overtake the lanes. Every tone stays within 13 cycles if tones arrive at least two cycles apart and no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both. Tones spread over the symbol time, as the interface asks, keep to it. This rule describes the input that meets the limit and does not narrow it.
 
-Equalization during a slot adds registers to every lane: the equalization accumulator (two components of 35 bits at ``ENTRY_BITS`` 10), the update register (four entries, 80 bits), two more sample entries (48 bits) and the word's gain (8 bits). The sequencer adds the decision queue (three entries of four decisions, 288 bits), the entries of the two tones ahead and of the two equalizations in flight (about 50 bits), and the take counter with its copies in the four lane ports. The output stage loses its input register (171 bits). Synthesis gives 87,602 logic cells against 84,596 before the change, 3.6% more, about 1,000 cells more than the estimate of the registers and their multiplexers. The outline stays as frozen, so the utilization rises from 47.9% by about the same share, to about 49.6%, which the floorplan check measures at the next placement. The accumulator's start still chooses among the initial value, the running sum and the slot accumulator, with the choice made from registers, so the accumulator path gets no added level. The take decision gains terms from registers (the tones ahead, the take counter and the head tone's flag), and it already drives the W address through the bypass, so that path must be checked again after placement.
+Equalization during a slot adds registers to every lane: the equalization accumulator (two components of 35 bits at ``ENTRY_BITS`` 10), the update register (four entries, 80 bits), two more sample entries (48 bits) and the word's gain (8 bits). The sequencer adds the decision queue (three entries of four decisions, 288 bits), the entries of the two tones ahead and of the two equalizations in flight (about 50 bits), and the take counter with its copies in the four lane ports. The output stage loses its input register (171 bits). Synthesis gives 87,542 logic cells against 84,596 before the change, 3.5% more, about 900 cells more than the estimate of the registers and their multiplexers. The outline stays as frozen, so the utilization rises from 47.9% by about the same share, to about 49.6%, which the floorplan check measures at the next placement. The accumulator's start still chooses among the initial value, the running sum and the slot accumulator, with the choice made from registers, so the accumulator path gets no added level. The take decision gains terms from registers (the tones ahead, the take counter and the head tone's flag), and it already drives the W address through the bypass, so that path must be checked again after placement.
 
 SRAM read
 ^^^^^^^^^
@@ -464,7 +464,7 @@ The macro's clock-to-output at the slow corner is 6.42 to 6.66 ns, 6.9 ns with t
 Lane to output stage
 ^^^^^^^^^^^^^^^^^^^^
 
-The output stage scales the lanes' stream registers in the cycle after they are loaded, so the wire from each lane to the output stage and the 12 by 9 bit scale share one cycle. Lanes 0 to 2 sit in the upper channel and the output stage in the south-east corner, so the longest of these wires runs from lane 0's west end along the long axis and down across the middle row, about 3.1 mm east and 0.7 mm south. The table budgets that path at the slow corner with the 5% late derate. The register and scale figures come from the synthesized netlist of the whole block, timed without wires (commit 5aa84c0, worst path from lane 3's stream register to the scaled register). The wire figure assumes a ``sg13g2_buf_8`` every 300 um, each driving the 65 fF of its segment, 0.161 ns a stage in the kit's slow Liberty, about 13 stages.
+The output stage scales the lanes' stream registers in the cycle after they are loaded, so the wire from each lane to the output stage and the 12 by 9 bit scale share one cycle. Lanes 0 to 2 sit in the upper channel and the output stage in the south-east corner, so the longest of these wires runs from lane 0's west end along the long axis and down across the middle row, about 3.1 mm east and 0.7 mm south. The table budgets that path at the slow corner with the 5% late derate. The register and scale figures come from the synthesized netlist of the whole block, timed without wires (commit e001051, worst path from lane 0's stream register to the scaled register). The wire figure assumes a ``sg13g2_buf_8`` every 300 um, each driving the 65 fF of its segment, 0.161 ns a stage in the kit's slow Liberty, about 13 stages.
 
 .. list-table::
    :header-rows: 1
@@ -472,9 +472,9 @@ The output stage scales the lanes' stream registers in the cycle after they are 
    * - Part
      - ns
    * - clock to output of the lane's stream register
-     - 0.42
+     - 0.39
    * - output scale, multiply and round
-     - 4.71
+     - 4.75
    * - repeated wire, 3.8 mm, derated
      - 2.21
    * - setup of the scaled register
@@ -482,7 +482,7 @@ The output stage scales the lanes' stream registers in the cycle after they are 
    * - setup uncertainty
      - 0.25
    * - total, against 8.333
-     - 7.81
+     - 7.82
 
 The path fits with about 0.5 ns to spare, which must also cover the skew between the lanes' and the output stage's clock branches and any detour around the SRAM rows, so it must be checked after placement. If it fails there, the scale can move into the lanes, which leaves only the saturation behind the long wire. The saturation to 12 bits lies between the scaled register and the output register, in the output stage. The output stage's previous input register, which held the streams for a cycle with only wire in front of it, is therefore left out.
 

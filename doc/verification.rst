@@ -148,7 +148,7 @@ Figures
 
 The latency counts the input transfer edge as edge 0 and gives the number of the edge after which ``tout_valid`` is high, which is one less than the first edge at which the demapper could take the word. A design whose output register drives ``tout_`` after edge 11 prints 11.
 
-The latency limit applies to every tone that finds the filters ready and the buffer empty, including a tone that arrives while a slot is running. The lanes equalize such a tone at once and hold the running slot for the four cycles it takes, so only the four-cycle spacing between takes delays it. On the RTL of commit 5aa84c0 every spaced tone takes 10 cycles, and each offset gave the same latency in all three rounds:
+The latency limit applies to every tone that finds the filters ready and the buffer empty, including a tone that arrives while a slot is running. The lanes equalize such a tone at once and hold the running slot for the four cycles it takes, so only the four-cycle spacing between takes delays it. On the RTL of commit e001051 every spaced tone takes 10 cycles, and each offset gave the same latency in all three rounds:
 
 .. list-table::
    :header-rows: 1
@@ -210,18 +210,18 @@ The draw on commit 8f324d1 (RTL of commit fff1d59, default seed) catches 29 of 3
 
 The draw was repeated on commit f6f306a, whose RTL, bench and configuration are those of 8f324d1, with ``signoff run signoff/mdet.toml -j 2 --only design,bench,coverage,mutants``. It gave the same figures and the same five survivors (6, 91, 99, 107 and 109). The eleven runs took 5.4 s of simulation, coverage stayed at 99.9 % of lines and 98.9 % of branches, and the mutants check took 568 s on two cores.
 
-The draw on commit 5aa84c0, after the preemptive slot schedule, again catches 29 of 30 mutants over all modules and 16 of 20 in control logic, with two more proved equivalent, and coverage stays at 99.7% of lines and 98.8% of branches (``signoff run signoff/mdet.toml --only design,bench,coverage,mutants`` on three cores, 782 s for the mutants check). The bench never starts a slot with two tones equalized ahead, so the branch of ``mdet_lane`` that takes the predicted tone's sample from the third entry is not covered. Two survivors are old ones under new numbers: 5 is the ``f_im`` limit (survivor 6 below) and 109 holds ``lane_busy`` high (survivors 107 and 109 below). Three are new:
+The draw on commit e001051, after the preemptive slot schedule, catches 29 of 30 mutants over all modules and 17 of 20 in control logic, with two more proved equivalent and one set aside by the tool's rule and drawn again, and coverage stays at 99.7% of lines and 98.8% of branches (``signoff run signoff/mdet.toml --only design,bench,coverage,mutants`` on three cores, 680 s for the mutants check). The bench never starts a slot with two tones equalized ahead, so the branch of ``mdet_lane`` that takes the predicted tone's sample from the third entry is not covered. Two survivors are old ones under new numbers: 5 is the ``f_im`` limit (survivor 6 below) and 109 holds ``lane_busy`` high (survivors 107 and 109 below). Two are new, and a third appeared in the draw on commit 5aa84c0, whose RTL differs only in the operand select:
 
 ``rtl/mdet_sequencer.sv:292``, ``stage_e_valid`` inverted in the finishing-slot condition (survivor 94)
    After a packet with both stages empty, the mutant starts slots that predict and update nothing where the RTL starts refresh-only slots or none. Both kinds of slot launch the same refresh units in slot cycle 9 and access no memory otherwise, so the refresh and every word are the same. The mutant only keeps the lane clocks running between packets, and a D-LTF start can share a cycle with such an empty slot, which issues nothing.
 
-``rtl/mdet_sequencer.sv:706``, ``launch`` stuck at 0 in lane 0's copy of ``load_phase_next`` (survivor 97)
+``rtl/mdet_sequencer.sv:711``, ``launch`` stuck at 0 in lane 0's copy of ``load_phase_next`` (survivor 97 on commit 5aa84c0, set aside on e001051)
    ``load_phase`` wraps from 3 to 0 at the end of every load and a launch never meets a load in flight, so the phase that a launch would set to 0 is already 0. The mutant is equivalent, and the tool's proof did not finish.
 
-``rtl/mdet_sequencer.sv:1239``, ``!stall && slot_busy`` stuck at 1 in the prediction-read branch of lane 2's ``h_address`` (survivor 103)
+``rtl/mdet_sequencer.sv:1244``, ``!stall && slot_busy`` stuck at 1 in the prediction-read branch of lane 2's ``h_address`` (survivor 103)
    The mutation lies in the logic of the address alone. The branch then also selects the prediction address while a take holds the slot in slot cycle 14 or 15, and in those cycles ``h_enable`` stays low, because the update writes come only after the slot and every other access waits for the hold to end. The memory ignores its address without an enable.
 
-The arguments below were written for the draw on commit 8f324d1. Those for survivors 91 and 99 rest on the slot timing before the preemptive schedule (the equalizer's read in slot cycle 1, and no slot step without its first flag after a cycle without an issue). A take's W read can now move a first half from slot cycle 8 to the next free cycle, and a slot step that resumes after a take starts from the slot accumulator by design, so those two arguments no longer hold as written. Neither mutant is in the draw of commit 5aa84c0.
+The arguments below were written for the draw on commit 8f324d1. Those for survivors 91 and 99 rest on the slot timing before the preemptive schedule (the equalizer's read in slot cycle 1, and no slot step without its first flag after a cycle without an issue). A take's W read can now move a first half from slot cycle 8 to the next free cycle, and a slot step that resumes after a take starts from the slot accumulator by design, so those two arguments no longer hold as written. Neither mutant is in the draws of commits 5aa84c0 and e001051.
 
 No check on internal signals can catch these survivors in the tool's count. The design check fails a bench that names ``dut.`` or uses ``bind`` (item ``bench/inside``), and gate simulation runs the same bench on netlists. The mutants check simulates every bench, an ``[[extra_bench]]`` too, on one flattened Yosys netlist in which only memories keep their names (such as ``\u_filter.u_factor.f_im``). ``lane_busy``, ``w_row_write`` and ``acc_re`` do not exist there, so a reference such as ``dut.u_sequencer.lane_busy`` elaborates against the RTL but not against that netlist, where Verilator stops with ``Can't find definition of 'u_sequencer' in dotted scope/variable``. An extra bench does not count at a release either. The intended behaviour behind each survivor (lane 0 writes the first half of a refreshed row only in slot cycle 8, the accumulator loads only with ``p1_valid``, the gate enables fall once the lanes idle, and ``f_im`` saturates at its limits) can therefore be checked only outside the tool, on the RTL and the patches in ``tests/mutants``, and such a check leaves the tool's verdicts as they are. ``make mutant-properties`` is that check, described below.
 
@@ -290,4 +290,4 @@ On commit 5fac94b ``make mutant-properties`` passed in 67 s on two cores: 34 s t
 
 With ``lane_busy`` held high, the running lane clocks raised the edges checked by ``accumulator_hold`` to 495,364, and the accumulators still held at each of them, as argued for survivors 107 and 109. The logs stand in ``build/properties/rtl/runs/`` and ``build/properties/patches/NAME/runs/``.
 
-On commit 5aa84c0 ``make mutant-properties`` fails in 66 s on three cores, on ``row_write_slot`` alone: 4 of 3,820 row writes, one row in all four lanes of the ``latency`` run, whose first half was written in slot cycle 9. A take in slot cycle 8 read the W memory there, and the specification moves the half to the next free cycle. The property still states the rule before the preemptive schedule and must also allow the first free cycle after a take's read. ``accumulator_hold`` held at 309,976 edges, ``gate_idle`` in 37,950 cycles and ``factor_limit`` at 10,617 F writes, with ``f_im`` past its limits 728 and 755 times. ``make test-mutant-properties`` caught all four patches in 5 min 22 s, each by its named property, the other three also by ``row_write_slot``.
+On commits 5aa84c0 and e001051 ``make mutant-properties`` fails in about 66 s on three cores, on ``row_write_slot`` alone: 4 of 3,820 row writes, one row in all four lanes of the ``latency`` run, whose first half was written in slot cycle 9. A take in slot cycle 8 read the W memory there, and the specification moves the half to the next free cycle. The property still states the rule before the preemptive schedule and must also allow the first free cycle after a take's read. ``accumulator_hold`` held at 309,976 edges, ``gate_idle`` in 37,950 cycles and ``factor_limit`` at 10,617 F writes, with ``f_im`` past its limits 728 and 755 times. On commit 5aa84c0 ``make test-mutant-properties`` caught all four patches in 5 min 22 s, each by its named property, the other three also by ``row_write_slot``.

@@ -11,7 +11,7 @@ The design is **not signed off**. The latest full sign-off is run 017, the first
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per tone, sustained | at most 19 | 16 | bench `workload`, commit fff1d59 |
-| Latency, filters ready, buffer empty | at most 13 cycles | 13 (10 for a tone taken at once) | bench `latency`, commit 5aa84c0 |
+| Latency, filters ready, buffer empty | at most 13 cycles | 13 (10 for a tone taken at once) | bench `latency`, commit e001051 |
 | Filters ready after the last D-LTF | at most 9,600 cycles | 8,804 | bench `workload`, commit fff1d59 |
 | Core clock, slow corner | 120 MHz (8.333 ns) | routed, sign-off: -0.51 ns, 146 of 26,167 endpoints, TNS -21.7 ns; recovery met | run 017 |
 | Hold, all corners | met | sign-off: +0.060 ns slow, +0.049 ns typical, +0.033 ns fast, in both modes | run 017 |
@@ -41,7 +41,7 @@ Open:
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
 - The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes. Its floorplan and grid are copied from the base level and compare equal to it, and it starts at 48.1% utilization, but its layout has not run past placement (run 020), so sign-off has not judged its frozen outline and pins yet.
-- Latency: a tone that arrives while a slot is running is now equalized at once, and the bench's `latency` run gives 13 cycles at worst. The specification's latency section still lists misses: a tone that finds two tones equalized ahead (up to 25 cycles), tones sent faster than one every 16 cycles (14, 18 and 22 cycles from the eighth), and `tout_ready` held low. The lane-to-output path that this needs is budgeted but not yet timed after placement, and synthesis gives 87,602 logic cells against 84,596 before. `make mutant-properties` fails on `row_write_slot`, whose rule predates the schedule.
+- Latency: a tone that arrives while a slot is running is now equalized at once, and the bench's `latency` run gives 13 cycles at worst. The specification's latency section still lists misses: a tone that finds two tones equalized ahead (up to 25 cycles), tones sent faster than one every 16 cycles (14, 18 and 22 cycles from the eighth), and `tout_ready` held low. The lane-to-output path that this needs is budgeted but not yet timed after placement, and synthesis gives 87,542 logic cells against 84,596 before. `make mutant-properties` fails on `row_write_slot`, whose rule predates the schedule.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
