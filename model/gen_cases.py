@@ -164,6 +164,9 @@ def case_packets(name, rng, entry_bits):
         # PILOT_MU 0 lies outside 2 to 12 and acts as 12
         packets = [channel.make_packet(rng, 2, 3, 56, 4, 30, 200.0, tpilot=True)]
         return packets, dict(mu=3, pilot_mu=0)
+    if name == "refresh8":
+        packets = [channel.make_packet(rng, 4, 2, 24, 16, 30, 200.0)]
+        return packets, dict(mu=5)
     if name == "overshoot":
         noise_power = (channel.TARGET_RMS ** 2) * 10 ** (-30 / 10)
         noise = channel.noise_setting(noise_power, entry_bits)
@@ -181,7 +184,7 @@ def package_entry_bits():
     return int(match.group(1))
 
 
-CASES = ["workload", "streams", "short", "fullscale", "singular", "refresh16", "pilots", "overshoot"]
+CASES = ["workload", "streams", "short", "fullscale", "singular", "refresh16", "pilots", "overshoot", "refresh8"]
 
 # Cases of the final revision. final_pilots sends the tones of pilots, and
 # the other base cases give the same words in both revisions, because none of
@@ -190,8 +193,12 @@ FINAL_CASES = ["pilots", "traveling", "slow_pilots"]
 FINAL_PREFIX = "final_"
 
 
+# Seeds follow the order in which the cases were added, so a later case leaves the others unchanged.
+SEED_ORDER = CASES[:8] + FINAL_CASES + ["refresh8"]
+
+
 def case_seed(name):
-    return 1000 + (CASES + FINAL_CASES).index(name)
+    return 1000 + SEED_ORDER.index(name)
 
 
 def record_word(record):
