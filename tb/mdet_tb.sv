@@ -14,6 +14,15 @@ module mdet_tb;
   localparam int SYMBOL_CYCLES = 4800;
   localparam int SYMBOL_TONES = 242;
 
+  // slot schedule of the specification
+  localparam int LATENCY_AT_ONCE = 10;
+  localparam int LATENCY_AHEAD_MAX = 25;
+  localparam int TAKE_SPACING = 4;
+  localparam int AHEAD_MAX = 2;
+  localparam int SLOT_TAKE_CYCLES = 16;
+  localparam int SLOT_AHEAD_CYCLES = 12;
+  localparam int LATENCY_MISS_LINES = 16;
+
   // The workload's D-LTF tones come faster than the symbol rate but slower than the channel estimator
   // takes them, so none queue in the buffer. A queue could only lengthen the filter-ready figure.
   localparam int LTF_TONE_EDGES = 8;
@@ -433,14 +442,10 @@ module mdet_tb;
     end
   endtask
 
-  // Offer one tone and hold it until MDET takes it or the run aborts the stream.
-  task automatic send_tone(input int position);
+  // Put a tone on tin and raise tin_valid.
+  task automatic drive_tone(input int position);
     logic [111:0] tone;
-    bit taken;
-    int index;
-    index = position % tone_total;
-    tone = tone_file[index];
-    @(negedge clk);
+    tone = tone_file[position % tone_total];
     tin_data = tone[95:0];
     tin_first = tone[96];
     tin_nsts = tone[98:97];
@@ -452,8 +457,17 @@ module mdet_tb;
     tin_sym_last = tone[108];
     tin_pkt_last = tone[109];
     tin_valid = 1'b1;
-    taken = 1'b0;
     offering = 1'b1;
+  endtask
+
+  // Offer one tone and hold it until MDET takes it or the run aborts the stream.
+  task automatic send_tone(input int position);
+    bit taken;
+    int index;
+    index = position % tone_total;
+    @(negedge clk);
+    drive_tone(position);
+    taken = 1'b0;
     while (!taken && !send_abort) begin
       @(posedge clk);
       if (rst_n && tin_ready && !send_abort) begin
@@ -870,6 +884,7 @@ module mdet_tb;
              in_edge[last_ltf_tone], take_edge[0], take_edge[word_total - 1]);
     $display("FIGURE cycles_per_tone %0.2f", per_tone);
     $display("FIGURE filter_ready_cycles %0d", ready_edges);
+
     check_counts(1, clamps_low(1), clamps_high(1), "the workload");
   endtask
 
@@ -886,6 +901,112 @@ module mdet_tb;
   function automatic int word_latency(input int word);
     return int'(offer_edge[word] - in_edge[word_position(word)]) - 1;
   endfunction
+
+  longint predicted_take [MAX_STREAM];
+  bit take_exact [MAX_STREAM];
+  bit head_flag [MAX_STREAM];
+  int latency_checked = 0;
+  int latency_misses = 0;
+
+  // Predict from the input edges the take cycle of each tone of a group whose first tone finds the lanes
+  // idle. A tone that came in to an empty buffer is taken in any cycle of a slot once four cycles have
+  // passed since the last take and fewer than two tones are ahead. Any other tone waits for a slot that
+  // takes its own tone at the start. Slots of tones taken ahead also wait for room in the refresh queue,
+  // which the ports do not show, so takes from the first such slot on are not exact.
+  task automatic predict_group(input int first, input int count);
+    longint cycle;
+    longint slot_end;
+    longint last_take;
+    int ahead;
+    int next;
+    bit exact;
+    next = first;
+    ahead = 0;
+    slot_end = 0;
+    last_take = 0;
+    exact = 1'b1;
+    head_flag[first] = 1'b1;
+    cycle = in_edge[first] + 1;
+    while (next < first + count) begin
+      bit took;
+      took = 1'b0;
+
+      // start a slot for a tone taken ahead, or take the head tone at the start
+      if (cycle > slot_end) begin
+        if (ahead > 0) begin
+          exact = 1'b0;
+          ahead--;
+          slot_end = cycle + SLOT_AHEAD_CYCLES - 1;
+        end else if (in_edge[next] < cycle && (next == first || cycle >= last_take + TAKE_SPACING)) begin
+          predicted_take[next] = cycle;
+          take_exact[next] = exact;
+          slot_end = cycle + SLOT_TAKE_CYCLES - 1;
+          last_take = cycle;
+          took = 1'b1;
+          next++;
+        end
+      end
+
+      // take a flagged head tone during the slot, which holds the slot for the equalization
+      if (!took && next < first + count && cycle <= slot_end && in_edge[next] < cycle && head_flag[next] &&
+          cycle >= last_take + TAKE_SPACING && ahead < AHEAD_MAX) begin
+        predicted_take[next] = cycle;
+        take_exact[next] = exact;
+        ahead++;
+        slot_end += TAKE_SPACING;
+        last_take = cycle;
+        next++;
+      end
+
+      // flag the tones that come in to an empty buffer at this edge
+      for (int position = next; position < first + count; position++)
+        if (in_edge[position] == cycle)
+          head_flag[position] = position == next;
+      cycle++;
+    end
+  endtask
+
+  function automatic int predicted_latency(input int position);
+    return int'(predicted_take[position] - in_edge[position]) + LATENCY_AT_ONCE - 1;
+  endfunction
+
+  // Check each tone of a group against the schedule: the exact latency inside the first slot, at most 25
+  // cycles for any other tone that found the buffer empty, and nothing for a tone that came in behind
+  // another. Return the measured and expected latencies as text.
+  task automatic check_group(input int first, input int count, output string measured, output string expected);
+    predict_group(first, count);
+    measured = "";
+    expected = "";
+    for (int position = first; position < first + count; position++) begin
+      int word;
+      int latency;
+      int predicted;
+      bit miss;
+      word = words_before(position);
+      latency = word_latency(word);
+      predicted = predicted_latency(position);
+      miss = 1'b0;
+      if (!head_flag[position]) begin
+        expected = {expected, $sformatf(" (%0d)", predicted)};
+      end else if (take_exact[position]) begin
+        expected = {expected, $sformatf(" %0d", predicted)};
+        miss = latency != predicted;
+        latency_checked++;
+      end else begin
+        expected = {expected, $sformatf(" <=%0d", LATENCY_AHEAD_MAX)};
+        miss = latency > LATENCY_AHEAD_MAX;
+        latency_checked++;
+      end
+      measured = {measured, $sformatf(" %0d", latency)};
+      if (miss) begin
+        latency_misses++;
+        if (latency_misses <= LATENCY_MISS_LINES)
+          $display("latency miss: word %0d (tone %0d of its symbol, in at edge %0d) took %0d cycles, the schedule gives %s",
+                   word, word_file[word][135:128], in_edge[position], latency,
+                   take_exact[position] ? $sformatf("%0d", predicted) : $sformatf("at most %0d", LATENCY_AHEAD_MAX));
+      end
+    end
+  endtask
 
   // Send a tone gap edges after the word of the tone before it was taken, so that it finds the buffer
   // empty and the lanes idle. With a nonzero offset the next tone must go in exactly offset edges later,
@@ -909,6 +1030,23 @@ module mdet_tb;
     if (in_edge[position + 1] - in_edge[position] != longint'(offset))
       fail($sformatf("a tone offered %0d edges after a tone that found the buffer empty went in %0d edges after it",
                      offset, in_edge[position + 1] - in_edge[position]));
+  endtask
+
+  // Send count tones spacing edges apart, the first gap edges after the last word. The buffer holds only
+  // these tones, so each must go in at the edge it is offered for.
+  task automatic send_burst(input int position, input int gap, input int spacing, input int count);
+    for (int i = position; i < position + count - 1; i++)
+      if (tone_is_ltf[(i + 1) % tone_total] || tone_file[i % tone_total][109])
+        fail($sformatf("bench fault: stream positions %0d to %0d are not data tones of one packet", position,
+                       position + count - 1));
+    send_after_gap(position, gap, 0);
+    for (int i = position + 1; i < position + count; i++) begin
+      idle_cycles(spacing - 1);
+      send_tone(i);
+      if (in_edge[i] - in_edge[i - 1] != longint'(spacing))
+        fail($sformatf("a burst tone offered %0d edges after the one before went in %0d edges after it", spacing,
+                       in_edge[i] - in_edge[i - 1]));
+    end
   endtask
 
   // Send the case's D-LTFs and its first data tone, and wait for that tone's word, so the filters are ready.
@@ -943,6 +1081,10 @@ module mdet_tb;
     int spaced_low;
     int spaced_high;
     int worst;
+    int group_first [$];
+    int group_size [$];
+    string measured;
+    string expected;
     if (!$value$plusargs("spacing=%d", spacing))
       spacing = 64;
     start_filters_ready(first_data);
@@ -977,16 +1119,23 @@ module mdet_tb;
       foreach (offsets[i]) begin
         send_after_gap(position, spacing + random_below(64), offsets[i]);
         offset_of[position + 1] = offsets[i];
+        group_first.push_back(position);
+        group_size.push_back(2);
         position += 2;
       end
     end
 
     // send the rest spaced
     $display("latency: %0d spaced tones alone from edge %0d", tone_total - position, edge_count);
-    for (; position < tone_total; position++)
+    for (; position < tone_total; position++) begin
       send_after_gap(position, spacing + random_below(64), 0);
+      group_first.push_back(position);
+      group_size.push_back(1);
+    end
     idle_cycles(1);
     wait_words("latency");
+    foreach (group_first[i])
+      check_group(group_first[i], group_size[i], measured, expected);
 
     // sort each word by the offset of its tone
     foreach (pair_count[offset]) begin
@@ -1021,7 +1170,8 @@ module mdet_tb;
     end
 
     // report the spaced tones, then each offset
-    $display("latency: %0d spaced tones, %0d to %0d cycles", spaced_count, spaced_low, spaced_high);
+    $display("latency: %0d spaced tones, %0d to %0d cycles (schedule %0d)", spaced_count, spaced_low, spaced_high,
+             LATENCY_AT_ONCE);
     for (int word = 1; word < word_total; word++)
       if (offset_of[word_position(word)] == 0 && word_latency(word) > spaced_low)
         $display("latency: word %0d (tone %0d of its symbol) took %0d cycles, %0d edges after the last word",
@@ -1029,10 +1179,79 @@ module mdet_tb;
     for (int offset = 1; offset <= SLOT_CYCLES; offset++) begin
       if (pair_count[offset] == 0)
         fail($sformatf("no tone went in %0d edges after a spaced tone", offset));
-      $display("latency: offset %2d, %0d pairs, second tone %0d to %0d cycles, spaced tone %0d to %0d cycles", offset,
-               pair_count[offset], second_low[offset], second_high[offset], first_low[offset], first_high[offset]);
+      $display("latency: offset %2d, %0d pairs, second tone %0d to %0d cycles (schedule %0d), spaced tone %0d to %0d cycles",
+               offset, pair_count[offset], second_low[offset], second_high[offset],
+               LATENCY_AT_ONCE + (offset < TAKE_SPACING ? TAKE_SPACING - offset : 0), first_low[offset],
+               first_high[offset]);
     end
     $display("FIGURE latency_cycles %0d", worst);
+    $display("latency: %0d of %0d spaced and second tones differ from the schedule", latency_misses, latency_checked);
+
+    // bursts of three to five tones during a slot, on the case sent again
+    latency_bursts();
+    if (latency_misses > 0)
+      fail($sformatf("latency: %0d of %0d tones differ from the slot schedule of the specification", latency_misses,
+                     latency_checked));
+  endtask
+
+  // Send bursts of 3, 4 and 5 tones at spacings 2 to 5 edges, each burst a random 64 to 127 edges after the
+  // last word, so that its first tone finds the lanes idle and the others meet the slot it starts.
+  task automatic latency_bursts();
+    localparam int ROUNDS = 2;
+    localparam int SPACING_LOW = 2;
+    localparam int SPACING_HIGH = 5;
+    localparam int SIZE_LOW = 3;
+    localparam int SIZE_HIGH = 5;
+    int first_data;
+    int position;
+    int checked_before;
+    int misses_before;
+    int shapes [$];
+    int burst_first [$];
+    int burst_shape [$];
+    string measured;
+    string expected;
+    checked_before = latency_checked;
+    misses_before = latency_misses;
+    start_filters_ready(first_data);
+    position = first_data + 1;
+    for (int round = 0; round < ROUNDS; round++) begin
+      shapes.delete();
+      for (int spacing = SPACING_LOW; spacing <= SPACING_HIGH; spacing++)
+        for (int size = SIZE_LOW; size <= SIZE_HIGH; size++)
+          shapes.push_back(16 * spacing + size);
+      for (int i = shapes.size() - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random_below(i + 1);
+        swap = shapes[i];
+        shapes[i] = shapes[j];
+        shapes[j] = swap;
+      end
+      $display("latency: round %0d of bursts from edge %0d", round + 1, edge_count);
+      foreach (shapes[i]) begin
+        send_burst(position, 64 + random_below(64), shapes[i] / 16, shapes[i] % 16);
+        burst_first.push_back(position);
+        burst_shape.push_back(shapes[i]);
+        position += shapes[i] % 16;
+      end
+    end
+    $display("latency: %0d spaced tones alone from edge %0d", tone_total - position, edge_count);
+    for (; position < tone_total; position++)
+      send_after_gap(position, 64 + random_below(64), 0);
+    idle_cycles(1);
+    wait_words("latency bursts");
+
+    // report each burst against the schedule, sorted by spacing and size
+    for (int shape = 16 * SPACING_LOW + SIZE_LOW; shape <= 16 * SPACING_HIGH + SIZE_HIGH; shape++)
+      foreach (burst_first[i])
+        if (burst_shape[i] == shape) begin
+          check_group(burst_first[i], shape % 16, measured, expected);
+          $display("latency: burst of %0d at spacing %0d from edge %0d, cycles%s, schedule%s", shape % 16, shape / 16,
+                   in_edge[burst_first[i]], measured, expected);
+        end
+    $display("latency: %0d of %0d burst tones differ from the schedule", latency_misses - misses_before,
+             latency_checked - checked_before);
   endtask
 
   // two tones at spacings 1 to 4 with the buffer empty before the first, run by hand
