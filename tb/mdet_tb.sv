@@ -866,6 +866,9 @@ module mdet_tb;
   task automatic test_workload();
     real per_tone;
     longint ready_edges;
+    int waited;
+    int slot_rate;
+    longint longest;
     load_case("workload");
     configure_case();
     arm_stream(1);
@@ -885,6 +888,29 @@ module mdet_tb;
     $display("FIGURE cycles_per_tone %0.2f", per_tone);
     $display("FIGURE filter_ready_cycles %0d", ready_edges);
 
+    // Check the slot rate where the tone was waiting before the word ahead of it came out. Its slot then
+    // takes it at the start, so the words leave exactly one slot apart, and a shorter step means a take
+    // during a slot.
+    waited = 0;
+    slot_rate = 0;
+    longest = 0;
+    for (int word = 1; word < word_total; word++) begin
+      longint step;
+      if (in_edge[word_tone[word]] + 2 * SLOT_TAKE_CYCLES > take_edge[word - 1])
+        continue;
+      step = take_edge[word] - take_edge[word - 1];
+      waited++;
+      if (step < SLOT_TAKE_CYCLES)
+        fail($sformatf("workload: word %0d came %0d edges after the word before, although its tone waited in the buffer",
+                       word, step));
+      slot_rate += step == SLOT_TAKE_CYCLES;
+      longest = step > longest ? step : longest;
+    end
+    $display("workload: %0d words of waiting tones, %0d of them %0d edges after the word before, the longest step %0d edges",
+             waited, slot_rate, SLOT_TAKE_CYCLES, longest);
+    if (per_tone > real'(SLOT_TAKE_CYCLES))
+      fail($sformatf("workload: %0.2f cycles a tone with the buffer never empty, against %0d", per_tone,
+                     SLOT_TAKE_CYCLES));
     check_counts(1, clamps_low(1), clamps_high(1), "the workload");
   endtask
 
