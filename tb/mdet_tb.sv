@@ -27,6 +27,7 @@ module mdet_tb;
   // takes them, so none queue in the buffer. A queue could only lengthen the filter-ready figure.
   localparam int LTF_TONE_EDGES = 8;
   localparam real RESET_NS = 160.0;
+  localparam real CORE_RESET_MIN_NS = 167.0;
   localparam real RING_PERIOD_NS = 40.0;
   localparam logic [95:0] RING_RESET = {8'h00, 8'h00, 8'h01, 8'h40, 8'h40, 8'h40, 8'h40, 8'h00, 8'h04, 8'h05, 8'h01, 8'h00};
 
@@ -1416,6 +1417,41 @@ module mdet_tb;
     join
     wait_words("the case after the core resets");
     check_counts(1, 0, 255, "the core resets");
+    reset_during_take();
+  endtask
+
+  // Assert rst_n while a tone taken during a running slot is equalized, with a second tone a random 4 to 12
+  // edges behind a tone that starts a slot. The next packet's first tone is offered from the release on,
+  // and tin_ready must stay low at the first edge until the settings have been reloaded.
+  task automatic reset_during_take();
+    int first_data;
+    int offset;
+    int clamps_before;
+    real hold_ns;
+    clamps_before = clamps_seen;
+    start_filters_ready(first_data);
+    offset = 4 + random_below(9);
+    send_after_gap(first_data + 1, 64 + random_below(64), offset);
+    idle_cycles(1 + random_below(3));
+    hold_ns = random_below(1000) * clk_period_ns / 1000.0;
+    #(hold_ns);
+    $display("core reset during a take: second tone %0d edges behind a slot start, reset %0.2f ns after edge %0d, %0d edges after its input",
+             offset, hold_ns, edge_count, edge_count - in_edge[first_data + 2]);
+    core_reset(CORE_RESET_MIN_NS);
+
+    // offer the next packet's first tone at the release
+    arm_stream(1);
+    drive_tone(0);
+    @(posedge clk);
+    if (tin_ready)
+      fail("tin_ready high at the first edge after a core reset, before the settings could be reloaded");
+    $display("core reset during a take: first tone refused at edge %0d, the first after the release", edge_count);
+    fork
+      send_stream(0, tone_total);
+      check_reload("the core reset during a take");
+    join
+    wait_words("the case after the core reset during a take");
+    check_counts(2, clamps_before + clamps_low(1), clamps_before + 2 * clamps_high(1), "the core reset during a take");
   endtask
 
   // 7: ring reset alone, in mid-traffic and in each cycle of a settings transfer
