@@ -16,6 +16,7 @@ module mdet_tb;
 
   // slot schedule of the specification
   localparam int LATENCY_AT_ONCE = 10;
+  localparam int LATENCY_LIMIT = 13;
   localparam int LATENCY_AHEAD_MAX = 25;
   localparam int TAKE_SPACING = 4;
   localparam int AHEAD_MAX = 2;
@@ -1759,6 +1760,74 @@ module mdet_tb;
     join
     wait_words({"case ", case_name});
     check_counts(2, clamps_low(1), clamps_high(1), "the refresh16 and pilots cases");
+    refresh_during_takes();
+  endtask
+
+  // Send refresh8, share 8 on 24 tones. Once its first word is out, its data tones go in 1 to 4 edges
+  // apart at random and otherwise 12 to 51 edges apart, so that tones taken during slots meet the refresh
+  // units and the row writes in every slot cycle. A missed row deadline must only delay tones, so every
+  // word must still match.
+  task automatic refresh_during_takes();
+    localparam int HANG_EDGES = 2000;
+    int clamps_before;
+    int latency_low;
+    int latency_high;
+    int over_limit;
+    int early;
+    longint start_edge;
+    clamps_before = clamps_seen;
+    load_case("refresh8");
+    configure_case();
+    arm_stream(1);
+    start_edge = edge_count;
+    pace_mode = PACE_FULL;
+    ready_mode = READY_HIGH;
+    $display("case %s starts at edge %0d, data tones 1 to 4 or 12 to 51 edges apart", case_name, edge_count);
+    fork
+      begin
+        send_stream(0, last_ltf_tone + 2);
+        while (take_count < 1)
+          @(posedge clk);
+        for (int position = last_ltf_tone + 2; position < tone_total; position++) begin
+          idle_cycles(random_below(4) == 0 ? random_below(4) : 11 + random_below(40));
+          send_tone(position);
+        end
+        idle_cycles(1);
+      end
+
+      // stop on a hang
+      while (take_count < stream_words) begin
+        longint progress;
+        @(posedge clk);
+        progress = send_count > 0 ? in_edge[send_count - 1] : start_edge;
+        if (take_count > 0 && take_edge[take_count - 1] > progress)
+          progress = take_edge[take_count - 1];
+        if (edge_count - progress > HANG_EDGES)
+          fail($sformatf("refresh8: no tone in and no word out for %0d edges, %0d of %0d words out, the lanes hang",
+                         HANG_EDGES, take_count, stream_words));
+      end
+    join
+    wait_words({"case ", case_name});
+
+    // report the latencies and the words that came sooner than a slot after the one before
+    latency_low = 1000000;
+    latency_high = 0;
+    over_limit = 0;
+    early = 0;
+    for (int word = 1; word < word_total; word++) begin
+      int latency;
+      latency = word_latency(word);
+      latency_low = latency < latency_low ? latency : latency_low;
+      latency_high = latency > latency_high ? latency : latency_high;
+      over_limit += latency > LATENCY_LIMIT;
+      early += take_edge[word] - take_edge[word - 1] < SLOT_TAKE_CYCLES;
+    end
+    $display("refresh8: after the first word, latency %0d to %0d cycles, %0d of %0d words over %0d, %0d words less than %0d edges after the one before",
+             latency_low, latency_high, over_limit, word_total - 1, LATENCY_LIMIT, early, SLOT_TAKE_CYCLES);
+    $display("refresh8: %0.2f edges a word from the second word to the last, %0.2f edges a tone in",
+             real'(take_edge[word_total - 1] - take_edge[1]) / real'(word_total - 2),
+             real'(in_edge[tone_total - 1] - in_edge[last_ltf_tone + 2]) / real'(word_total - 2));
+    check_counts(3, clamps_before + clamps_low(1), clamps_before + clamps_high(1), "the refresh8 case");
   endtask
 
   // main
