@@ -1,6 +1,6 @@
 --- a/tb/mdet_tb.sv
 +++ b/tb/mdet_tb.sv
-@@ -1087,7 +1087,7 @@
+@@ -1334,7 +1334,7 @@
    task automatic test_backpressure();
      int waiting;
      longint stall_edge;
@@ -9,7 +9,7 @@
      configure_case();
      arm_stream(2);
      pace_mode = PACE_FULL;
-@@ -1177,7 +1177,7 @@
+@@ -1459,7 +1459,7 @@
    task automatic test_ring_reset();
      logic [95:0] chain;
      real offset;
@@ -18,7 +18,7 @@
      configure_case();
      arm_stream(2);
      pace_mode = PACE_FULL;
-@@ -1458,7 +1458,7 @@
+@@ -1740,7 +1740,7 @@
      logic [95:0] settings;
      load_case("refresh16");
      configure_case();
@@ -27,8 +27,8 @@
      settings = case_chain();
      arm_stream(1);
      pace_mode = PACE_FULL;
-@@ -1480,6 +1480,21 @@
-     check_counts(2, clamps_low(1), clamps_high(1), "the refresh16 and pilots cases");
+@@ -1830,6 +1830,21 @@
+     check_counts(3, clamps_before + clamps_low(1), clamps_before + clamps_high(1), "the refresh8 case");
    endtask
  
 +  // 12: traveling pilots at every stream count, then a pilot step size outside its range
@@ -49,7 +49,7 @@
    // main
  
    initial begin
-@@ -1491,6 +1506,7 @@
+@@ -1841,6 +1856,7 @@
      case (test_name)
        "workload": watchdog_edges = 200000;
        "short": watchdog_edges = 80000;
@@ -57,7 +57,7 @@
        default: watchdog_edges = 60000;
      endcase
      void'($value$plusargs("watchdog=%d", watchdog_edges));
-@@ -1510,6 +1526,7 @@
+@@ -1860,6 +1876,7 @@
        "ring": test_ring();
        "corner": test_corner();
        "refresh": test_refresh();
