@@ -81,10 +81,10 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - Covers
    * - ``workload``
      - ``workload``
-     - Four streams of 64-QAM on 242 tones, 4 D-LTFs and 16 data symbols. The D-LTF tones arrive 8 edges apart, and the data symbols with ``tin_valid`` always high, so the buffer stays full and the output runs at the slot rate. ``tout_ready`` is always high. Prints ``cycles_per_tone`` and ``filter_ready_cycles``, and its activity gives the power figure.
+     - Four streams of 64-QAM on 242 tones, 4 D-LTFs and 16 data symbols. The D-LTF tones arrive 8 edges apart, and the data symbols with ``tin_valid`` always high, so the buffer stays full and the output runs at the slot rate. ``tout_ready`` is always high. Prints ``cycles_per_tone`` and ``filter_ready_cycles``, and its activity gives the power figure. Checks that no slot is held by a take while tones wait (see below).
    * - ``latency``
      - ``fullscale``
-     - Sends the D-LTFs and the first data tone and waits for its word, so the filters are ready. Spaced tones then go in a random 64 to 127 edges after the previous word was taken, so each finds the buffer empty and starts a slot. In three rounds every spaced tone is followed by a second tone exactly 1 to 16 edges later, each offset once a round in random order, and the last 15 tones go in spaced alone. Prints the latencies of the spaced tones and, for each offset, of the second tones, lists each spaced tone that took longer than the shortest, and prints ``latency_cycles``, the largest latency over all these tones.
+     - Sends the D-LTFs and the first data tone and waits for its word, so the filters are ready. Spaced tones then go in a random 64 to 127 edges after the previous word was taken, so each finds the buffer empty and starts a slot. In three rounds every spaced tone is followed by a second tone exactly 1 to 16 edges later, each offset once a round in random order, and the last 15 tones go in spaced alone. Prints the latencies of the spaced tones and, for each offset, of the second tones, lists each spaced tone that took longer than the shortest, and prints ``latency_cycles``, the largest latency over all these tones. The case is then sent again, and after its first word two rounds of twelve bursts go in, 3, 4 and 5 tones at spacings of 2, 3, 4 and 5 edges in random order, each burst a random 64 to 127 edges after the previous word, with the last 15 tones spaced alone. Every tone of both packets is checked against the slot schedule (see below), and the run fails at its end if any tone missed.
    * - ``streams``
      - ``streams``
      - Packets with N_STS 4, 1, 2 and 3 in a row on 56 and 114 tones, sent with ``tin_valid`` always high, so each packet waits in the buffer behind the one before. Checks ``PACKETS``.
@@ -95,8 +95,8 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - ``pilots``, twice
      - Holds ``tout_ready`` low once the first word is out, until the buffer is full. Then random ``tout_ready`` with long low periods and random ``tin_valid`` gaps.
    * - ``core_reset``
-     - ``refresh16``
-     - ``rst_n`` alone for 160 ns in mid-packet, with words partly out, then at 60 offsets 7 ns apart from a ring update on, so that the reset falls in each ``clk`` cycle of the first 413 ns of the settings transfer. Finally the case is sent again with its first tone offered from the end of the reset, so it goes in at the first edge with ``tin_ready`` high, and must match in full.
+     - ``refresh16``, then ``fullscale``
+     - ``rst_n`` alone for 160 ns in mid-packet, with words partly out, then at 60 offsets 7 ns apart from a ring update on, so that the reset falls in each ``clk`` cycle of the first 413 ns of the settings transfer. The case is then sent again with its first tone offered from the end of the reset, so it goes in at the first edge with ``tin_ready`` high, and must match in full. Finally ``fullscale`` is sent up to its first word, a spaced tone starts a slot and a second tone follows 4 to 12 edges later, and ``rst_n`` is asserted for 167 ns from 1 to 4 edges after the second tone's input edge, while that tone is taken and equalized. The next packet's first tone is on ``tin`` from the release on, ``tin_ready`` must be low at the first edge after the release, and the case must match in full. ``CLAMPS`` must rise by 20 to 40, because the interrupted packet's counts can be lost in part.
    * - ``ring_reset``
      - ``pilots``, twice
      - ``ring_rst_n`` alone for 160 ns at 60 offsets after a ring update, while the first packet runs, each followed by a read at the first edge allowed. The second packet is sent without rewriting the settings and must match, so the core kept its settings through every ring reset.
@@ -110,14 +110,34 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - ``fullscale``, ``singular``, ``overshoot``
      - Full-scale D-LTFs on one stream, a near-singular channel with clamped pivots and zero gains, and a prediction error at its negative limit. While the full-scale case's filters are built and its clamp counts cross to the ring, the ring is reset every 200 to 600 edges, so status transfers are cut and their counts lost. The core must keep its settings, and the singular and overshoot cases must then each add exactly their own count to ``CLAMPS``.
    * - ``refresh``
-     - ``refresh16``, then ``pilots``
-     - Refresh share 16 with settings other than the reset values, and a traveling-pilot packet, which the base revision equalizes and tracks from decisions. Both go in as one stream. The pilots case's settings are written while the first packet runs, so the first packet must keep its own settings, and the second, queued behind it in the buffer, must start on the new ones.
+     - ``refresh16``, then ``pilots``, then ``refresh8``
+     - Refresh share 16 with settings other than the reset values, and a traveling-pilot packet, which the base revision equalizes and tracks from decisions. Both go in as one stream. The pilots case's settings are written while the first packet runs, so the first packet must keep its own settings, and the second, queued behind it in the buffer, must start on the new ones. Then ``refresh8`` (four streams of 16-QAM on 24 tones, refresh share 8, 16 data symbols) goes in once its first word is out, with its data tones 1 to 4 edges apart at random and otherwise 12 to 51 edges apart, so that tones taken during slots meet the refresh units and the row writes. Every word must match, and the run fails when no tone goes in and no word comes out for 2,000 edges.
 
 The ``overshoot`` case sends one 4-stream 64-QAM packet on 56 tones with ``MU`` at 2, the largest tracking step. For tone 9, ``model/gen_cases.py`` searches the samples of data symbol 0 that throw the tracked channel rows far off, and then those of data symbol 1 that meet the rows with the opposite sign, so the prediction error of lane 1 saturates at its negative limit. The refresh after data symbol 1 rebuilds the tone's filter from the tracked rows, and the saturated value shows in the tone's word of data symbol 2.
 
 In the ``backpressure`` run the bench counts the tones accepted since the tone of the last word taken. Tones leave the buffer in order, so that count is at least the number waiting in the buffer, and at most that number plus the tones that are equalized and not yet taken (four output credits and the sequencer's registers, eight in all). ``tin_ready`` must not be low while the count is under 512, and once ``tin_ready`` has been low for 200 edges with ``tout_ready`` low, the count must not exceed 520.
 
 In the ``latency`` run a spaced tone finds the lanes idle and leaves the buffer for its slot at once, so the second tone of a pair finds the buffer empty and meets the spaced tone's slot in each of its 16 cycles. ``tin_ready`` may be low only for a full buffer, so a second tone that does not go in at exactly its offset fails the run. The offsets are counted between the two input transfers, from the ports alone.
+
+The bench predicts from the input edges alone when the schedule of :doc:`spec` (Equalization during a slot) takes each tone of a group, that is a spaced tone and the tones sent after it before the next spaced tone. A tone that came in while the buffer held no other tone is taken in any cycle of a slot once four cycles have passed since the last take and fewer than two tones are equalized ahead. Any other tone waits for a slot that takes it at its start. A slot lasts 16 cycles when it takes its tone at its start and 12 when its tone was taken ahead, and each take during it adds 4. The predicted latency is the take cycle less the input edge, plus 9, and each tone is judged as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tone
+     - Check
+   * - taken before the first slot of a tone taken ahead starts
+     - exactly the predicted latency: 10 when taken at once, and 13, 12 or 11 when the last take was 1, 2 or 3 cycles before the cycle after its input edge
+   * - came in to an empty buffer and taken later
+     - at most 25 cycles
+   * - came in while another tone waited
+     - none
+
+A slot for a tone taken ahead also waits for room in the refresh queue, which the ports do not show, so takes from that slot on are held only to the bound. The predictor gives the examples of :doc:`spec` (Latency): 13 cycles for a second tone one edge behind a spaced tone, 25 for the fourth of four tones with input edges 0, 4, 8 and 9, and 14, 18 and 22 for the eighth to tenth tones sent every 12 edges. Each burst is printed with its latencies beside the schedule's, for example ``cycles 11 24 37 50 63, schedule 10 11 12 <=25 (62)`` for five tones 3 edges apart on the RTL frozen at commit fff1d59, where a bare number is exact, ``<=25`` is the bound and a number in parentheses is the prediction for a tone that came in behind another, which is not checked.
+
+In the ``workload`` run the bench judges every word whose tone went in at least 32 edges before the word ahead of it was taken. Such a tone is waiting when its slot starts, so it is taken at the start and no slot is held, and the word must follow the one ahead by at least 16 edges. ``cycles_per_tone`` must also be at most 16.00, so that together every step is exactly one slot.
+
+In the ``refresh`` run the ``refresh8`` case has every slot carry a refresh unit, and at 24 tones with share 8 a rebuilt row can miss its deadline, which must only delay its tone. The run prints the latencies after the first word, how many exceed 13, and how many words came less than 16 edges after the one before, which shows the takes during slots on the ports.
 
 The ``latency_pair`` run is not in the sign-off list and is started by hand (see `Running the bench`_). It sends the ``fullscale`` case like the ``latency`` run, then four rounds of two tones 1, 2, 3 and 4 edges apart, each pair a random 64 to 127 edges after the previous word, and the rest of the case at full rate. For each pair it prints a line ``latency_pair_cycles spacing S first A second B`` with both latencies. These lines are not figures, so the sign-off tool ignores them.
 
@@ -143,7 +163,7 @@ Figures
      - 9,600
    * - ``latency_cycles``
      - ``latency``
-     - the first edge at which ``tout_valid`` is high for a tone's word, less the edge of its input transfer, less one, taken as the largest over the spaced and the second tones
+     - the first edge at which ``tout_valid`` is high for a tone's word, less the edge of its input transfer, less one, taken as the largest over the spaced and the second tones of the first packet, without the bursts
      - 13
 
 The latency counts the input transfer edge as edge 0 and gives the number of the edge after which ``tout_valid`` is high, which is one less than the first edge at which the demapper could take the word. A design whose output register drives ``tout_`` after edge 11 prints 11.
