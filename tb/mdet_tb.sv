@@ -998,9 +998,9 @@ module mdet_tb;
     return int'(predicted_take[position] - in_edge[position]) + LATENCY_AT_ONCE - 1;
   endfunction
 
-  // Check each tone of a group against the schedule: the exact latency inside the first slot, at most 25
-  // cycles for any other tone that found the buffer empty, and nothing for a tone that came in behind
-  // another. Return the measured and expected latencies as text.
+  // Check each tone of a group against the schedule: the exact latency until a slot of a tone taken ahead
+  // starts, at most 25 cycles for any other tone that found the buffer empty, and nothing for a tone that
+  // came in behind another. Return the measured and expected latencies as text.
   task automatic check_group(input int first, input int count, output string measured, output string expected);
     predict_group(first, count);
     measured = "";
