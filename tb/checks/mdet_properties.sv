@@ -40,7 +40,7 @@ module mdet_lane_properties #(
 
 endmodule
 
-// Row writes in slot cycle 8, and gates closed once idle
+// Row writes in slot cycles 8 and 9 or behind a take's reads, and gates closed once idle
 module mdet_sequencer_properties #(
   parameter int IDLE_LIMIT = 9
 ) (
@@ -49,6 +49,9 @@ module mdet_sequencer_properties #(
   input logic       building,
   input logic       slot_busy,
   input logic [3:0] slot_cycle,
+  input logic       stall,
+  input logic       take_data,
+  input logic       take_last,
   input logic       w_write [4],
   input logic       w_row_half [4],
   input logic       tone_valid,
@@ -68,17 +71,41 @@ module mdet_sequencer_properties #(
   int     longest_open = 0;
   logic   idle;
 
-  // first half of a refreshed row, per lane port
+  // A held slot's register already shows its next cycle, so slot cycle 8
+  // is the unheld cycle that shows 8. A take's two reads come first, and a
+  // half that meets one goes to the next cycle without a read.
+  logic port_read;
+  logic cycle_eight;
+  logic first_open [4] = '{default: 1'b0};
+  logic second_open [4] = '{default: 1'b0};
+  logic first_written [4];
+  logic second_written [4];
+
+  assign port_read = take_data || take_last;
+  assign cycle_eight = slot_busy && !stall && slot_cycle == 4'd8;
+
+  // check each row half against its window, per lane port
   always @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      if (core_rst_n && w_write[i] && !w_row_half[i] && !building) begin
+      first_written[i] = core_rst_n && !building && w_write[i] && !w_row_half[i];
+      second_written[i] = core_rst_n && !building && w_write[i] && w_row_half[i];
+      if (first_written[i] || second_written[i]) begin
         row_checked[i]++;
-        assert (slot_busy && slot_cycle == 4'd8) else begin
+        assert (first_written[i] ? (cycle_eight || first_open[i]) : second_open[i]) else begin
           row_failed[i]++;
           if (row_failed[i] <= 3)
-            $display("PROPERTY FAIL row_write_slot: lane %0d at %0.3f ns, first half written with slot_busy %b in slot cycle %0d",
-                     i, $realtime, slot_busy, slot_cycle);
+            $display("PROPERTY FAIL row_write_slot: lane %0d at %0.3f ns, half %0d written with slot_busy %b stall %b in slot cycle %0d, not in its slot cycle or behind a take's reads",
+                     i, $realtime, w_row_half[i], slot_busy, stall, slot_cycle);
         end
+      end
+
+      // open the window of a half that meets a read, and of the second half
+      if (!core_rst_n || building) begin
+        first_open[i] = 1'b0;
+        second_open[i] = 1'b0;
+      end else begin
+        first_open[i] = port_read && (cycle_eight || first_open[i]);
+        second_open[i] = first_written[i] || (port_read && second_open[i]);
       end
     end
   end
@@ -184,6 +211,9 @@ bind mdet_sequencer mdet_sequencer_properties u_properties (
   .building      (mode == MODE_BUILD),
   .slot_busy     (slot_busy),
   .slot_cycle    (slot_cycle),
+  .stall         (stall),
+  .take_data     (take_data),
+  .take_last     (take_last),
   .w_write       (w_write),
   .w_row_half    (w_row_half),
   .tone_valid    (tone_valid),
