@@ -133,11 +133,11 @@ The bench predicts from the input edges alone when the schedule of :doc:`spec` (
    * - came in while another tone waited
      - none
 
-A slot for a tone taken ahead also waits for room in the refresh queue, which the ports do not show, so takes from that slot on are held only to the bound. The predictor gives the examples of :doc:`spec` (Latency): 13 cycles for a second tone one edge behind a spaced tone, 25 for the fourth of four tones with input edges 0, 4, 8 and 9, and 14, 18 and 22 for the eighth to tenth tones sent every 12 edges. Each burst is printed with its latencies beside the schedule's, for example ``cycles 11 24 37 50 63, schedule 10 11 12 <=25 (62)`` for five tones 3 edges apart on the RTL frozen at commit fff1d59, where a bare number is exact, ``<=25`` is the bound and a number in parentheses is the prediction for a tone that came in behind another, which is not checked.
+A slot for a tone taken ahead also waits for room in the refresh queue, which the ports do not show, so takes from that slot on are held only to the bound. The predictor gives the examples of :doc:`spec` (Latency): 13 cycles for a second tone one edge behind a spaced tone, 25 for the fourth of four tones with input edges 0, 4, 8 and 9, and 14, 18 and 22 for the eighth to tenth tones sent every 12 edges. Each burst is printed with its latencies beside the schedule's, for example ``cycles 10 11 12 25 62, schedule 10 11 12 <=25 (62)`` for five tones 3 edges apart, where a bare number is exact, ``<=25`` is the bound and a number in parentheses is the prediction for a tone that came in behind another, which is not checked.
 
-In the ``workload`` run the bench judges every word whose tone went in at least 32 edges before the word ahead of it was taken. Such a tone is waiting when its slot starts, so it is taken at the start and no slot is held, and the word must follow the one ahead by at least 16 edges. ``cycles_per_tone`` must also be at most 16.00, so that together every step is exactly one slot.
+In the ``workload`` run the bench judges every word whose tone went in at least 32 edges before the word ahead of it was taken. Such a tone is waiting when its slot starts, so it is taken at the start and no slot is held, and the word must follow the one ahead by at least 16 edges. ``cycles_per_tone`` must also be at most 16.00, so that together every step is exactly one slot. On commit 86ba6a0 all 3,871 judged words follow the one ahead by exactly 16 edges, ``cycles_per_tone`` is 16.00 and ``filter_ready_cycles`` is 8,803.
 
-In the ``refresh`` run the ``refresh8`` case has every slot carry a refresh unit, and at 24 tones with share 8 a rebuilt row can miss its deadline, which must only delay its tone. The run prints the latencies after the first word, how many exceed 13, and how many words came less than 16 edges after the one before, which shows the takes during slots on the ports.
+In the ``refresh`` run the ``refresh8`` case has every slot carry a refresh unit, and at 24 tones with share 8 a rebuilt row can miss its deadline, which must only delay its tone. The run prints the latencies after the first word, how many exceed 13, and how many words came less than 16 edges after the one before, which shows the takes during slots on the ports. On commit 86ba6a0 the latencies run from 10 to 93 cycles, 76 of the 383 words take more than 13, and 108 words come less than 16 edges after the one before, at 22.69 edges a word overall. Every word matches.
 
 The ``latency_pair`` run is not in the sign-off list and is started by hand (see `Running the bench`_). It sends the ``fullscale`` case like the ``latency`` run, then four rounds of two tones 1, 2, 3 and 4 edges apart, each pair a random 64 to 127 edges after the previous word, and the rest of the case at full rate. For each pair it prints a line ``latency_pair_cycles spacing S first A second B`` with both latencies. These lines are not figures, so the sign-off tool ignores them.
 
@@ -168,7 +168,7 @@ Figures
 
 The latency counts the input transfer edge as edge 0 and gives the number of the edge after which ``tout_valid`` is high, which is one less than the first edge at which the demapper could take the word. A design whose output register drives ``tout_`` after edge 11 prints 11.
 
-The latency limit applies to every tone that finds the filters ready and the buffer empty, including a tone that arrives while a slot is running. The lanes equalize such a tone at once and hold the running slot for the four cycles it takes, so only the four-cycle spacing between takes delays it. On the RTL of commit e001051 every spaced tone takes 10 cycles, and each offset gave the same latency in all three rounds:
+The latency limit applies to every tone that finds the filters ready and the buffer empty, including a tone that arrives while a slot is running. The lanes equalize such a tone at once and hold the running slot for the four cycles it takes, so only the four-cycle spacing between takes delays it. On the RTL of commit 86ba6a0 all 63 spaced tones take 10 cycles, and each offset gave the same latency in all three rounds:
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,37 @@ The latency limit applies to every tone that finds the filters ready and the buf
      - 11
      - 10
 
-``latency_cycles`` is therefore 13 and meets its limit. The RTL of commit 2c2a0d0, which did not interrupt a slot, gave 11 cycles for the spaced tones and 27 less the offset for the second tones, 26 at worst. The ``latency_pair`` run gives 10 cycles for the first tone of every pair and 13, 12, 11 and 10 for the second at spacings 1 to 4, the same in all four rounds and for the seeds 11 to 13. Neither run sends a third tone while two are equalized ahead, nor tones faster than one every 16 cycles with the buffer empty, so the misses that the specification lists under Latency are not exercised.
+The run prints ``latency_cycles`` 13, which meets its limit, but the run fails on one burst tone (below), and the sign-off tool reads no figure from a failed run. The previous RTL, which did not interrupt a slot, gave 26 cycles at worst. The ``latency_pair`` run gives 10 cycles for the first tone of every pair and 13, 12, 11 and 10 for the second at spacings 1 to 4, the same in all four rounds and for the seeds 11 to 13.
+
+The bursts gave the same latencies in both rounds, except for one burst of three at spacing 4. Each cell gives the latencies of the burst's tones in order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spacing (edges)
+     - 3 tones
+     - 4 tones
+     - 5 tones
+   * - 2
+     - 10 12 38
+     - 10 12 38 52
+     - 10 12 38 52 66
+   * - 3
+     - 10 11 12
+     - 10 11 12 25
+     - 10 11 12 25 62
+   * - 4
+     - 10 10 10, and 10 10 16 once
+     - 10 10 10 22
+     - 10 10 10 22 58
+   * - 5
+     - 10 10 10
+     - 10 10 10 19
+     - 10 10 10 19 54
+
+At spacing 2 the third tone comes in while the second still waits for its take, so it and the tones after it are not checked. At spacings 3 to 5 the fourth tone finds two tones equalized ahead and waits for the running slot to end, 19 to 25 cycles, within the bound, and the fifth comes in behind it. Of the 189 tones that the run checks, 188 agree with the schedule.
+
+The miss is the third tone of the burst from edge 17872 (word 58, tone 2 of data symbol 1), which takes 16 cycles where the schedule gives 10. The burst is the first of its symbol. Its first tone finds the lanes idle under the specification and starts a slot with its take, the second is taken 4 cycles later as the first tone ahead, and the third 4 cycles after that as the second, each 10 cycles. The RTL instead starts a refresh-only slot every 12 cycles from edge 17807 on, with no tone in the buffer. Its condition ``refresh_block`` compares the refresh queue's head (tones 40 and 48 of data symbol 0) with ``head_tone``, the tone index of the buffer's empty head, which still shows 55, the last tone of symbol 0. The burst's first tone therefore meets the refresh-only slot started at edge 17867 and is taken ahead at edge 17873, the second is taken at 17877, and with two tones ahead the third waits until that slot ends. It is taken at edge 17887, together with the start of the first tone's slot. The specification starts a refresh-only slot within a packet only while the head tone waits for its rebuilt row (Data symbols and the slot, Refresh), so the check stays as it is and the run fails until the RTL is corrected.
 
 The filter-ready limit is counted from the last D-LTF as it arrives on the air, about 20 edges a tone. The workload sends its D-LTF tones 8 edges apart, which is faster than that but slower than the channel estimator takes them (4 edges a tone), so they do not queue in the buffer. A slower estimator would let them queue, and the figure would then include the queue, so the spacing can only make the figure worse, never better.
 
@@ -230,7 +260,9 @@ The draw on commit 8f324d1 (RTL of commit fff1d59, default seed) catches 29 of 3
 
 The draw was repeated on commit f6f306a, whose RTL, bench and configuration are those of 8f324d1, with ``signoff run signoff/mdet.toml -j 2 --only design,bench,coverage,mutants``. It gave the same figures and the same five survivors (6, 91, 99, 107 and 109). The eleven runs took 5.4 s of simulation, coverage stayed at 99.9 % of lines and 98.9 % of branches, and the mutants check took 568 s on two cores.
 
-The draw on commit e001051, after the preemptive slot schedule, catches 29 of 30 mutants over all modules and 17 of 20 in control logic, with two more proved equivalent and one set aside by the tool's rule and drawn again, and coverage stays at 99.7% of lines and 98.8% of branches (``signoff run signoff/mdet.toml --only design,bench,coverage,mutants`` on three cores, 680 s for the mutants check). The bench never starts a slot with two tones equalized ahead, so the branch of ``mdet_lane`` that takes the predicted tone's sample from the third entry is not covered. Two survivors are old ones under new numbers: 5 is the ``f_im`` limit (survivor 6 below) and 109 holds ``lane_busy`` high (survivors 107 and 109 below). Two are new, and a third appeared in the draw on commit 5aa84c0, whose RTL differs only in the operand select:
+On commit 86ba6a0 the sign-off tool gives no coverage or mutant figures. Both checks need every bench run to pass first, and the ``latency`` run fails on its one burst tone (see `Figures`_), so ``signoff run signoff/mdet.toml -j 2 --only design,bench,coverage,mutants`` ends with the coverage check in error after 168 s and the mutants check in error after 261 s, which reports ``with no mutant on, run test=latency of mdet_tb does not pass``. The figures below are those of the last draw that ran.
+
+The draw on commit e001051, after the preemptive slot schedule, catches 29 of 30 mutants over all modules and 17 of 20 in control logic, with two more proved equivalent and one set aside by the tool's rule and drawn again, and coverage stays at 99.7% of lines and 98.8% of branches (``signoff run signoff/mdet.toml --only design,bench,coverage,mutants`` on three cores, 680 s for the mutants check). The bench of that draw never started a slot with two tones equalized ahead, so the branch of ``mdet_lane`` that takes the predicted tone's sample from the third entry was not covered. The ``latency`` run's bursts now start such slots (at edge 17887, for example), but their coverage has not been measured. Two survivors are old ones under new numbers: 5 is the ``f_im`` limit (survivor 6 below) and 109 holds ``lane_busy`` high (survivors 107 and 109 below). Two are new, and a third appeared in the draw on commit 5aa84c0, whose RTL differs only in the operand select:
 
 ``rtl/mdet_sequencer.sv:292``, ``stage_e_valid`` inverted in the finishing-slot condition (survivor 94)
    After a packet with both stages empty, the mutant starts slots that predict and update nothing where the RTL starts refresh-only slots or none. Both kinds of slot launch the same refresh units in slot cycle 9 and access no memory otherwise, so the refresh and every word are the same. The mutant only keeps the lane clocks running between packets, and a D-LTF start can share a cycle with such an empty slot, which issues nothing.
@@ -243,7 +275,7 @@ The draw on commit e001051, after the preemptive slot schedule, catches 29 of 30
 
 The arguments below were written for the draw on commit 8f324d1. Those for survivors 91 and 99 rest on the slot timing before the preemptive schedule (the equalizer's read in slot cycle 1, and no slot step without its first flag after a cycle without an issue). A take's W read can now move a first half from slot cycle 8 to the next free cycle, and a slot step that resumes after a take starts from the slot accumulator by design, so those two arguments no longer hold as written. Neither mutant is in the draws of commits 5aa84c0 and e001051.
 
-No check on internal signals can catch these survivors in the tool's count. The design check fails a bench that names ``dut.`` or uses ``bind`` (item ``bench/inside``), and gate simulation runs the same bench on netlists. The mutants check simulates every bench, an ``[[extra_bench]]`` too, on one flattened Yosys netlist in which only memories keep their names (such as ``\u_filter.u_factor.f_im``). ``lane_busy``, ``w_row_write`` and ``acc_re`` do not exist there, so a reference such as ``dut.u_sequencer.lane_busy`` elaborates against the RTL but not against that netlist, where Verilator stops with ``Can't find definition of 'u_sequencer' in dotted scope/variable``. An extra bench does not count at a release either. The intended behaviour behind each survivor (lane 0 writes the first half of a refreshed row only in slot cycle 8, the accumulator loads only with ``p1_valid``, the gate enables fall once the lanes idle, and ``f_im`` saturates at its limits) can therefore be checked only outside the tool, on the RTL and the patches in ``tests/mutants``, and such a check leaves the tool's verdicts as they are. ``make mutant-properties`` is that check, described below.
+No check on internal signals can catch these survivors in the tool's count. The design check fails a bench that names ``dut.`` or uses ``bind`` (item ``bench/inside``), and gate simulation runs the same bench on netlists. The mutants check simulates every bench, an ``[[extra_bench]]`` too, on one flattened Yosys netlist in which only memories keep their names (such as ``\u_filter.u_factor.f_im``). ``lane_busy``, ``w_row_write`` and ``acc_re`` do not exist there, so a reference such as ``dut.u_sequencer.lane_busy`` elaborates against the RTL but not against that netlist, where Verilator stops with ``Can't find definition of 'u_sequencer' in dotted scope/variable``. An extra bench does not count at a release either. The intended behaviour behind each survivor (lane 0 writes the first half of a refreshed row only in slot cycle 8, or behind a take's reads that meet it, the accumulator loads only with ``p1_valid``, the gate enables fall once the lanes idle, and ``f_im`` saturates at its limits) can therefore be checked only outside the tool, on the RTL and the patches in ``tests/mutants``, and such a check leaves the tool's verdicts as they are. ``make mutant-properties`` is that check, described below.
 
 Each survivor was also simulated against the RTL in lockstep with ``make mutant-compare``. A patch in ``tests/mutants`` applies the mutation by hand to a copy of the RTL, and the two copies run under one top driven by the bench, which sees the RTL's outputs. Every output is compared at both edges of ``clk`` and ``ring_clk``. The runs are the eleven bench runs and the same seeded runs with seeds 100 and 200 higher, each from all-zero and from all-one uninitialised registers, 50 runs in all. The bench's own random start in the ``both_resets`` run is left out there, because the two copies would draw different values. On commit 8f324d1 every patch compared the same in all 50 runs, over 3,015,676 edges each. ``make test-mutant-compare`` shows the comparison failing: a lane 0 copy that never writes a refreshed row differs in 48 of the 50 runs, all but the two ``latency`` runs, which have no refresh, and an unchanged copy compares the same. How often each mutation acted in these runs was counted with display statements in scratch copies of the patches, which are not kept. A run's log stands in ``build/compare/NAME/runs/``.
 
@@ -276,7 +308,7 @@ Internal properties
      - after a lane clock edge without ``p1_valid``, ``acc_re`` and ``acc_im`` still hold their values at the next edge
      - survivor 99, ``lane_1041_lane2_load.patch``
    * - ``row_write_slot``, every lane port
-     - a write of the first half of a W row (``w_write`` with ``w_row_half`` low) outside a build falls in slot cycle 8 of a busy slot
+     - outside a build, the first half of a W row (``w_write`` with ``w_row_half`` low) is written in slot cycle 8, or in the first cycle after it without a take's W read when such a read met it, and the second half in the first cycle after the first half without a take's W read
      - survivor 91, ``sequencer_1009_lane0_row_write.patch``
    * - ``gate_idle``
      - once no tone is offered and there is no data or D-LTF slot, no build, no valid slot stage and no open refresh, ``lane_enable`` and ``filter_enable`` are low from the tenth such cycle on
@@ -285,9 +317,39 @@ Internal properties
      - each F write holds the real and imaginary parts of the quotient saturated to -524,288 and 524,287
      - survivor 6, ``filter_factor_439_f_im_limit.patch``
 
+Slot cycle 8 is the cycle in which a busy slot's ``slot_cycle`` shows 8 and no take holds the slot. While a take holds it, ``slot_cycle`` already shows the cycle that follows the hold, so a take in slot cycle 7 moves slot cycle 8 to five cycles after the take, as the specification moves every later action of the slot. A take's W reads fall in the take cycle and the next (``take_data`` and ``take_last``), so a half waits at most two cycles.
+
 The bound of ``gate_idle`` counts the unit launched in slot cycle 9 of the last slot and the update tail, which both run two cycles past the slot, and the seven hold cycles. The longest idle stretch with a gate open was nine cycles in the ``core_reset`` run and seven in every other run.
 
-On commit 5fac94b ``make mutant-properties`` passed in 67 s on two cores: 34 s to build the bench, 11 s to build the factorization bench and 22 s for the 13 runs. In the eleven bench runs and the two factorization runs, ``accumulator_hold`` was checked at 332,336 lane clock edges, ``row_write_slot`` at 3,820 row writes, ``gate_idle`` in 37,483 cycles and ``factor_limit`` at 10,611 F writes. In the bench runs the 8,211 F writes all stayed within the limits, as argued for survivor 6, and the factorization bench took ``f_im`` past its negative limit 728 times and past its positive limit 755 times. ``make test-mutant-properties`` caught all four patches in 3 min 45 s, and every patch still passed the eleven bench runs:
+On commit 86ba6a0 ``make mutant-properties JOBS=2`` fails in 2 min 5 s on two cores, for two reasons. The ``latency`` run ends in ``BENCH FAIL`` on its burst tone (see `Figures`_), and ``row_write_slot`` fails at one row in all four lanes of that run:
+
+.. code-block:: text
+
+   row_write_slot: 8048 checked, 4 failed, first: lane 0 at 68984.685 ns, half 0 written
+   with slot_busy 1 stall 1 in slot cycle 8, not in its slot cycle or behind a take's reads (test=latency)
+
+A tone is taken in slot cycle 7 at edge 8275. ``slot_cycle`` shows 8 from the next edge on while the take holds the slot, and the sequencer counts that as the row's cycle. The W read of the take's word 1 then defers the half, and the row is written at edges 8277 and 8278. Slot cycle 8 comes at edge 8280, when the hold ends, so both halves are written three cycles early, where the specification moves the row write with the hold (Equalization during a slot). The rows behind a take in slot cycle 8 (edge 5485, first half in the cycle that shows 9) and in slot cycle 9 (edge 5083, second half two cycles late) pass. Every word of the run still matches the case, so the early write shows only in the property. The other properties hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Checked
+     - Failed
+   * - ``accumulator_hold``
+     - 369,060 lane clock edges
+     - 0
+   * - ``row_write_slot``
+     - 8,048 row halves, 1,006 rows in each lane
+     - 4
+   * - ``gate_idle``
+     - 39,685 cycles, the longest stretch with a gate open 9 cycles in the ``core_reset`` run and 7 in the others
+     - 0
+   * - ``factor_limit``
+     - 11,349 F writes, 8,949 of them in the bench runs, all within the limits
+     - 0
+
+The factorization bench took ``f_im`` past its negative limit 728 times and past its positive limit 755 times. ``make test-mutant-properties JOBS=2`` caught all four patches in 6 min 30 s, each by its named property. The RTL's own row failure and its ``latency`` miss show in every patch too.
 
 .. list-table::
    :header-rows: 1
@@ -300,14 +362,12 @@ On commit 5fac94b ``make mutant-properties`` passed in 67 s on two cores: 34 s t
      - 728, every F write past the negative limit of ``f_im``
    * - ``lane_1041_lane2_load``
      - ``accumulator_hold``: lane 2, ``acc_re`` from 0 to 755580000 (hex) after an edge without ``p1_valid``, at 1,729 ns of the ``workload`` run
-     - 4,437, in all eleven runs and only in lane 2
+     - 4,949, in all eleven runs and only in lane 2
    * - ``sequencer_1009_lane0_row_write``
-     - ``row_write_slot``: lane 0 writes a first half outside a slot, at 45,599 ns of the ``latency`` run
-     - 1,120, all in lane 0 in the ``latency`` run, the only bench run in which the early write acts
+     - ``row_write_slot``: lane 0 writes a first half in slot cycle 12, at 656,648 ns of the ``workload`` run
+     - 2,006 in lane 0, in all eleven runs
    * - ``sequencer_828_lane_busy``
      - ``gate_idle``: both enables high after ten idle cycles, at 254 ns of the ``workload`` run
-     - 37,483, every idle cycle checked
+     - 39,685, every idle cycle checked
 
-With ``lane_busy`` held high, the running lane clocks raised the edges checked by ``accumulator_hold`` to 495,364, and the accumulators still held at each of them, as argued for survivors 107 and 109. The logs stand in ``build/properties/rtl/runs/`` and ``build/properties/patches/NAME/runs/``.
-
-On commits 5aa84c0 and e001051 ``make mutant-properties`` fails in about 66 s on three cores, on ``row_write_slot`` alone: 4 of 3,820 row writes, one row in all four lanes of the ``latency`` run, whose first half was written in slot cycle 9. A take in slot cycle 8 read the W memory there, and the specification moves the half to the next free cycle. The property still states the rule before the preemptive schedule and must also allow the first free cycle after a take's read. ``accumulator_hold`` held at 309,976 edges, ``gate_idle`` in 37,950 cycles and ``factor_limit`` at 10,617 F writes, with ``f_im`` past its limits 728 and 755 times. On commit 5aa84c0 ``make test-mutant-properties`` caught all four patches in 5 min 22 s, each by its named property, the other three also by ``row_write_slot``.
+The ``lane_1041_lane2_load`` patch also fails the ``refresh`` run of the bench, with mismatches in the ``refresh8`` case from word 65 on (tone 17 of its symbol). On this RTL the mutant therefore changes outputs, as the remark on survivor 99 above expects. With ``lane_busy`` held high, the running lane clocks raised the edges checked by ``accumulator_hold`` to 540,976, and the accumulators still held at each of them, as argued for survivors 107 and 109. The logs stand in ``build/properties/rtl/runs/`` and ``build/properties/patches/NAME/runs/``.
