@@ -291,7 +291,7 @@ module mdet_sequencer (
   assign start_take = slot_free & (ahead_count == 2'd0) & can_equalize;
   assign start_finish = slot_free & (ahead_count == 2'd0) & ~start_take & packet_closed & (stage_e_valid | stage_p_valid);
   assign advance_go = start_ahead | start_take | start_finish;
-  assign refresh_go = (mode == MODE_DATA) & ~slot_busy & ~stall & ~advance_go & ~queue_empty & (packet_closed | refresh_block | ~pipeline_open);
+  assign refresh_go = (mode == MODE_DATA) & ~slot_busy & ~stall & ~advance_go & ~queue_empty & (packet_closed | (tone_valid & refresh_block) | ~pipeline_open);
   assign slot_go = advance_go | refresh_go;
 
   // take a tone that came in to an empty buffer during a slot or a take, at most two ahead
@@ -838,7 +838,7 @@ module mdet_sequencer (
   // A take's two W reads come first, so a half that meets one waits for
   // the next free cycle.
   assign row_free = ~take_data & ~take_last;
-  assign row_due = (mode == MODE_BUILD) | (slot_busy & (slot_cycle == 4'd8)) | row_deferred;
+  assign row_due = (mode == MODE_BUILD) | (slot_busy & ~stall & (slot_cycle == 4'd8)) | row_deferred;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -1186,7 +1186,7 @@ module mdet_sequencer_port (
   logic w_row_deferred;
   logic w_row_write;
 
-  assign w_row_due = build | (slot_busy & (slot_cycle == 4'd8)) | w_row_deferred;
+  assign w_row_due = build | (slot_busy & ~stall & (slot_cycle == 4'd8)) | w_row_deferred;
   assign w_row_write = ((row_state == ROW_READY) & w_row_due) | (row_state == ROW_SECOND);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
