@@ -19,13 +19,11 @@ set route_args [list \
   -droute_end_iter $route_end_iteration -or_seed $route_seed -verbose 1 -drc_report_iter_step 5]
 detailed_route {*}$route_args -output_drc $report_dir/route_drc.rpt
 
-# Repair antennas that the detailed routes break, and route again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-  global_connect
-  detailed_route {*}$route_args -output_drc $report_dir/route_drc.rpt
-}
-check_antennas -report_file $report_dir/route_antennas.txt
+# Report the antennas that the detailed routes break. The ECO repairs them
+# before its own routing, which runs anyway: each round of repair here
+# routed the whole design again, an hour of run 017's route stage.
+set antenna_nets [check_antennas -report_file $report_dir/route_antennas.txt]
+puts "Antenna violations left to the ECO: $antenna_nets"
 
 # Count the violations that the router left
 set violations 0
