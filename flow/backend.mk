@@ -91,16 +91,38 @@ test-check-views:
 	  echo "check_views.py failed, but not on the moved pin"; exit 1; \
 	fi
 
-# Everything from a clean checkout to GDS and the views, then sign-off and
-# the own layout checks. It takes hours, so it runs outside CI.
+# Both levels from a clean checkout to GDS and the views, side by side once
+# the base level's floorplan and grid exist, then sign-off of each with its
+# figures written to runs/signoff.csv, and the own layout checks of each.
+# It takes hours, so it runs outside CI. Each level's stages take
+# BACKEND_THREADS (7), so the two fit the machine's 15 cores.
 SIGNOFF_BUILD := build/mdet
+SIGNOFF_JOBS ?= 7
 SIGNOFF_CHECKS := clock-report test-clock-report check-views test-check-views check-floorplan scan-shift test-scan-shift xcheck test-xcheck
+.PHONY: signoff-base-layout signoff-final-layout signoff-base-run signoff-final-run
 signoff:
-	rm -rf $(SIGNOFF_BUILD)
-	$(MAKE) --no-print-directory FLOW_BUILD=$(SIGNOFF_BUILD) finish views
+	rm -rf $(SIGNOFF_BUILD) $(FINAL_LEVEL)
+	$(MAKE) --no-print-directory FLOW_BUILD=$(SIGNOFF_BUILD) pdn
+	$(MAKE) --no-print-directory -j2 signoff-base-layout signoff-final-layout
 	@failed=0; \
-	if signoff run signoff/mdet.toml; then echo "PASS: signoff run"; else echo "FAIL: signoff run"; failed=1; fi; \
+	$(MAKE) --no-print-directory -k -j2 --output-sync=target signoff-base-run signoff-final-run || failed=1; \
 	for step in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory FLOW_BUILD=$(SIGNOFF_BUILD) $$step; then echo "PASS: $$step"; \
 	  else echo "FAIL: $$step"; failed=1; fi; \
+	  if $(MAKE) $(FINAL_LEVEL_FLAGS) $$step; then echo "PASS: final $$step"; \
+	  else echo "FAIL: final $$step"; failed=1; fi; \
 	done; exit $$failed
+
+signoff-base-layout:
+	$(MAKE) --no-print-directory FLOW_BUILD=$(SIGNOFF_BUILD) finish views
+
+signoff-final-layout:
+	$(MAKE) --no-print-directory final-level
+
+signoff-base-run:
+	@if signoff run signoff/mdet.toml -j $(SIGNOFF_JOBS) --record; then echo "PASS: signoff run mdet"; \
+	else echo "FAIL: signoff run mdet"; exit 1; fi
+
+signoff-final-run:
+	@if signoff run signoff/mdet_final.toml -j $(SIGNOFF_JOBS) --record; then echo "PASS: signoff run mdet_final"; \
+	else echo "FAIL: signoff run mdet_final"; exit 1; fi
