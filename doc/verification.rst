@@ -260,7 +260,7 @@ The draw on commit 8f324d1 (RTL of commit fff1d59, default seed) catches 29 of 3
 
 The draw was repeated on commit f6f306a, whose RTL, bench and configuration are those of 8f324d1, with ``signoff run signoff/mdet.toml -j 2 --only design,bench,coverage,mutants``. It gave the same figures and the same five survivors (6, 91, 99, 107 and 109). The eleven runs took 5.4 s of simulation, coverage stayed at 99.9 % of lines and 98.9 % of branches, and the mutants check took 568 s on two cores.
 
-On commit 86ba6a0 the sign-off tool gives no coverage or mutant figures. Both checks need every bench run to pass first, and the ``latency`` run fails on its one burst tone (see `Figures`_), so ``signoff run signoff/mdet.toml -j 2 --only design,bench,coverage,mutants`` ends with the coverage check in error after 188 s and the mutants check in error after 191 s, which reports ``with no mutant on, run test=latency of mdet_tb does not pass``. The figures below are those of the last draw that ran.
+On commit 86ba6a0 the sign-off tool gave no coverage or mutant figures, because the ``latency`` run failed on one burst tone. Commit 72d35ac corrects the two sequencer faults behind that tone and behind the ``row_write_slot`` failure (a refresh-only slot started for the stale record of an empty buffer, and a row half written during a take's hold). On commit 3c45322, ``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants`` in CI passes every bench run with 99.9% of lines and 99.1% of branches covered, and catches 29 of 30 mutants over all modules and 16 of 20 in control logic. The survivors are 5, 94, 97, 103 and 109, the five described below under their numbers of earlier draws. Survivor 97 is argued as equivalent and has no test or proof.
 
 The draw on commit e001051, after the preemptive slot schedule, catches 29 of 30 mutants over all modules and 17 of 20 in control logic, with two more proved equivalent and one set aside by the tool's rule and drawn again, and coverage stays at 99.7% of lines and 98.8% of branches (``signoff run signoff/mdet.toml --only design,bench,coverage,mutants`` on three cores, 680 s for the mutants check). The bench of that draw never started a slot with two tones equalized ahead, so the branch of ``mdet_lane`` that takes the predicted tone's sample from the third entry was not covered. The ``latency`` run's bursts now start such slots (at edge 17887, for example), but their coverage has not been measured. Two survivors are old ones under new numbers: 5 is the ``f_im`` limit (survivor 6 below) and 109 holds ``lane_busy`` high (survivors 107 and 109 below). Two are new, and a third appeared in the draw on commit 5aa84c0, whose RTL differs only in the operand select:
 
@@ -321,14 +321,9 @@ Slot cycle 8 is the cycle in which a busy slot's ``slot_cycle`` shows 8 and no t
 
 The bound of ``gate_idle`` counts the unit launched in slot cycle 9 of the last slot and the update tail, which both run two cycles past the slot, and the seven hold cycles. The longest idle stretch with a gate open was nine cycles in the ``core_reset`` run and seven in every other run.
 
-On commit 86ba6a0 ``make mutant-properties JOBS=2`` fails in 2 min 5 s on two cores, for two reasons. The ``latency`` run ends in ``BENCH FAIL`` on its burst tone (see `Figures`_), and ``row_write_slot`` fails at one row in all four lanes of that run:
+On commit 86ba6a0 ``make mutant-properties`` failed on ``row_write_slot`` at one row in all four lanes of the ``latency`` run, a row half written while a take held slot cycle 8. On commit 3c45322 all four properties hold (``row_write_slot`` checks 8,048 halves), and ``make test-mutant-properties`` catches all four patches, with the lane 0 row-write patches rebased on the corrected row write.
 
-.. code-block:: text
-
-   row_write_slot: 8048 checked, 4 failed, first: lane 0 at 68984.685 ns, half 0 written
-   with slot_busy 1 stall 1 in slot cycle 8, not in its slot cycle or behind a take's reads (test=latency)
-
-A tone is taken in slot cycle 7 at edge 8275. ``slot_cycle`` shows 8 from the next edge on while the take holds the slot, and the sequencer counts that as the row's cycle. The W read of the take's word 1 then defers the half, and the row is written at edges 8277 and 8278. Slot cycle 8 comes at edge 8280, when the hold ends, so both halves are written three cycles early, where the specification moves the row write with the hold (Equalization during a slot). The rows behind a take in slot cycle 8 (edge 5485, first half in the cycle that shows 9) and in slot cycle 9 (edge 5083, second half two cycles late) pass. Every word of the run still matches the case, so the early write shows only in the property. The other properties hold:
+On commit 86ba6a0 the failing row came from a tone taken in slot cycle 7 at edge 8275, while ``slot_cycle`` already showed 8 during the hold and the sequencer counted that as the row's cycle. The table gives the run on commit 3c45322.
 
 .. list-table::
    :header-rows: 1
@@ -337,11 +332,11 @@ A tone is taken in slot cycle 7 at edge 8275. ``slot_cycle`` shows 8 from the ne
      - Checked
      - Failed
    * - ``accumulator_hold``
-     - 369,060 lane clock edges
+     - 368,948 lane clock edges
      - 0
    * - ``row_write_slot``
      - 8,048 row halves, 1,006 rows in each lane
-     - 4
+     - 0
    * - ``gate_idle``
      - 39,685 cycles, the longest stretch with a gate open 9 cycles in the ``core_reset`` run and 7 in the others
      - 0

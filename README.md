@@ -10,13 +10,13 @@ The design is **not signed off**. The latest full sign-off is run 017, the first
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cycles per tone, sustained | at most 19 | 16 | bench `workload`, commit fff1d59 |
-| Latency, filters ready, buffer empty | at most 13 cycles | 13 (10 for a tone taken at once) | bench `latency`, commit e001051 |
-| Filters ready after the last D-LTF | at most 9,600 cycles | 8,804 | bench `workload`, commit fff1d59 |
+| Cycles per tone, sustained | at most 19 | 16 | bench `workload`, commit 72d35ac |
+| Latency, filters ready, buffer empty | at most 13 cycles | 13 (10 for a tone taken at once); the specification lists the arrival patterns that still miss | bench `latency`, commit 72d35ac |
+| Filters ready after the last D-LTF | at most 9,600 cycles | 8,803 | bench `workload`, commit 72d35ac |
 | Core clock, slow corner | 120 MHz (8.333 ns) | routed, sign-off: -0.51 ns, 146 of 26,167 endpoints, TNS -21.7 ns; recovery met | run 017 |
 | Hold, all corners | met | sign-off: +0.060 ns slow, +0.049 ns typical, +0.033 ns fast, in both modes | run 017 |
 | Logic cells | about 31,000 (ceiling 93,000) | 84,919 at ENTRY_BITS 10 (sign-off `size`, buffers and ties aside) | run 017, commit fff1d59 |
-| Utilization at the floorplan | 48% | 47.9% (core 3,720.48 x 1,232.28 um, die 3,739.68 x 1,247.40 um) | run 017 |
+| Utilization at the floorplan | outline drawn at 48%, then frozen | 47.9% on the frozen RTL (core 3,720.48 x 1,232.28 um, die 3,739.68 x 1,247.40 um, 4,664,877 um2); the RTL since R5 is not laid out | run 017 |
 | Power | none set | 122.1 mW on the `workload` run, typical corner | run 017 |
 | Static IR drop | within 3% per rail | 0.16% VDD, 0.20% VSS, fed over all TopMetal1 pin shapes (not from the chip's feed points) | run 017 |
 | Final revision | same outline and pins, at most 56% | RTL patch in eco/, all twelve bench runs pass; 85,036 logic cells at synthesis against the base's 84,596; 48.1% at scan insertion in the base level's copied floorplan and grid, placed at -0.08 ns; not routed | run 020 |
@@ -26,22 +26,22 @@ The design is **not signed off**. The latest full sign-off is run 017, the first
 Closed:
 - Specification, interface, clocking, verification and integration pages in doc/, and the review table in doc/design_review.rst.
 - Bit-accurate reference model with its fixed-point study (model/), and the testbench cases it writes (tests/cases/).
-- Full RTL (rtl/), with ENTRY_BITS set to 10 after the first synthesis, frozen at commit fff1d59 (doc/spec.rst, RTL freeze): from then on an RTL change gives the report, review or failing test that calls for it in its commit message.
+- Full RTL (rtl/), with ENTRY_BITS set to 10 after the first synthesis, frozen at commit fff1d59 (doc/spec.rst, RTL freeze): from then on an RTL change gives the report, review or failing test that calls for it in its commit message. The one change since is the preemptive slot schedule for design review case R5 (latency at every arrival phase), reviewed before its RTL (doc/design_review.rst), in commits 695d0f7 to 72d35ac.
 - Testbench (tb/): eleven runs, all passing; `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants` passes on commit fff1d59 with 99.9% of lines, 98.9% of branches and 96.7% of mutants (CI runs it on every commit). The five surviving mutants are each compared with the RTL output by output at every clock edge over 50 runs (`make mutant-compare`, doc/verification.rst), with no difference.
 - The flow from synthesis to GDS and the views: floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing with antenna repair, ECO, fill and GDS, and the timing views written one corner per session (flow/), run end to end in runs 011 to 013, and from a clean checkout by `make signoff` in run 017. Wire estimates use per-layer values fitted to the extraction of run 013's routed layout (scripts/fit_wire_rc.py, flow/wire_rc_fit.tcl) since commit 8f324d1. The back-end stages run at a pinned 12 threads, and synthesis writes the same netlist in every run since commit c2892b5.
 - Hold and recovery in both modes at every corner, DRC, LVS, antennas, the grid and IR drop at sign-off of run 017 (worst hold +0.033 ns, fast corner).
 - Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the pins of the LEF abstract against the GDS and the routed database (scripts/check_views.py), the lockstep mutant comparison (scripts/mutant_compare.py), and the internal properties behind the surviving mutants (scripts/mutant_properties.py).
 
 Open:
-- Setup at the slow corner: -0.51 ns on 146 of 26,167 endpoints, TNS -21.7 ns, at sign-off of run 017 (runs/017_make_signoff.rst). The worst paths are the filter unit's exchange and lane 0's issue logic from its sequencer port copy. Nets between the two channels must pass the middle macro row through one of its gaps, and placement does not see that detour (54 nets detour by over 0.5 mm at run 017's global route). Holding the port copies at their lanes moved the crossing onto longer paths and was worse (run 018). The ECO sizes and swaps pins on the routed wires and then reroutes the moved nets, which gave back 0.51 ns of its estimated repair in run 017. It cannot buffer for setup, because buffer moves follow the global routes kept in the routed database, which no longer reach the antenna diodes (RSZ-0075, RSZ-0074).
+- Setup at the slow corner: -0.51 ns on 146 of 26,167 endpoints, TNS -21.7 ns, at sign-off of run 017 (runs/017_make_signoff.rst). The worst paths are the filter unit's exchange and lane 0's issue logic from its sequencer port copy. Nets between the two channels must pass the middle macro row through one of its gaps, and placement does not see that detour (54 nets detour by over 0.5 mm at run 017's global route). Holding the port copies at their lanes moved the crossing onto longer paths and was worse (run 018). The ECO sizes and swaps pins on the routed wires and then reroutes the moved nets, which gave back 0.51 ns of its estimated repair in run 017. It cannot buffer for setup, because buffer moves follow the global routes kept in the routed database, which no longer reach the antenna diodes (RSZ-0075, RSZ-0074). The ECO now repairs in rounds until its estimate and the routed result agree (run 023). The exchange's worst path is a 25-bit sum that ABC mapped as a 36-gate ripple, because ABC slows every path to its own 11 ns critical path through high-fanout nets (run 022); no ABC script that fixes it within the frozen outline has been found yet. All of these figures are on the frozen RTL; the RTL since the R5 change (commit 72d35ac, 87,542 logic cells at synthesis) has not been laid out.
 - Slew at sign-off of run 017: 25 pins at the slow corner, the clock gates' scan-enable pins up to 4.56 ns against 2.51 ns, and two tone-buffer SRAM clock pins at the fast corner (0.46 ns against 0.38 ns). Since commits 5763792 and 11f0e01 the tree, global-route and ECO stages repair the scan-enable nets and the SRAM clock wires are repeated every 300 um. At the tree stage on run 017's placement that takes the slew and capacitance violations from 19 to 0, and at global route from 28 to 1, but that global route ended at -1.18 ns against run 017's -0.68 ns at a third of its threads, a difference whose cause was not separated (run 019). Neither change has run end to end.
-- Clocks: sign-off measures the `clk` port registers 0.67 ns apart at the slow corner against 0.5 ns, 30 of 288 over, the latest behind the input stage's clock gate, which drives its subtree across the middle row (run 017). Clock slew passes at every corner since the port taps and leaf clusters of commit 4a552c1. The own clock report on run 017 fails at the slow and typical corners in both modes, with the port registers 1.03 and 0.68 ns apart (from `packet_done` to the input stage's `tone_count`), and passes at the fast corner (0.45 ns). It measures `clk` insertion delays of 5.26 to 6.83 ns at the slow corner, and every SRAM clock pin 0.83 to 1.12 ns ahead of the mean register.
-- `make signoff` ran end to end for the first time in run 017 (about 6 h from synthesis to the sign-off verdict; it fails on that verdict and on the own clock report). The route stage took 2 h 5 min, about half of it in three antenna rounds that each route the whole design again.
+- Clocks: sign-off measures the `clk` port registers 0.67 ns apart at the slow corner against 0.5 ns, 30 of 288 over, the latest behind the input stage's clock gate, which drives its subtree across the middle row (run 017). Since commit e8f196a each clock gate stands in the middle of its loads and drives them through one `buf_8`, and the tree's branch buffers stand up to 800 um apart. On run 017's placement that brings the registers' insertion at the tree from about 5.4 ns to 3.13 to 3.87 ns at the slow corner, the port groups within 0.06 ns of the mean, and global route from -1.18 to -0.68 ns against the flow before (run 021). It has not been routed in detail or measured after extraction. Clock slew passes at every corner since the port taps and leaf clusters of commit 4a552c1. The own clock report on run 017 fails at the slow and typical corners in both modes, with the port registers 1.03 and 0.68 ns apart (from `packet_done` to the input stage's `tone_count`), and passes at the fast corner (0.45 ns). It measures `clk` insertion delays of 5.26 to 6.83 ns at the slow corner, and every SRAM clock pin 0.83 to 1.12 ns ahead of the mean register.
+- `make signoff` ran end to end for the first time in run 017 (about 6 h from synthesis to the sign-off verdict; it fails on that verdict and on the own clock report). Since commit 212b994 it builds both levels, the final level beside the base once the base's grid exists, at seven threads each, and signs both off side by side with `--record`; that has not run yet. The route stage now routes once and leaves the antennas to the ECO, which routes anyway: 6,600 s at seven threads on run 017's global routes against 7,490 s at twelve (run 023). DRC at sign-off took 2 h 11 min in run 017, so a level's run still takes over 4 h.
 - Mutants: no test in the sign-off tool's count kills the five survivors; each stands argued in doc/verification.rst, with the lockstep comparison as evidence. The intended behaviour behind each is checked outside the tool on internal signals (`make mutant-properties`), and each patch in tests/mutants breaks its property (`make test-mutant-properties`).
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
 - The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes. Its floorplan and grid are copied from the base level and compare equal to it, and it starts at 48.1% utilization, but its layout has not run past placement (run 020), so sign-off has not judged its frozen outline and pins yet.
-- Latency: a tone that arrives while a slot is running is now equalized at once, and the bench's `latency` run gives 13 cycles at worst. The specification's latency section still lists misses: a tone that finds two tones equalized ahead (up to 25 cycles), tones sent faster than one every 16 cycles (14, 18 and 22 cycles from the eighth), and `tout_ready` held low. The lane-to-output path that this needs is budgeted but not yet timed after placement, and synthesis gives 87,542 logic cells against 84,596 before. `make mutant-properties` fails on `row_write_slot`, whose rule predates the schedule.
+- Latency: a tone that arrives while a slot is running is now equalized at once, and the bench's `latency` run gives 13 cycles at worst. The specification's latency section still lists misses: a tone that finds two tones equalized ahead (up to 25 cycles), tones sent faster than one every 16 cycles (14, 18 and 22 cycles from the eighth), and `tout_ready` held low. The lane-to-output path that this needs is budgeted but not yet timed after placement, and synthesis gives 87,542 logic cells against 84,596 before. The independent bench found two more sequencer faults in that RTL (spurious refresh-only slots with the buffer empty, and a row write during a take's hold), fixed in commit 72d35ac, after which every bench run and `make mutant-properties` pass.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
