@@ -260,7 +260,7 @@ The draw on commit 8f324d1 (RTL of commit fff1d59, default seed) catches 29 of 3
 
 The draw was repeated on commit f6f306a, whose RTL, bench and configuration are those of 8f324d1, with ``signoff run signoff/mdet.toml -j 2 --only design,bench,coverage,mutants``. It gave the same figures and the same five survivors (6, 91, 99, 107 and 109). The eleven runs took 5.4 s of simulation, coverage stayed at 99.9 % of lines and 98.9 % of branches, and the mutants check took 568 s on two cores.
 
-On commit 86ba6a0 the sign-off tool gave no coverage or mutant figures, because the ``latency`` run failed on one burst tone. Commit 72d35ac corrects the two sequencer faults behind that tone and behind the ``row_write_slot`` failure (a refresh-only slot started for the stale record of an empty buffer, and a row half written during a take's hold). On commit 3c45322, ``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants`` in CI passes every bench run with 99.9% of lines and 99.1% of branches covered, and catches 29 of 30 mutants over all modules and 16 of 20 in control logic. The survivors are 5, 94, 97, 103 and 109, the five described below under their numbers of earlier draws. Survivor 97 is argued as equivalent and has no test or proof.
+On commit 86ba6a0 the sign-off tool gave no coverage or mutant figures, because the ``latency`` run failed on one burst tone. Commit 72d35ac corrects the two sequencer faults behind that tone and behind the ``row_write_slot`` failure (a refresh-only slot started for the stale record of an empty buffer, and a row half written during a take's hold). On commit 212b994 (the RTL of 72d35ac), ``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants`` in CI passes every bench run with 99.9% of lines and 99.1% of branches covered, and catches 29 of 30 mutants over all modules and 16 of 20 in control logic. The survivors are 5, 94, 97, 103 and 109, the five described below under their numbers of earlier draws. Survivor 97 is argued as equivalent and has no test or proof.
 
 The draw on commit e001051, after the preemptive slot schedule, catches 29 of 30 mutants over all modules and 17 of 20 in control logic, with two more proved equivalent and one set aside by the tool's rule and drawn again, and coverage stays at 99.7% of lines and 98.8% of branches (``signoff run signoff/mdet.toml --only design,bench,coverage,mutants`` on three cores, 680 s for the mutants check). The bench of that draw never started a slot with two tones equalized ahead, so the branch of ``mdet_lane`` that takes the predicted tone's sample from the third entry was not covered. The ``latency`` run's bursts now start such slots (at edge 17887, for example), but their coverage has not been measured. Two survivors are old ones under new numbers: 5 is the ``f_im`` limit (survivor 6 below) and 109 holds ``lane_busy`` high (survivors 107 and 109 below). Two are new, and a third appeared in the draw on commit 5aa84c0, whose RTL differs only in the operand select:
 
