@@ -115,7 +115,7 @@ The last column names the test or run that covers each finding. Closed means tha
      - A tone accepted 10 cycles into a slot waits for the slot to end and leaves 20 cycles after its input although the buffer is empty.
      - medium
      - A tone that came in to an empty buffer is equalized at once in any cycle of a slot, which holds for the four cycles, and the output stage lost a register. Tones taken at once leave after 10 cycles, and a tone 1 to 3 cycles behind a take after 13 to 11. Two tones ahead (up to 25) and tones faster than 16 cycles a tone remain misses, stated in the specification.
-     - bench run ``latency``: ``latency_cycles`` 13, offsets 1 to 16 give 13, 12, 11 and then 10; ``latency_pair`` gives 13, 12, 11, 10
+     - bench run ``latency`` on commit 72d35ac: ``latency_cycles`` 13, offsets 1 to 16 give 13, 12, 11 and then 10, and every tone of the bursts matches the schedule; ``latency_pair`` gives 13, 12, 11, 10. The bursts found two sequencer faults of the first RTL (a refresh-only slot started for an empty buffer's stale record, and a row half written during a take's hold), corrected in that commit
      - closed
    * - R6
      - A deferred update copies the shift register when the core leaves reset, so bytes shifted in after the update pulse are applied.
