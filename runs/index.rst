@@ -213,3 +213,30 @@ Each row is a run that decided something. Figures come from the run's own report
      - -
      - -
      - 1,285,314 (synthesis)
+   * - :doc:`023 <023_route_once_eco_rounds>`
+     - 13b659e
+     - one detailed routing and the first ECO round on run 017's global routes
+     - -0.65
+     - -32.4
+     - +0.03
+     - 0
+     - 0
+     - -
+   * - :doc:`024 <024_layer_adjustments>`
+     - e8f196a with a scratch global-route script
+     - global route with adjustments 0.65, 0.5 and 0.15 on run 021's tree, stopped with overflow
+     - -
+     - -
+     - -
+     - not removed after 63 extra iterations
+     - -
+     - -
+   * - :doc:`025 <025_preemptive_rtl_placement>`
+     - 72d35ac
+     - the RTL of the preemptive slot schedule: synthesis to placement in the frozen outline
+     - -0.10
+     - -0.83
+     - -
+     - -
+     - -
+     - 1,345,224 (synthesis)
