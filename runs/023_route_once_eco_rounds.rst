@@ -38,9 +38,9 @@ Detailed routing took 94 minutes at seven threads and gave the same 7,507,594 um
      - -32.4, +0.028
    * - ECO round 1: routings, time
      - three, 3,368 s
-     - three, about 75 minutes
+     - three, about 90 minutes with the repair
    * - antenna violations after ECO round 1
      - 0
      - 3
 
-The second round started from -0.648 ns with 0.3 ns of setup margin and was still running when the trial had to end, so the rounds have not been seen to converge. One round costs about 75 minutes at seven threads, most of it in three routings, because every antenna repair on detailed routes means another routing of the whole design's first passes. The give-back is the estimate of the re-routed nets: resizing a cell drops the wires of its nets, and those nets are then estimated on their placement, without the detours that the middle macro row forces. Estimating them on their global routes needs RSZ-0074 solved first. The route stage's hour is saved, but the ECO now carries the antenna rounds that the route stage had.
+The second round started from -0.648 ns with 0.3 ns of setup margin and was still running when the trial had to end, so the rounds have not been seen to converge. One round costs about 90 minutes at seven threads, most of it in three routings, because every antenna repair on detailed routes means another routing of the whole design's first passes. The give-back is the estimate of the re-routed nets: resizing a cell drops the wires of its nets, and those nets are then estimated on their placement, without the detours that the middle macro row forces. Estimating them on their global routes needs RSZ-0074 solved first. The route stage's hour is saved, but the ECO now carries the antenna rounds that the route stage had.
