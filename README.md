@@ -37,7 +37,7 @@ Open:
 - Slew at sign-off of run 017: 25 pins at the slow corner, the clock gates' scan-enable pins up to 4.56 ns against 2.51 ns, and two tone-buffer SRAM clock pins at the fast corner (0.46 ns against 0.38 ns). Since commits 5763792 and 11f0e01 the tree, global-route and ECO stages repair the scan-enable nets and the SRAM clock wires are repeated every 300 um. At the tree stage on run 017's placement that takes the slew and capacitance violations from 19 to 0, and at global route from 28 to 1, but that global route ended at -1.18 ns against run 017's -0.68 ns at a third of its threads, a difference whose cause was not separated (run 019). Neither change has run end to end.
 - Clocks: sign-off measures the `clk` port registers 0.67 ns apart at the slow corner against 0.5 ns, 30 of 288 over, the latest behind the input stage's clock gate, which drives its subtree across the middle row (run 017). Since commit e8f196a each clock gate stands in the middle of its loads and drives them through one `buf_8`, and the tree's branch buffers stand up to 800 um apart. On run 017's placement that brings the registers' insertion at the tree from about 5.4 ns to 3.13 to 3.87 ns at the slow corner, the port groups within 0.06 ns of the mean, and global route from -1.18 to -0.68 ns against the flow before (run 021). It has not been routed in detail or measured after extraction. Clock slew passes at every corner since the port taps and leaf clusters of commit 4a552c1. The own clock report on run 017 fails at the slow and typical corners in both modes, with the port registers 1.03 and 0.68 ns apart (from `packet_done` to the input stage's `tone_count`), and passes at the fast corner (0.45 ns). It measures `clk` insertion delays of 5.26 to 6.83 ns at the slow corner, and every SRAM clock pin 0.83 to 1.12 ns ahead of the mean register.
 - `make signoff` ran end to end for the first time in run 017 (about 6 h from synthesis to the sign-off verdict; it fails on that verdict and on the own clock report). Since commit 212b994 it builds both levels, the final level beside the base once the base's grid exists, at seven threads each, and signs both off side by side with `--record`; that has not run yet. The route stage now routes once and leaves the antennas to the ECO, which routes anyway: 6,600 s at seven threads on run 017's global routes against 7,490 s at twelve (run 023). DRC at sign-off took 2 h 11 min in run 017, so a level's run still takes over 4 h.
-- Mutants: no test in the sign-off tool's count kills the five survivors; each stands argued in doc/verification.rst, with the lockstep comparison as evidence. The intended behaviour behind each is checked outside the tool on internal signals (`make mutant-properties`), and each patch in tests/mutants breaks its property (`make test-mutant-properties`).
+- Mutants: no test in the sign-off tool's count kills the five survivors (5, 94, 97, 103 and 109 in the draw on commit 212b994, the RTL of 72d35ac); each stands argued in doc/verification.rst, with the lockstep comparison as evidence for the survivors of the earlier draw. Survivors 94, 97 and 103 are new with the preemptive schedule and have neither a test nor a lockstep comparison yet. The intended behaviour behind each is checked outside the tool on internal signals (`make mutant-properties`), and each patch in tests/mutants breaks its property (`make test-mutant-properties`).
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
 - The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes. Its floorplan and grid are copied from the base level and compare equal to it, and it starts at 48.1% utilization, but its layout has not run past placement (run 020), so sign-off has not judged its frozen outline and pins yet.
