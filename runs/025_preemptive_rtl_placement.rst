@@ -24,4 +24,10 @@ Commit 72d35ac changes the lanes, the sequencer and the output stage for design 
      - -0.07, -0.62
      - -0.10, -0.83
 
-The floorplan and scan targets pass (``make check-floorplan``). The worst paths are the factorization's accumulator and the Gram unit's pair sums, as before, and the new lane-to-output path appears third, from ``nsts`` to the output stage's ``scaled_value`` at -0.063 ns. The tree and later stages have not run on this netlist.
+The floorplan and scan targets pass (``make check-floorplan``). The worst paths are the factorization's accumulator and the Gram unit's pair sums, as before, and the new lane-to-output path appears third, from ``nsts`` to the output stage's ``scaled_value`` at -0.063 ns. The tree and global route then ran on this placement with the flow of commit e8f196a (clock gates at their loads, 800 um branches), at seven threads::
+
+  clk insertion at the registers: 3.212 to 3.976 ns, mean 3.428 ns
+  cts: setup WNS -0.280 ns TNS -20.604 ns (slow), hold WNS 0.050 ns TNS 0.000 ns (fast)
+  global_route_initial: setup WNS -1.907 ns TNS -621.396 ns (slow), hold WNS -0.441 ns TNS -35.461 ns (fast)
+
+The port register groups came within 0.10 ns of the mean ``clk`` arrival at the tree. The worst paths at the tree are the tone buffer's ``head_valid`` into the W memories' inputs, the sequencer's ``queue_done`` into the broadcast operand, and the factorization's normalization. Global route's repair had not finished when the session's runs had to stop, so its last figure is not known, and detailed routing has not run on this netlist.
