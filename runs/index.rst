@@ -233,10 +233,10 @@ Each row is a run that decided something. Figures come from the run's own report
      - -
    * - :doc:`025 <025_preemptive_rtl_placement>`
      - 72d35ac
-     - the RTL of the preemptive slot schedule: synthesis to placement in the frozen outline
-     - -0.10
-     - -0.83
-     - -
+     - the RTL of the preemptive slot schedule: synthesis to global route in the frozen outline
+     - -0.76
+     - -208
+     - +0.01
      - -
      - -
      - 1,345,224 (synthesis)

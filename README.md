@@ -41,7 +41,7 @@ Open:
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
 - The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes. Its floorplan and grid are copied from the base level and compare equal to it, and it starts at 48.1% utilization, but its layout has not run past placement (run 020), so sign-off has not judged its frozen outline and pins yet.
-- The RTL since the R5 change places at -0.10 ns, TNS -0.83 ns, with 87,562 logic cells at 50.3% utilization in the frozen outline (run 025); its new lane-to-output path is at -0.063 ns there. The tree and later stages have not run on it.
+- The RTL since the R5 change places at -0.10 ns, TNS -0.83 ns, with 87,562 logic cells at 50.3% utilization in the frozen outline (run 025); its new lane-to-output path is at -0.063 ns there. With the new tree, global route ends at -0.764 ns, TNS -208 ns; detailed routing has not run on it.
 - Latency: a tone that arrives while a slot is running is now equalized at once, and the bench's `latency` run gives 13 cycles at worst. The specification's latency section still lists misses: a tone that finds two tones equalized ahead (up to 25 cycles), tones sent faster than one every 16 cycles (14, 18 and 22 cycles from the eighth), and `tout_ready` held low. The lane-to-output path that this needs is budgeted but not yet timed after placement, and synthesis gives 87,542 logic cells against 84,596 before. The independent bench found two more sequencer faults in that RTL (spurious refresh-only slots with the buffer empty, and a row write during a take's hold), fixed in commit 72d35ac, after which every bench run and `make mutant-properties` pass.
 
 The block is flat, so flat timing across a hierarchy does not apply.
