@@ -31,4 +31,4 @@ The floorplan and scan targets pass (``make check-floorplan``). The worst paths 
   global_route_initial: setup WNS -1.907 ns TNS -621.396 ns (slow), hold WNS -0.441 ns TNS -35.461 ns (fast)
   global_route: setup WNS -0.764 ns TNS -208.129 ns (slow), hold WNS 0.010 ns TNS 0.000 ns (fast)
 
-The port register groups came within 0.10 ns of the mean ``clk`` arrival at the tree. The worst paths at the tree are the tone buffer's ``head_valid`` into the W memories' inputs, the sequencer's ``queue_done`` into the broadcast operand, and the factorization's normalization. Global route ends at -0.764 ns, TNS -208 ns, against -0.681 ns and -164 ns for the frozen RTL on run 017's placement at three threads (run 021), so the R5 netlist starts about 0.1 ns and 44 ns of TNS further from closure. Detailed routing has not run on this netlist.
+The port register groups came within 0.10 ns of the mean ``clk`` arrival at the tree. The worst paths at the tree are the tone buffer's ``head_valid`` into the W memories' inputs, the sequencer's ``queue_done`` into the broadcast operand, and the factorization's normalization. Global route ends at -0.764 ns, TNS -208 ns, against -0.681 ns and -164 ns for the frozen RTL on run 017's placement at three threads (run 021), so the R5 netlist starts about 0.1 ns and 44 ns of TNS further from closure. Its worst paths run from lane 3's sequencer port copy (``slot_cycle``) into lane 3's operand selects, the crossing family of run 017. Detailed routing has not run on this netlist.
