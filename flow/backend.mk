@@ -3,8 +3,8 @@
 .PHONY: cts global_route route eco finish views clock-report test-clock-report check-views test-check-views signoff
 
 BACKEND_SETTINGS := $(SETTINGS) $(WIRE_RC) flow/backend_settings.tcl
-CTS_INPUTS := flow/cts.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/placed.odb
-GLOBAL_ROUTE_INPUTS := flow/global_route.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/cts.odb
+CTS_INPUTS := flow/cts.tcl flow/layout_procs.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/placed.odb
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/layout_procs.tcl flow/useful_skew.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/cts.odb
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/global_route.odb
 ECO_INPUTS := flow/eco.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/route.odb
 FINISH_INPUTS := flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco.odb

@@ -71,6 +71,16 @@ set leaf_buffer sg13g2_buf_4
 # Timing repair after the tree and at global route
 set hold_margin 0.05
 set setup_repair_margin 0.0
+# At global route, setup is repaired at every failing endpoint (percent)
+set route_setup_repair_tns 100
+
+# Useful skew at global route: rounds, and delay stages a register at most
+# (of delay_stage each). Off: after the repair at every endpoint it took
+# setup from -0.282 to -0.359 ns and TNS from -1.5 to -7.4 ns over two
+# rounds, since the delayed registers' own paths and the rerouted nets
+# lost more than the failing ones gained (run 026).
+set skew_rounds 0
+set skew_max_stages 6
 set repair_max_buffer_percent 20
 
 # Global routing, with the layer adjustments of the placement's settings.

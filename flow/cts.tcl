@@ -17,27 +17,8 @@ set db [ord::get_db]
 # average resistance is five times the extraction rules' for long wires, and
 # a tree balanced on it comes apart once the wires are extracted.
 set_wire_rc -clock -layer $clock_estimate_layer
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-proc to_dbu {value} { expr {round($value * $::dbu)} }
-proc to_um {value} { expr {$value / double($::dbu)} }
+source flow/layout_procs.tcl
 
-# Add a placed buffer between a net and a new net of its own. The net is
-# named apart from the buffer, since a SPEF reader takes a node of a net
-# named like an instance for that instance's pin.
-proc add_buffer {name cell x y input} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
-  set master [$inst getMaster]
-  $inst setLocation [expr {[to_dbu $x] - [$master getWidth] / 2}] [expr {[to_dbu $y] - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $::block ${name}_net]
-  $output setSigType CLOCK
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} { $iterm connect $input } else { $iterm connect $output }
-  }
-  return $output
-}
 
 # Take the SRAM clock pins off their clock nets. They are hung on early
 # taps after the tree, because their inputs need up to 1.05 ns of hold.
@@ -155,10 +136,6 @@ while {[llength $frontier]} {
 }
 if {$split} { detailed_placement }
 
-# Tell registers from the tree's cells
-proc is_register {inst} {
-  regexp {^sg13g2_(s?df|dl)} [[$inst getMaster] getName]
-}
 
 # Give each far group of a leaf's registers a buffer of its own. The
 # builder's trees below the clock gates keep leaves whose registers lie up
@@ -450,54 +427,7 @@ foreach macro $macros {
     [llength $sram_registers($macro)] [mean_arrival $sram_registers($macro)] [arrival [$macro findITerm A_CLK]]]
 }
 
-# Find the registers that the tone ports reach through logic. Clock gates
-# and SRAMs end the search.
-proc port_register_insts {} {
-  set found [dict create]
-  set seen [dict create]
-  set frontier {}
-  foreach bterm [$::block getBTerms] {
-    if {[regexp {^(tin_|tout_)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-      lappend frontier [list [$bterm getNet] [$bterm getIoType]]
-    }
-  }
-  while {[llength $frontier]} {
-    set next {}
-    foreach item $frontier {
-      lassign $item net direction
-      if {[dict exists $seen [$net getName],$direction]} continue
-      dict set seen [$net getName],$direction 1
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [string match sg13g2_*lgcp_* [$master getName]]} continue
-        if {$direction eq "INPUT" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-        if {[is_register $inst]} {
-          dict set found [$inst getName] $inst
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
-          if {$direction eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
-            lappend next [list [$other getNet] $direction]
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  dict values $found
-}
 
-# List every register of clk
-proc clk_register_insts {} {
-  set insts {}
-  foreach cell [all_registers -clock clk -cells] {
-    set inst [$::block findInst [get_full_name $cell]]
-    if {$inst ne "NULL" && ![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL"} { lappend insts $inst }
-  }
-  return $insts
-}
 
 # Bring the port registers to the mean clk arrival, which the port budgets
 # count from. Registers behind a clock gate move with the gate: a late gate

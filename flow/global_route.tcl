@@ -24,24 +24,57 @@ global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iter
 estimate_parasitics -global_routing
 report_stage_timing global_route_initial
 
+source flow/layout_procs.tcl
+source flow/useful_skew.tcl
+
 # Repair slew, capacitance and fanout on the routed wires
 # Lift the scan controls' case analysis, as at placement, so that the
-# scan enable nets are repaired too (4.4 ns of slew after routing)
+# scan enable nets are repaired too (4.4 ns of slew after routing).
+# The new and resized cells are legalized around the others.
+set cells [note_cells]
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental
-detailed_placement
+legalize_changed $cells
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
-# Repair setup and hold at both corners on the routed wires, setup again
-# without new buffers
+# Repair setup on the routed wires, at every failing endpoint, without new
+# buffers and without taking any out. Repairing the worst endpoint alone
+# left paths such as a 1x buffer driving 0.19 pF (1.04 ns) untouched:
+# -0.764 ns, TNS -208 ns, where every endpoint gave -0.649 ns, TNS -11.5 ns,
+# in the same time (run 026). That repair also took out 126 buffers, and
+# left a nand3b_1 driving 0.155 pF of wire at 2.1 ns of slew.
+# Cells added or resized from here on are legalized around the others.
+set cells [note_cells]
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_repair_margin -repair_tns $setup_repair_tns -skip_buffering -skip_last_gasp
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns $route_setup_repair_tns -skip_buffering -skip_buffer_removal -skip_last_gasp
+report_stage_timing global_route_sized
+
+# Then give the failing registers with room on their outgoing paths a later
+# clock, and repair setup again after each round
+for {set round 1} {$round <= $skew_rounds} {incr round} {
+  estimate_parasitics -global_routing
+  if {![useful_skew $round $cells]} break
+  estimate_parasitics -global_routing
+  report_stage_timing global_route_skew_$round
+  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns $route_setup_repair_tns -skip_buffering -skip_buffer_removal -skip_last_gasp
+}
+
+# Repair hold at the fast corner, route the changes, and repair setup once
+# more on the new routes
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_max_buffer_percent
 global_route -start_incremental
-detailed_placement
+legalize_changed $cells
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+report_stage_timing global_route_repaired
+set cells [note_cells]
+repair_timing -setup -setup_margin $setup_repair_margin -repair_tns $route_setup_repair_tns -skip_buffering -skip_buffer_removal -skip_last_gasp
+global_route -start_incremental
+legalize_changed $cells
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_setup.rpt
 
 # Repair antennas with diodes, on the global routes
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
