@@ -34,7 +34,7 @@ Each domain has its own active-low reset. It is asserted asynchronously and rele
      - Minimum low time
    * - ``rst_n``
      - the core, including its copy of the settings, which returns to the reset values of the ring map, and its uncounted status events
-     - 160 ns (four ``ring_clk`` periods)
+     - 167 ns (20 ``clk`` periods, more than four ``ring_clk`` periods), as in :doc:`interface`
    * - ``ring_rst_n``
      - the shift chain, the pending settings and the status totals
      - 160 ns (four ``ring_clk`` periods)

@@ -6,7 +6,7 @@ The top-level testbench ``tb/mdet_tb.sv`` (module ``mdet_tb``) holds one ``mdet`
 Clocks and resets
 -----------------
 
-``clk`` runs at the period given by the plusarg ``+period_ns`` (8.333 ns when it is absent). ``ring_clk`` runs at 40 ns with a phase offset, so the two clocks drift against each other as they would on the chip. Every run starts by asserting ``rst_n`` and ``ring_rst_n`` together for 160 ns, the minimum length in :doc:`interface`. The checks are armed only after that reset, so a random start state (``+verilator+rand+reset+2``) is never judged.
+``clk`` runs at the period given by the plusarg ``+period_ns`` (8.333 ns when it is absent). ``ring_clk`` runs at 40 ns with a phase offset, so the two clocks drift against each other as they would on the chip. Every run starts by asserting ``rst_n`` and ``ring_rst_n`` together for 160 ns, the minimum length of ``ring_rst_n`` in :doc:`interface`; that is 7 ns under the 167 ns minimum of ``rst_n``, and the reset runs below that use 160 ns for ``rst_n`` too, so they hold the core to a shorter reset than the interface promises it. The checks are armed only after that reset, so a random start state (``+verilator+rand+reset+2``) is never judged.
 
 The bench changes its inputs at the falling edge of each clock and samples the outputs at the rising edge, before the design's own registers update. It numbers the rising edges of ``clk``, and the figures below are counted in those edges.
 
