@@ -240,3 +240,12 @@ Each row is a run that decided something. Figures come from the run's own report
      - -
      - -
      - 1,345,224 (synthesis)
+   * - :doc:`026 <026_global_route_repair>`
+     - 01b5010 (T7); trials T1 to T8 with scratch global-route scripts
+     - global route on run 025's placement: setup repair at every endpoint, the tree's register list, useful skew, timing-driven global route
+     - -0.81 (T7); -0.34 (T4)
+     - -22.9 (T7); -6.6 (T4)
+     - +0.04 (T7)
+     - 0
+     - -
+     - -
