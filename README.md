@@ -35,13 +35,13 @@ Closed:
 Open:
 - Setup at the slow corner: -0.51 ns on 146 of 26,167 endpoints, TNS -21.7 ns, at sign-off of run 017 (runs/017_make_signoff.rst). The worst paths are the filter unit's exchange and lane 0's issue logic from its sequencer port copy. Nets between the two channels must pass the middle macro row through one of its gaps, and placement does not see that detour (54 nets detour by over 0.5 mm at run 017's global route). Holding the port copies at their lanes moved the crossing onto longer paths and was worse (run 018). The ECO sizes and swaps pins on the routed wires and then reroutes the moved nets, which gave back 0.51 ns of its estimated repair in run 017. It cannot buffer for setup, because buffer moves follow the global routes kept in the routed database, which no longer reach the antenna diodes (RSZ-0075, RSZ-0074). The ECO now repairs in rounds until its estimate and the routed result agree; on run 017's routes its first round gave back 0.65 ns of its estimate (-0.648 ns routed), and the rounds have not yet been seen to converge (run 023). The exchange's worst path is a 25-bit sum that ABC mapped as a 36-gate ripple, because ABC slows every path to its own 11 ns critical path through high-fanout nets (run 022); no ABC script that fixes it within the frozen outline has been found yet. All of these figures are on the frozen RTL; the RTL since the R5 change (commit 72d35ac, 87,542 logic cells at synthesis) has not been laid out.
 - Slew at sign-off of run 017: 25 pins at the slow corner, the clock gates' scan-enable pins up to 4.56 ns against 2.51 ns, and two tone-buffer SRAM clock pins at the fast corner (0.46 ns against 0.38 ns). Since commits 5763792 and 11f0e01 the tree, global-route and ECO stages repair the scan-enable nets and the SRAM clock wires are repeated every 300 um. At the tree stage on run 017's placement that takes the slew and capacitance violations from 19 to 0, and at global route from 28 to 1, but that global route ended at -1.18 ns against run 017's -0.68 ns at a third of its threads, a difference whose cause was not separated (run 019). Neither change has run end to end.
-- Clocks: sign-off measures the `clk` port registers 0.67 ns apart at the slow corner against 0.5 ns, 30 of 288 over, the latest behind the input stage's clock gate, which drives its subtree across the middle row (run 017). Since commit e8f196a each clock gate stands in the middle of its loads and drives them through one `buf_8`, and the tree's branch buffers stand up to 800 um apart. On run 017's placement that brings the registers' insertion at the tree from about 5.4 ns to 3.13 to 3.87 ns at the slow corner, the port groups within 0.06 ns of the mean, and global route from -1.18 to -0.68 ns against the flow before (run 021). It has not been routed in detail or measured after extraction. Clock slew passes at every corner since the port taps and leaf clusters of commit 4a552c1. The own clock report on run 017 fails at the slow and typical corners in both modes, with the port registers 1.03 and 0.68 ns apart (from `packet_done` to the input stage's `tone_count`), and passes at the fast corner (0.45 ns). It measures `clk` insertion delays of 5.26 to 6.83 ns at the slow corner, and every SRAM clock pin 0.83 to 1.12 ns ahead of the mean register.
+- Clocks: sign-off measures the `clk` port registers 0.67 ns apart at the slow corner against 0.5 ns, 30 of 288 over, the latest behind the input stage's clock gate, which drives its subtree across the middle row (run 017). Since commit e8f196a each clock gate stands in the middle of its loads and drives them through one `buf_8`, and the tree's branch buffers stand up to 800 um apart. On run 017's placement that brings the registers' insertion at the tree from about 5.4 ns to 3.13 to 3.87 ns at the slow corner (the 238 registers outside the clock gates only, as run 026 found), the port groups within 0.06 ns of that list's mean, and global route from -1.18 to -0.68 ns against the flow before (run 021). It has not been routed in detail or measured after extraction. Clock slew passes at every corner since the port taps and leaf clusters of commit 4a552c1. The own clock report on run 017 fails at the slow and typical corners in both modes, with the port registers 1.03 and 0.68 ns apart (from `packet_done` to the input stage's `tone_count`), and passes at the fast corner (0.45 ns). It measures `clk` insertion delays of 5.26 to 6.83 ns at the slow corner, and every SRAM clock pin 0.83 to 1.12 ns ahead of the mean register.
 - `make signoff` ran end to end for the first time in run 017 (about 6 h from synthesis to the sign-off verdict; it fails on that verdict and on the own clock report). Since commit 212b994 it builds both levels, the final level beside the base once the base's grid exists, at seven threads each, and signs both off side by side with `--record`; that has not run yet. The route stage now routes once and leaves the antennas to the ECO, which routes anyway: 6,600 s at seven threads on run 017's global routes against 7,490 s at twelve (run 023). DRC at sign-off took 2 h 11 min in run 017, so a level's run still takes over 4 h.
 - Mutants: no test in the sign-off tool's count kills the five survivors (5, 94, 97, 103 and 109 in the draw on commit 212b994, the RTL of 72d35ac); each stands argued in doc/verification.rst, with the lockstep comparison as evidence for the survivors of the earlier draw. Survivors 94, 97 and 103 are new with the preemptive schedule and have neither a test nor a lockstep comparison yet. The intended behaviour behind each is checked outside the tool on internal signals (`make mutant-properties`), and each patch in tests/mutants breaks its property (`make test-mutant-properties`).
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
 - The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes. Its floorplan and grid are copied from the base level and compare equal to it, and it starts at 48.1% utilization, but its layout has not run past placement (run 020), so sign-off has not judged its frozen outline and pins yet.
-- The RTL since the R5 change places at -0.10 ns, TNS -0.83 ns, with 87,562 logic cells at 50.3% utilization in the frozen outline (run 025); its new lane-to-output path is at -0.063 ns there. With the new tree, global route ends at -0.764 ns, TNS -208 ns; detailed routing has not run on it.
+- The RTL since the R5 change places at -0.10 ns, TNS -0.83 ns, with 87,562 logic cells at 50.3% utilization in the frozen outline (run 025); its new lane-to-output path is at -0.063 ns there. With the new tree, global route ended at -0.764 ns, TNS -208 ns, because its repair worked on the worst of 1,005 failing endpoints only. Since commit 01b5010 the stage repairs every endpoint, keeps the buffers, and legalizes only the cells it changes: on the same placement that gives -0.282 ns, TNS -1.5 ns after sizing, but the reroutes after the hold and last setup repairs end the stage between -0.34 and -0.81 ns (TNS -6.6 to -22.9 ns) in two trials that differ only in a step that changes few cells (run 026). The worst paths are then lane 3's operand selects fed from its sequencer port copy, a cone that crosses the middle macro row three times; the incremental global route routes the repaired nets again after all others, through the crowded gaps. Useful skew at global route and a timing-driven first global route were tried and not kept (run 026). The clock tree stage brought the port registers to the mean of the 238 registers outside the clock gates until commit 01b5010; it now takes the mean of all 13,362 (3.019 to 4.042 ns at the tree, mean 3.401 ns, on run 025's placement).
 - Latency: a tone that arrives while a slot is running is now equalized at once, and the bench's `latency` run gives 13 cycles at worst. The specification's latency section still lists misses: a tone that finds two tones equalized ahead (up to 25 cycles), tones sent faster than one every 16 cycles (14, 18 and 22 cycles from the eighth), and `tout_ready` held low. The lane-to-output path that this needs is budgeted but not yet timed after placement, and synthesis gives 87,542 logic cells against 84,596 before. The independent bench found two more sequencer faults in that RTL (spurious refresh-only slots with the buffer empty, and a row write during a take's hold), fixed in commit 72d35ac, after which every bench run and `make mutant-properties` pass.
 
 The block is flat, so flat timing across a hierarchy does not apply.
