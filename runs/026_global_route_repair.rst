@@ -77,6 +77,43 @@ Trial T8 gave the first global route 10% of the nets as timing-critical, with re
 
 It was not kept. In T1, T7 and T8 alike, the worst endpoints after the last reroute are lane 3's operand selects from its sequencer port copy. In T7 that path starts at the port copy in the upper channel at (1673, 813) um, crosses the middle macro row to (1908, 442), comes back to (1828, 805), and crosses again to the operand select at (2254, 457): three crossings past the lane 1 W memory (x 1641 to 2426 um), whose nearest gaps lie at x 1441 to 1641 and 2426 to 2626 um. The repair resizes the gates on those nets, legalization moves a few of them, and the incremental global route then routes their nets again after all the others, through the crowded gaps. Run 018 held the port copies at their lanes and moved the crossing onto longer paths; what it left untried, a copy at each lane of only the registers that feed the issue logic, needs an RTL change.
 
+Detailed routing of T4
+----------------------
+
+T4's global routes were routed in detail with the route stage of commit 01b5010 at seven threads (``flow/route.tcl``, unchanged since 13b659e), while other trials ran on the remaining cores. It took 8,282 s: 13 minutes of pin access, then 17 passes (54,121, 24,852, 23,004, 1,075, 147 violations, and from 95 down to 34 over seven passes before the last four). Against run 023, routed from run 017's global routes, the first routing now ends 0.44 ns better::
+
+  Antenna violations left to the ECO: 19
+  Router violations: 0
+  route: setup WNS -0.690 ns TNS -24.169 ns (slow), hold WNS -0.171 ns TNS -1.737 ns (fast)
+
+7,800,495 um of wire and 892,699 vias. The routed setup is 0.35 ns under the global route's estimate, on the same family: lane 3's operand selects from its sequencer port copy, ``b_from_term[3]`` worst. Hold misses by up to 0.171 ns at the fast corner, from lane 2's sequencer port copy into lane 1's ``partial_re``, before the ECO's hold repair.
+
+Sign-off's own timing, clock and electrical checks then ran on the routed database before the ECO (``signoff run signoff/mdet.toml -D build=... --only slack,clocks,electrical``, 7 cores, 564 s), with the flow's netlist of run 025::
+
+  OPEN  electrical   17 of 19 items passed, 289 s
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_sequencer.g_lane[3].u_port.row_tone[7]$_DFF_P_/Q 311.6 fF (at most 300)
+  OPEN  slack        34 of 39 items passed, 291 s
+          fail setup/func/slow_1p08V_125C: -0.68964 ns (at least 0), u_sequencer.g_lane[3].u_port.load_phase[0]$_DFF_PN0_/Q to u_lane3.b_from_term[3]$_SDFF_PN0_/D; 126 of 28086 endpoints miss, by 24.18 ns in all
+          fail hold/func/fast_1p32V_m40C: -0.17141 ns (at least 0), u_sequencer.g_lane[2].u_port.take_tone[5]$_DFF_P_/Q to u_lane1.partial_re[32]$_DFFE_PP_/SCD; 48 of 28008 endpoints miss, by 1.737 ns in all
+  FAIL  clocks       16 of 17 items passed, 564 s
+          fail pending/*: nothing fails under the pending row mdet:clocks: remove the row
+  figures: period_ns=8.333 setup_slack_ns=-0.68964 hold_slack_ns=-0.17141
+
+Every clock item passes, in both modes at every corner. The ``clk`` port registers lie within 0.283 ns of the mean at the slow corner (limit 0.5 ns; run 017: 0.674 ns), 0.289 ns at the typical and 0.252 ns at the fast corner, with ``packet_done`` earliest; clock slew is 91 ps at the typical corner (limit 150 ps); the mean ``clk`` arrival is 3.595 ns at the slow corner, 2.314 ns at the typical and 1.582 ns at the fast corner. The scan-enable slew (4.56 ns in run 017) and the tone-buffer SRAM clock slew (0.46 ns) pass, so commits 5763792 and 11f0e01 work end to end; one flip-flop output is over its capacitance limit, which the ECO's repair had not yet seen. The clocks row leaves signoff/pending, and the slack and electrical rows take these figures. Hold misses by 0.171 ns before the ECO's hold repair.
+
+The final level on commit 01b5010
+---------------------------------
+
+The final level's placement above, with the tree and global-route stages of commit 01b5010 at seven threads (trial T10)::
+
+  clk insertion at the registers: 3.073 to 4.254 ns, mean 3.503 ns
+  cts: setup WNS -0.301 ns TNS -30.322 ns (slow), hold WNS 0.047 ns TNS 0.000 ns (fast)
+  global_route_sized: setup WNS -0.648 ns TNS -6.930 ns (slow), hold WNS -0.195 ns TNS -12.737 ns (fast)
+  global_route_repaired: setup WNS -0.696 ns TNS -16.164 ns (slow), hold WNS 0.050 ns TNS 0.000 ns (fast)
+  global_route: setup WNS -0.683 ns TNS -8.950 ns (slow), hold WNS 0.026 ns TNS 0.000 ns (fast)
+
+Against -0.757 ns and TNS -85.6 ns on the flow of f751816. Its worst paths are the tone buffer's ``head_valid`` into a clock gate's enable (-0.683 ns), and ``nsts`` into the output stage's ``scaled_value`` (-0.505 ns), the path that the R5 change put from the lanes straight into the output stage.
+
 .. list-table:: Global route on run 025's placement, slow corner (setup) and fast corner (hold)
    :header-rows: 1
 
@@ -110,3 +147,22 @@ It was not kept. In T1, T7 and T8 alike, the worst endpoints after the last rero
      - -1.440
      - -47.6
      - +0.002
+
+.. list-table:: Final level, global route on its own placement
+   :header-rows: 1
+
+   * - Trial
+     - Flow
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+   * - fin2
+     - f751816, six threads
+     - -0.757
+     - -85.6
+     - +0.035
+   * - T10
+     - 01b5010, seven threads
+     - -0.683
+     - -9.0
+     - +0.026

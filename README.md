@@ -6,14 +6,15 @@ MDET is the four-stream MIMO detector and channel tracker of an 802.11ah (Wi-Fi 
 
 The picture is the routed layout of run 017 (`make signoff` from a clean checkout of commit 08723de), drawn by scripts/layout_picture.py: three rows of SRAMs with the logic channels between them, west edge on the left.
 
-The design is **not signed off**. The latest full sign-off is run 017, the first `make signoff` to run end to end, from a clean checkout of commit 08723de with the RTL frozen at commit fff1d59: `signoff run signoff/mdet.toml` gives SIGNOFF FAIL, with slack, clocks and electrical open, the record check failing because runs/signoff.csv still holds run 013's figures, and every other check passing, gatesim on the final netlist, equiv, rtl, power, ir, DRC and LVS included. Every open check stands in signoff/pending with its figure and cause. Commits 5763792 and 11f0e01 change the flow for the electrical item after that run, and have not yet run end to end.
+The design is **not signed off**. The latest full sign-off is run 017, the first `make signoff` to run end to end, from a clean checkout of commit 08723de with the RTL frozen at commit fff1d59: `signoff run signoff/mdet.toml` gives SIGNOFF FAIL, with slack, clocks and electrical open, the record check failing because runs/signoff.csv still holds run 013's figures, and every other check passing, gatesim on the final netlist, equiv, rtl, power, ir, DRC and LVS included. Every open check stands in signoff/pending with its figure and cause. Commits 5763792 and 11f0e01 change the flow for the electrical item after that run. Since then the RTL of the R5 change has been routed once as a trial (run 026, commit 01b5010's stages with two useful-skew rounds at global route, no ECO yet): there sign-off's clocks check passes at every corner, its electrical check fails on one flip-flop's capacitance, and setup misses by 0.690 ns.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per tone, sustained | at most 19 | 16 | bench `workload`, commit 72d35ac |
 | Latency, filters ready, buffer empty | at most 13 cycles | 13 (10 for a tone taken at once); the specification lists the arrival patterns that still miss | bench `latency`, commit 72d35ac |
 | Filters ready after the last D-LTF | at most 9,600 cycles | 8,803 | bench `workload`, commit 72d35ac |
-| Core clock, slow corner | 120 MHz (8.333 ns) | routed, sign-off: -0.51 ns, 146 of 26,167 endpoints, TNS -21.7 ns; recovery met | run 017 |
+| Core clock, slow corner | 120 MHz (8.333 ns) | routed, sign-off: -0.51 ns, 146 of 26,167 endpoints, TNS -21.7 ns; recovery met (run 017, frozen RTL). R5 RTL, routed before the ECO, sign-off's timing: -0.690 ns, 126 of 28,086 endpoints, TNS -24.2 ns (run 026) | run 017; run 026 |
+| Port registers, `clk` | within 0.5 ns of the mean | 0.283 ns slow, 0.289 ns typical, 0.252 ns fast (routed, before the ECO) | run 026 |
 | Hold, all corners | met | sign-off: +0.060 ns slow, +0.049 ns typical, +0.033 ns fast, in both modes | run 017 |
 | Logic cells | about 31,000 (ceiling 93,000) | 84,919 at ENTRY_BITS 10 (sign-off `size`, buffers and ties aside) | run 017, commit fff1d59 |
 | Utilization at the floorplan | outline drawn at 48%, then frozen | 47.9% on the frozen RTL (core 3,720.48 x 1,232.28 um, die 3,739.68 x 1,247.40 um, 4,664,877 um2); the RTL since R5 is not laid out | run 017 |
@@ -34,8 +35,8 @@ Closed:
 
 Open:
 - Setup at the slow corner: -0.51 ns on 146 of 26,167 endpoints, TNS -21.7 ns, at sign-off of run 017 (runs/017_make_signoff.rst). The worst paths are the filter unit's exchange and lane 0's issue logic from its sequencer port copy. Nets between the two channels must pass the middle macro row through one of its gaps, and placement does not see that detour (54 nets detour by over 0.5 mm at run 017's global route). Holding the port copies at their lanes moved the crossing onto longer paths and was worse (run 018). The ECO sizes and swaps pins on the routed wires and then reroutes the moved nets, which gave back 0.51 ns of its estimated repair in run 017. It cannot buffer for setup, because buffer moves follow the global routes kept in the routed database, which no longer reach the antenna diodes (RSZ-0075, RSZ-0074). The ECO now repairs in rounds until its estimate and the routed result agree; on run 017's routes its first round gave back 0.65 ns of its estimate (-0.648 ns routed), and the rounds have not yet been seen to converge (run 023). The exchange's worst path is a 25-bit sum that ABC mapped as a 36-gate ripple, because ABC slows every path to its own 11 ns critical path through high-fanout nets (run 022); no ABC script that fixes it within the frozen outline has been found yet. All of these figures are on the frozen RTL; the RTL since the R5 change (commit 72d35ac, 87,542 logic cells at synthesis) has not been laid out.
-- Slew at sign-off of run 017: 25 pins at the slow corner, the clock gates' scan-enable pins up to 4.56 ns against 2.51 ns, and two tone-buffer SRAM clock pins at the fast corner (0.46 ns against 0.38 ns). Since commits 5763792 and 11f0e01 the tree, global-route and ECO stages repair the scan-enable nets and the SRAM clock wires are repeated every 300 um. At the tree stage on run 017's placement that takes the slew and capacitance violations from 19 to 0, and at global route from 28 to 1, but that global route ended at -1.18 ns against run 017's -0.68 ns at a third of its threads, a difference whose cause was not separated (run 019). Neither change has run end to end.
-- Clocks: sign-off measures the `clk` port registers 0.67 ns apart at the slow corner against 0.5 ns, 30 of 288 over, the latest behind the input stage's clock gate, which drives its subtree across the middle row (run 017). Since commit e8f196a each clock gate stands in the middle of its loads and drives them through one `buf_8`, and the tree's branch buffers stand up to 800 um apart. On run 017's placement that brings the registers' insertion at the tree from about 5.4 ns to 3.13 to 3.87 ns at the slow corner (the 238 registers outside the clock gates only, as run 026 found), the port groups within 0.06 ns of that list's mean, and global route from -1.18 to -0.68 ns against the flow before (run 021). It has not been routed in detail or measured after extraction. Clock slew passes at every corner since the port taps and leaf clusters of commit 4a552c1. The own clock report on run 017 fails at the slow and typical corners in both modes, with the port registers 1.03 and 0.68 ns apart (from `packet_done` to the input stage's `tone_count`), and passes at the fast corner (0.45 ns). It measures `clk` insertion delays of 5.26 to 6.83 ns at the slow corner, and every SRAM clock pin 0.83 to 1.12 ns ahead of the mean register.
+- Slew and capacitance: run 017's sign-off found 25 pins over their slew limit, the clock gates' scan-enable pins up to 4.56 ns against 2.51 ns and two tone-buffer SRAM clock pins at 0.46 ns against 0.38 ns at the fast corner. Commits 5763792 and 11f0e01 repair those nets in the flow, and sign-off's electrical check on run 026's routed trial (before its ECO) passes both; one flip-flop output there, a sequencer port copy, drives 311.6 fF against 300 fF at the slow corner, before the ECO's repair.
+- Clocks: passes at every corner in both modes by sign-off's clocks check on run 026's routed trial (before its ECO): the `clk` port registers within 0.283 ns of the mean at the slow corner against 0.5 ns (0.674 ns in run 017), clock slew 91 ps against 150 ps, mean `clk` arrival 3.595 ns at the slow corner. That comes from the tree of commit e8f196a (each clock gate at its loads, driving them through one `buf_8`, branch buffers up to 800 um apart) with the port registers brought to the mean of all registers (commit 01b5010). The clocks row has left signoff/pending; a full sign-off has yet to confirm it. The own clock report has not run on the new tree.
 - `make signoff` ran end to end for the first time in run 017 (about 6 h from synthesis to the sign-off verdict; it fails on that verdict and on the own clock report). Since commit 212b994 it builds both levels, the final level beside the base once the base's grid exists, at seven threads each, and signs both off side by side with `--record`; that has not run yet. The route stage now routes once and leaves the antennas to the ECO, which routes anyway: 6,600 s at seven threads on run 017's global routes against 7,490 s at twelve (run 023). DRC at sign-off took 2 h 11 min in run 017, so a level's run still takes over 4 h.
 - Mutants: no test in the sign-off tool's count kills the five survivors (5, 94, 97, 103 and 109 in the draw on commit 212b994, the RTL of 72d35ac); each stands argued in doc/verification.rst, with the lockstep comparison as evidence for the survivors of the earlier draw. Survivors 94, 97 and 103 are new with the preemptive schedule and have neither a test nor a lockstep comparison yet. The intended behaviour behind each is checked outside the tool on internal signals (`make mutant-properties`), and each patch in tests/mutants breaks its property (`make test-mutant-properties`).
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
