@@ -4,7 +4,7 @@ MDET is the four-stream MIMO detector and channel tracker of an 802.11ah (Wi-Fi 
 
 ![MDET after detailed routing](runs/layout_routed.png)
 
-The picture is the routed layout of run 017 (`make signoff` from a clean checkout of commit 08723de), drawn by scripts/layout_picture.py: three rows of SRAMs with the logic channels between them, west edge on the left.
+The picture is the routed layout of run 026's trial (the RTL of the R5 change, routed in detail before its ECO), drawn by scripts/layout_picture.py: three rows of SRAMs with the logic channels between them, west edge on the left.
 
 The design is **not signed off**. The latest full sign-off is run 017, the first `make signoff` to run end to end, from a clean checkout of commit 08723de with the RTL frozen at commit fff1d59: `signoff run signoff/mdet.toml` gives SIGNOFF FAIL, with slack, clocks and electrical open, the record check failing because runs/signoff.csv still holds run 013's figures, and every other check passing, gatesim on the final netlist, equiv, rtl, power, ir, DRC and LVS included. Every open check stands in signoff/pending with its figure and cause. Commits 5763792 and 11f0e01 change the flow for the electrical item after that run. Since then the RTL of the R5 change has been routed once as a trial (run 026, commit 01b5010's stages with two useful-skew rounds at global route, no ECO yet): there sign-off's clocks check passes at every corner, its electrical check fails on one flip-flop's capacitance, and setup misses by 0.690 ns.
 
