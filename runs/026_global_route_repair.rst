@@ -101,6 +101,17 @@ Sign-off's own timing, clock and electrical checks then ran on the routed databa
 
 Every clock item passes, in both modes at every corner. The ``clk`` port registers lie within 0.283 ns of the mean at the slow corner (limit 0.5 ns; run 017: 0.674 ns), 0.289 ns at the typical and 0.252 ns at the fast corner, with ``packet_done`` earliest; clock slew is 91 ps at the typical corner (limit 150 ps); the mean ``clk`` arrival is 3.595 ns at the slow corner, 2.314 ns at the typical and 1.582 ns at the fast corner. The scan-enable slew (4.56 ns in run 017) and the tone-buffer SRAM clock slew (0.46 ns) pass, so commits 5763792 and 11f0e01 work end to end; one flip-flop output is over its capacitance limit, which the ECO's repair had not yet seen. The clocks row leaves signoff/pending, and the slack and electrical rows take these figures. Hold misses by 0.171 ns before the ECO's hold repair.
 
+The ECO of commit 13b659e then ran on that routed database, at seven threads. Its first round took about 91 minutes, three routings with the antenna repairs among them, and gave back 0.289 ns of its estimate::
+
+  ECO round 1 starts: setup -0.690 ns, hold -0.171 ns, 1 slew and capacitance violations, 19 antenna nets
+  ECO round 1 estimate: setup -0.554 ns with 0.000 ns of margin, hold 0.050 ns
+  ECO round 1: cells added or resized: 324
+  eco_round_1: setup WNS -0.843 ns TNS -25.099 ns (slow), hold WNS 0.035 ns TNS 0.000 ns (fast)
+  ECO round 1: estimate -0.554 ns, routed -0.843 ns, give-back 0.289 ns
+  ECO round 2 starts: setup -0.843 ns, hold 0.035 ns, 1 slew and capacitance violations, 3 antenna nets
+
+The hold misses are repaired, but sizing on the routed wires cannot mend the port-copy cone (its estimate stays at -0.554 ns), and the rerouted nets take setup 0.15 ns below where the ECO started, on the same operand selects.
+
 The final level on commit 01b5010
 ---------------------------------
 
