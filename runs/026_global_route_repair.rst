@@ -109,8 +109,10 @@ The ECO of commit 13b659e then ran on that routed database, at seven threads. It
   eco_round_1: setup WNS -0.843 ns TNS -25.099 ns (slow), hold WNS 0.035 ns TNS 0.000 ns (fast)
   ECO round 1: estimate -0.554 ns, routed -0.843 ns, give-back 0.289 ns
   ECO round 2 starts: setup -0.843 ns, hold 0.035 ns, 1 slew and capacitance violations, 3 antenna nets
+  ECO round 2 estimate: setup -0.551 ns with 0.289 ns of margin, hold 0.050 ns
+  ECO round 2: cells added or resized: 159
 
-The hold misses are repaired, but sizing on the routed wires cannot mend the port-copy cone (its estimate stays at -0.554 ns), and the rerouted nets take setup 0.15 ns below where the ECO started, on the same operand selects.
+The second round was stopped during its routing, at the end of the session. The hold misses are repaired, but sizing on the routed wires cannot mend the port-copy cone (its estimate stays at -0.554 ns), and the rerouted nets take setup 0.15 ns below where the ECO started, on the same operand selects.
 
 The final level on commit 01b5010
 ---------------------------------
@@ -124,6 +126,27 @@ The final level's placement above, with the tree and global-route stages of comm
   global_route: setup WNS -0.683 ns TNS -8.950 ns (slow), hold WNS 0.026 ns TNS 0.000 ns (fast)
 
 Against -0.757 ns and TNS -85.6 ns on the flow of f751816. Its worst paths are the tone buffer's ``head_valid`` into a clock gate's enable (-0.683 ns), and ``nsts`` into the output stage's ``scaled_value`` (-0.505 ns), the path that the R5 change put from the lanes straight into the output stage.
+
+The final level's global routes were then routed in detail with the route stage of commit 01b5010 at seven threads, the first detailed routing of ``mdet_final``. It took 7,068 s: nine passes (55,587, 24,548, 22,379, 849, 55, 17, 9, 9 and 0 violations), 7,708,029 um of wire and 888,010 vias::
+
+  Antenna violations left to the ECO: 24
+  Router violations: 0
+  route: setup WNS -0.601 ns TNS -3.953 ns (slow), hold WNS -0.036 ns TNS -0.278 ns (fast)
+
+Its worst path is ``u_sequencer.equalize_step[1]`` into the clock gate ``_140219_``'s enable; the next is the Gram unit's ``taken_im`` into ``pair_im`` at -0.228 ns.
+
+Sign-off's slack, clocks and electrical checks of ``signoff/mdet_final.toml`` on that routed database, before any ECO (7 cores, 748 s)::
+
+  FAIL  electrical   17 of 19 items passed, 374 s
+          fail capacitance/func/slow_1p08V_125C: 1 pins over; worst place46578/X 301.8 fF (at most 300)
+  FAIL  slack        34 of 39 items passed, 375 s
+          fail setup/func/slow_1p08V_125C: -0.60134 ns (at least 0), u_sequencer.equalize_step[1]$_DFF_PN0_/Q to _140219_/GATE; 46 of 28184 endpoints miss, by 3.953 ns in all
+          fail hold/func/fast_1p32V_m40C: -0.036308 ns (at least 0), u_filter.u_factor.kept_recip[0][24]$_DFFE_PP_/Q to row_re[124]$_DFFE_PP_/SCD; 20 of 28102 endpoints miss, by 0.2772 ns in all
+          fail output_hold/func/fast_1p32V_m40C: -0.010687 ns (at least 0), tin_ready$_DFF_PN0_/Q to scan_out[0]; 2 of 157 endpoints miss, by 0.02079 ns in all
+  FAIL  clocks       14 of 16 items passed, 748 s
+          fail slew/func/typ_1p20V_25C: 170.18 ps (at most 150), u_lane0.broadcast_re[3]$_DFF_P_/CLK; 1 of 13663 pins over
+
+The ``clk`` port registers of the final level lie within 0.292 ns of the mean at the slow corner, 0.304 ns at the typical and 0.267 ns at the fast corner (limit 0.5 ns), mean arrival 3.818 ns at the slow corner. One register's clock pin has 170 ps of slew at the typical corner against 150 ps. The ECO, which repairs hold, slew and capacitance, did not run on this level.
 
 .. list-table:: Global route on run 025's placement, slow corner (setup) and fast corner (hold)
    :header-rows: 1

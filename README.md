@@ -20,7 +20,7 @@ The design is **not signed off**. The latest full sign-off is run 017, the first
 | Utilization at the floorplan | outline drawn at 48%, then frozen | 47.9% on the frozen RTL (core 3,720.48 x 1,232.28 um, die 3,739.68 x 1,247.40 um, 4,664,877 um2); the RTL since R5 is not laid out | run 017 |
 | Power | none set | 122.1 mW on the `workload` run, typical corner | run 017 |
 | Static IR drop | within 3% per rail | 0.16% VDD, 0.20% VSS, fed over all TopMetal1 pin shapes (not from the chip's feed points) | run 017 |
-| Final revision | same outline and pins, at most 56% | RTL patch in eco/, all twelve bench runs pass; 85,036 logic cells at synthesis against the base's 84,596; 48.1% at scan insertion in the base level's copied floorplan and grid, placed at -0.08 ns; not routed | run 020 |
+| Final revision | same outline and pins, at most 56% | RTL patch in eco/, all twelve bench runs pass; on the R5 RTL 87,544 logic cells at synthesis and 50.6% at scan insertion in the base level's copied floorplan and grid; routed once as a trial before any ECO: sign-off's timing -0.601 ns (46 endpoints, TNS -4.0 ns), hold -0.036 ns, port registers within 0.292 ns, one clock pin at 170 ps of slew | run 026 |
 
 ## Status
 
@@ -41,7 +41,7 @@ Open:
 - Mutants: no test in the sign-off tool's count kills the five survivors (5, 94, 97, 103 and 109 in the draw on commit 212b994, the RTL of 72d35ac); each stands argued in doc/verification.rst, with the lockstep comparison as evidence for the survivors of the earlier draw. Survivors 94, 97 and 103 are new with the preemptive schedule and have neither a test nor a lockstep comparison yet. The intended behaviour behind each is checked outside the tool on internal signals (`make mutant-properties`), and each patch in tests/mutants breaks its property (`make test-mutant-properties`).
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
-- The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes. Its floorplan and grid are copied from the base level and compare equal to it, and it starts at 48.1% utilization, but its layout has not run past placement (run 020), so sign-off has not judged its frozen outline and pins yet.
+- The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes. Its floorplan and grid are copied from the base level and compare equal to it. On the R5 RTL it starts at 50.6% utilization and has been routed once as a trial, without its ECO (run 026): setup -0.601 ns into a clock gate's enable, hold -0.036 ns, one clock pin at 170 ps of slew and one output at 301.8 fF by sign-off's checks. Sign-off has not yet judged its frozen outline and pins, which need a full run.
 - The RTL since the R5 change places at -0.10 ns, TNS -0.83 ns, with 87,562 logic cells at 50.3% utilization in the frozen outline (run 025); its new lane-to-output path is at -0.063 ns there. With the new tree, global route ended at -0.764 ns, TNS -208 ns, because its repair worked on the worst of 1,005 failing endpoints only. Since commit 01b5010 the stage repairs every endpoint, keeps the buffers, and legalizes only the cells it changes: on the same placement that gives -0.282 ns, TNS -1.5 ns after sizing, but the reroutes after the hold and last setup repairs end the stage between -0.34 and -0.81 ns (TNS -6.6 to -22.9 ns) in two trials that differ only in a step that changes few cells (run 026). The worst paths are then lane 3's operand selects fed from its sequencer port copy, a cone that crosses the middle macro row three times; the incremental global route routes the repaired nets again after all others, through the crowded gaps. Useful skew at global route and a timing-driven first global route were tried and not kept (run 026). The clock tree stage brought the port registers to the mean of the 238 registers outside the clock gates until commit 01b5010; it now takes the mean of all 13,362 (3.019 to 4.042 ns at the tree, mean 3.401 ns, on run 025's placement).
 - Latency: a tone that arrives while a slot is running is now equalized at once, and the bench's `latency` run gives 13 cycles at worst. The specification's latency section still lists misses: a tone that finds two tones equalized ahead (up to 25 cycles), tones sent faster than one every 16 cycles (14, 18 and 22 cycles from the eighth), and `tout_ready` held low. The lane-to-output path that this needs is budgeted but not yet timed after placement, and synthesis gives 87,542 logic cells against 84,596 before. The independent bench found two more sequencer faults in that RTL (spurious refresh-only slots with the buffer empty, and a row write during a take's hold), fixed in commit 72d35ac, after which every bench run and `make mutant-properties` pass.
 
