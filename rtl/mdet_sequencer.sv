@@ -1117,15 +1117,8 @@ module mdet_sequencer_port (
   logic [7:0] ltf_tone;
   logic       load_valid;
   logic [1:0] load_phase;
-  logic       load_column;
   logic [7:0] load_tone;
-  logic [2:0] load_sub;
   logic       load_bank;
-  logic       unit_valid;
-  logic [1:0] unit_count;
-  logic       unit_column;
-  logic [2:0] unit_sub;
-  logic       unit_bank;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -1143,8 +1136,6 @@ module mdet_sequencer_port (
       ltf_cycle <= 3'd0;
       load_valid <= 1'b0;
       load_phase <= 2'd0;
-      unit_valid <= 1'b0;
-      unit_count <= 2'd0;
     end else begin
       build <= build_next;
       row_state <= row_state_next;
@@ -1160,8 +1151,6 @@ module mdet_sequencer_port (
       ltf_cycle <= ltf_cycle_next;
       load_valid <= load_valid_next;
       load_phase <= load_phase_next;
-      unit_valid <= unit_valid_next;
-      unit_count <= unit_count_next;
     end
   end
 
@@ -1172,13 +1161,8 @@ module mdet_sequencer_port (
     update_tone <= update_tone_next;
     tail_tone <= tail_tone_next;
     ltf_tone <= ltf_tone_next;
-    load_column <= load_column_next;
     load_tone <= load_tone_next;
-    load_sub <= load_sub_next;
     load_bank <= load_bank_next;
-    unit_column <= unit_column_next;
-    unit_sub <= unit_sub_next;
-    unit_bank <= unit_bank_next;
   end
 
   // W row write: at once while building, in cycles 8 and 9 of a data slot
@@ -1252,58 +1236,90 @@ module mdet_sequencer_port (
     end
   end
 
-  // multiplier issue of the next cycle, which the lanes register
-  logic       unit_next_valid;
-  logic       unit_next_column;
-  logic [2:0] unit_next_sub;
-  logic       unit_next_bank;
-  logic [1:0] unit_next_count;
+  // multiplier issue of the cycle after next
+  logic       issue_valid;
+  logic       issue_column;
+  logic [2:0] issue_sub;
+  logic       issue_bank;
+  logic [1:0] issue_count;
 
   always_comb begin
-    unit_next_valid = 1'b1;
-    unit_next_column = unit_column;
-    unit_next_sub = unit_sub;
-    unit_next_bank = unit_bank;
-    unit_next_count = unit_count + 2'd1;
-    if (load_valid && load_phase == 2'd3) begin
-      unit_next_column = load_column;
-      unit_next_sub = load_sub;
-      unit_next_bank = load_bank;
-      unit_next_count = 2'd0;
-    end else if (!unit_valid || unit_count == 2'd3) begin
-      unit_next_valid = 1'b0;
+    issue_valid = 1'b1;
+    issue_column = unit_column_next;
+    issue_sub = unit_sub_next;
+    issue_bank = unit_bank_next;
+    issue_count = unit_count_next + 2'd1;
+    if (load_valid_next && load_phase_next == 2'd3) begin
+      issue_column = load_column_next;
+      issue_sub = load_sub_next;
+      issue_bank = load_bank_next;
+      issue_count = 2'd0;
+    end else if (!unit_valid_next || unit_count_next == 2'd3) begin
+      issue_valid = 1'b0;
     end
   end
 
+  // Decode the lanes' issue from the next state and register it here. The
+  // port stands with the sequencer, and from a flip-flop the lane's
+  // operand decode has the whole period for its wires across the macro row.
+  logic       stall_next;
+  logic       next_valid;
+  logic [2:0] next_op;
+  logic [4:0] next_index;
+  logic       next_first;
+  logic       next_last;
+
+  assign stall_next = (equalize_step_next != 3'd0);
+
   always_comb begin
-    early_valid = 1'b0;
-    early_op = OP_EQUALIZE;
-    early_index = {3'd0, slot_cycle[1:0] - 2'd1};
-    early_bank = unit_next_bank;
-    early_first = 1'b1;
-    early_last = 1'b1;
-    if (stall) begin
-      early_valid = 1'b1;
-      early_index = {3'd0, equalize_step[1:0] - 2'd1};
-      early_first = (equalize_step == 3'd1);
-      early_last = (equalize_step == 3'd4);
-    end else if (slot_busy && do_predict && slot_cycle >= 4'd5 && slot_cycle <= 4'd8) begin
-      early_valid = 1'b1;
-      early_op = OP_PREDICT;
-      early_first = (slot_cycle == 4'd5);
-      early_last = (slot_cycle == 4'd8);
-    end else if (slot_busy && do_update && slot_cycle >= 4'd9 && slot_cycle <= 4'd12) begin
-      early_valid = 1'b1;
-      early_op = OP_TRACK;
-    end else if (unit_next_valid && unit_next_column) begin
-      early_valid = 1'b1;
-      early_op = OP_COLUMN;
-      early_index = {unit_next_sub, unit_next_count};
-    end else if (unit_next_valid && ({unit_next_sub, unit_next_count} <= 5'd9)) begin
-      early_valid = 1'b1;
-      early_op = OP_GRAM;
-      early_index = {unit_next_sub, unit_next_count};
+    next_valid = 1'b0;
+    next_op = OP_EQUALIZE;
+    next_index = {3'd0, slot_cycle_next[1:0] - 2'd1};
+    next_first = 1'b1;
+    next_last = 1'b1;
+    if (stall_next) begin
+      next_valid = 1'b1;
+      next_index = {3'd0, equalize_step_next[1:0] - 2'd1};
+      next_first = (equalize_step_next == 3'd1);
+      next_last = (equalize_step_next == 3'd4);
+    end else if (slot_busy_next && do_predict_next && slot_cycle_next >= 4'd5 && slot_cycle_next <= 4'd8) begin
+      next_valid = 1'b1;
+      next_op = OP_PREDICT;
+      next_first = (slot_cycle_next == 4'd5);
+      next_last = (slot_cycle_next == 4'd8);
+    end else if (slot_busy_next && do_update_next && slot_cycle_next >= 4'd9 && slot_cycle_next <= 4'd12) begin
+      next_valid = 1'b1;
+      next_op = OP_TRACK;
+    end else if (issue_valid && issue_column) begin
+      next_valid = 1'b1;
+      next_op = OP_COLUMN;
+      next_index = {issue_sub, issue_count};
+    end else if (issue_valid && ({issue_sub, issue_count} <= 5'd9)) begin
+      next_valid = 1'b1;
+      next_op = OP_GRAM;
+      next_index = {issue_sub, issue_count};
     end
+  end
+
+  // reset values are the decode of the reset state
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      early_valid <= 1'b0;
+      early_op <= OP_EQUALIZE;
+      early_index <= 5'd3;
+      early_first <= 1'b1;
+      early_last <= 1'b1;
+    end else begin
+      early_valid <= next_valid;
+      early_op <= next_op;
+      early_index <= next_index;
+      early_first <= next_first;
+      early_last <= next_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_bank <= issue_bank;
   end
 
 endmodule
