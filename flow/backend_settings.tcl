@@ -45,6 +45,9 @@ set cts_buffer_distance 800
 # and a gate with more than one load drives them through this buffer
 set gate_reach 20
 set gate_buffer sg13g2_buf_8
+# Enables of gates further than this from their driver get this buffer
+set enable_reach 150
+set enable_buffer sg13g2_buf_8
 
 # Clock tree: delay chains behind the SRAMs' early taps
 set delay_cell sg13g2_buf_2

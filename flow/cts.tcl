@@ -67,6 +67,39 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Clock gates moved beside their loads: $gates_moved, given a buffer: $gates_buffered"
+
+# Drive the enables of far gates through a buffer at the enable's driver.
+# Moved to their loads, gates stand up to the die's width from the logic of
+# their enables, and a 1x o21ai drove 0.13 pF to a gate at 1.9 ns of slew
+# (run 026, final level).
+set enables_buffered 0
+set far_gates [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm GATE]
+  set net [$enable getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set from [[$driver getInst] getBBox]
+  set to [$inst getBBox]
+  if {[to_um [expr {abs([$from xMin] - [$to xMin]) + abs([$from yMin] - [$to yMin])}]] > $enable_reach} {
+    dict lappend far_gates [$net getName] $enable
+  }
+}
+dict for {name pins} $far_gates {
+  set net [$block findNet $name]
+  set box [[[$net getFirstOutput] getInst] getBBox]
+  set output [add_buffer clock_enable_drive_$enables_buffered $enable_buffer \
+    [to_um [$box xMin]] [to_um [$box yMin]] $net]
+  $output setSigType SIGNAL
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $output
+  }
+  incr enables_buffered
+}
+puts "Clock gate enables given a buffer at their driver: $enables_buffered"
 detailed_placement
 
 # Build the tree from the port through the clock gates. The builder starts
