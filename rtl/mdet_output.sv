@@ -60,7 +60,9 @@ module mdet_output (
   // scale and round each component straight from the lanes' stream registers
   // The long wire from the lanes and the scale share this cycle. The sum
   // v * g + 32 fits 20 bits, and bits 19:6 are the rounded value. Absent
-  // streams get a zero scale and gain.
+  // streams get a zero value and gain. The value is cleared after the
+  // product, which is zero for a zero scale as well, so that the stream
+  // count does not start the multiplier's path.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       scaled_valid <= 1'b0;
@@ -80,7 +82,7 @@ module mdet_output (
 
     for (genvar c = 0; c < 2; c++) begin : g_part
       always_ff @(posedge clk) begin
-        scaled_value[k][c] <= mdet_output_scale(result_stream[k][12*c +: 12], present[k] ? {1'b0, result_out_gain[k]} : 9'd0);
+        scaled_value[k][c] <= present[k] ? mdet_output_scale(result_stream[k][12*c +: 12], {1'b0, result_out_gain[k]}) : 14'd0;
       end
 
       // saturate to 12 bits
