@@ -225,6 +225,13 @@ test-mutant-compare:
 	  echo "mutant_compare.py found no difference on a mutant that loses lane 0's refresh writes, or did not run"; exit 1; \
 	fi
 
+# Lockstep comparison of the RTL with the RTL before its timing changes,
+# which must leave every output as it was
+.PHONY: timing-change-compare
+timing-change-compare:
+	python3 scripts/mutant_compare.py tests/cases/rtl_before_timing_changes.patch \
+	  --work $(COMPARE_BUILD)/rtl_before_timing_changes -j 4
+
 # Internal properties behind the surviving mutants, on the RTL, and on each
 # patch, which must break the property named for it
 PROPERTY_BUILD := build/properties

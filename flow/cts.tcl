@@ -570,6 +570,7 @@ write_db $build_dir/cts_tree.odb
 # Lift the scan controls' case analysis, as at placement, so that the
 # scan enable nets are repaired too (4.4 ns of slew after routing)
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 

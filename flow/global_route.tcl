@@ -33,6 +33,7 @@ source flow/useful_skew.tcl
 # The new and resized cells are legalized around the others.
 set cells [note_cells]
 unset_case_analysis [get_ports {scan_en scan_mode}]
+set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 global_route -start_incremental

@@ -99,6 +99,7 @@ if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY) eq "1"} 
 # for the repair.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
+set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $repair_wire_length
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 

@@ -104,6 +104,10 @@ set port_buffer sg13g2_buf_4
 set repair_wire_length 300
 set cell_padding 0
 set slew_margin 20
+# Repair slew to this limit (ns), under the kit's 2.5 ns. Under the kit's
+# limit alone, 1x gates that cannot be sized up drove long wires at 1.3 to
+# 2 ns of slew, about 1 ns each on the worst paths at global route.
+set repair_max_slew 1.0
 set cap_margin 20
 set setup_margin 0.0
 # Repair the worst paths only. With thousands of endpoints still failing,
