@@ -275,6 +275,8 @@ The draw on commit e001051, after the preemptive slot schedule, catches 29 of 30
 
 The draw on commit 70dec1a, whose sequencer ports register the lanes' issue decoded from the next state, gives the same figures: every bench run passes, 99.9% of lines and 99.1% of branches are covered, and 29 of 30 mutants over all modules and 16 of 20 in control logic are caught, with two more proved equivalent (``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants`` on four cores, 562 s for the mutants check). The survivors are the same five mutants under the numbers 6, 94, 97, 103 and 109, and survivor 103 now stands at ``rtl/mdet_sequencer.sv:1228``.
 
+The RTL changes for timing since commit a261c1e (the sequencer ports' registered issue and the output stage's late clear of absent streams) must leave every output as it was. ``make timing-change-compare`` runs the lockstep comparison below on the RTL and a copy patched back to a261c1e (``tests/cases/rtl_before_timing_changes.patch``). On commit e648cb8 all 50 runs compared the same.
+
 The arguments below were written for the draw on commit 8f324d1. Those for survivors 91 and 99 rest on the slot timing before the preemptive schedule (the equalizer's read in slot cycle 1, and no slot step without its first flag after a cycle without an issue). A take's W read can now move a first half from slot cycle 8 to the next free cycle, and a slot step that resumes after a take starts from the slot accumulator by design, so those two arguments no longer hold as written. Neither mutant is in the draws of commits 5aa84c0 and e001051.
 
 No check on internal signals can catch these survivors in the tool's count. The design check fails a bench that names ``dut.`` or uses ``bind`` (item ``bench/inside``), and gate simulation runs the same bench on netlists. The mutants check simulates every bench, an ``[[extra_bench]]`` too, on one flattened Yosys netlist in which only memories keep their names (such as ``\u_filter.u_factor.f_im``). ``lane_busy``, ``w_row_write`` and ``acc_re`` do not exist there, so a reference such as ``dut.u_sequencer.lane_busy`` elaborates against the RTL but not against that netlist, where Verilator stops with ``Can't find definition of 'u_sequencer' in dotted scope/variable``. An extra bench does not count at a release either. The intended behaviour behind each survivor (lane 0 writes the first half of a refreshed row only in slot cycle 8, or behind a take's reads that meet it, the accumulator loads only with ``p1_valid``, the gate enables fall once the lanes idle, and ``f_im`` saturates at its limits) can therefore be checked only outside the tool, on the RTL and the patches in ``tests/mutants``, and such a check leaves the tool's verdicts as they are. ``make mutant-properties`` is that check, described below.
