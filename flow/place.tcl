@@ -99,8 +99,12 @@ if {[info exists ::env(PLACE_GLOBAL_ONLY)] && $::env(PLACE_GLOBAL_ONLY) eq "1"} 
 # for the repair.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
-set_max_transition $repair_max_slew [current_design]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $repair_wire_length
+
+# Repair slew again to the flow's own limit. With that limit in the first
+# pass, repair_design had not finished after 20 minutes.
+set_max_transition $repair_max_slew [current_design]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Repair setup by sizing and cloning. Buffering here strings long chains of
