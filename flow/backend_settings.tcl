@@ -76,6 +76,8 @@ set hold_margin 0.05
 set setup_repair_margin 0.0
 # At global route, setup is repaired at every failing endpoint (percent)
 set route_setup_repair_tns 100
+# Rounds of setup repair and rerouting at the end of global routing
+set route_repair_rounds 3
 
 # Useful skew at global route: rounds, and delay stages a register at most
 # (of delay_stage each). Off: after the repair at every endpoint it took

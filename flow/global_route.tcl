@@ -71,11 +71,21 @@ legalize_changed $cells
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 estimate_parasitics -global_routing
 report_stage_timing global_route_repaired
-set cells [note_cells]
-repair_timing -setup -setup_margin $setup_repair_margin -repair_tns $route_setup_repair_tns -skip_buffering -skip_buffer_removal -skip_last_gasp
-global_route -start_incremental
-legalize_changed $cells
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_setup.rpt
+
+# Repair setup on the new routes, in rounds. The repaired cells' nets are
+# routed again after all others and may detour: in run 027 one round took
+# the final level from -0.543 to -0.898 ns, and the next round repairs
+# what the reroute broke.
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  set cells [note_cells]
+  repair_timing -setup -setup_margin $setup_repair_margin -repair_tns $route_setup_repair_tns -skip_buffering -skip_buffer_removal -skip_last_gasp
+  global_route -start_incremental
+  legalize_changed $cells
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_setup_$round.rpt
+  estimate_parasitics -global_routing
+  report_stage_timing global_route_setup_$round
+  if {[corner_slack slow worst] >= 0} break
+}
 
 # Repair antennas with diodes, on the global routes
 repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin

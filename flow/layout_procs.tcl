@@ -106,7 +106,13 @@ proc legalize_changed {cells} {
       incr changed
     }
   }
-  detailed_placement
+  # Search further for a changed cell that finds no room within the default
+  # reach, as one did in run 027. Legalizing all cells instead moved so many
+  # that the reroute took setup from -0.5 to -2.5 ns.
+  if {[catch {detailed_placement} message]} {
+    puts "Legalization around locked cells failed ($message), searching further"
+    detailed_placement -max_displacement {5000 500}
+  }
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
   }
