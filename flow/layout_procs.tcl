@@ -106,13 +106,7 @@ proc legalize_changed {cells} {
       incr changed
     }
   }
-  # Search further for a changed cell that finds no room within the default
-  # reach, as one did in run 027. Legalizing all cells instead moved so many
-  # that the reroute took setup from -0.5 to -2.5 ns.
-  if {[catch {detailed_placement} message]} {
-    puts "Legalization around locked cells failed ($message), searching further"
-    detailed_placement -max_displacement {5000 500}
-  }
+  detailed_placement
   foreach inst [$::block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
   }
