@@ -104,3 +104,58 @@ Trial F4 repeated F3's global route with the last setup repair and its reroute i
   global_route: setup WNS -0.556 ns TNS -13.783 ns (slow), hold WNS 0.031 ns TNS 0.000 ns (fast)
 
 The third round's repair estimated -0.514 ns before its reroute. Every legalization of the changed cells around the locked ones, in F4 and in L1 alike, moved some cell 170 to 350 um (``max displacement 190.1 u`` for the 20 cells of F4's third round): a cell that is upsized in a full row finds room only far away, and its nets then detour. Legalizing all cells after L3's failure instead (a first form of the fix, trial L4) moved enough cells that the reroute took setup from -0.493 to -2.531 ns, and it was stopped.
+
+Trial L5 then put back each resized cell that the legalization moved more than 10 um, on L3's and F3's trees. That is not rare: after the hold repair, whose legalization also takes the sizing's resizes, 314 resizes were undone in the base level and 272 in the final level, and setup went to -1.583 and -1.534 ns. It was stopped and not kept.
+
+Commit 76e366f kept the three rounds and let the legalization search the whole die for a cell that finds no room nearby (``detailed_placement -max_displacement {5000 500}``), which got L5 past L3's failure. Trial L6 ran that commit's global route on L3's tree::
+
+  global_route_sized: setup WNS -0.493 ns TNS -18.664 ns (slow), hold WNS -0.328 ns TNS -24.794 ns (fast)
+  Legalization around locked cells failed (DPL-0036), searching further
+  global_route_repaired: setup WNS -2.372 ns TNS -78.362 ns (slow), hold WNS -0.158 ns TNS -0.172 ns (fast)
+  global_route_setup_1: setup WNS -2.240 ns TNS -52.920 ns (slow), hold WNS -0.158 ns TNS -0.172 ns (fast)
+
+The far search places the cell, but setup falls by 1.9 ns, so the next commit takes the search out again and the stage stops on DPL-0036 as before. Why one changed cell finds no room within 500 sites and 100 rows of the locked cells, in a layout at about 50% utilization, has not been found.
+
+Summary
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Commit, start
+     - Tree WNS / TNS (ns)
+     - Global route, after sizing (ns)
+     - Global route, end (ns)
+   * - L1
+     - 70dec1a, synthesis
+     - -0.422 / -37.7
+     - -0.863 / -38.1
+     - -0.922 / -54.1, hold -0.103
+   * - L2
+     - 65719e9, L1's placement
+     - -0.476 / -42.5
+     - -0.858 / -41.0
+     - -0.992 / -68.4, hold -0.095
+   * - L3
+     - 2faa70d, synthesis
+     - -0.735 / -27.4
+     - -0.493 / -18.7
+     - stopped on DPL-0036
+   * - F3 (final level)
+     - 2faa70d, synthesis
+     - -0.275 / -20.6
+     - -0.510 / -4.0
+     - -0.898 / -16.3, hold -0.037
+   * - F4 (final level)
+     - three rounds, F3's tree
+     - as F3
+     - -0.510 / -4.0
+     - -0.556 / -13.8, hold +0.031
+   * - L6
+     - 76e366f, L3's tree
+     - as L3
+     - -0.493 / -18.7
+     - -2.240 / -52.9 after the first round (far search)
+
+Nothing was routed in detail, since no trial came within 0.3 ns at global route. What stays open: the base level's legalization failure after the hold repair; the filter unit's deep paths (the Gram pair sums, the first pivot's normalization and the factorization's accumulator), which ABC maps as ripples; the decision queue's paths into the filter's operands and the tone buffer's count; and the worst path that each reroute moves. The base level's netlist of this run has 87,302 logic cells and 1,343,348 um2 at synthesis (final level 87,224 and 1,345,502 um2).

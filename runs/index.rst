@@ -249,3 +249,12 @@ Each row is a run that decided something. Figures come from the run's own report
      - 0
      - -
      - -
+   * - :doc:`027 <027_port_issue_and_slew>`
+     - 70dec1a (L1); 2faa70d (L3, F3); 76e366f (F4's rounds, L6)
+     - global route of the RTL changes for timing, base and final level from synthesis: the port's registered issue, the output's late clear, slew repair to 1 ns, enable buffers, rounds of repair
+     - -0.92 (L1); -0.56 (F4, final level)
+     - -54.1 (L1); -13.8 (F4)
+     - -0.10 (L1); +0.03 (F4)
+     - 0
+     - -
+     - 1,343,348 (synthesis, L3)

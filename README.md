@@ -13,7 +13,7 @@ The design is **not signed off**. The latest full sign-off is run 017, the first
 | Cycles per tone, sustained | at most 19 | 16 | bench `workload`, commit 72d35ac |
 | Latency, filters ready, buffer empty | at most 13 cycles | 13 (10 for a tone taken at once); the specification lists the arrival patterns that still miss | bench `latency`, commit 72d35ac |
 | Filters ready after the last D-LTF | at most 9,600 cycles | 8,803 | bench `workload`, commit 72d35ac |
-| Core clock, slow corner | 120 MHz (8.333 ns) | routed, sign-off: -0.51 ns, 146 of 26,167 endpoints, TNS -21.7 ns; recovery met (run 017, frozen RTL). R5 RTL, routed before the ECO, sign-off's timing: -0.690 ns, 126 of 28,086 endpoints, TNS -24.2 ns (run 026) | run 017; run 026 |
+| Core clock, slow corner | 120 MHz (8.333 ns) | routed, sign-off: -0.51 ns, 146 of 26,167 endpoints, TNS -21.7 ns; recovery met (run 017, frozen RTL). R5 RTL, routed before the ECO, sign-off's timing: -0.690 ns, 126 of 28,086 endpoints, TNS -24.2 ns (run 026). RTL of e648cb8 at global route: -0.493 ns after sizing, the stage stopped on DPL-0036 (run 027) | run 017; run 026; run 027 |
 | Port registers, `clk` | within 0.5 ns of the mean | 0.283 ns slow, 0.289 ns typical, 0.252 ns fast (routed, before the ECO) | run 026 |
 | Hold, all corners | met | sign-off: +0.060 ns slow, +0.049 ns typical, +0.033 ns fast, in both modes | run 017 |
 | Logic cells | about 31,000 (ceiling 93,000) | 84,919 at ENTRY_BITS 10 (sign-off `size`, buffers and ties aside) | run 017, commit fff1d59 |
@@ -27,8 +27,8 @@ The design is **not signed off**. The latest full sign-off is run 017, the first
 Closed:
 - Specification, interface, clocking, verification and integration pages in doc/, and the review table in doc/design_review.rst.
 - Bit-accurate reference model with its fixed-point study (model/), and the testbench cases it writes (tests/cases/).
-- Full RTL (rtl/), with ENTRY_BITS set to 10 after the first synthesis, frozen at commit fff1d59 (doc/spec.rst, RTL freeze): from then on an RTL change gives the report, review or failing test that calls for it in its commit message. The one change since is the preemptive slot schedule for design review case R5 (latency at every arrival phase), reviewed before its RTL (doc/design_review.rst), in commits 695d0f7 to 72d35ac.
-- Testbench (tb/): eleven runs, all passing; `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants` passes on commit 212b994 (the RTL of 72d35ac) with 99.9% of lines, 99.1% of branches and 96.7% of mutants (CI runs it on every commit). The five surviving mutants are each compared with the RTL output by output at every clock edge over 50 runs (`make mutant-compare`, doc/verification.rst), with no difference.
+- Full RTL (rtl/), with ENTRY_BITS set to 10 after the first synthesis, frozen at commit fff1d59 (doc/spec.rst, RTL freeze): from then on an RTL change gives the report, review or failing test that calls for it in its commit message. The changes since are the preemptive slot schedule for design review case R5 (latency at every arrival phase), reviewed before its RTL (doc/design_review.rst), in commits 695d0f7 to 72d35ac, and two changes for timing that leave every output as it was (run 027): the sequencer ports register the lanes' issue decoded from the next state (70dec1a), and the output stage clears an absent stream's value after its product (e648cb8). `make timing-change-compare` compares the RTL with the RTL before those two in lockstep over 50 runs, with no difference on e648cb8.
+- Testbench (tb/): eleven runs, all passing; `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants` passes on commit 70dec1a with 99.9% of lines, 99.1% of branches and 96.7% of mutants, the same figures and survivors as on commit 212b994 (CI runs it on every commit). The five surviving mutants are each compared with the RTL output by output at every clock edge over 50 runs (`make mutant-compare`, doc/verification.rst), with no difference.
 - The flow from synthesis to GDS and the views: floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing with antenna repair, ECO, fill and GDS, and the timing views written one corner per session (flow/), run end to end in runs 011 to 013, and from a clean checkout by `make signoff` in run 017. Wire estimates use per-layer values fitted to the extraction of run 013's routed layout (scripts/fit_wire_rc.py, flow/wire_rc_fit.tcl) since commit 8f324d1. The back-end stages run at a pinned 7 threads since commit e8f196a (12 before), so that both levels fit the machine's 15 cores side by side, and synthesis writes the same netlist in every run since commit c2892b5.
 - Hold and recovery in both modes at every corner, DRC, LVS, antennas, the grid and IR drop at sign-off of run 017 (worst hold +0.033 ns, fast corner).
 - Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the pins of the LEF abstract against the GDS and the routed database (scripts/check_views.py), the lockstep mutant comparison (scripts/mutant_compare.py), and the internal properties behind the surviving mutants (scripts/mutant_properties.py).
@@ -42,7 +42,7 @@ Open:
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
 - The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes. Its floorplan and grid are copied from the base level and compare equal to it. On the R5 RTL it starts at 50.6% utilization and has been routed once as a trial, without its ECO (run 026): setup -0.601 ns into a clock gate's enable, hold -0.036 ns, one clock pin at 170 ps of slew and one output at 301.8 fF by sign-off's checks. Sign-off has not yet judged its frozen outline and pins, which need a full run.
-- The RTL since the R5 change places at -0.10 ns, TNS -0.83 ns, with 87,562 logic cells at 50.3% utilization in the frozen outline (run 025); its new lane-to-output path is at -0.063 ns there. With the new tree, global route ended at -0.764 ns, TNS -208 ns, because its repair worked on the worst of 1,005 failing endpoints only. Since commit 01b5010 the stage repairs every endpoint, keeps the buffers, and legalizes only the cells it changes: on the same placement that gives -0.282 ns, TNS -1.5 ns after sizing, but the reroutes after the hold and last setup repairs end the stage between -0.34 and -0.81 ns (TNS -6.6 to -22.9 ns) in two trials that differ only in a step that changes few cells (run 026). The worst paths are then lane 3's operand selects fed from its sequencer port copy, a cone that crosses the middle macro row three times; the incremental global route routes the repaired nets again after all others, through the crowded gaps. Useful skew at global route and a timing-driven first global route were tried and not kept (run 026). The clock tree stage brought the port registers to the mean of the 238 registers outside the clock gates until commit 01b5010; it now takes the mean of all 13,362 (3.019 to 4.042 ns at the tree, mean 3.401 ns, on run 025's placement).
+- The RTL since the R5 change places at -0.10 ns, TNS -0.83 ns, with 87,562 logic cells at 50.3% utilization in the frozen outline (run 025); its new lane-to-output path is at -0.063 ns there. With the new tree, global route ended at -0.764 ns, TNS -208 ns, because its repair worked on the worst of 1,005 failing endpoints only. Since commit 01b5010 the stage repairs every endpoint, keeps the buffers, and legalizes only the cells it changes: on the same placement that gives -0.282 ns, TNS -1.5 ns after sizing, but the reroutes after the hold and last setup repairs end the stage between -0.34 and -0.81 ns (TNS -6.6 to -22.9 ns) in two trials that differ only in a step that changes few cells (run 026). The worst paths were then lane 3's operand selects fed from its sequencer port copy, a cone that crosses the middle macro row three times; the incremental global route routes the repaired nets again after all others, through the crowded gaps. Run 027 took that family off the failing paths by registering the port's issue (commit 70dec1a), and the stream count's path into the output multipliers by clearing absent streams after the product (e648cb8). With repair_design working to 1 ns of slew (800d66f, 2faa70d), built from synthesis, setup after sizing at global route is -0.493 ns, TNS -18.7 ns, in the base level and -0.510 ns, TNS -4.0 ns, in the final level. Three rounds of setup repair at the end of the stage (76e366f) end the final level at -0.556 ns, TNS -13.8 ns, hold +0.031 ns (one round: -0.898 ns). The base level's stage stops on DPL-0036: after the hold repair one changed cell finds no room among the locked cells, for a reason not yet found; legalizing every cell, or searching the whole die for that cell, took setup below -2.2 ns and was not kept. The worst paths left are in the filter unit (the Gram pair sums, the first pivot's normalization, the factorization's accumulator), which ABC maps as ripples, and the decision queue's paths into the filter's operands and the tone buffer's count. Useful skew at global route and a timing-driven first global route were tried and not kept (run 026). The clock tree stage brought the port registers to the mean of the 238 registers outside the clock gates until commit 01b5010; it now takes the mean of all 13,362 (3.019 to 4.042 ns at the tree, mean 3.401 ns, on run 025's placement).
 - Latency: a tone that arrives while a slot is running is now equalized at once, and the bench's `latency` run gives 13 cycles at worst. The specification's latency section still lists misses: a tone that finds two tones equalized ahead (up to 25 cycles), tones sent faster than one every 16 cycles (14, 18 and 22 cycles from the eighth), and `tout_ready` held low. The lane-to-output path that this needs is budgeted but not yet timed after placement, and synthesis gives 87,542 logic cells against 84,596 before. The independent bench found two more sequencer faults in that RTL (spurious refresh-only slots with the buffer empty, and a row write during a take's hold), fixed in commit 72d35ac, after which every bench run and `make mutant-properties` pass.
 
 The block is flat, so flat timing across a hierarchy does not apply.
@@ -61,6 +61,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/mdet.toml` and the own checks (hours) |
 | `make signoff ROUTE_START_WNS=-3` | the same, routing in detail however far global routing misses timing (the flow stops below -0.3 ns otherwise) |
 | `make check-views FLOW_BUILD=build/mdet` | compares the LEF abstract's pins with the GDS pin shapes and labels and with the routed database's pins, and the base revision's (`make test-check-views` shows it failing on a moved pin; `make final-check-views` runs it on the final revision's build/final/flow) |
+| `make timing-change-compare` | the lockstep comparison of the RTL with the RTL before its changes for timing (`tests/cases/rtl_before_timing_changes.patch`), which must show no difference |
 | `make mutant-compare` | the lockstep comparison of the RTL with each surviving mutant (`make test-mutant-compare` shows it failing on a mutant that changes outputs) |
 | `make mutant-properties` | the internal properties behind the surviving mutants, bound into the lanes, the sequencer and the factorization, on the RTL over the eleven bench runs and a factorization bench (about a minute) |
 | `make test-mutant-properties` | the same on a copy of the RTL with each patch in tests/mutants applied, failing unless each patch breaks its property (about 4 minutes) |
