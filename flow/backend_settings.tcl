@@ -78,6 +78,9 @@ set setup_repair_margin 0.0
 set route_setup_repair_tns 100
 # Rounds of setup repair and rerouting at the end of global routing
 set route_repair_rounds 3
+# Legalization after a repair: unchanged cells within this of a changed
+# cell (um, on a grid of this pitch) may shift; all others stay locked
+set legalize_reach 10
 
 # Useful skew at global route: rounds, and delay stages a register at most
 # (of delay_stage each). Off: after the repair at every endpoint it took

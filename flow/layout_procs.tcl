@@ -93,22 +93,94 @@ proc note_cells {} {
   return $cells
 }
 
-# Legalize the cells added or resized since note_cells around the others,
-# which stay where they are. A free legalization moved the neighbours of
-# each resized cell too, and the new routes of all their nets cost setup.
+# Legalize the cells added or resized since note_cells. A free
+# legalization moved the neighbours of each resized cell too, and the new
+# routes of all their nets cost setup; with every unchanged cell locked,
+# resized cells moved 170 to 350 um to find room, and in run 027 one found
+# none within 500 sites and 100 rows (DPL-0036). So the unchanged cells
+# within legalize_reach of a changed cell may shift to make room, and all
+# others stay locked. If a cell still finds no room, the reach doubles, up
+# to four times.
 proc legalize_changed {cells} {
-  set changed 0
+  set changed {}
+  set unchanged {}
   foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] ni {PLACED LOCKED} || [[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [$inst getMaster]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+      lappend unchanged $inst
     } else {
-      incr changed
+      lappend changed $inst
     }
   }
-  detailed_placement
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
+  set before [dict create]
+  foreach inst [concat $unchanged $changed] { dict set before [$inst getName] [$inst getLocation] }
+  set reach_um $::legalize_reach
+  for {set attempt 1} {1} {incr attempt} {
+    set pitch [to_dbu $reach_um]
+    set near [dict create]
+    foreach inst $changed {
+      set box [$inst getBBox]
+      for {set i [expr {([$box xMin] - $pitch) / $pitch}]} {$i <= ([$box xMax] + $pitch) / $pitch} {incr i} {
+        for {set j [expr {([$box yMin] - $pitch) / $pitch}]} {$j <= ([$box yMax] + $pitch) / $pitch} {incr j} {
+          dict set near $i,$j 1
+        }
+      }
+    }
+    set free 0
+    foreach inst $unchanged {
+      set box [$inst getBBox]
+      set key [expr {(([$box xMin] + [$box xMax]) / 2) / $pitch}],[expr {(([$box yMin] + [$box yMax]) / 2) / $pitch}]
+      if {[dict exists $near $key]} {
+        $inst setPlacementStatus PLACED
+        incr free
+      } else {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    puts [format "legalize_changed: %d changed cells, %d neighbours free within %.0f um" [llength $changed] $free $reach_um]
+    set failed [catch {detailed_placement} message]
+    if {!$failed || $attempt >= 3} break
+    puts "legalize_changed: $message; the reach doubles"
+    set reach_um [expr {2 * $reach_um}]
   }
-  return $changed
+  foreach inst $unchanged { $inst setPlacementStatus PLACED }
+  if {$failed} { error $message }
+  set moved 0
+  set farthest 0
+  foreach inst $unchanged {
+    lassign [dict get $before [$inst getName]] x y
+    lassign [$inst getLocation] nx ny
+    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+    if {$distance > 0} {
+      incr moved
+      if {$distance > $farthest} { set farthest $distance }
+    }
+  }
+  puts [format "legalize_changed: %d unchanged cells moved, the farthest %.2f um" $moved [to_um $farthest]]
+  set far {}
+  foreach inst $changed {
+    lassign [dict get $before [$inst getName]] x y
+    lassign [$inst getLocation] nx ny
+    lappend far [list [to_um [expr {abs($nx - $x) + abs($ny - $y)}]] [$inst getName] [[$inst getMaster] getName] [to_um $x] [to_um $y]]
+  }
+  set far [lsort -real -decreasing -index 0 $far]
+  set macros [lmap inst [$::block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+  set far [lmap item $far {
+    lassign $item distance name master x y
+    set where "between the macros"
+    foreach box $macros {
+      if {[to_dbu $x] >= [$box xMin] - [to_dbu $::macro_halo] && [to_dbu $x] <= [$box xMax] + [to_dbu $::macro_halo] &&
+          [to_dbu $y] >= [$box yMin] - [to_dbu $::macro_halo] && [to_dbu $y] <= [$box yMax] + [to_dbu $::macro_halo]} {
+        set where "on a macro or its halo"
+      }
+    }
+    list {*}$item $where
+  }]
+  set over [llength [lmap item $far { expr {[lindex $item 0] > 20 ? 1 : [continue]} }]]
+  puts [format "legalize_changed: %d changed cells moved more than 20 um" $over]
+  foreach item [lrange $far 0 4] {
+    puts [format "legalize_changed:   %.2f um: %s (%s) from (%.2f, %.2f), %s" {*}$item]
+  }
+  return [llength $changed]
 }
