@@ -75,9 +75,16 @@ report_stage_timing global_route_repaired
 # Repair setup on the new routes, in rounds. The repaired cells' nets are
 # routed again after all others and may detour: in run 027 one round took
 # the final level from -0.543 to -0.898 ns, and the next round repairs
-# what the reroute broke.
+# what the reroute broke. Each round repairs slew and capacitance first,
+# with buffers: a rerouted net that detours is beyond what sizing can
+# mend, such as a nand3_1 (the kit's only size) that drove 0.2 pF at
+# 2.68 ns of slew, the whole of the worst path's miss (run 028, trial G1).
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   set cells [note_cells]
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  set_max_transition $repair_max_slew [current_design]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin $setup_repair_margin -repair_tns $route_setup_repair_tns -skip_buffering -skip_buffer_removal -skip_last_gasp
   global_route -start_incremental
   legalize_changed $cells
