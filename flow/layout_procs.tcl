@@ -169,6 +169,12 @@ proc legalize_changed {cells} {
   set far [lmap item $far {
     lassign $item distance name master x y
     set where "between the macros"
+    foreach blockage [$::block getBlockages] {
+      set box [$blockage getBBox]
+      if {[to_dbu $x] >= [$box xMin] && [to_dbu $x] < [$box xMax] && [to_dbu $y] >= [$box yMin] && [to_dbu $y] < [$box yMax]} {
+        set where "in a placement blockage"
+      }
+    }
     foreach box $macros {
       if {[to_dbu $x] >= [$box xMin] - [to_dbu $::macro_halo] && [to_dbu $x] <= [$box xMax] + [to_dbu $::macro_halo] &&
           [to_dbu $y] >= [$box yMin] - [to_dbu $::macro_halo] && [to_dbu $y] <= [$box yMax] + [to_dbu $::macro_halo]} {
