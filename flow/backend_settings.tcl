@@ -35,6 +35,9 @@ set clock_estimate_layer Metal4
 # Clock tree: leaves, within the kit's fanout limit of 8
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
+# The buffer that drives the clk tree stands this far inside the core from
+# the clk port (um)
+set port_drive_offset 5.0
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 # Buffers along the tree's branches, at most this far apart in um. At 200 um

@@ -110,6 +110,26 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -balance_levels \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+
+# Drive the tree from a buffer beside the clk port. The builder puts its
+# root buffer at the middle of the die, 1.9 mm from the port on the west
+# edge, so the port's driver (a buf_4 in the constraints) drove 0.59 pF at
+# 0.91 ns of slew at global route. Its late and early delays (0.858 and
+# 0.514 ns) lie before the first common pin of the tree's two branches, so
+# no reconvergence credit takes that 0.34 ns back on paths between them
+# (run 027, trial L3).
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core_box [$block getCoreArea]
+set port_loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set port_drive [add_buffer clock_port_drive $cts_root_buffer \
+  [expr {max([to_um [$port_box xMax]], [to_um [$core_box xMin]]) + $port_drive_offset}] \
+  [to_um [expr {([$port_box yMin] + [$port_box yMax]) / 2}]] $port_net]
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $port_drive
+}
+puts "clk port drive: [llength $port_loads] tree roots moved behind clock_port_drive"
 detailed_placement
 
 # Add a placed copy of a tree buffer or clock gate, with its inputs on the
