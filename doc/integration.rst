@@ -125,6 +125,8 @@ In ``shift`` every one of these ports has 16 ns on its clock. The resets are not
 Clock insertion delay
 ---------------------
 
+Since commit 6309127 a ``buf_16`` 5 um inside the core drives the whole ``clk`` tree, so the pin sees one buffer input and a short wire. On placement estimates the tree then puts the ``clk`` registers 2.769 to 3.812 ns after the pin at the slow corner (run 028, trial T1); no layout with the buffer has been routed yet. The figures below are those of run 017, before that buffer and before the tree of run 021.
+
 The own clock report of run 017 measures the ``clk`` registers at 5.262 to 6.825 ns after the ``clk`` pin at the slow corner, and the ``clk`` port registers at 5.415 to 6.450 ns. Sign-off puts the mean of the port registers at 5.468 ns. The ``ring_clk`` port registers lie at 2.485 to 2.720 ns. The SRAM clock pins are tapped 0.83 to 1.12 ns ahead of the mean ``clk`` register, so the timing models' shortest ``clk`` path is shorter than any register's. That report did not record the other corners. The timing models carry the whole tree, SRAM clock pins included, for every corner.
 
 .. list-table:: Clock tree path in the timing models, rising edge (ns)
