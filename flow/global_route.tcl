@@ -94,8 +94,12 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   if {[corner_slack slow worst] >= 0} break
 }
 
-# Repair antennas with diodes, on the global routes
-repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+# Repair antennas with diodes only, on the global routes. With jumpers as
+# well (64 jumpers on 57 nets in G2's first pass), the repair after the rounds took the
+# stage from -0.427 to -0.629 ns; with diodes only the same stage ended at
+# -0.449 ns, with one antenna left to the ECO and hold at -0.331 ns against
+# -0.185 ns (run 028, trials G2 and G4).
+repair_antennas $antenna_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -diode_only
 check_placement -verbose
 check_antennas -report_file $report_dir/global_route_antennas.txt
 global_connect
