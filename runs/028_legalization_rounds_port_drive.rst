@@ -103,6 +103,15 @@ Antennas ahead of the rounds
 
 Since the antenna repair after the rounds cost G2 0.2 ns, trial T3 moved it ahead of the rounds, so that they would see its diodes and jumpers. On T1's tree it reported ``global_route_antennas: setup WNS -1.079 ns TNS -22.915 ns``, and the first round's ``repair_design`` then stopped with ``[ERROR EST-0104] inconsistent parasitics state``, although the parasitics had been estimated on the global routes after the repair. Trial G3, the same change on L3's tree, was stopped in its first sizing, before that point. The change was not kept, and the antenna repair stays at the end of the stage.
 
+Antennas with diodes only
+-------------------------
+
+Trial G4 repeated G2 with ``repair_antennas -diode_only`` at the end. G4's log repeats G2's lines up to the end of the rounds (``global_route_setup_3``, -0.427 ns, TNS -10.8 ns), and then::
+
+  global_route: setup WNS -0.449 ns TNS -12.796 ns (slow), hold WNS -0.331 ns TNS -8.132 ns (fast)
+
+The repair inserted 249 diodes in five passes and no jumpers (G2: 111 diodes, and 69 jumpers on 62 nets), and one net (``net4513``) is left over its ratio on the global routes, for the ECO's antenna repair before its routing. Hold got worse in the filter's ``held_re`` to ``u_re`` paths (-0.331 ns against -0.185 ns), which the routed ECO repairs. Commit ea5e483 keeps diodes only.
+
 Registers moved toward their input logic
 ----------------------------------------
 
@@ -116,7 +125,17 @@ In G2 the operand registers ``operand_re[3]`` and ``operand_im[9]`` stand at x =
 
 The first global route needed 24 extra iterations to remove overflow (10 in L3), and the worst path after sizing is again the decision queue into ``operand_im[7]``: the register moved, but the last gates of its select (an ``and3_2`` driving 0.102 pF in 0.96 ns, then an ``o21ai_1``) stayed where they were, so the path kept its length. Against T2 on the same flow (-0.584 ns, TNS -17.1 ns after sizing) that is worse, and the trial was stopped in its hold repair. Moving a register without its input cone does not shorten the path; the change was not kept.
 
-Trial F5 built the final level with the same probe in its placement and the global route of commit 7b661d9, in the base level's floorplan and grid (122 registers moved, 37,232 um in all): placement -0.17 ns, TNS -2.15 ns; tree -0.373 ns, TNS -15.0 ns; after sizing at global route -0.509 ns, TNS -9.7 ns. FINAL_PENDING
+Trial T5 moved each register's input cone with it: the cells that drive only the next cell of the cone, up to eight levels back, by the register's own step (``BALANCE_CONE_DEPTH=8``), from L3's floorplan::
+
+  Registers moved toward their input logic: 130, 47027 um in all, with 391 cells of their input cones
+  T5 place: worst slack -0.39 ns, TNS -5.99 ns
+  T5 cts: setup WNS -0.333 ns TNS -21.470 ns (slow), hold WNS 0.047 ns TNS 0.000 ns (fast)
+  global_route_initial: setup WNS -3.149 ns TNS -631.084 ns (slow), hold WNS -0.804 ns TNS -281.923 ns (fast)
+  global_route_sized: setup WNS -1.442 ns TNS -46.374 ns (slow), hold WNS -0.805 ns TNS -277.041 ns (fast)
+
+It was stopped there and not kept. The worst paths of T5 were not read.
+
+Trial F5 built the final level with the same probe in its placement and the global route of commit 7b661d9, in the base level's floorplan and grid (122 registers moved, 37,232 um in all): placement -0.17 ns, TNS -2.15 ns; tree -0.373 ns, TNS -15.0 ns; after sizing at global route -0.509 ns, TNS -9.7 ns. The rounds end at -0.550 ns, TNS -7.9 ns, and the stage at -0.589 ns, TNS -9.6 ns, hold -0.074 ns, against run 027's F4 (-0.556 ns, TNS -13.8 ns, hold +0.031 ns, without the register moves, the slew repair in the rounds and the clk pin buffer). Its worst paths at the end start at the decision queue (``u_sequencer.queue[1][0]``): into the tone buffer's ``stored_count[9]`` at -0.589 ns and into ``operand_re`` and ``operand_im`` from -0.478 ns.
 
 Summary
 -------
@@ -154,6 +173,12 @@ Summary
      - -0.584 / -17.1
      - -0.647 / -19.2
      - -0.722 / -9.8, hold -0.153
+   * - G4
+     - ea5e483 (diodes only), L3's tree
+     - as L3
+     - -1.170 / -16.2
+     - -0.427 / -10.8
+     - -0.449 / -12.8, hold -0.331
    * - T3
      - T2 with the antenna repair ahead of the rounds
      - as T1
@@ -166,11 +191,17 @@ Summary
      - -0.877 / -30.8
      - stopped
      - -
+   * - T5
+     - T4 with the input cones moved too, from L3's floorplan
+     - -0.333 / -21.5
+     - -1.442 / -46.4
+     - stopped
+     - -
    * - F5 (final level)
      - register moves at placement, from synthesis
      - -0.373 / -15.0
      - -0.509 / -9.7
-     - F5_ROUNDS
-     - F5_END
+     - -0.550 / -7.9
+     - -0.589 / -9.6, hold -0.074
 
-Nothing was routed in detail: no trial came within 0.3 ns of setup at the end of global route. What stays open: the operand registers' input paths, which need their select logic placed with them or nearer the sequencer; the filter unit's base, Gram and normalization paths (``early_index`` and ``l_im`` into ``base_re`` and ``base_im``, ``norm_shift`` into ``gn_im``); the 0.2 ns that the last antenna repair costs; hold at global route (-0.185 ns in G2, left to the routed ECO); and the route, ECO and sign-off of both levels.
+Nothing was routed in detail: no trial came within 0.3 ns of setup at the end of global route. What stays open: the operand registers' input paths, which need their select logic placed with them or nearer the sequencer; the filter unit's base, Gram and normalization paths (``early_index`` and ``l_im`` into ``base_re`` and ``base_im``, ``norm_shift`` into ``gn_im``); hold at global route (-0.331 ns in G4, left to the routed ECO); and the route, ECO and sign-off of both levels.

@@ -259,11 +259,11 @@ Each row is a run that decided something. Figures come from the run's own report
      - -
      - 1,343,348 (synthesis, L3)
    * - :doc:`028 <028_legalization_rounds_port_drive>`
-     - 5b935b4 (G1); 7b661d9 (G2); 6309127 (T1's tree, T2); trials T3, T4 and F5 with scratch changes
-     - global route on run 027's placement and trees: legalization with free neighbours, slew repair in the rounds, a buffer at the clk pin; ABC scripts at zero wire; register moves at placement (not kept)
-     - -0.63 (G2); -0.72 (T2)
-     - -14.1 (G2); -9.8 (T2)
-     - -0.19 (G2); -0.15 (T2)
+     - 5b935b4 (G1); 7b661d9 (G2); 6309127 (T1's tree, T2); ea5e483 (G4); trials T3, T4, T5 and F5 with scratch changes
+     - global route on run 027's placement and trees: legalization with free neighbours, slew repair in the rounds, a buffer at the clk pin, diode-only antenna repair; ABC scripts at zero wire; register moves at placement (not kept)
+     - -0.45 (G4); -0.63 (G2); -0.72 (T2)
+     - -12.8 (G4); -14.1 (G2); -9.8 (T2)
+     - -0.33 (G4); -0.19 (G2); -0.15 (T2)
      - 0
      - -
      - 1,343,348 (synthesis, as L3)

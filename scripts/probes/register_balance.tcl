@@ -17,6 +17,31 @@ set balance_slack 0.3
 set balance_gap 3.0
 set balance_fraction 0.5
 set balance_reach 400.0
+# Trial T5 also moved, by the same step, the cells of the register's input
+# cone that drive nothing else, up to balance_cone_depth levels back
+set balance_cone_depth [expr {[info exists ::env(BALANCE_CONE_DEPTH)] ? $::env(BALANCE_CONE_DEPTH) : 0}]
+
+# The cells that feed a pin and drive nothing else, depth levels back
+proc exclusive_cone {iterm depth} {
+  set cone {}
+  if {$depth <= 0} { return $cone }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return $cone }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return $cone }
+  set loads [llength [lmap other [$net getITerms] { expr {[$other isInputSignal] ? 1 : [continue]} }]]
+  if {$loads != 1} { return $cone }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|.*lgcp|tie)} [$master getName]]} { return $cone }
+  lappend cone $inst
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [$input getSigType] ni {POWER GROUND}} {
+      lappend cone {*}[exclusive_cone $input [expr {$depth - 1}]]
+    }
+  }
+  return $cone
+}
 
 proc balance_registers {} {
   set block [ord::get_db_block]
@@ -60,12 +85,19 @@ proc balance_registers {} {
     lappend moves [list $inst [expr {round($x + $dx)}] [expr {round($y + $dy)}] $length $d_slack $q_slack $name]
   }
   set total 0.0
+  set dragged 0
   foreach move $moves {
     lassign $move inst x y length
+    lassign [$inst getLocation] old_x old_y
+    foreach cell [exclusive_cone [$inst findITerm D] $::balance_cone_depth] {
+      lassign [$cell getLocation] cx cy
+      $cell setLocation [expr {$cx + $x - $old_x}] [expr {$cy + $y - $old_y}]
+      incr dragged
+    }
     $inst setLocation $x $y
     set total [expr {$total + $length}]
   }
-  puts [format "Registers moved toward their input logic: %d, %.0f um in all" [llength $moves] $total]
+  puts [format "Registers moved toward their input logic: %d, %.0f um in all, with %d cells of their input cones" [llength $moves] $total $dragged]
   foreach move [lrange [lsort -real -index 4 $moves] 0 9] {
     lassign $move inst x y length d_slack q_slack name
     puts [format "  %s: D %.3f ns, Q %.3f ns, moved %.1f um" $name $d_slack $q_slack $length]

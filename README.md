@@ -13,14 +13,14 @@ The design is **not signed off**. The latest full sign-off is run 017, the first
 | Cycles per tone, sustained | at most 19 | 16 | bench `workload`, commit 72d35ac |
 | Latency, filters ready, buffer empty | at most 13 cycles | 13 (10 for a tone taken at once); the specification lists the arrival patterns that still miss | bench `latency`, commit 72d35ac |
 | Filters ready after the last D-LTF | at most 9,600 cycles | 8,803 | bench `workload`, commit 72d35ac |
-| Core clock, slow corner | 120 MHz (8.333 ns) | routed, sign-off: -0.51 ns, 146 of 26,167 endpoints, TNS -21.7 ns; recovery met (run 017, frozen RTL). R5 RTL, routed before the ECO, sign-off's timing: -0.690 ns, 126 of 28,086 endpoints, TNS -24.2 ns (run 026). RTL of e648cb8 at the end of global route: -0.629 ns, TNS -14.1 ns on run 027's tree (trial G2), -0.722 ns, TNS -9.8 ns with the clk pin buffer (trial T2); not routed in detail (run 028) | run 017; run 026; run 028 |
+| Core clock, slow corner | 120 MHz (8.333 ns) | routed, sign-off: -0.51 ns, 146 of 26,167 endpoints, TNS -21.7 ns; recovery met (run 017, frozen RTL). R5 RTL, routed before the ECO, sign-off's timing: -0.690 ns, 126 of 28,086 endpoints, TNS -24.2 ns (run 026). RTL of e648cb8 at the end of global route: -0.449 ns, TNS -12.8 ns on run 027's tree with diode-only antenna repair (trial G4), -0.722 ns, TNS -9.8 ns with the clk pin buffer and jumpers (trial T2); not routed in detail (run 028) | run 017; run 026; run 028 |
 | Port registers, `clk` | within 0.5 ns of the mean | 0.283 ns slow, 0.289 ns typical, 0.252 ns fast (routed, before the ECO) | run 026 |
 | Hold, all corners | met | sign-off: +0.060 ns slow, +0.049 ns typical, +0.033 ns fast, in both modes | run 017 |
 | Logic cells | about 31,000 (ceiling 93,000) | 84,919 at ENTRY_BITS 10 (sign-off `size`, buffers and ties aside) | run 017, commit fff1d59 |
 | Utilization at the floorplan | outline drawn at 48%, then frozen | 47.9% on the frozen RTL (core 3,720.48 x 1,232.28 um, die 3,739.68 x 1,247.40 um, 4,664,877 um2); the RTL since R5 is not laid out | run 017 |
 | Power | none set | 122.1 mW on the `workload` run, typical corner | run 017 |
 | Static IR drop | within 3% per rail | 0.16% VDD, 0.20% VSS, fed over all TopMetal1 pin shapes (not from the chip's feed points) | run 017 |
-| Final revision | same outline and pins, at most 56% | RTL patch in eco/, all twelve bench runs pass; on the R5 RTL 87,544 logic cells at synthesis and 50.6% at scan insertion in the base level's copied floorplan and grid; routed once as a trial before any ECO: sign-off's timing -0.601 ns (46 endpoints, TNS -4.0 ns), hold -0.036 ns, port registers within 0.292 ns, one clock pin at 170 ps of slew | run 026 |
+| Final revision | same outline and pins, at most 56% | RTL patch in eco/, all twelve bench runs pass; on the R5 RTL 87,544 logic cells at synthesis and 50.6% at scan insertion in the base level's copied floorplan and grid; routed once as a trial before any ECO: sign-off's timing -0.601 ns (46 endpoints, TNS -4.0 ns), hold -0.036 ns, port registers within 0.292 ns, one clock pin at 170 ps of slew; at the end of global route on the RTL of e648cb8 with run 028's flow and the register moves that were not kept: -0.589 ns, TNS -9.6 ns, hold -0.074 ns (trial F5) | run 026; run 028 |
 
 ## Status
 
@@ -42,7 +42,7 @@ Open:
 - The IR drop figure feeds the grid at every TopMetal1 pin shape; the chip's real feed points are not known to this block.
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
 - The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes. Its floorplan and grid are copied from the base level and compare equal to it. On the R5 RTL it starts at 50.6% utilization and has been routed once as a trial, without its ECO (run 026): setup -0.601 ns into a clock gate's enable, hold -0.036 ns, one clock pin at 170 ps of slew and one output at 301.8 fF by sign-off's checks. Sign-off has not yet judged its frozen outline and pins, which need a full run.
-- The RTL since the R5 change places at -0.10 ns, TNS -0.83 ns, with 87,562 logic cells at 50.3% utilization in the frozen outline (run 025); its new lane-to-output path is at -0.063 ns there. With the new tree, global route ended at -0.764 ns, TNS -208 ns, because its repair worked on the worst of 1,005 failing endpoints only. Since commit 01b5010 the stage repairs every endpoint, keeps the buffers, and legalizes only the cells it changes: on the same placement that gives -0.282 ns, TNS -1.5 ns after sizing, but the reroutes after the hold and last setup repairs end the stage between -0.34 and -0.81 ns (TNS -6.6 to -22.9 ns) in two trials that differ only in a step that changes few cells (run 026). The worst paths were then lane 3's operand selects fed from its sequencer port copy, a cone that crosses the middle macro row three times; the incremental global route routes the repaired nets again after all others, through the crowded gaps. Run 027 took that family off the failing paths by registering the port's issue (commit 70dec1a), and the stream count's path into the output multipliers by clearing absent streams after the product (e648cb8). With repair_design working to 1 ns of slew (800d66f, 2faa70d), built from synthesis, setup after sizing at global route is -0.493 ns, TNS -18.7 ns, in the base level and -0.510 ns, TNS -4.0 ns, in the final level. Three rounds of setup repair at the end of the stage (76e366f) end the final level at -0.556 ns, TNS -13.8 ns, hold +0.031 ns (one round: -0.898 ns). In run 027 the base level's stage stopped on DPL-0036 after the hold repair. Since commit 5b935b4 the unchanged cells within 10 um of a changed cell may shift during those legalizations, and the stage runs to its end; since commit 7b661d9 each round also repairs slew and capacitance with buffers, since a rerouted net can detour beyond what sizing mends. On run 027's base tree that ends the rounds at -0.427 ns, TNS -10.8 ns, and the stage, after its antenna repair, at -0.629 ns, TNS -14.1 ns, hold -0.185 ns (run 028, trial G2). Since commit 6309127 a buffer beside the `clk` pin drives the tree, so that the two branches of the tree share a pin after the port's driver: the registers' insertion falls to 2.769 to 3.812 ns, mean 3.116 ns, at the tree, and a controlled test on G2's routes changed TNS from -14.135 to -13.892 ns and hold TNS from -3.347 to -1.657 ns, with the same worst path. Built behind that buffer from run 027's placement, the stage ends at -0.722 ns, TNS -9.8 ns (trial T2). The worst paths left are the sequencer's decisions and samples into the filter's operand registers, which the placer puts 700 um from that logic, and the filter unit's base, Gram and normalization paths. Other ABC scripts gave slower logic at zero wire, antenna repair ahead of the rounds stopped with EST-0104, and moving registers toward their input logic at placement took setup after sizing from -0.584 to -0.877 ns; none was kept (run 028). Useful skew at global route and a timing-driven first global route were tried and not kept (run 026). The clock tree stage brought the port registers to the mean of the 238 registers outside the clock gates until commit 01b5010; it now takes the mean of all 13,362 (3.019 to 4.042 ns at the tree, mean 3.401 ns, on run 025's placement).
+- The RTL since the R5 change places at -0.10 ns, TNS -0.83 ns, with 87,562 logic cells at 50.3% utilization in the frozen outline (run 025); its new lane-to-output path is at -0.063 ns there. With the new tree, global route ended at -0.764 ns, TNS -208 ns, because its repair worked on the worst of 1,005 failing endpoints only. Since commit 01b5010 the stage repairs every endpoint, keeps the buffers, and legalizes only the cells it changes: on the same placement that gives -0.282 ns, TNS -1.5 ns after sizing, but the reroutes after the hold and last setup repairs end the stage between -0.34 and -0.81 ns (TNS -6.6 to -22.9 ns) in two trials that differ only in a step that changes few cells (run 026). The worst paths were then lane 3's operand selects fed from its sequencer port copy, a cone that crosses the middle macro row three times; the incremental global route routes the repaired nets again after all others, through the crowded gaps. Run 027 took that family off the failing paths by registering the port's issue (commit 70dec1a), and the stream count's path into the output multipliers by clearing absent streams after the product (e648cb8). With repair_design working to 1 ns of slew (800d66f, 2faa70d), built from synthesis, setup after sizing at global route is -0.493 ns, TNS -18.7 ns, in the base level and -0.510 ns, TNS -4.0 ns, in the final level. Three rounds of setup repair at the end of the stage (76e366f) end the final level at -0.556 ns, TNS -13.8 ns, hold +0.031 ns (one round: -0.898 ns). In run 027 the base level's stage stopped on DPL-0036 after the hold repair. Since commit 5b935b4 the unchanged cells within 10 um of a changed cell may shift during those legalizations, and the stage runs to its end; since commit 7b661d9 each round also repairs slew and capacitance with buffers, since a rerouted net can detour beyond what sizing mends. On run 027's base tree that ends the rounds at -0.427 ns, TNS -10.8 ns, and the stage, after its antenna repair, at -0.629 ns, TNS -14.1 ns, hold -0.185 ns (run 028, trial G2). Since commit 6309127 a buffer beside the `clk` pin drives the tree, so that the two branches of the tree share a pin after the port's driver: the registers' insertion falls to 2.769 to 3.812 ns, mean 3.116 ns, at the tree, and a controlled test on G2's routes changed TNS from -14.135 to -13.892 ns and hold TNS from -3.347 to -1.657 ns, with the same worst path. Built behind that buffer from run 027's placement, the stage ends at -0.722 ns, TNS -9.8 ns (trial T2). Since commit ea5e483 the antenna repair at the end of the stage inserts diodes only, without jumpers: on run 027's tree the stage then ends at -0.449 ns, TNS -12.8 ns, with hold at -0.331 ns and one antenna left for the ECO (trial G4). The worst paths left are the sequencer's decisions and samples into the filter's operand registers, which the placer puts 700 um from that logic, and the filter unit's base, Gram and normalization paths. Other ABC scripts gave slower logic at zero wire, antenna repair ahead of the rounds stopped with EST-0104, and moving registers toward their input logic at placement, alone or with their input cones, took setup after sizing from -0.584 to -0.877 and -1.442 ns; none was kept (run 028). Useful skew at global route and a timing-driven first global route were tried and not kept (run 026). The clock tree stage brought the port registers to the mean of the 238 registers outside the clock gates until commit 01b5010; it now takes the mean of all 13,362 (3.019 to 4.042 ns at the tree, mean 3.401 ns, on run 025's placement).
 - Latency: a tone that arrives while a slot is running is now equalized at once, and the bench's `latency` run gives 13 cycles at worst. The specification's latency section still lists misses: a tone that finds two tones equalized ahead (up to 25 cycles), tones sent faster than one every 16 cycles (14, 18 and 22 cycles from the eighth), and `tout_ready` held low. The lane-to-output path that this needs is budgeted but not yet timed after placement, and synthesis gives 87,542 logic cells against 84,596 before. The independent bench found two more sequencer faults in that RTL (spurious refresh-only slots with the buffer empty, and a row write during a take's hold), fixed in commit 72d35ac, after which every bench run and `make mutant-properties` pass.
 
 The block is flat, so flat timing across a hierarchy does not apply.
