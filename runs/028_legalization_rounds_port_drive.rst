@@ -1,7 +1,7 @@
 Run 028: legalization with free neighbours, slew repair in the rounds, a clk port buffer, register balancing
 ==========================================================================================================
 
-Run 027's base-level trial L3 stopped at global route on DPL-0036, and no trial came within 0.3 ns of setup. This run takes the stage to its end on the base level and works on its worst paths. All trials run at seven threads, the slow corner for setup and the fast corner for hold. Every figure below is a line of the trial's own log or report.
+Run 027's base-level trial L3 stopped at global route on DPL-0036, and no trial came within 0.3 ns of setup. This run takes the stage to its end on the base level and works on its worst paths. All trials run at seven threads, the slow corner for setup and the fast corner for hold. Every figure below is a line of the trial's own log or report, or of a probe in ``scripts/probes/``: ``families.tcl`` groups the failing endpoints by register family, ``register_sides.tcl`` gives the operand registers' places and slacks, and ``port_drive.tcl`` the clk pin buffer's controlled test.
 
 ABC scripts at zero wire
 ------------------------
