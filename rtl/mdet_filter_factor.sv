@@ -44,6 +44,8 @@ module mdet_filter_factor #(
 
   logic [5:0]          step;
   logic [4:0]          norm_shift;
+  logic [4:0]          norm_shift_re;
+  logic [4:0]          norm_shift_im;
   logic signed [17:0]  gn_re [10];
   logic signed [17:0]  gn_im [10];
   logic signed [17:0]  l_re [6];
@@ -113,6 +115,18 @@ module mdet_filter_factor #(
     end
   end
 
+  // a copy of the shift for each part's normalization
+  // The real and imaginary Gram entries are placed up to 1 mm apart, and
+  // one shift register between them gave each part's shifter a long wire.
+  // The copies are kept, since synthesis merges registers with equal inputs.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (start) begin
+      norm_shift_re <= diagonal_length;
+      norm_shift_im <= diagonal_length;
+    end
+  end
+
   // normalize to 18 bits
   // The shift keeps one bit below the point and the rounding adds it after
   // the shift, so the carry chain is only as wide as the result.
@@ -167,8 +181,8 @@ module mdet_filter_factor #(
     endcase
   end
 
-  assign norm_re = norm_absent ? 18'sd65536 : normalize(norm_source_re, norm_shift);
-  assign norm_im = normalize(norm_source_im, norm_shift);
+  assign norm_re = norm_absent ? 18'sd65536 : normalize(norm_source_re, norm_shift_re);
+  assign norm_im = normalize(norm_source_im, norm_shift_im);
 
   always_ff @(posedge clk) begin
     if (busy && step >= 6'd1 && step <= 6'd10) begin
@@ -324,6 +338,26 @@ module mdet_filter_factor #(
     end
   end
 
+  // a copy of the early decode for each part's base
+  // The real and imaginary bases are placed up to 1 mm apart, and one decode
+  // register between them added a long wire to each base's select. The
+  // copies are kept, since synthesis merges registers with equal inputs.
+  post_t      early_post_re;
+  logic [2:0] early_index_re;
+  post_t      early_post_im;
+  logic [2:0] early_index_im;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      {early_post_re, early_index_re} <= {P_NONE, 3'd0};
+      {early_post_im, early_index_im} <= {P_NONE, 3'd0};
+    end else begin
+      {early_post_re, early_index_re} <= post_at(next_step + 6'd3);
+      {early_post_im, early_index_im} <= post_at(next_step + 6'd3);
+    end
+  end
+
   // shift of l from the newest 1/d
   // l is the sum shifted by the 1/d exponent plus 3. A floored pivot has 8
   // to 18 bits, so the sum is cut at bit 11 and shifted by 0 to 10 more.
@@ -357,25 +391,40 @@ module mdet_filter_factor #(
 
   always_ff @(posedge clk) begin
     base_re <= '0;
-    base_im <= '0;
-    case (early_post)
+    case (early_post_re)
       P_PIVOT: begin
-        case (early_index)
+        case (early_index_re)
           3'd1: base_re <= base(gn_re[4]);
           3'd2: base_re <= base(gn_re[7]);
           default: base_re <= base(gn_re[9]);
         endcase
       end
       P_FACTOR: begin
-        case (early_index)
-          3'd0: begin base_re <= base(gn_re[5]); base_im <= negated_base(gn_im[5]); end
-          3'd1: begin base_re <= base(gn_re[6]); base_im <= negated_base(gn_im[6]); end
-          default: begin base_re <= base(gn_re[8]); base_im <= negated_base(gn_im[8]); end
+        case (early_index_re)
+          3'd0: base_re <= base(gn_re[5]);
+          3'd1: base_re <= base(gn_re[6]);
+          default: base_re <= base(gn_re[8]);
         endcase
       end
       P_UNIT: begin
-        base_re <= negated_base(l_re[early_index]);
-        base_im <= negated_base(l_im[early_index]);
+        base_re <= negated_base(l_re[early_index_re]);
+      end
+      default: begin end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    base_im <= '0;
+    case (early_post_im)
+      P_FACTOR: begin
+        case (early_index_im)
+          3'd0: base_im <= negated_base(gn_im[5]);
+          3'd1: base_im <= negated_base(gn_im[6]);
+          default: base_im <= negated_base(gn_im[8]);
+        endcase
+      end
+      P_UNIT: begin
+        base_im <= negated_base(l_im[early_index_im]);
       end
       default: begin end
     endcase

@@ -132,7 +132,8 @@ module mdet_filter_mac #(
   logic                       accumulate_multiply;
   logic [ACC_BITS-1:0]        product_re [2];
   logic [ACC_BITS-1:0]        product_im [2];
-  logic                       accumulate_sum;
+  logic                       accumulate_sum_re;
+  logic                       accumulate_sum_im;
   logic signed [ACC_BITS-1:0] start_re;
   logic signed [ACC_BITS-1:0] start_im;
 
@@ -194,12 +195,21 @@ module mdet_filter_mac #(
   always_ff @(posedge clk) begin
     product_re <= tree_re[LEVELS][0:1];
     product_im <= tree_im[LEVELS][0:1];
-    accumulate_sum <= accumulate_multiply;
+  end
+
+  // a copy of the accumulate flag for each part
+  // The real and imaginary parts' adders are placed up to 1 mm apart, and
+  // one flag register between them gave each part's 40 selects a long wire.
+  // The copies are kept, since synthesis merges registers with equal inputs.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    accumulate_sum_re <= accumulate_multiply;
+    accumulate_sum_im <= accumulate_multiply;
   end
 
   // accumulate
-  assign start_re = accumulate_sum ? acc_re : '0;
-  assign start_im = accumulate_sum ? acc_im : '0;
+  assign start_re = accumulate_sum_re ? acc_re : '0;
+  assign start_im = accumulate_sum_im ? acc_im : '0;
 
   logic [ACC_BITS-1:0] sum_re;
   logic [ACC_BITS-1:0] sum_im;

@@ -640,31 +640,71 @@ module mdet_sequencer (
 
   assign operand_cycle = stall ? slot_cycle : slot_cycle + 4'd1;
 
+  // The choice among the sources is registered apart from the sources, and
+  // made after the registers. The take decision and the slot start come
+  // from the refresh queue and the tone buffer's head through 20 gates, and
+  // the sources lie at both ends of the die (the samples by the tone buffer,
+  // the decisions by the lanes): a register of the chosen operand stood
+  // between them, and its input path crossed the die twice. Now the
+  // decision reaches only the three select registers, and each source
+  // register takes its own candidate. A slot starts only while none is
+  // busy, so slot_busy alone chooses between the queue's decisions and the
+  // slot's predictions and tracks.
+  logic               operand_sample;
+  logic               operand_track;
+  logic [2:0]         operand_select;
+  logic signed [11:0] operand_tone_re;
+  logic signed [11:0] operand_tone_im;
+  logic signed [11:0] operand_sample_re;
+  logic signed [11:0] operand_sample_im;
+  logic signed [11:0] operand_queue_re;
+  logic signed [11:0] operand_queue_im;
+
+  assign operand_sample = (equalize_step != 3'd0) && (equalize_step != 3'd4);
+  assign operand_track = slot_busy && (operand_cycle >= 4'd5) && (operand_cycle <= 4'd12);
+
   always_ff @(posedge clk) begin
-    operand_re <= '0;
-    operand_im <= '0;
+    operand_select <= 3'b000;
     if (take_data) begin
-      operand_re <= tone_record[11:0];
-      operand_im <= tone_record[23:12];
-    end else if (equalize_step != 3'd0 && equalize_step != 3'd4) begin
-      operand_re <= sample_re[equalize_step[1:0]];
-      operand_im <= sample_im[equalize_step[1:0]];
-    end else if (slot_go) begin
-      operand_re <= decided_re[decided_pop][0];
-      operand_im <= decided_im[decided_pop][0];
-    end else if (slot_busy) begin
-      case (operand_cycle)
-        4'd5, 4'd6, 4'd7, 4'd8: begin
-          operand_re <= predict_re[operand_cycle[1:0] - 2'd1];
-          operand_im <= predict_im[operand_cycle[1:0] - 2'd1];
-        end
-        4'd9, 4'd10, 4'd11, 4'd12: begin
-          operand_re <= track_re[operand_cycle[1:0] - 2'd1];
-          operand_im <= track_im[operand_cycle[1:0] - 2'd1];
-        end
-        default: begin
-        end
-      endcase
+      operand_select <= 3'b001;
+    end else if (operand_sample) begin
+      operand_select <= 3'b010;
+    end else if (slot_go || operand_track) begin
+      operand_select <= 3'b100;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_tone_re <= tone_record[11:0];
+    operand_tone_im <= tone_record[23:12];
+    if (operand_sample) begin
+      operand_sample_re <= sample_re[equalize_step[1:0]];
+      operand_sample_im <= sample_im[equalize_step[1:0]];
+    end
+    if (!slot_busy) begin
+      operand_queue_re <= decided_re[decided_pop][0];
+      operand_queue_im <= decided_im[decided_pop][0];
+    end else if (operand_cycle >= 4'd5 && operand_cycle <= 4'd8) begin
+      operand_queue_re <= predict_re[operand_cycle[1:0] - 2'd1];
+      operand_queue_im <= predict_im[operand_cycle[1:0] - 2'd1];
+    end else if (operand_cycle >= 4'd9 && operand_cycle <= 4'd12) begin
+      operand_queue_re <= track_re[operand_cycle[1:0] - 2'd1];
+      operand_queue_im <= track_im[operand_cycle[1:0] - 2'd1];
+    end
+  end
+
+  always_comb begin
+    operand_re = '0;
+    operand_im = '0;
+    if (operand_select[0]) begin
+      operand_re = operand_tone_re;
+      operand_im = operand_tone_im;
+    end else if (operand_select[1]) begin
+      operand_re = operand_sample_re;
+      operand_im = operand_sample_im;
+    end else if (operand_select[2]) begin
+      operand_re = operand_queue_re;
+      operand_im = operand_queue_im;
     end
   end
 

@@ -113,13 +113,23 @@ module mdet_tone_buffer (
   end
 
   // count and address the stored tones
+  // The pop comes last, from the sequencer's take decision across the die,
+  // so it only chooses between two counts made from the registers.
+  logic [9:0] stored_count_up;
+  logic [9:0] stored_count_down;
+  logic [9:0] stored_count_next;
+
+  assign stored_count_up = in_valid ? stored_count + 10'd1 : stored_count;
+  assign stored_count_down = in_valid ? stored_count : stored_count - 10'd1;
+  assign stored_count_next = pop ? stored_count_down : stored_count_up;
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stored_count <= 10'd0;
       write_pointer <= 10'd0;
       read_pointer <= 10'd0;
     end else begin
-      stored_count <= stored_count + {9'd0, in_valid} - {9'd0, pop};
+      stored_count <= stored_count_next;
       write_pointer <= write_pointer + {9'd0, sram_write};
       read_pointer <= read_pointer + {9'd0, sram_read};
     end
