@@ -11,6 +11,7 @@
     "rtl/mdet_filter_hold.sv",
     "rtl/mdet_filter_mac.sv",
     "rtl/mdet_lane.sv",
+    "rtl/mdet_normalize.sv",
     "rtl/mdet_output.sv",
     "rtl/mdet_recip.sv",
     "rtl/mdet_reset_sync.sv",

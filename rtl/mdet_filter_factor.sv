@@ -181,8 +181,22 @@ module mdet_filter_factor #(
     endcase
   end
 
-  assign norm_re = norm_absent ? 18'sd65536 : normalize(norm_source_re, norm_shift_re);
-  assign norm_im = normalize(norm_source_im, norm_shift_im);
+  // the Gram entries' normalizations, as fixed structures
+  logic signed [17:0] normalized_re;
+
+  mdet_normalize #(.RAW_BITS(RAW_BITS)) u_norm_re (
+    .value  (norm_source_re),
+    .shift  (norm_shift_re),
+    .result (normalized_re)
+  );
+
+  mdet_normalize #(.RAW_BITS(RAW_BITS)) u_norm_im (
+    .value  (norm_source_im),
+    .shift  (norm_shift_im),
+    .result (norm_im)
+  );
+
+  assign norm_re = norm_absent ? 18'sd65536 : normalized_re;
 
   always_ff @(posedge clk) begin
     if (busy && step >= 6'd1 && step <= 6'd10) begin
@@ -325,15 +339,17 @@ module mdet_filter_factor #(
   end
 
   // decode the sum step's operation two steps ahead
+  logic [5:0] early_next;
   post_t      early_post;
-  logic [2:0] early_index;
+
+  assign early_next = post_at(next_step + 6'd3);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      {early_post, early_index} <= {P_NONE, 3'd0};
+      early_post <= P_NONE;
       sum_post <= P_NONE;
     end else begin
-      {early_post, early_index} <= post_at(next_step + 6'd3);
+      early_post <= post_t'(early_next[5:3]);
       sum_post <= early_post;
     end
   end
@@ -353,8 +369,8 @@ module mdet_filter_factor #(
       {early_post_re, early_index_re} <= {P_NONE, 3'd0};
       {early_post_im, early_index_im} <= {P_NONE, 3'd0};
     end else begin
-      {early_post_re, early_index_re} <= post_at(next_step + 6'd3);
-      {early_post_im, early_index_im} <= post_at(next_step + 6'd3);
+      {early_post_re, early_index_re} <= early_next;
+      {early_post_im, early_index_im} <= early_next;
     end
   end
 
@@ -375,12 +391,6 @@ module mdet_filter_factor #(
     return {{10{value[17]}}, value, 12'd2047};
   endfunction
 
-  function automatic logic signed [39:0] negated_base(input logic signed [17:0] value);
-    logic signed [18:0] negated;
-    negated = -19'(value);
-    return {{9{negated[18]}}, negated, 12'd2047};
-  endfunction
-
   // register the bases a step ahead
   // Every base comes from entries that are final a step before it is
   // needed, and only the rounding of l waits for the newest 1/d.
@@ -388,6 +398,48 @@ module mdet_filter_factor #(
   logic signed [39:0] base_im;
   logic signed [39:0] offset_re;
   logic signed [39:0] offset_im;
+
+  // negate the sources of the negated bases as prefix trees
+  // Mapped from -x, each negation was a ripple of 17 nor2 and inv stages,
+  // 4.6 ns with its wires. -x keeps x up to its lowest set bit and flips
+  // every bit above it, so a prefix OR of the lower bits gives it in five
+  // levels, kept so that mapping does not fold them back into a ripple.
+  logic signed [17:0] negate_source [2];
+  logic [18:0]        negated [2];
+
+  always_comb begin
+    negate_source[0] = l_re[early_index_re];
+    negate_source[1] = l_im[early_index_im];
+    if (early_post_im == P_FACTOR) begin
+      case (early_index_im)
+        3'd0: negate_source[1] = gn_im[5];
+        3'd1: negate_source[1] = gn_im[6];
+        default: negate_source[1] = gn_im[8];
+      endcase
+    end
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : g_negate
+    logic [18:0] lower_or [6];
+
+    assign lower_or[0] = {negate_source[part][17], negate_source[part]};
+    for (genvar level = 1; level <= 5; level++) begin : g_level
+      localparam int SPAN = 1 << (level - 1);
+      (* keep *) logic [18:SPAN] next_or;
+
+      for (genvar i = SPAN; i < 19; i++) begin : g_bit
+        assign next_or[i] = lower_or[level-1][i] | lower_or[level-1][i-SPAN];
+      end
+      assign lower_or[level] = {next_or, lower_or[level-1][SPAN-1:0]};
+    end
+
+    assign negated[part] = lower_or[0] ^ {lower_or[5][17:0], 1'b0};
+  end
+
+  // a negated base from its negated source
+  function automatic logic signed [39:0] negated_base_of(input logic [18:0] negated_value);
+    return {{9{negated_value[18]}}, negated_value, 12'd2047};
+  endfunction
 
   always_ff @(posedge clk) begin
     base_re <= '0;
@@ -407,7 +459,7 @@ module mdet_filter_factor #(
         endcase
       end
       P_UNIT: begin
-        base_re <= negated_base(l_re[early_index_re]);
+        base_re <= negated_base_of(negated[0]);
       end
       default: begin end
     endcase
@@ -415,19 +467,9 @@ module mdet_filter_factor #(
 
   always_ff @(posedge clk) begin
     base_im <= '0;
-    case (early_post_im)
-      P_FACTOR: begin
-        case (early_index_im)
-          3'd0: base_im <= negated_base(gn_im[5]);
-          3'd1: base_im <= negated_base(gn_im[6]);
-          default: base_im <= negated_base(gn_im[8]);
-        endcase
-      end
-      P_UNIT: begin
-        base_im <= negated_base(l_im[early_index_im]);
-      end
-      default: begin end
-    endcase
+    if (early_post_im == P_FACTOR || early_post_im == P_UNIT) begin
+      base_im <= negated_base_of(negated[1]);
+    end
   end
 
   // The rounding of l is half its shift, 2^10 to 2^20.
@@ -523,6 +565,24 @@ module mdet_filter_factor #(
     endcase
   end
 
+  // a copy of the pivot decode for the pivot register and the reciprocal
+  // The post register stands with the imaginary part, 1.2 mm from the
+  // reciprocal, whose input select waited 1.6 ns for it. The copy is kept,
+  // since synthesis merges registers with equal inputs.
+  logic [5:0] post_next;
+  logic       post_pivot;
+
+  assign post_next = post_at(next_step);
+
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      post_pivot <= 1'b0;
+    end else begin
+      post_pivot <= (post_next[5:3] == P_PIVOT);
+    end
+  end
+
   // load the pivot
   // The first pivot is normalized from the bank in the start cycle, a step
   // ahead of its Gram entry. Later pivots go to the reciprocal in their post
@@ -533,12 +593,12 @@ module mdet_filter_factor #(
   logic recip_start;
   logic signed [29:0] recip_pivot;
 
-  assign pivot_write = start || post == P_PIVOT;
+  assign pivot_write = start || post_pivot;
 
   always_ff @(posedge clk) begin
     if (start) begin
       pivot <= 30'(normalize(raw_re[0], diagonal_length));
-    end else if (post == P_PIVOT) begin
+    end else if (post_pivot) begin
       pivot <= quotient_re[29:0];
     end
   end
@@ -560,8 +620,8 @@ module mdet_filter_factor #(
   end
 
   // reciprocal of the pivots
-  assign recip_start = pivot_first || post == P_PIVOT;
-  assign recip_pivot = (post == P_PIVOT) ? quotient_re[29:0] : pivot;
+  assign recip_start = pivot_first || post_pivot;
+  assign recip_pivot = (post_pivot) ? quotient_re[29:0] : pivot;
 
   mdet_recip u_recip (
     .clk              (clk),

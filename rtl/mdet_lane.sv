@@ -969,6 +969,7 @@ module mdet_lane #(
   logic                  p2_last;
   logic [1:0]            p2_kind;
   logic [1:0]            p2_dest;
+  logic [1:0]            p2_dest_shift;
   logic                  p2_save;
   logic                  p2_inject;
 
@@ -1081,6 +1082,7 @@ module mdet_lane #(
       p2_last <= p1_last;
       p2_kind <= p1_kind;
       p2_dest <= p1_dest;
+      p2_dest_shift <= p1_dest;
       p2_save <= p1_save;
       p2_inject <= p1_inject;
     end
@@ -1190,6 +1192,10 @@ module mdet_lane #(
   // rnd(v, s) = ((2v >>> s) + 1) >>> 1 covers s = 0 as well
   localparam int SHIFT_LIMIT = ACC + 1;
 
+  // The shift of a v column takes its own copy of the destination: the
+  // copy that also drives the gain port and the next stage stood 300 um
+  // from the shifter behind a buffer tree (synthesis keeps the lanes'
+  // registers apart).
   logic signed [ACC:0] shifted_re;
   logic signed [ACC:0] shifted_im;
   logic                r1_valid;
@@ -1215,7 +1221,7 @@ module mdet_lane #(
     if (p2_op == OP_COLUMN) begin
       case (p2_kind)
         KIND_Z: amount = 6'(B - 2);
-        KIND_V: amount = 6'(vshift[p2_dest]);
+        KIND_V: amount = 6'(vshift[p2_dest_shift]);
         default: amount = column_shift;
       endcase
     end
