@@ -18,10 +18,13 @@ FACTOR_BENCH = ROOT / "tb" / "checks" / "mdet_factor_tb.sv"
 FACTOR_SEEDS = [1, 2]
 
 # instances that report each property in a run of the full design
-INSTANCES = {"accumulator_hold": 4, "row_write_slot": 4, "gate_idle": 1, "factor_limit": 1}
+INSTANCES = {"accumulator_hold": 4, "row_write_slot": 4, "gate_idle": 1, "factor_limit": 1, "normalize_exact": 1}
+# and in a run of the filter factorization's own bench
+FACTOR_INSTANCES = {"factor_limit": 1, "normalize_exact": 1}
 
 CAUGHT_BY = {
     "filter_factor_439_f_im_limit": "factor_limit",
+    "normalize_80_round_carry": "normalize_exact",
     "lane_1041_lane2_load": "accumulator_hold",
     "sequencer_1009_lane0_row_write": "row_write_slot",
     "sequencer_828_lane_busy": "gate_idle",
@@ -118,7 +121,7 @@ def judge(results, patched):
         for prop, message in FAILURE.findall(text):
             if totals[prop][2] is None:
                 totals[prop][2] = f"{message} ({name})"
-        expected = INSTANCES if kind == "bench" else {"factor_limit": 1}
+        expected = INSTANCES if kind == "bench" else FACTOR_INSTANCES
         for prop, count in expected.items():
             if found[prop] != count:
                 problems.append(f"{name}: {found[prop]} summaries of {prop}, expected {count}")

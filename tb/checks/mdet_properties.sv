@@ -197,6 +197,69 @@ module mdet_factor_properties (
 
 endmodule
 
+// Normalization of the Gram entries, against the filter unit's function
+// that rtl/mdet_normalize.sv replaced
+module mdet_normalize_properties #(
+  parameter int RAW_BITS = 27
+) (
+  input logic                       clk,
+  input logic                       core_rst_n,
+  input logic                       busy,
+  input logic signed [RAW_BITS-1:0] source_re,
+  input logic signed [RAW_BITS-1:0] source_im,
+  input logic [4:0]                 shift_re,
+  input logic [4:0]                 shift_im,
+  input logic signed [17:0]         result_re,
+  input logic signed [17:0]         result_im
+);
+
+  function automatic logic signed [17:0] normalize(input logic signed [RAW_BITS-1:0] value, input logic [4:0] shift);
+    logic signed [RAW_BITS+17:0] kept;
+    logic signed [19:0]          half;
+    logic signed [19:0]          rounded;
+    kept = ((RAW_BITS + 18)'(value) <<< 18) >>> shift;
+    if (kept >= (RAW_BITS + 18)'(262143)) begin
+      return 18'sd131071;
+    end else if (kept < -(RAW_BITS + 18)'(262145)) begin
+      return -18'sd131072;
+    end else begin
+      half = kept[19:0];
+      rounded = (half + 20'sd1) >>> 1;
+      return rounded[17:0];
+    end
+  endfunction
+
+  // the lowest two bits kept below the result, both ones, carry through the rounding
+  function automatic logic carries(input logic signed [RAW_BITS-1:0] value, input logic [4:0] shift);
+    logic signed [RAW_BITS+17:0] kept;
+    kept = ((RAW_BITS + 18)'(value) <<< 18) >>> shift;
+    return kept[1:0] == 2'b11;
+  endfunction
+
+  longint checked = 0;
+  longint failed = 0;
+  longint carried = 0;
+
+  always @(posedge clk) begin
+    if (core_rst_n && busy) begin
+      checked++;
+      carried += carries(source_im, shift_im);
+      assert (result_re == normalize(source_re, shift_re) && result_im == normalize(source_im, shift_im)) else begin
+        failed++;
+        if (failed <= 3)
+          $display("PROPERTY FAIL normalize_exact: at %0.3f ns, (%0d, %0d) >> (%0d, %0d) gave (%0d, %0d), expected (%0d, %0d)",
+                   $realtime, source_re, source_im, shift_re, shift_im, result_re, result_im,
+                   normalize(source_re, shift_re), normalize(source_im, shift_im));
+      end
+    end
+  end
+
+  final
+    $display("PROPERTY normalize_exact: %m, %0d checked, %0d failed, imaginary rounding carried past two ones %0d times",
+             checked, failed, carried);
+
+endmodule
+
 bind mdet_lane mdet_lane_properties #(.LANE(LANE), .ACC(ACC)) u_properties (
   .clk        (clk),
   .core_rst_n (core_rst_n),
@@ -234,4 +297,16 @@ bind mdet_filter_factor mdet_factor_properties u_properties (
   .quotient_im (quotient_im),
   .f_re        (f_re),
   .f_im        (f_im)
+);
+
+bind mdet_filter_factor mdet_normalize_properties #(.RAW_BITS(RAW_BITS)) u_normalize_properties (
+  .clk        (clk),
+  .core_rst_n (core_rst_n),
+  .busy       (busy),
+  .source_re  (norm_source_re),
+  .source_im  (norm_source_im),
+  .shift_re   (norm_shift_re),
+  .shift_im   (norm_shift_im),
+  .result_re  (normalized_re),
+  .result_im  (norm_im)
 );
