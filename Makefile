@@ -18,7 +18,7 @@ all: place
 # Stage inputs. A stage reruns only when the content of its inputs changes.
 SETTINGS := flow/settings.tcl
 WIRE_RC := flow/wire_rc.tcl flow/wire_rc_fit.tcl
-SYNTH_INPUTS := flow/synth.tcl $(SETTINGS) $(RTL_FILES)
+SYNTH_INPUTS := flow/synth.tcl flow/lcu_kept.v $(SETTINGS) $(RTL_FILES)
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(SETTINGS) $(FLOW_BUILD)/synth.v
 PDN_INPUTS := flow/pdn.tcl $(SETTINGS) $(FLOW_BUILD)/floorplan.odb
 SCAN_INPUTS := flow/scan.tcl $(SETTINGS) $(FLOW_BUILD)/pdn.odb

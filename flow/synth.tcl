@@ -43,7 +43,10 @@ synth -flatten -booth -top $top -run coarse:fine
 
 # Map adders as Han-Carlson prefix trees. The default ripple carry took 6.0 ns
 # for a 40-bit add at the slow corner, this 3.7 ns, for 18% more adder cells.
-techmap -map +/techmap.v -map +/choices/han-carlson.v
+# Carries of 8 bits or more keep each stage of the tree through ABC
+# (flow/lcu_kept.v), since ABC's area recovery folded some of the trees back
+# into ripples.
+techmap -map +/techmap.v -map flow/lcu_kept.v -map +/choices/han-carlson.v
 synth -top $top -run fine:
 chformal -remove
 opt_clean -purge
@@ -75,6 +78,12 @@ close $constraints
 abc -liberty $slow_cell_lib {*}$dont_use_args -constr $build_dir/abc.constr -D $clock_period_ps \
   -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 splitnets
+
+# Release the wires kept for ABC: the carry trees' stage nodes and the
+# RTL's fixed structures. Kept on, the nodes that ABC mapped to one gate
+# (sign bits, unused carries) would stay as separate wires, each behind
+# a feedthrough buffer, and the unused ones as dead logic.
+setattr -unset keep w:*
 opt_clean -purge
 
 # Remove the buffers that ABC left

@@ -1,0 +1,70 @@
+// MDET carry lookahead for synthesis: Han-Carlson prefix trees with kept levels
+//
+// Synthesis maps every add, subtract and compare of 8 bits or more onto
+// this $lcu. Its stages are the Han-Carlson ones (a Brent-Kung stage, then
+// Kogge-Stone stages over the odd bits, then a Brent-Kung stage for the even
+// bits), and each stage's generate and propagate words are kept wires, so
+// that ABC maps one stage at a time and cannot fold the tree back into a
+// ripple. Without them ABC's area recovery turned prefix adders into ripples
+// wherever its own critical path allowed, and which adders it chose changed
+// from one netlist to the next: a 27-bit Gram sum came out as 45 gates in a
+// row (9.6 ns at the slow corner) after an unrelated RTL change, and with
+// 16 bits as the bound, a lane's narrower negate, add and saturate as 30
+// gates (run 029). Narrower carries fall through to the next map. The
+// synthesis script releases the kept wires once ABC has mapped them.
+
+(* techmap_celltype = "$lcu" *)
+module _70_lcu_kept (P, G, CI, CO);
+  parameter WIDTH = 2;
+
+  (* force_downto *)
+  input [WIDTH-1:0] P, G;
+  input CI;
+
+  (* force_downto *)
+  output [WIDTH-1:0] CO;
+
+  wire _TECHMAP_FAIL_ = WIDTH < 8;
+
+  // stage 0 is the input, stages 1 to STAGES combine. Only the combining
+  // nodes are kept wires: a kept wire on a bit that passes a stage would
+  // alias another, and synthesis buffers such feedthroughs. The propagate
+  // words of the last two stages are not needed.
+  localparam integer STAGES = $clog2(WIDTH) + 1;
+
+  wire [(STAGES+1)*WIDTH-1:0] g_all;
+  wire [(STAGES+1)*WIDTH-1:0] p_all;
+
+  assign p_all[WIDTH-1:0] = P;
+  assign g_all[WIDTH-1:0] = G | (P[0] & CI);
+
+  genvar s, j;
+  generate
+    for (s = 1; s <= STAGES; s = s + 1) begin : stage
+      for (j = 0; j < WIDTH; j = j + 1) begin : b
+        localparam integer LAST = (s == STAGES);
+        localparam integer SPAN = (s == 1 || LAST) ? 1 : (1 << (s - 1));
+        localparam integer ACTIVE = LAST ? ((j % 2 == 0) && (j > 0)) : ((j % 2 == 1) && (j >= SPAN));
+        if (ACTIVE) begin : combine
+          (* keep *)
+          wire g_node;
+          assign g_node = g_all[(s-1)*WIDTH+j] | (p_all[(s-1)*WIDTH+j] & g_all[(s-1)*WIDTH+j-SPAN]);
+          assign g_all[s*WIDTH+j] = g_node;
+          if (s + 2 <= STAGES) begin : propagate
+            (* keep *)
+            wire p_node;
+            assign p_node = p_all[(s-1)*WIDTH+j] & p_all[(s-1)*WIDTH+j-SPAN];
+            assign p_all[s*WIDTH+j] = p_node;
+          end else begin : unused
+            assign p_all[s*WIDTH+j] = 1'b0;
+          end
+        end else begin : pass
+          assign g_all[s*WIDTH+j] = g_all[(s-1)*WIDTH+j];
+          assign p_all[s*WIDTH+j] = p_all[(s-1)*WIDTH+j];
+        end
+      end
+    end
+  endgenerate
+
+  assign CO = g_all[STAGES*WIDTH +: WIDTH];
+endmodule
