@@ -127,24 +127,6 @@ module mdet_filter_factor #(
     end
   end
 
-  // normalize to 18 bits
-  // The shift keeps one bit below the point and the rounding adds it after
-  // the shift, so the carry chain is only as wide as the result.
-  function automatic logic signed [17:0] normalize(input logic signed [RAW_BITS-1:0] value, input logic [4:0] shift);
-    logic signed [RAW_BITS+17:0] kept;
-    logic signed [19:0]          half;
-    logic signed [19:0]          rounded;
-    kept = ((RAW_BITS + 18)'(value) <<< 18) >>> shift;
-    if (kept >= (RAW_BITS + 18)'(262143)) begin
-      return 18'sd131071;
-    end else if (kept < -(RAW_BITS + 18)'(262145)) begin
-      return -18'sd131072;
-    end else begin
-      half = kept[19:0];
-      rounded = (half + 20'sd1) >>> 1;
-      return rounded[17:0];
-    end
-  endfunction
 
   logic [3:0]                 norm_index;
   logic signed [RAW_BITS-1:0] norm_source_re;
@@ -181,8 +163,17 @@ module mdet_filter_factor #(
     endcase
   end
 
-  // the Gram entries' normalizations, as fixed structures
+  // normalize to 18 bits: the value shifted left by 18 and arithmetically
+  // right by the shift, saturated and rounded (rtl/mdet_normalize.sv), for
+  // the Gram entries and for the first pivot in the start cycle
   logic signed [17:0] normalized_re;
+  logic signed [17:0] pivot_normalized;
+
+  mdet_normalize #(.RAW_BITS(RAW_BITS)) u_norm_pivot (
+    .value  (raw_re[0]),
+    .shift  (diagonal_length),
+    .result (pivot_normalized)
+  );
 
   mdet_normalize #(.RAW_BITS(RAW_BITS)) u_norm_re (
     .value  (norm_source_re),
@@ -597,7 +588,7 @@ module mdet_filter_factor #(
 
   always_ff @(posedge clk) begin
     if (start) begin
-      pivot <= 30'(normalize(raw_re[0], diagonal_length));
+      pivot <= 30'(pivot_normalized);
     end else if (post_pivot) begin
       pivot <= quotient_re[29:0];
     end

@@ -674,6 +674,32 @@ module mdet_sequencer (
     end
   end
 
+  // The queue candidate's choice is registered from the next state, so that
+  // its register stands with the decisions, predictions and tracks: decoded
+  // from the slot registers, the choice crossed the die to them and the
+  // chosen value crossed back (run 029).
+  logic [3:0] pick_cycle_next;
+  logic       pick_decided;
+  logic       pick_predict;
+  logic       pick_track;
+  logic [1:0] pick_index;
+
+  assign pick_cycle_next = (equalize_step_next != 3'd0) ? slot_cycle_next : slot_cycle_next + 4'd1;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pick_decided <= 1'b1;
+      pick_predict <= 1'b0;
+      pick_track <= 1'b0;
+      pick_index <= 2'd0;
+    end else begin
+      pick_decided <= !slot_busy_next;
+      pick_predict <= slot_busy_next && (pick_cycle_next >= 4'd5) && (pick_cycle_next <= 4'd8);
+      pick_track <= slot_busy_next && (pick_cycle_next >= 4'd9) && (pick_cycle_next <= 4'd12);
+      pick_index <= pick_cycle_next[1:0] - 2'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     operand_tone_re <= tone_record[11:0];
     operand_tone_im <= tone_record[23:12];
@@ -681,15 +707,15 @@ module mdet_sequencer (
       operand_sample_re <= sample_re[equalize_step[1:0]];
       operand_sample_im <= sample_im[equalize_step[1:0]];
     end
-    if (!slot_busy) begin
+    if (pick_decided) begin
       operand_queue_re <= decided_re[decided_pop][0];
       operand_queue_im <= decided_im[decided_pop][0];
-    end else if (operand_cycle >= 4'd5 && operand_cycle <= 4'd8) begin
-      operand_queue_re <= predict_re[operand_cycle[1:0] - 2'd1];
-      operand_queue_im <= predict_im[operand_cycle[1:0] - 2'd1];
-    end else if (operand_cycle >= 4'd9 && operand_cycle <= 4'd12) begin
-      operand_queue_re <= track_re[operand_cycle[1:0] - 2'd1];
-      operand_queue_im <= track_im[operand_cycle[1:0] - 2'd1];
+    end else if (pick_predict) begin
+      operand_queue_re <= predict_re[pick_index];
+      operand_queue_im <= predict_im[pick_index];
+    end else if (pick_track) begin
+      operand_queue_re <= track_re[pick_index];
+      operand_queue_im <= track_im[pick_index];
     end
   end
 

@@ -197,8 +197,8 @@ module mdet_factor_properties (
 
 endmodule
 
-// Normalization of the Gram entries, against the filter unit's function
-// that rtl/mdet_normalize.sv replaced
+// Normalization of the Gram entries and of the first pivot, against the
+// filter unit's function that rtl/mdet_normalize.sv replaced
 module mdet_normalize_properties #(
   parameter int RAW_BITS = 27
 ) (
@@ -210,7 +210,11 @@ module mdet_normalize_properties #(
   input logic [4:0]                 shift_re,
   input logic [4:0]                 shift_im,
   input logic signed [17:0]         result_re,
-  input logic signed [17:0]         result_im
+  input logic signed [17:0]         result_im,
+  input logic                       start,
+  input logic signed [RAW_BITS-1:0] pivot_source,
+  input logic [4:0]                 pivot_shift,
+  input logic signed [17:0]         pivot_result
 );
 
   function automatic logic signed [17:0] normalize(input logic signed [RAW_BITS-1:0] value, input logic [4:0] shift);
@@ -241,6 +245,15 @@ module mdet_normalize_properties #(
   longint carried = 0;
 
   always @(posedge clk) begin
+    if (core_rst_n && start) begin
+      checked++;
+      assert (pivot_result == normalize(pivot_source, pivot_shift)) else begin
+        failed++;
+        if (failed <= 3)
+          $display("PROPERTY FAIL normalize_exact: at %0.3f ns, first pivot %0d >> %0d gave %0d, expected %0d",
+                   $realtime, pivot_source, pivot_shift, pivot_result, normalize(pivot_source, pivot_shift));
+      end
+    end
     if (core_rst_n && busy) begin
       checked++;
       carried += carries(source_im, shift_im);
@@ -300,13 +313,17 @@ bind mdet_filter_factor mdet_factor_properties u_properties (
 );
 
 bind mdet_filter_factor mdet_normalize_properties #(.RAW_BITS(RAW_BITS)) u_normalize_properties (
-  .clk        (clk),
-  .core_rst_n (core_rst_n),
-  .busy       (busy),
-  .source_re  (norm_source_re),
-  .source_im  (norm_source_im),
-  .shift_re   (norm_shift_re),
-  .shift_im   (norm_shift_im),
-  .result_re  (normalized_re),
-  .result_im  (norm_im)
+  .clk          (clk),
+  .core_rst_n   (core_rst_n),
+  .busy         (busy),
+  .source_re    (norm_source_re),
+  .source_im    (norm_source_im),
+  .shift_re     (norm_shift_re),
+  .shift_im     (norm_shift_im),
+  .result_re    (normalized_re),
+  .result_im    (norm_im),
+  .start        (start),
+  .pivot_source (raw_re[0]),
+  .pivot_shift  (diagonal_length),
+  .pivot_result (pivot_normalized)
 );
