@@ -275,9 +275,9 @@ The draw on commit e001051, after the preemptive slot schedule, catches 29 of 30
 
 The draw on commit 70dec1a, whose sequencer ports register the lanes' issue decoded from the next state, gives the same figures: every bench run passes, 99.9% of lines and 99.1% of branches are covered, and 29 of 30 mutants over all modules and 16 of 20 in control logic are caught, with two more proved equivalent (``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants`` on four cores, 562 s for the mutants check). The survivors are the same five mutants under the numbers 6, 94, 97, 103 and 109, and survivor 103 now stands at ``rtl/mdet_sequencer.sv:1228``.
 
-The RTL changes for timing since commit a261c1e must leave every output as it was: the sequencer ports' registered issue and the output stage's late clear of absent streams (run 027), and, in run 029, the operand chosen after its registers, the filter unit's per-part copies of shared control registers, its negations as prefix trees and its normalizations as fixed structures (``rtl/mdet_normalize.sv``), the tone buffer's late pop and the lanes' copy of the destination for the shift. ``make timing-change-compare`` runs the lockstep comparison below on the RTL and a copy patched back to a261c1e (``tests/cases/rtl_before_timing_changes.patch``, in which ``rtl/mdet_normalize.sv`` stays, unused). On commit e648cb8 all 50 runs compared the same, and on the RTL of commits d59ba7a and 18a13b3 as well.
+The RTL changes for timing since commit a261c1e must leave every output as it was: the sequencer ports' registered issue and the output stage's late clear of absent streams (run 027), and, in run 029, the operand chosen after its registers, with the queue candidate's choice registered from the slot's next state, the filter unit's per-part copies of shared control registers, its negations as prefix trees and its normalizations of the Gram entries and the first pivot as fixed structures (``rtl/mdet_normalize.sv``), the tone buffer's late pop and the lanes' copy of the destination for the shift. ``make timing-change-compare`` runs the lockstep comparison below on the RTL and a copy patched back to a261c1e (``tests/cases/rtl_before_timing_changes.patch``, in which ``rtl/mdet_normalize.sv`` stays, unused). On commit e648cb8 all 50 runs compared the same, and on the RTL of commits d59ba7a, 18a13b3 and a7d5e0c as well.
 
-The draw on the RTL of commit 18a13b3, whose timing changes leave every output as it was (the lockstep comparison below gives 50 runs, 50 same), was run with ``signoff run signoff/mdet.toml -j 3 --only lock,design,bench,coverage,mutants``: every bench run passes, 99.9% of lines (1,894 of 1,896) and 99.1% of branches (805 of 812) are covered, and 29 of 30 mutants over all modules and 17 of 20 in control logic are caught, with two more proved equivalent (575 s for the mutants check on three cores). Survivors 94 and 103 are the ones above under the same numbers (``rtl/mdet_sequencer.sv:292`` and ``:1268``), and 110 holds ``lane_busy`` high (``rtl/mdet_sequencer.sv:1039``, survivors 107 and 109 below). Survivor 12 is new: ``rtl/mdet_normalize.sv:80``, ``next_ones[1]`` stuck at 0 in the first prefix level of the imaginary normalization's rounding, which moves the rounded Gram entry by two LSBs whenever the two bits below it are ones. The bench's outputs did not show it, so the ``normalize_exact`` property below checks every normalization against the function that the module replaced, and ``tests/mutants/normalize_80_round_carry.patch`` applies the same fault, in both parts' instances. Survivors 94 and 103 still have no test or proof.
+The draw on the RTL of commit 18a13b3, whose timing changes leave every output as it was (the lockstep comparison below gives 50 runs, 50 same), was run with ``signoff run signoff/mdet.toml -j 3 --only lock,design,bench,coverage,mutants``: every bench run passes, 99.9% of lines (1,894 of 1,896) and 99.1% of branches (805 of 812) are covered, and 29 of 30 mutants over all modules and 17 of 20 in control logic are caught, with two more proved equivalent (575 s for the mutants check on three cores). Survivors 94 and 103 are the ones above under the same numbers (``rtl/mdet_sequencer.sv:292`` and ``:1268``), and 110 holds ``lane_busy`` high (``rtl/mdet_sequencer.sv:1039``, survivors 107 and 109 below). Survivor 12 is new: ``rtl/mdet_normalize.sv:80``, ``next_ones[1]`` stuck at 0 in the first prefix level of the imaginary normalization's rounding, which moves the rounded Gram entry by two LSBs whenever the two bits below it are ones. The bench's outputs did not show it, so the ``normalize_exact`` property below checks every normalization against the function that the module replaced, and ``tests/mutants/normalize_80_round_carry.patch`` applies the same fault, in both parts' instances. Survivors 94 and 103 still have no test or proof. CI's draw on commit a7d5e0c (``make ci`` from a clean clone with an empty HOME) catches 29 of 30 over all modules and 17 of 20 in control logic, covers 99.9% of lines (1,901 of 1,903) and 99.1% of branches (809 of 816), and leaves survivors 12 and 94 as above, 97 (``rtl/mdet_sequencer.sv:777``, ``launch`` stuck at 0 in lane 0's ``load_phase_next``, the survivor 97 argued above) and 103 (``rtl/mdet_sequencer.sv:1294``).
 
 The arguments below were written for the draw on commit 8f324d1. Those for survivors 91 and 99 rest on the slot timing before the preemptive schedule (the equalizer's read in slot cycle 1, and no slot step without its first flag after a cycle without an issue). A take's W read can now move a first half from slot cycle 8 to the next free cycle, and a slot step that resumes after a take starts from the slot accumulator by design, so those two arguments no longer hold as written. Neither mutant is in the draws of commits 5aa84c0 and e001051.
 
@@ -323,14 +323,14 @@ Internal properties
      - each F write holds the real and imaginary parts of the quotient saturated to -524,288 and 524,287
      - survivor 6, ``filter_factor_439_f_im_limit.patch``
    * - ``normalize_exact``
-     - in every cycle of a factorization, both Gram entries leaving ``mdet_normalize`` equal the filter unit's former ``normalize`` function of the same value and shift (a copy of it in the checker)
+     - in every cycle of a factorization, both Gram entries leaving ``mdet_normalize`` equal the filter unit's former ``normalize`` function of the same value and shift (a copy of it in the checker), and so does the first pivot in each start cycle (since commit a7d5e0c)
      - survivor 12 of the draw on 18a13b3, ``normalize_80_round_carry.patch``
 
 Slot cycle 8 is the cycle in which a busy slot's ``slot_cycle`` shows 8 and no take holds the slot. While a take holds it, ``slot_cycle`` already shows the cycle that follows the hold, so a take in slot cycle 7 moves slot cycle 8 to five cycles after the take, as the specification moves every later action of the slot. A take's W reads fall in the take cycle and the next (``take_data`` and ``take_last``), so a half waits at most two cycles.
 
 The bound of ``gate_idle`` counts the unit launched in slot cycle 9 of the last slot and the update tail, which both run two cycles past the slot, and the seven hold cycles. The longest idle stretch with a gate open was nine cycles in the ``core_reset`` run and seven in every other run.
 
-On the RTL of commit 18a13b3 all five properties hold, and ``make test-mutant-properties JOBS=3`` catches all five patches, each by its named property.
+On the RTL of commit 18a13b3 all five properties hold, and ``make test-mutant-properties JOBS=3`` catches all five patches, each by its named property. On commit a7d5e0c, whose ``normalize_exact`` also checks the first pivot, the same holds, with 136,188 checks of ``normalize_exact`` and none failed.
 
 On commit 86ba6a0 ``make mutant-properties`` failed on ``row_write_slot`` at one row in all four lanes of the ``latency`` run, a row half written while a take held slot cycle 8. On commit 3c45322 all four properties hold (``row_write_slot`` checks 8,048 halves), and ``make test-mutant-properties`` catches all four patches, with the lane 0 row-write patches rebased on the corrected row write.
 
