@@ -120,7 +120,7 @@ Detailed routing converged in 14 passes (63,403 violations after the first, 41 a
 The final level on the new synthesis
 ------------------------------------
 
-Trial F6 built the final level from the base files of N4 with ``make final-level-check-floorplan`` and ``make final-level-place``: 90,695 logic cells at synthesis, and the floorplan and scan targets met with a starting utilization of 51.2% against at most 56% (the base level in CI: 51.0%). Placement ends at -0.88 ns, TNS -10.8 ns, in the output stage's scale multiplier (``result_out_gain`` into ``scaled_value`` and ``limited_value``), and the tree at -2.301 ns, TNS -106.3 ns, in a chain of 28 ``nand2_1`` and ``o21ai_1`` from ``norm_shift`` into ``u_hold.shift_held``: small exponent adds in series, each under the 8-bit bound of ``flow/lcu_kept.v``.
+Trial F6 built the final level from the base files of N4 with ``make final-level-check-floorplan`` and ``make final-level-place``: 90,695 logic cells at synthesis, and the floorplan and scan targets met with a starting utilization of 51.2% against at most 56% (the base level in CI: 51.0%). Placement ends at -0.88 ns, TNS -10.8 ns, in the output stage's scale multiplier (``result_out_gain`` into ``scaled_value`` and ``limited_value``), and the tree at -2.301 ns, TNS -106.3 ns, in a chain of 28 ``nand2_1`` and ``o21ai_1`` from ``norm_shift`` into ``u_hold.shift_held``: small exponent adds in series, each under the 8-bit bound of ``flow/lcu_kept.v``. Its global route was still removing overflow when this record was written: 34 extra iterations after 35 minutes (N4 needed 9, L3 10), with no figure yet.
 
 Summary
 -------
@@ -163,6 +163,6 @@ Summary
      - 90,695; 1,368,558
      - -0.88 / -10.83
      - -2.301 / -106.3
-     - see below
+     - first global route still removing overflow (34 extra iterations)
 
 Open after this run: the detailed routing of N4, its ECO and a sign-off of its database; the final level's narrow adds in series and its output scale multiplier (lowering the bound of ``flow/lcu_kept.v`` below 8 bits is the next candidate, with the output stage's multiplier to be read on its own); the ECO's behaviour on a routed database of the new flow; and a clean ``make signoff`` of both levels.
