@@ -1,6 +1,6 @@
 // MDET carry lookahead for synthesis: Han-Carlson prefix trees with kept levels
 //
-// Synthesis maps every add, subtract and compare of 8 bits or more onto
+// Synthesis maps every add, subtract and compare of 4 bits or more onto
 // this $lcu. Its stages are the Han-Carlson ones (a Brent-Kung stage, then
 // Kogge-Stone stages over the odd bits, then a Brent-Kung stage for the even
 // bits), and each stage's generate and propagate words are kept wires, so
@@ -10,8 +10,10 @@
 // from one netlist to the next: a 27-bit Gram sum came out as 45 gates in a
 // row (9.6 ns at the slow corner) after an unrelated RTL change, and with
 // 16 bits as the bound, a lane's narrower negate, add and saturate as 30
-// gates (run 029). Narrower carries fall through to the next map. The
-// synthesis script releases the kept wires once ABC has mapped them.
+// gates; with 8 bits, the final revision's narrower exponent adds in series
+// as 28 gates (run 029). Narrower carries fall through to the next
+// map. The synthesis script releases the kept wires once ABC has mapped
+// them.
 
 (* techmap_celltype = "$lcu" *)
 module _70_lcu_kept (P, G, CI, CO);
@@ -24,7 +26,7 @@ module _70_lcu_kept (P, G, CI, CO);
   (* force_downto *)
   output [WIDTH-1:0] CO;
 
-  wire _TECHMAP_FAIL_ = WIDTH < 8;
+  wire _TECHMAP_FAIL_ = WIDTH < 4;
 
   // stage 0 is the input, stages 1 to STAGES combine. Only the combining
   // nodes are kept wires: a kept wire on a bit that passes a stage would

@@ -43,7 +43,7 @@ synth -flatten -booth -top $top -run coarse:fine
 
 # Map adders as Han-Carlson prefix trees. The default ripple carry took 6.0 ns
 # for a 40-bit add at the slow corner, this 3.7 ns, for 18% more adder cells.
-# Carries of 8 bits or more keep each stage of the tree through ABC
+# Carries of 4 bits or more keep each stage of the tree through ABC
 # (flow/lcu_kept.v), since ABC's area recovery folded some of the trees back
 # into ripples.
 techmap -map +/techmap.v -map flow/lcu_kept.v -map +/choices/han-carlson.v
