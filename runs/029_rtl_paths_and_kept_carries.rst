@@ -120,7 +120,38 @@ Detailed routing converged in 14 passes (63,403 violations after the first, 41 a
 The final level on the new synthesis
 ------------------------------------
 
-Trial F6 built the final level from the base files of N4 with ``make final-level-check-floorplan`` and ``make final-level-place``: 90,695 logic cells at synthesis, and the floorplan and scan targets met with a starting utilization of 51.2% against at most 56% (the base level in CI: 51.0%). Placement ends at -0.88 ns, TNS -10.8 ns, in the output stage's scale multiplier (``result_out_gain`` into ``scaled_value`` and ``limited_value``), and the tree at -2.301 ns, TNS -106.3 ns, in a chain of 28 ``nand2_1`` and ``o21ai_1`` from ``norm_shift`` into ``u_hold.shift_held``: small exponent adds in series, each under the 8-bit bound of ``flow/lcu_kept.v``. Its global route was still removing overflow when this record was written: 34 extra iterations after 35 minutes (N4 needed 9, L3 10), with no figure yet.
+Trial F6 built the final level from the base files of N4 with ``make final-level-check-floorplan`` and ``make final-level-place``: 90,695 logic cells at synthesis, and the floorplan and scan targets met with a starting utilization of 51.2% against at most 56% (the base level in CI: 51.0%). Placement ends at -0.88 ns, TNS -10.8 ns, in the output stage's scale multiplier (``result_out_gain`` into ``scaled_value`` and ``limited_value``), and the tree at -2.301 ns, TNS -106.3 ns, in a chain of 28 ``nand2_1`` and ``o21ai_1`` from ``norm_shift`` into ``u_hold.shift_held``: small exponent adds in series, each under the 8-bit bound of ``flow/lcu_kept.v``. Its global route was still removing overflow after 34 extra iterations in 35 minutes (N4 needed 9, L3 10), and was stopped there.
+
+A 4-bit bound
+-------------
+
+Commit 25c5b7b lowers the bound of ``flow/lcu_kept.v`` from 8 to 4 bits. Trials B7 (base level) and F7 (final level, on N4's floorplan and grid) ran the RTL of a7d5e0c from synthesis to placement with it, at placement's four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells, area at synthesis
+     - Utilization at scan insertion
+     - Placement (ns)
+   * - base, 8 bits (N4)
+     - 90,583, 1,365,846 um2
+     - 51.0% (CI on a7d5e0c)
+     - -0.19 / -0.89
+   * - base, 4 bits (B7)
+     - 90,528, 1,365,983 um2
+     - 51.1%
+     - -0.05 / -0.27
+   * - final, 8 bits (F6)
+     - 90,695, 1,368,558 um2
+     - 51.2%
+     - -0.88 / -10.83
+   * - final, 4 bits (F7)
+     - 90,831, 1,369,635 um2
+     - 51.2%
+     - -0.05 / -0.17
+
+Neither B7 nor F7 has been taken through the tree or global route. F6's global route was stopped after 34 extra iterations of overflow removal to free the cores for them. N4's figures above, and its detailed routing, are on the 8-bit bound.
 
 Summary
 -------
@@ -163,6 +194,6 @@ Summary
      - 90,695; 1,368,558
      - -0.88 / -10.83
      - -2.301 / -106.3
-     - first global route still removing overflow (34 extra iterations)
+     - stopped in its first global route after 34 extra iterations of overflow removal
 
-Open after this run: the detailed routing of N4, its ECO and a sign-off of its database; the final level's narrow adds in series and its output scale multiplier (lowering the bound of ``flow/lcu_kept.v`` below 8 bits is the next candidate, with the output stage's multiplier to be read on its own); the ECO's behaviour on a routed database of the new flow; and a clean ``make signoff`` of both levels.
+Open after this run: the detailed routing of N4, its ECO and a sign-off of its database; both levels on the 4-bit bound through the tree and global route, the final level's output scale multiplier among them; the ECO's behaviour on a routed database of the new flow; and a clean ``make signoff`` of both levels.
