@@ -26,20 +26,20 @@ The worst path of each family, with each cell's place (x, y in um; the die is 3,
 RTL changes that leave every output as it was
 ---------------------------------------------
 
-Commits d59ba7a, 18a13b3 and the RTL of this run's last commit change the RTL at those causes. ``make timing-change-compare`` runs the bench's eleven runs and their seeded copies, 50 runs, on the RTL and on a copy patched back to commit a261c1e, and compares every output at every edge of both clocks: 50 same on each of the three. The bench passes 15 of 15 items with the same figures (16 cycles a tone, 8,803 cycles to filters ready, latency 13).
+Commits d59ba7a, 18a13b3 and a7d5e0c change the RTL at those causes. ``make timing-change-compare`` runs the bench's eleven runs and their seeded copies, 50 runs, on the RTL and on a copy patched back to commit a261c1e, and compares every output at every edge of both clocks: 50 same on each of the three. The bench passes 15 of 15 items with the same figures (16 cycles a tone, 8,803 cycles to filters ready, latency 13).
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Cause
-   * - the operand is chosen after its registers: three select registers, a register for each source (the tone record, the samples, the queue's decisions or the slot's predictions and tracks), and the choice made in front of the lanes (d59ba7a); the queue candidate's choice registered from the slot's next state (last commit)
+   * - the operand is chosen after its registers: three select registers, a register for each source (the tone record, the samples, the queue's decisions or the slot's predictions and tracks), and the choice made in front of the lanes (d59ba7a); the queue candidate's choice registered from the slot's next state (a7d5e0c)
      - the decision crossed the die to the sources and back
    * - kept per-part copies of ``early_post``/``early_index``, ``norm_shift`` and ``accumulate_sum`` (d59ba7a), and of the pivot decode for the reciprocal (18a13b3)
      - one register for two parts placed 1 mm apart
    * - the negated sources of the negated bases selected first and negated by a five-level prefix OR with kept levels (18a13b3)
      - a 17-stage ripple
-   * - ``rtl/mdet_normalize.sv``: the normalization as five kept shifter levels, kept four-input reductions for the saturation and a kept prefix AND for the rounding, for both Gram parts (18a13b3) and the first pivot (last commit)
+   * - ``rtl/mdet_normalize.sv``: the normalization as five kept shifter levels, kept four-input reductions for the saturation and a kept prefix AND for the rounding, for both Gram parts (18a13b3) and the first pivot (a7d5e0c)
      - 26 gates from the shift register
    * - the tone buffer's pop chooses between two counts made from the registers (d59ba7a)
      - the pop arrived from across the die and then went through 11 gates
@@ -51,9 +51,9 @@ The sign-off draw of mutants on the RTL of 18a13b3 left one new survivor in the 
 ABC's lottery
 -------------
 
-Trial N2 built the RTL of 18a13b3 from synthesis: 88,022 logic cells, 1,351,537 um2. Placement ended at -1.93 ns, TNS -120.9 ns (-9.4 ns before its repair), on the Gram unit's 27-bit sum ``pair_im`` to ``raw_im``, which no change touched: ABC had mapped it as 45 gates in a row. The flow's ABC script times with the kit's ``200k`` wire-load model (``stime -c``), and every synthesis of the project reports an ABC delay of 0.5 to 1.4 us (``Delay =897362.69 ps`` in N2, ``1376451.12 ps`` in trial N1); ``map`` takes its own critical path as the required time of every output and recovers area on all faster paths, so which prefix adders it folds back into ripples changes from one netlist to the next. That explains the ripples of run 022 (a 25-bit sum as 36 gates), the base negation above, and N2.
+Trial N2 built the RTL of 18a13b3 from synthesis: 88,022 logic cells, 1,351,537 um2. Placement ended at -1.93 ns, TNS -120.9 ns (-9.4 ns before its repair), on the Gram unit's 27-bit sum ``pair_im`` to ``raw_im``, which no change touched: ABC had mapped it as 45 gates in a row. The flow's ABC script times with the kit's ``200k`` wire-load model (``stime -c``), and each of the ten synthesis logs read here reports an ABC delay of 0.5 to 1.4 us (``Delay =897362.69 ps`` in N2, ``1376451.12 ps`` in trial N1); ``map`` takes its own critical path as the required time of every output and recovers area on all faster paths, so which prefix adders it folds back into ripples changes from one netlist to the next. This fits the ripples of run 022 (a 25-bit sum as 36 gates), the base negation above, and N2.
 
-``flow/lcu_kept.v`` maps every carry of 8 bits or more (every ``$lcu`` behind an add, subtract or compare) as the Han-Carlson stages of Yosys's own choice, with each combining node a kept wire, so that ABC maps one stage at a time. The synthesis script releases all kept wires after ABC. Three versions were tried on the same RTL:
+``flow/lcu_kept.v`` maps every carry at or above a width bound (every ``$lcu`` behind an add, subtract or compare) as the Han-Carlson stages of Yosys's own choice, with each combining node a kept wire, so that ABC maps one stage at a time. The synthesis script releases all kept wires after ABC. Four versions were tried on the same RTL:
 
 .. list-table::
    :header-rows: 1
@@ -65,8 +65,11 @@ Trial N2 built the RTL of 18a13b3 from synthesis: 88,022 logic cells, 1,351,537 
      - 88,022, 1,351,537 um2
      - -1.93 ns, TNS -120.9 ns (Gram sum)
    * - whole stage words kept, 16 bits and more, never released
-     - 93,760, 1,492,451 um2, with 2,599 ``buf_1``: every kept alias of a merged node behind a feedthrough buffer
-     - stopped in global placement: ``[CRITICAL RSZ-2008] buffering pin _132343_/Y: wire step options empty``, an ``inv_1`` driving 14 such buffers
+     - 93,760, 1,492,451 um2: every kept alias of a merged node behind a feedthrough buffer
+     - stopped in the repair after global placement: ``[CRITICAL RSZ-2008] buffering pin _132343_/Y: wire step options empty``, an ``inv_1`` driving 14 such buffers
+   * - combining nodes kept, 16 bits and more, never released
+     - 92,897, 1,402,231 um2, with 2,599 ``buf_1`` (N2: 444)
+     - stopped in timing-driven global placement on RSZ-2008 again, at a ``nor2_1`` driving 11 such buffers
    * - combining nodes kept, 16 bits and more, released after ABC
      - 89,034, 1,355,891 um2, 16 ``buf_1``
      - -1.40 ns, TNS -38.9 ns: a lane's negate, add and saturate of ``ltf_running_re``, 30 gates
