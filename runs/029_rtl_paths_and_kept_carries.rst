@@ -105,7 +105,7 @@ N4 built the RTL and flow of commit a7d5e0c from synthesis: 90,583 logic cells, 
   global_route_setup_3: setup WNS 0.000 ns TNS 0.000 ns (slow), hold WNS -0.248 ns TNS -0.249 ns (fast)
   global_route: setup WNS -0.042 ns TNS -0.119 ns (slow), hold WNS -0.246 ns TNS -0.270 ns (fast)
 
-The first global route needed 9 extra iterations and routed 9.71 m of wire, Metal4 at 11.1% of its resource (L3: 17.8%). The tree's worst path was the input record into the sequencer's ``early_index`` (-0.267 ns); at the end of global route ``scripts/probes/families.tcl`` lists ``tout_ready`` into ``packet_done`` (-0.138 ns on the probe's own estimate), lane 0's ``p2_op`` into ``shifted_re`` (-0.042 ns) and nothing else below -0.03 ns. The stage's log repeats the diode-only antenna repair's cost seen in run 028 (0.000 to -0.042 ns). This is the first global route within 0.1 ns of setup since the R5 change; it is above the flow's own limit for starting detailed routing (-0.3 ns), so the stage would have written its database without the trial's ``ROUTE_START_WNS=-20``.
+The first global route needed 9 extra iterations and routed 9.71 m of wire, Metal4 at 11.1% of its resource (L3: 17.8%). The stages took 194 s (synthesis), 532 s (placement, at its four threads), about 8 minutes (tree) and 2,173 s (global route). The tree's worst path was the input record into the sequencer's ``early_index`` (-0.267 ns); at the end of global route ``scripts/probes/families.tcl`` lists ``tout_ready`` into ``packet_done`` (-0.138 ns on the probe's own estimate), lane 0's ``p2_op`` into ``shifted_re`` (-0.042 ns) and nothing else below -0.03 ns. The stage's log repeats the diode-only antenna repair's cost seen in run 028 (0.000 to -0.042 ns). This is the first global route within 0.1 ns of setup since the R5 change; it is above the flow's own limit for starting detailed routing (-0.3 ns), so the stage would have written its database without the trial's ``ROUTE_START_WNS=-20``.
 
 ``runs/layout_placed.png`` is N4's global-route database, drawn by ``scripts/layout_picture.py``.
 
