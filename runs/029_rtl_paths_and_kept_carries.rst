@@ -17,7 +17,7 @@ On G4's global routes (the RTL of e648cb8), ``scripts/probes/families.tcl`` grou
   -0.257   2  u_sequencer.queue[][] -> u_tone_buffer.stored_count[]
   -0.250   6  u_filter.u_factor.u_mac.accumulate_sum -> u_filter.u_factor.acc_re[]
 
-The worst path of each family, with each cell's place (x, y in um; the die is 3,740 um wide), shows three causes:
+The worst path of each family, with each cell's place (x, y in um; the die is 3,740 um wide; ``scripts/probes/paths.tcl``), and the places of the registers of each family (``scripts/probes/where.tcl``) show three causes:
 
 * The operand path crosses the die twice. ``equalize_step`` at (1499, 782) decodes the select, which travels east through six ``buf_4`` to the decision, prediction and track registers at x = 3,100 to 3,500 um, where the mux stands (3,323, 215), and the chosen value travels back west through a ``buf_16`` and an ``and3_2`` that drives 0.085 pF in 0.770 ns, to the operand register at (688, 866): 4.2 mm of wire in one cycle.
 * The filter unit's real and imaginary parts are placed up to 1 mm apart (``acc_re`` at mean x = 460 um, ``acc_im`` at 1,474 um; ``base_re`` at 842 um, ``base_im`` at 1,440 um), and a control register that both parts read stands with the imaginary part: ``accumulate_sum`` at x = 1,515 um, ``early_index`` at 1,536 um, ``norm_shift`` at 1,745 um, ``post`` near 1,320 um while the reciprocal stands at x = 10 to 310 um. Each of the real part's paths starts with 0.5 to 1.6 ns of wire and buffers.
@@ -87,7 +87,7 @@ N3 took the third version on to the tree and global route. The tree ended at -0.
   global_route_initial: setup WNS -5.932 ns TNS -963.686 ns (slow), hold WNS -1.334 ns TNS -419.197 ns (fast)
   global_route_sized: setup WNS -0.873 ns TNS -15.476 ns (slow), hold WNS -1.333 ns TNS -316.030 ns (fast)
 
-Hold failed by 1.33 ns in lane 1's ``error_re`` to ``track_error_re``: the capture clock's subtree behind one clock gate took 0.708 ns in a ``buf_16`` and 0.856 ns in a ``buf_4`` at the fast corner on its global routes. The trial was stopped in its hold repair. On its tree (placement parasitics, ``scripts/probes``-style path listing in a scratch script) the operand's queue candidate register stood at x = 1,727 um: its choice, decoded from ``equalize_step`` at x = 1,553 um, crossed the die to the mux at x = 3,404 um and the value crossed back (-0.368 ns). Commit a7d5e0c registers that choice from the slot's next state and sends the first pivot through ``mdet_normalize`` as well (diagonal_or to pivot was -0.116 ns at N3's placement).
+Hold failed by 1.33 ns in lane 1's ``error_re`` to ``track_error_re``: the capture clock's subtree behind one clock gate took 0.708 ns in a ``buf_16`` and 0.856 ns in a ``buf_4`` at the fast corner on its global routes. The trial was stopped in its hold repair. On its tree (``scripts/probes/paths.tcl`` with ``PARASITICS=placement``) the operand's queue candidate register stood at x = 1,727 um: its choice, decoded from ``equalize_step`` at x = 1,553 um, crossed the die to the mux at x = 3,404 um and the value crossed back (-0.368 ns). Commit a7d5e0c registers that choice from the slot's next state and sends the first pivot through ``mdet_normalize`` as well (diagonal_or to pivot was -0.116 ns at N3's placement).
 
 Trial N4: the RTL of a7d5e0c to the end of global route
 -------------------------------------------------------
@@ -105,7 +105,7 @@ N4 built the RTL and flow of commit a7d5e0c from synthesis: 90,583 logic cells, 
   global_route_setup_3: setup WNS 0.000 ns TNS 0.000 ns (slow), hold WNS -0.248 ns TNS -0.249 ns (fast)
   global_route: setup WNS -0.042 ns TNS -0.119 ns (slow), hold WNS -0.246 ns TNS -0.270 ns (fast)
 
-The first global route needed 9 extra iterations and routed 9.71 m of wire, Metal4 at 11.1% of its resource (L3: 17.8%). The stages took 194 s (synthesis), 532 s (placement, at its four threads), about 8 minutes (tree) and 2,173 s (global route). The tree's worst path was the input record into the sequencer's ``early_index`` (-0.267 ns); at the end of global route ``scripts/probes/families.tcl`` lists ``tout_ready`` into ``packet_done`` (-0.138 ns on the probe's own estimate), lane 0's ``p2_op`` into ``shifted_re`` (-0.042 ns) and nothing else below -0.03 ns. The stage's log repeats the diode-only antenna repair's cost seen in run 028 (0.000 to -0.042 ns). This is the first global route within 0.1 ns of setup since the R5 change; it is above the flow's own limit for starting detailed routing (-0.3 ns), so the stage would have written its database without the trial's ``ROUTE_START_WNS=-20``.
+The first global route needed 9 extra iterations and routed 9.71 m of wire, Metal4 at 11.1% of its resource (L3: 17.8%). The stages took 194 s (synthesis), 532 s (placement, at its four threads), about 8 minutes (tree) and 2,173 s (global route). The tree's worst path was the input record into the sequencer's ``early_index`` (-0.267 ns). On N4's global routes the queue candidate registers stand at x = 2,660 to 2,750 um and their worst input path has +2.682 ns; at the end of global route ``scripts/probes/families.tcl`` lists ``tout_ready`` into ``packet_done`` (-0.138 ns on the probe's own estimate), lane 0's ``p2_op`` into ``shifted_re`` (-0.042 ns) and nothing else below -0.03 ns. The stage's log repeats the diode-only antenna repair's cost seen in run 028 (0.000 to -0.042 ns). This is the first global route within 0.1 ns of setup since the R5 change; it is above the flow's own limit for starting detailed routing (-0.3 ns), so the stage would have written its database without the trial's ``ROUTE_START_WNS=-20``.
 
 ``runs/layout_placed.png`` is N4's global-route database, drawn by ``scripts/layout_picture.py``.
 

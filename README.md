@@ -29,7 +29,7 @@ Closed:
 - Bit-accurate reference model with its fixed-point study (model/), and the testbench cases it writes (tests/cases/).
 - Full RTL (rtl/), with ENTRY_BITS set to 10 after the first synthesis, frozen at commit fff1d59 (doc/spec.rst, RTL freeze): from then on an RTL change gives the report, review or failing test that calls for it in its commit message. The changes since are the preemptive slot schedule for design review case R5 (latency at every arrival phase), reviewed before its RTL (doc/design_review.rst), in commits 695d0f7 to 72d35ac, and changes for timing that leave every output as it was: the sequencer ports register the lanes' issue decoded from the next state (70dec1a) and the output stage clears an absent stream's value after its product (e648cb8) in run 027; in run 029 the operand is chosen after its registers, with the queue candidate's choice registered from the slot's next state, the filter unit has per-part copies of its shared control registers, prefix-tree negations and fixed-structure normalizations (rtl/mdet_normalize.sv), the tone buffer's pop comes last, and each lane's shift has its own copy of the destination (d59ba7a, 18a13b3, a7d5e0c). `make timing-change-compare` compares the RTL with the RTL before all of them in lockstep over 50 runs, with no difference on e648cb8, d59ba7a, 18a13b3 and a7d5e0c.
 - Testbench (tb/): eleven runs, all passing; `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants` passes on commit 70dec1a with 99.9% of lines, 99.1% of branches and 96.7% of mutants, the same figures and survivors as on commit 212b994, and in CI on commit a7d5e0c with 99.9% of lines, 99.1% of branches and 29 of 30 mutants (17 of 20 in control logic) (CI runs it on every commit). The five surviving mutants are each compared with the RTL output by output at every clock edge over 50 runs (`make mutant-compare`, doc/verification.rst), with no difference.
-- The flow from synthesis to GDS and the views: floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing with antenna repair, ECO, fill and GDS, and the timing views written one corner per session (flow/), run end to end in runs 011 to 013, and from a clean checkout by `make signoff` in run 017. Synthesis maps every carry of 4 bits or more as a Han-Carlson tree whose stages are kept through ABC (flow/lcu_kept.v; commit e4b6fb0 with an 8-bit bound, 25c5b7b with 4 bits), since ABC's area recovery had folded different adders into ripples in each netlist (run 029). Trial N4's figures are on the 8-bit bound; with 4 bits both levels place at -0.05 ns and have not yet been taken further. Wire estimates use per-layer values fitted to the extraction of run 013's routed layout (scripts/fit_wire_rc.py, flow/wire_rc_fit.tcl) since commit 8f324d1. The back-end stages run at a pinned 7 threads since commit e8f196a (12 before), so that both levels fit the machine's 15 cores side by side, and synthesis writes the same netlist in every run since commit c2892b5. scripts/probes/ holds the probes behind run 028's findings (ABC scripts at zero wire, the clk pin buffer test, failing-endpoint families, register moves); they are not part of the flow.
+- The flow from synthesis to GDS and the views: floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing with antenna repair, ECO, fill and GDS, and the timing views written one corner per session (flow/), run end to end in runs 011 to 013, and from a clean checkout by `make signoff` in run 017. Synthesis maps every carry of 4 bits or more as a Han-Carlson tree whose stages are kept through ABC (flow/lcu_kept.v; commit e4b6fb0 with an 8-bit bound, 25c5b7b with 4 bits), since ABC's area recovery had folded different adders into ripples in each netlist (run 029). Trial N4's figures are on the 8-bit bound; with 4 bits both levels place at -0.05 ns and have not yet been taken further. Wire estimates use per-layer values fitted to the extraction of run 013's routed layout (scripts/fit_wire_rc.py, flow/wire_rc_fit.tcl) since commit 8f324d1. The back-end stages run at a pinned 7 threads since commit e8f196a (12 before), so that both levels fit the machine's 15 cores side by side, and synthesis writes the same netlist in every run since commit c2892b5. scripts/probes/ holds the probes behind the findings of runs 028 and 029 (ABC scripts at zero wire, the clk pin buffer test, failing-endpoint families, register moves, worst paths with each cell's place, register places); they are not part of the flow.
 - Hold and recovery in both modes at every corner, DRC, LVS, antennas, the grid and IR drop at sign-off of run 017 (worst hold +0.033 ns, fast corner).
 - Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the pins of the LEF abstract against the GDS and the routed database (scripts/check_views.py), the lockstep mutant comparison (scripts/mutant_compare.py), and the internal properties behind the surviving mutants (scripts/mutant_properties.py).
 
