@@ -1,20 +1,13 @@
-// MDET carry lookahead for synthesis: Han-Carlson prefix trees with kept levels
-//
-// Synthesis maps every add, subtract and compare of 4 bits or more onto
-// this $lcu. Its stages are the Han-Carlson ones (a Brent-Kung stage, then
-// Kogge-Stone stages over the odd bits, then a Brent-Kung stage for the even
-// bits), and each stage's generate and propagate words are kept wires, so
-// that ABC maps one stage at a time and cannot fold the tree back into a
-// ripple. Without them ABC's area recovery turned prefix adders into ripples
-// wherever its own critical path allowed, and which adders it chose changed
-// from one netlist to the next: a 27-bit Gram sum came out as 45 gates in a
-// row (9.6 ns at the slow corner) after an unrelated RTL change, and with
-// 16 bits as the bound, a lane's narrower negate, add and saturate as 30
-// gates; with 8 bits, the final revision's narrower exponent adds in series
-// as 28 gates (run 029). Narrower carries fall through to the next
-// map. The synthesis script releases the kept wires once ABC has mapped
-// them.
+// Kept carry lookahead
 
+// Map every add, subtract and compare of 4 bits or more onto Han-Carlson
+// stages (a Brent-Kung stage, Kogge-Stone stages over the odd bits, then a
+// Brent-Kung stage for the even bits) whose combining nodes are kept wires,
+// so that ABC maps one stage at a time. ABC's area recovery otherwise folds
+// prefix adders back into ripples wherever its own critical path allows, and
+// which adders it picks changes from one netlist to the next (run 029: a
+// 27-bit Gram sum as 45 gates in a row). Narrower carries fall through to
+// the next map, and the synthesis script releases the kept wires after ABC.
 (* techmap_celltype = "$lcu" *)
 module _70_lcu_kept (P, G, CI, CO);
   parameter WIDTH = 2;

@@ -1,14 +1,10 @@
-// MDET Gram entry normalization to 18 bits, as a fixed structure
-//
-// The value is shifted left by 18 and arithmetically right by the shift,
-// saturated to 18 bits and rounded to nearest at its lowest kept bit: the
-// filter unit's normalize function, in a form whose depth does not depend
-// on mapping. Mapped from the function, each Gram entry's normalization was
-// a chain of 26 gates from the shift register (5.3 ns at the slow corner).
-// Here the shifter has five kept mux levels, the saturation tests kept
-// four-input reduction levels, and the rounding increment a kept prefix AND,
-// so that mapping cannot fold them into ripples.
+// Gram entry normalization
 
+// Shift the value left by 18 and arithmetically right by the shift, then
+// saturate to 18 bits and round to nearest at the lowest kept bit. The
+// shifter levels, the saturation reductions and the rounding prefix are
+// kept wires, so that mapping cannot fold them into ripples: the same
+// function mapped as a whole took 26 gates from the shift register.
 module mdet_normalize #(
   parameter int RAW_BITS = 27
 ) (
