@@ -154,7 +154,24 @@ Commit 25c5b7b lowers the bound of ``flow/lcu_kept.v`` from 8 to 4 bits. Trials 
      - 51.2%
      - -0.05 / -0.17
 
-Neither B7 nor F7 has been taken through the tree or global route. F6's global route was stopped after 34 extra iterations of overflow removal to free the cores for them. N4's figures above, and its detailed routing, are on the 8-bit bound.
+F7 has not been taken through the tree or global route (B7 has, below). F6's global route was stopped after 34 extra iterations of overflow removal to free the cores for them. N4's figures, and its detailed routing, are on the 8-bit bound.
+
+N4 routed in detail, and B7 to the end of global route
+-------------------------------------------------------
+
+After the record above had landed, N4's route stage and B7's tree and global route finished::
+
+  N4  Antenna violations left to the ECO: 31
+  N4  Router violations: 0
+  N4  route: setup WNS -0.383 ns TNS -4.697 ns (slow), hold WNS -0.294 ns TNS -0.777 ns (fast)
+  B7  cts: setup WNS -0.361 ns TNS -9.367 ns (slow), hold WNS 0.039 ns TNS 0.000 ns (fast)
+  B7  global_route_sized: setup WNS -0.017 ns TNS -0.031 ns (slow), hold WNS -0.320 ns TNS -25.930 ns (fast)
+  B7  global_route_setup_2: setup WNS 0.000 ns TNS 0.000 ns (slow), hold WNS -0.013 ns TNS -0.061 ns (fast)
+  B7  global_route: setup WNS -0.158 ns TNS -0.608 ns (slow), hold WNS -0.014 ns TNS -0.078 ns (fast)
+
+N4's detailed routing converged in 16 passes (53,271 violations after the first, 3 after the sixth, 0 after the last), 7.63 m of wire and 891,216 vias, in 1 h 46 min of router time and 7,266 s for the stage with extraction, against R1's 3 h 13 min. On the extracted wires setup gave back 0.34 ns against the end of global route (R1: 1.0 ns). The worst paths are lane 1's ``p2_op`` into ``shifted_re`` and ``shifted_im`` (-0.383 ns), the shift amount's decode ahead of the barrel shifter, and the ring domain's ``scan_in[7]`` port into ``u_ring.pending_settings`` (-0.226 ns). No ECO has run on N4's database.
+
+B7 is HEAD's flow (the 4-bit bound): after its rounds reach 0.000 ns, the diode-only antenna repair takes the stage to -0.158 ns, TNS -0.608 ns, with hold at -0.014 ns. Its stages took 443 s (placement), 587 s (tree) and 2,397 s (global route).
 
 Summary
 -------
@@ -191,7 +208,13 @@ Summary
      - 90,583; 1,365,846
      - -0.19 / -0.89
      - -0.267 / -2.48
-     - -0.042 / -0.119, hold -0.246
+     - -0.042 / -0.119, hold -0.246; routed: -0.383 / -4.70, hold -0.294
+   * - B7
+     - a7d5e0c, 25c5b7b's synthesis
+     - 90,528; 1,365,983
+     - -0.05 / -0.27
+     - -0.361 / -9.37
+     - -0.158 / -0.608, hold -0.014
    * - F6 (final level)
      - a7d5e0c
      - 90,695; 1,368,558
@@ -199,4 +222,4 @@ Summary
      - -2.301 / -106.3
      - stopped in its first global route after 34 extra iterations of overflow removal
 
-Open after this run: the detailed routing of N4, its ECO and a sign-off of its database; both levels on the 4-bit bound through the tree and global route, the final level's output scale multiplier among them; the ECO's behaviour on a routed database of the new flow; and a clean ``make signoff`` of both levels.
+Open after this run: an ECO and a sign-off on a routed database of the current flow; the lanes' shift-amount path (-0.383 ns routed); the final level on the 4-bit bound through the tree and global route, its output scale multiplier among them; the ECO's behaviour on a routed database of the new flow; and a clean ``make signoff`` of both levels.

@@ -269,10 +269,10 @@ Each row is a run that decided something. Figures come from the run's own report
      - 1,343,348 (synthesis, as L3)
    * - :doc:`029 <029_rtl_paths_and_kept_carries>`
      - a7d5e0c (N4); 18a13b3 with scratch synthesis (N2, N3); b4f73af's route stage on run 028's G4 (R1); a7d5e0c final level (F6); 25c5b7b's synthesis on a7d5e0c's RTL (B7, F7)
-     - RTL changes at the worst paths' causes, every output as it was; carries kept through ABC; N4 to the end of global route, R1 routed in detail (no ECO), F6 to the tree, B7 and F7 to placement
-     - -0.042 (N4); -1.444 (R1, extracted); -1.93 (N2, placement); -2.30 (F6, tree); -0.05 (B7 and F7, placement)
-     - -0.119 (N4); -56.2 (R1)
-     - -0.246 (N4); -0.347 (R1)
+     - RTL changes at the worst paths' causes, every output as it was; carries kept through ABC; N4 routed in detail, R1 routed in detail (no ECO on either), B7 to the end of global route, F6 to the tree, F7 to placement
+     - -0.383 (N4, extracted); -0.042 (N4, global route); -0.158 (B7, global route); -1.444 (R1, extracted); -1.93 (N2, placement); -2.30 (F6, tree)
+     - -4.70 (N4, extracted); -0.119 (N4, global route); -0.608 (B7); -56.2 (R1)
+     - -0.294 (N4, extracted); -0.246 (N4, global route); -0.014 (B7); -0.347 (R1)
      - 0
-     - 0 (R1)
+     - 0 (N4, R1)
      - 1,365,846 (synthesis, N4)
