@@ -969,7 +969,6 @@ module mdet_lane #(
   logic                  p2_last;
   logic [1:0]            p2_kind;
   logic [1:0]            p2_dest;
-  logic [1:0]            p2_dest_shift;
   logic                  p2_save;
   logic                  p2_inject;
 
@@ -1082,7 +1081,6 @@ module mdet_lane #(
       p2_last <= p1_last;
       p2_kind <= p1_kind;
       p2_dest <= p1_dest;
-      p2_dest_shift <= p1_dest;
       p2_save <= p1_save;
       p2_inject <= p1_inject;
     end
@@ -1192,10 +1190,59 @@ module mdet_lane #(
   // rnd(v, s) = ((2v >>> s) + 1) >>> 1 covers s = 0 as well
   localparam int SHIFT_LIMIT = ACC + 1;
 
-  // The shift of a v column takes its own copy of the destination: the
-  // copy that also drives the gain port and the next stage stood 300 um
-  // from the shifter behind a buffer tree (synthesis keeps the lanes'
-  // registers apart).
+  // The shift amount's source, one-hot and loaded with p2_op, and the
+  // destination, for each part. The decode from p2_op stood 1.1 ns of wire
+  // from the shifter (run 029, trial N4). The copies are kept, since
+  // synthesis merges registers with equal inputs.
+  typedef enum logic [1:0] {
+    SHIFT_TRACK,
+    SHIFT_Z,
+    SHIFT_V,
+    SHIFT_COLUMN
+  } shift_source_e;
+
+  function automatic logic [3:0] shift_select(input logic [2:0] op, input logic [1:0] kind);
+    shift_source_e source;
+    source = SHIFT_TRACK;
+    if (op == OP_COLUMN) begin
+      case (kind)
+        KIND_Z: source = SHIFT_Z;
+        KIND_V: source = SHIFT_V;
+        default: source = SHIFT_COLUMN;
+      endcase
+    end
+    return 4'(1) << source;
+  endfunction
+
+  // each source limited to the shift's width, before the choice
+  function automatic logic [5:0] shift_limit(input logic [5:0] value);
+    return (value > 6'(SHIFT_LIMIT)) ? 6'(SHIFT_LIMIT) : value;
+  endfunction
+
+  logic [3:0] shift_select_part [2];
+  logic [1:0] shift_dest_part [2];
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (p1_valid) begin
+      for (int part = 0; part < 2; part++) begin
+        shift_select_part[part] <= shift_select(p1_op, p1_kind);
+        shift_dest_part[part] <= p1_dest;
+      end
+    end
+  end
+
+  logic [5:0] shift_amount [2];
+
+  always_comb begin
+    for (int part = 0; part < 2; part++) begin
+      shift_amount[part] = ({6{shift_select_part[part][SHIFT_TRACK]}} & shift_limit(6'(track_shift)))
+                         | ({6{shift_select_part[part][SHIFT_Z]}} & shift_limit(6'(B - 2)))
+                         | ({6{shift_select_part[part][SHIFT_V]}} & shift_limit(6'(vshift[shift_dest_part[part]])))
+                         | ({6{shift_select_part[part][SHIFT_COLUMN]}} & shift_limit(column_shift));
+    end
+  end
+
   logic signed [ACC:0] shifted_re;
   logic signed [ACC:0] shifted_im;
   logic                r1_valid;
@@ -1214,20 +1261,8 @@ module mdet_lane #(
   end
 
   always_ff @(posedge clk) begin
-    logic [5:0]          amount;
     logic signed [ACC:0] source_re;
     logic signed [ACC:0] source_im;
-    amount = 6'(track_shift);
-    if (p2_op == OP_COLUMN) begin
-      case (p2_kind)
-        KIND_Z: amount = 6'(B - 2);
-        KIND_V: amount = 6'(vshift[p2_dest_shift]);
-        default: amount = column_shift;
-      endcase
-    end
-    if (amount > 6'(SHIFT_LIMIT)) begin
-      amount = 6'(SHIFT_LIMIT);
-    end
     // W3 is v3 alone and passes in the rounding slot of the W0 issue
     source_re = (ACC+1)'(acc_re);
     source_im = (ACC+1)'(acc_im);
@@ -1236,8 +1271,8 @@ module mdet_lane #(
       source_im = (ACC+1)'(signed'(term_im[3][13:0])) <<< 12;
     end
     if (p2_valid) begin
-      shifted_re <= (source_re <<< 1) >>> amount;
-      shifted_im <= (source_im <<< 1) >>> amount;
+      shifted_re <= (source_re <<< 1) >>> shift_amount[0];
+      shifted_im <= (source_im <<< 1) >>> shift_amount[1];
       r1_base_re <= (p2_op == OP_TRACK) ? {row_h_re[p2_index[1:0]], 1'b1} : (B+1)'(1);
       r1_base_im <= (p2_op == OP_TRACK) ? {row_h_im[p2_index[1:0]], 1'b1} : (B+1)'(1);
       r1_op <= p2_op;
