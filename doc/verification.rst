@@ -6,7 +6,7 @@ The top-level testbench ``tb/mdet_tb.sv`` (module ``mdet_tb``) holds one ``mdet`
 Clocks and resets
 -----------------
 
-``clk`` runs at the period given by the plusarg ``+period_ns`` (8.333 ns when it is absent). ``ring_clk`` runs at 40 ns with a phase offset, so the two clocks drift against each other as they would on the chip. Every run starts by asserting ``rst_n`` and ``ring_rst_n`` together for 160 ns, the minimum length of ``ring_rst_n`` in :doc:`interface`; that is 7 ns under the 167 ns minimum of ``rst_n``, and the reset runs below that use 160 ns for ``rst_n`` too, so they hold the core to a shorter reset than the interface promises it. The checks are armed only after that reset, so a random start state (``+verilator+rand+reset+2``) is never judged.
+``clk`` runs at the period given by the plusarg ``+period_ns`` (8.333 ns when it is absent). ``ring_clk`` runs at 40 ns with a phase offset, so the two clocks drift against each other as they would on the chip. Every run starts by asserting ``rst_n`` and ``ring_rst_n`` together for 167 ns, the minimum length of ``rst_n`` in :doc:`interface`. The reset runs below hold each reset for its own minimum, 167 ns for ``rst_n`` and 160 ns for ``ring_rst_n``. The checks are armed only after that reset, so a random start state (``+verilator+rand+reset+2``) is never judged.
 
 The bench changes its inputs at the falling edge of each clock and samples the outputs at the rising edge, before the design's own registers update. It numbers the rising edges of ``clk``, and the figures below are counted in those edges.
 
@@ -96,13 +96,13 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - Holds ``tout_ready`` low once the first word is out, until the buffer is full. Then random ``tout_ready`` with long low periods and random ``tin_valid`` gaps.
    * - ``core_reset``
      - ``refresh16``, then ``fullscale``
-     - ``rst_n`` alone for 160 ns in mid-packet, with words partly out, then at 60 offsets 7 ns apart from a ring update on, so that the reset falls in each ``clk`` cycle of the first 413 ns of the settings transfer. The case is then sent again with its first tone offered from the end of the reset, so it goes in at the first edge with ``tin_ready`` high, and must match in full. Finally ``fullscale`` is sent up to its first word, a spaced tone starts a slot and a second tone follows 4 to 12 edges later, and ``rst_n`` is asserted for 167 ns from 1 to 4 edges after the second tone's input edge, while that tone is taken and equalized. The next packet's first tone is on ``tin`` from the release on, ``tin_ready`` must be low at the first edge after the release, and the case must match in full. ``CLAMPS`` must rise by 20 to 40, because the interrupted packet's counts can be lost in part.
+     - ``rst_n`` alone for 167 ns in mid-packet, with words partly out, then at 60 offsets 7 ns apart from a ring update on, so that the reset falls in each ``clk`` cycle of the first 413 ns of the settings transfer. The case is then sent again with its first tone offered from the end of the reset, so it goes in at the first edge with ``tin_ready`` high, and must match in full. Finally ``fullscale`` is sent up to its first word, a spaced tone starts a slot and a second tone follows 4 to 12 edges later, and ``rst_n`` is asserted for 167 ns from 1 to 4 edges after the second tone's input edge, while that tone is taken and equalized. The next packet's first tone is on ``tin`` from the release on, ``tin_ready`` must be low at the first edge after the release, and the case must match in full. ``CLAMPS`` must rise by 20 to 40, because the interrupted packet's counts can be lost in part.
    * - ``ring_reset``
      - ``pilots``, twice
      - ``ring_rst_n`` alone for 160 ns at 60 offsets after a ring update, while the first packet runs, each followed by a read at the first edge allowed. The second packet is sent without rewriting the settings and must match, so the core kept its settings through every ring reset.
    * - ``both_resets``
      - ``fullscale``
-     - Starts from a random state. Both resets for 160 ns each, in random order and overlap, in mid-packet and at 60 offsets after a ring update. After each, the ring reads its reset values and ``tin_ready`` rises. The case then runs with its settings written again.
+     - Starts from a random state. Both resets at their minimum lengths (167 ns for ``rst_n``, 160 ns for ``ring_rst_n``), in random order and overlap, in mid-packet and at 60 offsets after a ring update. After each, the ring reads its reset values and ``tin_ready`` rises. The case then runs with its settings written again.
    * - ``ring``
      - ``singular``, ``fullscale``
      - Random settings written and read back with ``STATUS``, three updates in consecutive cycles (``STATUS`` bit 1 set), an edge with both ``ring_shift`` and ``ring_update`` (a shift only), an update during a core reset followed by twelve more shifts (the update's bytes must reach the core), and an update at 25 offsets across the reload transfer after a core reset. Checks ``PACKETS`` and ``CLAMPS``.

@@ -18,7 +18,7 @@
      configure_case();
      arm_stream(2);
      pace_mode = PACE_FULL;
-@@ -1740,7 +1740,7 @@
+@@ -1738,7 +1738,7 @@
      logic [95:0] settings;
      load_case("refresh16");
      configure_case();
@@ -27,7 +27,7 @@
      settings = case_chain();
      arm_stream(1);
      pace_mode = PACE_FULL;
-@@ -1830,6 +1830,21 @@
+@@ -1828,6 +1828,21 @@
      check_counts(3, clamps_before + clamps_low(1), clamps_before + clamps_high(1), "the refresh8 case");
    endtask
  
@@ -49,7 +49,7 @@
    // main
  
    initial begin
-@@ -1841,6 +1856,7 @@
+@@ -1839,6 +1854,7 @@
      case (test_name)
        "workload": watchdog_edges = 200000;
        "short": watchdog_edges = 80000;
@@ -57,7 +57,7 @@
        default: watchdog_edges = 60000;
      endcase
      void'($value$plusargs("watchdog=%d", watchdog_edges));
-@@ -1860,6 +1876,7 @@
+@@ -1858,6 +1874,7 @@
        "ring": test_ring();
        "corner": test_corner();
        "refresh": test_refresh();

@@ -27,7 +27,7 @@ module mdet_tb;
   // The workload's D-LTF tones come faster than the symbol rate but slower than the channel estimator
   // takes them, so none queue in the buffer. A queue could only lengthen the filter-ready figure.
   localparam int LTF_TONE_EDGES = 8;
-  localparam real RESET_NS = 160.0;
+  localparam real RING_RESET_MIN_NS = 160.0;
   localparam real CORE_RESET_MIN_NS = 167.0;
   localparam real RING_PERIOD_NS = 40.0;
   localparam logic [95:0] RING_RESET = {8'h00, 8'h00, 8'h01, 8'h40, 8'h40, 8'h40, 8'h40, 8'h00, 8'h04, 8'h05, 8'h01, 8'h00};
@@ -745,11 +745,11 @@ module mdet_tb;
   real core_release_time = 0.0;
 
   task automatic power_up();
-    $display("power-up: both resets for %0.0f ns", RESET_NS);
+    $display("power-up: both resets for %0.0f ns", CORE_RESET_MIN_NS);
     #2;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    #(RESET_NS);
+    #(CORE_RESET_MIN_NS);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     monitor_on = 1'b1;
@@ -1390,7 +1390,7 @@ module mdet_tb;
         $display("core reset with %0d of %0d tones sent and %0d words out", send_count, tone_total, take_count);
         if (send_count >= tone_total)
           fail("the packet was sent in full before the core reset");
-        core_reset(RESET_NS);
+        core_reset(CORE_RESET_MIN_NS);
       end
     join
     check_reload("the core reset in mid-traffic");
@@ -1402,13 +1402,13 @@ module mdet_tb;
       offset = 7.0 * step - 1.0;
       if (offset > 0.0)
         #(offset);
-      core_reset(RESET_NS);
+      core_reset(CORE_RESET_MIN_NS);
       check_reload($sformatf("the core reset %0.0f ns after an update", offset));
     end
     wait_settings_taken();
 
     // Offer the first tone from the reset on, so that it goes in at the first edge with tin_ready high.
-    core_reset(RESET_NS);
+    core_reset(CORE_RESET_MIN_NS);
     arm_stream(1);
     pace_mode = PACE_FULL;
     ready_mode = READY_HIGH;
@@ -1473,7 +1473,7 @@ module mdet_tb;
           offset = 7.0 * step - 1.0;
           if (offset > 0.0)
             #(offset);
-          ring_reset(RESET_NS);
+          ring_reset(RING_RESET_MIN_NS);
           ring_read(chain);
           expect_chain(chain, RING_RESET, '1, "a ring reset");
         end
@@ -1485,7 +1485,7 @@ module mdet_tb;
       @(posedge clk);
     repeat (400)
       @(posedge clk);
-    ring_reset(RESET_NS);
+    ring_reset(RING_RESET_MIN_NS);
     ring_read(chain);
     expect_chain(chain, RING_RESET, '1, "the last ring reset");
     $display("second packet on the settings that the core kept");
@@ -1512,25 +1512,23 @@ module mdet_tb;
         ring_busy_in_reset();
       end
     join_none
-    if (core_first) begin
-      rst_n = 1'b0;
-      #(first_gap);
-      ring_rst_n = 1'b0;
-      #(RESET_NS - first_gap);
-      rst_n = 1'b1;
-      core_release_time = $realtime;
-      #(first_gap);
-      ring_rst_n = 1'b1;
-    end else begin
-      ring_rst_n = 1'b0;
-      #(first_gap);
-      rst_n = 1'b0;
-      #(RESET_NS - first_gap);
-      ring_rst_n = 1'b1;
-      #(first_gap);
-      rst_n = 1'b1;
-      core_release_time = $realtime;
-    end
+    fork
+      begin
+        if (!core_first)
+          #(first_gap);
+        rst_n = 1'b0;
+        #(CORE_RESET_MIN_NS);
+        rst_n = 1'b1;
+        core_release_time = $realtime;
+      end
+      begin
+        if (core_first)
+          #(first_gap);
+        ring_rst_n = 1'b0;
+        #(RING_RESET_MIN_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
     wait (!sender_busy);
     send_abort = 1'b0;
   endtask
@@ -1709,7 +1707,7 @@ module mdet_tb;
           repeat (200 + random_below(400))
             @(posedge clk);
           if (take_count == 0) begin
-            ring_reset(RESET_NS);
+            ring_reset(RING_RESET_MIN_NS);
             ring_read(chain);
             expect_chain(chain, RING_RESET, '1, "a ring reset during the filter build");
           end
