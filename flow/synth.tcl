@@ -39,6 +39,11 @@ yosys setattr -set keep 1 t:*dff* n:*u_gram* %i
 # near it; merged with the state, a copy also fed the sequencer's own logic.
 yosys setattr -set keep 1 t:*dff* n:*u_sequencer* %i
 yosys setattr -set keep 1 t:*dff* n:*u_chest* %i
+
+# Keep the filter unit's per-part copies of its controls. The RTL's keep
+# attribute did not reach every copy, and the merged copy of norm_shift
+# drove the imaginary part's shifter from the real part's side (run 030).
+yosys setattr -set keep 1 t:*dff* n:*u_factor* %i
 synth -flatten -booth -top $top -run coarse:fine
 
 # Map adders as Han-Carlson prefix trees. The default ripple carry took 6.0 ns
