@@ -1106,8 +1106,11 @@ module mdet_lane #(
   assign gain_re = acc_re[2*B:0];
 
   // equalized stream and prediction error
+  // The output stage takes its own copy of the stream. The slicer's copy
+  // stood 1.3 ns of wire from the output scale multiplier (run 030).
   logic signed [11:0] stream_re;
   logic signed [11:0] stream_im;
+  logic [23:0]        stream_out;
 
   logic signed [ACC:0]   error_sum_re;
   logic signed [ACC:0]   error_sum_im;
@@ -1158,6 +1161,7 @@ module mdet_lane #(
     if (p2_valid && p2_last && p2_op == OP_EQUALIZE) begin
       stream_re <= round_stream(equalize_re);
       stream_im <= round_stream(equalize_im);
+      stream_out <= {round_stream(equalize_im), round_stream(equalize_re)};
     end
     if (p2_valid && p2_last && p2_op == OP_PREDICT) begin
       error_re <= sat_error(64'(error_sum_re));
@@ -1165,7 +1169,7 @@ module mdet_lane #(
     end
   end
 
-  assign result_stream = {stream_im, stream_re};
+  assign result_stream = stream_out;
 
   // gain of the word
   // Keep it from the last equalize issue, because a take four cycles on
