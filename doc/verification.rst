@@ -265,13 +265,17 @@ On commit 86ba6a0 the sign-off tool gave no coverage or mutant figures, because 
 The draw on commit e001051, after the preemptive slot schedule, catches 29 of 30 mutants over all modules and 17 of 20 in control logic, with two more proved equivalent and one set aside by the tool's rule and drawn again, and coverage stays at 99.7% of lines and 98.8% of branches (``signoff run signoff/mdet.toml --only design,bench,coverage,mutants`` on three cores, 680 s for the mutants check). The bench of that draw never started a slot with two tones equalized ahead, so the branch of ``mdet_lane`` that takes the predicted tone's sample from the third entry was not covered. The ``latency`` run's bursts now start such slots (at edge 17887, for example), but their coverage has not been measured. Two survivors are old ones under new numbers: 5 is the ``f_im`` limit (survivor 6 below) and 109 holds ``lane_busy`` high (survivors 107 and 109 below). Two are new, and a third appeared in the draw on commit 5aa84c0, whose RTL differs only in the operand select:
 
 ``rtl/mdet_sequencer.sv:292``, ``stage_e_valid`` inverted in the finishing-slot condition (survivor 94)
-   After a packet with both stages empty, the mutant starts slots that predict and update nothing where the RTL starts refresh-only slots or none. Both kinds of slot launch the same refresh units in slot cycle 9 and access no memory otherwise, so the refresh and every word are the same. The mutant only keeps the lane clocks running between packets, and a D-LTF start can share a cycle with such an empty slot, which issues nothing.
+   While the packet is closed and both slot stages are empty, that is from reset on and after the finishing slots of every packet, the mutant starts a slot whenever the slot is free. The RTL starts a refresh-only slot there while a refresh is open, and otherwise none. The mutant's slot moves the stages (``advance``) but equalizes, predicts and updates nothing, and in slot cycle 9 it launches the refresh units that a refresh-only slot would. These slots follow each other with one free cycle between them, so the lane clocks keep running, and the next packet's first tone can leave the buffer only in that free cycle, up to 11 cycles later than in the RTL. The rest of the packet can move with it.
+
+   The earlier argument here, that the mutant only keeps the lane clocks running, does not hold. In the lockstep comparison below, 49 of the 50 runs differ at the ports, in ``tin_ready``, ``tout_valid``, ``tout_pilot`` and the idle value of ``tout_data``, and every run passes the bench, which checks each word and its order but not the cycle in which a tone is taken or a word leaves. The other half of the mutation, a closed packet with only the equalization stage valid, is not reached. That stage stays valid from a packet's first take on, so it is alone after the last take only in a packet with a single data tone, and a packet has at least one data symbol of 24 tones or more. There the mutant would never predict the last tone, and the next packet would never start. The ``slot_work`` property below catches the mutant in the first slot after reset.
 
 ``rtl/mdet_sequencer.sv:711``, ``launch`` stuck at 0 in lane 0's copy of ``load_phase_next`` (survivor 97 on commit 5aa84c0, set aside on e001051)
    ``load_phase`` wraps from 3 to 0 at the end of every load and a launch never meets a load in flight, so the phase that a launch would set to 0 is already 0. The mutant is equivalent, and the tool's proof did not finish.
 
 ``rtl/mdet_sequencer.sv:1244``, ``!stall && slot_busy`` stuck at 1 in the prediction-read branch of lane 2's ``h_address`` (survivor 103)
-   The mutation lies in the logic of the address alone. The branch then also selects the prediction address while a take holds the slot in slot cycle 14 or 15, and in those cycles ``h_enable`` stays low, because the update writes come only after the slot and every other access waits for the hold to end. The memory ignores its address without an enable.
+   The earlier argument here took the mutation to lie in the logic of the address alone. In the netlist of the draw on commit c9f60b2, the mutated condition also drives the enable, the read enable and the read target of lane 2's H macro. Stuck at 1, the branch also fires while a take holds a slot that equalizes in slot cycle 14 or 15. An idle slot shows slot cycle 0, so the missing ``slot_busy`` adds no other case. Lane 2 then reads the prediction row of ``stage_e_tone`` in every cycle of the hold, as the RTL does once the hold ends, and its row register takes that half of the row (entries 0 and 1 in slot cycle 14, 2 and 3 in slot cycle 15) three cycles after the first such read. The word is the same as in the RTL's own read, because the update writes during a hold go to the update tone and no D-LTF runs during a data slot.
+
+   The last reader of the half's old value is the update's rounding stage, which takes its entry of ``row_h_re`` no later than the first hold cycle, three cycles before the early value arrives. Nothing else reads the row register before the next slot's prediction, which sees the RTL's value. The mutant therefore changes lane 2's H port, its read registers and the cycle in which its row register takes the same value, and nothing that reaches an output. The lockstep comparison below gives 50 runs, 50 same. A scratch count over those runs found 488 extra reads in 100 holds, all in the ``latency`` and ``refresh`` runs, no write to a word between its early read and the RTL's, and no read of a row entry between its early value and the RTL's. The ``hold_h_idle`` property below tells the two apart on the H port enables.
 
 The draw on commit 70dec1a, whose sequencer ports register the lanes' issue decoded from the next state, gives the same figures: every bench run passes, 99.9% of lines and 99.1% of branches are covered, and 29 of 30 mutants over all modules and 16 of 20 in control logic are caught, with two more proved equivalent (``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants`` on four cores, 562 s for the mutants check). The survivors are the same five mutants under the numbers 6, 94, 97, 103 and 109, and survivor 103 now stands at ``rtl/mdet_sequencer.sv:1228``.
 
@@ -279,9 +283,11 @@ The RTL changes for timing since commit a261c1e must leave every output as it wa
 
 The draw on the RTL of commit 18a13b3, whose timing changes leave every output as it was (the lockstep comparison below gives 50 runs, 50 same), was run with ``signoff run signoff/mdet.toml -j 3 --only lock,design,bench,coverage,mutants``: every bench run passes, 99.9% of lines (1,894 of 1,896) and 99.1% of branches (805 of 812) are covered, and 29 of 30 mutants over all modules and 17 of 20 in control logic are caught, with two more proved equivalent (575 s for the mutants check on three cores). Survivors 94 and 103 are the ones above under the same numbers (``rtl/mdet_sequencer.sv:292`` and ``:1268``), and 110 holds ``lane_busy`` high (``rtl/mdet_sequencer.sv:1039``, survivors 107 and 109 below). Survivor 12 is new: ``rtl/mdet_normalize.sv:80``, ``next_ones[1]`` stuck at 0 in the first prefix level of the imaginary normalization's rounding, which moves the rounded Gram entry by two LSBs whenever the two bits below it are ones. The bench's outputs did not show it, so the ``normalize_exact`` property below checks every normalization against the function that the module replaced, and ``tests/mutants/normalize_80_round_carry.patch`` applies the same fault, in both parts' instances. Survivors 94 and 103 still have no test or proof. CI's draw on commit a7d5e0c (``make ci`` from a clean clone with an empty HOME) catches 29 of 30 over all modules and 17 of 20 in control logic, covers 99.9% of lines (1,901 of 1,903) and 99.1% of branches (809 of 816), and leaves survivors 12 and 94 as above, 97 (``rtl/mdet_sequencer.sv:777``, ``launch`` stuck at 0 in lane 0's ``load_phase_next``, the survivor 97 argued above) and 103 (``rtl/mdet_sequencer.sv:1294``).
 
+The draw on the RTL and bench of commit c9f60b2 (``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants``, 1,628 s for the mutants check) passes every bench run, covers 100% of lines (1,913 of 1,913) and 99.3% of branches (812 of 818), and catches 29 of 30 mutants over all modules, with one more proved equivalent, and 17 of 20 in control logic. The tool set survivor 97 aside by its rule and drew another. Survivor 12 is the rounding fault of ``normalize_80_round_carry.patch``, now at ``rtl/mdet_normalize.sv:76``. Survivor 110 (``rtl/mdet_sequencer.sv:1065``, ``mode == MODE_BUILD`` stuck at 1 in ``lane_busy``) is the mutation of ``sequencer_828_lane_busy.patch``, which the ``gate_idle`` property catches. Survivors 94 and 103 are the two described above, at ``rtl/mdet_sequencer.sv:292`` and ``:1294``. The ``slot_work`` and ``hold_h_idle`` properties below now catch them, through ``sequencer_292_start_finish.patch`` and ``sequencer_1294_lane2_prediction_read.patch``. Survivor 94 changes outputs and survivor 103 does not.
+
 The arguments below were written for the draw on commit 8f324d1. Those for survivors 91 and 99 rest on the slot timing before the preemptive schedule (the equalizer's read in slot cycle 1, and no slot step without its first flag after a cycle without an issue). A take's W read can now move a first half from slot cycle 8 to the next free cycle, and a slot step that resumes after a take starts from the slot accumulator by design, so those two arguments no longer hold as written. Neither mutant is in the draws of commits 5aa84c0 and e001051.
 
-No check on internal signals can catch these survivors in the tool's count. The design check fails a bench that names ``dut.`` or uses ``bind`` (item ``bench/inside``), and gate simulation runs the same bench on netlists. The mutants check simulates every bench, an ``[[extra_bench]]`` too, on one flattened Yosys netlist in which only memories keep their names (such as ``\u_filter.u_factor.f_im``). ``lane_busy``, ``w_row_write`` and ``acc_re`` do not exist there, so a reference such as ``dut.u_sequencer.lane_busy`` elaborates against the RTL but not against that netlist, where Verilator stops with ``Can't find definition of 'u_sequencer' in dotted scope/variable``. An extra bench does not count at a release either. The intended behaviour behind each survivor (lane 0 writes the first half of a refreshed row only in slot cycle 8, or behind a take's reads that meet it, the accumulator loads only with ``p1_valid``, the gate enables fall once the lanes idle, and ``f_im`` saturates at its limits) can therefore be checked only outside the tool, on the RTL and the patches in ``tests/mutants``, and such a check leaves the tool's verdicts as they are. ``make mutant-properties`` is that check, described below.
+No check on internal signals can catch these survivors in the tool's count. The design check fails a bench that names ``dut.`` or uses ``bind`` (item ``bench/inside``), and gate simulation runs the same bench on netlists. The mutants check simulates every bench, an ``[[extra_bench]]`` too, on one flattened Yosys netlist in which only memories keep their names (such as ``\u_filter.u_factor.f_im``). ``lane_busy``, ``w_row_write`` and ``acc_re`` do not exist there, so a reference such as ``dut.u_sequencer.lane_busy`` elaborates against the RTL but not against that netlist, where Verilator stops with ``Can't find definition of 'u_sequencer' in dotted scope/variable``. An extra bench does not count at a release either. The intended behaviour behind each survivor (lane 0 writes the first half of a refreshed row only in slot cycle 8, or behind a take's reads that meet it, the accumulator loads only with ``p1_valid``, the gate enables fall once the lanes idle, every slot carries a tone or a refresh, the H ports stay idle through a take's hold, and ``f_im`` saturates at its limits) can therefore be checked only outside the tool, on the RTL and the patches in ``tests/mutants``, and such a check leaves the tool's verdicts as they are. ``make mutant-properties`` is that check, described below.
 
 Each survivor was also simulated against the RTL in lockstep with ``make mutant-compare``. A patch in ``tests/mutants`` applies the mutation by hand to a copy of the RTL, and the two copies run under one top driven by the bench, which sees the RTL's outputs. Every output is compared at both edges of ``clk`` and ``ring_clk``. The runs are the eleven bench runs and the same seeded runs with seeds 100 and 200 higher, each from all-zero and from all-one uninitialised registers, 50 runs in all. The bench's own random start in the ``both_resets`` run is left out there, because the two copies would draw different values. On commit 8f324d1 every patch compared the same in all 50 runs, over 3,015,676 edges each. ``make test-mutant-compare`` shows the comparison failing: a lane 0 copy that never writes a refreshed row differs in 48 of the 50 runs, all but the two ``latency`` runs, which have no refresh, and an unchanged copy compares the same. How often each mutation acted in these runs was counted with display statements in scratch copies of the patches, which are not kept. A run's log stands in ``build/compare/NAME/runs/``.
 
@@ -318,7 +324,13 @@ Internal properties
      - survivor 91, ``sequencer_1009_lane0_row_write.patch``
    * - ``gate_idle``
      - once no tone is offered and there is no data or D-LTF slot, no build, no valid slot stage and no open refresh, ``lane_enable`` and ``filter_enable`` are low from the tenth such cycle on
-     - survivors 107 and 109, ``sequencer_828_lane_busy.patch``
+     - survivors 107 and 109, ``sequencer_828_lane_busy.patch``, and survivor 110 of the draw on c9f60b2
+   * - ``slot_work``
+     - at every slot start, a slot that moves the slot stages equalizes, predicts or updates a tone, and a slot that leaves them has an open refresh
+     - survivor 94, ``sequencer_292_start_finish.patch``
+   * - ``hold_h_idle``, every lane port
+     - in every cycle of a take's hold, the lane's H port is idle or writes the update of the slot before
+     - survivor 103, ``sequencer_1294_lane2_prediction_read.patch``
    * - ``factor_limit``
      - each F write holds the real and imaginary parts of the quotient saturated to -524,288 and 524,287
      - survivor 6, ``filter_factor_439_f_im_limit.patch``
@@ -331,6 +343,23 @@ Slot cycle 8 is the cycle in which a busy slot's ``slot_cycle`` shows 8 and no t
 The bound of ``gate_idle`` counts the unit launched in slot cycle 9 of the last slot and the update tail, which both run two cycles past the slot, and the seven hold cycles. The longest idle stretch with a gate open was nine cycles in the ``core_reset`` run and seven in every other run.
 
 On the RTL of commit 18a13b3 all five properties hold, and ``make test-mutant-properties JOBS=3`` catches all five patches, each by its named property. On commit a7d5e0c, whose ``normalize_exact`` also checks the first pivot, the same holds, with 136,188 checks of ``normalize_exact`` and none failed.
+
+On the RTL of commit c9f60b2 all seven properties hold (``taskset -c 14 make mutant-properties JOBS=1``, 2 min 13 s). ``slot_work`` checks 9,215 slot starts, 46 of them slots that finish tones without a take and 229 refresh-only slots. ``hold_h_idle`` checks 35,758 hold cycles in each lane, 8,413 of them with an update write, and 80 in slot cycle 14 or 15 of a slot that equalizes, 24 in the ``latency`` run and 56 in the ``refresh`` run. ``taskset -c 14 make test-mutant-properties JOBS=1`` catches all seven patches in 17 min 37 s, each by its named property. The two new patches fail as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - First failure
+     - Failures
+   * - ``sequencer_292_start_finish``
+     - ``slot_work``: a slot that moves the stages starts with no tone to equalize, predict or update and an empty refresh queue, at 187.5 ns of the ``workload`` run, the first free slot after reset
+     - 3,097 of 12,082 slot starts, in all eleven runs
+   * - ``sequencer_1294_lane2_prediction_read``
+     - ``hold_h_idle``: lane 2's H port enabled during a hold in slot cycle 14, at 36,715 ns of the ``latency`` run
+     - 80, all in lane 2, one in each hold cycle that the RTL counts in slot cycle 14 or 15 of a slot that equalizes
+
+``scripts/mutant_compare.py`` with ``-j 1`` on the same two patches gives 49 of 50 runs differing for ``sequencer_292_start_finish`` (only the ``short`` run from all-zero registers compares the same), so ``make mutant-compare`` reports ``COMPARE FAIL`` for it, as it must for a mutant that changes outputs. For ``sequencer_1294_lane2_prediction_read`` it gives 50 runs, 50 same.
 
 On commit 86ba6a0 ``make mutant-properties`` failed on ``row_write_slot`` at one row in all four lanes of the ``latency`` run, a row half written while a take held slot cycle 8. On commit 3c45322 all four properties hold (``row_write_slot`` checks 8,048 halves), and ``make test-mutant-properties`` catches all four patches, with the lane 0 row-write patches rebased on the corrected row write.
 

@@ -18,7 +18,8 @@ FACTOR_BENCH = ROOT / "tb" / "checks" / "mdet_factor_tb.sv"
 FACTOR_SEEDS = [1, 2]
 
 # instances that report each property in a run of the full design
-INSTANCES = {"accumulator_hold": 4, "row_write_slot": 4, "gate_idle": 1, "factor_limit": 1, "normalize_exact": 1}
+INSTANCES = {"accumulator_hold": 4, "row_write_slot": 4, "gate_idle": 1, "slot_work": 1, "hold_h_idle": 4, "factor_limit": 1,
+             "normalize_exact": 1}
 # and in a run of the filter factorization's own bench
 FACTOR_INSTANCES = {"factor_limit": 1, "normalize_exact": 1}
 
@@ -28,6 +29,8 @@ CAUGHT_BY = {
     "lane_1041_lane2_load": "accumulator_hold",
     "sequencer_1009_lane0_row_write": "row_write_slot",
     "sequencer_828_lane_busy": "gate_idle",
+    "sequencer_292_start_finish": "slot_work",
+    "sequencer_1294_lane2_prediction_read": "hold_h_idle",
 }
 
 SUMMARY = re.compile(r"^PROPERTY (\w+): .*?(\d+) checked, (\d+) failed(.*)$", flags=re.M)

@@ -143,6 +143,81 @@ module mdet_sequencer_properties #(
 
 endmodule
 
+// Slots that carry work, and H ports idle through a take's hold
+module mdet_slot_properties (
+  input logic       clk,
+  input logic       core_rst_n,
+  input logic       slot_go,
+  input logic       advance_go,
+  input logic       do_equalize_next,
+  input logic       do_predict_next,
+  input logic       do_update_next,
+  input logic       queue_empty,
+  input logic       stall,
+  input logic       slot_busy,
+  input logic [3:0] slot_cycle,
+  input logic       do_equalize,
+  input logic       h_enable [4],
+  input logic       h_write_track [4]
+);
+
+  longint slot_checked = 0;
+  longint slot_failed = 0;
+  longint finishing = 0;
+  longint refreshing = 0;
+  longint hold_checked [4] = '{default: 0};
+  longint hold_failed [4] = '{default: 0};
+  longint hold_writes [4] = '{default: 0};
+  longint prediction_holds = 0;
+  logic   carries;
+
+  // check each slot start for a tone or an open refresh
+  // A slot that moves the stages must equalize, predict or update a tone,
+  // and a slot that leaves them must have a refresh to work on.
+  always @(posedge clk) begin
+    if (core_rst_n && slot_go) begin
+      slot_checked++;
+      carries = advance_go ? (do_equalize_next || do_predict_next || do_update_next) : !queue_empty;
+      finishing += advance_go && !do_equalize_next;
+      refreshing += !advance_go;
+      assert (carries) else begin
+        slot_failed++;
+        if (slot_failed <= 3)
+          $display("PROPERTY FAIL slot_work: at %0.3f ns, a slot starts with advance %b, equalize %b, predict %b, update %b and queue_empty %b",
+                   $realtime, advance_go, do_equalize_next, do_predict_next, do_update_next, queue_empty);
+      end
+    end
+  end
+
+  // check each lane's H port through a take's hold
+  // The update write of the slot before may still run in the first cycles
+  // of a hold, and nothing else may use the port until the hold ends.
+  always @(posedge clk) begin
+    if (core_rst_n && stall) begin
+      prediction_holds += slot_busy && do_equalize && (slot_cycle == 4'd14 || slot_cycle == 4'd15);
+      for (int i = 0; i < 4; i++) begin
+        hold_checked[i]++;
+        hold_writes[i] += h_enable[i] && h_write_track[i];
+        assert (!h_enable[i] || h_write_track[i]) else begin
+          hold_failed[i]++;
+          if (hold_failed[i] <= 3)
+            $display("PROPERTY FAIL hold_h_idle: lane %0d at %0.3f ns, H port enabled during a hold in slot cycle %0d, slot_busy %b do_equalize %b",
+                     i, $realtime, slot_cycle, slot_busy, do_equalize);
+        end
+      end
+    end
+  end
+
+  final begin
+    $display("PROPERTY slot_work: sequencer, %0d checked, %0d failed, %0d slots finish tones without a take, %0d only refresh",
+             slot_checked, slot_failed, finishing, refreshing);
+    for (int i = 0; i < 4; i++)
+      $display("PROPERTY hold_h_idle: lane %0d, %0d checked, %0d failed, %0d hold cycles in slot cycle 14 or 15 of a slot that equalizes, %0d update writes",
+               i, hold_checked[i], hold_failed[i], prediction_holds, hold_writes[i]);
+  end
+
+endmodule
+
 // Saturation of the F entries
 module mdet_factor_properties (
   input logic               clk,
@@ -299,6 +374,23 @@ bind mdet_sequencer mdet_sequencer_properties u_properties (
   .queue_empty   (queue_empty),
   .lane_enable   (lane_enable),
   .filter_enable (filter_enable)
+);
+
+bind mdet_sequencer mdet_slot_properties u_slot_properties (
+  .clk              (clk),
+  .core_rst_n       (core_rst_n),
+  .slot_go          (slot_go),
+  .advance_go       (advance_go),
+  .do_equalize_next (do_equalize_next),
+  .do_predict_next  (do_predict_next),
+  .do_update_next   (do_update_next),
+  .queue_empty      (queue_empty),
+  .stall            (stall),
+  .slot_busy        (slot_busy),
+  .slot_cycle       (slot_cycle),
+  .do_equalize      (do_equalize),
+  .h_enable         (h_enable),
+  .h_write_track    (h_write_track)
 );
 
 bind mdet_filter_factor mdet_factor_properties u_properties (
