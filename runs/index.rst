@@ -276,3 +276,12 @@ Each row is a run that decided something. Figures come from the run's own report
      - 0
      - 0 (N4, R1)
      - 1,365,846 (synthesis, N4)
+   * - :doc:`030 <030_eco_on_routed_trials>`
+     - 65be08b (T1); 72e25c2's route stage on run 029's B7 (B8); a7d5e0c final level (F7)
+     - T1 through the first ECO round; B8 routed in detail and in its first ECO round's routing; F7 to the end of global route
+     - -0.186 (T1, ECO round 1); -0.438 (T1, routed); -0.182 (T1, global route); -0.380 (B8, routed); -0.028 (F7, global route)
+     - -1.42 (T1, ECO round 1); -4.16 (T1, routed); -5.76 (B8); -0.050 (F7)
+     - +0.047 (T1, ECO round 1); -0.163 (T1, routed); -0.064 (B8); +0.022 (F7)
+     - 0
+     - 0 (T1); 1 (B8, routed)
+     - 1,368,436 (synthesis, T1)
