@@ -132,8 +132,8 @@ B7's global-route database was routed in detail by ``flow/route.tcl`` in a clone
 
 The lanes' shift amount, N4's worst routed path, is not among the failing paths of T1. The worst routed paths of both trials are:
 
-* ``inverse_select`` into a lane's ``entry_re`` or ``entry_im`` (B8 -0.380 ns, T1 -0.333 ns): the select register is a ``sdfrbpq_1`` with a 0.46 ns output slew, its decode drives the reciprocal mux through four ``buf_2``, and the chosen entry then travels about 2 ns of wire through seven ``buf_4`` to lane 2.
-* T1 only: lane 1's ``acc_re`` (named ``gain_re[44]`` in the netlist) into ``error_re`` (-0.438 ns), 12 logic stages of 1x cells with output slews up to 0.79 ns and an ``a21o_1`` that drives 0.117 pF at the end.
+* ``inverse_select`` into a lane's ``entry_re`` or ``entry_im`` (B8 -0.380 ns, T1 -0.333 ns): the select register is a ``sdfrbpq_1`` with a 0.46 ns output slew, its decode drives the reciprocal mux through four ``buf_2``, and the chosen entry then travels 2.2 ns of wire through eight ``buf_4`` to lane 2.
+* T1 only: lane 1's ``acc_re`` (named ``gain_re[44]`` in the netlist) into ``error_re`` (-0.438 ns), 14 logic stages of 1x cells with output slews up to 0.79 ns and an ``a21o_1`` that drives 0.117 pF at the end.
 * B8 only: lane 0's ``a_from_track`` into ``product_ri`` (-0.273 ns), and the tone buffer's ``head_valid`` into lane 2's W memory address (-0.229 ns).
 
 These are sizing and placement paths, which the ECO is meant to take.
@@ -160,15 +160,18 @@ The ECO on this flow
      - +0.010 ns, +0.050 ns
    * - round 1 detailed routing
      - 0 violations after 4 passes, then two antenna rounds (20 nets, then 1), 0 violations
-     - 2,643 violations after the first pass, 54 after the sixth; the passes on guide tiles then ran on one thread for up to 23 minutes each, and 2 violations were left after 1 h 47 min
+     - 2,643 violations after the first pass, 54 after the sixth; the passes on guide tiles then ran on one thread for up to 23 minutes each; 2 violations stayed from the fourteenth pass on, and the stage was stopped in its 26th pass, about 2 h 20 min after the routing started
    * - round 1 routed: setup, TNS, hold
      - -0.186 ns, -1.42 ns, +0.047 ns (give-back 0.149 ns)
      - not reached
    * - round 2: cells added or resized, nets to route, estimate
      - 57, 9, -0.079 ns with 0.149 ns of margin
      -
+   * - round 2 detailed routing
+     - 0 violations after 2 passes; its antenna repair left 1 net, and after that net's diode and a full routing pass (3,195 violations after the first pass, 0 after the fourth) 4 nets; stopped in the second antenna pass
+     -
 
-T1's first round took 1 h 27 min. Its routed worst path is still lane 1's ``acc_re`` into ``error_re`` (-0.186 ns), then the sequencer's queue into its choice registers and the W memories (-0.13 to -0.10 ns). One antenna net is left (``net45335``, into an ``o21ai_1``), which round 2 repairs. The round gave back 0.149 ns of its estimate, against 0.51 ns in run 017 and 0.65 ns in run 023, but not yet within the 50 ps that the stage aims at. The setup repair adds no buffers on a routed database, so paths of 1x cells that need a buffer keep their wire delay.
+T1's first round took 1 h 27 min. Its routed worst path is still lane 1's ``acc_re`` into ``error_re`` (-0.186 ns), then the sequencer's queue into its choice registers and the W memories (-0.13 to -0.10 ns). One antenna net is left (``net45335``, into an ``o21ai_1``). In round 2 the repair of one antenna net made the router rework the region and left four new antenna nets, so each antenna pass costs another 15 to 20 minutes of routing. Both ECO stages were stopped at that point to land this run, so round 2 has no routed figure. The round gave back 0.149 ns of its estimate, against 0.51 ns in run 017 and 0.65 ns in run 023, but not yet within the 50 ps that the stage aims at. The setup repair adds no buffers on a routed database, so paths of 1x cells that need a buffer keep their wire delay.
 
 Testbench and mutants
 ---------------------
@@ -210,4 +213,4 @@ Summary
      - -0.050
      - +0.022
 
-Open after this run: T1's ECO rounds to convergence and sign-off on its result; B8's ECO detailed routing, whose passes on guide tiles ran on one thread; the stream copy of 472f8d5 laid out; the final level routed in detail; a clean ``make signoff`` of both levels.
+Open after this run: T1's ECO rounds to convergence and sign-off on its result; the ECO's antenna passes, which added antenna nets as they repaired them; B8's ECO detailed routing, whose passes on guide tiles ran on one thread; the stream copy of 472f8d5 laid out; the final level routed in detail; a clean ``make signoff`` of both levels.

@@ -34,7 +34,7 @@ Closed:
 - Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the pins of the LEF abstract against the GDS and the routed database (scripts/check_views.py), the lockstep mutant comparison (scripts/mutant_compare.py), and the internal properties behind the surviving mutants (scripts/mutant_properties.py).
 
 Open:
-- Setup at the slow corner: -0.51 ns on 146 of 26,167 endpoints, TNS -21.7 ns, at sign-off of run 017 (runs/017_make_signoff.rst). Run 029: on the RTL and flow of a7d5e0c global route ends at -0.042 ns, TNS -0.119 ns, hold -0.246 ns (trial N4), and detailed routing (no router violations, 2 h 1 min at seven threads) gives -0.383 ns, TNS -4.70 ns, hold -0.294 ns on extracted wires, worst in lane 1's shift-amount decode; no ECO has run on it. With the 4-bit bound of commit 25c5b7b global route ends at -0.158 ns, TNS -0.608 ns, hold -0.014 ns (trial B7). Run 030 (runs/030_eco_on_routed_trials.rst): the RTL and flow of commit 65be08b, whose lanes take the shift amount from registered one-hot sources, end global route at -0.182 ns and detailed routing at -0.438 ns, TNS -4.16 ns, hold -0.163 ns (trial T1), and the first ECO round on this flow gives -0.186 ns, TNS -1.42 ns, hold +0.047 ns on its extracted wires, 0.149 ns short of its own estimate; its later rounds and a sign-off on its result have not run. The worst paths there are lane 1's error sum, built of 1x cells, and the sequencer's queue into its choice registers; the output stage's own copy of the lanes' streams (commit 472f8d5) has not been laid out. The ECO's routing on B7's database (trial B8) ran its passes on guide tiles on one thread, up to 23 minutes each, and was stopped after 1 h 47 min with 2 violations left. The final level on the 4-bit bound ends global route at -0.028 ns, TNS -0.050 ns, hold +0.022 ns (trial F7) and has not been routed in detail. Run 028's G4 routed in detail (trial R1) lost 1.0 ns against its global-route estimate on one ripple that the new RTL no longer has (-1.444 ns); its ECO has not run. The final level on the new synthesis placed at -0.88 ns and reached -2.30 ns at the tree, on the output stage's scale multiplier and on narrow exponent adds in series that the 8-bit bound of the kept carries left to ABC (trial F6); with the 4-bit bound of commit 25c5b7b both levels place at -0.05 ns (trials B7, F7); the final level has not been taken through the tree or global route. The rest of this item describes the frozen RTL. The worst paths are the filter unit's exchange and lane 0's issue logic from its sequencer port copy. Nets between the two channels must pass the middle macro row through one of its gaps, and placement does not see that detour (54 nets detour by over 0.5 mm at run 017's global route). Holding the port copies at their lanes moved the crossing onto longer paths and was worse (run 018). The ECO sizes and swaps pins on the routed wires and then reroutes the moved nets, which gave back 0.51 ns of its estimated repair in run 017. It cannot buffer for setup, because buffer moves follow the global routes kept in the routed database, which no longer reach the antenna diodes (RSZ-0075, RSZ-0074). The ECO now repairs in rounds until its estimate and the routed result agree; on run 017's routes its first round gave back 0.65 ns of its estimate (-0.648 ns routed), and the rounds have not yet been seen to converge (run 023). The exchange's worst path is a 25-bit sum that ABC mapped as a 36-gate ripple, because ABC slows every path to its own 11 ns critical path through high-fanout nets (run 022); no ABC script that fixes it within the frozen outline has been found yet. All of these figures are on the frozen RTL; the RTL since the R5 change (commit 72d35ac, 87,542 logic cells at synthesis) has not been laid out.
+- Setup at the slow corner: -0.51 ns on 146 of 26,167 endpoints, TNS -21.7 ns, at sign-off of run 017 (runs/017_make_signoff.rst). Run 029: on the RTL and flow of a7d5e0c global route ends at -0.042 ns, TNS -0.119 ns, hold -0.246 ns (trial N4), and detailed routing (no router violations, 2 h 1 min at seven threads) gives -0.383 ns, TNS -4.70 ns, hold -0.294 ns on extracted wires, worst in lane 1's shift-amount decode; no ECO has run on it. With the 4-bit bound of commit 25c5b7b global route ends at -0.158 ns, TNS -0.608 ns, hold -0.014 ns (trial B7). Run 030 (runs/030_eco_on_routed_trials.rst): the RTL and flow of commit 65be08b, whose lanes take the shift amount from registered one-hot sources, end global route at -0.182 ns and detailed routing at -0.438 ns, TNS -4.16 ns, hold -0.163 ns (trial T1), and the first ECO round on this flow gives -0.186 ns, TNS -1.42 ns, hold +0.047 ns on its extracted wires, 0.149 ns short of its own estimate; its later rounds and a sign-off on its result have not run. The worst paths there are lane 1's error sum, built of 1x cells, and the sequencer's queue into its choice registers; the output stage's own copy of the lanes' streams (commit 472f8d5) has not been laid out. The ECO's routing on B7's database (trial B8) ran its passes on guide tiles on one thread, up to 23 minutes each, and was stopped after about 2 h 20 min with 2 violations left. T1's second ECO round was stopped in its antenna passes, which added antenna nets as they repaired them. The final level on the 4-bit bound ends global route at -0.028 ns, TNS -0.050 ns, hold +0.022 ns (trial F7) and has not been routed in detail. Run 028's G4 routed in detail (trial R1) lost 1.0 ns against its global-route estimate on one ripple that the new RTL no longer has (-1.444 ns); its ECO has not run. The final level on the new synthesis placed at -0.88 ns and reached -2.30 ns at the tree, on the output stage's scale multiplier and on narrow exponent adds in series that the 8-bit bound of the kept carries left to ABC (trial F6); with the 4-bit bound of commit 25c5b7b both levels place at -0.05 ns (trials B7, F7); the final level has not been taken through the tree or global route. The rest of this item describes the frozen RTL. The worst paths are the filter unit's exchange and lane 0's issue logic from its sequencer port copy. Nets between the two channels must pass the middle macro row through one of its gaps, and placement does not see that detour (54 nets detour by over 0.5 mm at run 017's global route). Holding the port copies at their lanes moved the crossing onto longer paths and was worse (run 018). The ECO sizes and swaps pins on the routed wires and then reroutes the moved nets, which gave back 0.51 ns of its estimated repair in run 017. It cannot buffer for setup, because buffer moves follow the global routes kept in the routed database, which no longer reach the antenna diodes (RSZ-0075, RSZ-0074). The ECO now repairs in rounds until its estimate and the routed result agree; on run 017's routes its first round gave back 0.65 ns of its estimate (-0.648 ns routed), and the rounds have not yet been seen to converge (run 023). The exchange's worst path is a 25-bit sum that ABC mapped as a 36-gate ripple, because ABC slows every path to its own 11 ns critical path through high-fanout nets (run 022); no ABC script that fixes it within the frozen outline has been found yet. All of these figures are on the frozen RTL; the RTL since the R5 change (commit 72d35ac, 87,542 logic cells at synthesis) has not been laid out.
 - Slew and capacitance: run 017's sign-off found 25 pins over their slew limit, the clock gates' scan-enable pins up to 4.56 ns against 2.51 ns and two tone-buffer SRAM clock pins at 0.46 ns against 0.38 ns at the fast corner. Commits 5763792 and 11f0e01 repair those nets in the flow, and sign-off's electrical check on run 026's routed trial (before its ECO) passes both; one flip-flop output there, a sequencer port copy, drives 311.6 fF against 300 fF at the slow corner, before the ECO's repair.
 - Clocks: passes at every corner in both modes by sign-off's clocks check on run 026's routed trial (before its ECO): the `clk` port registers within 0.283 ns of the mean at the slow corner against 0.5 ns (0.674 ns in run 017), clock slew 91 ps against 150 ps, mean `clk` arrival 3.595 ns at the slow corner. That comes from the tree of commit e8f196a (each clock gate at its loads, driving them through one `buf_8`, branch buffers up to 800 um apart) with the port registers brought to the mean of all registers (commit 01b5010). The clocks row has left signoff/pending; a full sign-off has yet to confirm it. The own clock report has not run on the new tree.
 - `make signoff` ran end to end for the first time in run 017 (about 6 h from synthesis to the sign-off verdict; it fails on that verdict and on the own clock report). Since commit 212b994 it builds both levels, the final level beside the base once the base's grid exists, at seven threads each, and signs both off side by side with `--record`; that has not run yet. The route stage now routes once and leaves the antennas to the ECO, which routes anyway: 6,600 s at seven threads on run 017's global routes against 7,490 s at twelve (run 023). DRC at sign-off took 2 h 11 min in run 017, so a level's run still takes over 4 h.
