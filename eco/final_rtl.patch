@@ -27,7 +27,7 @@
    logic       packet_share;
    logic [7:0] packet_out_gain [4];
    logic [3:0] data_symbol;
-@@ -154,10 +157,16 @@
+@@ -155,10 +158,16 @@
    logic       flight_pilot [2];
    logic       flight_sym_last [2];
    logic       flight_pkt_last [2];
@@ -44,7 +44,7 @@
    logic [1:0] decided_push;
    logic [1:0] decided_pop;
  
-@@ -314,6 +323,8 @@
+@@ -319,6 +328,8 @@
        packet_mod <= 2'd0;
        packet_noise <= 16'd0;
        packet_track_shift <= 5'd0;
@@ -53,7 +53,7 @@
        packet_share <= 1'b0;
        for (int k = 0; k < 4; k++) begin
          packet_out_gain[k] <= 8'd0;
-@@ -323,6 +334,8 @@
+@@ -328,6 +339,8 @@
        packet_mod <= tone_record[108:107];
        packet_noise <= noise;
        packet_track_shift <= ((mu >= 4'd2) && (mu <= 4'd12)) ? 5'd13 + 5'(mu) : 5'd25;
@@ -62,7 +62,7 @@
        packet_share <= refresh_share;
        for (int k = 0; k < 4; k++) begin
          packet_out_gain[k] <= out_gain[k];
-@@ -333,7 +346,6 @@
+@@ -338,7 +351,6 @@
    assign nsts = packet_nsts;
    // pilots are BPSK whatever the data constellation
    assign modulation = equalize_pilot ? 2'd0 : packet_mod;
@@ -70,7 +70,7 @@
    assign filter_noise = packet_noise;
    assign result_nsts = packet_nsts;
    assign result_out_gain = packet_out_gain;
-@@ -570,6 +582,9 @@
+@@ -575,6 +587,9 @@
        flight_pilot[flight_write] <= head_pilot;
        flight_sym_last[flight_write] <= head_sym_last;
        flight_pkt_last[flight_write] <= head_pkt_last;
@@ -80,7 +80,7 @@
      end
      if (flight[6]) begin
        equalize_pilot <= flight_pilot[flight_read];
-@@ -599,10 +614,32 @@
+@@ -604,10 +619,32 @@
      end
    end
  
@@ -113,7 +113,7 @@
      end
    end
  
-@@ -631,6 +668,17 @@
+@@ -636,6 +673,17 @@
      end
    end
  

@@ -768,7 +768,8 @@ module mdet_lane #(
   // does not fold them back into a ripple chain ahead of the saturation.
   // The operands enter as bit generate and propagate vectors: a plain copy
   // of a register here would lend the register its name in the netlist.
-  localparam int PREFIX_BITS = 23;
+  // wide enough for the resumed W0 sum above its low 12 bits, and for the rounding
+  localparam int PREFIX_BITS = (ACC - 12 > 23) ? ACC - 12 : 23;
   localparam int PREFIX_LEVELS = $clog2(PREFIX_BITS);
   localparam int ADD_RESUME = 0;
   localparam int ADD_ERROR = 2;

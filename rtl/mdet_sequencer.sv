@@ -112,6 +112,7 @@ module mdet_sequencer (
   logic [7:0] packet_out_gain [4];
   logic [3:0] data_symbol;
   logic       packet_closed;
+  logic       packet_broken;
 
   // data slot
   logic       slot_busy;
@@ -300,6 +301,10 @@ module mdet_sequencer (
 
   assign quiet = ~slot_busy & ~ltf_busy & ~stage_e_valid & ~stage_p_valid & (ahead_count == 2'd0) & (tail == 2'd0) & queue_empty & (mode != MODE_BUILD);
   assign ltf_go = tone_valid & ~ltf_busy & ((head_first & quiet) | ((mode == MODE_LTF) & ltf_pending & ~head_first));
+
+  // A packet cut short by the next packet's first tone is closed here, so
+  // that its last slots and refreshes still run and the lanes come to rest.
+  assign packet_broken = tone_valid & head_first & (mode == MODE_DATA);
 
   assign tone_ready = take_data | ltf_go;
   assign ltf_take = ltf_go;
@@ -490,7 +495,7 @@ module mdet_sequencer (
     end else begin
       if (ltf_go && head_first) begin
         packet_closed <= 1'b0;
-      end else if (take_data && head_pkt_last) begin
+      end else if ((take_data && head_pkt_last) || packet_broken) begin
         packet_closed <= 1'b1;
       end
       stage_e_valid <= stage_e_valid_next;
