@@ -104,9 +104,11 @@ report_stage_timing eco_before
 # eco_agreement.
 set eco_rounds 3
 set eco_agreement 0.05
-set eco_antenna_rounds 2
+set eco_antenna_rounds 3
 set eco_margin_limit 0.3
-set setup_margin 0.0
+# Start with the give-back of run 030's first round (0.149 ns), so that a
+# single round can reach a routed slack near zero
+set setup_margin 0.15
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_slack [corner_slack slow worst]
   set hold_slack [corner_slack fast worst]
