@@ -129,6 +129,10 @@ $(CI_PROPERTY_STEPS): ci-%:
 ci-properties:
 	@$(MAKE) --no-print-directory -k $(CI_PROPERTY_STEPS)
 
+# Bench at ENTRY_BITS 13 and 14
+ci-entry-bits:
+	$(call ci_step,entry-bits,entry-bits,$(CI_NICE))
+
 # Flow through global placement and its checks, in a folder of its own. The
 # checks only read the placed design, so their sub-makes take it as made (-o).
 # Side by side, each would otherwise check the stage digests again and race
@@ -143,15 +147,15 @@ $(addprefix ci-flow-,$(CI_FLOW_CHECKS)): ci-flow-%: ci-flow-place
 ci-place:
 	@$(MAKE) --no-print-directory -k $(CI_PLACE_STEPS)
 
-.PHONY: ci-function ci-properties ci-place $(CI_PROPERTY_STEPS) $(CI_PLACE_STEPS)
+.PHONY: ci-function ci-properties ci-place ci-entry-bits $(CI_PROPERTY_STEPS) $(CI_PLACE_STEPS)
 
 # The test command. Synthesis and placement of the base revision form the
 # longest chain and run on one core, so they start first and keep their slot
 # for the flow checks, and every other step runs at a lower priority. The
 # longer steps start first. The final revision's steps are in eco/final.mk.
-CI_TARGETS := ci-function ci-properties ci-place final-ci
+CI_TARGETS := ci-function ci-properties ci-place final-ci ci-entry-bits
 CI_FIRST := ci-place ci-function ci-final-early ci-test-mutant-properties ci-test-final-bench ci-final-bench
-CI_STEPS = $(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_PROPERTY_STEPS) $(CI_FINAL_STEPS))
+CI_STEPS = $(CI_FIRST) $(filter-out $(CI_FIRST),$(CI_PROPERTY_STEPS) $(CI_FINAL_STEPS) ci-entry-bits)
 ci:
 	@echo "CI: $(words $(CI_PLACE_STEPS) $(filter-out ci-place,$(CI_STEPS))) steps, $(JOBS) at a time"
 	-@$(MAKE) --no-print-directory final
@@ -231,6 +235,39 @@ test-mutant-compare:
 timing-change-compare:
 	python3 scripts/mutant_compare.py tests/cases/rtl_before_timing_changes.patch \
 	  --work $(COMPARE_BUILD)/rtl_before_timing_changes -j 4
+
+# Bench at ENTRY_BITS 13 and 14: the eleven bench runs and the row 0 cases,
+# on copies of the RTL with only the package's width changed, with every
+# case written by the model at that width
+ENTRY_BITS_BUILD := build/entry_bits
+ENTRY_BITS_JOBS ?= 2
+.PHONY: entry-bits test-entry-bits
+
+entry-bits:
+	python3 scripts/entry_bits.py --work $(ENTRY_BITS_BUILD) -j $(ENTRY_BITS_JOBS) 13 14
+
+# The check must fail on a package whose width line it cannot set, and the
+# row 0 cases must fail on the lane of commit 8945cf8^, whose prefix adders
+# stayed at 23 bits at every width
+test-entry-bits:
+	@rm -rf $(ENTRY_BITS_BUILD)/bad && mkdir -p $(ENTRY_BITS_BUILD)/bad
+	sed 's/ENTRY_BITS = /ENTRY_BITS=/' rtl/mdet_pkg.sv > $(ENTRY_BITS_BUILD)/bad/mdet_pkg.sv
+	@if cmp -s rtl/mdet_pkg.sv $(ENTRY_BITS_BUILD)/bad/mdet_pkg.sv || python3 scripts/entry_bits.py 14 \
+	  --replace $(ENTRY_BITS_BUILD)/bad/mdet_pkg.sv --work $(ENTRY_BITS_BUILD)/bad/package | sed 's/^/    bad package: /'; \
+	  test $${PIPESTATUS[0]} -eq 0; then \
+	  echo "entry_bits.py did not fail on a package whose width line it cannot set"; exit 1; \
+	else \
+	  echo "entry_bits.py failed on the package whose width line it cannot set, as it must"; \
+	fi
+	git show 8945cf8^:rtl/mdet_lane.sv > $(ENTRY_BITS_BUILD)/bad/mdet_lane.sv
+	@python3 scripts/entry_bits.py 13 14 --row0-only --replace $(ENTRY_BITS_BUILD)/bad/mdet_lane.sv \
+	  --work $(ENTRY_BITS_BUILD)/bad/lane -j $(ENTRY_BITS_JOBS) > $(ENTRY_BITS_BUILD)/bad/lane.txt || true
+	@sed 's/^/    23-bit prefix adders: /' $(ENTRY_BITS_BUILD)/bad/lane.txt
+	@if [ "$$(grep -Ec '^  1[34] row0_[a-z]+: BENCH FAIL [0-9]+ words differ' $(ENTRY_BITS_BUILD)/bad/lane.txt)" -eq 4 ]; then \
+	  echo "entry_bits.py failed all four row 0 runs on the 23-bit prefix adders, as it must"; \
+	else \
+	  echo "entry_bits.py did not fail all four row 0 runs on the 23-bit prefix adders with differing words"; exit 1; \
+	fi
 
 # Internal properties behind the surviving mutants, on the RTL, and on each
 # patch, which must break the property named for it

@@ -123,6 +123,40 @@ def overshoot_packet(rng, entry_bits, noise):
     return records, sent, noise_power
 
 
+# Row 0 cases: one BPSK packet at N_STS 1 on 24 tones without noise, in
+# which antenna a receives ROW0_GAINS[name][a] times the sent value. Stream
+# 0's filter row then holds a negative entry, where the W0 sum ends negative.
+ROW0_GAINS = {
+    "row0_mixed": (512, -128, 0, 0),
+    "row0_negative": (-512, 0, 0, 0),
+}
+ROW0_TONES = 24
+
+
+def row0_packet(rng, gains):
+    """One D-LTF and one data symbol; the sent value is the training value, then +1 or -1."""
+    training = rng.choice([1, -1], ROW0_TONES)
+    data = rng.choice([1, -1], ROW0_TONES)
+    records = []
+    for symbol, values in enumerate([training, data]):
+        for t in range(ROW0_TONES):
+            samples = [(int(gain * values[t]), 0) for gain in gains]
+            last = t == ROW0_TONES - 1
+            records.append({
+                "data": model.pack_samples(samples),
+                "first": int(symbol == 0 and t == 0),
+                "nsts": 0,
+                "mod": 0,
+                "tpilot": 0,
+                "ltf_sign": int(symbol == 0 and values[t] < 0),
+                "pilot": 0,
+                "pilot_value": 0,
+                "sym_last": int(last),
+                "pkt_last": int(last and symbol == 1),
+            })
+    return records, [data], 0.0
+
+
 def case_packets(name, rng, entry_bits):
     """Return (list of packets as (records, noise_power)), settings."""
     if name == "workload":
@@ -171,6 +205,8 @@ def case_packets(name, rng, entry_bits):
         noise_power = (channel.TARGET_RMS ** 2) * 10 ** (-30 / 10)
         noise = channel.noise_setting(noise_power, entry_bits)
         return [overshoot_packet(rng, entry_bits, noise)], dict(mu=OVERSHOOT_MU)
+    if name in ROW0_GAINS:
+        return [row0_packet(rng, ROW0_GAINS[name])], dict(noise=0, mu=5)
     raise ValueError(name)
 
 
@@ -184,7 +220,8 @@ def package_entry_bits():
     return int(match.group(1))
 
 
-CASES = ["workload", "streams", "short", "fullscale", "singular", "refresh16", "pilots", "overshoot", "refresh8"]
+CASES = ["workload", "streams", "short", "fullscale", "singular", "refresh16", "pilots", "overshoot", "refresh8",
+         "row0_mixed", "row0_negative"]
 
 # Cases of the final revision. final_pilots sends the tones of pilots, and
 # the other base cases give the same words in both revisions, because none of
@@ -194,7 +231,7 @@ FINAL_PREFIX = "final_"
 
 
 # Seeds follow the order in which the cases were added, so a later case leaves the others unchanged.
-SEED_ORDER = CASES[:8] + FINAL_CASES + ["refresh8"]
+SEED_ORDER = CASES[:8] + FINAL_CASES + ["refresh8", "row0_mixed", "row0_negative"]
 
 
 def case_seed(name):
@@ -227,8 +264,10 @@ def output_word(output):
 def write_case(name, entry_bits, revision, out_dir, seed, prefix=""):
     rng = np.random.default_rng(seed)
     packets, options = case_packets(name, rng, entry_bits)
-    noise_power = max(p[2] for p in packets)
-    settings = settings_for(channel.noise_setting(noise_power, entry_bits), **options)
+    noise = options.pop("noise", None)
+    if noise is None:
+        noise = channel.noise_setting(max(p[2] for p in packets), entry_bits)
+    settings = settings_for(noise, **options)
     block = model.Mdet(entry_bits=entry_bits, revision=revision, settings=settings)
     records = [r for packet in packets for r in packet[0]]
     outputs = []
