@@ -241,6 +241,65 @@ Run them with ``signoff run signoff/mdet.toml --only design,bench``. A run's log
 
 The bench does not exercise the scan ports, which it holds low. It does not reach the wrap of ``PACKETS`` at 256 or the saturation of ``CLAMPS`` at 255. The final revision's cases and its twelfth run, ``traveling``, are described in :doc:`final_revision`.
 
+Other entry widths
+------------------
+
+The netlist is built at ``ENTRY_BITS`` 10, and :doc:`spec` (Memories) allows 10 to 14. ``make entry-bits`` runs the bench at 13 and 14 through ``scripts/entry_bits.py``. For each width N the script copies the RTL files of ``design.json`` into ``build/entry_bits/N/rtl`` and sets ``ENTRY_BITS`` to N in the copy of ``rtl/mdet_pkg.sv``. The copy must differ from the package in exactly that line, and the line must read N, or the width fails before its build. The model then writes every case at that width (``python3 model/gen_cases.py --entry-bits N --out build/entry_bits/N/cases``), and the bench is built with Verilator as in ``make mutant-properties``: ``--binary --timing``, the kit's SRAM models, the clock gate model of ``scripts/mutant_compare.py`` and no C++ optimization. The eleven entries of ``bench.plusargs`` run with ``+cases=`` set to those cases, and so do the two row 0 cases below.
+
+A run passes only when it prints ``BENCH PASS`` and exits with 0. A failed build or case file, a run without a verdict and a run past 600 s all count as failures. The script prints each run's verdict, with the first stream that differs in the first mismatch, and ends with ``ENTRY BITS PASS`` or ``ENTRY BITS FAIL``. The logs stand in ``build/entry_bits/N/runs/``, and you can repeat a run by hand from the project's root, for example ``build/entry_bits/14/obj/bench +test=short +cases=build/entry_bits/14/row0/row0_negative``. CI runs ``make entry-bits`` as one step.
+
+The row 0 cases make the resumed W0 sum of stream 0 end negative. Each sends one BPSK packet at N_STS 1 on 24 tones, one D-LTF symbol and one data symbol, with no pilots and no noise, and the settings ``00 00 05 04 00 40 40 40 40`` (``NOISE`` 0). The sent value is the tone's training value on the D-LTF and +1 or -1 on the data tones, both drawn from the case's seed. Only the I part of each sample is set, and antennas 2 and 3 receive zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Antenna 0
+     - Antenna 1
+     - Stream 0 at 10, 13 and 14
+   * - ``row0_mixed``
+     - 512 times the sent value
+     - -128 times the sent value
+     - (512, 0) for +1 and (-512, 0) for -1, gain 255
+   * - ``row0_negative``
+     - -512 times the sent value
+     - 0
+     - (512, 0) for +1 and (-512, 0) for -1, gain 255
+
+``model/gen_cases.py`` writes both with the other cases, and ``tests/cases`` holds them at ``ENTRY_BITS`` 10. The bench has no run that takes a case by name, so the script copies each row 0 case into a folder of its own under the file names of the ``short`` case and sends it with ``+test=short +cases=FOLDER``. That run paces the tones at the symbol rate, about 20 edges apart, with ``tout_ready`` high. The words do not depend on the pacing.
+
+``make test-entry-bits`` shows the script failing on two bad inputs. A package whose line reads ``ENTRY_BITS=10`` cannot be set, so the width fails before its build. The lane of commit 8945cf8^ (written by ``git show 8945cf8^:rtl/mdet_lane.sv`` into ``build/entry_bits/bad``) must fail all four row 0 runs with differing words. Its prefix adders are 23 bits at every width, but the resumed W0 sum above its low 12 bits needs 24 bits at 13 and 25 at 14 (the lane's accumulator width less 12), so a negative sum comes out as a large positive one. The target fails if either input passes.
+
+The table gives the runs on commit 28f3fce. The RTL columns come from ``make entry-bits ENTRY_BITS_JOBS=1``, which took 3 min 30 s on one job (each bench build about 1 min). The other columns come from ``python3 scripts/entry_bits.py 13 14 --replace FILE`` with FILE holding the lane of 8945cf8^ (1 min 48 s with ``-j 2``). The model expects (512, 0) for +1 and (-512, 0) for -1, gain 255, in both row 0 cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL at 13
+     - RTL at 14
+     - Lane of 8945cf8^ at 13
+     - Lane of 8945cf8^ at 14
+   * - ``row0_mixed``
+     - pass
+     - pass
+     - fails from word 0, stream 0 is (-1565, 0) for +1 and (1566, 0) for -1, gain 0
+     - fails from word 0, stream 0 is (-1566, 0) for +1 and (1566, 0) for -1, gain 0
+   * - ``row0_negative``
+     - pass
+     - pass
+     - fails from word 0, stream 0 is (-2048, 0) for +1 and (2047, 0) for -1, gain 0
+     - fails from word 0, stream 0 is (-2048, 0) for +1 and (2047, 0) for -1, gain 0
+   * - the eleven bench runs
+     - pass
+     - pass
+     - each fails from word 0 of its first case, at its eighth differing word
+     - each fails from word 0 of its first case, at its eighth differing word
+
+At ``ENTRY_BITS`` 10 both row 0 cases pass on the RTL and on the lane of 8945cf8^. That was a build of the bench at 10 by hand on commit 28f3fce, with each case sent by the ``short`` run as above. ``python3 scripts/entry_bits.py 11 12`` on the same commit passes all 26 runs at 11 and 12, which CI does not run.
+
+The bench is the only check at 13 and 14. Synthesis, gate-level simulation, coverage and the mutants run at 10 only. The cases at 13 and 14 come from the same seeds as at 10 and change only through the model's width, so ``fullscale`` clamps 22 builds at 13, 21 at 14 and 20 at 10. No case was searched for the limits of other words at 13 or 14, apart from the ``overshoot`` case, whose search runs at each width.
+
 Mutant survivors
 ----------------
 

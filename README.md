@@ -31,7 +31,7 @@ Closed:
 - Testbench (tb/): eleven runs, all passing, with each reset held for its own minimum length (167 ns for `rst_n`, 160 ns for `ring_rst_n`) since commit c9f60b2; `signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants` passes on commit 70dec1a with 99.9% of lines, 99.1% of branches and 96.7% of mutants, the same figures and survivors as on commit 212b994, and in CI on commit a7d5e0c with 99.9% of lines, 99.1% of branches and 29 of 30 mutants (17 of 20 in control logic) (CI runs it on every commit). The five surviving mutants are each compared with the RTL output by output at every clock edge over 50 runs (`make mutant-compare`, doc/verification.rst), with no difference.
 - The flow from synthesis to GDS and the views: floorplan, power grid, scan insertion, placement, clock tree, global and detailed routing with antenna repair, ECO, fill and GDS, and the timing views written one corner per session (flow/), run end to end in runs 011 to 013, and from a clean checkout by `make signoff` in run 017. Synthesis maps every carry of 4 bits or more as a Han-Carlson tree whose stages are kept through ABC (flow/lcu_kept.v; commit e4b6fb0 with an 8-bit bound, 25c5b7b with 4 bits), since ABC's area recovery had folded different adders into ripples in each netlist (run 029). Trial N4's figures are on the 8-bit bound; with 4 bits both levels place at -0.05 ns and the base level's global route ends at -0.158 ns (trial B7). Wire estimates use per-layer values fitted to the extraction of run 013's routed layout (scripts/fit_wire_rc.py, flow/wire_rc_fit.tcl) since commit 8f324d1. The back-end stages run at a pinned 7 threads since commit e8f196a (12 before), so that both levels fit the machine's 15 cores side by side, and synthesis writes the same netlist in every run since commit c2892b5. scripts/probes/ holds the probes behind the findings of runs 028 and 029 (ABC scripts at zero wire, the clk pin buffer test, failing-endpoint families, register moves, worst paths with each cell's place, register places); they are not part of the flow.
 - Hold and recovery in both modes at every corner, DRC, LVS, antennas, the grid and IR drop at sign-off of run 017 (worst hold +0.033 ns, fast corner).
-- Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the pins of the LEF abstract against the GDS and the routed database (scripts/check_views.py), the lockstep mutant comparison (scripts/mutant_compare.py), and the internal properties behind the surviving mutants (scripts/mutant_properties.py).
+- Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the pins of the LEF abstract against the GDS and the routed database (scripts/check_views.py), the lockstep mutant comparison (scripts/mutant_compare.py), the internal properties behind the surviving mutants (scripts/mutant_properties.py), and the bench at ENTRY_BITS 13 and 14 (scripts/entry_bits.py).
 
 Open:
 - Setup at the slow corner: -0.51 ns on 146 of 26,167 endpoints, TNS -21.7 ns, at sign-off of run 017 (runs/017_make_signoff.rst). Run 029: on the RTL and flow of a7d5e0c global route ends at -0.042 ns, TNS -0.119 ns, hold -0.246 ns (trial N4), and detailed routing (no router violations, 2 h 1 min at seven threads) gives -0.383 ns, TNS -4.70 ns, hold -0.294 ns on extracted wires, worst in lane 1's shift-amount decode; no ECO has run on it. With the 4-bit bound of commit 25c5b7b global route ends at -0.158 ns, TNS -0.608 ns, hold -0.014 ns (trial B7). Run 030 (runs/030_eco_on_routed_trials.rst): the RTL and flow of commit 65be08b, whose lanes take the shift amount from registered one-hot sources, end global route at -0.182 ns and detailed routing at -0.438 ns, TNS -4.16 ns, hold -0.163 ns (trial T1), and the first ECO round on this flow gives -0.186 ns, TNS -1.42 ns, hold +0.047 ns on its extracted wires, 0.149 ns short of its own estimate; its later rounds and a sign-off on its result have not run. The worst paths there are lane 1's error sum, built of 1x cells, and the sequencer's queue into its choice registers; the output stage's own copy of the lanes' streams (commit 472f8d5) has not been laid out. The ECO's routing on B7's database (trial B8) ran its passes on guide tiles on one thread, up to 23 minutes each, and was stopped after about 2 h 20 min with 2 violations left. T1's second ECO round was stopped in its antenna passes, which added antenna nets as they repaired them. The final level on the 4-bit bound ends global route at -0.028 ns, TNS -0.050 ns, hold +0.022 ns (trial F7) and has not been routed in detail. Run 028's G4 routed in detail (trial R1) lost 1.0 ns against its global-route estimate on one ripple that the new RTL no longer has (-1.444 ns); its ECO has not run. The final level on the new synthesis placed at -0.88 ns and reached -2.30 ns at the tree, on the output stage's scale multiplier and on narrow exponent adds in series that the 8-bit bound of the kept carries left to ABC (trial F6); with the 4-bit bound of commit 25c5b7b both levels place at -0.05 ns (trials B7, F7); the final level has not been taken through the tree or global route. The rest of this item describes the frozen RTL. The worst paths are the filter unit's exchange and lane 0's issue logic from its sequencer port copy. Nets between the two channels must pass the middle macro row through one of its gaps, and placement does not see that detour (54 nets detour by over 0.5 mm at run 017's global route). Holding the port copies at their lanes moved the crossing onto longer paths and was worse (run 018). The ECO sizes and swaps pins on the routed wires and then reroutes the moved nets, which gave back 0.51 ns of its estimated repair in run 017. It cannot buffer for setup, because buffer moves follow the global routes kept in the routed database, which no longer reach the antenna diodes (RSZ-0075, RSZ-0074). The ECO now repairs in rounds until its estimate and the routed result agree; on run 017's routes its first round gave back 0.65 ns of its estimate (-0.648 ns routed), and the rounds have not yet been seen to converge (run 023). The exchange's worst path is a 25-bit sum that ABC mapped as a 36-gate ripple, because ABC slows every path to its own 11 ns critical path through high-fanout nets (run 022); no ABC script that fixes it within the frozen outline has been found yet. All of these figures are on the frozen RTL; the RTL since the R5 change (commit 72d35ac, 87,542 logic cells at synthesis) has not been laid out.
@@ -55,7 +55,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the internal properties on the RTL and on each survivor's patch, then the flow through global placement with the flow checks, early sign-off and the floorplan targets, then the final revision's patch, bench and early checks. The steps run side by side, `JOBS` at a time (by default every core that make may use), and each step's output is printed whole when it ends. From a clean clone of commit 58c763f it took 25 minutes on three cores, against 42 minutes with the steps in a row at commit 2c2a0d0, from a clean clone of commit 0e7b5cb with an empty HOME 12 minutes on eight cores (16 passed, 0 failed), and from a clean clone of commit a7d5e0c with an empty HOME 13 minutes on eight cores (16 passed, 0 failed) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the internal properties on the RTL and on each survivor's patch, the bench at ENTRY_BITS 13 and 14, then the flow through global placement with the flow checks, early sign-off and the floorplan targets, then the final revision's patch, bench and early checks. The steps run side by side, `JOBS` at a time (by default every core that make may use), and each step's output is printed whole when it ends. From a clean clone of commit 58c763f it took 25 minutes on three cores, against 42 minutes with the steps in a row at commit 2c2a0d0, from a clean clone of commit 0e7b5cb with an empty HOME 12 minutes on eight cores (16 passed, 0 failed), and from a clean clone of commit a7d5e0c with an empty HOME 13 minutes on eight cores (16 passed, 0 failed) |
 | `make place` | synthesis, floorplan, power grid, scan and placement with timing repair, in build/flow |
 | `make finish` | clock tree, global and detailed routing, ECO, fill and GDS |
 | `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/mdet.toml` and the own checks (hours) |
@@ -65,6 +65,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 | `make mutant-compare` | the lockstep comparison of the RTL with each surviving mutant (`make test-mutant-compare` shows it failing on a mutant that changes outputs) |
 | `make mutant-properties` | the internal properties behind the surviving mutants, bound into the lanes, the sequencer and the factorization, on the RTL over the eleven bench runs and a factorization bench (about a minute) |
 | `make test-mutant-properties` | the same on a copy of the RTL with each patch in tests/mutants applied, failing unless each patch breaks its property (about 4 minutes) |
+| `make entry-bits` | the eleven bench runs and the two row 0 cases at ENTRY_BITS 13 and 14, each on a copy of the RTL whose package sets that width, with every case written by the model at that width (3 min 30 s on one job at commit 28f3fce, all 26 runs passing; `make test-entry-bits` shows it failing on a package line it cannot set and on the lane of 8945cf8^, whose prefix adders were 23 bits; see Verification, Other entry widths) |
 | `openroad -python -no_splash -exit scripts/fit_wire_rc.py ...` | fits the per-layer wire values of flow/wire_rc_fit.tcl to a routed layout's extraction (arguments in the script) |
 | `openroad -python -no_splash -exit scripts/route_detours.py build/flow/global_route.odb` | counts the nets whose global routes reach far beyond their pins, and lists the worst |
 | `python3 model/gen_cases.py` | writes the testbench cases from the reference model (`--revision final` the final revision's) |
