@@ -123,9 +123,11 @@ def overshoot_packet(rng, entry_bits, noise):
     return records, sent, noise_power
 
 
-# Row 0 cases: one BPSK packet at N_STS 1 on 24 tones without noise, in
-# which antenna a receives ROW0_GAINS[name][a] times the sent value. Stream
-# 0's filter row then holds a negative entry, where the W0 sum ends negative.
+# Each row 0 case sends one BPSK packet at N_STS 1 on 24 tones without
+# noise, and antenna a receives ROW0_GAINS[name][a] times the sent value.
+# Stream 0's filter row then holds a negative entry, so the lanes' resumed
+# W0 sum ends negative. NOISE is set to 0 directly, below the least value
+# that noise_setting gives.
 ROW0_GAINS = {
     "row0_mixed": (512, -128, 0, 0),
     "row0_negative": (-512, 0, 0, 0),
