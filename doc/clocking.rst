@@ -34,12 +34,17 @@ Each domain has its own active-low reset. It is asserted asynchronously and rele
      - Minimum low time
    * - ``rst_n``
      - the core, including its copy of the settings, which returns to the reset values of the ring map, and its uncounted status events
-     - 167 ns (20 ``clk`` periods, more than four ``ring_clk`` periods), as in :doc:`interface`
+     - four ``ring_clk`` periods less two ``clk`` periods (143.3 ns at 120 MHz, 80 ns with both clocks at 25 MHz)
    * - ``ring_rst_n``
      - the shift chain, the pending settings and the status totals
-     - 160 ns (four ``ring_clk`` periods)
+     - four ``clk`` periods less two ``ring_clk`` periods (no limit at 120 MHz, 80 ns with both clocks at 25 MHz)
 
-A reset of one domain leaves the other domain running. Each domain sees the other's reset as a level through its own ``mdet_sync``. The minimum low time makes sure that the other side sees the level before the reset ends. The ring needs at most three ``ring_clk`` edges to notice a core reset and abandon an open transfer, and the core needs at most three ``clk`` edges to notice a ring reset.
+A reset of one domain leaves the other domain running. Each domain sees the other's reset as a level through its own ``mdet_sync``. Every control register in either domain is cleared asynchronously, and the registers without a reset hold only data behind a valid flag or a handshake, so a reset needs no edge of its own clock. Its minimum length is set by the other domain alone:
+
+* The other domain sees the reset level within three of its own edges, two for the synchronizer and one for a first stage that resolves late. By the fourth edge it has dropped its side of any open transfer. After a core reset the ring drops its settings request, and after a ring reset the core drops its status request and clears its event counts.
+* The reset domain's own synchronizers stay cleared until its reset synchronizer releases, at the second of its own edges after the port rises, and first sample the crossing at the third. That is more than two of its own periods after the port rises.
+
+The fourth edge of the other domain must come before that third edge, so the reset must last longer than four periods of the other clock less two periods of its own. Otherwise the core can capture a settings request that the ring has dropped and raised again with new bytes, or the ring can add a batch that the core counted before the ring's reset. The reset level stays low for the reset plus two periods of its own clock, which also covers the commit check on the other side, because that check needs the level at the second of its edges after the reset begins. The bench holds ``rst_n`` for 167 ns and ``ring_rst_n`` for 160 ns at 120 and 25 MHz. Shorter resets and other clock ratios rest on this derivation and are not simulated.
 
 A core reset alone:
 
@@ -51,7 +56,7 @@ A ring reset alone:
 
 * returns the shift chain and the pending settings to the reset values and clears the ``PACKETS`` and ``CLAMPS`` totals;
 * leaves the core with the settings it holds. A transfer that the ring reset interrupts is discarded by the core;
-* makes the core drop the status batch it is sending and the events it has counted, because the totals restart from zero.
+* makes the core drop the status batch it is sending and the events it has counted, because the totals restart from zero. Events that occur while the core sees the ring in reset are dropped as well.
 
 After ``ring_reset_n`` has risen, the ring ignores ``ring_shift`` and ``ring_update`` for three ``ring_clk`` cycles. Counted from the rise of the ``ring_rst_n`` port, the first shift or update that takes effect is the one at the sixth rising edge of ``ring_clk``. The ring's view of the core's reset level and of the core's reload request is cleared by the ring reset and takes up to three edges to show the true state. An update in those cycles would load a wrong ``STATUS`` byte, and the pause keeps every access out of the cycles in which the ring's state is still settling.
 
@@ -74,17 +79,17 @@ The ring map, the shift and the update are defined in the interface page. At an 
      - 1 while settings are pending, a reload is asked for, or a settings transfer is open
    * - 10 (``PACKETS``)
      - 7:0
-     - packets completed since the ring's reset, modulo 256
+     - packets whose last word the demapper has taken since the ring's reset, modulo 256
    * - 11 (``CLAMPS``)
      - 7:0
-     - tones with a clamped pivot since the ring's reset, saturating at 255
+     - factorizations that clamped a pivot, in the build and in every refresh, since the ring's reset, saturating at 255
 
-The status is taken from the state just before the update's own edge, so bit 1 tells you whether the settings of your previous update had been taken by then. To check that settings have arrived, do a second update with the same bytes some time later and read bit 1 back. An update at rest takes about 7 ``ring_clk`` cycles to close its transfer.
+The status is taken from the state just before the update's own edge, so bit 1 tells you whether the settings of your previous update had been taken by then. To check that settings have arrived, do a second update with the same bytes some time later and read bit 1 back. In ``func`` an update at rest closes its transfer at the eighth ``ring_clk`` edge after the update at the latest (see `Settings transfer`_).
 
 Settings transfer
 -----------------
 
-The ring starts a transfer when settings are pending or the core asks for a reload, the ring sees the core out of reset, and no transfer is open. A transfer is open from the request until the ring sees the acknowledge fall again. The steps are:
+The ring starts a transfer when settings are pending or the core asks for a reload, the ring sees the core out of reset, and no transfer is open. A transfer is open from the request until the ring sees the acknowledge fall again. A synchronizer shows a new level after the second edge of its clock, or the third when its first stage resolves late, and a register behind it acts at the edge after that. The steps are:
 
 .. list-table::
    :header-rows: 1
@@ -103,26 +108,26 @@ The ring starts a transfer when settings are pending or the core asks for a relo
      - the pending settings are copied into the transfer register and the request rises
    * - 3
      - ``clk``
-     - 2 to 3 edges later
-     - the core sees the request, captures the transfer register into its staging register and raises the acknowledge
+     - third or fourth edge after the request rises
+     - the core captures the transfer register into its staging register and raises the acknowledge
    * - 4
      - ``clk``
      - capture + 3
      - the core commits the staging register into its settings if the ring stayed out of reset
    * - 5
      - ``ring_clk``
-     - 2 to 3 edges after the acknowledge
-     - the ring sees the acknowledge and drops the request
+     - third or fourth edge after the acknowledge rises
+     - the ring drops the request
    * - 6
      - ``clk``
-     - 2 to 3 edges later
-     - the core sees the request low and drops the acknowledge
+     - third or fourth edge after the request falls
+     - the core drops the acknowledge
    * - 7
      - ``ring_clk``
-     - 2 to 3 edges later
+     - second or third edge after the acknowledge falls
      - the ring sees the acknowledge low, and the transfer is closed
 
-From the update to the commit takes about one ``ring_clk`` period and six ``clk`` periods (about 82 ns in ``func``). The ring holds the transfer register unchanged from step 2 until step 5, so the core samples it only while it is stable. The settings reach the lanes at the next packet, when its first tone leaves the tone buffer.
+From the update to the commit takes at most one ``ring_clk`` period and seven ``clk`` periods (98.3 ns in ``func``), and one ``clk`` period less when the request's first stage resolves at once. In ``func`` each step on ``clk`` ends within four ``clk`` periods, before the next ``ring_clk`` edge, so the transfer closes at the sixth ``ring_clk`` edge after the update, or the eighth at the latest when the ring's two first stages resolve late. In RTL simulation no stage resolves late: a probe on the handshake in the bench's ``ring`` run (commit 8945cf8) gave 82.3 to 90.0 ns to the commit and the close at the sixth edge for all 38 updates made at rest. The ring holds the transfer register unchanged from step 2 until step 5, so the core samples it only while it is stable. The settings reach the lanes at the next packet, when its first tone leaves the tone buffer.
 
 Staging and commit
 ~~~~~~~~~~~~~~~~~~

@@ -186,8 +186,8 @@ The last column names the test or run that covers each finding. Closed means tha
    * - S11
      - The reset minimum was given as 160 ns and as 20 ``clk`` periods, which is 167 ns.
      - low
-     - One figure, 167 ns.
-     - bench runs ``core_reset`` and ``both_resets`` at that length
+     - One rule for each reset, derived in :doc:`clocking` from the synchronizers: four ``ring_clk`` periods less two ``clk`` periods for ``rst_n``, 143.3 ns at 120 MHz.
+     - bench runs ``core_reset`` and ``both_resets`` at 167 ns, above the minimum, which is therefore not simulated
      - open
    * - S12
      - The reciprocal's error is 2.42 LSB, not 2.4, and its result reaches 2^15.
@@ -240,8 +240,8 @@ The last column names the test or run that covers each finding. Closed means tha
    * - P3
      - A rebuilt tone needs 32 refresh cycles, not 30, so M = 8 runs at full load and misses deadlines at N_ST 24 to 29.
      - high
-     - MDET uses M = 16 below 32 tones, in the RTL and the model. The budget now reads 32 cycles.
-     - none in the bench, which has no packet below 56 tones; scratch runs at 26 and 30 tones with random gaps matched the model
+     - MDET uses M = 16 below 32 tones, in the RTL and the model. The budget now reads 32 cycles. M = 8 at full load still misses at N_ST of 33 to 36 when data tones arrive at the arrival rule's rate (up to 50 cycles for a tone whose rebuilt row is late, for example at N_ST 34 with two streams), and the specification and the interface state it.
+     - none in the bench, which has no packet below 56 tones; scratch runs at 26 and 30 tones with random gaps matched the model, and scratch runs at 30 to 40 tones at the arrival rule's rate (commit 8945cf8) show the misses at 33 to 36
      - open
    * - P4
      - A tone waiting for the spacing rule loses its take when a later tone arrives, and leaves after 24 cycles with the buffer empty at its input.
@@ -270,7 +270,7 @@ The last column names the test or run that covers each finding. Closed means tha
    * - P8
      - The arrival rule, per-tone refresh readiness and ``tout_ready`` high narrow the requirement's condition. Tones every 12 cycles leave after 15, 19 and 23 cycles from the eighth on.
      - medium
-     - The condition is kept as the requirement gives it. The specification and the interface list the misses with their numbers (14, 18 and 22 from the eighth tone, growing by 4), and the input rule as a description of the input that meets the limit.
+     - The condition is kept as the requirement gives it. The specification and the interface list the misses with their numbers (14, 18 and 22 for the eighth to tenth tones, then 50 for the eleventh, which comes in behind the tenth, and 4 more for each later tone), and the input rule as a description of the input that meets the limit.
      - none in the bench
      - open
    * - P9

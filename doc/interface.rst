@@ -27,7 +27,7 @@ Clocks and resets
 
 Every input is sampled and every output launched on the rising edge of its clock. The ``tin_`` and ``tout_`` ports belong to ``clk``, the ``ring_`` ports to ``ring_clk``.
 
-Each reset clears only its own domain. The other domain goes on running and sees the reset as a synchronized level.
+Each reset clears only its own domain. The other domain goes on running and sees the reset as a synchronized level. The minimum low times below are derived in :doc:`clocking`.
 
 .. list-table:: Reset lengths
    :header-rows: 1
@@ -36,11 +36,11 @@ Each reset clears only its own domain. The other domain goes on running and sees
      - Minimum low time
      - Reason
    * - ``rst_n``
-     - 167 ns (20 ``clk`` periods, more than four ``ring_clk`` periods)
-     - the ring must see the core's reset level through its two-stage synchronizer and abandon an open transfer before the core leaves reset
+     - four ``ring_clk`` periods less two ``clk`` periods (143.3 ns at 120 MHz, 80 ns with both clocks at 25 MHz)
+     - the ring must see the core's reset level through its two-stage synchronizer and drop an open settings request before the core's synchronizers sample it again
    * - ``ring_rst_n``
-     - 160 ns (four ``ring_clk`` periods)
-     - the core must see the ring's reset level through its two-stage synchronizer and discard a capture in progress
+     - four ``clk`` periods less two ``ring_clk`` periods (no limit at 120 MHz, 80 ns with both clocks at 25 MHz)
+     - the core must see the ring's reset level through its two-stage synchronizer, discard a capture in progress and clear its status request before the ring's synchronizers sample it again
 
 Both resets may be asserted together, in any order and at any time, including during a tone or ring transfer. After ``rst_n`` rises the core takes two ``clk`` edges to leave reset. After ``ring_rst_n`` rises the ring takes two ``ring_clk`` edges to leave reset and then ignores shift and update for three more cycles, so the first edge of ``ring_clk`` at which a shift or an update takes effect is the sixth after ``ring_rst_n`` rises.
 
@@ -99,7 +99,7 @@ A packet is a run of symbols that starts with a tone marked ``tin_first`` and en
 ``tin_ready`` is low:
 
 * while the core is in reset, and until the first configuration after the core's reset has been taken (see `Register ring`_);
-* while the tone buffer holds 512 tones that are waiting for equalization.
+* while 512 tones are waiting for equalization, the one in the input register included.
 
 Equalized output
 ----------------
@@ -136,7 +136,7 @@ MDET sends one word for every data tone, in the order the tones came in, and non
 
 The stream values are two's complement with 9 fractional bits, so a 64-QAM point of unit average energy at 7/sqrt(42) is 0x229 (553) after an ideal channel with ``NOISE`` at zero. The gain is an unsigned fraction in 1/256 steps. It is the bias of the stream's filter on that tone, (W H)_kk, for the filter W as stored, which approximates the reliability 1 - sigma^2 (G^-1)_kk where G is the tone's regularized Gram matrix. It is zero on a tone whose factorization had to clamp a pivot.
 
-``tout_ready`` may stay low for any time. The buffer then fills, and ``tin_ready`` falls once it holds 512 tones. No tone is lost or reordered.
+``tout_ready`` may stay low for any time. The buffer then fills, and ``tin_ready`` falls once 512 tones are waiting. No tone is lost or reordered.
 
 Tone output timing
 ^^^^^^^^^^^^^^^^^^
@@ -145,10 +145,10 @@ A data tone whose filters are ready and that finds no other tone waiting in the 
 
 * the cycle after its input edge comes one to three cycles after the previous tone was taken into the lanes, and it then comes out 13, 12 or 11 cycles after its input, so a second tone sent one to three cycles after a tone that found the lanes free comes out within 13 cycles;
 * two tones are already equalized ahead of the lanes' other work, and it then waits for that work to reach the next tone, up to 25 cycles after its input;
-* tones keep arriving faster than one every 16 cycles, for example one every 12 cycles, and from the eighth such tone on the latency grows by 4 cycles a tone (14, 18 and 22 for the eighth to tenth);
+* tones keep arriving faster than one every 16 cycles, for example one every 12 cycles, and the eighth to tenth such tones then come out 14, 18 and 22 cycles after their input. The eleventh finds the tenth still waiting in the buffer and comes out 50 cycles after its input, and each later tone 4 cycles more;
 * ``tout_ready`` is low while earlier words wait, and the word then waits for them.
 
-Every tone comes out within 13 cycles if tones arrive at least two cycles apart, no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both, and ``tout_ready`` takes every word when it is offered. Tones spread over the symbol time keep to this. A tone that arrives while the buffer holds others, or before its filter has been built or rebuilt, waits in the buffer for its turn at 16 cycles a tone.
+Every tone comes out within 13 cycles if tones arrive at least two cycles apart, no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both, and ``tout_ready`` takes every word when it is offered, except at N_ST of 33 to 36 with ``REFRESH`` 0, where a tone can wait for its rebuilt filter. Tones spread over the symbol time keep to this. A tone that arrives while the buffer holds others, or before its filter has been built or rebuilt, waits in the buffer for its turn at 16 cycles a tone.
 
 Register ring
 -------------
@@ -253,12 +253,12 @@ An edge with both high shifts and ignores the update. Bytes 0 to 8 of the chain 
      - ``PACKETS``
      - 7:0
      - 0
-     - packets completed since the ring's reset, modulo 256
+     - packets whose last word the demapper has taken since the ring's reset, modulo 256
    * - 11
      - ``CLAMPS``
      - 7:0
      - 0
-     - tones whose factorization clamped a pivot since the ring's reset, saturating at 255
+     - factorizations that clamped a pivot, in the build and in every refresh, since the ring's reset, saturating at 255
 
 The shift chain, the pending settings and the status counters are cleared by ``ring_rst_n`` to the values in the table. The core holds its own copy of the settings, which ``rst_n`` sets to the same values.
 
@@ -305,7 +305,7 @@ Where requests meet
    * - A new packet's first tone arrives while the buffer still holds data tones of the previous packet
      - The new packet's tones wait in the buffer behind them. Tones leave the buffer in order, so the previous packet is equalized and sent in full first. The new packet takes the settings that the core holds when its first tone leaves the buffer.
    * - ``tout_ready`` held low
-     - Equalized tones wait in the output stage, then in the buffer. ``tin_ready`` falls when 512 tones are waiting and rises again one cycle after a tone leaves the buffer.
+     - Equalized tones wait in the output stage, then in the buffer. ``tin_ready`` falls when 512 tones are waiting, the one in the input register included, and rises again one cycle after the lanes take a tone.
    * - ``ring_update`` while settings are still pending or a transfer is open
      - The new bytes replace the pending settings, so the latest update wins. An open transfer completes with the bytes it started with, and the new ones follow in the next transfer.
    * - ``ring_update`` while the core is in reset

@@ -86,7 +86,7 @@ Filter build
 
 After the last D-LTF tone, the filters of all tones are built in tone order. Each lane forms the ten products conj(H[i][j]) H[i][m] of its own row (j <= m), one per cycle. The filter unit sums them over the lanes into the Gram matrix, adds the noise variance to the diagonal, normalizes, and factors G = L D L^H with one shared reciprocal for the four pivots. A pivot below the floor is clamped to it, so a near-singular channel gives a finite filter, and every gain of that tone is set to zero. The filter unit forms U = L^-1 and hands U, the four reciprocals and their shifts to the lanes. Lane *i* computes column *i* of W = G^-1 H^H = U^H D^-1 U conj(h_i) from its own H row in 16 cycles (6 for U conj(h_i), 4 for D^-1, 6 for U^H), and 4 more cycles give its terms W[k][i] H[i][k] of the diagonal of W H. The filter unit transposes the columns so that lane *k* receives and writes row *k*, and sums the diagonal terms into the stream gains. In exact arithmetic the diagonal of W H equals 1 - sigma^2 (G^-1)_kk, the reliability of stream *k*. The gain is taken from the filter as stored, so it is the bias that the demapper actually sees. On badly conditioned tones the rounding of W moves it away from the exact reliability (over 3,000 random four-stream tones at 30 dB and B = 10: 2.2 steps of 1/256 rms, 5% of the gains more than 4 steps off, 41 at most).
 
-The filter unit accepts a tone every 36 cycles, so the 242 filters of an 8 MHz packet are ready 8,712 cycles plus the pipeline's latency after the last D-LTF tone, against the 9,600 cycles of two symbol times. Data tones that arrive meanwhile wait in the tone buffer, and equalization of the packet starts once every filter is ready.
+The filter unit accepts a tone every 36 cycles. The first row is written 108 cycles after the build starts: 12 for the tone's three Gram units, 48 from the last of them to U (40 of them in the filter unit), 32 for its five W column units, which alternate with the next tone's Gram units, and 16 through the exchange to the row's second half. Each later row follows 36 cycles after the one before, so the last row is written 36 N_ST + 72 cycles after the build starts. The build starts 8 cycles after the input edge of the last D-LTF tone when that tone finds the estimator free, so the 242 filters of an 8 MHz packet are ready 8,792 cycles after that edge, against the 9,600 cycles of two symbol times. On commit 8945cf8 the builds of the bench's ``workload`` run (242 tones) and ``streams`` run (56 and 114 tones) end exactly 36 N_ST + 72 cycles after they start, and ``workload`` prints ``filter_ready_cycles`` 8,803, which adds the 11 edges from the last row to the transfer of the first word. Data tones that arrive meanwhile wait in the tone buffer, and equalization of the packet starts once every filter is ready.
 
 Data symbols and the slot
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -213,7 +213,7 @@ In data symbol *s* (counted from 0 at the packet's first data symbol), the tones
 
 A rebuilt tone's refresh must finish within N_ST - 2 slots of its update. The deadline is one slot shorter when tone *r* of the next symbol is taken as the only tone ahead of its slot, and two slots shorter when it is taken as the second. A rebuilt row counts as written when its second half is. Until then the sequencer does not take its tone from the buffer, whether at a slot start or during a slot, and while that tone waits at the buffer's head the sequencer starts slots that only refresh, as after a packet, so the row is always written. Results therefore never depend on the timing. A missed deadline costs only throughput and the waiting tone's latency.
 
-A rebuilt tone needs eight refresh units, 32 multiplier cycles: three units for its 10 Gram products and five for its 16 W column steps and 4 gain terms. With one unit a slot, M = 16 gives a rebuilt tone 64 cycles on average, and M = 8 gives it exactly the 32 it needs, with no unit to spare. At N_ST of 24 to 29 and M = 8, the symbols in which one tone more than N_ST/8 is rebuilt then miss deadlines (the design review counted misses with tones sent back to back at every N_ST from 24 to 29, and at 26 and 27 with tones spread over the symbol). The review counted no miss at N_ST of 30 or more with M = 8, nor at any N_ST with M = 16, and MDET uses M = 16 below 32, so the deadline holds at every N_ST that the interface allows. The last data symbol of a packet is refreshed like the others, in the refresh-only slots after the packet, and its filters are not used.
+A rebuilt tone needs eight refresh units, 32 multiplier cycles: three units for its 10 Gram products and five for its 16 W column steps and 4 gain terms. With one unit a slot, M = 16 gives a rebuilt tone 64 cycles on average, and M = 8 gives it exactly the 32 it needs, with no unit to spare. At N_ST of 24 to 29 and M = 8, the symbols in which one tone more than N_ST/8 is rebuilt then miss deadlines (the design review counted misses with tones sent back to back at every N_ST from 24 to 29, and at 26 and 27 with tones spread over the symbol). The review counted no miss at N_ST of 30 or more with M = 8 in either pattern, nor at any N_ST with M = 16, and MDET uses M = 16 below 32. With M = 8 the deadline can also be missed at N_ST of 33 to 36 when tones arrive at the arrival rule's rate (see `Latency`_), and the tone then comes out up to 50 cycles after its input. On commit 8945cf8, packets of two 16-QAM streams and 20 data symbols, with the data held back until the filters were built and then each data tone sent at the earliest edge the rule allows, gave 4, 304, 277 and 2 words over 13 cycles at N_ST 33 to 36 (50 cycles at worst, at 34 and 35) and none at 30, 32, 37 and 40. These cases and their pacing ran in a scratch copy of the bench and are not kept. The last data symbol of a packet is refreshed like the others, in the refresh-only slots after the packet, and its filters are not used.
 
 Output
 ^^^^^^
@@ -294,7 +294,7 @@ All arithmetic is on two's complement integers. rnd(v, s) adds 2^(s-1) and shift
 
 W_SCALE is 4, so a W entry holds 2^(B+4) times the filter in streams per input LSB. The pivot floor of 128 is 2^-10 of the largest normalized Gram diagonal. A tone on which the weakest stream is more than about 30 dB below the strongest therefore clamps and is sent with zero gains, as an erasure, even where the channel is not near-singular. In 20,000 random 4x4 channels this is 0.12% of the tones at 30 dB SNR and 0.77% at 42 dB. MU values outside 2 to 12 act as 12. W is scaled to the input LSB, so the input level must stay near its nominal 512 LSB rms per antenna: with four streams at 30 dB, W saturates on 0.2% of the tones at nominal level, 1.2% at 6 dB below and 4.8% at 12 dB below. The headroom c moves the lanes' v terms up on tones with a weak pivot or a low level, so they keep their 14 bits. NOISE counts 16 squared input LSBs at every B, so at B = 10 the highest settable SNR at nominal level is 42 dB.
 
-The reciprocal normalizes its input to m' in [1, 2), takes the segment from the two bits below the leading one and a 15-bit position t within the segment, and evaluates c3, then c2 + rnd(acc t, 15), c1 + rnd(acc t, 15) and c0 + rnd(acc t, 15). The coefficients are a cubic minimax fit of 1/m' on each quarter of [1, 2), found by the Remez exchange in ``model/gen_recip.py`` and rounded to 16 fractional bits. This follows the Horner-form polynomial approximation of the reference thesis (Benbouchama, "Contribution à l'implémentation des réseaux de neurones artificiels sur hardware reconfigurable FPGA", section II.2.2 d). Its error is at most 2.42 LSB of the result over every input, and the result lies in [2^15, 2^16 - 1].
+The reciprocal normalizes its input to m' in [1, 2), takes the segment from the two bits below the leading one and a 15-bit position t within the segment, and evaluates c3, then c2 + rnd(acc t, 15), c1 + rnd(acc t, 15) and c0 + rnd(acc t, 15). The coefficients are a cubic minimax fit of 1/m' on each quarter of [1, 2), found by the Remez exchange in ``model/gen_recip.py`` and rounded to 16 fractional bits. This follows the Horner-form polynomial approximation of the reference thesis (Benbouchama, "Contribution à l'implémentation des réseaux de neurones artificiels sur hardware reconfigurable FPGA", section II.2.2 d). Its error against 1/D is at most 2.421 LSB of the result over every pivot from 128 to 2^18 - 1, reached at pivot 20,011, and the result lies in [2^15, 2^16 - 1].
 
 .. list-table:: Reciprocal coefficients (16 fractional bits)
    :header-rows: 1
@@ -384,7 +384,7 @@ A tone equalized during a slot holds that slot for exactly its four multiplier c
 Latency
 ^^^^^^^
 
-Latency is counted from the edge at which ``tin_valid`` and ``tin_ready`` are both high to the edge after which ``tout_valid`` shows that tone, with the filters ready and the buffer empty. The buffer is empty when it holds no other tone at that edge.
+Latency is counted from the edge at which ``tin_valid`` and ``tin_ready`` are both high to the edge after which ``tout_valid`` shows that tone, with the filters ready and the buffer empty. The buffer is empty when it holds no other tone at that edge, and a tone taken into the lanes at that edge does not count.
 
 .. list-table::
    :header-rows: 1
@@ -445,14 +445,14 @@ The limit is missed in the cases below, all with the filters ready and the buffe
    * - A tone arrives while two tones are equalized ahead of their slots, such as the fourth of four tones with input edges 0, 4, 8 and 9 that arrive while no other tone waits.
      - up to 25
      - The tone waits for the running slot to end and is taken at the start of the next. The second tone ahead is taken at slot cycle 4 or later, so the tone waits at most 15 cycles after its input edge.
-   * - Tones arrive faster than one every 16 cycles for a while, each finding the buffer empty, such as one tone every 12 cycles.
-     - 14, 18 and 22 for the eighth to tenth tones, then growing by 4 a tone
-     - The lanes need 16 cycles for every tone. Each tone taken ahead adds four cycles to the running slot, so two tones are soon equalized ahead and each later tone waits longer than the one before.
+   * - Tones arrive faster than one every 16 cycles for a while, such as one tone every 12 cycles while ``tout_ready`` stays high.
+     - 14, 18 and 22 for the eighth to tenth tones, then 50 for the eleventh, which finds the tenth still waiting, and 4 more for each later tone
+     - The lanes need 16 cycles for every tone. Each tone taken ahead adds four cycles to the running slot, so two tones are soon equalized ahead and each later tone waits longer than the one before. The tenth still waits in the buffer at the eleventh's input edge, so the eleventh and every later tone come in behind another tone and are taken only at slot starts. The limit does not apply to them. On commit 8945cf8 a scratch copy of the ``latency`` run with its bursts set to 14 tones 12 edges apart (``fullscale`` case, 56 tones) gave 10 seven times, then 14, 18, 22, 50, 54, 58 and 62.
    * - ``tout_ready`` stays low while words are waiting.
      - grows by the cycles that ``tout_ready`` is low
      - A word is shown only after the words before it have been taken.
 
-Two tones ahead is the depth that keeps every pair of tones within the limit. A deeper queue only moves the miss to a later tone, because tones that keep coming faster than 16 cycles a tone always overtake the lanes. Every tone stays within 13 cycles if tones arrive at least two cycles apart and no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both. Tones spread over the symbol time, as the interface asks, keep to it. This rule describes the input that meets the limit and does not narrow it.
+Two tones ahead is the depth that keeps every pair of tones within the limit. A deeper queue only moves the miss to a later tone, because tones that keep coming faster than 16 cycles a tone always overtake the lanes. Every tone stays within 13 cycles if tones arrive at least two cycles apart and no span of L cycles between two input edges holds more than 2 + L/16 tones, counting both, except at N_ST of 33 to 36 with M = 8, where a tone can wait for its rebuilt row (see `Refresh`_). Tones spread over the symbol time, as the interface asks, keep to it. This rule describes the input that meets the limit and does not narrow it.
 
 Equalization during a slot adds registers to every lane: the equalization accumulator (two components of 35 bits at ``ENTRY_BITS`` 10), the update register (four entries, 80 bits), two more sample entries (48 bits) and the word's gain (8 bits). The sequencer adds the decision queue (three entries of four decisions, 288 bits), the entries of the two tones ahead and of the two equalizations in flight (about 50 bits), and the take counter with its copies in the four lane ports. The output stage loses its input register (171 bits). Synthesis gives 87,542 logic cells against 84,596 before the change, 3.5% more, about 900 cells more than the estimate of the registers and their multiplexers. The outline stays as frozen, so the utilization rises from 47.9% by about the same share, to about 49.6%, which the floorplan check measures at the next placement. The accumulator's start still chooses among the initial value, the running sum and the slot accumulator, with the choice made from registers, so the accumulator path gets no added level. The take decision gains terms from registers (the tones ahead, the take counter and the head tone's flag), and it already drives the W address through the bypass, so that path must be checked again after placement.
 
