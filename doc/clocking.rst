@@ -34,17 +34,17 @@ Each domain has its own active-low reset. It is asserted asynchronously and rele
      - Minimum low time
    * - ``rst_n``
      - the core, including its copy of the settings, which returns to the reset values of the ring map, and its uncounted status events
-     - four ``ring_clk`` periods less two ``clk`` periods (143.3 ns at 120 MHz, 80 ns with both clocks at 25 MHz)
+     - more than four ``ring_clk`` periods (167 ns in ``func``)
    * - ``ring_rst_n``
      - the shift chain, the pending settings and the status totals
-     - four ``clk`` periods less two ``ring_clk`` periods (no limit at 120 MHz, 80 ns with both clocks at 25 MHz)
+     - four ``ring_clk`` periods or four ``clk`` periods, whichever is longer (160 ns in ``func``)
 
 A reset of one domain leaves the other domain running. Each domain sees the other's reset as a level through its own ``mdet_sync``. Every control register in either domain is cleared asynchronously, and the registers without a reset hold only data behind a valid flag or a handshake, so a reset needs no edge of its own clock. Its minimum length is set by the other domain alone:
 
 * The other domain sees the reset level within three of its own edges, two for the synchronizer and one for a first stage that resolves late. By the fourth edge it has dropped its side of any open transfer. After a core reset the ring drops its settings request, and after a ring reset the core drops its status request and clears its event counts.
 * The reset domain's own synchronizers stay cleared until its reset synchronizer releases, at the second of its own edges after the port rises, and first sample the crossing at the third. That is more than two of its own periods after the port rises.
 
-The fourth edge of the other domain must come before that third edge, so the reset must last longer than four periods of the other clock less two periods of its own. Otherwise the core can capture a settings request that the ring has dropped and raised again with new bytes, or the ring can add a batch that the core counted before the ring's reset. The reset level stays low for the reset plus two periods of its own clock, which also covers the commit check on the other side, because that check needs the level at the second of its edges after the reset begins. The bench holds ``rst_n`` for 167 ns and ``ring_rst_n`` for 160 ns at 120 and 25 MHz. Shorter resets and other clock ratios rest on this derivation and are not simulated.
+The fourth edge of the other domain must come before that third edge, so the reset must last longer than four periods of the other clock less two periods of its own. Otherwise the core can capture a settings request that the ring has dropped and raised again with new bytes, or the ring can add a batch that the core counted before the ring's reset. The reset level stays low for the reset plus two periods of its own clock, which also covers the commit check on the other side, because that check needs the level at the second of its edges after the reset begins. The minimums in the table are longer than that at every ratio of the two clocks. The bench holds each reset for its minimum at 120 and 25 MHz, 167 ns for ``rst_n`` and 160 ns for ``ring_rst_n``. Other clock ratios rest on this derivation and are not simulated.
 
 A core reset alone:
 

@@ -186,8 +186,8 @@ The last column names the test or run that covers each finding. Closed means tha
    * - S11
      - The reset minimum was given as 160 ns and as 20 ``clk`` periods, which is 167 ns.
      - low
-     - One rule for each reset, derived in :doc:`clocking` from the synchronizers: four ``ring_clk`` periods less two ``clk`` periods for ``rst_n``, 143.3 ns at 120 MHz.
-     - bench runs ``core_reset`` and ``both_resets`` at 167 ns, above the minimum, which is therefore not simulated
+     - One rule for each reset in periods of both clocks, longer than the synchronizers need at every clock ratio (:doc:`clocking`): 167 ns for ``rst_n`` and 160 ns for ``ring_rst_n`` in ``func``.
+     - bench runs ``core_reset``, ``ring_reset`` and ``both_resets`` at those lengths
      - open
    * - S12
      - The reciprocal's error is 2.42 LSB, not 2.4, and its result reaches 2^15.

@@ -189,10 +189,10 @@ Each reset is active low, asserted asynchronously and released through a two-sta
      - Minimum low time
    * - ``rst_n``
      - ``clk``
-     - four ``ring_clk`` periods less two ``clk`` periods (143.3 ns at 120 MHz)
+     - more than four ``ring_clk`` periods (167 ns in ``func``)
    * - ``ring_rst_n``
      - ``ring_clk``
-     - four ``clk`` periods less two ``ring_clk`` periods (no limit at 120 MHz)
+     - four ``ring_clk`` periods or four ``clk`` periods, whichever is longer (160 ns in ``func``)
 
 Both resets may be asserted together, in any order. The core leaves reset two ``clk`` edges after ``rst_n`` rises. The ring takes its first shift or update at the sixth ``ring_clk`` edge after ``ring_rst_n`` rises.
 

@@ -36,10 +36,10 @@ Each reset clears only its own domain. The other domain goes on running and sees
      - Minimum low time
      - Reason
    * - ``rst_n``
-     - four ``ring_clk`` periods less two ``clk`` periods (143.3 ns at 120 MHz, 80 ns with both clocks at 25 MHz)
+     - more than four ``ring_clk`` periods (167 ns in ``func``)
      - the ring must see the core's reset level through its two-stage synchronizer and drop an open settings request before the core's synchronizers sample it again
    * - ``ring_rst_n``
-     - four ``clk`` periods less two ``ring_clk`` periods (no limit at 120 MHz, 80 ns with both clocks at 25 MHz)
+     - four ``ring_clk`` periods or four ``clk`` periods, whichever is longer (160 ns in ``func``)
      - the core must see the ring's reset level through its two-stage synchronizer, discard a capture in progress and clear its status request before the ring's synchronizers sample it again
 
 Both resets may be asserted together, in any order and at any time, including during a tone or ring transfer. After ``rst_n`` rises the core takes two ``clk`` edges to leave reset. After ``ring_rst_n`` rises the ring takes two ``ring_clk`` edges to leave reset and then ignores shift and update for three more cycles, so the first edge of ``ring_clk`` at which a shift or an update takes effect is the sixth after ``ring_rst_n`` rises.

@@ -6,7 +6,7 @@ The top-level testbench ``tb/mdet_tb.sv`` (module ``mdet_tb``) holds one ``mdet`
 Clocks and resets
 -----------------
 
-``clk`` runs at the period given by the plusarg ``+period_ns`` (8.333 ns when it is absent). ``ring_clk`` runs at 40 ns with a phase offset, so the two clocks drift against each other as they would on the chip. Every run starts by asserting ``rst_n`` and ``ring_rst_n`` together for 167 ns. The reset runs below hold ``rst_n`` for 167 ns and ``ring_rst_n`` for 160 ns, which is longer than the minimums of :doc:`interface` at these clocks (143.3 ns, and none for ``ring_rst_n``). The checks are armed only after that reset, so a random start state (``+verilator+rand+reset+2``) is never judged.
+``clk`` runs at the period given by the plusarg ``+period_ns`` (8.333 ns when it is absent). ``ring_clk`` runs at 40 ns with a phase offset, so the two clocks drift against each other as they would on the chip. Every run starts by asserting ``rst_n`` and ``ring_rst_n`` together for 167 ns. The reset runs below hold ``rst_n`` for 167 ns and ``ring_rst_n`` for 160 ns, the minimums of :doc:`interface` at these clocks. The checks are armed only after that reset, so a random start state (``+verilator+rand+reset+2``) is never judged.
 
 The bench changes its inputs at the falling edge of each clock and samples the outputs at the rising edge, before the design's own registers update. It numbers the rising edges of ``clk``, and the figures below are counted in those edges.
 
@@ -102,7 +102,7 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - ``ring_rst_n`` alone for 160 ns at 60 offsets after a ring update, while the first packet runs, each followed by a read at the first edge allowed. The second packet is sent without rewriting the settings and must match, so the core kept its settings through every ring reset.
    * - ``both_resets``
      - ``fullscale``
-     - Starts from a random state. Both resets at the bench's lengths (167 ns for ``rst_n``, 160 ns for ``ring_rst_n``), in random order and overlap, in mid-packet and at 60 offsets after a ring update. After each, the ring reads its reset values and ``tin_ready`` rises. The case then runs with its settings written again.
+     - Starts from a random state. Both resets at their minimum lengths (167 ns for ``rst_n``, 160 ns for ``ring_rst_n``), in random order and overlap, in mid-packet and at 60 offsets after a ring update. After each, the ring reads its reset values and ``tin_ready`` rises. The case then runs with its settings written again.
    * - ``ring``
      - ``singular``, ``fullscale``
      - Random settings written and read back with ``STATUS``, three updates in consecutive cycles (``STATUS`` bit 1 set), an edge with both ``ring_shift`` and ``ring_update`` (a shift only), an update during a core reset followed by twelve more shifts (the update's bytes must reach the core), and an update at 25 offsets across the reload transfer after a core reset. Checks ``PACKETS`` and ``CLAMPS``.
