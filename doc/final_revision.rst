@@ -221,7 +221,7 @@ Pilot tracking changes 7 of the 224 words of ``final_pilots`` and 51 of the 1,35
      - 16
    * - ``latency_cycles``
      - 13
-     - 13
+     - 25, missed, as in the base revision (RTL of commit 8945cf8, ``signoff run signoff/mdet_final.toml --only design,bench,goals``)
    * - ``filter_ready_cycles``
      - 9,600
      - 8,803

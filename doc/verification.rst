@@ -84,7 +84,7 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - Four streams of 64-QAM on 242 tones, 4 D-LTFs and 16 data symbols. The D-LTF tones arrive 8 edges apart, and the data symbols with ``tin_valid`` always high, so the buffer stays full and the output runs at the slot rate. ``tout_ready`` is always high. Prints ``cycles_per_tone`` and ``filter_ready_cycles``, and its activity gives the power figure. Checks that no slot is held by a take while tones wait (see below).
    * - ``latency``
      - ``fullscale``
-     - Sends the D-LTFs and the first data tone and waits for its word, so the filters are ready. Spaced tones then go in a random 64 to 127 edges after the previous word was taken, so each finds the buffer empty and starts a slot. In three rounds every spaced tone is followed by a second tone exactly 1 to 16 edges later, each offset once a round in random order, and the last 15 tones go in spaced alone. Prints the latencies of the spaced tones and, for each offset, of the second tones, lists each spaced tone that took longer than the shortest, and prints ``latency_cycles``, the largest latency over all these tones. The case is then sent again, and after its first word two rounds of twelve bursts go in, 3, 4 and 5 tones at spacings of 2, 3, 4 and 5 edges in random order, each burst a random 64 to 127 edges after the previous word, with the last 15 tones spaced alone. Every tone of both packets is checked against the slot schedule (see below), and the run fails at its end if any tone missed.
+     - Sends the D-LTFs and the first data tone and waits for its word, so the filters are ready. Spaced tones then go in a random 64 to 127 edges after the previous word was taken, so each finds the buffer empty and starts a slot. In three rounds every spaced tone is followed by a second tone exactly 1 to 16 edges later, each offset once a round in random order, and the last 15 tones go in spaced alone. Prints the latencies of the spaced tones and, for each offset, of the second tones, and lists each spaced tone that took longer than the shortest. The case is then sent again, and after its first word two rounds of twelve bursts go in, 3, 4 and 5 tones at spacings of 2, 3, 4 and 5 edges in random order, each burst a random 64 to 127 edges after the previous word, with the last 15 tones spaced alone. Every tone of both packets is checked against the slot schedule (see below). The run then prints ``latency_cycles`` over the tones of both packets that found the buffer empty, and fails if any tone missed the schedule.
    * - ``streams``
      - ``streams``
      - Packets with N_STS 4, 1, 2 and 3 in a row on 56 and 114 tones, sent with ``tin_valid`` always high, so each packet waits in the buffer behind the one before. Checks ``PACKETS``.
@@ -163,10 +163,12 @@ Figures
      - 9,600
    * - ``latency_cycles``
      - ``latency``
-     - the first edge at which ``tout_valid`` is high for a tone's word, less the edge of its input transfer, less one, taken as the largest over the spaced and the second tones of the first packet, without the bursts
+     - the first edge at which ``tout_valid`` is high for a tone's word, less the edge of its input transfer, less one, taken as the largest over every data tone of both packets that went in after its packet's first word and found the buffer empty, the bursts included
      - 13
 
 The latency counts the input transfer edge as edge 0 and gives the number of the edge after which ``tout_valid`` is high, which is one less than the first edge at which the demapper could take the word. A design whose output register drives ``tout_`` after edge 11 prints 11.
+
+A tone found the buffer empty when the tone before it had left the buffer at or before the tone's own input edge, since a tone taken into the lanes at that edge no longer waits there. The ports do not show a take, so the bench places each take 10 edges before its word is first offered. That is the pipeline of the specification's Latency section, and it holds while ``tout_ready`` stays high, as it does throughout the run. For each packet the run prints how many tones found the buffer empty and the worst of them.
 
 The latency limit applies to every tone that finds the filters ready and the buffer empty, including a tone that arrives while a slot is running. The lanes equalize such a tone at once and hold the running slot for the four cycles it takes, so only the four-cycle spacing between takes delays it. On the RTL of commit 86ba6a0 all 63 spaced tones take 10 cycles, and each offset gave the same latency in all three rounds:
 
@@ -184,7 +186,7 @@ The latency limit applies to every tone that finds the filters ready and the buf
      - 11
      - 10
 
-The run prints ``latency_cycles`` 13, which meets its limit, but the run fails on one burst tone (below), and the sign-off tool reads no figure from a failed run. The previous RTL, which did not interrupt a slot, gave 26 cycles at worst. The ``latency_pair`` run gives 10 cycles for the first tone of every pair and 13, 12, 11 and 10 for the second at spacings 1 to 4, the same in all four rounds and for the seeds 11 to 13.
+On the RTL of commit 8945cf8 the run prints ``latency_cycles`` 25 against the limit of 13 (``signoff run signoff/mdet.toml --only design,bench,goals``), so the goal fails and stands open in the sign-off tool's pending list. In that run the goals check also reports an error for ``die_area_um2``, which has no figure without a layout. All 111 spaced and second tones of the first packet found the buffer empty, with 13 cycles at worst. Of the 111 tones of the second packet, 93 found the buffer empty, and the worst of them is the fourth tone of a burst at spacing 3, which arrives while two tones are equalized ahead and waits 25 cycles for the running slot to end, the case that the specification's Latency section gives. The third and later tones of a burst at spacing 2, and the fifth of a burst at the other spacings, came in behind another tone and are left out. The final revision's run prints the same figure. Before the preemptive slot schedule, the spaced and second tones gave 26 cycles at worst. The ``latency_pair`` run gives 10 cycles for the first tone of every pair and 13, 12, 11 and 10 for the second at spacings 1 to 4, the same in all four rounds and for the seeds 11 to 13.
 
 The bursts gave the same latencies in both rounds, except for one burst of three at spacing 4. Each cell gives the latencies of the burst's tones in order:
 

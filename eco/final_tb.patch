@@ -1,6 +1,6 @@
 --- a/tb/mdet_tb.sv
 +++ b/tb/mdet_tb.sv
-@@ -1334,7 +1334,7 @@
+@@ -1362,7 +1362,7 @@
    task automatic test_backpressure();
      int waiting;
      longint stall_edge;
@@ -9,7 +9,7 @@
      configure_case();
      arm_stream(2);
      pace_mode = PACE_FULL;
-@@ -1459,7 +1459,7 @@
+@@ -1487,7 +1487,7 @@
    task automatic test_ring_reset();
      logic [95:0] chain;
      real offset;
@@ -18,7 +18,7 @@
      configure_case();
      arm_stream(2);
      pace_mode = PACE_FULL;
-@@ -1738,7 +1738,7 @@
+@@ -1766,7 +1766,7 @@
      logic [95:0] settings;
      load_case("refresh16");
      configure_case();
@@ -27,7 +27,7 @@
      settings = case_chain();
      arm_stream(1);
      pace_mode = PACE_FULL;
-@@ -1828,6 +1828,21 @@
+@@ -1856,6 +1856,21 @@
      check_counts(3, clamps_before + clamps_low(1), clamps_before + clamps_high(1), "the refresh8 case");
    endtask
  
@@ -49,7 +49,7 @@
    // main
  
    initial begin
-@@ -1839,6 +1854,7 @@
+@@ -1867,6 +1882,7 @@
      case (test_name)
        "workload": watchdog_edges = 200000;
        "short": watchdog_edges = 80000;
@@ -57,7 +57,7 @@
        default: watchdog_edges = 60000;
      endcase
      void'($value$plusargs("watchdog=%d", watchdog_edges));
-@@ -1858,6 +1874,7 @@
+@@ -1886,6 +1902,7 @@
        "ring": test_ring();
        "corner": test_corner();
        "refresh": test_refresh();

@@ -1036,6 +1036,32 @@ module mdet_tb;
     end
   endtask
 
+  // Find the worst latency over the data tones at stream positions first to last-1 that came in to an empty
+  // buffer. A tone's take is LATENCY_AT_ONCE edges before its word is first offered, and the tone before
+  // has left the buffer when its take is not after this tone's input edge, since a take at that same edge
+  // no longer holds the tone in the buffer.
+  task automatic empty_buffer_latency(input int first, input int last, input string what, output int worst);
+    int counted;
+    int worst_position;
+    worst = 0;
+    worst_position = first;
+    counted = 0;
+    for (int position = first; position < last; position++) begin
+      int word;
+      word = words_before(position);
+      if (offer_edge[word - 1] - LATENCY_AT_ONCE > in_edge[position])
+        continue;
+      counted++;
+      if (word_latency(word) > worst) begin
+        worst = word_latency(word);
+        worst_position = position;
+      end
+    end
+    $display("latency: %0d %s found the buffer empty, the worst %0d cycles (word %0d, tone %0d of its symbol, in at edge %0d)",
+             counted, what, worst, words_before(worst_position), word_file[words_before(worst_position)][135:128],
+             in_edge[worst_position]);
+  endtask
+
   // Send a tone gap edges after the word of the tone before it was taken, so that it finds the buffer
   // empty and the lanes idle. With a nonzero offset the next tone must go in exactly offset edges later,
   // because the buffer holds at most that one tone and tin_ready can only be low for a full buffer.
@@ -1109,6 +1135,7 @@ module mdet_tb;
     int spaced_low;
     int spaced_high;
     int worst;
+    int burst_worst;
     int group_first [$];
     int group_size [$];
     string measured;
@@ -1176,13 +1203,11 @@ module mdet_tb;
     spaced_count = 0;
     spaced_low = 1000000;
     spaced_high = 0;
-    worst = 0;
     for (int word = 1; word < word_total; word++) begin
       int latency;
       int offset;
       latency = word_latency(word);
       offset = offset_of[word_position(word)];
-      worst = latency > worst ? latency : worst;
       if (offset > 0) begin
         pair_count[offset]++;
         second_low[offset] = latency < second_low[offset] ? latency : second_low[offset];
@@ -1212,11 +1237,13 @@ module mdet_tb;
                LATENCY_AT_ONCE + (offset < TAKE_SPACING ? TAKE_SPACING - offset : 0), first_low[offset],
                first_high[offset]);
     end
-    $display("FIGURE latency_cycles %0d", worst);
+    empty_buffer_latency(first_data + 1, tone_total, "spaced and second tones", worst);
     $display("latency: %0d of %0d spaced and second tones differ from the schedule", latency_misses, latency_checked);
 
     // bursts of three to five tones during a slot, on the case sent again
-    latency_bursts();
+    latency_bursts(burst_worst);
+    worst = burst_worst > worst ? burst_worst : worst;
+    $display("FIGURE latency_cycles %0d", worst);
     if (latency_misses > 0)
       fail($sformatf("latency: %0d of %0d tones differ from the slot schedule of the specification", latency_misses,
                      latency_checked));
@@ -1224,7 +1251,7 @@ module mdet_tb;
 
   // Send bursts of 3, 4 and 5 tones at spacings 2 to 5 edges, each burst a random 64 to 127 edges after the
   // last word, so that its first tone finds the lanes idle and the others meet the slot it starts.
-  task automatic latency_bursts();
+  task automatic latency_bursts(output int worst);
     localparam int ROUNDS = 2;
     localparam int SPACING_LOW = 2;
     localparam int SPACING_HIGH = 5;
@@ -1280,6 +1307,7 @@ module mdet_tb;
         end
     $display("latency: %0d of %0d burst tones differ from the schedule", latency_misses - misses_before,
              latency_checked - checked_before);
+    empty_buffer_latency(first_data + 1, tone_total, "burst and spaced tones", worst);
   endtask
 
   // two tones at spacings 1 to 4 with the buffer empty before the first, run by hand

@@ -11,7 +11,7 @@ The design is **not signed off**. The latest full sign-off is run 017, the first
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Cycles per tone, sustained | at most 19 | 16 | bench `workload`, commit 72d35ac |
-| Latency, filters ready, buffer empty | at most 13 cycles | 13 (10 for a tone taken at once); the specification lists the arrival patterns that still miss | bench `latency`, commit 72d35ac |
+| Latency, filters ready, buffer empty | at most 13 cycles | 25, missed, for a burst tone that finds two tones equalized ahead; 13 at worst for spaced tones and pairs, 10 for a tone taken at once | bench `latency`, RTL of commit 8945cf8 |
 | Filters ready after the last D-LTF | at most 9,600 cycles | 8,803 | bench `workload`, commit 72d35ac |
 | Core clock, slow corner | 120 MHz (8.333 ns) | routed, sign-off: -0.51 ns, 146 of 26,167 endpoints, TNS -21.7 ns; recovery met (run 017, frozen RTL). R5 RTL, routed before the ECO, sign-off's timing: -0.690 ns, 126 of 28,086 endpoints, TNS -24.2 ns (run 026). RTL of e648cb8 at the end of global route: -0.449 ns, TNS -12.8 ns (trial G4, run 028), and routed in detail: -1.444 ns, TNS -56.2 ns, hold -0.347 ns before the ECO (trial R1, run 029). RTL of a7d5e0c at the end of global route: -0.042 ns, TNS -0.119 ns, hold -0.246 ns, and routed in detail: -0.383 ns, TNS -4.70 ns, hold -0.294 ns before the ECO (trial N4, 8-bit bound of the kept carries); with the current flow's 4-bit bound at the end of global route: -0.158 ns, TNS -0.608 ns, hold -0.014 ns (trial B7). RTL and flow of 65be08b: -0.182 ns at the end of global route, -0.438 ns routed, -0.186 ns, TNS -1.42 ns, hold +0.047 ns after the first ECO round (trial T1) | run 017; run 026; runs 028 to 030 |
 | Port registers, `clk` | within 0.5 ns of the mean | 0.283 ns slow, 0.289 ns typical, 0.252 ns fast (routed, before the ECO) | run 026 |
@@ -43,7 +43,7 @@ Open:
 - The cell count is 2.7 times the plan's estimate, 9% under the sign-off ceiling.
 - The final revision (traveling pilots) is a patch on the frozen RTL and testbench in eco/, with its cases from the model and its own sign-off configuration, signoff/mdet_final.toml (doc/final_revision.rst). Its bench passes. Its floorplan and grid are copied from the base level and compare equal to it. On the R5 RTL it starts at 50.6% utilization and has been routed once as a trial, without its ECO (run 026): setup -0.601 ns into a clock gate's enable, hold -0.036 ns, one clock pin at 170 ps of slew and one output at 301.8 fF by sign-off's checks. Sign-off has not yet judged its frozen outline and pins, which need a full run.
 - The RTL since the R5 change places at -0.10 ns, TNS -0.83 ns, with 87,562 logic cells at 50.3% utilization in the frozen outline (run 025); its new lane-to-output path is at -0.063 ns there. With the new tree, global route ended at -0.764 ns, TNS -208 ns, because its repair worked on the worst of 1,005 failing endpoints only. Since commit 01b5010 the stage repairs every endpoint, keeps the buffers, and legalizes only the cells it changes: on the same placement that gives -0.282 ns, TNS -1.5 ns after sizing, but the reroutes after the hold and last setup repairs end the stage between -0.34 and -0.81 ns (TNS -6.6 to -22.9 ns) in two trials that differ only in a step that changes few cells (run 026). The worst paths were then lane 3's operand selects fed from its sequencer port copy, a cone that crosses the middle macro row three times; the incremental global route routes the repaired nets again after all others, through the crowded gaps. Run 027 took that family off the failing paths by registering the port's issue (commit 70dec1a), and the stream count's path into the output multipliers by clearing absent streams after the product (e648cb8). With repair_design working to 1 ns of slew (800d66f, 2faa70d), built from synthesis, setup after sizing at global route is -0.493 ns, TNS -18.7 ns, in the base level and -0.510 ns, TNS -4.0 ns, in the final level. Three rounds of setup repair at the end of the stage (76e366f) end the final level at -0.556 ns, TNS -13.8 ns, hold +0.031 ns (one round: -0.898 ns). In run 027 the base level's stage stopped on DPL-0036 after the hold repair. Since commit 5b935b4 the unchanged cells within 10 um of a changed cell may shift during those legalizations, and the stage runs to its end; since commit 7b661d9 each round also repairs slew and capacitance with buffers, since a rerouted net can detour beyond what sizing mends. On run 027's base tree that ends the rounds at -0.427 ns, TNS -10.8 ns, and the stage, after its antenna repair, at -0.629 ns, TNS -14.1 ns, hold -0.185 ns (run 028, trial G2). Since commit 6309127 a buffer beside the `clk` pin drives the tree, so that the two branches of the tree share a pin after the port's driver: the registers' insertion falls to 2.769 to 3.812 ns, mean 3.116 ns, at the tree, and a controlled test on G2's routes changed TNS from -14.135 to -13.892 ns and hold TNS from -3.347 to -1.657 ns, with the same worst path. Built behind that buffer from run 027's placement, the stage ends at -0.722 ns, TNS -9.8 ns (trial T2). Since commit ea5e483 the antenna repair at the end of the stage inserts diodes only, without jumpers: on run 027's tree the stage then ends at -0.449 ns, TNS -12.8 ns, with hold at -0.331 ns and one antenna left for the ECO (trial G4). The worst paths left are the sequencer's decisions and samples into the filter's operand registers, which the placer puts 700 um from that logic, and the filter unit's base, Gram and normalization paths. Other ABC scripts gave slower logic at zero wire, antenna repair ahead of the rounds stopped with EST-0104, and moving registers toward their input logic at placement, alone or with their input cones, took setup after sizing from -0.584 to -0.877 and -1.442 ns; none was kept (run 028). Useful skew at global route and a timing-driven first global route were tried and not kept (run 026). The clock tree stage brought the port registers to the mean of the 238 registers outside the clock gates until commit 01b5010; it now takes the mean of all 13,362 (3.019 to 4.042 ns at the tree, mean 3.401 ns, on run 025's placement).
-- Latency: a tone that arrives while a slot is running is now equalized at once, and the bench's `latency` run gives 13 cycles at worst. The specification's latency section still lists misses: a tone that finds two tones equalized ahead (up to 25 cycles), tones sent faster than one every 16 cycles (14, 18 and 22 cycles from the eighth), and `tout_ready` held low. The lane-to-output path that this needs is budgeted but not yet timed after placement, and synthesis gives 87,542 logic cells against 84,596 before. The independent bench found two more sequencer faults in that RTL (spurious refresh-only slots with the buffer empty, and a row write during a take's hold), fixed in commit 72d35ac, after which every bench run and `make mutant-properties` pass.
+- Latency: a tone that arrives while a slot is running is equalized at once, but the bench's `latency` run gives 25 cycles against 13 over every tone that found the buffer empty, its bursts included, on the RTL of commit 8945cf8. The worst is a burst tone that finds two tones equalized ahead, and spaced tones and pairs stay within 13 cycles. The goal stands open in signoff/pending for both revisions. The specification's latency section lists the misses: a tone that finds two tones equalized ahead (up to 25 cycles), tones sent faster than one every 16 cycles (14, 18 and 22 cycles from the eighth, a pattern that no bench run sends), and `tout_ready` held low. The lane-to-output path that this needs is budgeted but not yet timed after placement, and synthesis gives 87,542 logic cells against 84,596 before. The independent bench found two more sequencer faults in that RTL (spurious refresh-only slots with the buffer empty, and a row write during a take's hold), fixed in commit 72d35ac, after which every bench run and `make mutant-properties` pass.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
