@@ -13,7 +13,7 @@ The bench changes its inputs at the falling edge of each clock and samples the o
 Expected values
 ---------------
 
-``model/gen_cases.py`` writes four files for each case *NAME* into ``tests/cases``.
+``model/gen_cases.py`` writes four files for each case *NAME* into ``tests/cases``. Each file begins with a comment line that names the generator, which ``$readmemh`` skips, so the files must be written again with the script rather than edited.
 
 .. list-table::
    :header-rows: 1
@@ -86,8 +86,8 @@ Plusargs select the run (``+test=NAME``) and the seed of the bench's own random 
      - ``fullscale``
      - Sends the D-LTFs and the first data tone and waits for its word, so the filters are ready. Spaced tones then go in a random 64 to 127 edges after the previous word was taken, so each finds the buffer empty and starts a slot. In three rounds every spaced tone is followed by a second tone exactly 1 to 16 edges later, each offset once a round in random order, and the last 15 tones go in spaced alone. Prints the latencies of the spaced tones and, for each offset, of the second tones, and lists each spaced tone that took longer than the shortest. The case is then sent again, and after its first word two rounds of twelve bursts go in, 3, 4 and 5 tones at spacings of 2, 3, 4 and 5 edges in random order, each burst a random 64 to 127 edges after the previous word, with the last 15 tones spaced alone. Every tone of both packets is checked against the slot schedule (see below). The run then prints ``latency_cycles`` over the tones of both packets that found the buffer empty, and fails if any tone missed the schedule.
    * - ``streams``
-     - ``streams``
-     - Packets with N_STS 4, 1, 2 and 3 in a row on 56 and 114 tones, sent with ``tin_valid`` always high, so each packet waits in the buffer behind the one before. Checks ``PACKETS``.
+     - ``streams``, then ``broken``
+     - Packets with N_STS 4, 1, 2 and 3 in a row on 56 and 114 tones, sent with ``tin_valid`` always high, so each packet waits in the buffer behind the one before. Checks ``PACKETS``. Then broken packets (see below): the first packet of ``broken`` is cut short after 1, 31, 32, 33 and 63 of its data tones in turn, each cut followed by the second packet whole and, once the output has settled, by the third packet, whose 64 words must match the case. Its watchdog is 120,000 edges.
    * - ``short``
      - ``short``
      - A packet with two data symbols sent at the symbol rate. Prints the latency of its last data tone, which waits behind the filter build.
@@ -140,6 +140,10 @@ In the ``workload`` run the bench judges every word whose tone went in at least 
 In the ``refresh`` run the ``refresh8`` case has every slot carry a refresh unit, and at 24 tones with share 8 a rebuilt row can miss its deadline, which must only delay its tone. The run prints the latencies after the first word, how many exceed 13, and how many words came less than 16 edges after the one before, which shows the takes during slots on the ports. On commit 86ba6a0 the latencies run from 10 to 93 cycles, 76 of the 383 words take more than 13, and 108 words come less than 16 edges after the one before, at 22.69 edges a word overall. Every word matches.
 
 The ``latency_pair`` run is not in the sign-off list and is started by hand (see `Running the bench`_). It sends the ``fullscale`` case like the ``latency`` run, then four rounds of two tones 1, 2, 3 and 4 edges apart, each pair a random 64 to 127 edges after the previous word, and the rest of the case at full rate. For each pair it prints a line ``latency_pair_cycles spacing S first A second B`` with both latencies. These lines are not figures, so the sign-off tool ignores them.
+
+The ``broken`` case holds three packets of two streams (QPSK, 32 tones, two D-LTFs and two data symbols, 30 dB, ``NOISE`` 20), and the bench sends its tones 20 edges apart with ``tout_ready`` high. :doc:`interface` (Tone input) leaves the words of a broken packet and of the packet after it undefined, so the bench only counts the words of the cut packet and the second packet. Once no word has come for 2,000 edges, it reads ``PACKETS`` and ``CLAMPS`` and sends the third packet. Its 64 words must match the model's words in full and in order, ``PACKETS`` must rise by one, and ``CLAMPS`` must stay within the case's count. The run fails if no word of the third packet comes for 4,000 edges after its last tone or the word before, since the core then hangs. The cuts fall after the first data tone, one tone short of the first data symbol's end, at that end, one tone after it, and one tone short of the packet's end. The generator checks that the model gives the third packet the same words whether the first packet is whole or cut after its first data tone, because each packet is estimated from its own D-LTFs.
+
+On the RTL of commit 8945cf8 every cut passes, with 65, 95, 96, 97 and 127 words from the cut and the second packet, and the ``streams`` run ends at edge 88,023 (``signoff run signoff/mdet.toml -j 2 --only lock,design,bench,coverage,mutants``, and the same in the final revision's ``make final-bench``). With ``rtl/mdet_sequencer.sv`` of commit 9541111, the one before, in a scratch copy of the RTL, the first cut fails: the cut packet's one data tone gives its word, the second and third packets give none, and the run stops with ``BENCH FAIL broken packets: 0 of 64 words of the third packet after a cut after 1 data tones, none for 4000 edges, so the core hangs``. Run alone with ``+test=broken +cut=N``, that RTL hangs the same way at N of 1, 16, 31, 32, 33, 36 and 63, each time after exactly N words. A word of the third packet changed by one bit in a scratch copy of the case fails the run at that word.
 
 In the ``ring`` run the updates across a reload carry junk in the pending settings and the case's settings in the update, so the case that follows shows whether the last update won. Status polls would write the settings again and hide a lost update, so the final step is followed by the case alone, and the earlier steps only check that the handshake completes.
 
@@ -239,7 +243,7 @@ The sign-off tool builds the bench with Verilator and runs each entry of ``bench
    +test=corner +seed=6
    +test=refresh +seed=7
 
-Run them with ``signoff run signoff/mdet.toml --only design,bench``. A run's log stands in ``build/signoff/mdet/bench/``. To repeat one run by hand, start the built program from the project's root with its plusargs, for example ``build/signoff/mdet/bench/obj/bench +test=latency_pair``. The ``latency_pair`` run is left out of ``bench.plusargs`` because the tool takes at most twelve runs, and the final revision, which shares this bench, already has twelve. ``+mismatches=N`` lets a run go on to N mismatches before it fails, and ``+watchdog=N`` changes its edge budget.
+Run them with ``signoff run signoff/mdet.toml --only design,bench``. A run's log stands in ``build/signoff/mdet/bench/``. To repeat one run by hand, start the built program from the project's root with its plusargs, for example ``build/signoff/mdet/bench/obj/bench +test=latency_pair``. The ``latency_pair`` run is left out of ``bench.plusargs`` because the tool takes at most twelve runs, and the final revision, which shares this bench, already has twelve (the design check fails a thirteenth with ``bench/runs: 13 runs (at most 12)``). For the same reason the broken packets run at the end of the ``streams`` run. ``+test=broken`` runs them alone, and ``+cut=N`` takes the one cut after N data tones. ``+mismatches=N`` lets a run go on to N mismatches before it fails, and ``+watchdog=N`` changes its edge budget.
 
 The bench does not exercise the scan ports, which it holds low. It does not reach the wrap of ``PACKETS`` at 256 or the saturation of ``CLAMPS`` at 255. The final revision's cases and its twelfth run, ``traveling``, are described in :doc:`final_revision`.
 
@@ -269,7 +273,7 @@ The draw on commit e001051, after the preemptive slot schedule, catches 29 of 30
 ``rtl/mdet_sequencer.sv:292``, ``stage_e_valid`` inverted in the finishing-slot condition (survivor 94)
    While the packet is closed and both slot stages are empty, that is from reset on and after the finishing slots of every packet, the mutant starts a slot whenever the slot is free. The RTL starts a refresh-only slot there while a refresh is open, and otherwise none. The mutant's slot moves the stages (``advance``) but equalizes, predicts and updates nothing, and in slot cycle 9 it launches the refresh units that a refresh-only slot would. These slots follow each other with one free cycle between them, so the lane clocks keep running, and the next packet's first tone can leave the buffer only in that free cycle, up to 11 cycles later than in the RTL. The rest of the packet can move with it.
 
-   The earlier argument here, that the mutant only keeps the lane clocks running, does not hold. In the lockstep comparison below, 49 of the 50 runs differ at the ports, in ``tin_ready``, ``tout_valid``, ``tout_pilot`` and the idle value of ``tout_data``, and every run passes the bench, which checks each word and its order but not the cycle in which a tone is taken or a word leaves. The other half of the mutation, a closed packet with only the equalization stage valid, is not reached. That stage stays valid from a packet's first take on, so it is alone after the last take only in a packet with a single data tone, and a packet has at least one data symbol of 24 tones or more. There the mutant would never predict the last tone, and the next packet would never start. The ``slot_work`` property below catches the mutant in the first slot after reset.
+   The earlier argument here, that the mutant only keeps the lane clocks running, does not hold. In the lockstep comparison below, 49 of the 50 runs differ at the ports, in ``tin_ready``, ``tout_valid``, ``tout_pilot`` and the idle value of ``tout_data``, and every run passes the bench, which checks each word and its order but not the cycle in which a tone is taken or a word leaves. The other half of the mutation is a closed packet with only the equalization stage valid. That stage stays valid from a packet's first take on, so it is alone after the last take only when a packet ends after a single data tone, which a whole packet never does. There the mutant never predicts the last tone, and the next packet never starts. The broken packets of the ``streams`` run reach it with their first cut, after one data tone, and the mutant hangs there (see the draw below). The ``slot_work`` property below catches the mutant in the first slot after reset.
 
 ``rtl/mdet_sequencer.sv:711``, ``launch`` stuck at 0 in lane 0's copy of ``load_phase_next`` (survivor 97 on commit 5aa84c0, set aside on e001051)
    ``load_phase`` wraps from 3 to 0 at the end of every load and a launch never meets a load in flight, so the phase that a launch would set to 0 is already 0. The mutant is equivalent, and the tool's proof did not finish.
@@ -286,6 +290,8 @@ The RTL changes for timing since commit a261c1e must leave every output as it wa
 The draw on the RTL of commit 18a13b3, whose timing changes leave every output as it was (the lockstep comparison below gives 50 runs, 50 same), was run with ``signoff run signoff/mdet.toml -j 3 --only lock,design,bench,coverage,mutants``: every bench run passes, 99.9% of lines (1,894 of 1,896) and 99.1% of branches (805 of 812) are covered, and 29 of 30 mutants over all modules and 17 of 20 in control logic are caught, with two more proved equivalent (575 s for the mutants check on three cores). Survivors 94 and 103 are the ones above under the same numbers (``rtl/mdet_sequencer.sv:292`` and ``:1268``), and 110 holds ``lane_busy`` high (``rtl/mdet_sequencer.sv:1039``, survivors 107 and 109 below). Survivor 12 is new: ``rtl/mdet_normalize.sv:80``, ``next_ones[1]`` stuck at 0 in the first prefix level of the imaginary normalization's rounding, which moves the rounded Gram entry by two LSBs whenever the two bits below it are ones. The bench's outputs did not show it, so the ``normalize_exact`` property below checks every normalization against the function that the module replaced, and ``tests/mutants/normalize_80_round_carry.patch`` applies the same fault, in both parts' instances. Survivors 94 and 103 still have no test or proof. CI's draw on commit a7d5e0c (``make ci`` from a clean clone with an empty HOME) catches 29 of 30 over all modules and 17 of 20 in control logic, covers 99.9% of lines (1,901 of 1,903) and 99.1% of branches (809 of 816), and leaves survivors 12 and 94 as above, 97 (``rtl/mdet_sequencer.sv:777``, ``launch`` stuck at 0 in lane 0's ``load_phase_next``, the survivor 97 argued above) and 103 (``rtl/mdet_sequencer.sv:1294``).
 
 The draw on the RTL and bench of commit c9f60b2 (``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants``, 1,628 s for the mutants check) passes every bench run, covers 100% of lines (1,913 of 1,913) and 99.3% of branches (812 of 818), and catches 29 of 30 mutants over all modules, with one more proved equivalent, and 17 of 20 in control logic. The tool set survivor 97 aside by its rule and drew another. Survivor 12 is the rounding fault of ``normalize_80_round_carry.patch``, now at ``rtl/mdet_normalize.sv:76``. Survivor 110 (``rtl/mdet_sequencer.sv:1065``, ``mode == MODE_BUILD`` stuck at 1 in ``lane_busy``) is the mutation of ``sequencer_828_lane_busy.patch``, which the ``gate_idle`` property catches. Survivors 94 and 103 are the two described above, at ``rtl/mdet_sequencer.sv:292`` and ``:1294``. The ``slot_work`` and ``hold_h_idle`` properties below now catch them, through ``sequencer_292_start_finish.patch`` and ``sequencer_1294_lane2_prediction_read.patch``. Survivor 94 changes outputs and survivor 103 does not.
+
+The draw on the RTL of commit 8945cf8 with the broken packets in the ``streams`` run (``signoff run signoff/mdet.toml -j 2 --only lock,design,bench,coverage,mutants``, 720 s for the mutants check) passes every bench run, covers 100% of lines (1,914 of 1,914) and 99.3% of branches (812 of 818), and catches 29 of 30 mutants over all modules, with one more proved equivalent, and 18 of 20 in control logic. The ``streams`` run catches mutant 94 (``rtl/mdet_sequencer.sv:293``, the survivor 94 above): after the cut after one data tone no word of the second or third packet comes, and the run fails as a hang. Survivors 12 (``rtl/mdet_normalize.sv:76``), 97 (``rtl/mdet_sequencer.sv:782``) and 103 (``rtl/mdet_sequencer.sv:1299``) remain. The same draw on commit 4a320fa, whose bench has no broken packets, left survivor 94 as well, with 17 of 20 caught in control logic.
 
 The arguments below were written for the draw on commit 8f324d1. Those for survivors 91 and 99 rest on the slot timing before the preemptive schedule (the equalizer's read in slot cycle 1, and no slot step without its first flag after a cycle without an issue). A take's W read can now move a first half from slot cycle 8 to the next free cycle, and a slot step that resumes after a take starts from the slot accumulator by design, so those two arguments no longer hold as written. Neither mutant is in the draws of commits 5aa84c0 and e001051.
 

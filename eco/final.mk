@@ -57,7 +57,7 @@ final-cases:
 	@rm -rf $(FINAL_BUILD)/cases && mkdir -p $(FINAL_BUILD)/cases
 	python3 model/gen_cases.py --revision final --out $(FINAL_BUILD)/cases
 	python3 model/gen_cases.py --revision final --prefix "" --out $(FINAL_BUILD)/cases \
-	  workload streams short fullscale singular refresh16 overshoot refresh8
+	  workload streams short fullscale singular refresh16 overshoot refresh8 broken
 	@status=0; for file in $(FINAL_BUILD)/cases/*.hex; do \
 	  if ! cmp -s $$file tests/cases/$$(basename $$file); then echo "differs: $$(basename $$file)"; status=1; fi; \
 	done; \

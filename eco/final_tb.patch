@@ -1,6 +1,6 @@
 --- a/tb/mdet_tb.sv
 +++ b/tb/mdet_tb.sv
-@@ -1362,7 +1362,7 @@
+@@ -1470,7 +1470,7 @@
    task automatic test_backpressure();
      int waiting;
      longint stall_edge;
@@ -9,7 +9,7 @@
      configure_case();
      arm_stream(2);
      pace_mode = PACE_FULL;
-@@ -1487,7 +1487,7 @@
+@@ -1595,7 +1595,7 @@
    task automatic test_ring_reset();
      logic [95:0] chain;
      real offset;
@@ -18,7 +18,7 @@
      configure_case();
      arm_stream(2);
      pace_mode = PACE_FULL;
-@@ -1766,7 +1766,7 @@
+@@ -1874,7 +1874,7 @@
      logic [95:0] settings;
      load_case("refresh16");
      configure_case();
@@ -27,7 +27,7 @@
      settings = case_chain();
      arm_stream(1);
      pace_mode = PACE_FULL;
-@@ -1856,6 +1856,21 @@
+@@ -1964,6 +1964,21 @@
      check_counts(3, clamps_before + clamps_low(1), clamps_before + clamps_high(1), "the refresh8 case");
    endtask
  
@@ -49,15 +49,15 @@
    // main
  
    initial begin
-@@ -1867,6 +1882,7 @@
-     case (test_name)
-       "workload": watchdog_edges = 200000;
+@@ -1977,6 +1992,7 @@
        "short": watchdog_edges = 80000;
+       "streams": watchdog_edges = 120000;
+       "broken": watchdog_edges = 80000;
 +      "traveling": watchdog_edges = 80000;
        default: watchdog_edges = 60000;
      endcase
      void'($value$plusargs("watchdog=%d", watchdog_edges));
-@@ -1886,6 +1902,7 @@
+@@ -1997,6 +2013,7 @@
        "ring": test_ring();
        "corner": test_corner();
        "refresh": test_refresh();

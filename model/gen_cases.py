@@ -167,6 +167,10 @@ def case_packets(name, rng, entry_bits):
     if name == "refresh8":
         packets = [channel.make_packet(rng, 4, 2, 24, 16, 30, 200.0)]
         return packets, dict(mu=5)
+    if name == "broken":
+        # The bench cuts the first packet short, so only the third packet's words are compared.
+        packets = [channel.make_packet(rng, 2, 1, 32, 2, 30, 20.0) for _ in range(3)]
+        return packets, dict(noise=20, mu=5)
     if name == "overshoot":
         noise_power = (channel.TARGET_RMS ** 2) * 10 ** (-30 / 10)
         noise = channel.noise_setting(noise_power, entry_bits)
@@ -184,7 +188,8 @@ def package_entry_bits():
     return int(match.group(1))
 
 
-CASES = ["workload", "streams", "short", "fullscale", "singular", "refresh16", "pilots", "overshoot", "refresh8"]
+CASES = ["workload", "streams", "short", "fullscale", "singular", "refresh16", "pilots", "overshoot", "refresh8",
+         "broken"]
 
 # Cases of the final revision. final_pilots sends the tones of pilots, and
 # the other base cases give the same words in both revisions, because none of
@@ -194,7 +199,9 @@ FINAL_PREFIX = "final_"
 
 
 # Seeds follow the order in which the cases were added, so a later case leaves the others unchanged.
-SEED_ORDER = CASES[:8] + FINAL_CASES + ["refresh8"]
+SEED_ORDER = CASES[:8] + FINAL_CASES + ["refresh8", "broken"]
+
+HEADER = "// written by model/gen_cases.py from the reference model, do not edit\n"
 
 
 def case_seed(name):
@@ -224,28 +231,50 @@ def output_word(output):
     return word
 
 
+def check_cut_packet(packets, settings, entry_bits, revision, outputs):
+    """Stop unless the last packet gives the same words after a first packet cut after one data tone."""
+    first = packets[0][0]
+    symbol_tones = next(i for i, record in enumerate(first) if record["sym_last"]) + 1
+    cut = model.LTF_COUNT[first[0]["nsts"]] * symbol_tones + 1
+    block = model.Mdet(entry_bits=entry_bits, revision=revision, settings=settings)
+    cut_outputs = []
+    for record in first[:cut] + [r for packet in packets[1:] for r in packet[0]]:
+        cut_outputs.extend(block.feed(record))
+    last_words = len(packets[-1][1]) * symbol_tones
+    if cut_outputs[-last_words:] != outputs[-last_words:]:
+        raise SystemExit("broken: the last packet's words depend on the cut packet before")
+
+
 def write_case(name, entry_bits, revision, out_dir, seed, prefix=""):
     rng = np.random.default_rng(seed)
     packets, options = case_packets(name, rng, entry_bits)
     noise_power = max(p[2] for p in packets)
-    settings = settings_for(channel.noise_setting(noise_power, entry_bits), **options)
+    noise = options.pop("noise", channel.noise_setting(noise_power, entry_bits))
+    settings = settings_for(noise, **options)
     block = model.Mdet(entry_bits=entry_bits, revision=revision, settings=settings)
     records = [r for packet in packets for r in packet[0]]
     outputs = []
     for record in records:
         outputs.extend(block.feed(record))
 
+    if name == "broken":
+        check_cut_packet(packets, settings, entry_bits, revision, outputs)
+
     base = os.path.join(out_dir, prefix + name)
     with open(base + ".tin.hex", "w") as handle:
+        handle.write(HEADER)
         for record in records:
             handle.write(f"{record_word(record):028x}\n")
     with open(base + ".tout.hex", "w") as handle:
+        handle.write(HEADER)
         for output in outputs:
             handle.write(f"{output_word(output):035x}\n")
     with open(base + ".ring.hex", "w") as handle:
+        handle.write(HEADER)
         for value in settings:
             handle.write(f"{value:02x}\n")
     with open(base + ".count.hex", "w") as handle:
+        handle.write(HEADER)
         handle.write(f"{len(records):08x}\n{len(outputs):08x}\n{block.clamp_count:08x}\n")
     print(f"{prefix}{name}: {len(records)} tones, {len(outputs)} words, {block.packet_count} packets, "
           f"{block.clamp_count} clamped builds, settings {' '.join(f'{v:02x}' for v in settings)}")

@@ -545,8 +545,18 @@ module mdet_tb;
     endcase
   end
 
+  // Words of a broken packet and of the packet after it are undefined, and are only counted.
+  bit words_undefined = 1'b0;
+  int undefined_words = 0;
+
   task automatic take_word(input logic [139:0] got);
     logic [139:0] expected;
+    if (words_undefined) begin
+      undefined_words++;
+      offer_seen = 1'b0;
+      last_activity = edge_count;
+      return;
+    end
     if (!stream_armed || take_count >= stream_words)
       fail($sformatf("extra word on tout: %035h after %0d of %0d words", got, take_count, stream_words));
     expected = word_file[take_count % word_total];
@@ -1338,12 +1348,110 @@ module mdet_tb;
                word_latency(pair_first[i] + 1));
   endtask
 
-  // 3: stream counts changing packet by packet
+  // 3: stream counts changing packet by packet, then packets cut short
   task automatic test_streams();
     load_case("streams");
     configure_case();
     run_case(PACE_FULL, READY_HIGH, 1);
     check_counts(packet_total, clamps_low(1), clamps_high(1), "the streams case");
+    broken_packets();
+  endtask
+
+  // Send stream positions first to last-1, each spacing edges after the one before.
+  task automatic send_spaced(input int first, input int last, input int spacing);
+    for (int position = first; position < last; position++) begin
+      idle_cycles(spacing - 1);
+      send_tone(position);
+    end
+    idle_cycles(1);
+  endtask
+
+  // Cut the first packet of the case after some of its data tones, then send the second packet, whose words are
+  // undefined, let the output settle, and send the third packet, which must match the case in full.
+  task automatic broken_packets();
+    localparam int TONE_EDGES = 20;
+    localparam int SETTLE_EDGES = 2000;
+    localparam int HANG_EDGES = 4000;
+    int cuts [$] = '{1, 31, 32, 33, 63};
+    int only_cut;
+    int packet_tones;
+    int ltf_tones;
+    int third_start;
+    int third_word;
+    int packets_before;
+    int clamps_before;
+    logic [95:0] chain;
+    load_case("broken");
+    configure_case();
+    packet_tones = tone_total / 3;
+    ltf_tones = 0;
+    while (tone_is_ltf[ltf_tones])
+      ltf_tones++;
+    third_start = 2 * packet_tones;
+    third_word = words_before(third_start);
+    if (packet_total != 3 || !tone_file[third_start][96])
+      fail($sformatf("case %s: expected three packets of %0d tones", case_name, packet_tones));
+
+    // take one cut from the plusargs, for a run by hand
+    if ($value$plusargs("cut=%d", only_cut))
+      cuts = '{only_cut};
+    foreach (cuts[i])
+      if (cuts[i] < 1 || ltf_tones + cuts[i] >= packet_tones)
+        fail($sformatf("broken packets: a cut after %0d data tones leaves no whole packet to cut", cuts[i]));
+    ready_mode = READY_HIGH;
+    pace_mode = PACE_FULL;
+
+    foreach (cuts[i]) begin
+      int words_seen;
+      longint settled;
+      longint progress;
+
+      // cut the first packet, then send the second whole
+      words_undefined = 1'b1;
+      undefined_words = 0;
+      $display("broken packets: first packet cut short with %0d of its data tones, from edge %0d", cuts[i], edge_count);
+      send_spaced(0, ltf_tones + cuts[i], TONE_EDGES);
+      send_spaced(packet_tones, 2 * packet_tones, TONE_EDGES);
+
+      // wait until no word has come for SETTLE_EDGES
+      words_seen = undefined_words;
+      settled = edge_count;
+      while (edge_count - settled < SETTLE_EDGES) begin
+        @(posedge clk);
+        if (undefined_words != words_seen) begin
+          words_seen = undefined_words;
+          settled = edge_count;
+        end
+      end
+      words_undefined = 1'b0;
+      ring_idle(40);
+      ring_status(chain);
+      packets_before = int'(chain[87:80]);
+      clamps_before = int'(chain[95:88]);
+      $display("broken packets: %0d words of the cut and the second packet, PACKETS %0d CLAMPS %0d", undefined_words,
+               packets_before, clamps_before);
+
+      // send the third packet and compare its words
+      arm_stream(1);
+      take_count = third_word;
+      send_spaced(third_start, tone_total, TONE_EDGES);
+      while (take_count < stream_words) begin
+        @(posedge clk);
+        progress = in_edge[tone_total - 1];
+        if (take_count > third_word && take_edge[take_count - 1] > progress)
+          progress = take_edge[take_count - 1];
+        if (edge_count - progress > HANG_EDGES)
+          fail($sformatf("broken packets: %0d of %0d words of the third packet after a cut after %0d data tones, none for %0d edges, so the core hangs",
+                         take_count - third_word, stream_words - third_word, cuts[i], HANG_EDGES));
+      end
+      repeat (100)
+        @(posedge clk);
+      if (mismatch_count != 0)
+        fail($sformatf("broken packets: %0d words of the third packet differ from the case", mismatch_count));
+      $display("broken packets: %0d words of the third packet match the case %s", take_count - third_word, case_name);
+      check_counts(packets_before + 1, clamps_before, clamps_before + clamps_high(1),
+                   $sformatf("the third packet after a cut after %0d data tones", cuts[i]));
+    end
   endtask
 
   // 4: short packet at the symbol rate, latency of its last data tone
@@ -1867,6 +1975,8 @@ module mdet_tb;
     case (test_name)
       "workload": watchdog_edges = 200000;
       "short": watchdog_edges = 80000;
+      "streams": watchdog_edges = 120000;
+      "broken": watchdog_edges = 80000;
       default: watchdog_edges = 60000;
     endcase
     void'($value$plusargs("watchdog=%d", watchdog_edges));
@@ -1878,6 +1988,7 @@ module mdet_tb;
       "latency": test_latency();
       "latency_pair": test_latency_pair();
       "streams": test_streams();
+      "broken": broken_packets();
       "short": test_short();
       "backpressure": test_backpressure();
       "core_reset": test_core_reset();
