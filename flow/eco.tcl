@@ -102,7 +102,8 @@ report_stage_timing eco_before
 # round starts from the routed result, with the last give-back as setup
 # margin, until the estimate and the routed slack agree within
 # eco_agreement.
-set eco_rounds 3
+# ECO_ROUNDS lowers the number of rounds for a pass that must end in time
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set eco_agreement 0.05
 set eco_antenna_rounds 3
 set eco_margin_limit 0.3
