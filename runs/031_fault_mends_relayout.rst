@@ -106,13 +106,13 @@ The ECO on both levels
      - +0.150 ns, +0.050 ns
      - +0.157 ns, +0.050 ns
    * - antenna passes, nets left
-     - three passes (11, 3, 2 nets), stopped in the third to land this run
+     - three passes (11, 3, 2 nets), 1 net left (``inverse_recip[50]``)
      - one pass (20 nets), 0
    * - routed: router violations, setup, TNS, hold
-     - not reached
+     - 0, -0.114 ns, -0.663 ns, +0.048 ns (give-back 0.264 ns)
      - 0, -0.150 ns, -0.850 ns, +0.037 ns (give-back 0.306 ns)
    * - stage time
-     - stopped after about 2 h 20 min
+     - 7,432 s
      - 4,363 s
 
 The final level's round routed its 411 nets and one antenna pass with no router violations, and fill and GDS followed (``make finish``, 39 s). ``signoff run signoff/mdet_final.toml --only timing`` on that database gives:
@@ -128,7 +128,19 @@ The final level's round routed its 411 nets and one antenna pass with no router 
 
 Sign-off's setup figure agrees with the flow's extraction (-0.150 ns) to the picosecond, and every hold item passes at every corner. The same run's clocks check fails on three of 284 ``clk`` port registers (worst ``in_record[48]`` at 4.002 ns against a mean of 3.494 ns, 0.508 ns against 0.5 ns, slow corner, func) and one clock pin's slew at the typical corner (``u_sequencer.predict_re[2][4]``, 175.5 ps against 150 ps, both modes). ``sdc``, ``constrained``, ``exceptions``, ``parasitics`` and ``corners`` pass. The round gave back 0.306 ns of its estimate, twice run 030's 0.149 ns, so the margin of 0.15 ns was not enough. The worst paths left are the tone buffer's count into lane 3's W memory address (-0.150 ns), the sequencer's ``build_next`` into ``early_index`` (-0.143 ns) and its ``operand_queue_re`` into lane 2's broadcast register (-0.129 ns), all across the channels. The two SRAM outputs over their capacitance were counted by the flow before and after its repair, which did not mend them, and why has not been read yet.
 
-The base level's round ran its antenna passes one after another, each with a full routing pass of about 20 minutes, and the third was still running when the run was stopped to land, so the base level has no routed ECO figure. Its estimate was +0.150 ns.
+The base level's round ran three antenna passes, each a full routing pass of about 20 minutes, and left one antenna net (``inverse_recip[50]``). It ended at -0.114 ns, giving back 0.264 ns of its estimate. ``inverse_select`` is no longer among its failing paths. ``make finish`` (25 s) and ``signoff run signoff/mdet.toml --only timing`` followed:
 
-What was not run: the ECO's later rounds, sign-off's timing of the base level, and every other sign-off check (DRC, LVS, antennas, the grid, IR drop, equivalence, gate-level simulation) on either level. No ``make signoff`` ran.
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst u_lane1.u_w_mem.u_macro/A_DIN[62] 0.609 ns (at most 0.5952)
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_tone_buffer.u_ram1.u_macro/A_DOUT[29] 75.78 fF (at most 64)
+   PASS  corners      12 of 12 items passed
+   OPEN  slack        36 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.11372 ns (at least 0), u_sequencer.build_next[6]$_DFFE_PN0P_/Q to early_index[6]$_DFF_PN1_/D; 11 of 28517 endpoints miss, by 0.6632 ns in all
+         fail output_hold/func/fast_1p32V_m40C: -0.024617 ns (at least 0), tout_data[119]$_DFFE_PN0P_/Q to tout_data[119]; 50 of 157 endpoints miss, by 0.6338 ns in all
+
+The same slew and capacitance items fail in ``shift``, and the capacitance item also at the typical corner (68.09 fF), as does the output hold in ``shift``. Sign-off's setup figure again matches the flow's extraction. The output hold at the ``tout_`` ports is new: the flow's own hold figure was +0.048 ns, while sign-off finds 50 of the 157 output paths short by up to 25 ps at the fast corner, and why the two differ has not been read yet. @@BASE_CLOCKS@@
+
+What was not run: the ECO's later rounds and every other sign-off check (DRC, LVS, antennas, the grid, IR drop, equivalence, gate-level simulation) on either level. No ``make signoff`` ran.
 

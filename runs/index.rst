@@ -287,10 +287,10 @@ Each row is a run that decided something. Figures come from the run's own report
      - 1,368,436 (synthesis, T1)
    * - :doc:`031 <031_fault_mends_relayout>`
      - 8945cf8 (both levels from synthesis); 139a2fb's ECO
-     - base routed in detail, its ECO round stopped in its antenna passes; final level through one ECO round, fill and GDS, and sign-off's timing
-     - -0.150 (final, ECO round 1, sign-off); -0.319 (base, routed); -0.395 (final, routed); -0.045 (base, global route); -0.291 (final, global route)
-     - -0.850 (final, ECO round 1); -9.81 (base, routed); -5.39 (final, routed)
-     - +0.037 (final, ECO round 1); -0.131 (base, routed); -0.081 (final, routed)
+     - both levels through one ECO round, fill and GDS, and sign-off's timing checks
+     - -0.114 (base, ECO round 1, sign-off); -0.150 (final, ECO round 1, sign-off); -0.319 (base, routed); -0.395 (final, routed); -0.045 (base, global route); -0.291 (final, global route)
+     - -0.663 (base, ECO round 1); -0.850 (final, ECO round 1); -9.81 (base, routed); -5.39 (final, routed)
+     - -0.025 at the base level's outputs, +0.048 on its registers (ECO round 1); +0.037 (final, ECO round 1); -0.131 (base, routed); -0.081 (final, routed)
      - 0
-     - 0 (both, routed and final after its ECO)
+     - 0 (both, routed and after the ECO round)
      - 1,375,292 (synthesis, base); 1,376,170 (synthesis, final)
