@@ -140,7 +140,7 @@ The base level's round ran three antenna passes, each a full routing pass of abo
          fail setup/func/slow_1p08V_125C: -0.11372 ns (at least 0), u_sequencer.build_next[6]$_DFFE_PN0P_/Q to early_index[6]$_DFF_PN1_/D; 11 of 28517 endpoints miss, by 0.6632 ns in all
          fail output_hold/func/fast_1p32V_m40C: -0.024617 ns (at least 0), tout_data[119]$_DFFE_PN0P_/Q to tout_data[119]; 50 of 157 endpoints miss, by 0.6338 ns in all
 
-The same slew and capacitance items fail in ``shift``, and the capacitance item also at the typical corner (68.09 fF), as does the output hold in ``shift``. Sign-off's setup figure again matches the flow's extraction. The output hold at the ``tout_`` ports is new: the flow's own hold figure was +0.048 ns, while sign-off finds 50 of the 157 output paths short by up to 25 ps at the fast corner, and why the two differ has not been read yet. @@BASE_CLOCKS@@
+The same slew and capacitance items fail in ``shift``, and the capacitance item also at the typical corner (68.09 fF), as does the output hold in ``shift``. Sign-off's setup figure again matches the flow's extraction. The output hold at the ``tout_`` ports is new: the flow's own hold figure was +0.048 ns, while sign-off finds 50 of the 157 output paths short by up to 25 ps at the fast corner, and why the two differ has not been read yet. The base level's clocks check passes its port registers at every corner and fails on one clock pin at the typical corner (``u_ring.transfer_settings[0]``, 173.1 ps against 150 ps, both modes), and ``sdc``, ``constrained``, ``exceptions``, ``parasitics`` and ``corners`` pass (``SIGNOFF FAIL mdet``: clocks failed, slack and electrical open).
 
 What was not run: the ECO's later rounds and every other sign-off check (DRC, LVS, antennas, the grid, IR drop, equivalence, gate-level simulation) on either level. No ``make signoff`` ran.
 

@@ -14,7 +14,7 @@ The design is **not signed off**. The last full sign-off is run 017 (`make signo
 | Latency, filters ready, buffer empty | at most 13 cycles | 25, **missed**, for a burst tone that finds two tones equalized ahead; 13 at worst for spaced tones and pairs, 10 for a tone taken at once | bench `latency`, CI on commit 36df5e1 |
 | Filters ready after the last D-LTF | at most 9,600 cycles | 8,803 | bench `workload`, CI on commit 36df5e1 |
 | Core clock, slow corner | 120 MHz (8.333 ns) | **missed** by 0.114 ns on 11 of 28,517 endpoints, TNS -0.663 ns, by sign-off's timing of the base level after one ECO round (RTL of 8945cf8); the flow's own extraction: global route -0.045 ns, routed -0.319 ns before the ECO | run 031 |
-| Port registers, `clk` | within 0.5 ns of the mean | final level after one ECO round: 0.508 ns at the slow corner, **missed** on 3 of 284 port registers (sign-off's clocks check); base level: 0.283 ns slow, 0.289 ns typical, 0.252 ns fast (sign-off's clocks check, R5 RTL, routed before its ECO) | run 031; run 026 |
+| Port registers, `clk` | within 0.5 ns of the mean | base level after one ECO round: met at every corner; final level after one ECO round: 0.508 ns at the slow corner, **missed** on 3 of 284 port registers (sign-off's clocks check) | run 031 |
 | Hold, all corners | met | base level after one ECO round: every register path met, output hold at the `tout_` ports **missed** by 25 ps on 50 of 157 endpoints at the fast corner; final level after one ECO round: met at every corner in both modes (sign-off's timing) | run 031 |
 | Logic cells | about 31,000 (ceiling 93,000) | 84,919 at ENTRY_BITS 10 by sign-off's `size` check on the frozen RTL; 91,075 at synthesis by the flow's own count on the RTL of 8945cf8 (buffers and ties aside in both) | run 017; run 031 |
 | Utilization at the floorplan | outline drawn at 48%, then frozen | 47.9% on the frozen RTL (core 3,720.48 x 1,232.28 um, die 3,739.68 x 1,247.40 um); 51.4% at scan insertion on the current RTL | run 017; CI on commit 36df5e1 |
@@ -34,7 +34,7 @@ Closed:
 
 Open:
 - Setup and hold, both levels (runs/031_fault_mends_relayout.rst). On the RTL of 8945cf8 the base level ends global route at -0.045 ns and detailed routing at -0.319 ns, TNS -9.81 ns, hold -0.131 ns, with no router violations. The final level ends at -0.291 ns and -0.395 ns, TNS -5.39 ns, hold -0.081 ns. One ECO round takes the final level to -0.150 ns on 17 of 28,615 endpoints, TNS -0.850 ns, by sign-off's own timing, worst the tone buffer's count into lane 3's W memory address, with every hold item met. It gave back 0.31 ns of its estimate on the rerouted nets. One ECO round takes the base level to -0.114 ns on 11 of 28,517 endpoints, TNS -0.663 ns, by sign-off's timing, worst the sequencer's `build_next` into the input record's `early_index`, with one antenna net left, and 50 of the 157 output paths miss hold by up to 25 ps at the fast corner. Before the ECO the worst routed path of the base level is the filter unit's `inverse_select` into lane 2's entry registers, whose chosen entry travels 3.4 ns of buffered wire to lane 2, and the ECO's sizing takes it off the failing paths. Both rounds gave back 0.26 to 0.31 ns of their estimates on the rerouted nets, so further rounds are needed. Before this run the last sign-off timing of a base-level database gave -0.690 ns (run 026).
-- Clocks: on the final level after its ECO round, sign-off's clocks check finds three `clk` port registers 0.508 ns from the mean against 0.5 ns at the slow corner (worst `in_record[48]`) and one clock pin at 175.5 ps of slew against 150 ps at the typical corner. The base level's tree passed the same check in run 026 and has not been checked since.
+- Clocks: on the final level after its ECO round, sign-off's clocks check finds three `clk` port registers 0.508 ns from the mean against 0.5 ns at the slow corner (worst `in_record[48]`) and one clock pin at 175.5 ps of slew against 150 ps at the typical corner. On the base level after its ECO round the port registers pass at every corner, and one clock pin has 173.1 ps of slew against 150 ps at the typical corner (`u_ring.transfer_settings[0]`).
 - Slew and capacitance: on the final level after its ECO round, sign-off's electrical check finds two SRAM outputs driving 65.4 fF against 64 fF, which the ECO's repair left in place. On the base level after its ECO round, one SRAM input has 0.609 ns of slew against 0.595 ns and one tone buffer SRAM output drives 75.8 fF against 64 fF.
 - Latency: the bench's `latency` run gives 25 cycles against 13 over every tone that found the buffer empty, its bursts included. The worst is a tone that finds two tones equalized ahead. The goal stands in signoff/pending for both levels, and the specification's latency section lists the arrival patterns that miss.
 - Sign-off: no `make signoff` has run since run 017, so runs/signoff.csv still holds run 013's figures and no level has a sign-off verdict on the current RTL. A level's full run takes over 6 hours (detailed routing about 2 hours, an ECO round about 1.5 hours, DRC about 2 hours).
