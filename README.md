@@ -37,7 +37,7 @@ Open:
 - Clocks: on the final level after its ECO round, sign-off's clocks check finds three `clk` port registers 0.508 ns from the mean against 0.5 ns at the slow corner (worst `in_record[48]`) and one clock pin at 175.5 ps of slew against 150 ps at the typical corner. On the base level after its ECO round the port registers pass at every corner, and one clock pin has 173.1 ps of slew against 150 ps at the typical corner (`u_ring.transfer_settings[0]`).
 - Slew and capacitance: on the final level after its ECO round, sign-off's electrical check finds two SRAM outputs driving 65.4 fF against 64 fF, which the ECO's repair left in place. On the base level after its ECO round, one SRAM input has 0.609 ns of slew against 0.595 ns and one tone buffer SRAM output drives 75.8 fF against 64 fF.
 - Latency: the bench's `latency` run gives 25 cycles against 13 over every tone that found the buffer empty, its bursts included. The worst is a tone that finds two tones equalized ahead. The goal stands in signoff/pending for both levels, and the specification's latency section lists the arrival patterns that miss.
-- Sign-off: no `make signoff` has run since run 017, so runs/signoff.csv still holds run 013's figures and no level has a sign-off verdict on the current RTL. A level's full run takes over 6 hours (detailed routing about 2 hours, an ECO round about 1.5 hours, DRC about 2 hours).
+- Sign-off: no `make signoff` has run since run 017, so runs/signoff.csv still holds run 013's figures and no level has a full sign-off verdict on the current RTL. A level's full run takes over 6 hours (detailed routing about 2 hours, an ECO round about 1.5 hours, DRC about 2 hours).
 - Mutants: survivors 12, 97 and 103 in CI's draw on commit 36df5e1. The `normalize_exact` property catches 12 and `hold_h_idle` catches 103 through their patches in tests/mutants (`make test-mutant-properties`). Survivor 97 is argued equivalent in doc/verification.rst and has no test.
 - The IR drop figure feeds the grid at every TopMetal1 pin shape, since the chip's feed points are not known to this block.
 - The cell count is 2.9 times the plan's estimate and within the sign-off ceiling.
