@@ -52,7 +52,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the internal properties on the RTL and on each survivor's patch, the bench at ENTRY_BITS 13 and 14, then the flow through global placement with the flow checks, early sign-off and the floorplan targets, then the final revision's patch, bench and early checks. The steps run side by side, `JOBS` at a time (by default every core that make may use), and each step's output is printed whole when it ends. From a clean clone of commit a7d5e0c with an empty HOME it took 13 minutes on eight cores (16 passed, 0 failed), and of commit 36df5e1, with the `entry-bits` step, 70 minutes on seven cores shared with a detailed routing run (17 passed, 0 failed) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the internal properties on the RTL and on each survivor's patch, the bench at ENTRY_BITS 13 and 14, then the flow through global placement with the flow checks, early sign-off and the floorplan targets, then the final revision's patch, bench and early checks. The steps run side by side, `JOBS` at a time (by default every core that make may use), and each step's output is printed whole when it ends. From a clean clone of commit a7d5e0c with an empty HOME it took 13 minutes on eight cores (16 passed, 0 failed), and of commit 36df5e1, with the `entry-bits` step, 70 minutes on seven cores shared with a detailed routing run, and of commit adf9bff 15 minutes on fourteen cores (17 passed, 0 failed each) |
 | `make place` | synthesis, floorplan, power grid, scan and placement with timing repair, in build/flow |
 | `make finish` | clock tree, global and detailed routing, ECO, fill and GDS |
 | `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/mdet.toml` and the own checks (hours) |
