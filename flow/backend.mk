@@ -1,13 +1,14 @@
 # MDET back-end stages
 
-.PHONY: cts global_route route eco finish views clock-report test-clock-report check-views test-check-views signoff
+.PHONY: cts global_route route eco eco2 finish views clock-report test-clock-report check-views test-check-views signoff
 
 BACKEND_SETTINGS := $(SETTINGS) $(WIRE_RC) flow/backend_settings.tcl
 CTS_INPUTS := flow/cts.tcl flow/layout_procs.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/placed.odb
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/layout_procs.tcl flow/useful_skew.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/cts.odb
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/global_route.odb
 ECO_INPUTS := flow/eco.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/route.odb
-FINISH_INPUTS := flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco.odb
+ECO2_INPUTS := flow/eco.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/eco.odb
+FINISH_INPUTS := flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco2.odb
 VIEWS_INPUTS := flow/views.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc constraints/mdet_shift.sdc \
   $(FLOW_BUILD)/final.odb
 
@@ -31,6 +32,12 @@ $(FLOW_BUILD)/eco.digest: $(ECO_INPUTS) FORCE
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.digest
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
+# A second ECO round, from the first round's result
+$(FLOW_BUILD)/eco2.digest: $(ECO2_INPUTS) FORCE
+	$(call digest,$(ECO2_INPUTS))
+$(FLOW_BUILD)/eco2.odb: $(FLOW_BUILD)/eco2.digest
+	$(call run_stage,eco2,ECO_INPUT=eco ECO_OUTPUT=eco2 $(OPENROAD) flow/eco.tcl)
+
 $(FLOW_BUILD)/finish.digest: $(FINISH_INPUTS) FORCE
 	$(call digest,$(FINISH_INPUTS))
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/finish.digest
@@ -51,6 +58,7 @@ cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
+eco2: $(FLOW_BUILD)/eco2.odb
 finish: $(FLOW_BUILD)/final.gds
 views: $(FLOW_BUILD)/views/mdet.lef
 

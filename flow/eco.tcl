@@ -2,7 +2,13 @@
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
-read_db $build_dir/route.odb
+
+# Each ECO stage repairs one round by default. Stage eco starts from the
+# routed database, stage eco2 from eco's result.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+read_db $build_dir/$eco_input.odb
+if {$eco_input ne "route"} { remove_fillers }
 read_corner_libraries {slow fast}
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -23,6 +29,15 @@ proc read_routed_parasitics {stem} {
     read_spef -corner $corner ${stem}_$corner.spef
   }
   est::set_parasitics_src placement
+  read_extracted_budgets
+}
+
+# Read the SDC again once the extracted wires are loaded, so that the port
+# budgets count from the mean clock arrival on those wires. Read ahead of
+# the SPEF, run 031's ECO judged the tout_ outputs' hold at +0.048 ns where
+# sign-off read -0.025 ns.
+proc read_extracted_budgets {} {
+  read_sdc $::sdc_func
 }
 
 # Count the slew and capacitance violations at the slow corner
@@ -82,17 +97,198 @@ proc route_with_retries {args} {
 # eco_antenna_rounds rounds at most
 proc route_changes {round} {
   set route_args [list -droute_end_iter $::eco_route_end_iteration -or_seed $::route_seed -verbose 1]
-  route_with_retries {*}$route_args -output_drc $::report_dir/eco_${round}_drc.rpt
+  route_with_retries {*}$route_args -output_drc $::report_dir/${::eco_output}_${round}_drc.rpt
   for {set pass 0} {$pass < $::eco_antenna_rounds && [check_antennas]} {incr pass} {
     repair_antennas $::antenna_cell -iterations 1 -ratio_margin $::antenna_ratio_margin
     global_connect
-    route_with_retries {*}$route_args -output_drc $::report_dir/eco_${round}_drc.rpt
+    route_with_retries {*}$route_args -output_drc $::report_dir/${::eco_output}_${round}_drc.rpt
   }
-  check_antennas -report_file $::report_dir/eco_${round}_antennas.txt
+  check_antennas -report_file $::report_dir/${::eco_output}_${round}_antennas.txt
 }
 
-read_routed_parasitics $build_dir/route
-report_stage_timing eco_before
+# Mend the slew and capacitance limits that the extracted wires break.
+# repair_design judges a net on its placement estimate, which in run 031
+# fell short of two extracted nets into SRAM pins and left them over: a
+# nor2b_1 at 0.609 ns into an SRAM data input, and an SRAM output on a
+# 200 um wire of 76 fF. A driving cell takes the next size of its kind. An
+# SRAM output, or a cell with no larger size, gets a buffer beside it.
+set mend_buffer sg13g2_buf_4
+set mend_count 0
+# Nets whose pins a mend changed, whose wires the round drops
+set mend_nets {}
+
+# Pins over a slew or capacitance limit at the slow corner
+proc extracted_violators {} {
+  set file $::report_dir/${::eco_output}_mend_violators.txt
+  report_check_types -scenes slow -max_slew -max_capacitance -violators -digits 4 > $file
+  set source [open $file]
+  set lines [split [read $source] "\n"]
+  close $source
+  set pins {}
+  foreach line $lines {
+    if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit\s+(Slew|Cap)\s+Slack$|^-+$} $line]} continue
+    if {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+      continue
+    }
+    error "ECO: unparsed line in $file: $line"
+  }
+  lsort -unique $pins
+}
+
+# The next larger cell of the same function that may be used, or ""
+proc larger_cell {cell_name} {
+  set cell [lindex [get_lib_cells */$cell_name] 0]
+  set area [get_property $cell area]
+  set best ""
+  foreach other [get_lib_cells */[regsub {_\d+$} $cell_name ""]_*] {
+    set name [get_property $other name]
+    if {$name in $::dont_use_cells || [get_property $other area] <= $area || ![sta::equiv_cells $cell $other]} continue
+    if {$best eq "" || [get_property $other area] < [get_property $best area]} { set best $other }
+  }
+  expr {$best eq "" ? "" : [get_property $best name]}
+}
+
+# Put a buffer beside a pin: on all of the net's loads for a driver pin,
+# on the one load for a load pin
+proc buffer_beside {pin buffer} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "ECO: pin [get_full_name $pin] has no shape" }
+  set dbu [$::block getDefUnits]
+  set net [get_full_name [get_nets -of_objects $pin]]
+  set name mend_[incr ::mend_count]
+  lappend ::mend_nets [$iterm getNet]
+  set where [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  if {[$iterm isOutputSignal]} {
+    insert_buffer -net $net -buffer_cell $buffer -location $where -buffer_name $name -net_name ${name}_net
+  } else {
+    insert_buffer -net $net -load_pins [list $pin] -buffer_cell $buffer -location $where -buffer_name $name -net_name ${name}_net
+  }
+  puts "ECO mend: $buffer $name beside [get_full_name $pin]"
+}
+
+proc mend_extracted_violators {} {
+  foreach pin_name [extracted_violators] {
+    set pin [get_pins $pin_name]
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} { error "ECO: $pin_name's net has [llength $driver] driving pins" }
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {![[$inst getMaster] isBlock]} {
+      set larger [larger_cell [[$inst getMaster] getName]]
+      if {$larger ne ""} {
+        puts "ECO mend: $pin_name, [$inst getName] from [[$inst getMaster] getName] to $larger"
+        replace_cell [get_cells [$inst getName]] $larger
+        continue
+      }
+    }
+    buffer_beside $driver $::mend_buffer
+  }
+}
+
+# Register clock pins over this slew at the slow corner get a buffer
+# beside them. Sign-off allows 150 ps at the typical corner, where the worst
+# pin of run 031's final level read 0.18 ns against 0.35 ns at the slow
+# one: a register that the tree left on a branch net of 1 mm.
+set clock_pin_slew_slow 0.25
+proc mend_clock_pins {} {
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $::clock_pin_slew_slow} {
+      buffer_beside $pin $::mend_buffer
+    }
+  }
+}
+
+# Port registers whose clock comes more than this after the mean at the
+# slow corner move from their leaf buffer to the buffer's input net, and a
+# leaf buffer left with no load goes. Sign-off allows 0.5 ns from the mean
+# with macros, and run 031's final level had in_record[48] at 0.508 ns,
+# behind a leaf buffer of 0.219 ns. This measure gave the same 0.508 ns.
+set port_late_limit 0.45
+
+# Registers reached from a tin_ port or reaching a tout_ port through logic,
+# by instance name
+proc port_registers {} {
+  set registers {}
+  foreach bterm [$::block getBTerms] {
+    set port [$bterm getName]
+    if {![string match tin_* $port] && ![string match tout_* $port]} continue
+    set forward [string match tin_* $port]
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {[dict exists $seen $net]} continue
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master findMTerm CLK] ne "NULL"} {
+          dict set registers [$inst getName] 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+            if {[$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+proc mend_port_registers {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [dict get $means slow]
+  set registers [port_registers]
+  set checked 0
+  set leaf_nets {}
+  set latest ""
+  set latest_time -1e9
+  dict for {clock_pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $clock_pin]
+    set inst_name [[$iterm getInst] getName]
+    if {![dict exists $registers $inst_name]} continue
+    incr checked
+    set late [expr {([dict get $corners slow] - $mean) * 1e9}]
+    if {$late > $latest_time} {
+      set latest $inst_name
+      set latest_time $late
+    }
+    if {$late <= $::port_late_limit} continue
+    set leaf [[$iterm getNet] getFirstOutput]
+    if {$leaf eq "NULL" || ![string match sg13g2_buf_* [[[$leaf getInst] getMaster] getName]]} {
+      error "ECO: port register $inst_name is [format %.3f $late] ns late, and not behind a leaf buffer"
+    }
+    set upper [[[$leaf getInst] findITerm A] getNet]
+    set leaf_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $upper
+    lappend ::mend_nets $upper
+    dict set leaf_nets $leaf_net $leaf
+    puts [format "ECO mend: port register %s, %.3f ns after the mean, moved from %s to net %s" \
+      $inst_name $late [[$leaf getInst] getName] [$upper getName]]
+  }
+  dict for {leaf_net leaf} $leaf_nets {
+    if {[$leaf_net getITermCount] == 1} {
+      puts "ECO mend: [[$leaf getInst] getName] has no load left and goes"
+      odb::dbInst_destroy [$leaf getInst]
+      odb::dbNet_destroy $leaf_net
+    } else {
+      lappend ::mend_nets $leaf_net
+    }
+  }
+  if {$checked == 0} { error "ECO: no port register found" }
+  puts [format "ECO mend: %d port registers of clk checked, the latest %s at %.3f ns after the mean" $checked $latest $latest_time]
+}
+
+read_routed_parasitics $build_dir/$eco_input
+report_stage_timing ${eco_output}_before
 
 # Repair in rounds. A round repairs on the routed parasitics, with only new
 # and resized cells free to move, routes what changed and extracts again.
@@ -102,14 +298,15 @@ report_stage_timing eco_before
 # round starts from the routed result, with the last give-back as setup
 # margin, until the estimate and the routed slack agree within
 # eco_agreement.
-# ECO_ROUNDS lowers the number of rounds for a pass that must end in time
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+# ECO_ROUNDS sets the number of rounds of a stage
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 set eco_agreement 0.05
 set eco_antenna_rounds 3
 set eco_margin_limit 0.3
 # Start with the give-back of run 030's first round (0.149 ns), so that a
-# single round can reach a routed slack near zero
-set setup_margin 0.15
+# single round can reach a routed slack near zero. A later stage starts with
+# the limit: run 031's first rounds gave back 0.264 and 0.306 ns.
+set setup_margin [expr {$eco_input eq "route" ? 0.15 : $eco_margin_limit}]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_slack [corner_slack slow worst]
   set hold_slack [corner_slack fast worst]
@@ -131,6 +328,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Repair slew and capacitance outside the scan controls' case analysis,
   # as at placement, so that the scan enable nets are repaired too
   global_route -start_incremental
+  mend_extracted_violators
+  mend_clock_pins
+  mend_port_registers
   unset_case_analysis [get_ports {scan_en scan_mode}]
   repair_with_retries repair_design -slew_margin 0 -cap_margin 0
   set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -176,23 +376,31 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       incr dropped
     }
   }
+  foreach net [lsort -unique $mend_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  set mend_nets {}
   set unrouted 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
   }
   puts "ECO round $round: wires dropped on moved cells: $dropped, nets to route: $unrouted"
-  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_$round.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_${eco_output}_$round.rpt
   global_connect
 
   route_changes $round
 
   # Extract the routed result and compare it with the estimate
-  write_db $build_dir/eco_round_$round.odb
-  extract_corners $build_dir/eco_round_$round {slow fast}
-  set routed_stem $build_dir/eco_round_$round
+  write_db $build_dir/${eco_output}_round_$round.odb
+  extract_corners $build_dir/${eco_output}_round_$round {slow fast}
+  set routed_stem $build_dir/${eco_output}_round_$round
   est::set_parasitics_src placement
+  read_extracted_budgets
   set routed [corner_slack slow worst]
-  report_stage_timing eco_round_$round
+  report_stage_timing ${eco_output}_round_$round
   puts [format "ECO round %d: estimate %.3f ns, routed %.3f ns, give-back %.3f ns" \
     $round $estimate $routed [expr {$estimate - $routed}]]
   if {$routed >= 0 || abs($estimate - $routed) <= $eco_agreement} break
@@ -202,16 +410,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # Fill the rows
 filler_placement $fill_cells
 global_connect
-write_db $build_dir/eco.odb
+write_db $build_dir/$eco_output.odb
 
 # Report timing on the extracted wires. Fill adds no wire, so the last
 # round's parasitics stand.
 if {[info exists routed_stem]} {
   foreach suffix {"" _slow _fast} {
-    file rename -force $routed_stem$suffix.spef $build_dir/eco$suffix.spef
+    file rename -force $routed_stem$suffix.spef $build_dir/$eco_output$suffix.spef
   }
-  foreach file [glob -nocomplain $build_dir/eco_round_*.odb $build_dir/eco_round_*.spef] { file delete $file }
+  foreach file [glob -nocomplain $build_dir/${eco_output}_round_*.odb $build_dir/${eco_output}_round_*.spef] { file delete $file }
 } else {
-  extract_corners $build_dir/eco {slow fast}
+  extract_corners $build_dir/$eco_output {slow fast}
+  read_extracted_budgets
 }
-report_stage_timing eco
+report_stage_timing $eco_output

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
-read_db $build_dir/eco.odb
+read_db $build_dir/eco2.odb
 read_corner_libraries {slow}
 
 # Fill every gap in the rows with plain fill cells
