@@ -79,6 +79,24 @@ proc route_with_retries {args} {
     set failed [catch {detailed_route {*}$args} message]
     set output [utl::teeStringEnd]
     if {!$failed} return
+    # Wires rewritten by an extraction, which the router reads as bent
+    # (DRT-1010): route those nets again
+    set bent [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $output]
+    if {[llength $bent]} {
+      set dropped 0
+      foreach {line net_name} $bent {
+        set net [$::block findNet $net_name]
+        if {$net eq "NULL"} { set net [$::block findNet [string map {\\[ [ \\] ]} $net_name]] }
+        if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $net_name]] }
+        if {$net eq "NULL"} { error "no net $net_name for DRT-1010: $message" }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr dropped
+        }
+      }
+      puts "ECO: detailed_route stopped on DRT-1010, the wires of $dropped nets dropped, route again"
+      continue
+    }
     if {![regexp {ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output -> inst_name]} {
       error $message
     }
@@ -90,7 +108,7 @@ proc route_with_retries {args} {
     }
     puts "ECO: detailed_route stopped on DRT-1231 at $inst_name, its nets' wires dropped, route again"
   }
-  error "detailed_route stopped on DRT-1231 four times: $message"
+  error "detailed_route stopped on DRT-1231 or DRT-1010 four times: $message"
 }
 
 # Route the nets without wires and repair antennas on the new routes, with
@@ -407,19 +425,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_margin [expr {min($eco_margin_limit, max(0.0, $estimate - $routed))}]
 }
 
-# Fill the rows
-filler_placement $fill_cells
-global_connect
-write_db $build_dir/$eco_output.odb
-
-# Report timing on the extracted wires. Fill adds no wire, so the last
-# round's parasitics stand.
+# Keep the last round's database as the router wrote it, since extraction
+# rewrites the wires in a form that the router reads as bent: routed again,
+# run 031's eco.odb stopped on DRT-1010 at about 90 nets on SRAM pins and
+# ports in each level. Finish fills the rows.
 if {[info exists routed_stem]} {
+  file rename -force $routed_stem.odb $build_dir/$eco_output.odb
   foreach suffix {"" _slow _fast} {
     file rename -force $routed_stem$suffix.spef $build_dir/$eco_output$suffix.spef
   }
   foreach file [glob -nocomplain $build_dir/${eco_output}_round_*.odb $build_dir/${eco_output}_round_*.spef] { file delete $file }
 } else {
+  write_db $build_dir/$eco_output.odb
   extract_corners $build_dir/$eco_output {slow fast}
   read_extracted_budgets
 }
