@@ -111,6 +111,40 @@ proc route_with_retries {args} {
   error "detailed_route stopped on DRT-1231 or DRT-1010 four times: $message"
 }
 
+# Nets whose wires an extraction rewrote into a form that the router reads
+# as bent: a path that turns into a pin's extended end point (DRT-1010).
+# The router's own output has no turn inside a path. On run 031's base
+# eco.odb this found 1,452 nets, among them all 171 that the router named.
+proc bent_nets {} {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$::block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    $decoder begin $wire
+    set points {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} break
+      if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lappend points [lrange [$decoder getPoint] 0 1]
+        if {$op == $odb::dbWireDecoder_POINT_EXT && [llength $points] >= 3} {
+          lassign [lindex $points end-2] x0 y0
+          lassign [lindex $points end-1] x1 y1
+          lassign [lindex $points end] x2 y2
+          if {!(($x0 == $x1 && $x1 == $x2) || ($y0 == $y1 && $y1 == $y2))} {
+            lappend found $net
+            break
+          }
+        }
+      } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set points {}
+      }
+    }
+  }
+  return $found
+}
+
 # Route the nets without wires and repair antennas on the new routes, with
 # eco_antenna_rounds rounds at most
 proc route_changes {round} {
@@ -401,6 +435,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   set mend_nets {}
+  set bent 0
+  foreach net [bent_nets] {
+    odb::dbWire_destroy [$net getWire]
+    incr bent
+  }
+  puts "ECO round $round: wires dropped on bent routes: $bent"
   set unrouted 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
