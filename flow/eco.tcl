@@ -79,24 +79,6 @@ proc route_with_retries {args} {
     set failed [catch {detailed_route {*}$args} message]
     set output [utl::teeStringEnd]
     if {!$failed} return
-    # Wires rewritten by an extraction, which the router reads as bent
-    # (DRT-1010): route those nets again
-    set bent [regexp -all -inline {DRT-1010\] Unsupported non-orthogonal wire [^\n]* on net (\S+)} $output]
-    if {[llength $bent]} {
-      set dropped 0
-      foreach {line net_name} $bent {
-        set net [$::block findNet $net_name]
-        if {$net eq "NULL"} { set net [$::block findNet [string map {\\[ [ \\] ]} $net_name]] }
-        if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $net_name]] }
-        if {$net eq "NULL"} { error "no net $net_name for DRT-1010: $message" }
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-          incr dropped
-        }
-      }
-      puts "ECO: detailed_route stopped on DRT-1010, the wires of $dropped nets dropped, route again"
-      continue
-    }
     if {![regexp {ERROR DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $output -> inst_name]} {
       error $message
     }
@@ -108,13 +90,16 @@ proc route_with_retries {args} {
     }
     puts "ECO: detailed_route stopped on DRT-1231 at $inst_name, its nets' wires dropped, route again"
   }
-  error "detailed_route stopped on DRT-1231 or DRT-1010 four times: $message"
+  error "detailed_route stopped on DRT-1231 four times: $message"
 }
 
-# Nets whose wires an extraction rewrote into a form that the router reads
-# as bent: a path that turns into a pin's extended end point (DRT-1010).
-# The router's own output has no turn inside a path. On run 031's base
-# eco.odb this found 1,452 nets, among them all 171 that the router named.
+# Nets whose wires an extraction rewrote: a path that turns into a pin's
+# extended end point, which the router's own output never has. The router
+# reads such a wire as bent (DRT-1010) and the rest of an extracted database
+# wrongly too: stage eco2 on run 031's eco.odb, written after extraction,
+# found 1,452 such nets on the base level and 1,471 on the final level, and
+# with their wires dropped the router started at 1.6 million violations.
+# route.odb has none.
 proc bent_nets {} {
   set found {}
   set decoder [odb::dbWireDecoder]
@@ -339,26 +324,27 @@ proc mend_port_registers {} {
   puts [format "ECO mend: %d port registers of clk checked, the latest %s at %.3f ns after the mean" $checked $latest $latest_time]
 }
 
+# The router starts again only from wires that it wrote itself
+set bent [llength [bent_nets]]
+if {$bent} { error "ECO: $bent nets of $eco_input.odb have wires rewritten by an extraction, which the router cannot take again" }
+
 read_routed_parasitics $build_dir/$eco_input
 report_stage_timing ${eco_output}_before
 
-# Repair in rounds. A round repairs on the routed parasitics, with only new
-# and resized cells free to move, routes what changed and extracts again.
-# The nets of a resized cell lose their wires and are estimated on their
-# placement, which misses their detours: in run 017 the repair reached
-# +0.002 ns on that estimate and the routed result was -0.510 ns. A further
-# round starts from the routed result, with the last give-back as setup
-# margin, until the estimate and the routed slack agree within
-# eco_agreement.
-# ECO_ROUNDS sets the number of rounds of a stage
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+# A round repairs on the routed parasitics, with only new and resized cells
+# free to move, routes what changed and extracts again. The nets of a
+# resized cell lose their wires and are estimated on their placement, which
+# misses their detours: in run 017 the repair reached +0.002 ns on that
+# estimate and the routed result was -0.510 ns.
+# One round a stage: each round ends in an extraction, which rewrites the
+# wires in a form that the router cannot take again within the session
+set eco_rounds 1
 set eco_agreement 0.05
 set eco_antenna_rounds 3
 set eco_margin_limit 0.3
-# Start with the give-back of run 030's first round (0.149 ns), so that a
-# single round can reach a routed slack near zero. A later stage starts with
-# the limit: run 031's first rounds gave back 0.264 and 0.306 ns.
-set setup_margin [expr {$eco_input eq "route" ? 0.15 : $eco_margin_limit}]
+# Setup margin: run 031's first rounds gave back 0.264 and 0.306 ns of
+# their estimates on the rerouted nets
+set setup_margin $eco_margin_limit
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_slack [corner_slack slow worst]
   set hold_slack [corner_slack fast worst]
@@ -435,12 +421,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   set mend_nets {}
-  set bent 0
-  foreach net [bent_nets] {
-    odb::dbWire_destroy [$net getWire]
-    incr bent
-  }
-  puts "ECO round $round: wires dropped on bent routes: $bent"
   set unrouted 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
