@@ -294,3 +294,12 @@ Each row is a run that decided something. Figures come from the run's own report
      - 0
      - 0 (both, routed and after the ECO round)
      - 1,375,292 (synthesis, base); 1,376,170 (synthesis, final)
+   * - :doc:`032 <032_eco_mends>`
+     - 8945cf8 (run 031's routed databases); e0f795b's ECO
+     - both levels through the ECO again from detailed routing (flow's extraction only)
+     - -0.137 (base, ECO); -0.405 (final, ECO)
+     - -0.613 (base, ECO); -1.561 (final, ECO)
+     - +0.046 (base, ECO); +0.029 (final, ECO)
+     - 0
+     - -
+     - -

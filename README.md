@@ -33,9 +33,9 @@ Closed:
 - Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the abstract's pins against the GDS and the routed database (scripts/check_views.py), the lockstep mutant comparison (scripts/mutant_compare.py), the internal properties behind the surviving mutants (scripts/mutant_properties.py), and the bench at other entry widths (scripts/entry_bits.py).
 
 Open:
-- Setup and hold, both levels (runs/031_fault_mends_relayout.rst). On the RTL of 8945cf8 the base level ends global route at -0.045 ns and detailed routing at -0.319 ns, TNS -9.81 ns, hold -0.131 ns, with no router violations. The final level ends at -0.291 ns and -0.395 ns, TNS -5.39 ns, hold -0.081 ns. One ECO round takes the final level to -0.150 ns on 17 of 28,615 endpoints, TNS -0.850 ns, by sign-off's own timing, worst the tone buffer's count into lane 3's W memory address, with every hold item met. It gave back 0.31 ns of its estimate on the rerouted nets. One ECO round takes the base level to -0.114 ns on 11 of 28,517 endpoints, TNS -0.663 ns, by sign-off's timing, worst the sequencer's `build_next` into the input record's `early_index`, with one antenna net left, and 50 of the 157 output paths miss hold by up to 25 ps at the fast corner. Before the ECO the worst routed path of the base level is the filter unit's `inverse_select` into lane 2's entry registers, whose chosen entry travels 3.4 ns of buffered wire to lane 2, and the ECO's sizing takes it off the failing paths. Both rounds gave back 0.26 to 0.31 ns of their estimates on the rerouted nets, so further rounds are needed. Before this run the last sign-off timing of a base-level database gave -0.690 ns (run 026).
+- Setup and hold, both levels (runs/031_fault_mends_relayout.rst, runs/032_eco_mends.rst). Run 032 ran the ECO again from the routed databases with mends for every cause below, the SDC read on the extracted wires and 0.3 ns of margin (commit e0f795b): by the flow's own extraction the base level ends at -0.137 ns and the final level at -0.405 ns, hold met on both, with give-backs of 0.437 and 0.575 ns, so sizing on the routed database does not close these paths. It also found that a database written after extraction cannot be routed again (1.6 million router violations), so the ECO now runs one round a stage from the router's own database; run 031's eco.odb files have such rewritten wires. On the RTL of 8945cf8 the base level ends global route at -0.045 ns and detailed routing at -0.319 ns, TNS -9.81 ns, hold -0.131 ns, with no router violations. The final level ends at -0.291 ns and -0.395 ns, TNS -5.39 ns, hold -0.081 ns. One ECO round takes the final level to -0.150 ns on 17 of 28,615 endpoints, TNS -0.850 ns, by sign-off's own timing, worst the tone buffer's count into lane 3's W memory address, with every hold item met. It gave back 0.31 ns of its estimate on the rerouted nets. One ECO round takes the base level to -0.114 ns on 11 of 28,517 endpoints, TNS -0.663 ns, by sign-off's timing, worst the sequencer's `build_next` into the input record's `early_index`, with one antenna net left, and 50 of the 157 output paths miss hold by up to 25 ps at the fast corner. Before the ECO the worst routed path of the base level is the filter unit's `inverse_select` into lane 2's entry registers, whose chosen entry travels 3.4 ns of buffered wire to lane 2, and the ECO's sizing takes it off the failing paths. Both rounds gave back 0.26 to 0.31 ns of their estimates on the rerouted nets, so further rounds are needed. Before this run the last sign-off timing of a base-level database gave -0.690 ns (run 026).
 - Clocks: on the final level after its ECO round, sign-off's clocks check finds three `clk` port registers 0.508 ns from the mean against 0.5 ns at the slow corner (worst `in_record[48]`) and one clock pin at 175.5 ps of slew against 150 ps at the typical corner. On the base level after its ECO round the port registers pass at every corner, and one clock pin has 173.1 ps of slew against 150 ps at the typical corner (`u_ring.transfer_settings[0]`).
-- Slew and capacitance: on the final level after its ECO round, sign-off's electrical check finds two SRAM outputs driving 65.4 fF against 64 fF, which the ECO's repair left in place. On the base level after its ECO round, one SRAM input has 0.609 ns of slew against 0.595 ns and one tone buffer SRAM output drives 75.8 fF against 64 fF.
+- Slew and capacitance: on the final level after its ECO round, sign-off's electrical check finds two SRAM outputs driving 65.4 fF against 64 fF, which the ECO's repair left in place because it judges a net on its placement estimate; the ECO now mends such pins on the extracted wires (run 032, not yet judged by sign-off). On the base level after its ECO round, one SRAM input has 0.609 ns of slew against 0.595 ns and one tone buffer SRAM output drives 75.8 fF against 64 fF.
 - Latency: the bench's `latency` run gives 25 cycles against 13 over every tone that found the buffer empty, its bursts included. The worst is a tone that finds two tones equalized ahead. The goal stands in signoff/pending for both levels, and the specification's latency section lists the arrival patterns that miss.
 - Sign-off: no `make signoff` has run since run 017, so runs/signoff.csv still holds run 013's figures and no level has a full sign-off verdict on the current RTL. A level's full run takes over 6 hours (detailed routing about 2 hours, an ECO round about 1.5 hours, DRC about 2 hours).
 - Mutants: survivors 12, 97 and 103 in CI's draw on commit 36df5e1. The `normalize_exact` property catches 12 and `hold_h_idle` catches 103 through their patches in tests/mutants (`make test-mutant-properties`). Survivor 97 is argued equivalent in doc/verification.rst and has no test.
@@ -54,7 +54,7 @@ The project needs these installed tools: `signoff` (the sign-off command, which 
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the internal properties on the RTL and on each survivor's patch, the bench at ENTRY_BITS 13 and 14, then the flow through global placement with the flow checks, early sign-off and the floorplan targets, then the final revision's patch, bench and early checks. The steps run side by side, `JOBS` at a time (by default every core that make may use), and each step's output is printed whole when it ends. From a clean clone of commit a7d5e0c with an empty HOME it took 13 minutes on eight cores (16 passed, 0 failed), and of commit 36df5e1, with the `entry-bits` step, 70 minutes on seven cores shared with a detailed routing run, and of commit adf9bff 15 minutes on fourteen cores (17 passed, 0 failed each) |
 | `make place` | synthesis, floorplan, power grid, scan and placement with timing repair, in build/flow |
-| `make finish` | clock tree, global and detailed routing, ECO, fill and GDS |
+| `make finish` | clock tree, global and detailed routing, the ECO in two stages of one round each (`eco` from the routed database, `eco2` from the first stage's), fill and GDS |
 | `make signoff` | every stage from a clean build folder to GDS, then `signoff run signoff/mdet.toml` and the own checks (hours) |
 | `make signoff ROUTE_START_WNS=-3` | the same, routing in detail however far global routing misses timing (the flow stops below -0.3 ns otherwise) |
 | `make check-views FLOW_BUILD=build/mdet` | compares the LEF abstract's pins with the GDS pin shapes and labels and with the routed database's pins, and the base revision's (`make test-check-views` shows it failing on a moved pin; `make final-check-views` runs it on the final revision's build/final/flow) |
