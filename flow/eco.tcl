@@ -324,12 +324,52 @@ proc mend_port_registers {} {
   puts [format "ECO mend: %d port registers of clk checked, the latest %s at %.3f ns after the mean" $checked $latest $latest_time]
 }
 
+# Scale the estimate's wire values to the extraction before repairing,
+# because a resized cell's nets are estimated on their placement, which
+# misses detours. On run 031's routed base level the estimate gave +0.030 ns
+# where the extraction gave -0.319 ns, and the rounds of runs 031 and 032
+# gave that gain back once routed.
+proc signal_wire_capacitance {nets scene} {
+  set total 0.0
+  foreach net $nets {
+    set total [expr {$total + [$net wire_capacitance $scene max]}]
+  }
+  return $total
+}
+
+proc calibrate_estimate {stem} {
+  set scene [sta::find_scene slow]
+  set nets {}
+  foreach net [get_nets *] {
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [$db_net getITermCount] + [$db_net getBTermCount] < 2} continue
+    lappend nets $net
+  }
+  if {![llength $nets]} { error "ECO: no signal net to compare the estimate with" }
+  set extracted [signal_wire_capacitance $nets $scene]
+  estimate_parasitics -placement
+  set estimated [signal_wire_capacitance $nets $scene]
+  if {!($extracted > 0 && $estimated > 0)} {
+    error "ECO: wire capacitance extracted $extracted, estimated $estimated"
+  }
+  set ::wire_rc_scale [expr {$extracted / $estimated}]
+  puts [format "ECO estimate: %d signal nets, wire capacitance %.2f pF extracted and %.2f pF estimated, wire values scaled by %.3f" \
+    [llength $nets] [expr {$extracted * 1e12}] [expr {$estimated * 1e12}] $::wire_rc_scale]
+  foreach corner {slow fast} {
+    set ::wire_rc_capacitance($corner) [dict map {layer value} $::wire_rc_capacitance($corner) {expr {$value * $::wire_rc_scale}}]
+  }
+  set ::wire_rc_resistance [dict map {layer value} $::wire_rc_resistance {expr {$value * $::wire_rc_scale}}]
+  apply_wire_rc {slow fast}
+  read_routed_parasitics $stem
+}
+
 # The router starts again only from wires that it wrote itself
 set bent [llength [bent_nets]]
 if {$bent} { error "ECO: $bent nets of $eco_input.odb have wires rewritten by an extraction, which the router cannot take again" }
 
 read_routed_parasitics $build_dir/$eco_input
 report_stage_timing ${eco_output}_before
+calibrate_estimate $build_dir/$eco_input
 
 # A round repairs on the routed parasitics, with only new and resized cells
 # free to move, routes what changed and extracts again. The nets of a
@@ -341,9 +381,9 @@ report_stage_timing ${eco_output}_before
 set eco_rounds 1
 set eco_agreement 0.05
 set eco_antenna_rounds 3
-set eco_margin_limit 0.3
-# Setup margin: run 031's first rounds gave back 0.264 and 0.306 ns of
-# their estimates on the rerouted nets
+set eco_margin_limit 0.15
+# Setup margin: run 031's rounds gave back 0.264 and 0.306 ns and run
+# 032's 0.437 and 0.575 ns on estimates that were not scaled
 set setup_margin $eco_margin_limit
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set setup_slack [corner_slack slow worst]
