@@ -147,8 +147,9 @@ proc route_changes {round} {
 # repair_design judges a net on its placement estimate, which in run 031
 # fell short of two extracted nets into SRAM pins and left them over: a
 # nor2b_1 at 0.609 ns into an SRAM data input, and an SRAM output on a
-# 200 um wire of 76 fF. A driving cell takes the next size of its kind. An
-# SRAM output, or a cell with no larger size, gets a buffer beside it.
+# 200 um wire of 76 fF. Each such driver gets a buffer beside it. Resizing
+# a cell there, after the calibration below has estimated every net, stops
+# the next repair on EST-0104.
 set mend_buffer sg13g2_buf_4
 set mend_count 0
 # Nets whose pins a mend changed, whose wires the round drops
@@ -171,19 +172,6 @@ proc extracted_violators {} {
     error "ECO: unparsed line in $file: $line"
   }
   lsort -unique $pins
-}
-
-# The next larger cell of the same function that may be used, or ""
-proc larger_cell {cell_name} {
-  set cell [lindex [get_lib_cells */$cell_name] 0]
-  set area [get_property $cell area]
-  set best ""
-  foreach other [get_lib_cells */[regsub {_\d+$} $cell_name ""]_*] {
-    set name [get_property $other name]
-    if {$name in $::dont_use_cells || [get_property $other area] <= $area || ![sta::equiv_cells $cell $other]} continue
-    if {$best eq "" || [get_property $other area] < [get_property $best area]} { set best $other }
-  }
-  expr {$best eq "" ? "" : [get_property $best name]}
 }
 
 # Put a buffer beside a pin: on all of the net's loads for a driver pin,
@@ -211,15 +199,6 @@ proc mend_extracted_violators {} {
     set net [get_nets -of_objects $pin]
     set driver [get_pins -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1} { error "ECO: $pin_name's net has [llength $driver] driving pins" }
-    set inst [$::block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if {![[$inst getMaster] isBlock]} {
-      set larger [larger_cell [[$inst getMaster] getName]]
-      if {$larger ne ""} {
-        puts "ECO mend: $pin_name, [$inst getName] from [[$inst getMaster] getName] to $larger"
-        replace_cell [get_cells [$inst getName]] $larger
-        continue
-      }
-    }
     buffer_beside $driver $::mend_buffer
   }
 }

@@ -2,7 +2,9 @@
 
 source flow/settings.tcl
 source flow/backend_settings.tcl
-read_db $build_dir/eco2.odb
+# Take the second ECO stage's result, or the stage that FINISH_INPUT names
+set finish_input [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "eco2"}]
+read_db $build_dir/$finish_input.odb
 read_corner_libraries {slow}
 
 # Fill every gap in the rows with plain fill cells
