@@ -361,6 +361,8 @@ set eco_rounds 1
 set eco_agreement 0.05
 set eco_antenna_rounds 3
 set eco_margin_limit 0.15
+set eco_setup_passes 3
+set parasitics_stem $build_dir/$eco_input
 # Setup margin: run 031's rounds gave back 0.264 and 0.306 ns and run
 # 032's 0.437 and 0.575 ns on estimates that were not scaled
 set setup_margin $eco_margin_limit
@@ -395,7 +397,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Setup repair sizes and swaps but adds no buffer: buffer moves follow the
   # global routes whatever the estimate, and there every one fails (RSZ-0075)
   # and some stop the repair (RSZ-0074), also after a fresh global route
-  repair_with_retries repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
+  # Read the extraction again after each setup pass, so that the nets of
+  # the resized cells are timed on their routed wires and not on the
+  # estimate. On run 031's routed base level one pass read +0.150 ns on the
+  # estimate and -0.027 ns on the wires, and a second pass +0.040 ns.
+  for {set pass 1} {$pass <= $eco_setup_passes} {incr pass} {
+    repair_with_retries repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
+    set estimate [corner_slack slow worst]
+    read_routed_parasitics $parasitics_stem
+    set kept [corner_slack slow worst]
+    puts [format "ECO round %d, setup pass %d: %.3f ns on the estimate, %.3f ns on the extracted wires" $round $pass $estimate $kept]
+    if {$kept >= $setup_margin} break
+  }
   repair_with_retries repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
   foreach net_name $eco_skipped_nets { unset_dont_touch [get_nets $net_name] }
   set eco_skipped_nets {}
@@ -454,6 +467,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   write_db $build_dir/${eco_output}_round_$round.odb
   extract_corners $build_dir/${eco_output}_round_$round {slow fast}
   set routed_stem $build_dir/${eco_output}_round_$round
+  set parasitics_stem $routed_stem
   est::set_parasitics_src placement
   read_extracted_budgets
   set routed [corner_slack slow worst]
