@@ -409,7 +409,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts [format "ECO round %d, setup pass %d: %.3f ns on the estimate, %.3f ns on the extracted wires" $round $pass $estimate $kept]
     if {$kept >= $setup_margin} break
   }
-  repair_with_retries repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
+  # Repair hold only where the extracted wires miss it. Run 033's second
+  # stage on the final level raised a met +0.030 ns to its 0.05 ns margin
+  # with eight delay cells, one of 0.81 ns after the input register
+  # in_valid, and that path became the worst by setup (-0.267 ns).
+  if {[corner_slack fast worst] < 0} {
+    repair_with_retries repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_buffer_percent $repair_max_buffer_percent
+  }
   foreach net_name $eco_skipped_nets { unset_dont_touch [get_nets $net_name] }
   set eco_skipped_nets {}
   set estimate [corner_slack slow worst]
