@@ -306,7 +306,7 @@ Each row is a run that decided something. Figures come from the run's own report
    * - :doc:`033 <033_calibrated_eco_signoff>`
      - 8945cf8 (run 031's routed databases); fe078da's ECO (final level), 32a6226's (base level); fbbe107's stage ``eco2`` (final level)
      - both levels through one ECO round, fill, GDS and sign-off (the final level's DRC alone after its full run was stopped); the final level through stage ``eco2``
-     - -0.083 (base, ECO round 1, sign-off); -0.200 (final, ECO round 1, sign-off); -0.267 (final, eco2, flow)
+     - -0.083 (base, ECO round 1, sign-off); -0.200 (final, ECO round 1, sign-off); -0.267 (final, eco2, flow); -0.169 (base, eco2 of f9af608, flow)
      - -0.270 (base, ECO round 1); -0.584 (final, ECO round 1)
      - +0.041 (base, ECO round 1, flow); +0.030 (final, ECO round 1, flow); met by sign-off on both
      - 0
