@@ -99,7 +99,7 @@ Stage ``eco2`` of fbbe107 ran on the final level's ``eco.odb`` in a build folder
    * - routed and extracted
      - -0.267 ns, TNS -0.697 ns, hold +0.030 ns (3 antenna nets on the first routing, mended with 4 diodes)
 
-The worst path after the stage runs from the input register ``in_valid`` through two delay cells, ``hold57664`` (0.68 ns, from stage ``eco``) and ``hold58512`` (0.81 ns, added by this stage), into lane 3's W memory address. The hold repair raised a met +0.030 ns to its 0.05 ns margin and, judged on estimated wires, took the setup of that path. Commit f9af608 runs the hold repair only where the extracted wires miss hold; it has not been run.
+The worst path after the stage runs from the input register ``in_valid`` through two delay cells, ``hold57664`` (0.68 ns, from stage ``eco``) and ``hold58512`` (0.81 ns, added by this stage), into lane 3's W memory address. The hold repair raised a met +0.030 ns to its 0.05 ns margin and, judged on estimated wires, took the setup of that path. Commit f9af608 runs the hold repair only where the extracted wires miss hold. It ran once, on the base level (below).
 
 Sign-off after one ECO round
 ----------------------------
@@ -160,4 +160,4 @@ Own checks on the same databases:
      - pass
 
 
-What was not run: ``make signoff`` from a clean checkout (the stages were resumed from run 031's routed databases), the end of either level's DRC, and commit f9af608's ECO. Stage ``eco2`` of f9af608 started on the base level's ``eco.odb`` at 20:19. Its three setup passes read +0.097, +0.057 and +0.097 ns on the extracted wires, it left hold alone (+0.041 ns), and it resized 33 cells. Routed and extracted it gave back as much as the final level's stage: -0.169 ns, TNS -1.297 ns, hold +0.041 ns, no antenna net, worst ``u_tone_buffer.stored_count[1]`` into ``early_index[0]``. Only one net had lost its wires, so the 0.265 ns it gave back come from the router's work around the resized cells and the antenna pass, and this has not been read further.
+What was not run: ``make signoff`` from a clean checkout (the stages were resumed from run 031's routed databases), the end of either level's DRC, and any sign-off check on a stage eco2 result. Stage ``eco2`` of f9af608 started on the base level's ``eco.odb`` at 20:19. Its three setup passes read +0.097, +0.057 and +0.097 ns on the extracted wires, it left hold alone (+0.041 ns), and it resized 33 cells. Routed and extracted it gave back about as much as the final level's stage: -0.169 ns, TNS -1.297 ns, hold +0.041 ns, no antenna net, worst ``u_tone_buffer.stored_count[1]`` into ``early_index[0]``. Only one net had lost its wires, so the 0.265 ns it gave back come from the router's work around the resized cells and the antenna pass, and this has not been read further.
