@@ -125,10 +125,10 @@ Finish (fill and GDS, ``FINISH_INPUT=eco``) on each level's ``eco.odb``, then ``
      - pass
      - pass, frozen outline and pins included
    * - drc
-     - had not ended when this record was written (started at about 19:35, with every rule set but one done)
+     - passes (3 of 3 items, 9,303 s into the run)
      - run again alone from 19:52 at two jobs, and had not ended when this record was written
    * - verdict
-     - none yet, since DRC had not ended
+     - SIGNOFF FAIL on antenna, clocks, electrical and record, open on slack and the latency goal. The clocks, electrical and record failures are pending rows under which nothing failed, since removed, and the antenna net now has a pending row. The run wrote its figures to runs/signoff.csv (setup -0.083 ns, hold +0.041 ns, 91,093 cells, 117.05 mW)
      - none: the run was stopped by the out-of-memory killer (exit 137) while DRC ran, after every other check had reported. A second ECO stage and the base level's sign-off ran beside it on the 47 GB machine. DRC then ran alone (``--only drc``)
 
 
@@ -160,4 +160,4 @@ Own checks on the same databases:
      - pass
 
 
-What was not run: ``make signoff`` from a clean checkout (the stages were resumed from run 031's routed databases), the end of either level's DRC, and any sign-off check on a stage eco2 result. Stage ``eco2`` of f9af608 started on the base level's ``eco.odb`` at 20:19. Its three setup passes read +0.097, +0.057 and +0.097 ns on the extracted wires, it left hold alone (+0.041 ns), and it resized 33 cells. Routed and extracted it gave back about as much as the final level's stage: -0.169 ns, TNS -1.297 ns, hold +0.041 ns, no antenna net, worst ``u_tone_buffer.stored_count[1]`` into ``early_index[0]``. Only one net had lost its wires, so the 0.265 ns it gave back come from the router's work around the resized cells and the antenna pass, and this has not been read further.
+What was not run: ``make signoff`` from a clean checkout (the stages were resumed from run 031's routed databases), the end of the final level's DRC, and any sign-off check on a stage eco2 result. Stage ``eco2`` of f9af608 started on the base level's ``eco.odb`` at 20:19. Its three setup passes read +0.097, +0.057 and +0.097 ns on the extracted wires, it left hold alone (+0.041 ns), and it resized 33 cells. Routed and extracted it gave back about as much as the final level's stage: -0.169 ns, TNS -1.297 ns, hold +0.041 ns, no antenna net, worst ``u_tone_buffer.stored_count[1]`` into ``early_index[0]``. Only one net had lost its wires, so the 0.265 ns it gave back come from the router's work around the resized cells and the antenna pass, and this has not been read further.

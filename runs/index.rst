@@ -310,5 +310,5 @@ Each row is a run that decided something. Figures come from the run's own report
      - -0.270 (base, ECO round 1); -0.584 (final, ECO round 1)
      - +0.041 (base, ECO round 1, flow); +0.030 (final, ECO round 1, flow); met by sign-off on both
      - 0
-     - 0 router violations; sign-off's DRC had not ended
-     - -
+     - 0 router violations; sign-off's DRC passes (base), had not ended (final)
+     - 2,024,720 (base, sign-off)

@@ -6,7 +6,7 @@ MDET is the four-stream MIMO detector and channel tracker of an 802.11ah (Wi-Fi 
 
 The picture is the base level of run 031 (the RTL of commit 8945cf8) after detailed routing with no router violations, before its ECO, drawn by scripts/layout_picture.py: three rows of SRAMs with the logic channels between them, west edge on the left.
 
-The design is **not signed off**. Run 033 ran sign-off on both levels (RTL of 8945cf8), each after one ECO round from run 031's routed database, with the back-end stages resumed rather than rebuilt by `make signoff` from a clean checkout. On the base level every check but DRC, which had not ended when this was written, has reported: setup misses by 0.083 ns on 7 endpoints and one antenna net is over its ratio, and every other check passes, hold, electrical, clocks, LVS, gatesim, equivalence, power and IR drop included. On the final level the run was stopped by the out-of-memory killer while DRC ran, after every other check had reported: setup misses by 0.200 ns on 9 endpoints and every other check passes, LVS, gatesim, equivalence, power and IR drop included. Its DRC, run again on its own, had not ended either. The last `make signoff` from a clean checkout is run 017. Every open check stands in signoff/pending with its figure and cause.
+The design is **not signed off**. Run 033 ran sign-off on both levels (RTL of 8945cf8), each after one ECO round from run 031's routed database, with the back-end stages resumed rather than rebuilt by `make signoff` from a clean checkout. The base level's run ends in SIGNOFF FAIL. Setup misses by 0.083 ns on 7 endpoints, one antenna net is over its ratio and the latency goal is missed, and every other check passes, DRC, LVS, hold, electrical, clocks, gatesim, equivalence, power and IR drop included. Its other failures were pending rows under which nothing failed (electrical, clocks, record), which are now removed, and the antenna net is now a pending row. On the final level the run was stopped by the out-of-memory killer while DRC ran, after every other check had reported: setup misses by 0.200 ns on 9 endpoints and every other check passes, LVS, gatesim, equivalence, power and IR drop included. Its DRC, run again on its own, had not ended either. The last `make signoff` from a clean checkout is run 017. Every open check stands in signoff/pending with its figure and cause.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -16,9 +16,9 @@ The design is **not signed off**. Run 033 ran sign-off on both levels (RTL of 89
 | Core clock, slow corner | 120 MHz (8.333 ns) | **missed** by 0.083 ns on 7 of 28,517 endpoints (TNS -0.270 ns) on the base level and by 0.200 ns on 9 of 28,615 endpoints (TNS -0.584 ns) on the final level, each after one ECO round, by sign-off's timing; a second ECO stage took the final level to -0.267 ns by the flow's extraction, because its hold repair put a 0.81 ns delay cell on the worst path | run 033 |
 | Port registers, `clk` | within 0.5 ns of the mean | met at every corner on both levels after one ECO round (sign-off's clocks check). The own clock report, which holds them within 0.5 ns of each other, finds 0.777 ns (base) and 0.774 ns (final) at the slow corner | run 033 |
 | Hold, all corners | met | met on both levels after one ECO round, in both modes at every corner (sign-off's timing) | run 033 |
-| Logic cells | about 31,000 (ceiling 93,000) | 84,919 at ENTRY_BITS 10 by sign-off's `size` check on the frozen RTL; 91,075 at synthesis by the flow's own count on the RTL of 8945cf8 (buffers and ties aside in both) | run 017; run 031 |
+| Logic cells | about 31,000 (ceiling 93,000) | 91,093 at ENTRY_BITS 10 by sign-off's `size` check on the RTL of 8945cf8 (buffers and ties aside) | run 033 |
 | Utilization at the floorplan | outline drawn at 48%, then frozen | 47.9% on the frozen RTL (core 3,720.48 x 1,232.28 um, die 3,739.68 x 1,247.40 um); 51.4% at scan insertion on the current RTL | run 017; CI on commit 36df5e1 |
-| Power | none set | 122.1 mW on the `workload` run, typical corner (frozen RTL); sign-off's power check passes on both levels in run 033 | run 017; run 033 |
+| Power | none set | 117.05 mW on the `workload` run, typical corner, base level | run 033 |
 | Static IR drop | within 3% per rail | 0.12% VDD, 0.16% VSS on the base level, fed over all TopMetal1 pin shapes, not from the chip's feed points | run 033 |
 | Final revision | same outline and pins, at most 56% | 51.5% at scan insertion in the base level's copied floorplan and grid; its twelve bench runs pass; RTL of 8945cf8 with the final patch. After one ECO round sign-off finds setup 0.200 ns short on 9 endpoints and passes every other check that reported (its frozen outline and pins, LVS, electrical and clocks included); its DRC had not ended | run 033 |
 
@@ -37,7 +37,7 @@ Open:
 - Antenna: one net of the base level (`inverse_recip[50]`, Metal2 ratio 232.53 against 200) after the ECO round's three antenna passes. The final level passes.
 - Own clock report: the `clk` port registers are 0.777 ns (base) and 0.774 ns (final) apart at the slow corner, against the report's 0.5 ns between them, and 0.610 and 0.644 ns at the typical corner. Sign-off's clocks check, which holds each within 0.5 ns of the mean, passes on both levels. The input registers at the west edge come last, and the tree has not been rebalanced for them.
 - Latency: the bench's `latency` run gives 25 cycles against 13 over every tone that found the buffer empty, its bursts included. The worst is a tone that finds two tones equalized ahead. The goal stands in signoff/pending for both levels, and the specification's latency section lists the arrival patterns that miss.
-- Sign-off: run 033 resumed the stages from run 031's routed databases, so no `make signoff` from a clean checkout has run since run 017. runs/signoff.csv still holds run 013's figures, because a run writes its figures only when it ends. A level's full path takes about 7 hours (detailed routing about 2 hours, an ECO round 1.2 to 2.4 hours, sign-off about 2 hours).
+- Sign-off: run 033 resumed the stages from run 031's routed databases, so no `make signoff` from a clean checkout has run since run 017. runs/signoff.csv holds the base level's figures of run 033. The final level's run did not end, so it wrote none. A level's full path takes about 7 hours (detailed routing about 2 hours, an ECO round 1.2 to 2.4 hours, sign-off about 2 hours).
 - Mutants: survivors 12, 97 and 103 in CI's draw on commit 36df5e1. The `normalize_exact` property catches 12 and `hold_h_idle` catches 103 through their patches in tests/mutants (`make test-mutant-properties`). Survivor 97 is argued equivalent in doc/verification.rst and has no test.
 - The IR drop figure feeds the grid at every TopMetal1 pin shape, since the chip's feed points are not known to this block.
 - The cell count is 2.9 times the plan's estimate and within the sign-off ceiling.
