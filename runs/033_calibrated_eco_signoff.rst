@@ -160,4 +160,4 @@ Own checks on the same databases:
      - pass
 
 
-What was not run: ``make signoff`` from a clean checkout (the stages were resumed from run 031's routed databases), the end of the final level's DRC, and any sign-off check on a stage eco2 result. Stage ``eco2`` of f9af608 started on the base level's ``eco.odb`` at 20:19. Its three setup passes read +0.097, +0.057 and +0.097 ns on the extracted wires, it left hold alone (+0.041 ns), and it resized 33 cells. Routed and extracted it gave back about as much as the final level's stage: -0.169 ns, TNS -1.297 ns, hold +0.041 ns, no antenna net, worst ``u_tone_buffer.stored_count[1]`` into ``early_index[0]``. Only one net had lost its wires, so the 0.265 ns it gave back come from the router's work around the resized cells and the antenna pass, and this has not been read further.
+What was not run: ``make signoff`` from a clean checkout (the stages were resumed from run 031's routed databases), the end of the final level's DRC, and any sign-off check on the final level's stage eco2 result. Stage ``eco2`` of f9af608 started on the base level's ``eco.odb`` at 20:19. Its three setup passes read +0.097, +0.057 and +0.097 ns on the extracted wires, it left hold alone (+0.041 ns), and it resized 33 cells. Routed and extracted it gave back about as much as the final level's stage: -0.169 ns, TNS -1.297 ns, hold +0.041 ns, no antenna net, worst ``u_tone_buffer.stored_count[1]`` into ``early_index[0]``. Only one net had lost its wires, so the 0.265 ns it gave back come from the router's work around the resized cells and the antenna pass, and this has not been read further. After finish, ``signoff run signoff/mdet.toml --only slack,antenna`` on that result gives setup -0.169 ns on 18 of 28,517 endpoints (TNS -1.297 ns), hold +0.041 ns, and passes antennas.

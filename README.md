@@ -33,7 +33,7 @@ Closed:
 - Own checks, each shown to fail on a bad input: floorplan and scan targets (scripts/check_floorplan.py), scan shift through every chain and a four-state reset simulation on the final netlist (scripts/scan_shift.sh, scripts/xcheck.sh), clock skew and insertion delay at every mode and corner (scripts/clock_report.tcl), the abstract's pins against the GDS and the routed database (scripts/check_views.py), the lockstep mutant comparison (scripts/mutant_compare.py), the internal properties behind the surviving mutants (scripts/mutant_properties.py), and the bench at other entry widths (scripts/entry_bits.py).
 
 Open:
-- Setup, both levels (runs/033_calibrated_eco_signoff.rst). After one ECO round from run 031's routed databases sign-off's timing finds the base level 0.083 ns short on 7 endpoints (TNS -0.270 ns), worst the sequencer's `build_next` into the input record's `early_index`, and the final level 0.200 ns short on 9 endpoints (TNS -0.584 ns), worst the sequencer's `operand_queue_re` into lane 2's `broadcast_re` over 7 ns of buffered wire. Hold is met on both. The rounds estimated +0.145 and +0.110 ns and gave back 0.227 and 0.310 ns once routed, because the repair times a resized cell's nets on their placement estimate, which on these long nets falls 20 to 25% short of the extraction. The ECO now scales its wire values to the extraction (commit fe078da) and reads the extraction again after each setup pass (commit fbbe107), which on the base level took one pass's +0.150 ns on the estimate from -0.027 ns to +0.071 ns on the extracted wires over three passes. On the final level stage `eco2` with those passes reached +0.099 ns on the extracted wires. Its hold repair then raised a met +0.030 ns to the 0.05 ns hold margin with eight delay cells, one of 0.81 ns after the input register `in_valid` on the worst path, and the stage ended at -0.267 ns by the flow's extraction. The hold repair now runs only where hold is missed (commit f9af608). Stage `eco2` of f9af608 on the base level read +0.097 ns on the extracted wires after its passes, left hold alone and resized 33 cells, and still ended at -0.169 ns (TNS -1.297 ns) once routed, worst the tone buffer's `stored_count` into `early_index`, with its antenna net mended. Its give-back of 0.265 ns with one net to route has no cause found yet.
+- Setup, both levels (runs/033_calibrated_eco_signoff.rst). After one ECO round from run 031's routed databases sign-off's timing finds the base level 0.083 ns short on 7 endpoints (TNS -0.270 ns), worst the sequencer's `build_next` into the input record's `early_index`, and the final level 0.200 ns short on 9 endpoints (TNS -0.584 ns), worst the sequencer's `operand_queue_re` into lane 2's `broadcast_re` over 7 ns of buffered wire. Hold is met on both. The rounds estimated +0.145 and +0.110 ns and gave back 0.227 and 0.310 ns once routed, because the repair times a resized cell's nets on their placement estimate, which on these long nets falls 20 to 25% short of the extraction. The ECO now scales its wire values to the extraction (commit fe078da) and reads the extraction again after each setup pass (commit fbbe107), which on the base level took one pass's +0.150 ns on the estimate from -0.027 ns to +0.071 ns on the extracted wires over three passes. On the final level stage `eco2` with those passes reached +0.099 ns on the extracted wires. Its hold repair then raised a met +0.030 ns to the 0.05 ns hold margin with eight delay cells, one of 0.81 ns after the input register `in_valid` on the worst path, and the stage ended at -0.267 ns by the flow's extraction. The hold repair now runs only where hold is missed (commit f9af608). Stage `eco2` of f9af608 on the base level read +0.097 ns on the extracted wires after its passes, left hold alone and resized 33 cells, and still ended at -0.169 ns (TNS -1.297 ns) once routed, worst the tone buffer's `stored_count` into `early_index`, with its antenna net mended. Sign-off's slack and antenna checks on that result agree (-0.169 ns on 18 endpoints, antennas pass). Its give-back of 0.265 ns with one net to route has no cause found yet.
 - Antenna: one net of the base level (`inverse_recip[50]`, Metal2 ratio 232.53 against 200) after the ECO round's three antenna passes. The final level passes.
 - Own clock report: the `clk` port registers are 0.777 ns (base) and 0.774 ns (final) apart at the slow corner, against the report's 0.5 ns between them, and 0.610 and 0.644 ns at the typical corner. Sign-off's clocks check, which holds each within 0.5 ns of the mean, passes on both levels. The input registers at the west edge come last, and the tree has not been rebalanced for them.
 - Latency: the bench's `latency` run gives 25 cycles against 13 over every tone that found the buffer empty, its bursts included. The worst is a tone that finds two tones equalized ahead. The goal stands in signoff/pending for both levels, and the specification's latency section lists the arrival patterns that miss.
