@@ -6,8 +6,8 @@ BACKEND_SETTINGS := $(SETTINGS) $(WIRE_RC) flow/backend_settings.tcl
 CTS_INPUTS := flow/cts.tcl flow/layout_procs.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/placed.odb
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/layout_procs.tcl flow/useful_skew.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/cts.odb
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/global_route.odb
-ECO_INPUTS := flow/eco.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/route.odb
-ECO2_INPUTS := flow/eco.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/eco.odb
+ECO_INPUTS := flow/eco.tcl flow/layout_procs.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/route.odb
+ECO2_INPUTS := flow/eco.tcl flow/layout_procs.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc $(FLOW_BUILD)/eco.odb
 FINISH_INPUTS := flow/finish.tcl $(BACKEND_SETTINGS) $(FLOW_BUILD)/eco2.odb
 VIEWS_INPUTS := flow/views.tcl $(BACKEND_SETTINGS) constraints/mdet_func.sdc constraints/mdet_shift.sdc \
   $(FLOW_BUILD)/final.odb

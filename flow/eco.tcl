@@ -19,6 +19,7 @@ apply_wire_rc {slow fast}
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
+source flow/layout_procs.tcl
 
 # Read a routed stage's parasitics of each corner. The nets that a repair
 # changes are then estimated on their placement, since the global routes
@@ -379,10 +380,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   # Note every cell's place and master, to find what the repair touches
-  array unset before
-  foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [$inst getMaster] [$inst getLocation]]
-  }
+  set cells [note_cells]
 
   # Repair slew and capacitance outside the scan controls' case analysis,
   # as at placement, so that the scan enable nets are repaired too
@@ -422,29 +420,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   puts [format "ECO round %d estimate: setup %.3f ns with %.3f ns of margin, hold %.3f ns" \
     $round $estimate $setup_margin [corner_slack fast worst]]
 
-  # Legalize the new and resized cells around the others, held in place
-  set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists before($name)] && [lindex $before($name) 0] eq [$inst getMaster]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    } else {
-      incr touched
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-  }
-  puts "ECO round $round: cells added or resized: $touched"
+  # Legalize the new and resized cells with their near neighbours free to
+  # shift. With every unchanged cell locked, stage eco2 of run 033 moved
+  # resized cells up to 212 um on the base level (a register of the worst
+  # path among them), and their new routes cost 0.265 ns: a net of 1.4 fF
+  # came back at 40 fF.
+  legalize_changed $cells
 
-  # Drop the wires of every net on a moved cell. Resizing drops the wires of
-  # the cell's own nets by itself.
+  # Drop the wires of every net on a moved cell, resized or not. A cell
+  # resized in place keeps its wires, and the router joins them to the new
+  # pins.
   set dropped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists before($name)] || [lindex $before($name) 0] ne [$inst getMaster] || \
-        [lindex $before($name) 1] eq [$inst getLocation]} continue
+    if {![dict exists $cells $name] || [lindex [dict get $cells $name] 1] eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
