@@ -343,6 +343,44 @@ proc calibrate_estimate {stem} {
   read_routed_parasitics $stem
 }
 
+# Cells that legalization leaves where they are: every unchanged cell on a
+# clock net, and every unchanged cell whose output is within this slack
+# (ns) of failing at the slow corner. Moved, such a cell's nets are routed
+# again. With only the changed cells held back, stage eco2 on run 033's base
+# level moved 128 neighbours, and its worst path then lost 0.2 ns over
+# cells that had not moved, 0.09 ns of it on a leaf clock net.
+set eco_held_slack 0.3
+proc hold_in_place {cells limit} {
+  set held [dict create]
+  foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "INF" || $slack >= $limit} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    dict set held $inst slack
+  }
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        if {![dict exists $held $inst]} { dict set held $inst clock }
+        break
+      }
+    }
+  }
+  set firm {}
+  set critical 0
+  foreach inst [dict keys $held] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $name] ||
+        [lindex [dict get $cells $name] 0] ne [$inst getMaster]} continue
+    $inst setPlacementStatus FIRM
+    lappend firm $inst
+    if {[dict get $held $inst] eq "slack"} { incr critical }
+  }
+  puts [format "ECO: %d unchanged cells held in place, %d of them within %.2f ns of failing" [llength $firm] $critical $limit]
+  return $firm
+}
+
 # The router starts again only from wires that it wrote itself
 set bent [llength [bent_nets]]
 if {$bent} { error "ECO: $bent nets of $eco_input.odb have wires rewritten by an extraction, which the router cannot take again" }
@@ -424,8 +462,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # shift. With every unchanged cell locked, stage eco2 of run 033 moved
   # resized cells up to 212 um on the base level (a register of the worst
   # path among them), and their new routes cost 0.265 ns: a net of 1.4 fF
-  # came back at 40 fF.
+  # came back at 40 fF. Clock cells and cells near failing stay in place.
+  set held [hold_in_place $cells $eco_held_slack]
   legalize_changed $cells
+  foreach inst $held { $inst setPlacementStatus PLACED }
 
   # Drop the wires of every net on a moved cell, resized or not. A cell
   # resized in place keeps its wires, and the router joins them to the new
